@@ -1,0 +1,249 @@
+Interface
+=========
+
+This document gives what is seen at the ports of ``attn_engine`` and of ``score_tile``,
+and the registers on the ring. It is written so that a testbench can be built from it.
+Numeric rules of the score datapath are in the specification (``doc/spec.rst``,
+section "Score arithmetic"). All ports are synchronous to the clock named in their
+table, sampled on its rising edge.
+
+Top ports
+---------
+
+=================== ===== ======= ========= ==========================================
+port                dir   width   clock     meaning
+=================== ===== ======= ========= ==========================================
+``core_clk``        in    1       -         core clock, 1.0 GHz
+``core_rst_n``      in    1       async     core reset, active low
+``ring_clk``        in    1       -         ring clock, 250 MHz, asynchronous to core
+``ring_rst_n``      in    1       async     ring reset, active low
+``fill_tvalid``     in    1       core      fill stream beat valid
+``fill_tready``     out   1       core      fill stream beat accepted
+``fill_tdata``      in    512     core      fill stream data
+``fill_tuser``      in    64      core      fill stream side band
+``fill_tlast``      in    1       core      last beat of a record
+``fill_req_valid``  out   1       core      fill request valid
+``fill_req_ready``  in    1       core      fill request accepted
+``fill_req_kind``   out   2       core      record kind (table below)
+``fill_req_index``  out   16      core      record index
+``desc_valid``      in    1       core      descriptor valid
+``desc_ready``      out   1       core      descriptor accepted
+``desc_data``       in    64      core      descriptor
+``ring_in_valid``   in    1       ring      ring word valid
+``ring_in_data``    in    32      ring      ring word
+``ring_out_valid``  out   1       ring      ring word valid
+``ring_out_data``   out   32      ring      ring word
+``p_valid``         out   1       core      P beat valid
+``p_data``          out   256     core      eight P and eight rescale values
+``stat_valid``      out   1       core      row statistics valid
+``stat_ready``      in    1       core      row statistics accepted
+``stat_data``       out   64      core      FP32 max and sum of one row
+``scan_en``         in    1       both      scan shift enable
+``scan_in``         in    24      both      scan chain inputs
+``scan_out``        out   24      both      scan chain outputs
+=================== ===== ======= ========= ==========================================
+
+A transfer on a valid/ready pair takes place in a cycle where both are high. A source
+holds its valid and data until the transfer. ``p_valid`` has no ready and the receiver
+must take every beat.
+
+Scan chains 0 to 15 are the tiles' own (tile ``i`` holds chains ``2i`` and ``2i+1``),
+chains 16 to 22 run through the top's core_clk registers and chain 23 through its
+ring_clk registers. Outside scan shift, ``scan_en`` is held low.
+
+Descriptor
+----------
+
+A descriptor starts work on a range of query blocks of one packed sequence. It is taken
+when ``desc_valid`` and ``desc_ready`` are both high. ``desc_ready`` is high when no
+descriptor is in progress, or when the one in progress has issued its last key.
+
+========= ================= =====================================================
+bits      field             meaning
+========= ================= =====================================================
+16:0      ``seq_len``       sequence length in tokens, 1 to 65,536
+24:17     ``doc_count``     documents in the table, 1 to 255
+37:25     ``qblock_first``  first query block (8 rows a block)
+50:38     ``qblock_last``   last query block, at least ``qblock_first``
+51        ``load_table``    fetch the cumulative-length table before the first block
+63:52     reserved          written as zero, ignored
+========= ================= =====================================================
+
+A descriptor with ``load_table`` set starts a new sequence: the table is requested and
+written, the sequence number advances, and no key block held from before is reused.
+A descriptor without it continues the sequence of the table already held, and key
+blocks held in the slots may be reused. The first descriptor after a core reset must
+set ``load_table``; the engine's behaviour is otherwise undefined.
+
+Cumulative-length table
+-----------------------
+
+Entry ``cu[d]`` (32 bits, values up to 65,536) is the first token of document ``d``.
+``cu[0]`` is 0, ``cu[doc_count]`` is ``seq_len`` and the entries never decrease. A
+document ``d`` with ``cu[d] = cu[d+1]`` is empty. Entries past ``doc_count`` are not read.
+
+The document start of row ``q`` is ``start(q)``, the largest ``cu[d]`` with
+``d < doc_count`` and ``cu[d] <= q``. Key ``k`` is visible to row ``q`` when the row is
+valid (``q < seq_len``), the key's valid flag is set, and ``start(q) <= k <= q``.
+
+Fill request and fill stream
+----------------------------
+
+The engine asks for one record per request. The fetcher answers requests in order, one
+record each, and ends each record with ``fill_tlast`` on its last beat. The engine only
+requests a record that it has room for. ``fill_tready`` can be low for a cycle while a
+key beat waits for a free cycle of its bank, never longer than two cycles in a row.
+
+===== ========= ============ ======= ==========================================
+kind  record    index        beats   contents of beat ``i``
+===== ========= ============ ======= ==========================================
+0     key block key block    128     key ``128 * index + i``
+1     query     query block  8       row ``8 * index + i``
+2     table     0            16      ``cu[16 * i]`` to ``cu[16 * i + 15]``
+===== ========= ============ ======= ==========================================
+
+Beat layout:
+
+=========== ================== ============================================================
+record      ``fill_tdata``     ``fill_tuser``
+=========== ================== ============================================================
+key         element ``j`` of   [15:0] index echo, [17:16] kind echo, [25:18] scale of
+            the key at         elements 0-31 (E8M0), [33:26] scale of elements 32-63,
+            ``[8j+7:8j]``      [49:34] key position, [50] key valid, [63:51] zero
+query       element ``j`` of   [15:0] index echo, [17:16] kind echo, [25:18] scale of
+            the row at         elements 0-31, [33:26] scale of elements 32-63, [63:34] zero
+            ``[8j+7:8j]``
+table       ``cu[16i+m]`` at   [15:0] index echo, [17:16] kind echo, [63:18] zero
+            ``[32m+31:32m]``
+=========== ================== ============================================================
+
+Elements are E4M3 and scales E8M0. The engine uses the key position and valid flag as
+given. A beat whose index or kind echo differs from the request that it answers is
+still written, and sets the sticky ``index_error`` bit of the status register.
+
+Score order and the P port
+--------------------------
+
+For each query block ``b`` from ``qblock_first`` to ``qblock_last``, rows ``8b`` to
+``8b+7`` are held one per tile (tile ``i`` has row ``8b+i``). Let ``qe`` be the last
+valid row, ``min(8b+7, seq_len-1)``, and ``lo = start(8b)``. A block with no valid row
+(``8b >= seq_len``) is skipped: no request, no P beat and no statistics. Otherwise keys
+``lo`` to ``qe`` are streamed, grouped by key block ``kb = k / 128``. The key blocks
+from ``lo / 128`` to ``qe / 128`` are taken in ascending order for the first query block
+after a table load and then in alternating direction: descending for the next block,
+ascending for the one after. Within a key block the keys always go in ascending order.
+
+Each streamed key gives exactly one P beat, in stream order:
+
+============== ===================================================
+``p_data``     meaning
+============== ===================================================
+[16i+15:16i]   P of tile ``i``'s row for this key (BF16)
+[16i+143:16i+128]  rescale factor of tile ``i``'s row (BF16)
+============== ===================================================
+
+P beats are at least two cycles apart. A gap appears where the key fill falls behind.
+
+Row statistics
+--------------
+
+After the last key of a query block the eight rows' statistics are sent on the
+statistics port, tile 0 first, one row per transfer: ``stat_data[31:0]`` is the running
+max ``m`` and ``stat_data[63:32]`` the running sum ``l`` (both FP32). Rows past the
+sequence end send ``m = 0xFF800000`` (minus infinity) and ``l = 0``. The port may be
+held off by ``stat_ready``. The engine keeps a 16-entry FIFO and eight credits for each
+query block in flight, so issue of a block's first key waits until eight entries are free
+in the FIFO, counting rows still in the tiles. The FIFO never overflows.
+
+Register ring
+-------------
+
+Ring words move on ``ring_clk``. A ring transaction is two valid words, a header and a
+payload, one after the other (other cycles may have ``ring_in_valid`` low between them).
+Every engine forwards each valid word to ``ring_out`` one ring cycle later. It forwards a
+header with its hop count reduced by one (modulo 256). The engine that receives a header
+with hop count zero is the target: it writes the payload into the register for a write,
+and replaces the payload by the register's value for a read. Header layout: [31:24] hop
+count, [23] write, [22:8] zero, [7:0] register address.
+
+====== ================ ====== ============ ==============================================
+addr   name             access reset        meaning
+====== ================ ====== ============ ==============================================
+0x00   ``id``           RO     0x41544E01   engine identity
+0x01   ``score_scale``  RW     0x3E38AA3B   FP32 softmax scale, 1/8 times log2 e
+0x02   ``status``       RO/W1C 0            [0] busy, [1] ``index_error`` (write 1 to
+                                            clear), [31:16] descriptors completed
+====== ================ ====== ============ ==============================================
+
+Reads of other addresses return zero and writes to them are ignored.
+
+Configuration reaches the core as a snapshot. When the core takes a descriptor, it
+requests the ring side's register image. The ring side copies ``score_scale`` into a held
+image, acknowledges, and the core takes it. A ring write that lands during the handshake
+goes to the register and is taken at the next descriptor, so writes are never lost or
+torn. If the snapshot differs from the setting in use, the first key of the new
+descriptor waits until the last key of the old one has left the tiles. Status crosses
+back by the same handshake, at each descriptor start and at each descriptor end, so the
+``busy`` bit and the descriptor count are those of the last handshake.
+
+Resets
+------
+
+Each reset is asynchronous at its pin, synchronized in its own clock domain (two stages),
+and applied synchronously to all other registers of that domain. While a domain is in
+reset, or while the other side of a crossing it needs is in reset, its ports accept
+nothing: ``fill_tready``, ``fill_req_valid``, ``desc_ready``, ``p_valid`` and
+``stat_valid`` are low during a core reset, and ``ring_out_valid`` is low during a ring
+reset.
+
+A core reset alone ends all traffic. Records and requests in progress are dropped, and
+the fetcher and the PV engine are reset with the engine (they share ``core_rst_n``).
+The slot tags, the statistics FIFO and the credits are cleared. Ring registers keep their
+values, and the first descriptor after the reset takes the current ring settings.
+A ring reset alone sets the ring registers to their reset values and leaves the core
+running with the configuration that it holds. A snapshot requested during a ring reset
+waits until the ring side is out of reset.
+
+In the first core cycle after the synchronized core reset ends, ``desc_ready`` is high
+and a descriptor offered then is taken. In the first ring cycle after the ring reset
+ends, a word on ``ring_in`` is taken and forwarded.
+
+Score tile ports
+----------------
+
+=================== ===== ======= ==========================================
+port                dir   width   meaning
+=================== ===== ======= ==========================================
+``core_clk``        in    1       clock
+``rst_n``           in    1       synchronous reset from the top, active low
+``score_scale``     in    32      FP32 softmax scale, static while keys stream
+``key_valid``       in    1       a key chunk is on the bus
+``key_chunk``       in    1       0 for elements 0-31, 1 for elements 32-63
+``key_data``        in    256     32 E4M3 elements
+``key_scale``       in    8       E8M0 scale of the chunk
+``key_pos``         in    16      key position
+``key_flag``        in    1       key valid
+``key_first``       in    1       first key of a query block: swap to the shadow row
+``key_last``        in    1       last key of a query block: send statistics after it
+``qload_valid``     in    1       query word for this tile's shadow row
+``qload_index``     in    4       word index, 0 to 8
+``qload_data``      in    64      query word
+``out_valid``       out   1       P beat on ``out_data[31:0]``
+``out_stat``        out   1       statistics on ``out_data[63:0]``
+``out_data``        out   64      P, rescale or statistics
+``scan_en``         in    1       scan shift enable
+``scan_in``         in    2       scan chain inputs
+``scan_out``        out   2       scan chain outputs
+=================== ===== ======= ==========================================
+
+A key is two chunks on consecutive cycles, chunk 0 first. ``key_pos``, ``key_flag``,
+``key_first`` and ``key_last`` are the same on both chunks. Query words 0 to 7 hold
+elements ``8w`` to ``8w+7`` of the row; word 8 holds [7:0] the scale of elements 0-31,
+[15:8] the scale of elements 32-63, [31:16] the row position, [47:32] the document start,
+[48] row valid, [63:49] zero. The shadow row becomes active with the chunk 0 that has
+``key_first`` set.
+
+A P beat has P in ``out_data[15:0]`` and the rescale factor in ``out_data[31:16]``.
+Statistics have ``m`` in ``out_data[31:0]`` and ``l`` in ``out_data[63:32]``. Every tile
+fed the same key stream emits its P beats on the same cycles. The tile's latency from
+capturing chunk 0 of a key to ``out_valid`` for it is given in the specification.
