@@ -135,12 +135,12 @@ ascending for the one after. Within a key block the keys always go in ascending 
 
 Each streamed key gives exactly one P beat, in stream order:
 
-============== ===================================================
-``p_data``     meaning
-============== ===================================================
-[16i+15:16i]   P of tile ``i``'s row for this key (BF16)
+================== ==================================================
+``p_data``         meaning
+================== ==================================================
+[16i+15:16i]       P of tile ``i``'s row for this key (BF16)
 [16i+143:16i+128]  rescale factor of tile ``i``'s row (BF16)
-============== ===================================================
+================== ==================================================
 
 P beats are at least two cycles apart. A gap appears where the key fill falls behind.
 

@@ -1,0 +1,612 @@
+Attention score engine
+======================
+
+The engine computes attention scores for packed training sequences and turns them
+into softmax probabilities as they are produced. A packed sequence holds up to 65,536
+tokens in up to 255 documents, and a token attends only to earlier tokens of its own
+document, so the mask is block-diagonal and causal. We hold eight query rows at a time,
+one in each of eight score tiles, and broadcast every needed key to all of them. Each
+tile forms the MXFP8 dot product of its row with the key, scales it and runs online
+softmax, so the neighbouring PV engine receives a probability P and a rescale factor for
+every row and key, and the running max and sum of each row when its keys are done.
+
+The engine is built at two levels. ``score_tile`` is hardened once and placed eight
+times, and the top ``attn_engine`` holds the scheduler, the buffers with their 15 SRAM
+macros, the key broadcast, the output collection and the register ring. It runs at
+1.0 GHz on ASAP7. The ports and registers are given in the Interface document, and this
+document refers to it by section.
+
+At 32 multiply lanes a key takes two cycles, so the engine does 8 x 64 multiplies every
+two cycles, which is 256 MACs a cycle. The key data is 512 bits a key, so the fill
+stream carries 256 bits a cycle on average. That is one HBM pseudo-channel of 32 pins at
+8.0 Gb/s, and it is why ``core_clk`` is one eighth of the pin rate.
+
+Data and block sizes
+--------------------
+
+================== ==================================================================
+item               size
+================== ==================================================================
+head dimension     64 elements, E4M3, in two MX blocks of 32 with one E8M0 scale each
+key chunk          one MX block: 256 bits of elements, 8-bit scale, 16-bit position,
+                   valid flag
+key                two chunks, streamed one after the other
+key block          128 keys, one slot of the key buffer
+query block        8 consecutive rows, one per tile
+sequence           up to 65,536 tokens, so 512 key blocks and 8,192 query blocks
+documents          up to 255, in a table of 256 cumulative lengths
+query buffer       15 query blocks (120 rows)
+key buffer         two slots of one key block each
+statistics FIFO    16 rows
+================== ==================================================================
+
+The work grows with the square of the document length. A single document of 4,096
+tokens has 512 query blocks, and block ``b`` streams keys 0 to ``8b + 7``, so the whole
+document streams 1,050,624 keys and takes about 2.1 ms at one key every two cycles. A
+sequence of many short documents costs far less, because each query block streams only
+the keys of its own documents.
+
+Units
+-----
+
+=================== ====== ===========================================================
+unit                level  job
+=================== ====== ===========================================================
+``fill_intake``     top    fill requests, AXI4-Stream receive, index check, write
+                           steering into the query buffer, key buffer and table
+``doc_table``       top    one 256x32 SRAM with the cumulative lengths
+``query_buffer``    top    four 256x64 SRAMs, a FIFO of query rows and their scales
+``key_buffer``      top    eight 256x64 and two 256x32 SRAMs in two chunk banks, with
+                           two key-block slots and the output register
+``scheduler``       top    descriptor intake, document search, key ranges, slot
+                           allocation, fill requests, key issue, query loading, credits
+``key_broadcast``   top    column registers from the key buffer to the tile pins
+``out_collect``     top    P beat assembly and the statistics FIFO at the east edge
+``ring_node``       top    ring hop and register file on ``ring_clk``, snapshot and
+                           status crossings
+``score_tile``      tile   row store, masking, dot product, FP32 conversion, scaling,
+                           online softmax, P and statistics output
+wrappers            both   ``sram_256x64``, ``sram_256x32``, ``clock_gate``,
+                           ``sync_bit``, ``reset_sync``
+=================== ====== ===========================================================
+
+The scheduler is the one control-heavy unit. The tile is the largest and the one whose
+timing decides the lane count. Everything else is storage and wiring.
+
+Schedule
+--------
+
+A descriptor names a range of query blocks of one sequence (Interface, section
+Descriptor). The scheduler walks the blocks in ascending order and, for each, finds the
+documents of its rows, works out the keys that it needs, makes sure those keys are in
+the key buffer and issues them one key every two cycles.
+
+Document search
+~~~~~~~~~~~~~~~
+
+Every row needs its document start ``start(q)`` (Interface, section Cumulative-length
+table). The scheduler finds it by a binary search of the table, which takes eight
+reads for 256 entries, one read a cycle. The eight rows of the next query block are
+searched interleaved while the current block streams, so a block's search takes 64
+cycles. That is shorter than the 72 cycles (nine words for each of eight tiles) that
+the query load bus needs to fill the shadow rows, so the search never holds up a swap.
+
+Key range and pair list
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For query block ``b`` the keys visible to any of its rows form one interval, from
+``lo = start(8b)`` to the last valid row ``qe``. Every key in it is visible to some row
+(a key at or below ``8b`` to row ``8b``, a later one to the row at its own position), so
+the pairs of this query block with key blocks ``lo / 128`` to ``qe / 128`` are exactly
+the non-empty ones. The scheduler therefore keeps only the two ends of the pair list,
+and compaction comes for free: no empty pair is ever visited or issued. The first and
+last key blocks of the range are trimmed, so streaming starts at key ``lo`` and ends at
+key ``qe``. Keys inside the range that a row must not see are masked in its tile and
+give ``P = +0``.
+
+For example, with documents starting at 0, 5 and 300 in a sequence of 350 tokens,
+query block 37 (rows 296 to 303) streams keys 5 to 127 of key block 0, all of block 1
+and keys 256 to 303 of block 2. Rows 300 to 303 belong to the third document and see
+only keys 300 and up. Query block 38 (rows 304 to 311) streams keys 300 to 311 only.
+
+Key-block order and reuse
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first query block after a table load takes its key blocks in ascending order, the
+next one in descending order, and so on, alternating (Interface, section Score order and
+the P port). A query block that is skipped because it has no valid row does not change
+the direction. Keys within a key block always stream in ascending order.
+
+Alternating makes the key block at the turn the same for both query blocks, and with
+two slots the one before it is usually held as well. A key block is reused, with no
+fill, whenever the slot tag matches the block that the next pair needs. The slot tag is
+the key-block index together with the sequence number. The sequence number advances at
+every table load, and a core reset clears both tags, so a block of an earlier sequence
+never matches. Without the sequence number, a sequence of 65,536 tokens that ends on key
+block 0 followed by a new sequence starting at block 0 would reuse stale keys.
+
+Query rows
+~~~~~~~~~~
+
+Query rows come in records of one query block (eight rows), requested in block order
+while the query buffer has room for another. The query buffer holds 15 blocks. Each
+address of it is 256 bits across its four macros, a row takes two addresses and the
+15 blocks take addresses 0 to 239. The scales (16 bits a row) go into addresses 240 to
+247, where a record's 128 bits of scales fill exactly two of the four macros at one
+address, so no read-modify-write is needed.
+
+While a query block streams, the scheduler reads the next block's rows and sends them
+over the query load bus into the tiles' shadow rows, nine 64-bit words a row (Interface,
+section Score tile ports). The swap travels with the first key of the next query block
+(``key_first``), so consecutive blocks stream without a gap. A query block with fewer
+than 36 keys streams in less than the 72 cycles of the next block's load, and the next
+block's first key then waits. This only happens at the start of a document.
+
+Key buffer
+----------
+
+The key buffer is banked by chunk. Bank 0 holds chunk 0 of every key in four 256x64
+macros (64 elements' bits each) and one 256x32 macro with the chunk's scale, position
+and valid flag at the same address. Bank 1 holds chunk 1 in the same way. Addresses 0
+to 127 are slot 0 and 128 to 255 are slot 1, and key ``i`` of a block is at address
+``128 x slot + i`` in both banks.
+
+The stream reads bank 0 in even cycles and bank 1 in odd cycles, so a key's two chunks
+come out on consecutive cycles and each single-ported bank has every other cycle free.
+The fill owns those free cycles. A 512-bit key beat is written as chunk 0 into bank 0
+in the next odd cycle and chunk 1 into bank 1 in the even cycle after, so the fill can
+sustain one key every two cycles, the same rate as the stream. A stream that pauses
+resumes on an even cycle.
+
+Reads follow the fill. A stream may read key ``i`` of a slot as soon as both its chunks
+have been written, so a block starts streaming when its first key arrives rather than
+when the whole record is in. Where the fill falls behind, the stream waits and the P
+port shows a gap of one or more beats.
+
+A slot is refilled only when the pairs still to come before the new block no longer need
+the block that it holds, and the request goes out once the last read of that block's last
+stream has issued. The fill then never overtakes a read, so ``fill_tready`` never waits
+for space. The refill runs while the other slot streams, and a full key block streams for
+256 cycles, so a fetch latency of up to about 250 cycles is hidden. For a single long
+document at a fetch latency of 100 cycles, the stream waits for keys only before its
+first key block.
+
+Statistics credits
+------------------
+
+The statistics port can be held off by ``stat_ready``, while the tiles cannot stall, so
+``out_collect`` keeps a 16-entry FIFO and the scheduler keeps 16 credits for it. A query
+block takes eight credits when its first key issues, and each statistics handshake
+returns one. The first key of a query block waits while fewer than eight credits are
+left, so rows still inside the tiles are counted and the FIFO never overflows.
+
+Sixteen entries let one query block stream while the previous block's statistics drain.
+With eight, every query block would wait about 28 cycles for the previous block's rows to
+leave the tiles and the FIFO, even with ``stat_ready`` high.
+
+Configuration and resets
+------------------------
+
+The softmax scale and the status cross between the register ring on ``ring_clk`` and the
+core as a snapshot. At each descriptor start the core requests the ring side's image,
+the ring side copies its registers into a held image and acknowledges, and the core then
+takes the image. Ring writes are therefore never lost or torn, and the first descriptor
+after a core reset runs with the current ring settings. When the snapshot's scale differs
+from the one in use, the new descriptor's first key waits until the last key of the old
+descriptor has left the tiles, which is what keeps ``score_scale`` static at the tile
+while keys stream. The register map and the handshake as seen from the ports are in the
+Interface document, section Register ring.
+
+Each reset is synchronized in its own domain, and every register other than those of
+``reset_sync`` takes a synchronous reset, because no ASAP7 scan flop has an asynchronous
+reset. A core reset alone ends all traffic, clears the slot tags, the statistics FIFO and
+the credits, and leaves the ring registers as they are. The key fetcher and the PV engine
+share ``core_rst_n``, so an unfinished record or request is dropped on both sides. A ring
+reset alone leaves the core running with the configuration it holds. The exact outcome at
+the ports is in the Interface document, section Resets.
+
+Tile datapath
+-------------
+
+Each tile holds an active row and a shadow row. Every key chunk arriving on the broadcast
+is masked against the active row, multiplied lane by lane, aligned into one exact
+fixed-point sum, converted to FP32 and scaled by both block scales. The two chunk scores
+of a key are added, multiplied by ``score_scale``, and passed to the online softmax,
+which keeps the running max and sum and produces P and the rescale factor in BF16.
+
+``LANES`` in ``attn_pkg`` sets the number of multipliers. At 32 lanes a chunk is reduced
+in one cycle and a key takes two cycles. At 16 lanes a chunk takes two cycles, chunk 1
+reaches the tile two cycles after chunk 0 and a key takes four cycles, which halves the
+throughput. The numeric result is the same at both lane counts.
+
+================= ===================================================================
+step              work
+================= ===================================================================
+mask              key flag and key position against the row's document start, row
+                  position and row valid bit
+multiply          4x4-bit significand products, exponent sums and signs, per lane
+align             each product shifted into one exact 41-bit field
+reduce            32-input adder tree, exact, 42 bits with the sign
+convert           leading-zero count, normalize, round to nearest even to FP32
+scale             add both E8M0 exponents, with the overflow and flush rules
+combine           FP32 sum of the two chunk scores of a key
+softmax scale     FP32 product with ``score_scale``
+max               running max of the row, one compare a key
+exp2              P and the rescale factor, one unit shared over the two cycles of a key
+output            both rounded to BF16, running sum from those values off the P path
+================= ===================================================================
+
+The running max and the running sum are the two loops in the tile. Both must close in
+one key time, which is two cycles at 32 lanes. The sum is computed from the BF16 values
+actually sent, because the PV engine adds up exactly those. An FP32 sum of the unrounded
+exp2 values gives 0.897 instead of 1 for the normalized output of a row with rising
+scores.
+
+Score arithmetic
+----------------
+
+The rules below fix the tile's results bit for bit, except for exp2, which has a
+stated bound. The reference model (``model.numerics``) implements them.
+
+Formats
+~~~~~~~
+
+An E4M3 element has a sign, four exponent bits ``e`` (bias 7) and three mantissa bits
+``f``. Its value is ``2^(e-7) x 1.f`` for ``e >= 1`` and ``2^-6 x 0.f`` for ``e = 0``.
+The code ``S.1111.111`` is NaN, and there is no infinity. An E8M0 scale ``x`` stands for
+``2^(x-127)``, and ``x = 0xFF`` is NaN. BF16 is the upper half of an FP32 word. All FP32
+and BF16 results below are rounded to nearest, ties to even. A result whose rounded
+magnitude is below ``2^-126`` is flushed to zero of the same sign, so no subnormals are
+produced. For example, ``2^-126 x (1 - 2^-25)`` rounds to ``2^-126`` and is kept, while
+``2^-126 x (1 - 2^-24)`` needs no rounding and is flushed. A subnormal FP32 input
+(``score_scale``) is read as zero of its sign. A result whose rounded magnitude is
+``2^128`` or more is an infinity of its sign.
+
+Chunk score
+~~~~~~~~~~~
+
+For one chunk (32 elements ``a_j`` of the row and ``b_j`` of the key) each element is
+written as an integer significand ``n`` (``8 + f`` for ``e >= 1``, ``f`` for ``e = 0``)
+and an exponent ``E = max(e, 1)``, so its value is ``n x 2^(E-10)``. The product of two
+elements is ``n_a n_b x 2^(E_a + E_b - 20)``. The products are aligned into one integer
+
+``S = sum_j (+/-) n_a n_b x 2^(E_a + E_b - 2)``
+
+which needs 41 bits of magnitude and a sign, and is exact. The largest case is 32
+products of ``14 x 14 x 2^28``. The chunk score is
+``c = S x 2^(x_a + x_b - 254 - 18)``, where ``x_a`` is the row's scale of the chunk and
+``x_b`` the key's. It is formed by rounding ``S x 2^-18`` to 24 significant bits and then
+adding ``x_a + x_b - 254`` to its exponent, with the overflow and flush rules above.
+``S = 0`` gives ``+0``. A NaN element on either side or a NaN scale makes ``c`` NaN.
+
+Key score
+~~~~~~~~~
+
+``s = c0 + c1`` (FP32 add of the two chunk scores) and ``t = s x score_scale`` (FP32
+multiply). The key's score ``t`` is finite, or the key is non-finite (infinity or NaN in
+any step). Note that a non-finite step always leaves ``t`` non-finite, so testing ``t``
+alone is enough.
+
+Online softmax
+~~~~~~~~~~~~~~
+
+Each row holds a running max ``m``, a running sum ``l`` and a NaN flag, set at the first
+key of each query block to ``m = -inf``, ``l = +0`` and clear. For each key the tile
+produces P and a rescale factor ``r``, both BF16:
+
+1. A masked key (not visible to the row, see Interface, section Cumulative-length
+   table) gives ``P = +0`` and ``r = 1.0`` (0x3F80), and changes nothing.
+2. A visible key whose row has its NaN flag set, or whose score is non-finite, sets the
+   flag and gives ``P = r = 0x7FC0``.
+3. Otherwise ``m_new = max(m, t)`` (``m`` is kept when ``t <= m``, with ``-0 = +0``),
+   ``P = exp2(t - m_new)`` and ``r = exp2(m - m_new)``, where each difference is an FP32
+   subtraction. ``r = +0`` when ``m = -inf``. Then ``m = m_new``.
+4. ``l = (l x r) + P`` in FP32, two rounded operations, with P and ``r`` the BF16 values
+   sent. For a masked key this leaves ``l`` unchanged.
+
+``exp2(d)`` for ``d <= 0`` is ``+0`` when ``d < -126``. Otherwise it is faithfully
+rounded to BF16: ``2^d`` itself when that is a BF16 number (so ``exp2(0) = 1.0``), and
+else one of the two BF16 numbers on either side of ``2^d``. This is the whole error bound
+(below one BF16 ulp), which the testbench checks.
+
+The first visible key of a row therefore gives ``P = 1.0`` and ``r = +0``, and a key
+that raises the max gives ``P = 1.0`` and ``r`` at most one.
+
+The statistics of a row are ``m`` and ``l`` after its last key. A row with its NaN flag
+set sends ``m = l = 0x7FC00000``. A row past the sequence end sees only masked keys and
+sends ``m = 0xFF800000`` and ``l = 0``.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Keys come in on the west edge, are stored in a
+row of SRAMs along the middle of the top, and are broadcast north and south to two rows
+of four tiles. P and the statistics leave on the east edge. We call the strip between the
+tile rows the band. Descriptors, the ring, the clocks and the resets enter on the north
+edge above the centre channel, and scan on the south edge.
+
+Outlines
+~~~~~~~~
+
+The outlines are estimated at 0.115 um2 a cell and fixed from the first synthesis at the
+starting utilizations. Tile utilization is tile cells over the tile core. Top
+utilization is all standard cells, the tiles' included, plus the SRAM area, over the top
+core. The SRAM areas come from the kit's abstracts (``fakeram_256x64`` 16.72 x 42.0 um,
+``fakeram7_256x32`` 8.36 x 42.0 um).
+
+================================ ==========================================================
+item                             estimate
+================================ ==========================================================
+tile cells                       28,000 x 0.115 = 3,220 um2
+tile core at 58%                 5,550 um2, so 85 x 65 um (58.3%)
+tile outline                     87 x 67 um, 1 um around the core for pins
+top cells                        18,000 x 0.115 = 2,070 um2
+SRAMs                            12 x 702.2 + 3 x 351.1 = 9,480 um2
+top area counted                 8 x 3,220 + 2,070 + 9,480 = 37,310 um2
+top core at 52%                  71,750 um2
+top width                        2 + 4 x 87 + 3 x 10 + 2 = 382 um
+top height                       4.5 + 67 + 46 + 67 + 4.5 = 189 um
+top core                         382 x 189 = 72,200 um2, 51.7%, aspect 2.0
+================================ ==========================================================
+
+The height is set by the routing budget below, not by the utilization alone. At 52%
+exactly the top would be 188 um tall, and the 1 um that we add goes to the outer strips.
+Channels between tile columns are 10 um, under the 12 um limit.
+
+Placement
+~~~~~~~~~
+
+The tiles sit in two rows of four. The north row is R0 in columns 0 and 1 and MY in
+columns 2 and 3, and the south row is MX and R180 in the same columns. Every tile then
+faces the band, and its input pin group sits at the end of its band-facing edge nearest
+the band's centre.
+
+The band is 46 um tall: one row of 15 SRAMs (42 um) with a 2 um strip above and below.
+The SRAM pins are all on one edge, so the macros are placed in facing pairs (R0 and MY)
+with their pins in a shared channel. From west to east:
+
+#. ``fill_intake`` beside the fill pins.
+#. The query buffer, two pairs.
+#. ``doc_table``, pins facing east.
+#. The key buffer, centred on the band: the lane 0 pair, the lane 1 pair, the pair of
+   256x32 side macros, the lane 2 pair and the lane 3 pair. Each pair holds one 64-bit
+   lane of bank 0 facing the same lane of bank 1, so a lane's write data and read data
+   stay in its own channel. Each lane's output register sits beside its pair.
+#. The scheduler, then ``out_collect`` and the P and statistics pins at the east end.
+
+``ring_node`` sits at the top of the centre channel under the north pins. Each column
+register sits beside its column's pin group in the band.
+
+Pins
+~~~~
+
+================================== ================ =========================================
+pins                               edge             placement
+================================== ================ =========================================
+top ``fill_*``                     west             beside the band, M4 and M6
+top ``p_*``, ``stat_*``            east             beside the band, M4 and M6
+top ``desc_*``, ``ring_*``,        north            above the centre channel
+clocks, resets
+top ``scan_*``                     south            below the centre channel
+tile key, query, control, clock,   band-facing      one group at the end nearest the centre
+``scan_in``, ``scan_en``
+tile ``out_*``, ``scan_out``       outer            at the same end as the input group
+================================== ================ =========================================
+
+Layers
+~~~~~~
+
+The tile routes on M1 to M6 and has its supply pins on M6. The top routes signals on M1
+to M7 and crosses the tiles on M7 only. M8 and M9 carry power at the top. In ASAP7 the
+even layers run east and west, so top signals run along the tile rows only on M2, M4 and
+M6, in the band and the outer strips.
+
+Routing budget
+~~~~~~~~~~~~~~
+
+Over an SRAM, M1 to M4 are blocked and only M6 runs east and west, which gives
+42 / 0.064 = 656 tracks. Outside the macros M2, M4 and M6 give 60.5 tracks a micron
+(24.1 + 20.8 + 15.6, after the M2 rails). A cut across the band therefore has
+656 + 4 x 60.5 = 898 tracks, and we budget every cut at 75% of its tracks (673 wires).
+
+=========================== ===== ===== ===== ===== ===== ===== ====== ======
+cut through                 key   spine query query table ctrl  total  use
+                            write       load  buf
+=========================== ===== ===== ===== ===== ===== ===== ====== ======
+query buffer, first pair    291   0     0     139   27    0     457    51%
+query buffer, second pair   291   0     0     128   27    0     446    50%
+``doc_table``               291   0     77    0     26    35    429    48%
+key buffer, lane 0 pair     227   285   77    0     26    35    650    72%
+key buffer, lane 1 pair     163   285   77    0     26    35    586    65%
+key buffer, side pair       138   285   77    0     26    35    561    62%
+key buffer, lane 2 pair     74    285   77    0     26    35    497    55%
+key buffer, lane 3 pair     0     285   77    0     26    35    423    47%
+=========================== ===== ===== ===== ===== ===== ===== ====== ======
+
+The buses are the key write bus (256 bits of chunk data, 25 bits of scale, position and
+flag, address and strobes, 291 wires), the spine (the 285 tile key inputs), the query
+load bus (76 tile inputs and a valid), the query buffer's own write and read data, the
+table (17 data bits, address and enables) and the static control to the tiles
+(``score_scale`` and reset). Every lane of the spine must reach both column 0 and
+column 3, so all 285 wires cross every cut of the key buffer, whichever way its lanes
+are ordered. The lane 0 pair is the worst cut at 72%, with 23 wires to spare. The first
+top global route reports the use at each cut. If a cut goes over 75%, the tiles are
+reshaped before anything else, since narrower and taller tiles make the band taller at
+the same utilization.
+
+The outer strips carry the tile outputs (66 wires a tile) to the channel between columns
+2 and 3, and from there down to ``out_collect``. A strip's worst cut, beside that
+channel, carries three tiles' 198 wires. A 4.5 um strip has 272 tracks, so that is 73%,
+where a 3 um strip would be at 109%. Each half of that channel carries one row's 264
+wires on M3, M5 and M7, against about 640 tracks across its 10 um.
+
+Clocking
+--------
+
+=============== ========== ========================== ==================================
+clock           period     shift mode                 domain
+=============== ========== ========================== ==================================
+``core_clk``    1.0 ns     5.0 ns                     everything but the ring
+``ring_clk``    4.0 ns     5.0 ns                     ``ring_node`` registers
+=============== ========== ========================== ==================================
+
+The two clocks are asynchronous. Setup uncertainty is 25 ps and hold uncertainty 8 ps on
+both, with 5% OCV, at SS 0.63 V 100 C, and hold is checked at FF too.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay from ``core_clk`` at the block pin to any register, tile registers
+included, must stay within 595 ps, and the skew within 100 ps, because the PV engine and
+the key fetcher hang on the same root. We split it as follows.
+
+========================================== ================== ==================
+segment                                    insertion          spread
+========================================== ================== ==================
+block pin to each tile's clock pin         280 to 300 ps      20 ps
+tile clock pin to any tile register        200 to 250 ps      50 ps
+block pin to top registers and SRAMs       480 to 550 ps      70 ps
+whole engine                               480 to 550 ps      70 ps
+========================================== ================== ==================
+
+That leaves 45 ps of insertion reserve and 30 ps of skew reserve. The tile clock pins all
+face the band, so one trunk from the north pin down the centre channel and a balanced
+spine along the band reach the four column pin groups, each of which feeds the north and
+south tile of its column. Columns 1 and 2 are a few microns from the trunk and columns 0
+and 3 about 100 um away, so the near branches are delayed to match. The top's own
+registers and the SRAM clock pins are balanced to the tiles' mean arrival. A project
+script measures insertion and skew flat across both levels.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, so the time left inside
+the engine is the period less the budget and the setup uncertainty. Every port is
+registered right at its edge.
+
+================ ============= ========== ===========================================
+interface        edge          budget     time left inside
+================ ============= ========== ===========================================
+fill, fill req.  west          375 ps     600 ps, inputs and outputs
+descriptors      north         400 ps     575 ps
+P                east          400 ps     575 ps from the port register
+statistics       east          415 ps     560 ps, ``stat_ready`` into the FIFO pop
+ring             north         2.0 ns     1,975 ps of the 4 ns ring period
+================ ============= ========== ===========================================
+
+At the tile boundary every key, query and control input is driven by a top register
+next to the tile's pins, and every output leaves the tile from its output register. The
+tile takes 500 ps of input delay and 500 ps of output delay, which leaves the tile 475 ps
+from pin to input register and from output register to pin, and leaves the top 500 ps
+for the column register's hop and for the outer strips to ``out_collect``.
+
+Crossings
+~~~~~~~~~
+
+Only the snapshot and the status cross between the clocks. Each direction has a request
+and an acknowledge through ``sync_bit``. The data is written at least one cycle of its
+own clock before the request or acknowledge that announces it changes, and is held until
+the handshake completes. The data paths of both crossings are bounded to 4.0 ns (one ring
+period) with no hold check, which keeps them well inside the two synchronizer stages and
+the writing cycle.
+
+Power
+-----
+
+Static IR drop must stay within 3% on each rail, and the drops of the two levels add,
+so we give 0.75% to the tile, measured from its M6 supply pins, and 2.25% to the top,
+measured from the bump feed points.
+
+The top's grid is a mesh on M8 and M9. Each rail's bumps are 50 um apart with 16 um pads,
+and the feed points are the M9 strap points under each pad, because M9 is thin and a
+single feed point a bump would crowd the current into one spot. The mesh reaches the
+tiles' M6 pins through via stacks on M7, and the SRAMs' M4 supply straps through stacks
+from M8. The SRAMs are counted at 2.0 mW for each 256x64 and 1.0 mW for each 256x32, 27
+mW in all, concentrated in the band. The standard cells' power comes from the activity of
+the sustained workload run.
+
+Threshold voltages and leakage recovery
+----------------------------------------
+
+The base implementation closes at 1.0 GHz with flops and clock buffers in LVT, logic in
+LVT and RVT, and SLVT only where timing needs it. A leakage-recovery stage then swaps
+cells by slack on the routed database, keeping the footprint and the routing, until each
+level has SLVT on at most 28% of its standard cells and RVT on at least 30%, with setup
+and hold still met at SS and FF. In a tile that means at most 7,840 SLVT cells and at
+least 8,400 RVT cells at the planned size.
+
+The alignment shifters and the adder tree are wide and deep, and RVT swaps there eat
+thin setup slack. We keep those stages in the base at 50 ps of setup slack or more, so
+that recovery can move them. The Vt-mix and leakage report compares the database before
+and after recovery, and both levels sign off the database after it.
+
+Scan and clock gating
+---------------------
+
+Every register is scanned except the flops inside ``reset_sync``, which need an
+asynchronous reset that no ASAP7 scan flop has. Flops are swapped to SDFH and chains are
+stitched by location by the project's own script. Chains never mix clock domains, and no
+chain ends on a synchronizer's first stage. Each tile has two chains through its own
+scan ports, and the top's chains stay under about 1,500 flops. The chain numbering is
+given in the Interface document, section Top ports. A project script shifts a pattern
+through every chain in simulation.
+
+Register groups that load on an enable are clock-gated through ``clock_gate``, an ASAP7
+ICG whose test enable is ``scan_en``, so that every gated register shifts in scan mode.
+The main groups are the tiles' shadow rows and active rows, the tile pipeline while no key
+is on the bus, the spine and column registers, the statistics FIFO entries, the P port
+register and the ring registers.
+
+Latency
+-------
+
+The latency from the key buffer's read of a key's chunk 0 to that key's P beat at the
+east port is fixed, because the PV engine reads values in lockstep, and it must be at most
+22 cycles.
+
+=============== ============================================ ========== ==========
+clock edge      register                                     LANES = 32 LANES = 16
+=============== ============================================ ========== ==========
+0               key buffer samples chunk 0's address         0          0
+1               key-buffer output register, band centre      1          1
+2               column register                              2          2
+3               tile input register                          3          3
+tile output     tile output register                         19         21
+east port       ``p_valid`` and ``p_data`` at the port       20         22
+=============== ============================================ ========== ==========
+
+The tile's own latency is 16 cycles at 32 lanes (chunk 0 captured at its input register
+on edge ``t``, its P beat in the output register on edge ``t + 16``) and 18 at 16 lanes.
+Statistics leave the tile output register one cycle after the P beat of a block's last
+key.
+
+The three top stages are what the broadcast needs. The SRAM output (218 ps after the
+edge) is registered beside the buffer, one cycle carries each lane to the column
+registers up to about 170 um away, and one cycle takes the key from the column register
+into the tile. A fourth top register would give 21 cycles at 32 lanes and 23 at 16 lanes,
+which is over the limit.
+
+Inside the tile, one split that meets 16 cycles at 32 lanes is:
+
+=========== ===================================================================
+edge        registered result
+=========== ===================================================================
+t           chunk 0 at the tile input register
+t + 1       products, exponent sums and mask
+t + 2       aligned products
+t + 3       adder tree, first half
+t + 4       exact sum ``S``
+t + 5       normalized sum
+t + 6       chunk 0 score, rounded and scaled (chunk 1 one cycle behind)
+t + 8       key score sum ``s``
+t + 10      ``t``, after the softmax scale
+t + 11      new max
+t + 13      the two differences for exp2
+t + 15      P and rescale factor, rounded to BF16
+t + 16      tile output register
+=========== ===================================================================
+
+At 16 lanes chunk 1's second half reaches the reduce step three cycles after chunk 0's
+first half instead of one, so the key score is ready two cycles later and the tile
+takes 18 cycles. That leaves two cycles of reserve at 32 lanes and none at 16 lanes.
+The built latency is measured in simulation by a project script.
