@@ -33,8 +33,9 @@ architecture later gets the same treatment and a new row.
        key block 0, the next sequence's first query blocks reused the old keys and gave
        wrong P and statistics with no error.
      - serious
-     - Slot tags carry a sequence number, which every table load advances, and a core
-       reset clears the tags (Specification, section Key-block order and reuse).
+     - Every table load and every core reset invalidates both slot tags, which has the
+       effect of a sequence number in the tag (Specification, section Key-block order
+       and reuse).
      - ``test=two_sequences``: two sequences back to back, the second starting on the key
        block that the first ended on
    * - R3

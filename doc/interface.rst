@@ -70,7 +70,7 @@ bits      field             meaning
 ========= ================= =====================================================
 
 A descriptor with ``load_table`` set starts a new sequence: the table is requested and
-written, the sequence number advances, and no key block held from before is reused.
+written, the slot tags are cleared, and no key block held from before is reused.
 A descriptor without it continues the sequence of the table already held, and key
 blocks held in the slots may be reused. The first descriptor after a core reset must
 set ``load_table``; the engine's behaviour is otherwise undefined.
@@ -90,9 +90,12 @@ Fill request and fill stream
 ----------------------------
 
 The engine asks for one record per request. The fetcher answers requests in order, one
-record each, and ends each record with ``fill_tlast`` on its last beat. The engine only
-requests a record that it has room for. ``fill_tready`` can be low for a cycle while a
-key beat waits for a free cycle of its bank, never longer than two cycles in a row.
+record each, and ends each record with ``fill_tlast`` on its last beat. The engine counts
+the beats of each record by its kind and does not read ``fill_tlast``. It only requests a
+record that it has room for, so ``fill_tready`` never waits for space. It is low while a
+beat waits for its SRAM ports: at most two cycles in a row for key and query beats, and
+up to 15 cycles for a table beat (and the beat after it), since the table's sixteen
+entries of a beat are written one a cycle.
 
 ===== ========= ============ ======= ==========================================
 kind  record    index        beats   contents of beat ``i``

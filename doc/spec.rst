@@ -57,10 +57,11 @@ unit                level  job
 ``doc_table``       top    one 256x32 SRAM with the cumulative lengths
 ``query_buffer``    top    four 256x64 SRAMs, a FIFO of query rows and their scales
 ``key_buffer``      top    eight 256x64 and two 256x32 SRAMs in two chunk banks, with
-                           two key-block slots and the output register
+                           two key-block slots
 ``scheduler``       top    descriptor intake, document search, key ranges, slot
                            allocation, fill requests, key issue, query loading, credits
-``key_broadcast``   top    column registers from the key buffer to the tile pins
+``key_broadcast``   top    key-buffer output register and column registers from the
+                           key buffer to the tile pins
 ``out_collect``     top    P beat assembly and the statistics FIFO at the east edge
 ``ring_node``       top    ring hop and register file on ``ring_clk``, snapshot and
                            status crossings
@@ -85,11 +86,11 @@ Document search
 ~~~~~~~~~~~~~~~
 
 Every row needs its document start ``start(q)`` (Interface, section Cumulative-length
-table). The scheduler finds it by a binary search of the table, which takes eight
-reads for 256 entries, one read a cycle. The eight rows of the next query block are
-searched interleaved while the current block streams, so a block's search takes 64
-cycles. That is shorter than the 72 cycles (nine words for each of eight tiles) that
-the query load bus needs to fill the shadow rows, so the search never holds up a swap.
+table). Rows only increase within a descriptor, so the scheduler keeps a table pointer
+that walks forward: it advances while the next entry is at or below the row, one table
+read a step. The pointer restarts at entry 0 with each descriptor. Over a whole sequence
+it takes at most ``doc_count`` steps more than there are rows searched, and the search
+for the next block runs while the current block streams.
 
 Key range and pair list
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,10 +121,11 @@ the direction. Keys within a key block always stream in ascending order.
 Alternating makes the key block at the turn the same for both query blocks, and with
 two slots the one before it is usually held as well. A key block is reused, with no
 fill, whenever the slot tag matches the block that the next pair needs. The slot tag is
-the key-block index together with the sequence number. The sequence number advances at
-every table load, and a core reset clears both tags, so a block of an earlier sequence
-never matches. Without the sequence number, a sequence of 65,536 tokens that ends on key
-block 0 followed by a new sequence starting at block 0 would reuse stale keys.
+the key-block index with a valid bit. Every table load clears both valid bits, and so
+does a core reset, so a block of an earlier sequence never matches. This has the effect
+of a sequence number in the tag without its width or its wrap. Without it, a sequence
+of 65,536 tokens that ends on key block 0 followed by a new sequence starting at block 0
+would reuse stale keys.
 
 Query rows
 ~~~~~~~~~~
@@ -153,21 +155,21 @@ to 127 are slot 0 and 128 to 255 are slot 1, and key ``i`` of a block is at addr
 
 The stream reads bank 0 in even cycles and bank 1 in odd cycles, so a key's two chunks
 come out on consecutive cycles and each single-ported bank has every other cycle free.
-The fill owns those free cycles. A 512-bit key beat is written as chunk 0 into bank 0
-in the next odd cycle and chunk 1 into bank 1 in the even cycle after, so the fill can
-sustain one key every two cycles, the same rate as the stream. A stream that pauses
-resumes on an even cycle.
+The fill owns those free cycles. A 512-bit key beat is written as two chunk writes,
+each in the next cycle that its bank is free, so the fill can sustain one key every two
+cycles, the same rate as the stream. A stream that pauses resumes on an even cycle.
 
 Reads follow the fill. A stream may read key ``i`` of a slot as soon as both its chunks
 have been written, so a block starts streaming when its first key arrives rather than
 when the whole record is in. Where the fill falls behind, the stream waits and the P
 port shows a gap of one or more beats.
 
-A slot is refilled only when the pairs still to come before the new block no longer need
-the block that it holds, and the request goes out once the last read of that block's last
-stream has issued. The fill then never overtakes a read, so ``fill_tready`` never waits
-for space. The refill runs while the other slot streams, and a full key block streams for
-256 cycles, so a fetch latency of up to about 250 cycles is hidden. For a single long
+A slot is refilled only when every pair still queued that needs the block it holds has
+started streaming, and the request goes out at the first read of that block's last
+stream. A stream that has started never stalls, and records arrive in order at one key
+every two cycles, the rate at which the stream reads, so the fill trails the last read
+and never overtakes it. ``fill_tready`` therefore never waits for space. The refill
+runs while the other slot streams, and a full key block streams for 256 cycles, so a fetch latency of up to about 250 cycles is hidden. For a single long
 document at a fetch latency of 100 cycles, the stream waits for keys only before its
 first key block.
 
@@ -481,8 +483,10 @@ Port budgets
 ~~~~~~~~~~~~
 
 Port delays count from the mean clock arrival at the registers, so the time left inside
-the engine is the period less the budget and the setup uncertainty. Every port is
-registered right at its edge.
+the engine is the period less the budget and the setup uncertainty. Every data port is
+registered at its edge. The handshake outputs ``fill_tready``, ``desc_ready`` and
+``stat_valid``, and ``stat_data`` from the FIFO's read multiplexer, pass through a few
+gates after their registers.
 
 ================ ============= ========== ===========================================
 interface        edge          budget     time left inside
