@@ -1,0 +1,380 @@
+// Score tile: one query row against the broadcast key stream, with online softmax.
+// Each key arrives as two 32-element chunks. A chunk's dot product is formed exactly,
+// rounded to FP32 and scaled, the two chunk scores are added and multiplied by the
+// softmax scale, and the result t updates the row's running max and gives P and the
+// rescale factor. The tile's latency from chunk 0 at the input register to its P beat
+// at the output register is TILE_LATENCY cycles, and statistics follow a cycle later.
+module score_tile
+  import attn_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic [31:0]  score_scale,
+  input  logic         key_valid,
+  input  logic         key_chunk,
+  input  logic [255:0] key_data,
+  input  logic [7:0]   key_scale,
+  input  logic [15:0]  key_pos,
+  input  logic         key_flag,
+  input  logic         key_first,
+  input  logic         key_last,
+  input  logic         qload_valid,
+  input  logic [3:0]   qload_index,
+  input  logic [63:0]  qload_data,
+  output logic         out_valid,
+  output logic         out_stat,
+  output logic [63:0]  out_data,
+  input  logic         scan_en,
+  input  logic [1:0]   scan_in,
+  output logic [1:0]   scan_out
+);
+
+  // Scan chains are stitched after synthesis.
+  assign scan_out = 2'b00;
+
+  // input registers
+  logic         input_clk;
+  logic         valid_in;
+  logic         chunk_in;
+  logic [255:0] data_in;
+  logic [7:0]   scale_in;
+  logic [15:0]  position_in;
+  logic         flag_in;
+  logic         first_in;
+  logic         last_in;
+  logic [31:0]  score_scale_in;
+
+  clock_gate input_gate (
+    .clk       (core_clk),
+    .enable    (key_valid),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      valid_in <= 1'b0;
+    end else begin
+      valid_in <= key_valid;
+    end
+  end
+
+  always_ff @(posedge input_clk) begin
+    chunk_in <= key_chunk;
+    data_in <= key_data;
+    scale_in <= key_scale;
+    position_in <= key_pos;
+    flag_in <= key_flag;
+    first_in <= key_first;
+    last_in <= key_last;
+  end
+
+  always_ff @(posedge core_clk) begin
+    score_scale_in <= score_scale;
+  end
+
+  // query row
+  // The swap is decoded at the pins so that the new row is active for the first chunk.
+  logic [511:0] row_elements;
+  logic [7:0]   row_scale_low;
+  logic [7:0]   row_scale_high;
+  logic [15:0]  row_position;
+  logic [15:0]  row_document_start;
+  logic         row_valid;
+
+  tile_row_store row (
+    .clk            (core_clk),
+    .scan_en        (scan_en),
+    .load_valid     (qload_valid),
+    .load_index     (qload_index),
+    .load_data      (qload_data),
+    .swap           (key_valid & ~key_chunk & key_first),
+    .elements       (row_elements),
+    .scale_low      (row_scale_low),
+    .scale_high     (row_scale_high),
+    .position       (row_position),
+    .document_start (row_document_start),
+    .row_valid      (row_valid)
+  );
+
+  // mask and scales of the chunk
+  logic [7:0] row_scale;
+  logic       visible;
+
+  assign row_scale = chunk_in ? row_scale_high : row_scale_low;
+  assign visible = row_valid & flag_in & (row_document_start <= position_in) & (position_in <= row_position);
+
+  // chunk control, from the input register to the chunk score
+  localparam int CHUNK_STAGES = 5;
+
+  logic       chunk_valid [CHUNK_STAGES];
+  logic       chunk_odd [CHUNK_STAGES];
+  logic       chunk_first [CHUNK_STAGES];
+  logic       chunk_last [CHUNK_STAGES];
+  logic       chunk_masked [CHUNK_STAGES];
+  logic       chunk_scale_nan [CHUNK_STAGES];
+  logic [8:0] chunk_scale_sum [CHUNK_STAGES];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      chunk_valid <= '{default: 1'b0};
+    end else begin
+      chunk_valid[0] <= valid_in;
+      for (int stage = 1; stage < CHUNK_STAGES; stage++) begin
+        chunk_valid[stage] <= chunk_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    chunk_odd[0] <= chunk_in;
+    chunk_first[0] <= first_in;
+    chunk_last[0] <= last_in;
+    chunk_masked[0] <= ~visible;
+    chunk_scale_nan[0] <= (row_scale == 8'hFF) | (scale_in == 8'hFF);
+    chunk_scale_sum[0] <= {1'b0, row_scale} + {1'b0, scale_in};
+    for (int stage = 1; stage < CHUNK_STAGES; stage++) begin
+      chunk_odd[stage] <= chunk_odd[stage-1];
+      chunk_first[stage] <= chunk_first[stage-1];
+      chunk_last[stage] <= chunk_last[stage-1];
+      chunk_masked[stage] <= chunk_masked[stage-1];
+      chunk_scale_nan[stage] <= chunk_scale_nan[stage-1];
+      chunk_scale_sum[stage] <= chunk_scale_sum[stage-1];
+    end
+  end
+
+  // chunk dot product and chunk score
+  logic [40:0] magnitude;
+  logic        negative;
+  logic        element_nan;
+  logic [31:0] chunk_score;
+
+  tile_dot dot (
+    .clk          (core_clk),
+    .scan_en      (scan_en),
+    .lane_load    (valid_in),
+    .tree_load    (chunk_valid[0]),
+    .row_elements (chunk_in ? row_elements[511:256] : row_elements[255:0]),
+    .key_elements (data_in),
+    .magnitude    (magnitude),
+    .negative     (negative),
+    .nan          (element_nan)
+  );
+
+  tile_chunk_round chunk_round (
+    .clk       (core_clk),
+    .magnitude (magnitude),
+    .negative  (negative),
+    .nan       (element_nan | chunk_scale_nan[2]),
+    .scale_sum (chunk_scale_sum[2]),
+    .score     (chunk_score)
+  );
+
+  // pair the chunks of a key
+  logic [31:0] held_score;
+  logic        key_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (chunk_valid[4] & ~chunk_odd[4]) begin
+      held_score <= chunk_score;
+    end
+  end
+
+  assign key_ready = chunk_valid[4] & chunk_odd[4];
+
+  // key score: chunk sum, then softmax scale
+  localparam int KEY_STAGES = 5;
+
+  logic        key_valid_pipe [KEY_STAGES];
+  logic        key_first_pipe [KEY_STAGES];
+  logic        key_last_pipe [KEY_STAGES];
+  logic        key_masked_pipe [KEY_STAGES];
+  logic [31:0] chunk_total;
+  logic [31:0] score;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      key_valid_pipe <= '{default: 1'b0};
+    end else begin
+      key_valid_pipe[0] <= key_ready;
+      for (int stage = 1; stage < KEY_STAGES; stage++) begin
+        key_valid_pipe[stage] <= key_valid_pipe[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    key_first_pipe[0] <= chunk_first[4];
+    key_last_pipe[0] <= chunk_last[4];
+    key_masked_pipe[0] <= chunk_masked[4];
+    for (int stage = 1; stage < KEY_STAGES; stage++) begin
+      key_first_pipe[stage] <= key_first_pipe[stage-1];
+      key_last_pipe[stage] <= key_last_pipe[stage-1];
+      key_masked_pipe[stage] <= key_masked_pipe[stage-1];
+    end
+  end
+
+  tile_fp_add combine (
+    .clk (core_clk),
+    .a   (held_score),
+    .b   (chunk_score),
+    .sum (chunk_total)
+  );
+
+  tile_fp_mul scale (
+    .clk     (core_clk),
+    .a       (chunk_total),
+    .b       (score_scale_in),
+    .product (score)
+  );
+
+  // running max and distance
+  logic        update_valid;
+  logic        update_visible;
+  logic        update_poison;
+  logic        update_rising;
+  logic        update_empty;
+  logic [31:0] row_max;
+  logic        row_nan;
+  logic [25:0] distance;
+  logic        distance_sticky;
+  logic        distance_saturated;
+
+  tile_softmax softmax (
+    .clk                (core_clk),
+    .rst_n              (rst_n),
+    .key_valid          (key_valid_pipe[4]),
+    .key_first          (key_first_pipe[4]),
+    .key_masked         (key_masked_pipe[4]),
+    .score              (score),
+    .update_valid       (update_valid),
+    .update_visible     (update_visible),
+    .update_poison      (update_poison),
+    .update_rising      (update_rising),
+    .update_empty       (update_empty),
+    .row_max            (row_max),
+    .row_nan            (row_nan),
+    .distance           (distance),
+    .distance_sticky    (distance_sticky),
+    .distance_saturated (distance_saturated)
+  );
+
+  // exp2, with the key's flags alongside
+  logic [15:0] power;
+  logic [1:0]  step_valid;
+  logic        step_first [3];
+  logic        step_last [3];
+  logic        step_visible [2];
+  logic        step_poison [2];
+  logic        step_rising [2];
+  logic        step_empty [2];
+  logic [31:0] step_max [3];
+  logic        step_nan [3];
+
+  tile_exp2 exp2 (
+    .clk       (core_clk),
+    .distance  (distance),
+    .sticky    (distance_sticky),
+    .saturated (distance_saturated),
+    .power     (power)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      step_valid <= 2'b00;
+    end else begin
+      step_valid <= {step_valid[0], update_valid};
+    end
+  end
+
+  logic first_delay [2];
+  logic last_delay [2];
+
+  always_ff @(posedge core_clk) begin
+    first_delay[0] <= key_first_pipe[4];
+    last_delay[0] <= key_last_pipe[4];
+    first_delay[1] <= first_delay[0];
+    last_delay[1] <= last_delay[0];
+    step_first[0] <= first_delay[1];
+    step_last[0] <= last_delay[1];
+    step_visible[0] <= update_visible;
+    step_poison[0] <= update_poison;
+    step_rising[0] <= update_rising;
+    step_empty[0] <= update_empty;
+    step_max[0] <= row_max;
+    step_nan[0] <= row_nan;
+    for (int stage = 1; stage < 2; stage++) begin
+      step_first[stage] <= step_first[stage-1];
+      step_last[stage] <= step_last[stage-1];
+      step_visible[stage] <= step_visible[stage-1];
+      step_poison[stage] <= step_poison[stage-1];
+      step_rising[stage] <= step_rising[stage-1];
+      step_empty[stage] <= step_empty[stage-1];
+      step_max[stage] <= step_max[stage-1];
+      step_nan[stage] <= step_nan[stage-1];
+    end
+    step_first[2] <= step_first[1];
+    step_last[2] <= step_last[1];
+    step_max[2] <= step_max[1];
+    step_nan[2] <= step_nan[1];
+  end
+
+  // P and rescale factor
+  logic [15:0] p_value;
+  logic [15:0] rescale;
+
+  always_comb begin
+    if (!step_visible[1]) begin
+      p_value = BF16_ZERO;
+      rescale = BF16_ONE;
+    end else if (step_poison[1]) begin
+      p_value = BF16_NAN;
+      rescale = BF16_NAN;
+    end else if (step_rising[1]) begin
+      p_value = BF16_ONE;
+      rescale = step_empty[1] ? BF16_ZERO : power;
+    end else begin
+      p_value = power;
+      rescale = BF16_ONE;
+    end
+  end
+
+  // running sum
+  logic [31:0] next_sum;
+  logic        stat_pending;
+
+  tile_sum sum (
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .key_valid   (step_valid[1]),
+    .key_first   (step_first[1]),
+    .key_visible (step_visible[1]),
+    .key_poison  (step_poison[1]),
+    .key_rising  (step_rising[1]),
+    .key_empty   (step_empty[1]),
+    .power       (power[14:0]),
+    .next_sum    (next_sum)
+  );
+
+  // output register: P beats, then statistics a cycle after a block's last key
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_stat <= 1'b0;
+      stat_pending <= 1'b0;
+    end else begin
+      out_valid <= step_valid[1];
+      stat_pending <= step_valid[1] & step_last[1];
+      out_stat <= stat_pending;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (stat_pending) begin
+      out_data <= step_nan[2] ? {FP32_NAN, FP32_NAN} : {next_sum, step_max[2]};
+    end else if (step_valid[1]) begin
+      out_data <= {32'd0, rescale, p_value};
+    end
+  end
+
+endmodule
