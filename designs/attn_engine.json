@@ -15,7 +15,7 @@
     "top": "attn_engine_tb",
     "files": ["tb/fp32_check.sv", "tb/attn_engine_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/top_*.hex"],
+    "data": ["tests/cases/top_*.hex", "tests/cases/fp32_vectors.hex"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=two_sequences", "+test=ring_snapshot", "+test=core_reset",
                  "+test=stat_backpressure", "+test=rising_scores", "+test=ring_reset", "+test=edge_lengths",

@@ -244,9 +244,11 @@ A key is two chunks on consecutive cycles, chunk 0 first. ``key_pos``, ``key_fla
 elements ``8w`` to ``8w+7`` of the row; word 8 holds [7:0] the scale of elements 0-31,
 [15:8] the scale of elements 32-63, [31:16] the row position, [47:32] the document start,
 [48] row valid, [63:49] zero. The shadow row becomes active with the chunk 0 that has
-``key_first`` set.
+``key_first`` set, so all nine words must be loaded at least one cycle before that
+chunk is on the pins.
 
-A P beat has P in ``out_data[15:0]`` and the rescale factor in ``out_data[31:16]``.
+A P beat has P in ``out_data[15:0]``, the rescale factor in ``out_data[31:16]`` and zero
+in ``out_data[63:32]``. Between beats ``out_data`` holds its last value.
 Statistics have ``m`` in ``out_data[31:0]`` and ``l`` in ``out_data[63:32]``. Every tile
 fed the same key stream emits its P beats on the same cycles. The tile's latency from
 capturing chunk 0 of a key to ``out_valid`` for it is given in the specification.

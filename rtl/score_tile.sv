@@ -144,30 +144,30 @@ module score_tile
   end
 
   // chunk dot product and chunk score
-  logic [40:0] magnitude;
-  logic        negative;
+  logic [41:0] total;
+  logic [40:0] total_minus_one;
   logic        element_nan;
   logic [31:0] chunk_score;
 
   tile_dot dot (
-    .clk          (core_clk),
-    .scan_en      (scan_en),
-    .lane_load    (valid_in),
-    .tree_load    (chunk_valid[0]),
-    .row_elements (chunk_in ? row_elements[511:256] : row_elements[255:0]),
-    .key_elements (data_in),
-    .magnitude    (magnitude),
-    .negative     (negative),
-    .nan          (element_nan)
+    .clk             (core_clk),
+    .scan_en         (scan_en),
+    .lane_load       (valid_in),
+    .tree_load       (chunk_valid[0]),
+    .row_elements    (chunk_in ? row_elements[511:256] : row_elements[255:0]),
+    .key_elements    (data_in),
+    .total           (total),
+    .total_minus_one (total_minus_one),
+    .nan             (element_nan)
   );
 
   tile_chunk_round chunk_round (
-    .clk       (core_clk),
-    .magnitude (magnitude),
-    .negative  (negative),
-    .nan       (element_nan | chunk_scale_nan[2]),
-    .scale_sum (chunk_scale_sum[2]),
-    .score     (chunk_score)
+    .clk             (core_clk),
+    .total           (total),
+    .total_minus_one (total_minus_one),
+    .nan             (element_nan | chunk_scale_nan[2]),
+    .scale_sum       (chunk_scale_sum[2]),
+    .score           (chunk_score)
   );
 
   // pair the chunks of a key
@@ -182,15 +182,15 @@ module score_tile
 
   assign key_ready = chunk_valid[4] & chunk_odd[4];
 
-  // key score: chunk sum, then softmax scale
-  localparam int KEY_STAGES = 5;
+  // key control, from the chunk sum to the P beat
+  // Stage 4 meets the score t at the running max, stage 8 holds P and the rescale
+  // factor, one cycle ahead of the output register.
+  localparam int KEY_STAGES = 9;
 
-  logic        key_valid_pipe [KEY_STAGES];
-  logic        key_first_pipe [KEY_STAGES];
-  logic        key_last_pipe [KEY_STAGES];
-  logic        key_masked_pipe [KEY_STAGES];
-  logic [31:0] chunk_total;
-  logic [31:0] score;
+  logic key_valid_pipe [KEY_STAGES];
+  logic key_first_pipe [KEY_STAGES];
+  logic key_last_pipe [KEY_STAGES];
+  logic key_masked_pipe [5];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -210,9 +210,15 @@ module score_tile
     for (int stage = 1; stage < KEY_STAGES; stage++) begin
       key_first_pipe[stage] <= key_first_pipe[stage-1];
       key_last_pipe[stage] <= key_last_pipe[stage-1];
+    end
+    for (int stage = 1; stage < 5; stage++) begin
       key_masked_pipe[stage] <= key_masked_pipe[stage-1];
     end
   end
+
+  // key score: chunk sum, then softmax scale
+  logic [31:0] chunk_total;
+  logic [31:0] score;
 
   tile_fp_add combine (
     .clk (core_clk),
@@ -229,7 +235,6 @@ module score_tile
   );
 
   // running max and distance
-  logic        update_valid;
   logic        update_visible;
   logic        update_poison;
   logic        update_rising;
@@ -247,7 +252,6 @@ module score_tile
     .key_first          (key_first_pipe[4]),
     .key_masked         (key_masked_pipe[4]),
     .score              (score),
-    .update_valid       (update_valid),
     .update_visible     (update_visible),
     .update_poison      (update_poison),
     .update_rising      (update_rising),
@@ -259,17 +263,14 @@ module score_tile
     .distance_saturated (distance_saturated)
   );
 
-  // exp2, with the key's flags alongside
+  // exp2, with the outcome of the key alongside
   logic [15:0] power;
-  logic [1:0]  step_valid;
-  logic        step_first [3];
-  logic        step_last [3];
-  logic        step_visible [2];
-  logic        step_poison [2];
-  logic        step_rising [2];
-  logic        step_empty [2];
-  logic [31:0] step_max [3];
-  logic        step_nan [3];
+  logic        visible_step [2];
+  logic        poison_step [2];
+  logic        rising_step [2];
+  logic        empty_step [2];
+  logic [31:0] max_step [3];
+  logic        nan_step [3];
 
   tile_exp2 exp2 (
     .clk       (core_clk),
@@ -280,43 +281,20 @@ module score_tile
   );
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      step_valid <= 2'b00;
-    end else begin
-      step_valid <= {step_valid[0], update_valid};
-    end
-  end
-
-  logic first_delay [2];
-  logic last_delay [2];
-
-  always_ff @(posedge core_clk) begin
-    first_delay[0] <= key_first_pipe[4];
-    last_delay[0] <= key_last_pipe[4];
-    first_delay[1] <= first_delay[0];
-    last_delay[1] <= last_delay[0];
-    step_first[0] <= first_delay[1];
-    step_last[0] <= last_delay[1];
-    step_visible[0] <= update_visible;
-    step_poison[0] <= update_poison;
-    step_rising[0] <= update_rising;
-    step_empty[0] <= update_empty;
-    step_max[0] <= row_max;
-    step_nan[0] <= row_nan;
-    for (int stage = 1; stage < 2; stage++) begin
-      step_first[stage] <= step_first[stage-1];
-      step_last[stage] <= step_last[stage-1];
-      step_visible[stage] <= step_visible[stage-1];
-      step_poison[stage] <= step_poison[stage-1];
-      step_rising[stage] <= step_rising[stage-1];
-      step_empty[stage] <= step_empty[stage-1];
-      step_max[stage] <= step_max[stage-1];
-      step_nan[stage] <= step_nan[stage-1];
-    end
-    step_first[2] <= step_first[1];
-    step_last[2] <= step_last[1];
-    step_max[2] <= step_max[1];
-    step_nan[2] <= step_nan[1];
+    visible_step[0] <= update_visible;
+    poison_step[0] <= update_poison;
+    rising_step[0] <= update_rising;
+    empty_step[0] <= update_empty;
+    max_step[0] <= row_max;
+    nan_step[0] <= row_nan;
+    visible_step[1] <= visible_step[0];
+    poison_step[1] <= poison_step[0];
+    rising_step[1] <= rising_step[0];
+    empty_step[1] <= empty_step[0];
+    max_step[1] <= max_step[0];
+    nan_step[1] <= nan_step[0];
+    max_step[2] <= max_step[1];
+    nan_step[2] <= nan_step[1];
   end
 
   // P and rescale factor
@@ -324,15 +302,15 @@ module score_tile
   logic [15:0] rescale;
 
   always_comb begin
-    if (!step_visible[1]) begin
+    if (!visible_step[1]) begin
       p_value = BF16_ZERO;
       rescale = BF16_ONE;
-    end else if (step_poison[1]) begin
+    end else if (poison_step[1]) begin
       p_value = BF16_NAN;
       rescale = BF16_NAN;
-    end else if (step_rising[1]) begin
+    end else if (rising_step[1]) begin
       p_value = BF16_ONE;
-      rescale = step_empty[1] ? BF16_ZERO : power;
+      rescale = empty_step[1] ? BF16_ZERO : power;
     end else begin
       p_value = power;
       rescale = BF16_ONE;
@@ -346,12 +324,12 @@ module score_tile
   tile_sum sum (
     .clk         (core_clk),
     .rst_n       (rst_n),
-    .key_valid   (step_valid[1]),
-    .key_first   (step_first[1]),
-    .key_visible (step_visible[1]),
-    .key_poison  (step_poison[1]),
-    .key_rising  (step_rising[1]),
-    .key_empty   (step_empty[1]),
+    .key_valid   (key_valid_pipe[8]),
+    .key_first   (key_first_pipe[8]),
+    .key_visible (visible_step[1]),
+    .key_poison  (poison_step[1]),
+    .key_rising  (rising_step[1]),
+    .key_empty   (empty_step[1]),
     .power       (power[14:0]),
     .next_sum    (next_sum)
   );
@@ -363,16 +341,16 @@ module score_tile
       out_stat <= 1'b0;
       stat_pending <= 1'b0;
     end else begin
-      out_valid <= step_valid[1];
-      stat_pending <= step_valid[1] & step_last[1];
+      out_valid <= key_valid_pipe[8];
+      stat_pending <= key_valid_pipe[8] & key_last_pipe[8];
       out_stat <= stat_pending;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (stat_pending) begin
-      out_data <= step_nan[2] ? {FP32_NAN, FP32_NAN} : {next_sum, step_max[2]};
-    end else if (step_valid[1]) begin
+      out_data <= nan_step[2] ? {FP32_NAN, FP32_NAN} : {next_sum, max_step[2]};
+    end else if (key_valid_pipe[8]) begin
       out_data <= {32'd0, rescale, p_value};
     end
   end

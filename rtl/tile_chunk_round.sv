@@ -1,17 +1,23 @@
 // Chunk score: the exact sum rounded to FP32 and scaled by both E8M0 exponents.
-// The first stage counts leading zeros and normalizes, the second rounds to nearest
-// even at 24 bits and applies the scale, with overflow to infinity and flush to zero.
+// The first stage takes the magnitude of the sum (from S, or from S - 1 when S is
+// negative), counts leading zeros and normalizes. The second rounds to nearest even at
+// 24 bits and applies the scale, with overflow to infinity and flush to zero.
 module tile_chunk_round (
   input  logic        clk,
-  input  logic [40:0] magnitude,
-  input  logic        negative,
+  input  logic [41:0] total,
+  input  logic [40:0] total_minus_one,
   input  logic        nan,
   input  logic [8:0]  scale_sum,
   output logic [31:0] score
 );
 
-  // leading zeros
-  logic [5:0] zeros;
+  // magnitude and leading zeros
+  logic        negative;
+  logic [40:0] magnitude;
+  logic [5:0]  zeros;
+
+  assign negative = total[41];
+  assign magnitude = negative ? ~total_minus_one : total[40:0];
 
   always_comb begin
     zeros = 6'd41;

@@ -1,7 +1,8 @@
 // Exact dot product of one 32-element chunk, three pipeline stages.
-// Each lane forms a signed significand product and its shift. The shifted products
-// are summed exactly in a carry-save tree, and two carry-propagate adders give S and
-// S - 1 so that the magnitude of S comes out without a second pass.
+// Each lane forms a significand product, its sign and its shift. A negative product
+// enters the carry-save tree inverted, and the count of negative lanes adds the missing
+// ones. Two carry-propagate adders then give S and S - 1, from which the magnitude of
+// S follows without a second addition.
 module tile_dot
   import attn_pkg::*;
 (
@@ -11,24 +12,28 @@ module tile_dot
   input  logic                  tree_load,
   input  logic [CHUNK_BITS-1:0] row_elements,
   input  logic [CHUNK_BITS-1:0] key_elements,
-  output logic [40:0]           magnitude,
-  output logic                  negative,
+  output logic [41:0]           total,
+  output logic [40:0]           total_minus_one,
   output logic                  nan
 );
 
   localparam int TERM_BITS = 37;
   localparam int SUM_BITS = 42;
 
-  logic       lane_clk;
-  logic       tree_clk;
-  logic [8:0] lane_product [LANES];
-  logic [4:0] lane_shift [LANES];
+  logic             lane_clk;
+  logic             tree_clk;
+  logic [7:0]       lane_product [LANES];
+  logic [LANES-1:0] lane_negative;
+  logic [4:0]       lane_shift [LANES];
   logic [LANES-1:0] lane_nan;
+  logic [5:0]       negative_count;
 
-  // products
-  logic [8:0] product_q [LANES];
-  logic [4:0] shift_q [LANES];
-  logic       nan_q;
+  // products, shifted by the low two bits of their shift and inverted when negative
+  logic [10:0]      product_q [LANES];
+  logic [LANES-1:0] negative_q;
+  logic [2:0]       shift_q [LANES];
+  logic [5:0]       negative_count_q;
+  logic             nan_q;
 
   clock_gate lane_gate (
     .clk       (clk),
@@ -42,30 +47,57 @@ module tile_dot
       .row_element (row_elements[8*lane +: 8]),
       .key_element (key_elements[8*lane +: 8]),
       .product     (lane_product[lane]),
+      .negative    (lane_negative[lane]),
       .shift       (lane_shift[lane]),
       .nan         (lane_nan[lane])
     );
   end
 
+  // count of negative lanes
+  logic [5:0] negative_bits [LANES];
+  logic [5:0] negative_pair [2];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_negative
+    assign negative_bits[lane] = {5'd0, lane_negative[lane]};
+  end
+
+  tile_csa_tree #(
+    .WIDTH (6),
+    .ROWS  (LANES),
+    .STOP  (2)
+  ) count (
+    .rows_in  (negative_bits),
+    .rows_out (negative_pair)
+  );
+
+  assign negative_count = negative_pair[0] + negative_pair[1];
+
   always_ff @(posedge lane_clk) begin
-    product_q <= lane_product;
-    shift_q <= lane_shift;
+    for (int lane = 0; lane < LANES; lane++) begin
+      product_q[lane] <= ({3'd0, lane_product[lane]} << lane_shift[lane][1:0]) ^ {11{lane_negative[lane]}};
+      shift_q[lane] <= lane_shift[lane][4:2];
+    end
+    negative_q <= lane_negative;
+    negative_count_q <= negative_count;
     nan_q <= |lane_nan;
   end
 
   // align into one field
-  // Bit 36 of every term is inverted, which turns each 37-bit two's complement term
-  // into an unsigned one. The 32 inversions add 2^41 (mod 2^42), undone at the adders.
-  logic [SUM_BITS-1:0] terms [LANES];
+  // A negative lane shifts in ones, giving ~(p << k) = -(p << k) - 1 as a 37-bit term. Bit 36 of
+  // every term is inverted, which makes it unsigned and adds 2^41 (mod 2^42) over the
+  // 32 lanes, undone at the adders.
+  logic [SUM_BITS-1:0] terms [LANES + 1];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_align
     logic [TERM_BITS-1:0] extended;
     logic [TERM_BITS-1:0] shifted;
 
-    assign extended = {{(TERM_BITS - 9){product_q[lane][8]}}, product_q[lane]};
-    assign shifted = extended << shift_q[lane];
+    assign extended = {{(TERM_BITS - 11){negative_q[lane]}}, product_q[lane]};
+    assign shifted = TERM_BITS'({extended, {28{negative_q[lane]}}} << {shift_q[lane], 2'b00} >> 28);
     assign terms[lane] = {5'd0, ~shifted[TERM_BITS-1], shifted[TERM_BITS-2:0]};
   end
+
+  assign terms[LANES] = {36'd0, negative_count_q};
 
   // carry-save tree, first part
   logic [SUM_BITS-1:0] partial [3];
@@ -74,7 +106,7 @@ module tile_dot
 
   tile_csa_tree #(
     .WIDTH (SUM_BITS),
-    .ROWS  (LANES),
+    .ROWS  (LANES + 1),
     .STOP  (3)
   ) tree_upper (
     .rows_in  (terms),
@@ -93,12 +125,8 @@ module tile_dot
     nan_tree_q <= nan_q;
   end
 
-  // carry-save tree, second part
+  // carry-save tree, last level
   logic [SUM_BITS-1:0] pair [2];
-  logic [SUM_BITS-1:0] minus_one_sum;
-  logic [SUM_BITS-1:0] minus_one_carry;
-  logic [SUM_BITS-1:0] sum;
-  logic [40:0]         sum_minus_one;
 
   tile_csa_tree #(
     .WIDTH (SUM_BITS),
@@ -109,15 +137,20 @@ module tile_dot
     .rows_out (pair)
   );
 
-  // S and S - 1, then the magnitude of S
+  logic [SUM_BITS-1:0] minus_one_sum;
+  logic [SUM_BITS-1:0] minus_one_carry;
+  logic [SUM_BITS-1:0] sum;
+  logic [40:0]         sum_minus_one;
+
+  // S, and S - 1 through a 3:2 level with a row of ones
   assign minus_one_sum = ~(pair[0] ^ pair[1]);
   assign minus_one_carry = {(pair[0][SUM_BITS-2:0] | pair[1][SUM_BITS-2:0]), 1'b0};
   assign sum = (pair[0] + pair[1]) ^ {1'b1, {(SUM_BITS - 1){1'b0}}};
   assign sum_minus_one = 41'(minus_one_sum + minus_one_carry);
 
   always_ff @(posedge clk) begin
-    negative <= sum[SUM_BITS-1];
-    magnitude <= sum[SUM_BITS-1] ? ~sum_minus_one : sum[40:0];
+    total <= sum;
+    total_minus_one <= sum_minus_one;
     nan <= nan_tree_q;
   end
 

@@ -121,6 +121,7 @@ module tile_fp_add (
   // A result that moved by at most one place rounds. One that lost two or more leading
   // bits comes from operands at most one place apart, so it is exact and only shifts.
   logic [23:0]        far_kept;
+  logic [24:0]        far_next;
   logic               guard;
   logic               sticky;
   logic               round_up;
@@ -131,20 +132,32 @@ module tile_fp_add (
   logic signed [9:0]  exponent_up;
   logic               exact_zero;
 
+  // The three increments start at the register, ahead of the rounding decision.
+  logic [24:0] next_wide;
+  logic [24:0] next_middle;
+  logic [24:0] next_narrow;
+
+  assign next_wide = {1'b0, total_q[27:4]} + 25'd1;
+  assign next_middle = {1'b0, total_q[26:3]} + 25'd1;
+  assign next_narrow = {1'b0, total_q[25:2]} + 25'd1;
+
   always_comb begin
     case (zeros_q[1:0])
       2'd0: begin
         far_kept = total_q[27:4];
+        far_next = next_wide;
         guard = total_q[3];
         sticky = |total_q[2:0];
       end
       2'd1: begin
         far_kept = total_q[26:3];
+        far_next = next_middle;
         guard = total_q[2];
         sticky = |total_q[1:0];
       end
       default: begin
         far_kept = total_q[25:2];
+        far_next = next_narrow;
         guard = total_q[1];
         sticky = total_q[0];
       end
@@ -153,7 +166,7 @@ module tile_fp_add (
 
   assign near = (zeros_q > 5'd2);
   assign round_up = guard & (sticky | far_kept[0]);
-  assign rounded = {1'b0, far_kept} + 25'(round_up);
+  assign rounded = round_up ? far_next : {1'b0, far_kept};
   assign near_shifted = total_q << zeros_q;
   assign exact_zero = (total_q == 28'd0);
 

@@ -1,8 +1,9 @@
-// One multiply lane: E4M3 times E4M3 as a signed significand product and its shift
+// One multiply lane: E4M3 times E4M3 as a significand product, its sign and its shift
 module tile_lane (
   input  logic [7:0] row_element,
   input  logic [7:0] key_element,
-  output logic [8:0] product,
+  output logic [7:0] product,
+  output logic       negative,
   output logic [4:0] shift,
   output logic       nan
 );
@@ -11,8 +12,6 @@ module tile_lane (
   logic [3:0] key_significand;
   logic [3:0] row_exponent;
   logic [3:0] key_exponent;
-  logic [7:0] magnitude;
-  logic       negative;
 
   // decode
   assign row_significand = {row_element[6:3] != 4'd0, row_element[2:0]};
@@ -22,9 +21,8 @@ module tile_lane (
   assign nan = (row_element[6:0] == 7'h7F) || (key_element[6:0] == 7'h7F);
 
   // significand product, sign and exponent sum
-  assign magnitude = row_significand * key_significand;
+  assign product = row_significand * key_significand;
   assign negative = row_element[7] ^ key_element[7];
-  assign product = negative ? -{1'b0, magnitude} : {1'b0, magnitude};
   assign shift = {1'b0, row_exponent} + {1'b0, key_exponent} - 5'd2;
 
 endmodule

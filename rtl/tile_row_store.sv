@@ -2,18 +2,18 @@
 module tile_row_store
   import attn_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      scan_en,
-  input  logic                      load_valid,
-  input  logic [3:0]                load_index,
-  input  logic [63:0]               load_data,
-  input  logic                      swap,
+  input  logic                       clk,
+  input  logic                       scan_en,
+  input  logic                       load_valid,
+  input  logic [3:0]                 load_index,
+  input  logic [63:0]                load_data,
+  input  logic                       swap,
   output logic [HEAD_ELEMENTS*8-1:0] elements,
-  output logic [7:0]                scale_low,
-  output logic [7:0]                scale_high,
-  output logic [15:0]               position,
-  output logic [15:0]               document_start,
-  output logic                      row_valid
+  output logic [7:0]                 scale_low,
+  output logic [7:0]                 scale_high,
+  output logic [15:0]                position,
+  output logic [15:0]                document_start,
+  output logic                       row_valid
 );
 
   // shadow row, written a word at a time straight from the query bus

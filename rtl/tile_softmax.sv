@@ -4,14 +4,15 @@
 // rescale factor is exactly 1.0. The distance is formed in a fixed-point field with 18
 // fraction bits, from |t| and |m| below 256 directly and from the two significands
 // above that, where a distance below 256 needs exponents at most one apart.
-module tile_softmax (
+module tile_softmax
+  import attn_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        key_valid,
   input  logic        key_first,
   input  logic        key_masked,
   input  logic [31:0] score,
-  output logic        update_valid,
   output logic        update_visible,
   output logic        update_poison,
   output logic        update_rising,
@@ -159,23 +160,12 @@ module tile_softmax (
   logic        high_reachable_q;
   logic [7:0]  high_exponent_q;
 
-  logic        valid_q;
   logic        visible_q;
   logic        poison_q;
   logic        rising_q;
   logic        empty_q;
   logic [31:0] max_q;
   logic        nan_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_q <= 1'b0;
-      update_valid <= 1'b0;
-    end else begin
-      valid_q <= key_valid;
-      update_valid <= valid_q;
-    end
-  end
 
   always_ff @(posedge clk) begin
     visible_q <= visible;
@@ -185,7 +175,7 @@ module tile_softmax (
     if (rising) begin
       max_q <= score;
     end else if (empty) begin
-      max_q <= 32'hFF800000;
+      max_q <= FP32_MINUS_INFINITY;
     end else begin
       max_q <= state_max;
     end

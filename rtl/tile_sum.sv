@@ -135,8 +135,9 @@ module tile_sum (
   assign high_sticky = high_product ? (|product_q[6:0]) : (|product_q[5:0]);
   assign high_round = high_guard & (high_sticky | high_field[0]);
   assign high_half_round = high_round ? (high_field[0] | high_field[1]) : (high_field[0] & high_field[1]);
-  assign high_once = high_field + high_one + 25'(high_round);
-  assign high_twice = {1'b0, high_field[24:1]} + {1'b0, high_one[24:1]} + 25'(high_half_round);
+  // Each sum takes its rounding bit as a carry in below bit 0, so it stays one adder.
+  assign high_once = 25'(({high_field, high_round} + {high_one, high_round}) >> 1);
+  assign high_twice = 25'(({1'b0, high_field[24:1], high_half_round} + {1'b0, high_one[24:1], high_half_round}) >> 1);
 
   logic [7:0] high_base [4];
 
@@ -162,7 +163,7 @@ module tile_sum (
   // second rounding goes up when the first leaves more than half a unit, and to even
   // when it leaves exactly half.
   logic [24:0] low_shifted;
-  logic [23:0] low_ceiling;
+  logic [23:0] low_next;
   logic [31:0] middle;
   logic        unit_guard;
   logic        unit_odd;
@@ -176,7 +177,6 @@ module tile_sum (
   logic [24:0] low_total;
 
   assign low_shifted = 25'({1'b0, product_q} >> (unit_q - 6'd1));
-  assign low_ceiling = low_shifted[24:1] + 24'd1;
   assign unit_guard = low_shifted[0];
   assign unit_odd = low_shifted[1];
   assign middle = below_half_q & (high_product ? 32'hFFFFFF00 : 32'hFFFFFF80);
@@ -187,7 +187,8 @@ module tile_sum (
   assign grid_round = grid_guard & (grid_sticky | (high_product ? product_q[8] : product_q[7]));
   assign unit_round = (unit_guard & (middle_any | grid_round | unit_odd))
                     | (~unit_guard & middle_all & grid_round & unit_odd);
-  assign low_chosen = unit_round ? low_ceiling : low_shifted[24:1];
+  assign low_next = low_shifted[24:1] + 24'd1;
+  assign low_chosen = unit_round ? low_next : low_shifted[24:1];
   assign low_total = low_chosen[23] ? 25'h1000000 : {2'b01, low_chosen[22:0]};
 
   // l + P
@@ -201,6 +202,7 @@ module tile_sum (
   logic [23:0] add_significand;
   logic [7:0]  add_exponent;
 
+  // The sum plus one is written as a subtraction of the complement, which is one adder.
   assign add_floor = {1'b0, state_significand} + {1'b0, aligned_q[31:8]};
   assign add_ceiling = {1'b0, state_significand} - {1'b1, ~aligned_q[31:8]};
   assign add_guard = aligned_q[7];

@@ -19,3 +19,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis; the RTL declares the ports and ties scan_out low"
+
+# tile port budgets: one cycle from the top's column registers to the tile input
+# register, and one from the tile output register to the top's east port register
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

@@ -52,6 +52,9 @@ module attn_engine_tb;
   // steadiness is not judged from a ring reset until this many core cycles after it.
   localparam int RING_RESET_SHADOW = 40;
 
+  localparam int BEAT_WAIT = 2;
+  localparam int TABLE_WAIT = 15;
+
   localparam int STALL_LIMIT = 20000;
   localparam real RING_PERIOD = 4.012;
 
@@ -191,7 +194,7 @@ module attn_engine_tb;
   logic [31:0] ring_random = 32'h2468_ACE1;
   logic [31:0] script_random = 32'h1357_9BDF;
 
-  // failure
+  // cycle count and failure
   longint core_cycle = 0;
   bit failed = 1'b0;
 
@@ -287,6 +290,7 @@ module attn_engine_tb;
   int serve_beats;
   int serve_beat;
   int tready_low = 0;
+  bit after_table = 1'b0;
   bit trigger_armed = 1'b0;
   bit trigger_hit = 1'b0;
   int trigger_kind;
@@ -455,6 +459,7 @@ module attn_engine_tb;
     fetch_time.delete();
     serving = 1'b0;
     tready_low = 0;
+    after_table = 1'b0;
   endtask
 
   task automatic drive_fetcher();
@@ -736,16 +741,18 @@ module attn_engine_tb;
       request_kind_held = fill_req_kind;
       request_index_held = fill_req_index;
 
-      // Fill stream: a key beat never waits more than two cycles. Table and query beats
-      // have no stated bound (a table beat fills 16 entries of one 256x32 SRAM).
-      if (fill_tvalid && !fill_tready && serve_kind == KIND_KEY) begin
+      // fill stream: waits of at most two cycles, or 15 for a table beat and the beat after it
+      if (fill_tvalid && !fill_tready) begin
         tready_low++;
-        if (tready_low > 2) begin
-          fail($sformatf("fill_tready low for more than two cycles under beat %0d of key block %0d", serve_beat,
-                         serve_index));
+        if (tready_low > ((serve_kind == KIND_TABLE || after_table) ? TABLE_WAIT : BEAT_WAIT)) begin
+          fail($sformatf("fill_tready low for %0d cycles under beat %0d of a kind %0d record, index %0d", tready_low,
+                         serve_beat, serve_kind, serve_index));
         end
       end else begin
         tready_low = 0;
+      end
+      if (fill_tvalid && fill_tready) begin
+        after_table = serve_kind == KIND_TABLE;
       end
 
       // P port
