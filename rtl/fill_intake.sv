@@ -119,16 +119,22 @@ module fill_intake (
     end
   end
 
+  // The gate also opens in reset, so kind and index are known before the first request.
   clock_gate request_gate (
     .clk       (clk),
-    .enable    (queue_push),
+    .enable    (queue_push || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    req_kind_q <= request_kind;
-    req_index_q <= request_index;
+    if (!rst_n) begin
+      req_kind_q <= 2'd0;
+      req_index_q <= 16'd0;
+    end else begin
+      req_kind_q <= request_kind;
+      req_index_q <= request_index;
+    end
   end
 
   assign fill_req_valid = req_valid_q && rst_n;

@@ -1,0 +1,82 @@
+# Project simulation checks: latency, four-state reset and scan flush, each with a selftest on a bad input
+
+CHECKS_BUILD ?= $(CURDIR)/build/checks
+
+# Latency section of the specification: key-buffer read to P at the port
+LATENCY_LIMIT := 22
+
+SCAN_FLUSH_TILE_DB ?= $(CURDIR)/build/score_tile/results/asap7/score_tile/base/3_place.odb
+SCAN_FLUSH_TOP_DB ?= $(CURDIR)/build/attn_engine/results/asap7/attn_engine/base/3_place.odb
+
+# stage of tile chain 0 whose scan input the selftest cuts
+SCAN_FLUSH_CUT := 0:100
+
+.PHONY: checks-sim checks-selftest latency latency-selftest reset-sim reset-sim-selftest
+.PHONY: scan-flush scan-flush-tile scan-flush-top scan-flush-selftest
+
+checks-sim: latency reset-sim scan-flush
+
+checks-selftest: latency-selftest reset-sim-selftest scan-flush-selftest
+
+latency:
+	scripts/latency/run_latency.sh rtl $(CHECKS_BUILD)/latency $(LATENCY_LIMIT)
+
+# three extra P stages must take the latency over the limit
+latency-selftest:
+	@rm -rf $(CHECKS_BUILD)/latency-selftest && mkdir -p $(CHECKS_BUILD)/latency-selftest
+	@cp -r rtl $(CHECKS_BUILD)/latency-selftest/rtl
+	@patch -s -p1 -d $(CHECKS_BUILD)/latency-selftest < tests/cases/checks_latency_bad.patch || \
+	  { echo "latency-selftest FAIL: tests/cases/checks_latency_bad.patch does not apply"; exit 1; }
+	@status=0; scripts/latency/run_latency.sh $(CHECKS_BUILD)/latency-selftest/rtl \
+	  $(CHECKS_BUILD)/latency-selftest $(LATENCY_LIMIT) > $(CHECKS_BUILD)/latency-selftest/check.log 2>&1 || status=$$?; \
+	  cat $(CHECKS_BUILD)/latency-selftest/check.log; \
+	  if [ $$status -ne 0 ] && grep -q '^latency FAIL: latency_cycles [0-9]* over the limit' $(CHECKS_BUILD)/latency-selftest/check.log; then \
+	    echo "latency-selftest PASS: the check rejected the RTL with three extra P stages"; \
+	  else \
+	    echo "latency-selftest FAIL: the check did not reject the RTL with three extra P stages"; exit 1; \
+	  fi
+
+reset-sim:
+	scripts/reset_sim/run_reset_sim.sh rtl $(CHECKS_BUILD)/reset-sim
+
+# the statistics FIFO without its reset must leave stat_valid unknown
+reset-sim-selftest:
+	@rm -rf $(CHECKS_BUILD)/reset-sim-selftest && mkdir -p $(CHECKS_BUILD)/reset-sim-selftest
+	@cp -r rtl $(CHECKS_BUILD)/reset-sim-selftest/rtl
+	@patch -s -p1 -d $(CHECKS_BUILD)/reset-sim-selftest < tests/cases/checks_reset_bad.patch || \
+	  { echo "reset-sim-selftest FAIL: tests/cases/checks_reset_bad.patch does not apply"; exit 1; }
+	@status=0; scripts/reset_sim/run_reset_sim.sh $(CHECKS_BUILD)/reset-sim-selftest/rtl \
+	  $(CHECKS_BUILD)/reset-sim-selftest > $(CHECKS_BUILD)/reset-sim-selftest/check.log 2>&1 || status=$$?; \
+	  cat $(CHECKS_BUILD)/reset-sim-selftest/check.log; \
+	  if [ $$status -ne 0 ] && grep -q '^reset-sim: stat_valid unknown' $(CHECKS_BUILD)/reset-sim-selftest/check.log; then \
+	    echo "reset-sim-selftest PASS: the check found stat_valid unknown with the FIFO flags unreset"; \
+	  else \
+	    echo "reset-sim-selftest FAIL: the check did not find stat_valid unknown with the FIFO flags unreset"; exit 1; \
+	  fi
+
+scan-flush: scan-flush-tile scan-flush-top
+
+scan-flush-tile:
+	@test -f $(SCAN_FLUSH_TILE_DB) || \
+	  { echo "scan-flush FAIL: score_tile: not checked, no placed tile database (make tile-place)"; exit 1; }
+	scripts/scan_flush/run_scan_flush.sh score_tile $(SCAN_FLUSH_TILE_DB) $(CHECKS_BUILD)/scan-flush-tile
+
+scan-flush-top:
+	@test -f $(SCAN_FLUSH_TOP_DB) || \
+	  { echo "scan-flush FAIL: attn_engine: the top is not checked yet, no placed top database (make top-place)"; exit 1; }
+	scripts/scan_flush/run_scan_flush.sh attn_engine $(SCAN_FLUSH_TOP_DB) $(CHECKS_BUILD)/scan-flush-top
+
+# With one scan input of chain 0 cut, chain 0 must fail and chain 1 still pass.
+scan-flush-selftest:
+	@test -f $(SCAN_FLUSH_TILE_DB) || \
+	  { echo "scan-flush-selftest FAIL: no placed tile database (make tile-place)"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/scan-flush-selftest
+	@status=0; scripts/scan_flush/run_scan_flush.sh score_tile $(SCAN_FLUSH_TILE_DB) \
+	  $(CHECKS_BUILD)/scan-flush-selftest $(SCAN_FLUSH_CUT) > $(CHECKS_BUILD)/scan-flush-selftest/check.log 2>&1 || status=$$?; \
+	  cat $(CHECKS_BUILD)/scan-flush-selftest/check.log; \
+	  if [ $$status -ne 0 ] && grep -q '^scan-flush: score_tile: chain 0 failed' $(CHECKS_BUILD)/scan-flush-selftest/check.log \
+	    && grep -q '^scan-flush: score_tile: chain 1 passed' $(CHECKS_BUILD)/scan-flush-selftest/check.log; then \
+	    echo "scan-flush-selftest PASS: the check rejected tile chain 0 with its scan input cut at stage $(lastword $(subst :, ,$(SCAN_FLUSH_CUT)))"; \
+	  else \
+	    echo "scan-flush-selftest FAIL: the check did not reject tile chain 0 with one scan input cut"; exit 1; \
+	  fi
