@@ -31,6 +31,7 @@ bench-top:
 bench: bench-tile bench-top
 
 -include flow/score_tile.mk
+-include flow/score_tile_backend.mk
 -include flow/attn_engine.mk
 -include scripts/checks.mk
 
