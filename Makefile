@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 
 LEVELS := score_tile attn_engine
 
-.PHONY: all test model-test bench bench-tile bench-top early ci-flow signoff help
+.PHONY: all test model-test bench bench-tile bench-top function-tile function-top early early-tile early-top ci-tile-flow ci-checks signoff help
 all: test
 
 help:
@@ -21,18 +21,65 @@ help:
 model-test:
 	$(PYTHON) -m pytest -q model
 
-# bench and design rules at both levels
+# lock, design, bench and mutants at both levels
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+
+function-tile:
+	$(SIGNOFF) run signoff/score_tile.toml --only $(FUNCTION_CHECKS) --out build/signoff/function-tile
+
+function-top:
+	$(SIGNOFF) run signoff/attn_engine.toml --only $(FUNCTION_CHECKS) --out build/signoff/function-top
+
 bench-tile:
-	$(SIGNOFF) run signoff/score_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/score_tile.toml --only lock,design,bench --out build/signoff/bench-tile
 
 bench-top:
-	$(SIGNOFF) run signoff/attn_engine.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/attn_engine.toml --only lock,design,bench --out build/signoff/bench-top
 
 bench: bench-tile bench-top
+
+# constraints and taps of each level before routing
+early-tile: tile-place
+	$(SIGNOFF) run signoff/score_tile.toml --early build/score_tile/results/asap7/score_tile/base/3_place.odb \
+	  --out build/signoff/early-tile
+
+early-top: tile-place
+	$(MAKE) --no-print-directory tile-abstract top-synth
+	$(SIGNOFF) run signoff/attn_engine.toml --early build/attn_engine/results/asap7/attn_engine/base/1_2_yosys.v \
+	  --out build/signoff/early-top
+
+early: early-tile early-top
+
+# the tile flow through placement with its floorplan and scan checks
+ci-tile-flow: tile-place
+	$(MAKE) --no-print-directory tile-utilization tile-check-floorplan check-floorplan-selftest
+
+ci-checks: tile-place
+	$(MAKE) --no-print-directory latency latency-selftest reset-sim reset-sim-selftest scan-flush-tile scan-flush-selftest
 
 -include flow/score_tile.mk
 -include flow/score_tile_backend.mk
 -include flow/attn_engine.mk
 -include scripts/checks.mk
 
-test: model-test bench
+# The function checks run beside the tile flow; everything after the tile's
+# placement waits for it.
+test: model-test
+	$(MAKE) --no-print-directory -j 3 function-tile function-top ci-tile-flow
+	$(MAKE) --no-print-directory ci-checks early
+
+# layout pictures for runs/img, reduced to eight colours to stay small
+CONVERT ?= /usr/bin/convert
+PICTURE_DBS := score_tile_place:build/score_tile/results/asap7/score_tile/base/3_place.odb \
+  attn_engine_place:build/attn_engine/results/asap7/attn_engine/base/3_place.odb
+
+.PHONY: pictures
+pictures:
+	mkdir -p build/img runs/img
+	for entry in $(PICTURE_DBS); do \
+	  name=$${entry%%:*}; db=$${entry#*:}; \
+	  test -f $$db || { echo "pictures: $$db is missing"; exit 1; }; \
+	  LAYOUT_DB=$$db LAYOUT_PNG=$(CURDIR)/build/img/$$name.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads 1 scripts/layout_png.tcl > build/img/$$name.log 2>&1; \
+	  $(CONVERT) build/img/$$name.png -colors 8 PNG8:runs/img/$$name.png; \
+	done

@@ -1,0 +1,12 @@
+# PNG of a database for the run records
+# usage: LAYOUT_DB=x.odb LAYOUT_PNG=/abs/y.png openroad -exit scripts/layout_png.tcl
+read_db $::env(LAYOUT_DB)
+
+set width 640
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+    set width $::env(LAYOUT_WIDTH)
+}
+save_image -width $width \
+    -display_option [list "Nets/*" false] \
+    -display_option [list "Instances/Physical/*" false] \
+    $::env(LAYOUT_PNG)
