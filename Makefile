@@ -50,9 +50,10 @@ early-top: tile-place
 
 early: early-tile early-top
 
-# the tile flow through placement with its floorplan and scan checks
-ci-tile-flow: tile-place
-	$(MAKE) --no-print-directory tile-utilization tile-check-floorplan check-floorplan-selftest
+# The tile flow through placement with its floorplan and scan checks. The flow's
+# own make runs its steps in order, so it is called with -j1 even under make -j.
+ci-tile-flow:
+	$(MAKE) -j1 --no-print-directory tile-place tile-utilization tile-check-floorplan check-floorplan-selftest
 
 ci-checks: tile-place
 	$(MAKE) --no-print-directory latency latency-selftest reset-sim reset-sim-selftest scan-flush-tile scan-flush-selftest
@@ -66,7 +67,7 @@ ci-checks: tile-place
 # placement waits for it.
 test: model-test
 	$(MAKE) --no-print-directory -j 3 function-tile function-top ci-tile-flow
-	$(MAKE) --no-print-directory ci-checks early
+	$(MAKE) -j1 --no-print-directory ci-checks early
 
 # layout pictures for runs/img, reduced to eight colours to stay small
 CONVERT ?= /usr/bin/convert

@@ -1,0 +1,67 @@
+# Top power grid: M8/M9 mesh over everything, tiles joined on M7, SRAMs on M5
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M8 pitch
+# The outer strips are the only rows above and below the tile rows, and their M5
+# straps reach M8 nowhere else. The M8 pitch is therefore fitted, on a 40 nm step,
+# so that a VDD and VSS pair lies inside both strips, with about 10.8 um between pairs.
+# The offset gives the first strap's centre from the core's lower edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set tile_bottoms {}
+set tile_tops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "score_tile"} {
+        lappend tile_bottoms [expr {double([[$inst getBBox] yMin]) / $dbu}]
+        lappend tile_tops [expr {double([[$inst getBBox] yMax]) / $dbu}]
+    }
+}
+set m8_width 0.96
+set m8_gap 0.6
+set pair_half [expr {$m8_width + $m8_gap / 2}]
+set south_centre [expr {($core_ly + [tcl::mathfunc::min {*}$tile_bottoms]) / 2 - $core_ly}]
+set north_centre [expr {([tcl::mathfunc::max {*}$tile_tops] + $core_uy) / 2 - $core_ly}]
+set pairs [expr {round(($north_centre - $south_centre) / 10.8)}]
+set m8_pitch [expr {round(($north_centre - $south_centre) / $pairs / 0.04) * 0.04}]
+set m8_offset [expr {($south_centre + $north_centre - $pairs * $m8_pitch) / 2 - $pair_half + $m8_width / 2}]
+
+# standard cells
+# Rails on M1 and M2, M5 straps across them, and short via stacks from M5 up to M8.
+# M6 carries the band's east-west signals, so it gets no straps, and each stack is
+# held to two cuts a row to keep its M6 landing small.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_gap -pitch $m8_pitch -offset $m8_offset \
+    -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 2 -max_columns 2
+
+# The kit's default M8-M9 via arrays break the GDS rules, so the cut pitch is set.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# score tiles
+# The tile's supply pins are M6 straps. M7 straps cross them, and the default V6
+# arrays stand closer than the deck allows, hence the cut pitch.
+define_pdn_grid -name tiles -macro -cells score_tile -voltage_domains CORE
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.5
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8}
+
+# SRAMs
+# Their supply pins are M4 bars across the whole macro.
+define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_256x32} -voltage_domains CORE \
+    -halo {0.54 0.27 0.54 0.27}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8} -max_rows 2 -max_columns 2
