@@ -351,6 +351,12 @@ top height                       4.5 + 67 + 46 + 67 + 4.5 = 189 um
 top core                         382 x 189 = 72,200 um2, 51.7%, aspect 2.0
 ================================ ==========================================================
 
+The first synthesis of the tile gave 30,112 cells and 3,778 um2 (17% more area than the
+estimate), so its core is 92.4 x 70.5 um at 58% and its die 94.4 x 72.6 um
+(``runs/tile-01-first-synthesis.rst``). A row of four tiles with three 10 um channels is
+then 407.6 um wide, and the top outline is set from the top's own first synthesis by
+the same rule.
+
 The height is set by the routing budget below, not by the utilization alone. At 52%
 exactly the top would be 188 um tall, and the 1 um that we add goes to the outer strips.
 Channels between tile columns are 10 um, under the 12 um limit.
