@@ -69,7 +69,7 @@ test: model-test
 	$(MAKE) --no-print-directory -j 3 function-tile function-top ci-tile-flow
 	$(MAKE) -j1 --no-print-directory ci-checks early
 
-# layout pictures for runs/img, reduced to eight colours to stay small
+# layout pictures for runs/img, reduced to sixteen colours to stay small
 CONVERT ?= /usr/bin/convert
 PICTURE_DBS := score_tile_place:build/score_tile/results/asap7/score_tile/base/3_place.odb \
   attn_engine_place:build/attn_engine/results/asap7/attn_engine/base/3_place.odb
@@ -82,5 +82,5 @@ pictures:
 	  test -f $$db || { echo "pictures: $$db is missing"; exit 1; }; \
 	  LAYOUT_DB=$$db LAYOUT_PNG=$(CURDIR)/build/img/$$name.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -threads 1 scripts/layout_png.tcl > build/img/$$name.log 2>&1; \
-	  $(CONVERT) build/img/$$name.png -colors 8 PNG8:runs/img/$$name.png; \
+	  $(CONVERT) build/img/$$name.png -colors 16 PNG8:runs/img/$$name.png; \
 	done

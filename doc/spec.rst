@@ -234,9 +234,13 @@ scale             add both E8M0 exponents, with the overflow and flush rules
 combine           FP32 sum of the two chunk scores of a key
 softmax scale     FP32 product with ``score_scale``
 max               running max of the row, one compare a key
-exp2              P and the rescale factor, one unit shared over the two cycles of a key
+exp2              one exp2 a key, of minus the distance between the score and the max
 output            both rounded to BF16, running sum from those values off the P path
 ================= ===================================================================
+
+One exp2 a key is enough, because one of P and the rescale factor is always exactly 1.0:
+when the score raises the max, P is ``exp2(+0)``, and otherwise the rescale factor is.
+The tile computes ``exp2(-|t - m|)`` once and sends it as the other value.
 
 The running max and the running sum are the two loops in the tile. Both must close in
 one key time, which is two cycles at 32 lanes. The sum is computed from the BF16 values

@@ -2,7 +2,7 @@
 # usage: LAYOUT_DB=x.odb LAYOUT_PNG=/abs/y.png openroad -exit scripts/layout_png.tcl
 read_db $::env(LAYOUT_DB)
 
-set width 640
+set width 800
 if {[info exists ::env(LAYOUT_WIDTH)]} {
     set width $::env(LAYOUT_WIDTH)
 }

@@ -27,10 +27,23 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "score_tile"
 lef = "build/score_tile/abstract/score_tile.lef"
 gds = "build/score_tile/results/asap7/score_tile/base/6_final.gds"
-lib = { slow = "build/score_tile/abstract/score_tile_slow.lib", fast = "build/score_tile/abstract/score_tile_fast.lib", typical = "build/score_tile/abstract/score_tile_typical.lib" }
+lib = { slow = "build/score_tile/abstract/score_tile_slow.lib", fast = "build/score_tile/abstract/score_tile_fast.lib", typical = "build/score_tile/abstract/score_tile_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis; the RTL declares the ports and ties scan_out low"
+
+# drivers and loads at every port; shift-mode budgets no tighter than the smallest
+# functional one, since scan shift runs at 5 ns
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]

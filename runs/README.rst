@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner (SS, 0.63 V,
+100 C) in ``func``; before the clock tree the clocks are ideal and the parasitics are
+placement estimates. Overflow and DRC are given once a route exists.
+
+=========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
+run                         level       commit     stage     WNS ps  TNS ps  hold   overflow DRC    area (cells, um2)
+=========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
+tile-01-first-synthesis     score_tile  ed2d527    synthesis                                        30,112 cells, 3,778
+tile-02-first-placement     score_tile  ed2d527    placement 0       0       +6.9                   32,062 inst., 4,156
+tile-04-scan-pins           score_tile  c12bd99-   placement -7.8    -8.4                           33,231 inst., 4,265
+tile-05-placement           score_tile  c12bd99    placement 0       0       +8.2                   32,921 inst., 4,245
+=========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
+
+``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
+row is that of commit 349a056 or its working copy just before it.
