@@ -41,6 +41,11 @@ if {[info exists SIGNOFF_MODE]} {
     }
 }
 
+# tile outputs
+# The tile ties out_data[63] low, since it carries the sign of the running sum,
+# which is never negative. Its timing view has no arc for the pin.
+set_case_analysis 0 [get_pins {tile[*].score/out_data[63]}]
+
 proc ports_except {ports names} {
     set kept {}
     foreach port $ports {
@@ -51,9 +56,9 @@ proc ports_except {ports names} {
     return $kept
 }
 
-# port loads
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
-set_input_transition 40 [ports_except [all_inputs] {core_clk ring_clk}]
 
 # core_clk ports
 set core_outside [at_mean_arrival core_clk]

@@ -28,7 +28,7 @@ TOP_RTL := rtl/attn_pkg.sv $(filter-out rtl/attn_pkg.sv rtl/score_tile.sv rtl/ti
 TOP_SETTINGS := flow/attn_engine.mk flow/attn_engine/config.mk flow/common/run_stage.sh flow/common/util.tcl
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SETTINGS) $(TOP_TILE_VIEWS) constraints/attn_engine.sdc \
   flow/common/post_synth.tcl
-TILE_DB ?= $(lastword $(wildcard $(addprefix $(CURDIR)/build/score_tile/results/asap7/score_tile/base/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+TILE_DB ?= $(wildcard $(CURDIR)/build/score_tile/results/asap7/score_tile/base/3_place.odb)
 TOP_OUTLINE_INPUTS := $(TOP_STAMPS)/synth.stamp $(TOP_SETTINGS) flow/attn_engine/outline.tcl $(TILE_DB)
 TOP_FLOORPLAN_INPUTS := $(TOP_STAMPS)/outline.stamp $(TOP_SETTINGS) $(TOP_TILE_VIEWS) \
   flow/attn_engine/macro_place.tcl flow/attn_engine/pdn.tcl \

@@ -12,7 +12,9 @@ tile-01-first-synthesis     score_tile  ed2d527    synthesis                    
 tile-02-first-placement     score_tile  ed2d527    placement 0       0       +6.9                   32,062 inst., 4,156
 tile-04-scan-pins           score_tile  c12bd99-   placement -7.8    -8.4                           33,231 inst., 4,265
 tile-05-placement           score_tile  c12bd99    placement 0       0       +8.2                   32,921 inst., 4,245
+top-01-first-placement      attn_engine f36a694    groute    -55.3   -1,562  +6.0   15,808          27,252 inst., 3,113
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
-row is that of commit 349a056 or its working copy just before it.
+row is that of commit 349a056 or its working copy just before it. The top's WNS and TNS
+are after placement; after its first global route they are -90.2 and -3,090 ps.

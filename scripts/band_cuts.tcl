@@ -87,7 +87,8 @@ foreach net [$block getNets] {
     }
 }
 
-# Free tracks of a layer at a cut, within low to high
+# Free tracks of a layer at a cut, within low to high. A track counts as blocked
+# when a wire on it, 16 nm either side of its centre, would touch the shape.
 proc free_tracks {block layer blocks x low high} {
     set all [lsort -integer [[$block findTrackGrid $layer] getGridY]]
     set free {}

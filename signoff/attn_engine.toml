@@ -47,3 +47,10 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.375]
+
+# scan ports in the functional mode, where scan_en holds them idle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]

@@ -13,9 +13,9 @@ TILE_LEF = $(TILE_VIEW_DIR)/score_tile.lef
 TILE_SLOW_LIB = $(TILE_VIEW_DIR)/score_tile_slow.lib
 TILE_FAST_LIB = $(TILE_VIEW_DIR)/score_tile_fast.lib
 
-# the tile's latest database, whose cells count in the top's utilization
-TILE_RESULTS_DIR = $(PROJECT_ROOT)/build/score_tile/results/asap7/score_tile/base
-export TILE_DB ?= $(lastword $(wildcard $(addprefix $(TILE_RESULTS_DIR)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+# The tile's placed database gives the cells that count in the top's utilization.
+# Later stages add clock and repair buffers, which must not move the outline.
+export TILE_DB ?= $(wildcard $(PROJECT_ROOT)/build/score_tile/results/asap7/score_tile/base/3_place.odb)
 
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
@@ -53,6 +53,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/post_floorplan.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(COMMON_FLOW_DIR)/post_pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 export MACRO_ORIENTATIONS = R0 MY MX R180
 
 # scan: chains 0 to 15 run inside the tiles, 16 to 22 through the top's core_clk

@@ -38,7 +38,7 @@ set tile_w [expr {double([$tile_master getWidth]) / $dbu}]
 set tile_h [expr {double([$tile_master getHeight]) / $dbu}]
 
 # The tile's own cells count, not its outline. They are read from the tile's
-# latest database, or taken as 58% of its outline before one exists.
+# placed database, or taken as 58% of its outline before one exists.
 if {[info exists ::env(TILE_DB)] && [file exists $::env(TILE_DB)]} {
     set tile_db [odb::dbDatabase_create]
     odb::read_db $tile_db $::env(TILE_DB)
@@ -67,6 +67,7 @@ set margin [expr {4 * $row_h}]
 set core_w [expr {sqrt($::env(TOP_ASPECT) * $core_target) - 2 * $margin}]
 set channel [expr {($core_w - 4 * $tile_w) / 3}]
 set channel [expr {min(12.0, max(10.0, $channel))}]
+set channel [expr {floor($channel / $site_w + 1e-6) * $site_w}]
 set core_w [expr {4 * $tile_w + 3 * $channel}]
 set core_h [expr {$core_target / $core_w}]
 set band [expr {$core_h - 2 * $tile_h - 2 * $strip}]

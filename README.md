@@ -30,7 +30,10 @@ checks only.
 | tile utilization at the start | 58% | 58.0% at first synthesis, 65.2% placed with scan and taps | `runs/tile-01-first-synthesis.rst`, `runs/tile-05-placement.rst` |
 | tile setup at SS, placed, ideal clocks | WNS no worse than -50 ps | WNS 0, worst +9.1 ps | `runs/tile-05-placement.rst` |
 | tile scan chains | two, flushed | two of 1,641 flops, flushed | `make scan-flush-tile` |
-| top placement, band cuts | WNS no worse than -50 ps, 75% of tracks | TOP_PLACE | TOP_SOURCE |
+| top utilization at the start | 52%, outline about 2:1 | 53.0% placed, die 415.7 x 214.4 um | `runs/top-01-first-placement.rst` |
+| top setup at SS, placed, ideal clocks | WNS no worse than -50 ps | WNS -55.3 ps, TNS -1,562 ps (open) | `runs/top-01-first-placement.rst` |
+| band cuts at the first global route | at most 75% of tracks | 97.5% band, 98.3% north strip (open) | `runs/top-01-first-placement.rst` |
+| top scan chains (16 to 23) | at most about 1,500 flops, one clock each | seven of 601 to 602 on core_clk, one of 130 on ring_clk, flushed | `make scan-flush-top` |
 
 ### Closed
 
@@ -44,7 +47,18 @@ checks only.
 
 ### Open
 
-OPEN_ITEMS
+- The top's placed setup slack is 5 ps outside the -50 ps bound, and its first global
+  route overflows: the band and the north strip are over their 75% track budget
+  (`signoff/pending`, `runs/top-01-first-placement.rst`).
+- No level has a clock tree, a route or a GDS in the repository's records yet, so no
+  sign-off run beyond the function and early checks has been made. Timing at the fast
+  corner and in `shift` is not judged until the tree exists.
+- Gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS have not
+  run.
+- The tile's timing views come from its placed database (`make tile-abstract`); the top
+  is timed against them.
+- Figures that involve the SRAMs rest on the kit's typical-only fakeram model and are
+  estimates.
 
 ## Documents
 
@@ -84,10 +98,14 @@ off. `.ci/run` installs `pytest` where it is missing.
 `build/` holds every result. It is made on first use and may be a link to a cache folder.
 
 ```
-make test           # the CI checks: model, lock, design, bench, mutants, early constraints, tile to placement
+make test           # the CI checks: model, lock, design, bench, mutants, coverage, early constraints, tile to placement, own checks
 make tile-place     # score_tile through detailed placement
 make top-place      # attn_engine through detailed placement (needs the tile's abstract)
-make utilization    # utilization of both levels by the project's measure
+make latency        # key-buffer read to P in simulation
+make reset-sim      # four-state reset simulation (Icarus)
+make scan-flush-tile scan-flush-top   # flush every scan chain of the placed netlists
+make band-cuts      # track use at each cut across the band after a first top global route
+make pictures       # the layout pictures in runs/img
 ```
 
 The test command is `make test`.
