@@ -13,8 +13,12 @@ tile-02-first-placement     score_tile  ed2d527    placement 0       0       +6.
 tile-04-scan-pins           score_tile  c12bd99-   placement -7.8    -8.4                           33,231 inst., 4,265
 tile-05-placement           score_tile  c12bd99    placement 0       0       +8.2                   32,921 inst., 4,245
 top-01-first-placement      attn_engine f36a694    groute    -55.3   -1,562  +6.0   15,808          27,252 inst., 3,113
+top-02-placement            attn_engine 40d9cfd+   groute    +9.5    0       -1.8   34,353
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
 row is that of commit 349a056 or its working copy just before it. The top's WNS and TNS
-are after placement; after its first global route they are -90.2 and -3,090 ps.
+are after placement; after the first global route they are -90.2 and -3,090 ps in
+top-01 and -75.3 and -258 ps in top-02. ``40d9cfd+`` is that commit with the one-round
+global route committed after it. Both top runs set ``SCAN_SYNC_FIRST_STAGE`` on make's
+command line (``signoff/pending``).

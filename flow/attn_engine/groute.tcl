@@ -12,9 +12,10 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end -dig
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
 
 # This route only measures the band, so it keeps its overflow. Thirty rounds of
-# congestion repair had not ended after 45 minutes, and three take about three.
+# congestion repair had not ended after 45 minutes, and the second round stopped
+# with an edge usage of 65535 (GRT-0229) on one placement, so it runs one round.
 source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 3 -allow_congestion -verbose \
+global_route -congestion_iterations 1 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/3_groute_congestion.rpt
 
 estimate_parasitics -global_routing

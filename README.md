@@ -31,8 +31,8 @@ checks only.
 | tile setup at SS, placed, ideal clocks | WNS no worse than -50 ps | WNS 0, worst +9.1 ps | `runs/tile-05-placement.rst` |
 | tile scan chains | two, flushed | two of 1,641 flops, flushed | `make scan-flush-tile` |
 | top utilization at the start | 52%, outline about 2:1 | 53.0% placed, die 415.7 x 214.4 um | `runs/top-01-first-placement.rst` |
-| top setup at SS, placed, ideal clocks | WNS no worse than -50 ps | WNS -55.3 ps, TNS -1,562 ps (open) | `runs/top-01-first-placement.rst` |
-| band cuts at the first global route | at most 75% of tracks | 97.5% band, 98.3% north strip (open) | `runs/top-01-first-placement.rst` |
+| top setup at SS, placed, ideal clocks | WNS no worse than -50 ps | WNS +9.5 ps (-75.3 ps after the first global route), with a command-line scan setting | `runs/top-02-placement.rst` |
+| band cuts at the first global route | at most 75% of tracks | 93.7% band, 103.4% north strip (open) | `runs/top-02-placement.rst` |
 | top scan chains (16 to 23) | at most about 1,500 flops, one clock each | seven of 601 to 602 on core_clk, one of 130 on ring_clk, flushed | `make scan-flush-top` |
 
 ### Closed
@@ -47,9 +47,12 @@ checks only.
 
 ### Open
 
-- The top's placed setup slack is 5 ps outside the -50 ps bound, and its first global
-  route overflows: the band and the north strip are over their 75% track budget
-  (`signoff/pending`, `runs/top-01-first-placement.rst`).
+- `make top-place` does not run through from a clean checkout: the scan stitch stops on
+  the ring's synchronizers (FLW-0900). The recorded top runs set
+  `SCAN_SYNC_FIRST_STAGE=no_synchronizer_match` on the command line (`signoff/pending`).
+- The first top global route overflows: the band and the north strip are over their 75%
+  track budget, mainly because the fill carries whole 512-bit beats to both buffers
+  (`signoff/pending`, `runs/top-02-placement.rst`).
 - No level has a clock tree, a route or a GDS in the repository's records yet, so no
   sign-off run beyond the function and early checks has been made. Timing at the fast
   corner and in `shift` is not judged until the tree exists.
