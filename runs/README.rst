@@ -12,6 +12,7 @@ tile-01-first-synthesis     score_tile  ed2d527    synthesis                    
 tile-02-first-placement     score_tile  ed2d527    placement 0       0       +6.9                   32,062 inst., 4,156
 tile-04-scan-pins           score_tile  c12bd99-   placement -7.8    -8.4                           33,231 inst., 4,265
 tile-05-placement           score_tile  c12bd99    placement 0       0       +8.2                   32,921 inst., 4,245
+tile-06-routed-signoff      score_tile  c12bd99    GDS       +21.0   0       +5.2   0        0      34,538 cells, 4,469
 top-01-first-placement      attn_engine f36a694    groute    -55.3   -1,562  +6.0   15,808          27,252 inst., 3,113
 top-02-placement            attn_engine 40d9cfd+   groute    +9.5    0       -1.8   34,353
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================

@@ -53,11 +53,11 @@ checks only.
 - The first top global route overflows: the band and the north strip are over their 75%
   track budget, mainly because the fill carries whole 512-bit beats to both buffers
   (`signoff/pending`, `runs/top-02-placement.rst`).
-- No level has a clock tree, a route or a GDS in the repository's records yet, so no
-  sign-off run beyond the function and early checks has been made. Timing at the fast
-  corner and in `shift` is not judged until the tree exists.
-- Gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS have not
-  run.
+- The tile is routed to GDS and its whole sign-off run gives SIGNOFF OPEN: setup +21.0
+  ps, hold +5.2 ps, insertion 238 ps, skew 28 ps, IR drop 0.29%, with `structure`
+  (constant `out_data[63]`), `rtl` (124 register names) and `record` open
+  (`runs/tile-06-routed-signoff.rst`, `signoff/pending`). The top has no clock tree,
+  route or whole sign-off run yet.
 - The tile's timing views come from its placed database (`make tile-abstract`); the top
   is timed against them.
 - Figures that involve the SRAMs rest on the kit's typical-only fakeram model and are
