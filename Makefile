@@ -61,6 +61,7 @@ ci-checks: tile-place
 -include flow/score_tile.mk
 -include flow/score_tile_backend.mk
 -include flow/attn_engine.mk
+-include flow/attn_engine_backend.mk
 -include scripts/checks.mk
 
 # The function checks run beside the tile flow; everything after the tile's
@@ -68,6 +69,24 @@ ci-checks: tile-place
 test: model-test
 	$(MAKE) --no-print-directory -j 3 function-tile function-top ci-tile-flow
 	$(MAKE) -j1 --no-print-directory ci-checks early
+
+# Every level from its sources to GDS, the whole sign-off of each, then the
+# project's own checks. A failing step is reported and the rest still run.
+SIGNOFF_SCRIPTS := tile-utilization tile-check-floorplan check-floorplan-selftest \
+  top-utilization top-check-floorplan flat-timing flat-timing-selftest \
+  latency latency-selftest reset-sim reset-sim-selftest scan-flush scan-flush-selftest \
+  tile-vt-mix top-vt-mix
+
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory tile-views || { echo "make signoff: tile-views failed"; status=1; }; \
+	  $(SIGNOFF) run signoff/score_tile.toml || { echo "make signoff: score_tile sign-off failed"; status=1; }; \
+	  $(MAKE) --no-print-directory top-finish || { echo "make signoff: top-finish failed"; status=1; }; \
+	  $(SIGNOFF) run signoff/attn_engine.toml || { echo "make signoff: attn_engine sign-off failed"; status=1; }; \
+	  for check in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	  done; \
+	  exit $$status
 
 # layout pictures for runs/img, reduced to sixteen colours to stay small
 CONVERT ?= /usr/bin/convert

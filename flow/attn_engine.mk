@@ -68,3 +68,29 @@ band-cuts: top-groute
 	    BAND_CUTS_DB=$(TOP_RESULTS)/3_groute.odb BAND_CUTS_REPORT=$(TOP_BUILD)/band_cuts.txt \
 	    BAND_CUTS_IMAGE=$(TOP_BUILD)/band_congestion.png
 	@tail -n 4 $(TOP_BUILD)/band_cuts.txt
+
+# floorplan targets and utilization of the latest top database; the tiles count
+# with the cells of the placed tile that set the outline
+top_latest = $(lastword $(wildcard $(addprefix $(TOP_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+
+.PHONY: top-utilization top-check-floorplan
+
+top-utilization:
+	@test -n "$(top_latest)" || { echo "top-utilization: no placed top database; run make top-place"; exit 1; }
+	@test -n "$(TILE_DB)" || { echo "top-utilization: no placed tile database; run make tile-place"; exit 1; }
+	UTILIZATION_DB=$(top_latest) UTILIZATION_BLOCKS=score_tile=$(TILE_DB) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/utilization.tcl
+
+top-check-floorplan:
+	@test -n "$(top_latest)" || { echo "top-check-floorplan: no placed top database; run make top-place"; exit 1; }
+	@test -n "$(TILE_DB)" || { echo "top-check-floorplan: no placed tile database; run make tile-place"; exit 1; }
+	FLOORPLAN_TARGETS=scripts/floorplan_targets.txt FLOORPLAN_DB=$(top_latest) FLOORPLAN_LEVEL=attn_engine \
+	  FLOORPLAN_CONFIG=flow/attn_engine/config.mk FLOORPLAN_BLOCKS=score_tile=$(TILE_DB) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+.PHONY: top-vt-mix
+top-vt-mix:
+	@test -n "$(top_latest)" || { echo "top-vt-mix: no placed top database; run make top-place"; exit 1; }
+	@mkdir -p $(TOP_BUILD)/reports
+	VT_MIX_DB=$(top_latest) $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/vt_mix.tcl \
+	  | grep -v '^\[WARNING STA-1212\]' | tee $(TOP_BUILD)/reports/vt_mix_$(basename $(notdir $(top_latest))).txt

@@ -28,18 +28,18 @@ TILE_CTS_SETTINGS := \
 # routing and finish
 TILE_ROUTE_SETTINGS := \
   POST_GLOBAL_ROUTE_TCL=$(TILE_HOOKS)/groute.tcl \
-  POST_DETAIL_ROUTE_TCL=$(TILE_HOOKS)/route.tcl \
-  POST_FINAL_REPORT_TCL=$(TILE_HOOKS)/final_report.tcl
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/route_check.tcl \
+  POST_FINAL_REPORT_TCL=$(CURDIR)/flow/common/final_report.tcl
 
 TILE_BACKEND_ORFS = $(TILE_ORFS) $(TILE_CTS_SETTINGS) $(TILE_ROUTE_SETTINGS)
 
 # inputs of each stage
-TILE_BACKEND_SETTINGS := $(TILE_SETTINGS) flow/score_tile_backend.mk flow/score_tile/slack_summary.tcl
+TILE_BACKEND_SETTINGS := $(TILE_SETTINGS) flow/score_tile_backend.mk flow/common/slack_summary.tcl
 TILE_CTS_INPUTS := $(TILE_STAMPS)/place.stamp $(TILE_BACKEND_SETTINGS) constraints/score_tile.sdc \
   flow/score_tile/flow.sdc flow/score_tile/cts.tcl flow/score_tile/post_cts.tcl
 TILE_GRT_INPUTS := $(TILE_STAMPS)/cts.stamp $(TILE_BACKEND_SETTINGS) flow/score_tile/groute.tcl
-TILE_ROUTE_INPUTS := $(TILE_STAMPS)/grt.stamp $(TILE_BACKEND_SETTINGS) flow/score_tile/route.tcl
-TILE_FINISH_INPUTS := $(TILE_STAMPS)/route.stamp $(TILE_BACKEND_SETTINGS) flow/score_tile/final_report.tcl
+TILE_ROUTE_INPUTS := $(TILE_STAMPS)/grt.stamp $(TILE_BACKEND_SETTINGS) flow/common/route_check.tcl
+TILE_FINISH_INPUTS := $(TILE_STAMPS)/route.stamp $(TILE_BACKEND_SETTINGS) flow/common/final_report.tcl
 
 .PHONY: tile-cts tile-grt tile-route tile-finish tile-views tile-vt-mix
 

@@ -234,7 +234,11 @@ foreach row $rows {
       }
     }
     routing_layers {
-      lassign $values low high
+      # an optional third layer lets supply straps run above the signal layers
+      lassign $values low high supply_high
+      if {$supply_high eq ""} {
+        set supply_high $high
+      }
       set minimum [setting MIN_ROUTING_LAYER]
       set maximum [setting MAX_ROUTING_LAYER]
       if {$minimum ne $low || $maximum ne $high} {
@@ -243,27 +247,30 @@ foreach row $rows {
         pass routing_layers "$minimum to $maximum"
       }
       set top [layer_level $high]
+      set supply_top [layer_level $supply_high]
       set above 0
       foreach net [$block getNets] {
+        set limit [expr {[$net getSigType] in {POWER GROUND} ? $supply_top : $top}]
         foreach wire [$net getSWires] {
           foreach box [$wire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top} {
+            if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $limit} {
               incr above
             }
           }
         }
       }
       foreach port [$block getBTerms] {
+        set limit [expr {[$port getSigType] in {POWER GROUND} ? $supply_top : $top}]
         foreach pin [$port getBPins] {
           foreach box [$pin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > $top} {
+            if {[[$box getTechLayer] getRoutingLevel] > $limit} {
               incr above
             }
           }
         }
       }
       if {$above} {
-        fail routing_layers "$above pin or grid shapes above $high"
+        fail routing_layers "$above pin or grid shapes above $high (supply above $supply_high)"
       }
     }
     supply_pins {

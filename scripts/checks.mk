@@ -80,3 +80,44 @@ scan-flush-selftest:
 	  else \
 	    echo "scan-flush-selftest FAIL: the check did not reject tile chain 0 with one scan input cut"; exit 1; \
 	  fi
+
+# Flat timing across both levels: the routed engine's netlist and SPEF with the
+# routed tile's netlist and SPEF read into each of the eight tile instances,
+# one corner and one mode an openroad session.
+FLAT_TOP_RESULTS ?= $(CURDIR)/build/attn_engine/results/asap7/attn_engine/base
+FLAT_TILE_RESULTS ?= $(CURDIR)/build/score_tile/results/asap7/score_tile/base
+FLAT_RUNS := func:slow func:fast shift:slow shift:fast
+
+flat_timing = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$(1)_$(2)$(4) \
+  CORNERS=$(2) FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_SDC=$(CURDIR)/constraints/attn_engine.sdc \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
+  FLAT_TILE_NETLIST=$(FLAT_TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(FLAT_TILE_RESULTS)/6_final.spef \
+  FLAT_REPORT=$(CHECKS_BUILD)/flat-timing/flat_$(1)_$(2)$(4).txt $(3)
+
+.PHONY: flat-timing flat-timing-selftest
+
+flat-timing:
+	@mkdir -p $(CHECKS_BUILD)/flat-timing
+	@status=0; for run in $(FLAT_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run#*:}; \
+	  $(call flat_timing,$$mode,$$corner) > $(CHECKS_BUILD)/flat-timing/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep '^flat timing:' $(CHECKS_BUILD)/flat-timing/flat_$${mode}_$${corner}.log || \
+	    { echo "flat timing: FAIL $$mode $$corner did not run, see $(CHECKS_BUILD)/flat-timing/flat_$${mode}_$${corner}.log"; status=1; }; \
+	done; exit $$status
+
+# A skew limit of 1 ps must fail, and so must a missing tile SPEF.
+flat-timing-selftest:
+	@mkdir -p $(CHECKS_BUILD)/flat-timing
+	@status=0; $(call flat_timing,func,slow,FLAT_SKEW_LIMIT_PS=1,_tight) > $(CHECKS_BUILD)/flat-timing/selftest_skew.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^flat timing: FAIL func slow skew' $(CHECKS_BUILD)/flat-timing/selftest_skew.log; then \
+	    echo "flat-timing-selftest PASS: a 1 ps skew limit was rejected"; \
+	  else \
+	    echo "flat-timing-selftest FAIL: a 1 ps skew limit was not rejected"; exit 1; \
+	  fi
+	@status=0; $(call flat_timing,func,slow,FLAT_TILE_SPEF=$(CHECKS_BUILD)/flat-timing/missing.spef,_missing) \
+	  > $(CHECKS_BUILD)/flat-timing/selftest_missing.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q 'FLAT_TILE_SPEF .* is missing' $(CHECKS_BUILD)/flat-timing/selftest_missing.log; then \
+	    echo "flat-timing-selftest PASS: a missing tile SPEF stopped the check"; \
+	  else \
+	    echo "flat-timing-selftest FAIL: a missing tile SPEF did not stop the check"; exit 1; \
+	  fi

@@ -44,7 +44,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_FAST_LIB)
 -include $(WORK_HOME)/outline.mk
 export TOP_UTILIZATION = 0.52
 export TOP_ASPECT = 2.0
-export TOP_STRIP = 3.0
+export TOP_STRIP = 4.5
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export RTLMP_ARGS = -halo_width 0 -halo_height 0
 # no rows within 1 um of a tile or SRAM, the keep-out of the floorplan targets

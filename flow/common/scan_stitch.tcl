@@ -43,13 +43,14 @@ proc loop_order {flops near_x stripe_width} {
     [lreverse [serpentine_order $homeward $near_x $stripe_width]]]
 }
 
-# the flop that a flop feeds through buffers and inverters alone, if there is one
+# The flops that a flop feeds through at most three combinational cells. The
+# second stage of sync_bit takes its first stage through the reset gate, so
+# every cell with a Y output is followed, not only buffers and inverters.
 proc fed_flop {flop} {
-  set net [[$flop findITerm QN] getNet]
   set found {}
-  set visit [list $net]
+  set visit [list [list [[$flop findITerm QN] getNet] 0]]
   while {[llength $visit]} {
-    set net [lindex $visit 0]
+    lassign [lindex $visit 0] net depth
     set visit [lrange $visit 1 end]
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} {
@@ -57,12 +58,14 @@ proc fed_flop {flop} {
       }
       set inst [$load getInst]
       set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$load getMTerm] getName] eq "D"} {
-        lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[string match SDFH* $master] || [string match DFF* $master]} {
+        if {[[$load getMTerm] getName] eq "D" && $inst ni $found} {
+          lappend found $inst
+        }
+      } elseif {$depth < 3} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend visit [$output getNet]
+          lappend visit [list [$output getNet] [expr {$depth + 1}]]
         }
       }
     }

@@ -42,23 +42,23 @@ proc track_pattern {block layer} {
   return [list [expr {double([lindex $lines 0]) / $dbu}] [expr {double([lindex $lines 1] - [lindex $lines 0]) / $dbu}]]
 }
 
-# Place pins along a horizontal edge, from start_x in the given direction. Pins
-# alternate between M3 and M5 and each sits on its layer's nearest track, every
-# 0.144 um on each layer, so neighbours stand about 0.072 um apart.
+# Place pins along a horizontal edge, from start_x in the given direction, on
+# every other M3 track (0.072 um). One layer only, because the engine mirrors the
+# tile: the die width is a whole number of M3 pitches, so mirrored M3 pins stay
+# on the engine's tracks, while M5 pins would fall between them.
 proc place_row {block pins start_x direction y} {
   set tech [[ord::get_db] getTech]
+  lassign [track_pattern $block M3] offset pitch
+  set width [expr {double([[$tech findLayer M3] getWidth]) / [$tech getDbUnitsPerMicron]}]
+  set start_x [expr {$offset + round(($start_x - $offset) / $pitch) * $pitch}]
   set index 0
   foreach pin $pins {
-    set layer [expr {$index % 2 ? "M5" : "M3"}]
-    lassign [track_pattern $block $layer] offset pitch
-    set x [expr {$start_x + $direction * 0.072 * $index}]
-    set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
-    set width [expr {double([[$tech findLayer $layer] getWidth]) / [$tech getDbUnitsPerMicron]}]
-    place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width 0.2] \
+    set x [expr {$start_x + $direction * 2 * $pitch * $index}]
+    place_pin -pin_name $pin -layer M3 -location [list $x $y] -pin_size [list $width 0.2] \
       -force_to_die_boundary
     incr index
   }
-  return [expr {$start_x + $direction * 0.072 * $index}]
+  return [expr {$start_x + $direction * 2 * $pitch * $index}]
 }
 
 # inputs, from 1 um inside the south-east corner westward

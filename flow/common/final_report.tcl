@@ -1,4 +1,4 @@
-# Score tile final report: slack with the extracted parasitics read for each corner
+# Final report: slack with the extracted parasitics read for each corner
 
 source [file join [file dirname [info script]] slack_summary.tcl]
 
@@ -11,4 +11,4 @@ if {![file exists $spef]} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-report_tile_slack "routed, extracted"
+report_stage_slack "routed, extracted"

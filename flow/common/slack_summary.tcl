@@ -19,7 +19,7 @@ proc corner_slack {corner side} {
   return [list [format %.1f $worst_slack] [format %.1f [sta::time_sta_ui $total]] $count]
 }
 
-proc report_tile_slack {stage} {
+proc report_stage_slack {stage} {
   foreach corner $::env(CORNERS) {
     lassign [corner_slack $corner max] setup_worst setup_total setup_count
     lassign [corner_slack $corner min] hold_worst hold_total hold_count

@@ -1,4 +1,4 @@
-# Score tile after detailed route: the router must leave no violation
+# After detailed route: the router must leave no violation
 
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 if {![file exists $drc_report]} {

@@ -1,0 +1,58 @@
+# attn_engine top: clock tree, routing and GDS
+
+# Uses TOP_ORFS, TOP_STAGE, TOP_STAMPS, TOP_RESULTS and TOP_SETTINGS from flow/attn_engine.mk.
+
+TOP_HOOKS := $(CURDIR)/flow/attn_engine
+TILE_GDS ?= $(CURDIR)/build/score_tile/results/asap7/score_tile/base/6_final.gds
+
+# clock tree
+# BUFx12 in LVT, like the flops. The flow's own repair after the tree is skipped,
+# because port budgets count from the built tree's mean arrival, so post_cts.tcl
+# reads the constraints again (from TOP_SDC, since SDC_FILE is unset by then)
+# and then repairs. Setup is repaired to 20 ps for the routing that follows.
+TOP_CTS_SETTINGS := \
+  PRE_CTS_TCL=$(TOP_HOOKS)/cts.tcl \
+  CTS_BUF_LIST=BUFx12_ASAP7_75t_L \
+  SKIP_CTS_REPAIR_TIMING=1 \
+  POST_CTS_TCL=$(TOP_HOOKS)/post_cts.tcl \
+  TOP_SDC=$(CURDIR)/constraints/attn_engine.sdc \
+  SETUP_SLACK_MARGIN=20
+
+# routing and finish
+TOP_ROUTE_SETTINGS := \
+  POST_GLOBAL_ROUTE_TCL=$(TOP_HOOKS)/groute_report.tcl \
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/route_check.tcl \
+  POST_FINAL_REPORT_TCL=$(TOP_HOOKS)/final_report.tcl \
+  ADDITIONAL_GDS=$(TILE_GDS)
+
+TOP_BACKEND_ORFS = $(TOP_ORFS) $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS)
+
+# inputs of each stage
+TOP_BACKEND_SETTINGS := $(TOP_SETTINGS) flow/attn_engine_backend.mk flow/common/slack_summary.tcl \
+  flow/attn_engine/clock_report.tcl
+TOP_CTS_INPUTS := $(TOP_STAMPS)/place.stamp $(TOP_BACKEND_SETTINGS) constraints/attn_engine.sdc \
+  flow/attn_engine/cts.tcl flow/attn_engine/post_cts.tcl
+TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/groute_report.tcl
+TOP_ROUTE_INPUTS := $(TOP_STAMPS)/grt.stamp $(TOP_BACKEND_SETTINGS) flow/common/route_check.tcl
+TOP_FINISH_INPUTS := $(TOP_STAMPS)/route.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/final_report.tcl \
+  flow/common/final_report.tcl flow/attn_engine/layer_rc.tcl $(TILE_GDS)
+
+.PHONY: top-cts top-grt top-route top-finish
+
+top-cts: top-place
+	$(TOP_STAGE) $(TOP_STAMPS)/cts.stamp $(TOP_RESULTS)/4_cts.odb $(TOP_CTS_INPUTS) -- \
+	  $(TOP_BACKEND_ORFS) do-cts
+
+top-grt: top-cts
+	$(TOP_STAGE) $(TOP_STAMPS)/grt.stamp $(TOP_RESULTS)/5_1_grt.odb $(TOP_GRT_INPUTS) -- \
+	  $(TOP_BACKEND_ORFS) do-grt
+
+# detailed route and fill cells; the flow's do-route would run global route again
+top-route: top-grt
+	$(TOP_STAGE) $(TOP_STAMPS)/route.stamp $(TOP_RESULTS)/5_route.odb $(TOP_ROUTE_INPUTS) -- \
+	  $(TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# extraction, final report, netlist and GDS with the tile's own GDS merged in
+top-finish: top-route
+	$(TOP_STAGE) $(TOP_STAMPS)/finish.stamp $(TOP_RESULTS)/6_final.gds $(TOP_FINISH_INPUTS) -- \
+	  $(TOP_BACKEND_ORFS) do-finish do-gds

@@ -1,0 +1,115 @@
+# Flat timing of the engine with its eight tiles, one corner and one mode a session:
+# setup, hold, and the core_clk insertion delay and skew at every register
+
+foreach name {FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_SDC FLAT_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flat timing: $name is not set"
+  }
+}
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_SDC} {
+  if {![file exists $::env($name)]} {
+    error "flat timing: $name $::env($name) is missing"
+  }
+}
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+
+# the specification's limits, in ps
+set insertion_limit [expr {[info exists ::env(FLAT_INSERTION_LIMIT_PS)] ? $::env(FLAT_INSERTION_LIMIT_PS) : 595}]
+set skew_limit [expr {[info exists ::env(FLAT_SKEW_LIMIT_PS)] ? $::env(FLAT_SKEW_LIMIT_PS) : 100}]
+
+# cells of this corner only; the tile is read as its netlist, not its view
+set libraries [dict get [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
+foreach library $libraries {
+  if {![string match *score_tile* [file tail $library]]} {
+    read_liberty $library
+  }
+}
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design attn_engine
+
+set tiles [get_cells -filter "ref_name == score_tile" *]
+if {[llength $tiles] != 8} {
+  error "flat timing: [llength $tiles] score_tile instances, 8 expected"
+}
+
+# constraints of the routed engine, with port budgets against the built tree
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE $mode
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+}
+
+set report [open $::env(FLAT_REPORT) w]
+set failures 0
+proc result {report status text} {
+  puts "flat timing: $status $text"
+  puts $report "$status $text"
+}
+
+# setup and hold
+foreach {side name} {max setup min hold} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set failing [llength [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max -0.000001]]
+  set text [format "%s %s %s: worst slack %.1f ps, %d failing endpoints" $mode $corner $name $worst $failing]
+  if {$worst < 0} {
+    incr failures
+    result $report FAIL $text
+  } else {
+    result $report PASS $text
+  }
+}
+
+# insertion and skew over every core_clk register, SRAM and tile register included
+set arrivals {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    incr failures
+    result $report FAIL "no clock arrival at [get_full_name $pin]"
+    continue
+  }
+  lappend arrivals [list [sta::time_sta_ui [$path arrival]] [get_full_name $pin]]
+}
+if {[llength $arrivals] < 1000} {
+  incr failures
+  result $report FAIL "only [llength $arrivals] core_clk register clock pins found"
+} else {
+  set sorted [lsort -real -index 0 $arrivals]
+  lassign [lindex $sorted 0] earliest earliest_pin
+  lassign [lindex $sorted end] latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  set text [format "%s %s insertion: %d clock pins, latest %.1f ps at %s (limit %s)" $mode $corner \
+    [llength $arrivals] $latest $latest_pin $insertion_limit]
+  if {$latest > $insertion_limit} {
+    incr failures
+    result $report FAIL $text
+  } else {
+    result $report PASS $text
+  }
+  set text [format "%s %s skew: %.1f ps, earliest %.1f ps at %s (limit %s)" $mode $corner $skew \
+    $earliest $earliest_pin $skew_limit]
+  if {$skew > $skew_limit} {
+    incr failures
+    result $report FAIL $text
+  } else {
+    result $report PASS $text
+  }
+}
+
+puts $report "\nworst setup paths"
+close $report
+report_checks -path_delay max -group_path_count 5 -format end >> $::env(FLAT_REPORT)
+report_checks -path_delay min -group_path_count 5 -format end >> $::env(FLAT_REPORT)
+report_checks -path_delay max -fields {slew cap} -digits 1 >> $::env(FLAT_REPORT)
+
+if {$failures} {
+  error "flat timing: $failures checks failed at $mode $corner"
+}
+puts "flat timing: $mode $corner passed"
