@@ -15,7 +15,7 @@ tile-05-placement           score_tile  c12bd99    placement 0       0       +8.
 tile-06-routed-signoff      score_tile  c12bd99    GDS       +21.0   0       +5.2   0        0      34,538 cells, 4,469
 top-01-first-placement      attn_engine f36a694    groute    -55.3   -1,562  +6.0   15,808          27,252 inst., 3,113
 top-02-placement            attn_engine 40d9cfd+   groute    +9.5    0       -1.8   34,353
-top-03-clean-placement      attn_engine cb939c2/56792e6 groute -10.5  -10.5   -0.2   30,186
+top-03-clean-placement      attn_engine 56792e6*   groute    -10.5   -10.5   -0.2   30,186
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -25,5 +25,5 @@ top-01 and -75.3 and -258 ps in top-02. ``40d9cfd+`` is that commit with the one
 global route committed after it. Both top runs set ``SCAN_SYNC_FIRST_STAGE`` on make's
 command line (``signoff/pending``).
 
-In top-03 the RTL is that of cb939c2 and the flow that of 56792e6 with 3 um outer strips;
+``56792e6*`` (top-03) is the flow of that commit with 3 um outer strips on the RTL of cb939c2;
 its WNS and TNS are after placement, and -135.0 and -671.2 ps after the first global route.
