@@ -4,6 +4,7 @@
 
 TOP_HOOKS := $(CURDIR)/flow/attn_engine
 TILE_GDS ?= $(CURDIR)/build/score_tile/results/asap7/score_tile/base/6_final.gds
+TILE_CLOCK_INSERTION ?= $(CURDIR)/build/score_tile/clock_insertion.txt
 
 # clock tree
 # BUFx12 in LVT, like the flops. The flow's own repair after the tree is skipped,
@@ -16,6 +17,7 @@ TOP_CTS_SETTINGS := \
   SKIP_CTS_REPAIR_TIMING=1 \
   POST_CTS_TCL=$(TOP_HOOKS)/post_cts.tcl \
   TOP_SDC=$(CURDIR)/constraints/attn_engine.sdc \
+  TILE_CLOCK_INSERTION=$(TILE_CLOCK_INSERTION) \
   SETUP_SLACK_MARGIN=20
 
 # routing and finish
@@ -31,7 +33,7 @@ TOP_BACKEND_ORFS = $(TOP_ORFS) $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS)
 TOP_BACKEND_SETTINGS := $(TOP_SETTINGS) flow/attn_engine_backend.mk flow/common/slack_summary.tcl \
   flow/attn_engine/clock_report.tcl
 TOP_CTS_INPUTS := $(TOP_STAMPS)/place.stamp $(TOP_BACKEND_SETTINGS) constraints/attn_engine.sdc \
-  flow/attn_engine/cts.tcl flow/attn_engine/post_cts.tcl
+  flow/attn_engine/cts.tcl flow/attn_engine/post_cts.tcl $(TILE_CLOCK_INSERTION)
 TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/groute_report.tcl
 TOP_ROUTE_INPUTS := $(TOP_STAMPS)/grt.stamp $(TOP_BACKEND_SETTINGS) flow/common/route_check.tcl
 TOP_FINISH_INPUTS := $(TOP_STAMPS)/route.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/final_report.tcl \

@@ -72,3 +72,11 @@ tile-vt-mix:
 	@mkdir -p $(TILE_BUILD)/reports
 	VT_MIX_DB=$(tile_latest) $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/vt_mix.tcl \
 	  | grep -v '^\[WARNING STA-1212\]' | tee $(TILE_BUILD)/reports/vt_mix_$(basename $(notdir $(tile_latest))).txt
+
+# mean clock arrival at the routed tile's registers, which the engine's tree allows for
+.PHONY: tile-clock-insertion
+tile-clock-insertion: tile-finish
+	$(TILE_STAGE) $(TILE_STAMPS)/clock_insertion.stamp $(TILE_BUILD)/clock_insertion.txt \
+	  $(TILE_STAMPS)/finish.stamp flow/score_tile/clock_insertion.tcl -- \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/score_tile/clock_insertion.tcl RUN_LOG_NAME_STEM=6_clock_insertion \
+	    CORNERS=slow CLOCK_INSERTION_FILE=$(TILE_BUILD)/clock_insertion.txt
