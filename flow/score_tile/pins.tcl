@@ -43,9 +43,11 @@ proc track_pattern {block layer} {
 }
 
 # Place pins along a horizontal edge, from start_x in the given direction, on
-# every other M3 track (0.072 um). One layer only, because the engine mirrors the
+# every third M3 track (0.108 um). One layer only, because the engine mirrors the
 # tile: the die width is a whole number of M3 pitches, so mirrored M3 pins stay
-# on the engine's tracks, while M5 pins would fall between them.
+# on the engine's tracks, while M5 pins would fall between them. On every other
+# track the pins crowded M3 so much that the global route after timing repair
+# overflowed.
 proc place_row {block pins start_x direction y} {
   set tech [[ord::get_db] getTech]
   lassign [track_pattern $block M3] offset pitch
@@ -53,12 +55,12 @@ proc place_row {block pins start_x direction y} {
   set start_x [expr {$offset + round(($start_x - $offset) / $pitch) * $pitch}]
   set index 0
   foreach pin $pins {
-    set x [expr {$start_x + $direction * 2 * $pitch * $index}]
+    set x [expr {$start_x + $direction * 3 * $pitch * $index}]
     place_pin -pin_name $pin -layer M3 -location [list $x $y] -pin_size [list $width 0.2] \
       -force_to_die_boundary
     incr index
   }
-  return [expr {$start_x + $direction * 2 * $pitch * $index}]
+  return [expr {$start_x + $direction * 3 * $pitch * $index}]
 }
 
 # inputs, from 1 um inside the south-east corner westward
@@ -74,7 +76,7 @@ puts [format "pin plan: %d inputs on the south edge from x = %.3f to %.3f um" [l
 
 # outputs, centred on the north edge
 set outputs [concat [bus_bits $block out_valid] [bus_bits $block out_stat] [bus_bits $block out_data]]
-set west_start [expr {($die_width - 0.072 * [llength $outputs]) / 2.0}]
+set west_start [expr {($die_width - 0.108 * [llength $outputs]) / 2.0}]
 set east_end [place_row $block $outputs $west_start 1 [expr {$die_height - 0.1}]]
 puts [format "pin plan: %d outputs on the north edge from x = %.3f to %.3f um" [llength $outputs] $west_start $east_end]
 
