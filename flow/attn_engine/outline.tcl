@@ -71,8 +71,8 @@ set channel [expr {floor($channel / $site_w + 1e-6) * $site_w}]
 set core_w [expr {4 * $tile_w + 3 * $channel}]
 set core_h [expr {$core_target / $core_w}]
 set band [expr {$core_h - 2 * $tile_h - 2 * $strip}]
-if {$band < 46.0} {
-    set band 46.0
+if {$band < $::env(TOP_BAND_MIN)} {
+    set band $::env(TOP_BAND_MIN)
 }
 set core_h [expr {2 * $tile_h + 2 * $strip + $band}]
 
