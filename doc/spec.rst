@@ -233,20 +233,30 @@ convert           leading-zero count, normalize, round to nearest even to FP32
 scale             add both E8M0 exponents, with the overflow and flush rules
 combine           FP32 sum of the two chunk scores of a key
 softmax scale     FP32 product with ``score_scale``
-max               running max of the row, one compare a key
-exp2              one exp2 a key, of minus the distance between the score and the max
-output            both rounded to BF16, running sum from those values off the P path
+max               running max ``m`` of the row and its ceiling ``c``, one compare a key
+exp2              one exp2 a key, for P, of ``t - c`` (exact, in fixed point)
+rescale           ``2^(c_old - c_new)``, an exponent alone
+output            P and the rescale factor in BF16, running sum from those values off
+                  the P path
 ================= ===================================================================
 
-One exp2 a key is enough, because one of P and the rescale factor is always exactly 1.0:
-when the score raises the max, P is ``exp2(+0)``, and otherwise the rescale factor is.
-The tile computes ``exp2(-|t - m|)`` once and sends it as the other value.
+The rescale factor needs no exp2, because it is a power of two (see Online softmax). The
+tile sends it as a BF16 word with a zero fraction and takes its exponent from the integer
+part of ``c - t``. One exp2 a key then serves P: of ``t - c`` for a key that leaves the
+reference as it is, and of ``t - ceil(t)`` for a key that raises the max. Both
+differences are formed in one fixed-point field of 8 integer and 18 fraction bits, with a
+sticky bit for the bits of ``t`` below ``2^-18``. Where ``|t|`` or ``|c|`` is 256 or
+more, ``c - t`` is formed from the two significands instead. A difference of 126 or less
+is then only reachable with equal signs and exponents at most one apart, and every other
+case gives ``P = +0`` or ``r = +0``.
 
-The running max and the running sum are the two loops in the tile. Both must close in
-one key time, which is two cycles at 32 lanes. The sum is computed from the BF16 values
-actually sent, because the PV engine adds up exactly those. An FP32 sum of the unrounded
-exp2 values gives 0.897 instead of 1 for the normalized output of a row with rising
-scores.
+The running max with its reference, and the running sum, are the two loops in the tile.
+Both must close in one key time, which is two cycles at 32 lanes. The sum is computed
+from the BF16 values actually sent, because the PV engine adds up exactly those. An FP32
+sum of the unrounded exp2 values gives 0.897 instead of 1 for the normalized output of a
+row with rising scores. Since ``r`` is a power of two, ``l x r`` only moves the exponent
+of ``l``, and the loop holds one FP32 add of two non-negative values, aligned in its first
+cycle and rounded in its second.
 
 Score arithmetic
 ----------------
@@ -296,31 +306,63 @@ alone is enough.
 Online softmax
 ~~~~~~~~~~~~~~
 
-Each row holds a running max ``m``, a running sum ``l`` and a NaN flag, set at the first
-key of each query block to ``m = -inf``, ``l = +0`` and clear. For each key the tile
-produces P and a rescale factor ``r``, both BF16:
+Each row holds a running max ``m`` (FP32), an exponent reference ``c``, a running sum
+``l`` (FP32) and a NaN flag, set at the first key of each query block to ``m = -inf``,
+``c = -inf``, ``l = +0`` and clear. The reference is the integer ``c = ceil(m)``, and P
+is taken against ``2^c`` rather than ``2^m``, so that the rescale factor is an exact power
+of two. For each key the tile produces P and a rescale factor ``r``, both BF16:
 
 1. A masked key (not visible to the row, see Interface, section Cumulative-length
    table) gives ``P = +0`` and ``r = 1.0`` (0x3F80), and changes nothing.
 2. A visible key whose row has its NaN flag set, or whose score is non-finite, sets the
    flag and gives ``P = r = 0x7FC0``.
-3. Otherwise ``m_new = max(m, t)`` (``m`` is kept when ``t <= m``, with ``-0 = +0``),
-   ``P = exp2(t - m_new)`` and ``r = exp2(m - m_new)``, where each difference is an FP32
-   subtraction. ``r = +0`` when ``m = -inf``. Then ``m = m_new``.
+3. Otherwise ``m_new = max(m, t)`` (``m`` is kept when ``t <= m``, with ``-0 = +0``) and
+   ``c_new = ceil(m_new)``, which is ``ceil(t)`` when ``t`` raises the max and ``c``
+   otherwise. ``P = exp2(t - c_new)`` and ``r = 2^(c - c_new)``, where ``r = +0`` when
+   ``c = -inf`` or ``c - c_new < -126``. Then ``m = m_new`` and ``c = c_new``.
 4. ``l = (l x r) + P`` in FP32, two rounded operations, with P and ``r`` the BF16 values
    sent. For a masked key this leaves ``l`` unchanged.
+
+The difference ``t - c`` is exact. It is the real difference, not an FP32 subtraction,
+which could round ``2^-100 - 1`` to ``-1``. Because ``c`` is an integer, its bits below
+``2^0`` are those of ``t`` alone, and the tile holds them to ``2^-18`` with a sticky bit
+for the rest. That decides every result exactly, because exp2 reads 11 fraction bits
+and the sticky bit matters only to tell a difference of exactly -126 from one just below.
 
 ``exp2(d)`` for ``d <= 0`` is ``+0`` when ``d < -126``. Otherwise it is faithfully
 rounded to BF16: ``2^d`` itself when that is a BF16 number (so ``exp2(0) = 1.0``), and
 else one of the two BF16 numbers on either side of ``2^d``. This is the whole error bound
 (below one BF16 ulp), which the testbench checks.
 
-The first visible key of a row therefore gives ``P = 1.0`` and ``r = +0``, and a key
-that raises the max gives ``P = 1.0`` and ``r`` at most one.
+The reference always fits an FP32 word. A finite ``m`` is below ``2^128`` in magnitude,
+every FP32 value of magnitude ``2^23`` or more is already an integer, and below ``2^23``
+the ceiling is an integer of at most ``2^23``. So ``c`` is an FP32 number of magnitude at
+most ``2^128 - 2^104``, and the tile holds it as one, with a 9-bit two's complement copy
+while ``|c| < 256``.
 
-The statistics of a row are ``m`` and ``l`` after its last key. A row with its NaN flag
-set sends ``m = l = 0x7FC00000``. A row past the sequence end sees only masked keys and
-sends ``m = 0xFF800000`` and ``l = 0``.
+A key that does not raise ``c`` gives ``r = 1.0`` exactly, and since ``r`` is always a
+power of two, ``l x r`` is exact except where it flushes to zero. The key that holds the
+max has ``t - c`` in ``(-1, 0]``, so its P lies between 0.5 and 1.0. The first visible key
+of a row gives ``P = exp2(t - ceil(t))``, ``r = +0`` and ``l = P``, and ``l`` never falls
+below one half after that.
+
+As an example, take a row whose scores rise by 0.0025 a key from 0 to 2.56 over 1,025
+keys, each one a new max. Against ``2^m`` the rescale factor would be
+``exp2(-0.0025) = 0.99827``, which rounds to 1.0 in BF16 (its neighbours are 1.0 and
+0.99609), so the first key would keep weight 1 against the last instead of
+``2^-2.56 = 0.17``, and the sum would end at 1,025 instead of about 480. With
+``c = ceil(m)`` the reference steps to 1, 2 and 3 at keys 1, 401 and 801. Each step
+sends ``r = 0.5`` exactly, every other key sends ``r = 1.0``, and every P lies between
+0.5 and 1.0. The reference model ends the row at ``m = 2.56`` (0x4023D70A) and
+``l = 353.70`` (0x43B0D9C0), against 353.68 for the exact sum of ``2^(t - 3)``, and
+``353.70 x 2^(3 - 2.56) = 479.8`` against the true max.
+
+The statistics of a row are ``m`` and ``l`` after its last key. The sum is referred to
+``2^c`` with ``c = ceil(m)``, not to ``2^m``: the softmax weight of key ``k`` is
+``exp2(t_k - ceil(m)) / l``. Then ``l`` is formed from exactly the values that the PV
+engine adds up, and no change of reference adds a rounding. A row with its NaN flag set
+sends ``m = l = 0x7FC00000``. A row past the sequence end sees only masked keys and sends
+``m = 0xFF800000`` and ``l = 0``.
 
 Floorplan
 ---------
@@ -600,23 +642,22 @@ registers up to about 170 um away, and one cycle takes the key from the column r
 into the tile. A fourth top register would give 21 cycles at 32 lanes and 23 at 16 lanes,
 which is over the limit.
 
-Inside the tile, one split that meets 16 cycles at 32 lanes is:
+Inside the tile, the stages at 32 lanes are:
 
 =========== ===================================================================
 edge        registered result
 =========== ===================================================================
 t           chunk 0 at the tile input register
-t + 1       products, exponent sums and mask
-t + 2       aligned products
-t + 3       adder tree, first half
-t + 4       exact sum ``S``
-t + 5       normalized sum
-t + 6       chunk 0 score, rounded and scaled (chunk 1 one cycle behind)
-t + 8       key score sum ``s``
-t + 10      ``t``, after the softmax scale
-t + 11      new max
-t + 13      the two differences for exp2
-t + 15      P and rescale factor, rounded to BF16
+t + 1       lane products, exponent sums and mask
+t + 2       carry-save tree, down to three rows
+t + 3       exact sum ``S``
+t + 4       normalized sum
+t + 5       chunk 0 score, rounded and scaled (chunk 1 one cycle behind)
+t + 9       key score sum ``s``
+t + 11      ``t``, after the softmax scale
+t + 12      new max and reference
+t + 13      exp2 input and the exponent of the rescale factor
+t + 15      P and rescale factor in BF16
 t + 16      tile output register
 =========== ===================================================================
 

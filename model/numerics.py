@@ -223,7 +223,7 @@ def key_score(row_codes64, row_scales2, key_codes64, key_scales2, score_scale_bi
 # exp2 to BF16
 
 def _bf16_power(power, mantissa):
-    # 2^power * (1 + mantissa/128) for power in [-126, -1] and mantissa up to 128
+    # 2^power * (1 + mantissa/128) for power in [-126, 0] and mantissa up to 128
     if mantissa == 128:
         return (power + 128) << 7
     return ((power + 127) << 7) | mantissa
@@ -248,24 +248,24 @@ def _exp2_cell(fraction):
     return cell
 
 
-@lru_cache(maxsize=1 << 16)
-def _exp2(d_bits):
-    """(lo, hi, nearest) BF16 results of exp2(d) for d <= 0."""
-    kind, sign, magnitude, exponent = _decode(d_bits)
-    if kind == "nan":
-        raise ValueError("exp2 of NaN is not defined in the datapath")
-    if kind == "zero":
-        return BF16_ONE, BF16_ONE, BF16_ONE
-    if sign == 0:
-        raise ValueError("exp2 is only taken of differences at or below zero")
-    if kind == "inf":
-        return BF16_ZERO, BF16_ZERO, BF16_ZERO
+def fp32_fraction(bits):
+    """Exact value of a finite FP32 word, subnormals read as zero."""
+    kind, sign, magnitude, exponent = _decode(bits)
+    if kind in ("nan", "inf"):
+        raise ValueError(f"0x{bits:08X} is not finite")
+    value = Fraction(magnitude) * Fraction(2) ** exponent
+    return -value if sign else value
 
-    value = -Fraction(magnitude) * Fraction(2) ** exponent
-    if value < -126:
+
+@lru_cache(maxsize=1 << 16)
+def exp2_exact(d):
+    """(lo, hi, nearest) BF16 results of exp2(d) for an exact rational d <= 0."""
+    if d > 0:
+        raise ValueError("exp2 is only taken of differences at or below zero")
+    if d < -126:
         return BF16_ZERO, BF16_ZERO, BF16_ZERO
-    power = math.floor(value)
-    fraction = value - power
+    power = math.floor(d)
+    fraction = d - power
     if fraction == 0:
         exact = _bf16_power(power, 0)
         return exact, exact, exact
@@ -275,6 +275,17 @@ def _exp2(d_bits):
     upper = _bf16_power(power, cell // 2 + 1)
     nearest = upper if cell & 1 else lower
     return lower, upper, nearest
+
+
+def _exp2(d_bits):
+    kind, sign, _, _ = _decode(d_bits)
+    if kind == "nan":
+        raise ValueError("exp2 of NaN is not defined in the datapath")
+    if kind == "inf":
+        if not sign:
+            raise ValueError("exp2 is only taken of differences at or below zero")
+        return BF16_ZERO, BF16_ZERO, BF16_ZERO
+    return exp2_exact(fp32_fraction(d_bits))
 
 
 def exp2_bounds(d_bits):
@@ -288,20 +299,33 @@ def exp2_nearest(d_bits):
 
 # online softmax
 
+def rescale_factor(rise):
+    """BF16 2^-rise for an integer rise >= 0, flushed to +0 below 2^-126."""
+    if rise < 0:
+        raise ValueError("the exponent reference never falls")
+    if rise > 126:
+        return BF16_ZERO
+    return (127 - rise) << 7
+
+
 def sum_update(l_bits, r_bf16, p_bf16):
     return fp32_add(fp32_mul(l_bits, bf16_to_fp32(r_bf16)), bf16_to_fp32(p_bf16))
 
 
 class RowState:
-    """Running max, running sum and NaN flag of one row within a query block."""
+    """Running max m, exponent reference c = ceil(m), running sum l and NaN flag of one row.
+
+    c is a Python int, or None while m is -inf.
+    """
 
     def __init__(self):
         self.m = FP32_NEG_INF
+        self.c = None
         self.l = FP32_POS_ZERO
         self.nan = False
 
     def __repr__(self):
-        return f"RowState(m=0x{self.m:08X}, l=0x{self.l:08X}, nan={self.nan})"
+        return f"RowState(m=0x{self.m:08X}, c={self.c}, l=0x{self.l:08X}, nan={self.nan})"
 
 
 def _pick(name, sent, lower, upper, nearest):
@@ -326,26 +350,30 @@ def step(state, t_bits, visible, p_sent=None, r_sent=None):
         state.l = FP32_NAN
         return BF16_NAN, BF16_NAN, BF16_NAN, BF16_NAN
 
-    old_max = state.m
-    if old_max == FP32_NEG_INF or fp32_greater(t_bits, old_max):
+    t = fp32_fraction(t_bits)
+    if state.c is None or fp32_greater(t_bits, state.m):
         new_max = t_bits
+        new_ceiling = math.ceil(t)
     else:
-        new_max = old_max
+        new_max = state.m
+        new_ceiling = state.c
 
-    p_lo, p_hi, p_near = _exp2(fp32_sub(t_bits, new_max))
-    if old_max == FP32_NEG_INF:
-        r_lo = r_hi = r_near = BF16_ZERO
+    p_lo, p_hi, p_near = exp2_exact(t - new_ceiling)
+    if state.c is None:
+        rescale = BF16_ZERO
     else:
-        r_lo, r_hi, r_near = _exp2(fp32_sub(old_max, new_max))
+        rescale = rescale_factor(new_ceiling - state.c)
 
     p_used = _pick("P", p_sent, p_lo, p_hi, p_near)
-    r_used = _pick("rescale", r_sent, r_lo, r_hi, r_near)
+    r_used = _pick("rescale", r_sent, rescale, rescale, rescale)
     state.l = sum_update(state.l, r_used, p_used)
     state.m = new_max
-    return p_lo, p_hi, r_lo, r_hi
+    state.c = new_ceiling
+    return p_lo, p_hi, rescale, rescale
 
 
 def stats(state):
+    """Statistics of a row: m, and l referred to 2^ceil(m)."""
     if state.nan:
         return FP32_NAN, FP32_NAN
     return state.m, state.l

@@ -270,20 +270,167 @@ def test_masked_key_changes_nothing():
 
 
 def test_rising_scores():
-    # every key is a new max, so P = 1 and the sum is rescaled at each key
+    # every key is a new max: P is exp2 of the score's distance below its own ceiling, and r
+    # is a power of two that differs from one only where the ceiling moves
     scores = [numerics.float_to_fp32(0.37 * index) for index in range(12)]
     state = RowState()
     running = 0
     previous = None
     for score in scores:
         p_lo, p_hi, r_lo, r_hi = step(state, score, True)
-        assert p_lo == p_hi == BF16_ONE
-        rescale = BF16_ZERO if previous is None else numerics.exp2_nearest(numerics.fp32_sub(previous, score))
-        assert rescale in (r_lo, r_hi)
-        running = numerics.sum_update(running, rescale, BF16_ONE)
-        previous = score
+        value = numerics.fp32_fraction(score)
+        ceiling = math.ceil(value)
+        assert (p_lo, p_hi) == numerics.exp2_exact(value - ceiling)[:2]
+        assert 0x3F00 <= p_lo <= p_hi <= BF16_ONE
+        expected = BF16_ZERO if previous is None else (127 - (ceiling - previous)) << 7
+        assert r_lo == r_hi == expected
+        running = numerics.sum_update(running, r_lo, numerics.exp2_nearest(
+            numerics.float_to_fp32(float(value - ceiling))))
+        previous = ceiling
+    assert state.c == 5
     assert state.l == running
-    assert numerics.fp32_to_float(state.l) > 1.0
+
+
+def rising_row(count=1025, slope=0.0025):
+    return [numerics.float_to_fp32(slope * index) for index in range(count)]
+
+
+def test_slow_rise_over_1025_keys():
+    # Scores rise by 0.0025 a key from 0 to 2.56. The ceiling steps at keys 1, 401 and 801,
+    # each time with r = 0.5 exactly, and every other key sends r = 1.0.
+    state = RowState()
+    steps = []
+    for index, score in enumerate(rising_row()):
+        before = state.c
+        p_lo, p_hi, r_lo, r_hi = step(state, score, True)
+        if index and state.c != before:
+            steps.append(index)
+            assert r_lo == r_hi == 0x3F00
+        elif index:
+            assert r_lo == r_hi == BF16_ONE
+        assert 0x3F00 <= p_lo <= p_hi <= BF16_ONE
+    assert steps == [1, 401, 801]
+    assert state.c == 3
+    assert state.m == numerics.float_to_fp32(0.0025 * 1024)
+
+    # l is referred to 2^3: about 353.7, and 480 against the true max
+    exact = sum(2.0 ** (numerics.fp32_to_float(score) - 3) for score in rising_row())
+    total = numerics.fp32_to_float(state.l)
+    assert state.l == 0x43B0D9C0
+    assert abs(total / exact - 1) < 2.0 ** -9
+    against_max = total * 2.0 ** (3 - numerics.fp32_to_float(state.m))
+    assert 479 < against_max < 481
+
+
+def test_slow_rise_with_unit_rescale_is_caught():
+    # the values of a rescale taken as exp2(m_old - m_new): P = 1.0 and r rounded to 1.0
+    state = RowState()
+    scores = rising_row(3)
+    step(state, scores[0], True, p_sent=BF16_ONE, r_sent=BF16_ZERO)
+    with pytest.raises(numerics.BoundError):
+        step(state, scores[1], True, p_sent=BF16_ONE, r_sent=BF16_ONE)
+
+
+def test_slow_rise_sum_of_unit_rescales_is_wrong():
+    # the same row summed with P = 1.0 and r = 1.0 ends at 1,025, not near 354
+    running = 0
+    for _ in rising_row():
+        running = numerics.sum_update(running, BF16_ONE, BF16_ONE)
+    state = RowState()
+    for score in rising_row():
+        step(state, score, True)
+    assert numerics.fp32_to_float(running) == 1025.0
+    assert running != state.l
+
+
+def test_ceiling_of_every_size():
+    cases = [
+        (0x00000000, 0), (0x80000000, 0), (0x3E99999A, 1), (0xBF000000, 0), (0xBF800000, -1),
+        (0xBFC00000, -1), (0x3FC00000, 2), (0x437F8000, 256), (0xC37F8000, -255),
+        (0x4AFFFFFF, 8388608), (0x4B000001, 8388609), (0x7F7FFFFF, (2 ** 24 - 1) * 2 ** 104),
+        (0xFF7FFFFF, -(2 ** 24 - 1) * 2 ** 104), (0x0D800000, 1), (0x8D800000, 0),
+    ]
+    for bits, expected in cases:
+        state = RowState()
+        step(state, bits, True)
+        assert state.c == expected, hex(bits)
+
+        # c is always an FP32 number, so the tile can hold it as one
+        assert numerics.fp32_fraction(numerics.float_to_fp32(float(expected))) == expected
+
+
+def test_max_key_weight():
+    rng = random.Random(17)
+    for _ in range(3000):
+        score = random_normal_fp32(rng, -30, 30)
+        state = RowState()
+        p_lo, p_hi, r_lo, r_hi = step(state, score, True)
+        assert 0x3F00 <= p_lo <= p_hi <= BF16_ONE
+        assert r_lo == r_hi == BF16_ZERO
+        assert state.l == numerics.bf16_to_fp32(numerics.exp2_exact(
+            numerics.fp32_fraction(score) - state.c)[2])
+
+
+def test_difference_is_exact():
+    # t - c for t = 2^-100 and c = 1 needs 100 fraction bits; an FP32 subtraction gives -1.0
+    state = RowState()
+    step(state, 0x3F400000, True)
+    assert state.c == 1
+    tiny = 0x0D800000
+    assert step(state, tiny, True)[:2] == (0x3F00, 0x3F01)
+    assert numerics.exp2_bounds(numerics.fp32_sub(tiny, 0x3F800000)) == (0x3F00, 0x3F00)
+
+
+def test_rescale_powers_and_flush():
+    assert numerics.rescale_factor(0) == BF16_ONE
+    assert numerics.rescale_factor(1) == 0x3F00
+    assert numerics.rescale_factor(126) == 0x0080
+    assert numerics.rescale_factor(127) == BF16_ZERO
+    with pytest.raises(ValueError):
+        numerics.rescale_factor(-1)
+
+    # the ceiling rises by 126 and then by 127
+    state = RowState()
+    step(state, numerics.float_to_fp32(-100.5), True)
+    assert step(state, numerics.float_to_fp32(25.25), True)[2:] == (0x0080, 0x0080)
+    assert step(state, numerics.float_to_fp32(153.0), True)[2:] == (BF16_ZERO, BF16_ZERO)
+    assert state.l == numerics.bf16_to_fp32(BF16_ONE)
+
+
+def test_product_with_rescale_is_exact():
+    rng = random.Random(18)
+    for _ in range(2000):
+        l_bits = random_normal_fp32(rng, -10, 16) & 0x7FFFFFFF
+        rise = rng.randint(0, 140)
+        rescale = numerics.rescale_factor(rise)
+        product = numerics.fp32_mul(l_bits, numerics.bf16_to_fp32(rescale))
+        exact = fraction_of_fp32(l_bits) * Fraction(2) ** -rise if rise <= 126 else 0
+        if exact < Fraction(2) ** -126:
+            assert product == 0
+        else:
+            assert fraction_of_fp32(product) == exact
+
+
+def test_exp2_of_exact_differences():
+    assert numerics.exp2_exact(Fraction(-126)) == (0x0080, 0x0080, 0x0080)
+    assert numerics.exp2_exact(Fraction(-126) - Fraction(1, 2 ** 60))[:2] == (BF16_ZERO, BF16_ZERO)
+    assert numerics.exp2_exact(-Fraction(1, 2 ** 80))[:2] == (0x3F7F, BF16_ONE)
+    assert numerics.exp2_exact(Fraction(-1) + Fraction(1, 2 ** 90))[:2] == (0x3F00, 0x3F01)
+    with pytest.raises(ValueError):
+        numerics.exp2_exact(Fraction(1, 2 ** 30))
+    rng = random.Random(19)
+    with localcontext() as context:
+        context.prec = 80
+        for _ in range(2000):
+            d = -Fraction(rng.getrandbits(40), 2 ** rng.randint(30, 60)) - rng.randint(0, 120)
+            if d < -126:
+                continue
+            lower, upper, nearest = numerics.exp2_exact(d)
+            target = (Decimal(d.numerator) / Decimal(d.denominator) * Decimal(2).ln()).exp()
+            low_value = decimal_of_fp32(numerics.bf16_to_fp32(lower))
+            high_value = decimal_of_fp32(numerics.bf16_to_fp32(upper))
+            assert low_value < target < high_value
+            assert upper == lower + 1
 
 
 def test_sum_follows_sent_values():
@@ -407,14 +554,18 @@ def test_engine_run():
     assert row_stats[20 * 8 + 6] == (FP32_NEG_INF, 0)
     assert row_stats[20 * 8 + 7] == (FP32_NEG_INF, 0)
 
-    # first query block: row 0 sees key 0 alone, so P = 1 and l = 1
-    assert beats[0][0] == (BF16_ONE, BF16_ONE, BF16_ZERO, BF16_ZERO)
-    assert row_stats[0][1] == 0x3F800000
+    # first query block: row 0 sees key 0 alone, so P = exp2(t - ceil(t)), r = 0 and l = P
+    first_score = numerics.key_score(model.row_codes[0], model.row_scales[0], model.key_codes[0],
+                                     model.key_scales[0], model.score_scale)
+    lower, upper, nearest = numerics.exp2_exact(numerics.fp32_fraction(first_score)
+                                                - math.ceil(numerics.fp32_fraction(first_score)))
+    assert beats[0][0] == (lower, upper, BF16_ZERO, BF16_ZERO)
+    assert row_stats[0] == (first_score, numerics.bf16_to_fp32(nearest))
 
-    # every valid row's sum from the nearest values lies between one and its key count
+    # every valid row's sum holds its max key's weight, at least one half
     for m_bits, l_bits in row_stats[:20 * 8 + 6]:
         assert numerics.fp32_is_finite(m_bits)
-        assert numerics.fp32_to_float(l_bits) >= 1.0
+        assert numerics.fp32_to_float(l_bits) >= 0.5
 
 
 def test_engine_direction_alternates():
