@@ -234,11 +234,10 @@ module score_tile
     .product (score)
   );
 
-  // running max and distance
+  // running max, exponent reference and distance
   logic        update_visible;
   logic        update_poison;
-  logic        update_rising;
-  logic        update_empty;
+  logic [7:0]  rescale_exponent;
   logic [31:0] row_max;
   logic        row_nan;
   logic [25:0] distance;
@@ -254,8 +253,7 @@ module score_tile
     .score              (score),
     .update_visible     (update_visible),
     .update_poison      (update_poison),
-    .update_rising      (update_rising),
-    .update_empty       (update_empty),
+    .rescale_exponent   (rescale_exponent),
     .row_max            (row_max),
     .row_nan            (row_nan),
     .distance           (distance),
@@ -264,13 +262,12 @@ module score_tile
   );
 
   // exp2, with the outcome of the key alongside
-  logic [15:0] power;
-  logic        visible_step [2];
-  logic        poison_step [2];
-  logic        rising_step [2];
-  logic        empty_step [2];
-  logic [31:0] max_step [3];
-  logic        nan_step [3];
+  logic [15:0]      power;
+  logic [1:0]       visible_step;
+  logic [1:0]       poison_step;
+  logic [1:0][7:0]  rescale_step;
+  logic [2:0][31:0] max_step;
+  logic [2:0]       nan_step;
 
   tile_exp2 exp2 (
     .clk       (core_clk),
@@ -281,20 +278,11 @@ module score_tile
   );
 
   always_ff @(posedge core_clk) begin
-    visible_step[0] <= update_visible;
-    poison_step[0] <= update_poison;
-    rising_step[0] <= update_rising;
-    empty_step[0] <= update_empty;
-    max_step[0] <= row_max;
-    nan_step[0] <= row_nan;
-    visible_step[1] <= visible_step[0];
-    poison_step[1] <= poison_step[0];
-    rising_step[1] <= rising_step[0];
-    empty_step[1] <= empty_step[0];
-    max_step[1] <= max_step[0];
-    nan_step[1] <= nan_step[0];
-    max_step[2] <= max_step[1];
-    nan_step[2] <= nan_step[1];
+    visible_step <= {visible_step[0], update_visible};
+    poison_step <= {poison_step[0], update_poison};
+    rescale_step <= {rescale_step[0], rescale_exponent};
+    max_step <= {max_step[1:0], row_max};
+    nan_step <= {nan_step[1:0], row_nan};
   end
 
   // P and rescale factor
@@ -308,30 +296,24 @@ module score_tile
     end else if (poison_step[1]) begin
       p_value = BF16_NAN;
       rescale = BF16_NAN;
-    end else if (rising_step[1]) begin
-      p_value = BF16_ONE;
-      rescale = empty_step[1] ? BF16_ZERO : power;
     end else begin
       p_value = power;
-      rescale = BF16_ONE;
+      rescale = {1'b0, rescale_step[1], 7'd0};
     end
   end
 
-  // running sum
+  // running sum, from the values sent
   logic [31:0] next_sum;
   logic        stat_pending;
 
   tile_sum sum (
-    .clk         (core_clk),
-    .rst_n       (rst_n),
-    .key_valid   (key_valid_pipe[8]),
-    .key_first   (key_first_pipe[8]),
-    .key_visible (visible_step[1]),
-    .key_poison  (poison_step[1]),
-    .key_rising  (rising_step[1]),
-    .key_empty   (empty_step[1]),
-    .power       (power[14:0]),
-    .next_sum    (next_sum)
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .key_valid        (key_valid_pipe[8]),
+    .key_first        (key_first_pipe[8]),
+    .power            (p_value[14:0]),
+    .rescale_exponent (rescale[14:7]),
+    .next_sum         (next_sum)
   );
 
   // output register: P beats, then statistics a cycle after a block's last key

@@ -1,8 +1,8 @@
 // exp2 of a distance d <= 0 to BF16, in two stages, from |d| in fixed point with 18
-// fraction bits. 2^-|d| is 2^-(i+1) times 2^(1-g), for the integer part i and the
-// fraction g, and 2^(1-g) comes from a 16-segment table interpolated on the next 7 bits
-// of g. Half a BF16 unit is folded into the table, so truncation rounds, and the result
-// stays within 0.62 units of 2^d over every FP32 distance and is exact at integers.
+// fraction bits and a sticky bit for the rest. 2^-|d| is 2^-(i+1) times 2^(1-g), for the
+// integer part i and the fraction g, and 2^(1-g) comes from a 16-segment table interpolated
+// on the next 7 bits of g. Half a BF16 unit is folded into the table, so truncation rounds,
+// and the result stays within 0.62 units of 2^d for every real d and is exact at integers.
 module tile_exp2 (
   input  logic        clk,
   input  logic [25:0] distance,
@@ -43,9 +43,8 @@ module tile_exp2 (
     endcase
   end
 
-  // Above 126 the result is zero. The FP32 distance rounds to 126 up to 126 + 2^-18
-  // (a tie, to even), so the limit is applied to the floor and its sticky bit.
-  localparam logic [25:0] LIMIT = 26'(126 * 2 ** 18 + 1);
+  // Above 126 the result is zero. The distance is exact, so 126 with any sticky bit is over.
+  localparam logic [25:0] LIMIT = 26'(126 * 2 ** 18);
 
   logic [12:0] base_q;
   logic [14:0] drop_q;

@@ -1,9 +1,9 @@
-// Running max of one row and the distance of each key's score from it.
-// The first stage compares the score t with the held max m and updates the row state.
-// Only one exp2 is needed for each key, of -|t - m|, because the other of P and the
-// rescale factor is exactly 1.0. The distance is formed in a fixed-point field with 18
-// fraction bits, from |t| and |m| below 256 directly and from the two significands
-// above that, where a distance below 256 needs exponents at most one apart.
+// Running max m of one row, its exponent reference c = ceil(m), and the exp2 input of each key.
+// The first stage compares the score t with m and updates both. The second forms n = c - t
+// exactly in fixed point (c is an integer, so only t has bits below 2^0), from |t| and |c|
+// below 256 directly and from the two significands above that. A key that leaves c as it is
+// takes exp2 of -n, and a key that raises the max takes exp2 of the fraction of -t and sends
+// r = 2^floor(n), which is an exponent alone.
 module tile_softmax
   import attn_pkg::*;
 (
@@ -15,8 +15,7 @@ module tile_softmax
   input  logic [31:0] score,
   output logic        update_visible,
   output logic        update_poison,
-  output logic        update_rising,
-  output logic        update_empty,
+  output logic [7:0]  rescale_exponent,
   output logic [31:0] row_max,
   output logic        row_nan,
   output logic [25:0] distance,
@@ -25,11 +24,14 @@ module tile_softmax
 );
 
   // row state
+  // The reference is held as an FP32 word, which is exact: every FP32 value of magnitude
+  // 2^23 or more is an integer, and below that the ceiling is at most 2^23. A two's
+  // complement copy serves while |c| < 256.
   logic        state_empty;
   logic        state_nan;
   logic [31:0] state_max;
-  logic [25:0] state_fixed;
-  logic        state_fixed_sticky;
+  logic [31:0] state_ceiling;
+  logic [8:0]  state_ceiling_low;
 
   logic empty;
   logic poisoned;
@@ -39,9 +41,7 @@ module tile_softmax
 
   // compare t with m
   logic [7:0]  score_exponent;
-  logic [7:0]  max_exponent;
   logic [23:0] score_significand;
-  logic [23:0] max_significand;
   logic        score_finite;
   logic        magnitude_greater;
   logic        magnitude_equal;
@@ -51,9 +51,7 @@ module tile_softmax
   logic        rising;
 
   assign score_exponent = score[30:23];
-  assign max_exponent = state_max[30:23];
   assign score_significand = {score_exponent != 8'd0, score[22:0]};
-  assign max_significand = {max_exponent != 8'd0, state_max[22:0]};
   assign score_finite = (score_exponent != 8'hFF);
   assign magnitude_greater = (score[30:0] > state_max[30:0]);
   assign magnitude_equal = (score[30:0] == state_max[30:0]);
@@ -71,16 +69,59 @@ module tile_softmax
   assign poison = visible & (poisoned | ~score_finite);
   assign rising = visible & ~poison & (empty | greater);
 
-  // t in the fixed-point field: bit 25 weighs 2^7, bit 0 weighs 2^-18
+  // |t| in the fixed-point field: bit 25 weighs 2^7, bit 0 weighs 2^-18
   logic [7:0]  fixed_shift;
   logic [57:0] fixed_wide;
   logic [25:0] score_fixed;
   logic        score_fixed_sticky;
+  logic        score_low;
 
   assign fixed_shift = 8'd134 - score_exponent;
   assign fixed_wide = {score_significand, 2'b00, 32'd0} >> ((fixed_shift > 8'd31) ? 5'd31 : fixed_shift[4:0]);
   assign score_fixed = fixed_wide[57:32];
   assign score_fixed_sticky = |fixed_wide[31:0];
+  assign score_low = (score_exponent <= 8'd134);
+
+  // fraction of |t| from 256 up, where every bit lies at or above 2^-15
+  logic [7:0]  fraction_shift;
+  logic [17:0] high_fraction;
+
+  assign fraction_shift = score_exponent - 8'd135;
+  assign high_fraction = (score_exponent > 8'd149) ? 18'd0 : 18'({score_significand[14:0], 3'b000} << fraction_shift[3:0]);
+
+  // ceil(t)
+  // Setting every bit below the unit and adding one rounds a positive t up in one adder.
+  logic [7:0]  mask_shift;
+  logic [23:0] fraction_mask;
+  logic        fraction_any;
+  logic [24:0] rounded_up;
+  logic [31:0] score_ceiling;
+  logic [8:0]  score_ceiling_low;
+
+  assign mask_shift = score_exponent - 8'd126;
+  assign fraction_mask = (score_exponent <= 8'd126) ? 24'hFFFFFF
+                       : (score_exponent >= 8'd150) ? 24'd0
+                       : (24'hFFFFFF >> mask_shift[4:0]);
+  assign fraction_any = |(score_significand & fraction_mask);
+  assign rounded_up = {1'b0, score_significand | fraction_mask} + 25'd1;
+
+  always_comb begin
+    if (score[30:0] == 31'd0) begin
+      score_ceiling = 32'd0;
+    end else if (!fraction_any) begin
+      score_ceiling = score;
+    end else if (score[31]) begin
+      score_ceiling = (score_exponent <= 8'd126) ? 32'd0 : {score[31:23], score[22:0] & ~fraction_mask[22:0]};
+    end else if (score_exponent <= 8'd126) begin
+      score_ceiling = 32'h3F800000;
+    end else if (rounded_up[24]) begin
+      score_ceiling = {1'b0, score_exponent + 8'd1, 23'd0};
+    end else begin
+      score_ceiling = {1'b0, score_exponent, rounded_up[22:0]};
+    end
+  end
+
+  assign score_ceiling_low = ({1'b0, score_fixed[25:18]} ^ {9{score[31]}}) + 9'(score[31] | fraction_any);
 
   // state update
   always_ff @(posedge clk) begin
@@ -96,67 +137,47 @@ module tile_softmax
   always_ff @(posedge clk) begin
     if (rising) begin
       state_max <= score;
-      state_fixed <= score_fixed;
-      state_fixed_sticky <= score_fixed_sticky;
+      state_ceiling <= score_ceiling;
+      state_ceiling_low <= score_ceiling_low;
     end
   end
 
-  // operands of the distance, larger magnitude first
-  logic        low_range;
-  logic        same_sign;
-  logic [25:0] large_fixed;
-  logic [25:0] small_fixed;
-  logic        large_sticky;
-  logic        small_sticky;
-
-  assign low_range = (score_exponent <= 8'd134) & (max_exponent <= 8'd134);
-  assign same_sign = (score[31] == state_max[31]);
-  assign large_fixed = magnitude_greater ? score_fixed : state_fixed;
-  assign small_fixed = magnitude_greater ? state_fixed : score_fixed;
-  assign large_sticky = magnitude_greater ? score_fixed_sticky : state_fixed_sticky;
-  assign small_sticky = magnitude_greater ? state_fixed_sticky : score_fixed_sticky;
-
-  // significand difference above 256, exponents equal or one apart
-  logic [24:0] score_minus_max;
-  logic [24:0] max_minus_score;
-  logic [24:0] score_minus_half_max;
-  logic [24:0] max_minus_half_score;
+  // n = c - t above 256: same signs and exponents at most one apart, else |n| >= 128
+  // The significands are aligned to the larger exponent F, a unit weighing 2^(F-151), and
+  // the operands are swapped for negative values so that one subtraction gives n.
+  logic [7:0]  ceiling_exponent;
+  logic [23:0] ceiling_significand;
   logic        exponent_equal;
   logic        score_above;
-  logic        max_above;
-  logic [24:0] high_difference;
+  logic        ceiling_above;
+  logic [24:0] score_aligned;
+  logic [24:0] ceiling_aligned;
+  logic [24:0] minuend;
+  logic [24:0] subtrahend;
+  logic [25:0] high_difference;
   logic        high_reachable;
   logic [7:0]  high_exponent;
 
-  assign score_minus_max = {score_significand, 1'b0} - {max_significand, 1'b0};
-  assign max_minus_score = {max_significand, 1'b0} - {score_significand, 1'b0};
-  assign score_minus_half_max = {score_significand, 1'b0} - {1'b0, max_significand};
-  assign max_minus_half_score = {max_significand, 1'b0} - {1'b0, score_significand};
-  assign exponent_equal = (score_exponent == max_exponent);
-  assign score_above = (score_exponent == max_exponent + 8'd1);
-  assign max_above = (max_exponent == score_exponent + 8'd1);
-
-  always_comb begin
-    if (exponent_equal) begin
-      high_difference = magnitude_greater ? score_minus_max : max_minus_score;
-    end else if (score_above) begin
-      high_difference = score_minus_half_max;
-    end else begin
-      high_difference = max_minus_half_score;
-    end
-  end
-
-  assign high_reachable = same_sign & (exponent_equal | score_above | max_above);
-  assign high_exponent = magnitude_greater ? score_exponent : max_exponent;
+  assign ceiling_exponent = state_ceiling[30:23];
+  assign ceiling_significand = {ceiling_exponent != 8'd0, state_ceiling[22:0]};
+  assign exponent_equal = (score_exponent == ceiling_exponent);
+  assign score_above = (score_exponent == ceiling_exponent + 8'd1);
+  assign ceiling_above = (ceiling_exponent == score_exponent + 8'd1);
+  assign score_aligned = ceiling_above ? {1'b0, score_significand} : {score_significand, 1'b0};
+  assign ceiling_aligned = score_above ? {1'b0, ceiling_significand} : {ceiling_significand, 1'b0};
+  assign minuend = score[31] ? score_aligned : ceiling_aligned;
+  assign subtrahend = score[31] ? ceiling_aligned : score_aligned;
+  assign high_difference = {1'b0, minuend} - {1'b0, subtrahend};
+  assign high_reachable = (score[31] == state_ceiling[31]) & (exponent_equal | score_above | ceiling_above);
+  assign high_exponent = ceiling_above ? ceiling_exponent : score_exponent;
 
   // stage register
   logic        low_range_q;
-  logic        same_sign_q;
-  logic [25:0] large_fixed_q;
-  logic [25:0] small_fixed_q;
-  logic        large_sticky_q;
-  logic        small_sticky_q;
-  logic [24:0] high_difference_q;
+  logic        score_sign_q;
+  logic [25:0] score_operand_q;
+  logic        score_sticky_q;
+  logic [8:0]  ceiling_low_q;
+  logic [25:0] high_difference_q;
   logic        high_reachable_q;
   logic [7:0]  high_exponent_q;
 
@@ -180,54 +201,58 @@ module tile_softmax
       max_q <= state_max;
     end
     nan_q <= poisoned | poison;
-    low_range_q <= low_range;
-    same_sign_q <= same_sign;
-    large_fixed_q <= large_fixed;
-    small_fixed_q <= small_fixed;
-    large_sticky_q <= large_sticky;
-    small_sticky_q <= small_sticky;
+    low_range_q <= score_low & (ceiling_exponent <= 8'd134);
+    score_sign_q <= score[31];
+    score_operand_q <= score_low ? score_fixed : {8'd0, high_fraction};
+    score_sticky_q <= score_low & score_fixed_sticky;
+    ceiling_low_q <= state_ceiling_low;
     high_difference_q <= high_difference;
     high_reachable_q <= high_reachable;
     high_exponent_q <= high_exponent;
   end
 
-  // distance below 256
-  // A subtrahend with bits below 2^-18 borrows one from the result, which keeps the
-  // floor exact when only the subtrahend is inexact. With both inexact (both below 32)
-  // the floor may come out one too high, which the exp2 bound allows. Near the exp2
-  // limit of 126 at most one operand is inexact.
-  logic        borrow;
-  logic [26:0] low_distance;
-  logic        low_saturated;
+  // n below 256, as 10 integer and 18 fraction bits
+  // A positive t with bits below 2^-18 takes one more from the floor of n. The fraction
+  // bits of n are those of -t whatever c is, so they also serve a key that raises the max.
+  logic        low_carry;
+  logic [27:0] low_n;
 
-  assign borrow = small_sticky_q & ~large_sticky_q;
+  assign low_carry = ~score_sign_q & ~score_sticky_q;
+  assign low_n = {ceiling_low_q[8], ceiling_low_q, 18'd0}
+               + (score_sign_q ? {2'b00, score_operand_q} : {2'b11, ~score_operand_q})
+               + 28'(low_carry);
 
-  assign low_distance = same_sign_q
-                      ? ({1'b0, large_fixed_q} - {1'b0, small_fixed_q} - 27'(borrow))
-                      : ({1'b0, large_fixed_q} + {1'b0, small_fixed_q});
-  assign low_saturated = ~same_sign_q & low_distance[26];
-
-  // distance above 256: the difference weighs 2^(F-151) a unit, F the larger exponent
+  // n above 256: the difference shifted to a unit of 2^-18
   logic [7:0]  high_shift;
   logic [55:0] high_wide;
   logic        high_saturated;
 
   assign high_shift = high_exponent_q - 8'd133;
-  assign high_wide = {31'd0, high_difference_q} << high_shift[4:0];
+  assign high_wide = {{30{high_difference_q[25]}}, high_difference_q} << high_shift[4:0];
   assign high_saturated = ~high_reachable_q
-                        | ((high_shift > 8'd31) & (high_difference_q != 25'd0))
-                        | (high_wide[55:26] != 30'd0);
+                        | ((high_shift > 8'd31) & (high_difference_q != 26'd0))
+                        | ((high_wide[55:27] != 29'd0) & (high_wide[55:27] != {29{1'b1}}));
+
+  // outcome: exp2 input and the rescale exponent (zero for r = +0)
+  logic [27:0] n;
+  logic        n_saturated;
+  logic [9:0]  rescale_sum;
+  logic [7:0]  rising_exponent;
+
+  assign n = low_range_q ? low_n : high_wide[27:0];
+  assign n_saturated = ~low_range_q & high_saturated;
+  assign rescale_sum = n[27:18] + 10'd127;
+  assign rising_exponent = (empty_q | n_saturated | rescale_sum[9] | (rescale_sum == 10'd0)) ? 8'd0 : rescale_sum[7:0];
 
   always_ff @(posedge clk) begin
     update_visible <= visible_q;
     update_poison <= poison_q;
-    update_rising <= rising_q;
-    update_empty <= empty_q;
+    rescale_exponent <= rising_q ? rising_exponent : 8'd127;
     row_max <= max_q;
     row_nan <= nan_q;
-    distance <= low_range_q ? low_distance[25:0] : high_wide[25:0];
-    distance_sticky <= low_range_q & (large_sticky_q | small_sticky_q);
-    distance_saturated <= low_range_q ? low_saturated : high_saturated;
+    distance <= rising_q ? {8'd0, low_n[17:0]} : n[25:0];
+    distance_sticky <= score_sticky_q;
+    distance_saturated <= ~rising_q & (n_saturated | n[26]);
   end
 
 endmodule

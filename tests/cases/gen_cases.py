@@ -603,6 +603,27 @@ def rising_query_block(sequence, qblock, rng):
     return rows
 
 
+def long_rising_key_block(sequence, kb, rng):
+    keys = []
+    for index in range(KEYS):
+        key = KEYS * kb + index
+        targets = [
+            key,                                    # 0.0025 a key under the scale below
+            key // 2,                               # rising every other key
+            2 * key,                                # rising twice as fast
+            1031 - key,                             # falling
+            rng.uniform(0.0, 1000.0),               # noise
+            (37 * key) % 1031,                      # saw
+            500.0,                                  # flat
+            min(key, 600),                          # rising, then flat
+        ]
+        codes = []
+        for target in targets:
+            codes.extend(e4m3_terms(target, 8))
+        keys.append((codes, [127, 127], key, True))
+    return keys
+
+
 def case_rising_scores():
     case = TopCase("rising_scores")
     sequence = case.add(Sequence("rising", 600, [0, 400, 600], query_block=rising_query_block,
@@ -615,6 +636,13 @@ def case_rising_scores():
     # the same rows with the default scale, which flattens every slope
     case.ring_write(REG_SCALE, DEFAULT_SCALE)
     case.desc(sequence, 60, 66)
+    case.wait_done()
+
+    # row 1,024 sees 1,025 keys whose scores rise by 0.0025 from 0 to 2.56
+    long = case.add(Sequence("rising-long", 1032, [0, 1032], query_block=rising_query_block,
+                             key_block=long_rising_key_block))
+    case.ring_write(REG_SCALE, fp32(0.0025))
+    case.desc(long, 128, 128, load_table=True)
     case.wait_done()
     return case
 
@@ -1186,6 +1214,28 @@ def tile_special():
     return case
 
 
+def signed_terms(target, terms=8):
+    codes = e4m3_terms(abs(target), terms)
+    if target < 0:
+        codes = [code | 0x80 for code in codes]
+    return codes
+
+
+def target_keys(targets, position=500, chunk_one=None):
+    """Keys whose scores against a row of eight ones in chunk 0 approach the targets."""
+    keys = []
+    for index, target in enumerate(targets):
+        codes = signed_terms(target) + [0x00] * 24
+        scales = [127, 127]
+        if chunk_one is None:
+            codes += [0x00] * 32
+        else:
+            codes += chunk_one[index][0]
+            scales[1] = chunk_one[index][1]
+        keys.append((codes, scales, position + index, True))
+    return keys
+
+
 def tile_rising():
     case = TileCase("rising", 13)
     rng = case.rng
@@ -1194,17 +1244,48 @@ def tile_rising():
     case.idle(2)
     case.set_scale(0x3F800000)
     row_codes = [0x38] * 8 + [0x00] * 56
+
+    def block(targets, scale=None, position=500, chunk_one=None):
+        if scale is not None and scale != case.scale:
+            case.set_scale(scale)
+        case.load(tile_row(rng, position + 4000, 0, codes=row_codes, scales=[127, 127]))
+        case.block(target_keys(targets, position, chunk_one), (0, 0))
+
     for slope, offset, count in [(0.09, -20.0, 200), (0.011, 60.0, 180), (1.0, 0.0, 60), (0.0, 40.0, 120),
                                  (-0.07, 80.0, 150), (0.5, -100.0, 100)]:
-        keys = []
-        for index in range(count):
-            target = offset + slope * index
-            codes = e4m3_terms(abs(target), 8)
-            if target < 0:
-                codes = [code | 0x80 for code in codes]
-            keys.append((codes + [0x00] * 56, [127, 127], 500 + index, True))
-        case.load(tile_row(rng, 1000, 500, codes=row_codes, scales=[127, 127]))
-        case.block(keys, (0, 0))
+        block([offset + slope * index for index in range(count)])
+
+    # 1,025 keys rising by 0.0025 from 0 to 2.56: the reference steps at keys 1, 401 and
+    # 801 with r = 0.5, and the sum ends near 354 (480 against the true max)
+    block(list(range(1025)), scale=fp32(0.0025), position=100)
+
+    # scores above 256, where the difference to the reference comes from the significands:
+    # fractions crossing integers, the 512 binade edge, negative rows and a sign change
+    case.set_scale(0x3F800000)
+    for slope, offset, count in [(0.37, 300.3, 60), (2.7, 400.1, 50), (0.05, 510.6, 70), (0.61, -700.4, 60),
+                                 (9.3, -280.2, 70), (-0.4, 1000.3, 40), (0.125, -513.0, 40), (31.0, 2.5, 100)]:
+        block([offset + slope * index for index in range(count)])
+
+    # rises of the reference by 126, 127 and 128, and keys 126 below it, in both ranges
+    block([0.5, 126.5, 254.25, 380.5, 255.0, 254.99, 380.0, 250.0, 380.25, 507.0, 381.0, -120.0, 510.0,
+           636.75, 510.75, 764.0, 638.0, 637.5])
+    block([-200.5, -74.0, -75.5, -200.0, 52.0, -73.5, -74.0, 179.0, 53.0, 52.5, 55.0, 305.5, 179.5, 178.0])
+
+    # large scores: rises far above 126, equal keys, keys a few units below the max
+    for scale in (fp32(1024.0), fp32(16384.0), fp32(-16384.0), fp32(2.0 ** 100)):
+        targets = [rng.choice([1.0, 0.5, 2.0]) * rng.randint(200, 3500) for _ in range(30)]
+        targets += [targets[-1], targets[-1] - 0.00390625, targets[-1] - 0.125, targets[-1] + 0.0078125]
+        block(targets, scale=scale)
+
+    # a distance of 126 with bits below 2^-18 gives zero, 126 itself gives 2^-126
+    tiny = ([0x01] + [0x00] * 31, 117)
+    nothing = ([0x00] * 32, 127)
+    block([99.5, -26.0, -26.0, -25.75, -26.0, -26.5, 99.0, 100.0], scale=0x3F800000,
+          chunk_one=[nothing, nothing, tiny, tiny, nothing, nothing, tiny, nothing])
+
+    # small and negative scores, with references of 0 and -1
+    block([-0.3, -0.75, -0.01, 0.0, -0.5, 0.2, -1.5, 0.9, 1.0, 1.001])
+    block([-3.5, -1.25, -1.0, -0.0, -2.0, -0.25])
     case.drain(40)
     return case
 
