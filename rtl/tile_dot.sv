@@ -29,9 +29,9 @@ module tile_dot
   logic [5:0]       negative_count;
 
   // products, shifted by the low two bits of their shift and inverted when negative
-  logic [10:0]      product_q [LANES];
-  logic [LANES-1:0] negative_q;
-  logic [2:0]       shift_q [LANES];
+  logic [LANES-1:0][10:0] product_q;
+  logic [LANES-1:0]       negative_q;
+  logic [LANES-1:0][2:0]  shift_q;
   logic [5:0]       negative_count_q;
   logic             nan_q;
 
