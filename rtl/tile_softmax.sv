@@ -242,7 +242,7 @@ module tile_softmax
   assign n = low_range_q ? low_n : high_wide[27:0];
   assign n_saturated = ~low_range_q & high_saturated;
   assign rescale_sum = n[27:18] + 10'd127;
-  assign rising_exponent = (empty_q | n_saturated | rescale_sum[9] | (rescale_sum == 10'd0)) ? 8'd0 : rescale_sum[7:0];
+  assign rising_exponent = (empty_q | n_saturated | rescale_sum[9]) ? 8'd0 : rescale_sum[7:0];
 
   always_ff @(posedge clk) begin
     update_visible <= visible_q;

@@ -1,8 +1,8 @@
 // Running sum l = (l x r) + P of one row, from the BF16 values sent, in two stages.
-// The rescale factor is a power of two, so l x r only moves the exponent of l, and it is
-// zero below 2^-126. One rounded FP32 add of two non-negative values remains: the first
-// stage orders and aligns the operands, the second adds and rounds, so the loop through l
-// takes the two cycles between keys. A zero l is held as a zero exponent.
+// The rescale factor is a power of two, so l x r only moves the exponent of l. One
+// rounded FP32 add of two non-negative values remains: the first stage orders and aligns
+// the operands, the second adds and rounds, so the loop through l takes the two cycles
+// between keys. A zero l is held as a zero exponent and significand.
 module tile_sum (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,14 +17,15 @@ module tile_sum (
   logic [7:0]  state_exponent;
   logic [23:0] state_significand;
 
-  // l x r, with the flush below 2^-126
+  // l x r
+  // It is not flushed below 2^-126, nor set to zero for r = +0 (read as 2^-127). Both
+  // happen only for a key that raises the max, whose P is at least 0.5, and l x r is then
+  // below 2^-109 (l < 2^17), under the rounding bits of P, so the sum is P either way.
   logic [9:0]  scaled_exponent;
-  logic        scaled_zero;
   logic [7:0]  power_exponent;
   logic [23:0] power_significand;
 
   assign scaled_exponent = {2'b00, state_exponent} + {2'b00, rescale_exponent} - 10'd127;
-  assign scaled_zero = key_first | (rescale_exponent == 8'd0) | scaled_exponent[9] | (scaled_exponent == 10'd0);
   assign power_exponent = power[14:7];
   assign power_significand = {power_exponent != 8'd0, power[6:0], 16'd0};
 
@@ -39,10 +40,10 @@ module tile_sum (
 
   assign scaled_minus_power = scaled_exponent - {2'b00, power_exponent};
   assign power_minus_scaled = {2'b00, power_exponent} - scaled_exponent;
-  assign power_larger = scaled_zero | scaled_minus_power[9];
+  assign power_larger = key_first | scaled_minus_power[9];
   assign gap = power_larger ? power_minus_scaled : scaled_minus_power;
   assign shift = (gap > 10'd31) ? 5'd31 : gap[4:0];
-  assign small_significand = power_larger ? (scaled_zero ? 24'd0 : state_significand) : power_significand;
+  assign small_significand = power_larger ? (key_first ? 24'd0 : state_significand) : power_significand;
   assign shifted = {small_significand, 32'd0} >> shift;
 
   // stage register
