@@ -242,8 +242,8 @@ output            P and the rescale factor in BF16, running sum from those value
 
 The rescale factor needs no exp2, because it is a power of two (see Online softmax). The
 tile sends it as a BF16 word with a zero fraction and takes its exponent from the integer
-part of ``c - t``. One exp2 a key then serves P: of ``t - c`` for a key that leaves the
-reference as it is, and of ``t - ceil(t)`` for a key that raises the max. Both
+part of ``c - t``. One exp2 a key then serves P. It is taken of ``t - c`` for a key that
+leaves the reference as it is, and of ``t - ceil(t)`` for a key that raises the max. Both
 differences are formed in one fixed-point field of 8 integer and 18 fraction bits, with a
 sticky bit for the bits of ``t`` below ``2^-18``. Where ``|t|`` or ``|c|`` is 256 or
 more, ``c - t`` is formed from the two significands instead. A difference of 126 or less
@@ -353,13 +353,13 @@ keys, each one a new max. Against ``2^m`` the rescale factor would be
 ``2^-2.56 = 0.17``, and the sum would end at 1,025 instead of about 480. With
 ``c = ceil(m)`` the reference steps to 1, 2 and 3 at keys 1, 401 and 801. Each step
 sends ``r = 0.5`` exactly, every other key sends ``r = 1.0``, and every P lies between
-0.5 and 1.0. The reference model ends the row at ``m = 2.56`` (0x4023D70A) and
-``l = 353.70`` (0x43B0D9C0), against 353.68 for the exact sum of ``2^(t - 3)``, and
-``353.70 x 2^(3 - 2.56) = 479.8`` against the true max.
+0.5 and 1.0. The reference model (``test_slow_rise_over_1025_keys``) ends the row at
+``m = 2.56`` (0x4023D70A) and ``l = 353.70`` (0x43B0D9C0), against 353.68 for the exact
+sum of ``2^(t - 3)``, and ``353.70 x 2^(3 - 2.56) = 479.8`` against the true max.
 
 The statistics of a row are ``m`` and ``l`` after its last key. The sum is referred to
-``2^c`` with ``c = ceil(m)``, not to ``2^m``: the softmax weight of key ``k`` is
-``exp2(t_k - ceil(m)) / l``. Then ``l`` is formed from exactly the values that the PV
+``2^c`` with ``c = ceil(m)``, not to ``2^m``, so the softmax weight of key ``k`` is
+``exp2(t_k - ceil(m)) / l``. That way ``l`` is formed from exactly the values that the PV
 engine adds up, and no change of reference adds a rounding. A row with its NaN flag set
 sends ``m = l = 0x7FC00000``. A row past the sequence end sees only masked keys and sends
 ``m = 0xFF800000`` and ``l = 0``.

@@ -1283,6 +1283,10 @@ def tile_rising():
     block([99.5, -26.0, -26.0, -25.75, -26.0, -26.5, 99.0, 100.0], scale=0x3F800000,
           chunk_one=[nothing, nothing, tiny, tiny, nothing, nothing, tiny, nothing])
 
+    # every 2^-11 step of the exp2 table: t = s / 2048 rising to 1.0 puts the fraction of
+    # each key's distance on a step boundary, where a low result would leave the bound
+    block(list(range(1, 2049)), scale=fp32(2.0 ** -11))
+
     # small and negative scores, with references of 0 and -1
     block([-0.3, -0.75, -0.01, 0.0, -0.5, 0.2, -1.5, 0.9, 1.0, 1.001])
     block([-3.5, -1.25, -1.0, -0.0, -2.0, -0.25])
