@@ -88,12 +88,13 @@ module tile_dot
   // 32 lanes, undone at the adders.
   logic [SUM_BITS-1:0] terms [LANES + 1];
 
+  // The product register feeds the shift with no named copy in between, so that
+  // synthesis keeps its name on the flops.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_align
-    logic [TERM_BITS-1:0] extended;
     logic [TERM_BITS-1:0] shifted;
 
-    assign extended = {{(TERM_BITS - 11){negative_q[lane]}}, product_q[lane]};
-    assign shifted = TERM_BITS'({extended, {28{negative_q[lane]}}} << {shift_q[lane], 2'b00} >> 28);
+    assign shifted = TERM_BITS'({{(TERM_BITS - 11){negative_q[lane]}}, product_q[lane], {28{negative_q[lane]}}}
+                                << {shift_q[lane], 2'b00} >> 28);
     assign terms[lane] = {5'd0, ~shifted[TERM_BITS-1], shifted[TERM_BITS-2:0]};
   end
 
