@@ -244,7 +244,7 @@ The rescale factor needs no exp2, because it is a power of two (see Online softm
 tile sends it as a BF16 word with a zero fraction and takes its exponent from the integer
 part of ``c - t``. One exp2 a key then serves P. It is taken of ``t - c`` for a key that
 leaves the reference as it is, and of ``t - ceil(t)`` for a key that raises the max. Both
-differences are formed in one fixed-point field of 8 integer and 18 fraction bits, with a
+differences are formed in one signed fixed-point field with 18 fraction bits and a
 sticky bit for the bits of ``t`` below ``2^-18``. Where ``|t|`` or ``|c|`` is 256 or
 more, ``c - t`` is formed from the two significands instead. A difference of 126 or less
 is then only reachable with equal signs and exponents at most one apart, and every other
