@@ -7,6 +7,10 @@ below is a fault that a case showed, the fix now in the specification, and the b
 or project script that covers it. Bench runs are named by their plusargs. A change to the
 architecture later gets the same treatment and a new row.
 
+Rows R11 to R16 come from a second reading of the plan, again with worked cases and
+no simulation, after the RTL existed. Each was then shown on the design by the test
+named in its last column, and R16 turned up while fixing R15.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 9 30 16
@@ -115,3 +119,69 @@ architecture later gets the same treatment and a new row.
      - The 16-entry FIFO of R5 lets one query block stream while the previous one drains.
      - ``test=workload`` (throughput with ``stat_ready`` high) and
        ``test=stat_backpressure``
+   * - R11
+     - A row's scaled scores rise by 0.0025 a key over 1,025 keys. Each key is a new
+       maximum, so P = 1, and the rescale factor 2^-0.0025 = 0.99827 rounds to BF16 1.0
+       (the midpoint below 1.0 is 0.99805). The first key keeps weight 1 instead of
+       2^-2.56 = 0.17, and the sum ends at 1,025 instead of about 480, in the tile and in
+       the PV engine alike, while every value stays within its per-value bound.
+     - serious
+     - P and the rescale factor are taken against the integer reference ``c = ceil(m)``:
+       P = exp2(t - c) with t - c formed exactly, and the rescale factor
+       2^(c_old - c_new) is an exact power of two. The statistics carry the true
+       maximum and the sum referred to 2^ceil(m) (Specification, section Online softmax).
+     - ``test=rising`` (tile) and ``test=rising_scores`` (top, a 1,025-key row), and the
+       model's 1,025-key test
+   * - R12
+     - One document of 144 tokens: query block 16 streams key blocks 0 then 1, and block
+       17 streams 1 then 0, with no gap between them. The P port carried only P and the
+       rescale factors, so a PV engine that reads values in ascending order multiplied the
+       P of keys 128 to 255 by the values of keys 0 to 127, and could not tell when rows
+       128 to 135 were complete.
+     - serious
+     - ``p_tag_*`` outputs: one tag a streamed pair with its query block, first key and
+       key count and first and last flags, exactly 16 cycles before the pair's first P
+       beat (Interface, section P tags).
+     - the P-tag scoreboard of every top run, with the 144-token document in
+       ``test=edge_lengths``
+   * - R13
+     - The top's 2.25% drop budget counted power for the SRAMs only (27 mW). The tiles are
+       macros at the top and came with timing views alone, so about 224,000 of the
+       242,000 cells drew no current in the top's analysis, and both levels could meet
+       their budgets while a tile cell saw more than 3%.
+     - serious
+     - The top's drop analysis counts each tile instance with the power of the tile's own
+       sign-off run, on its workload, drawn at the tile's M6 supply pins (Specification,
+       section Power).
+     - the top's sign-off ``ir`` check, whose macro power includes the eight tiles
+   * - R14
+     - Fill requests did not name their sequence. With sequence A on its last query block
+       and key blocks 300 down to 0 still to fetch, the engine may request sequence B's
+       table and first query rows early. A fetcher that switched sequence at the table
+       request returned B's keys for A, and one that switched later had no event marking
+       B's first key request. The index echo matched either way.
+     - serious
+     - ``fill_req_seq`` on every request, the count of table-loading descriptors since the
+       core reset modulo 4, echoed in ``fill_tuser[63:62]`` and checked like the index
+       (Interface, section Fill request and fill stream).
+     - ``test=two_sequences`` with the fetcher answering by sequence number, and one beat
+       with a wrong sequence echo that must set ``index_error``
+   * - R15
+     - The softmax scale is set to 0.25 and descriptor A runs. A ring reset alone returns
+       the ring registers to their reset values, and descriptor B silently ran with 0.180
+       although the core keeps its configuration through a ring reset. With
+       ``ring_rst_n`` held low, the snapshot was never acknowledged and B never started.
+     - serious
+     - ``settings_valid`` in the status register, set by a write to ``score_scale`` and
+       cleared by a ring reset. The core keeps its scale while the bit is clear or the
+       ring side is in reset, and never waits for a ring side in reset (Interface,
+       section Register ring).
+     - ``test=ring_reset``
+   * - R16
+     - A scale is written just after the ring side has captured its image, then a core
+       reset of one cycle, then a descriptor at once. The new descriptor took the
+       acknowledge of the handshake cut by the reset, with the stale image.
+     - serious
+     - After a core reset the core starts no handshake for 24 core cycles, six ring
+       cycles (Specification, section Clock-domain crossings).
+     - ``test=ring_snapshot``

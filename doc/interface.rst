@@ -151,8 +151,12 @@ Row statistics
 --------------
 
 After the last key of a query block the eight rows' statistics are sent on the
-statistics port, tile 0 first, one row per transfer: ``stat_data[31:0]`` is the running
-max ``m`` and ``stat_data[63:32]`` the running sum ``l`` (both FP32). Rows past the
+statistics port, tile 0 first, one row per transfer: ``stat_data[31:0]`` is the row's
+running max ``m`` and ``stat_data[63:32]`` its running sum ``l`` (both FP32). The sum is
+referred to ``2^ceil(m)``, not to ``2^m``, so the softmax weight of key ``k`` is
+``exp2(t_k - ceil(m)) / l``, and ``l`` equals the sum of the P values sent, each scaled by
+the rescale factors sent after it. For example, a row whose last maximum is 2.56 ends
+with ``l`` about 353.7, which is about 479.8 against ``2^m``. Rows past the
 sequence end send ``m = 0xFF800000`` (minus infinity) and ``l = 0``. The port may be
 held off by ``stat_ready``. The engine keeps a 16-entry FIFO and eight credits for each
 query block in flight, so issue of a block's first key waits until eight entries are free
