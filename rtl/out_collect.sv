@@ -1,4 +1,5 @@
-// East port: P beat register and the 16-entry statistics FIFO, two blocks of eight rows
+// East port: P beat register, and the 16-entry statistics FIFO of two blocks of eight
+// rows behind its output register
 module out_collect (
   input  logic           clk,
   input  logic           rst_n,
@@ -29,6 +30,11 @@ module out_collect (
   logic          read_block;
   logic [2:0]    read_row;
   logic [1023:0] rows;
+  logic          fifo_valid;
+  logic          stat_load;
+  logic          pop;
+  logic          stat_valid_q;
+  logic          stat_clk;
   logic          handshake;
 
   // P register. Every tile sees the same keys on the same cycles, so tile 0 stands
@@ -77,9 +83,12 @@ module out_collect (
     assign rows[512 * b +: 512] = stored;
   end
 
-  assign stat_valid = block_full[read_block] && rst_n;
-  assign stat_data = rows[64 * {read_block, read_row} +: 64];
-  assign handshake = stat_valid && stat_ready;
+  // The output register takes the next row whenever it is empty or being taken, so
+  // stat_valid and stat_data leave from registers and stat_ready only reaches the
+  // pop and this load.
+  assign fifo_valid = block_full[read_block];
+  assign stat_load = !stat_valid_q || stat_ready;
+  assign pop = fifo_valid && stat_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,13 +96,17 @@ module out_collect (
       write_block <= 1'b0;
       read_block <= 1'b0;
       read_row <= '0;
+      stat_valid_q <= 1'b0;
       stat_taken <= 1'b0;
     end else begin
       stat_taken <= handshake;
+      if (stat_load) begin
+        stat_valid_q <= fifo_valid;
+      end
       if (tile_stat[0]) begin
         write_block <= !write_block;
       end
-      if (handshake) begin
+      if (pop) begin
         read_row <= read_row + 3'd1;
         if (read_row == 3'd7) begin
           read_block <= !read_block;
@@ -102,11 +115,26 @@ module out_collect (
       for (int b = 0; b < 2; b++) begin
         if (tile_stat[0] && write_block == 1'(b)) begin
           block_full[b] <= 1'b1;
-        end else if (handshake && read_row == 3'd7 && read_block == 1'(b)) begin
+        end else if (pop && read_row == 3'd7 && read_block == 1'(b)) begin
           block_full[b] <= 1'b0;
         end
       end
     end
   end
+
+  // statistics output register
+  clock_gate stat_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .gated_clk (stat_clk)
+  );
+
+  always_ff @(posedge stat_clk) begin
+    stat_data <= rows[64 * {read_block, read_row} +: 64];
+  end
+
+  assign stat_valid = stat_valid_q && rst_n;
+  assign handshake = stat_valid && stat_ready;
 
 endmodule
