@@ -54,12 +54,14 @@ class Engine:
         self.key_valid = key_valid if key_valid is not None else [True] * len(key_codes)
         self.score_scale = score_scale
         self.descending = False
+        self.tags = []
 
     def run_descriptor(self, desc_fields):
         """Return (beats, stats) of one descriptor, given as a dict of fields or a 64-bit word.
 
         beats holds one list of eight (p_lo, p_hi, r_lo, r_hi) a streamed key,
         stats one (m, l) a row in port order, with l from the nearest exp2 values.
+        The descriptor's P tags are left in self.tags (schedule.pair_tags).
         """
         if isinstance(desc_fields, int):
             desc_fields = decode_descriptor(desc_fields)
@@ -68,6 +70,8 @@ class Engine:
         self.doc_count = desc_fields.get("doc_count", self.doc_count)
         if desc_fields.get("load_table"):
             self.descending = False
+        self.tags, _ = schedule.pair_tags(seq_len, self.cu, self.doc_count, desc_fields["qblock_first"],
+                                          desc_fields["qblock_last"], self.descending)
 
         beats = []
         row_stats = []

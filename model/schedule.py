@@ -42,3 +42,20 @@ def key_blocks(seq_len, cu, doc_count, qblock, descending):
     if descending:
         blocks.reverse()
     return blocks
+
+
+def pair_tags(seq_len, cu, doc_count, qblock_first, qblock_last, descending):
+    """P tags of a descriptor in stream order, and the direction that follows it.
+
+    A tag is (qblock, key_start, key_count, first, last) for each streamed pair, where
+    first and last mark the query block's first and last pair.
+    """
+    tags = []
+    for qblock in range(qblock_first, qblock_last + 1):
+        blocks = key_blocks(seq_len, cu, doc_count, qblock, descending)
+        if not blocks:
+            continue
+        descending = not descending
+        for index, (_, first_key, last_key) in enumerate(blocks):
+            tags.append((qblock, first_key, last_key - first_key + 1, index == 0, index == len(blocks) - 1))
+    return tags, descending

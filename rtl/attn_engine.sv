@@ -33,6 +33,12 @@ module attn_engine (
   // P and row statistics
   output logic         p_valid,
   output logic [255:0] p_data,
+  output logic         p_tag_valid,
+  output logic [12:0]  p_tag_query_block,
+  output logic [15:0]  p_tag_key_start,
+  output logic [7:0]   p_tag_key_count,
+  output logic         p_tag_first,
+  output logic         p_tag_last,
   output logic         stat_valid,
   input  logic         stat_ready,
   output logic [63:0]  stat_data,
@@ -101,6 +107,14 @@ module attn_engine (
   logic         read_first;
   logic         read_last;
   logic         stat_taken;
+
+  // P tags
+  logic         tag_valid;
+  logic [12:0]  tag_query_block;
+  logic [15:0]  tag_key_start;
+  logic [7:0]   tag_key_count;
+  logic         tag_first;
+  logic         tag_last;
 
   // key buffer to spine
   logic         chunk0_out;
@@ -260,7 +274,13 @@ module attn_engine (
     .read_address       (read_address),
     .read_first         (read_first),
     .read_last          (read_last),
-    .stat_taken         (stat_taken)
+    .stat_taken         (stat_taken),
+    .tag_valid          (tag_valid),
+    .tag_query_block    (tag_query_block),
+    .tag_key_start      (tag_key_start),
+    .tag_key_count      (tag_key_count),
+    .tag_first          (tag_first),
+    .tag_last           (tag_last)
   );
 
   key_buffer keys (
@@ -340,18 +360,30 @@ module attn_engine (
   assign scan_out[23:16] = '0;
 
   out_collect east (
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .scan_en    (scan_en),
-    .tile_valid (tile_valid),
-    .tile_stat  (tile_stat),
-    .tile_data  (tile_data),
-    .p_valid    (p_valid),
-    .p_data     (p_data),
-    .stat_valid (stat_valid),
-    .stat_ready (stat_ready),
-    .stat_data  (stat_data),
-    .stat_taken (stat_taken)
+    .clk               (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
+    .tile_valid        (tile_valid),
+    .tile_stat         (tile_stat),
+    .tile_data         (tile_data),
+    .tag_valid         (tag_valid),
+    .tag_query_block   (tag_query_block),
+    .tag_key_start     (tag_key_start),
+    .tag_key_count     (tag_key_count),
+    .tag_first         (tag_first),
+    .tag_last          (tag_last),
+    .p_valid           (p_valid),
+    .p_data            (p_data),
+    .p_tag_valid       (p_tag_valid),
+    .p_tag_query_block (p_tag_query_block),
+    .p_tag_key_start   (p_tag_key_start),
+    .p_tag_key_count   (p_tag_key_count),
+    .p_tag_first       (p_tag_first),
+    .p_tag_last        (p_tag_last),
+    .stat_valid        (stat_valid),
+    .stat_ready        (stat_ready),
+    .stat_data         (stat_data),
+    .stat_taken        (stat_taken)
   );
 
   ring_node ring (

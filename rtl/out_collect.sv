@@ -1,5 +1,5 @@
-// East port: P beat register, and the 16-entry statistics FIFO of two blocks of eight
-// rows behind its output register
+// East port: P beat register, P tag stages, and the 16-entry statistics FIFO of two
+// blocks of eight rows behind its output register
 module out_collect (
   input  logic           clk,
   input  logic           rst_n,
@@ -10,9 +10,23 @@ module out_collect (
   input  logic [7:0]     tile_stat,
   input  logic [511:0]   tile_data,
 
+  // P tags from the issue
+  input  logic           tag_valid,
+  input  logic [12:0]    tag_query_block,
+  input  logic [15:0]    tag_key_start,
+  input  logic [7:0]     tag_key_count,
+  input  logic           tag_first,
+  input  logic           tag_last,
+
   // P port
   output logic           p_valid,
   output logic [255:0]   p_data,
+  output logic           p_tag_valid,
+  output logic [12:0]    p_tag_query_block,
+  output logic [15:0]    p_tag_key_start,
+  output logic [7:0]     p_tag_key_count,
+  output logic           p_tag_first,
+  output logic           p_tag_last,
 
   // statistics port
   output logic           stat_valid,
@@ -22,8 +36,21 @@ module out_collect (
   output logic           stat_taken
 );
 
+  import attn_pkg::*;
+
+  // The issue registers a tag one edge before the key buffer samples the pair's first
+  // key, and the port shows it 16 cycles before that key's P beat.
+  localparam int TAG_LEAD = 16;
+  localparam int TAG_STAGES = TILE_LATENCY + 4 - TAG_LEAD + 1;
+  localparam int TAG_HOPS = (TAG_STAGES - 1) / 2;
+  localparam int TAG_BITS = 39;
+
   logic       p_valid_q;
   logic       p_clk;
+
+  logic [TAG_STAGES-1:0]           tag_delay;
+  logic [TAG_HOPS:0][TAG_BITS-1:0] tag_hop;
+  logic                            tag_port_clk;
 
   logic [1:0]    block_full;
   logic          write_block;
@@ -62,6 +89,55 @@ module out_collect (
   end
 
   assign p_valid = p_valid_q && rst_n;
+
+  // P tags
+  // Tags are at least two cycles apart, because every pair streams at least one key.
+  // Only the valid bit steps every cycle, and the fields move in hops of two cycles,
+  // each hop loaded before the one behind it can change.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_delay <= '0;
+    end else begin
+      tag_delay <= {tag_delay[TAG_STAGES-2:0], tag_valid};
+    end
+  end
+
+  assign tag_hop[0] = {tag_last, tag_first, tag_key_count, tag_key_start, tag_query_block};
+
+  for (genvar h = 1; h <= TAG_HOPS; h++) begin : tag_stage
+    logic                hop_clk;
+    logic [TAG_BITS-1:0] held;
+
+    clock_gate gate (
+      .clk       (clk),
+      .enable    (tag_delay[2 * h - 2]),
+      .scan_en   (scan_en),
+      .gated_clk (hop_clk)
+    );
+
+    always_ff @(posedge hop_clk) begin
+      held <= tag_hop[h - 1];
+    end
+
+    assign tag_hop[h] = held;
+  end
+
+  clock_gate tag_port_gate (
+    .clk       (clk),
+    .enable    (tag_delay[TAG_STAGES-2]),
+    .scan_en   (scan_en),
+    .gated_clk (tag_port_clk)
+  );
+
+  always_ff @(posedge tag_port_clk) begin
+    p_tag_query_block <= tag_hop[TAG_HOPS][12:0];
+    p_tag_key_start <= tag_hop[TAG_HOPS][28:13];
+    p_tag_key_count <= tag_hop[TAG_HOPS][36:29];
+    p_tag_first <= tag_hop[TAG_HOPS][37];
+    p_tag_last <= tag_hop[TAG_HOPS][38];
+  end
+
+  assign p_tag_valid = tag_delay[TAG_STAGES-1] && rst_n;
 
   // statistics FIFO
   for (genvar b = 0; b < 2; b++) begin : stat_block

@@ -59,7 +59,15 @@ module scheduler (
   output logic        read_last,
 
   // statistics handshakes
-  input  logic        stat_taken
+  input  logic        stat_taken,
+
+  // P tags
+  output logic        tag_valid,
+  output logic [12:0] tag_query_block,
+  output logic [15:0] tag_key_start,
+  output logic [7:0]  tag_key_count,
+  output logic        tag_first,
+  output logic        tag_last
 );
 
   import attn_pkg::*;
@@ -119,6 +127,8 @@ module scheduler (
   logic        pair_ready;
   logic        pair_slot;
   logic [1:0]  pair_gen;
+  logic [12:0] pair_query_block;
+  logic [8:0]  pair_key_block;
   logic [6:0]  pair_first_key;
   logic [6:0]  pair_last_key;
   logic        pair_block_first;
@@ -326,6 +336,8 @@ module scheduler (
     .pair_ready        (pair_ready),
     .pair_slot         (pair_slot),
     .pair_gen          (pair_gen),
+    .pair_query_block  (pair_query_block),
+    .pair_key_block    (pair_key_block),
     .pair_first_key    (pair_first_key),
     .pair_last_key     (pair_last_key),
     .pair_block_first  (pair_block_first),
@@ -342,6 +354,8 @@ module scheduler (
     .pair_ready       (pair_ready),
     .pair_slot        (pair_slot),
     .pair_gen         (pair_gen),
+    .pair_query_block (pair_query_block),
+    .pair_key_block   (pair_key_block),
     .pair_first_key   (pair_first_key),
     .pair_last_key    (pair_last_key),
     .pair_block_first (pair_block_first),
@@ -362,7 +376,13 @@ module scheduler (
     .stream_slot      (stream_slot),
     .swap             (swap),
     .final_issued     (final_issued),
-    .drained          (drained)
+    .drained          (drained),
+    .tag_valid        (tag_valid),
+    .tag_query_block  (tag_query_block),
+    .tag_key_start    (tag_key_start),
+    .tag_key_count    (tag_key_count),
+    .tag_first        (tag_first),
+    .tag_last         (tag_last)
   );
 
 endmodule

@@ -1,7 +1,8 @@
 // Key issue: takes pairs in order and reads their keys from the key buffer, one key
 // every two cycles. A key is read only after the fill has written it. The first key of
 // a query block also waits for the loaded shadow rows, eight free statistics entries
-// and the descriptor's configuration, and carries the swap to the tiles.
+// and the descriptor's configuration, and carries the swap to the tiles. The first read
+// of every pair also sends the pair's P tag towards the east port.
 module scheduler_issue (
   input  logic       clk,
   input  logic       rst_n,
@@ -13,6 +14,8 @@ module scheduler_issue (
   output logic       pair_ready,
   input  logic       pair_slot,
   input  logic [1:0] pair_gen,
+  input  logic [12:0] pair_query_block,
+  input  logic [8:0] pair_key_block,
   input  logic [6:0] pair_first_key,
   input  logic [6:0] pair_last_key,
   input  logic       pair_block_first,
@@ -40,7 +43,15 @@ module scheduler_issue (
   output logic       stream_slot,
   output logic       swap,
   output logic       final_issued,
-  output logic       drained
+  output logic       drained,
+
+  // P tag, registered with the pair's first read
+  output logic        tag_valid,
+  output logic [12:0] tag_query_block,
+  output logic [15:0] tag_key_start,
+  output logic [7:0]  tag_key_count,
+  output logic        tag_first,
+  output logic        tag_last
 );
 
   import attn_pkg::*;
@@ -54,6 +65,8 @@ module scheduler_issue (
   // pair queue
   logic       queue_slot [QUEUE_DEPTH];
   logic [1:0] queue_gen [QUEUE_DEPTH];
+  logic [12:0] queue_query_block [QUEUE_DEPTH];
+  logic [8:0] queue_key_block [QUEUE_DEPTH];
   logic [6:0] queue_first_key [QUEUE_DEPTH];
   logic [6:0] queue_last_key [QUEUE_DEPTH];
   logic       queue_block_first [QUEUE_DEPTH];
@@ -69,6 +82,8 @@ module scheduler_issue (
   logic       stream_started;
   logic       slot;
   logic [1:0] gen;
+  logic [12:0] query_block;
+  logic [8:0] key_block;
   logic [6:0] key;
   logic [6:0] last_key;
   logic       block_first;
@@ -82,6 +97,7 @@ module scheduler_issue (
   logic       go;
   logic [4:0] credits;
   logic [4:0] in_flight;
+  logic       tag_clk;
 
   // pair queue
   assign pair_ready = (queue_count != 3'(QUEUE_DEPTH));
@@ -91,6 +107,8 @@ module scheduler_issue (
     logic       entry_clk;
     logic       stored_slot;
     logic [1:0] stored_gen;
+    logic [12:0] stored_query_block;
+    logic [8:0] stored_key_block;
     logic [6:0] stored_first_key;
     logic [6:0] stored_last_key;
     logic       stored_block_first;
@@ -107,6 +125,8 @@ module scheduler_issue (
     always_ff @(posedge entry_clk) begin
       stored_slot <= pair_slot;
       stored_gen <= pair_gen;
+      stored_query_block <= pair_query_block;
+      stored_key_block <= pair_key_block;
       stored_first_key <= pair_first_key;
       stored_last_key <= pair_last_key;
       stored_block_first <= pair_block_first;
@@ -116,6 +136,8 @@ module scheduler_issue (
 
     assign queue_slot[e] = stored_slot;
     assign queue_gen[e] = stored_gen;
+    assign queue_query_block[e] = stored_query_block;
+    assign queue_key_block[e] = stored_key_block;
     assign queue_first_key[e] = stored_first_key;
     assign queue_last_key[e] = stored_last_key;
     assign queue_block_first[e] = stored_block_first;
@@ -170,6 +192,8 @@ module scheduler_issue (
     if (queue_pop) begin
       slot <= queue_slot[queue_read];
       gen <= queue_gen[queue_read];
+      query_block <= queue_query_block[queue_read];
+      key_block <= queue_key_block[queue_read];
       key <= queue_first_key[queue_read];
       last_key <= queue_last_key[queue_read];
       block_last <= queue_block_last[queue_read];
@@ -224,5 +248,29 @@ module scheduler_issue (
   end
 
   assign drained = (in_flight == 5'd0);
+
+  // P tags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= 1'b0;
+    end else begin
+      tag_valid <= stream_start;
+    end
+  end
+
+  clock_gate tag_gate (
+    .clk       (clk),
+    .enable    (stream_start),
+    .scan_en   (scan_en),
+    .gated_clk (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_query_block <= query_block;
+    tag_key_start <= {key_block, key};
+    tag_key_count <= {1'b0, last_key} - {1'b0, key} + 8'd1;
+    tag_first <= block_first;
+    tag_last <= block_last;
+  end
 
 endmodule

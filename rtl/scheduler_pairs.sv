@@ -34,6 +34,8 @@ module scheduler_pairs (
   input  logic        pair_ready,
   output logic        pair_slot,
   output logic [1:0]  pair_gen,
+  output logic [12:0] pair_query_block,
+  output logic [8:0]  pair_key_block,
   output logic [6:0]  pair_first_key,
   output logic [6:0]  pair_last_key,
   output logic        pair_block_first,
@@ -43,6 +45,7 @@ module scheduler_pairs (
 
   // current query block
   logic        active;
+  logic [12:0] query_block;
   logic        descending;
   logic [8:0]  low_block;
   logic [6:0]  low_key;
@@ -81,6 +84,7 @@ module scheduler_pairs (
 
   always_ff @(posedge clk) begin
     if (block_valid && block_ready) begin
+      query_block <= block;
       low_block <= block_low[15:7];
       low_key <= block_low[6:0];
       high_block <= block_high[15:7];
@@ -115,6 +119,8 @@ module scheduler_pairs (
   end
 
   // pair fields
+  assign pair_query_block = query_block;
+  assign pair_key_block = key_block;
   assign last_pair = descending ? (key_block == low_block) : (key_block == high_block);
   assign pair_first_key = (key_block == low_block) ? low_key : 7'd0;
   assign pair_last_key = (key_block == high_block) ? high_key : 7'd127;

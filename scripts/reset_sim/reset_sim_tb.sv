@@ -51,6 +51,12 @@ module reset_sim_tb;
   wire [31:0]  ring_out_data;
   wire         p_valid;
   wire [255:0] p_data;
+  wire         p_tag_valid;
+  wire [12:0]  p_tag_query_block;
+  wire [15:0]  p_tag_key_start;
+  wire [7:0]   p_tag_key_count;
+  wire         p_tag_first;
+  wire         p_tag_last;
   wire         stat_valid;
   wire [63:0]  stat_data;
   wire [23:0]  scan_out;
@@ -78,6 +84,12 @@ module reset_sim_tb;
     .ring_out_data  (ring_out_data),
     .p_valid        (p_valid),
     .p_data         (p_data),
+    .p_tag_valid       (p_tag_valid),
+    .p_tag_query_block (p_tag_query_block),
+    .p_tag_key_start   (p_tag_key_start),
+    .p_tag_key_count   (p_tag_key_count),
+    .p_tag_first       (p_tag_first),
+    .p_tag_last        (p_tag_last),
     .stat_valid     (stat_valid),
     .stat_ready     (stat_ready),
     .stat_data      (stat_data),
@@ -87,7 +99,7 @@ module reset_sim_tb;
   );
 
   // control outputs, core side
-  localparam int CORE_OUTPUTS = 7;
+  localparam int CORE_OUTPUTS = 8;
   wire [CORE_OUTPUTS-1:0] core_unknown;
   reg  [8*16-1:0] core_name [CORE_OUTPUTS];
 
@@ -99,6 +111,7 @@ module reset_sim_tb;
   assign core_unknown[4] = (^desc_ready) === 1'bx;
   assign core_unknown[5] = (^p_valid) === 1'bx;
   assign core_unknown[6] = (^stat_valid) === 1'bx;
+  assign core_unknown[7] = (^p_tag_valid) === 1'bx;
 
   initial begin
     core_name[0] = "fill_tready";
@@ -108,6 +121,7 @@ module reset_sim_tb;
     core_name[4] = "desc_ready";
     core_name[5] = "p_valid";
     core_name[6] = "stat_valid";
+    core_name[7] = "p_tag_valid";
   end
 
   // unknown control outputs, with the first cycle of each after the synchronized release

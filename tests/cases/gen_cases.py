@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import numerics, schedule  # noqa: E402
-from model.engine import Engine, encode_descriptor  # noqa: E402
+from model.engine import Engine, decode_descriptor, encode_descriptor  # noqa: E402
 
 CASES = Path(__file__).resolve().parent
 MEMORY_WORDS = 1 << 16
@@ -33,6 +33,7 @@ SECTION_STAT = 9
 SECTION_SCRIPT = 10
 HEADER_WATCHDOG = 11
 HEADER_FLAGS = 12
+SECTION_TAG = 13
 HEADER_WORDS = 16
 
 # script operations of the top bench
@@ -428,6 +429,7 @@ class TopCase:
         script = [code | a << 8 | b << 40 | c << 72 | d << 104 for code, a, b, c, d in self.script]
         script.append(OP_END)
         section(SECTION_SCRIPT, script)
+        section(SECTION_TAG, tag_words(self))
 
         words[0] = 0x41544E54
         for number, (base, count) in sections.items():
@@ -449,6 +451,26 @@ class TopCase:
             for word in words:
                 out.write(f"{word:x}\n")
         return path, len(self.beats), len(self.stats)
+
+
+# P tags, one word for each pair of SECTION_PAIR and in the same order:
+# [12:0] query block, [31:16] first key, [39:32] key count, [40] first pair, [41] last pair
+
+def tag_words(case):
+    words = []
+    descending = False
+    for descriptor in case.descriptors:
+        sequence = case.sequences[descriptor["seq"]]
+        fields = decode_descriptor(descriptor["word"])
+        if fields["load_table"]:
+            descending = False
+        tags, descending = schedule.pair_tags(sequence.seq_len, sequence.cu, sequence.doc_count,
+                                              fields["qblock_first"], fields["qblock_last"], descending)
+        if [key_start // KEYS for _, key_start, _, _, _ in tags] != [kb for kb, _ in descriptor["pairs"]]:
+            raise RuntimeError(f"{case.name}: tags and pair list disagree")
+        for qblock, key_start, key_count, first, last in tags:
+            words.append(qblock | key_start << 16 | key_count << 32 | int(first) << 40 | int(last) << 41)
+    return words
 
 
 # top runs
