@@ -85,6 +85,7 @@ module attn_engine (
   logic         phase;
   logic         snapshot_request;
   logic         snapshot_valid;
+  logic         snapshot_take;
   logic [31:0]  snapshot_scale;
   logic [31:0]  score_scale;
   logic         desc_active;
@@ -243,6 +244,7 @@ module attn_engine (
     .desc_data          (desc_data),
     .snapshot_request   (snapshot_request),
     .snapshot_valid     (snapshot_valid),
+    .snapshot_take      (snapshot_take),
     .snapshot_scale     (snapshot_scale),
     .score_scale        (score_scale),
     .desc_active        (desc_active),
@@ -401,6 +403,7 @@ module attn_engine (
     .desc_done        (desc_done),
     .index_error      (index_error),
     .snapshot_valid   (snapshot_valid),
+    .snapshot_take    (snapshot_take),
     .snapshot_scale   (snapshot_scale)
   );
 

@@ -1,9 +1,11 @@
 // Ring node: the ring hop and register file on ring_clk, and the four-phase handshake
 // that carries a register snapshot to core_clk and the core's status back. The core
-// writes its status a cycle before it raises the request, and the ring side takes the
-// status and copies the scale into a held image a cycle before it acknowledges. The core
-// takes the image once it sees the acknowledge, and neither side changes its data until
-// the handshake ends.
+// writes its status a cycle before it raises the request. The ring side copies the
+// status, the scale and settings_valid into held registers a cycle before it
+// acknowledges, and only then applies the status to its registers. The core takes the
+// image once it sees the acknowledge, and neither side changes its data until the
+// handshake ends. While the ring side is in reset the core answers a snapshot request
+// itself, keeping the scale it holds, and drops its status updates.
 module ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -23,8 +25,13 @@ module ring_node (
   input  logic        desc_done,
   input  logic        index_error,
   output logic        snapshot_valid,
+  output logic        snapshot_take,
   output logic [31:0] snapshot_scale
 );
+
+  // After a core reset no handshake starts for six ring cycles, so that a ring side
+  // caught in mid-handshake has seen the request fall and cleared its state first.
+  localparam logic [4:0] SETTLE_CYCLES = 5'd24;
 
   // ring side
   logic        expect_payload;
@@ -35,13 +42,20 @@ module ring_node (
   logic        register_write;
   logic [31:0] register_data;
   logic [31:0] scale;
+  logic        settings_valid;
   logic        ring_out_valid_q;
   logic        ring_out_clk;
+  logic        ring_resetting;
   logic        request_seen;
   logic        captured;
   logic        acknowledge;
-  logic        status_update;
+  logic        status_capture;
+  logic        status_apply;
+  logic        held_busy;
+  logic        held_error;
+  logic        held_done;
   logic [31:0] image;
+  logic        image_settings;
   logic        image_clk;
 
   // core side
@@ -53,6 +67,8 @@ module ring_node (
   } handshake_t;
 
   handshake_t  state;
+  logic [4:0]  settle;
+  logic        ring_down;
   logic        request;
   logic        acknowledge_seen;
   logic        snapshot_wanted;
@@ -64,6 +80,11 @@ module ring_node (
   logic        sent_error;
   logic        sent_done;
   logic        handshake_start;
+  logic        answered;
+  logic        aborted;
+  logic        skipped;
+  logic        snapshot_accepted;
+  logic        snapshot_settings;
   logic        snapshot_clk;
 
   // ring words, a header and then its payload
@@ -89,18 +110,19 @@ module ring_node (
   assign register_write = ring_in_valid && !header && target && target_write;
 
   ring_registers registers (
-    .clk           (ring_clk),
-    .rst_n         (ring_rst_n),
-    .scan_en       (scan_en),
-    .write         (register_write),
-    .address       (target_address),
-    .write_data    (ring_in_data),
-    .read_data     (register_data),
-    .status_update (status_update),
-    .status_busy   (sent_busy),
-    .status_error  (sent_error),
-    .status_done   (sent_done),
-    .score_scale   (scale)
+    .clk            (ring_clk),
+    .rst_n          (ring_rst_n),
+    .scan_en        (scan_en),
+    .write          (register_write),
+    .address        (target_address),
+    .write_data     (ring_in_data),
+    .read_data      (register_data),
+    .status_update  (status_apply),
+    .status_busy    (held_busy),
+    .status_error   (held_error),
+    .status_done    (held_done),
+    .score_scale    (scale),
+    .settings_valid (settings_valid)
   );
 
   // ring hop
@@ -131,6 +153,16 @@ module ring_node (
 
   assign ring_out_valid = ring_out_valid_q && ring_rst_n;
 
+  // ring reset flag for the core, high from the first ring edge in reset to the
+  // first edge after it
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_resetting <= 1'b1;
+    end else begin
+      ring_resetting <= 1'b0;
+    end
+  end
+
   // handshake, ring side
   sync_bit request_sync (
     .clk   (ring_clk),
@@ -139,27 +171,35 @@ module ring_node (
     .q     (request_seen)
   );
 
-  assign status_update = request_seen && !captured;
+  assign status_capture = request_seen && !captured;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       captured <= 1'b0;
       acknowledge <= 1'b0;
+      status_apply <= 1'b0;
     end else begin
       captured <= request_seen;
       acknowledge <= request_seen && captured;
+      status_apply <= status_capture;
     end
   end
 
+  // The held copies take no reset, so that a ring reset never changes the image while
+  // the core may be sampling it.
   clock_gate image_gate (
     .clk       (ring_clk),
-    .enable    (status_update),
+    .enable    (status_capture),
     .scan_en   (scan_en),
     .gated_clk (image_clk)
   );
 
   always_ff @(posedge image_clk) begin
     image <= scale;
+    image_settings <= settings_valid;
+    held_busy <= sent_busy;
+    held_error <= sent_error;
+    held_done <= sent_done;
   end
 
   // handshake, core side
@@ -170,16 +210,39 @@ module ring_node (
     .q     (acknowledge_seen)
   );
 
-  assign handshake_start = (state == IDLE) && !acknowledge_seen
+  sync_bit ring_reset_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (ring_resetting),
+    .q     (ring_down)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      settle <= SETTLE_CYCLES;
+    end else if (settle != 5'd0) begin
+      settle <= settle - 5'd1;
+    end
+  end
+
+  assign handshake_start = (state == IDLE) && (settle == 5'd0) && !ring_down && !acknowledge_seen
                            && (snapshot_wanted || status_dirty);
+
+  // A ring reset ends a handshake at once, and a snapshot wanted while the ring side
+  // is in reset is answered without one.
+  assign answered = (state == REQUEST) && acknowledge_seen && !ring_down;
+  assign aborted = ring_down && (state == PREPARE || state == REQUEST);
+  assign skipped = ring_down && (state == IDLE) && snapshot_wanted;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       state <= IDLE;
       request <= 1'b0;
       snapshot_valid <= 1'b0;
+      snapshot_accepted <= 1'b0;
     end else begin
-      snapshot_valid <= 1'b0;
+      snapshot_valid <= ((answered || aborted) && snapshot_carried) || skipped;
+      snapshot_accepted <= answered;
       case (state)
         IDLE: begin
           if (handshake_start) begin
@@ -187,14 +250,17 @@ module ring_node (
           end
         end
         PREPARE: begin
-          state <= REQUEST;
-          request <= 1'b1;
+          if (ring_down) begin
+            state <= RELEASE;
+          end else begin
+            state <= REQUEST;
+            request <= 1'b1;
+          end
         end
         REQUEST: begin
-          if (acknowledge_seen) begin
+          if (ring_down || acknowledge_seen) begin
             state <= RELEASE;
             request <= 1'b0;
-            snapshot_valid <= snapshot_carried;
           end
         end
         default: begin
@@ -215,10 +281,14 @@ module ring_node (
 
   always_ff @(posedge snapshot_clk) begin
     snapshot_scale <= image;
+    snapshot_settings <= image_settings;
   end
+
+  assign snapshot_take = snapshot_accepted && snapshot_settings;
 
   // Status goes out with each handshake. Events of the start cycle travel in this
   // handshake, except a new descriptor, which needs a handshake that begins after it.
+  // Status that falls due while the ring side is in reset is dropped.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       snapshot_wanted <= 1'b0;
@@ -230,6 +300,11 @@ module ring_node (
       snapshot_wanted <= snapshot_request;
       snapshot_carried <= snapshot_wanted;
       status_dirty <= snapshot_request || desc_done;
+      error_pending <= 1'b0;
+      done_pending <= 1'b0;
+    end else if (ring_down) begin
+      snapshot_wanted <= snapshot_request || (snapshot_wanted && !skipped);
+      status_dirty <= 1'b0;
       error_pending <= 1'b0;
       done_pending <= 1'b0;
     end else begin

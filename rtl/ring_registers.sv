@@ -10,13 +10,14 @@ module ring_registers (
   input  logic [31:0] write_data,
   output logic [31:0] read_data,
 
-  // status from the core, once a handshake
+  // status from the core, once a handshake, from registers of this clock
   input  logic        status_update,
   input  logic        status_busy,
   input  logic        status_error,
   input  logic        status_done,
 
-  output logic [31:0] score_scale
+  output logic [31:0] score_scale,
+  output logic        settings_valid
 );
 
   import attn_pkg::*;
@@ -28,12 +29,15 @@ module ring_registers (
   logic        busy;
   logic        index_error;
   logic [15:0] completed;
+  logic        scale_write;
   logic        scale_clk;
+
+  assign scale_write = write && address == ADDRESS_SCALE;
 
   // the gate also opens in reset, which loads the default
   clock_gate scale_gate (
     .clk       (clk),
-    .enable    (!rst_n || (write && address == ADDRESS_SCALE)),
+    .enable    (!rst_n || scale_write),
     .scan_en   (scan_en),
     .gated_clk (scale_clk)
   );
@@ -52,7 +56,11 @@ module ring_registers (
       busy <= 1'b0;
       index_error <= 1'b0;
       completed <= '0;
+      settings_valid <= 1'b0;
     end else begin
+      if (scale_write) begin
+        settings_valid <= 1'b1;
+      end
       if (status_update) begin
         busy <= status_busy;
         completed <= completed + 16'(status_done);
@@ -69,7 +77,7 @@ module ring_registers (
     case (address)
       ADDRESS_ID: read_data = ENGINE_ID;
       ADDRESS_SCALE: read_data = score_scale;
-      ADDRESS_STATUS: read_data = {completed, 14'd0, index_error, busy};
+      ADDRESS_STATUS: read_data = {completed, 13'd0, settings_valid, index_error, busy};
       default: read_data = '0;
     endcase
   end

@@ -16,6 +16,7 @@ module scheduler (
   // configuration snapshot and status
   output logic        snapshot_request,
   input  logic        snapshot_valid,
+  input  logic        snapshot_take,
   input  logic [31:0] snapshot_scale,
   output logic [31:0] score_scale,
   output logic        desc_active,
@@ -209,8 +210,9 @@ module scheduler (
   // table records are never in flight at once.
   assign desc_done = final_issued || (desc_active && !has_blocks && config_ready && !table_pending);
 
-  // Every descriptor takes a snapshot of the ring registers. A changed scale waits
-  // until the last key of the previous descriptor has drained.
+  // Every descriptor asks for a snapshot of the ring registers. A changed scale waits
+  // until the last key of the previous descriptor has drained, and an answer without
+  // settings keeps the scale in use.
   assign snapshot_request = take;
 
   assign scale_change = config_wait && (drained || snapshot_scale == score_scale);
@@ -226,7 +228,8 @@ module scheduler (
         config_ready <= 1'b0;
       end else if (snapshot_wait && snapshot_valid) begin
         snapshot_wait <= 1'b0;
-        config_wait <= 1'b1;
+        config_wait <= snapshot_take;
+        config_ready <= !snapshot_take;
       end else if (scale_change) begin
         config_wait <= 1'b0;
         config_ready <= 1'b1;

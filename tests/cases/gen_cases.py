@@ -59,6 +59,7 @@ REG_STATUS = 0x02
 ENGINE_ID = 0x41544E01
 STATUS_BUSY = 1 << 0
 STATUS_INDEX_ERROR = 1 << 1
+STATUS_SETTINGS_VALID = 1 << 2
 STATUS_COUNT_MASK = 0xFFFF0000
 
 
@@ -226,6 +227,8 @@ class TopCase:
         self.descriptors = []
         self.script = []
         self.scale = DEFAULT_SCALE
+        self.settings_valid = False
+        self.core_scale = DEFAULT_SCALE
         self.engine = None
         self.loaded = None
         self.last_scale = None
@@ -245,15 +248,22 @@ class TopCase:
 
     # descriptors, in the order the script offers them
 
+    def snapshot(self):
+        """Scale of the next descriptor: the ring's when it holds settings, else the core's own."""
+        if self.settings_valid:
+            self.core_scale = self.scale
+        return self.core_scale
+
     def desc(self, sequence, first, last, load_table=False):
         seq_id = self.sequences.index(sequence)
+        scale = self.snapshot()
         if load_table:
-            self.engine = sequence.engine(self.scale)
+            self.engine = sequence.engine(scale)
             self.loaded = seq_id
         elif self.loaded != seq_id:
             raise ValueError(f"{self.name}: descriptor on a sequence that is not loaded")
         engine = self.engine
-        engine.score_scale = self.scale
+        engine.score_scale = scale
         word = encode_descriptor(sequence.seq_len, sequence.doc_count, first, last, load_table)
 
         # the pair list follows the model's direction before the run
@@ -285,13 +295,13 @@ class TopCase:
             "stat_count": len(stats),
             "pair_base": len(self.pairs),
             "pair_count": len(pairs),
-            "scale_change": int(self.last_scale is not None and self.last_scale != self.scale),
+            "scale_change": int(self.last_scale is not None and self.last_scale != scale),
             "trailing_skipped": min(trailing_skipped, 255),
-            "scale": self.scale,
+            "scale": scale,
             "blocks": [(qblock, sequence) for qblock in range(first, last + 1) if 8 * qblock < sequence.seq_len],
             "pairs": [(kb, sequence) for kb in pairs],
         })
-        self.last_scale = self.scale
+        self.last_scale = scale
         self.pairs.extend(pairs)
 
         position = 0
@@ -314,15 +324,20 @@ class TopCase:
     def ring_write(self, addr, value, hop=0):
         if hop == 0 and addr == REG_SCALE:
             self.scale = value
+            self.settings_valid = True
         self.op(OP_RING_WRITE, hop, addr, value)
 
     def ring_read(self, addr, expect=0, mask=0xFFFFFFFF, hop=0):
+        # settings_valid of the status register follows the script's scale writes
+        if hop == 0 and addr == REG_STATUS and self.settings_valid:
+            expect |= STATUS_SETTINGS_VALID & mask
         self.op(OP_RING_READ, hop, addr, expect, mask)
 
     def core_reset(self, cycles=6, then_desc=None, kind=None, beat=None):
         """Core reset, now or when the fetcher has handed over `beat` beats of a `kind` record."""
         self.loaded = None
         self.last_scale = None
+        self.core_scale = DEFAULT_SCALE
         follow = 0
         if then_desc is not None:
             follow = self.desc(*then_desc) + 1
@@ -331,7 +346,9 @@ class TopCase:
         self.op(OP_CORE_RESET, cycles, follow, *trigger)
 
     def ring_reset(self, ring_cycles=8, addr=REG_STATUS, expect=0, mask=0xFFFFFFFF):
+        """Ring reset alone: the registers return to their reset values and the core keeps its scale."""
         self.scale = DEFAULT_SCALE
+        self.settings_valid = False
         self.op(OP_RING_RESET, ring_cycles, addr, expect, mask)
 
     def stat_ready(self, mode, percent=50):
