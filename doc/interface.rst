@@ -10,38 +10,44 @@ table, sampled on its rising edge.
 Top ports
 ---------
 
-=================== ===== ======= ========= ==========================================
-port                dir   width   clock     meaning
-=================== ===== ======= ========= ==========================================
-``core_clk``        in    1       -         core clock, 1.0 GHz
-``core_rst_n``      in    1       async     core reset, active low
-``ring_clk``        in    1       -         ring clock, 250 MHz, asynchronous to core
-``ring_rst_n``      in    1       async     ring reset, active low
-``fill_tvalid``     in    1       core      fill stream beat valid
-``fill_tready``     out   1       core      fill stream beat accepted
-``fill_tdata``      in    512     core      fill stream data
-``fill_tuser``      in    64      core      fill stream side band
-``fill_tlast``      in    1       core      last beat of a record
-``fill_req_valid``  out   1       core      fill request valid
-``fill_req_ready``  in    1       core      fill request accepted
-``fill_req_kind``   out   2       core      record kind (table below)
-``fill_req_index``  out   16      core      record index
-``desc_valid``      in    1       core      descriptor valid
-``desc_ready``      out   1       core      descriptor accepted
-``desc_data``       in    64      core      descriptor
-``ring_in_valid``   in    1       ring      ring word valid
-``ring_in_data``    in    32      ring      ring word
-``ring_out_valid``  out   1       ring      ring word valid
-``ring_out_data``   out   32      ring      ring word
-``p_valid``         out   1       core      P beat valid
-``p_data``          out   256     core      eight P and eight rescale values
-``stat_valid``      out   1       core      row statistics valid
-``stat_ready``      in    1       core      row statistics accepted
-``stat_data``       out   64      core      FP32 max and sum of one row
-``scan_en``         in    1       both      scan shift enable
-``scan_in``         in    24      both      scan chain inputs
-``scan_out``        out   24      both      scan chain outputs
-=================== ===== ======= ========= ==========================================
+======================= ===== ======= ========= ==========================================
+port                    dir   width   clock     meaning
+======================= ===== ======= ========= ==========================================
+``core_clk``            in    1       -         core clock, 1.0 GHz
+``core_rst_n``          in    1       async     core reset, active low
+``ring_clk``            in    1       -         ring clock, 250 MHz, asynchronous to core
+``ring_rst_n``          in    1       async     ring reset, active low
+``fill_tvalid``         in    1       core      fill stream beat valid
+``fill_tready``         out   1       core      fill stream beat accepted
+``fill_tdata``          in    512     core      fill stream data
+``fill_tuser``          in    64      core      fill stream side band
+``fill_tlast``          in    1       core      last beat of a record
+``fill_req_valid``      out   1       core      fill request valid
+``fill_req_ready``      in    1       core      fill request accepted
+``fill_req_kind``       out   2       core      record kind (table below)
+``fill_req_index``      out   16      core      record index
+``desc_valid``          in    1       core      descriptor valid
+``desc_ready``          out   1       core      descriptor accepted
+``desc_data``           in    64      core      descriptor
+``ring_in_valid``       in    1       ring      ring word valid
+``ring_in_data``        in    32      ring      ring word
+``ring_out_valid``      out   1       ring      ring word valid
+``ring_out_data``       out   32      ring      ring word
+``p_valid``             out   1       core      P beat valid
+``p_data``              out   256     core      eight P and eight rescale values
+``p_tag_valid``         out   1       core      P tag valid, one cycle a pair
+``p_tag_query_block``   out   13      core      query block of the pair
+``p_tag_key_start``     out   16      core      first key of the pair
+``p_tag_key_count``     out   8       core      keys of the pair, 1 to 128
+``p_tag_first``         out   1       core      first pair of the query block
+``p_tag_last``          out   1       core      last pair of the query block
+``stat_valid``          out   1       core      row statistics valid
+``stat_ready``          in    1       core      row statistics accepted
+``stat_data``           out   64      core      FP32 max and sum of one row
+``scan_en``             in    1       both      scan shift enable
+``scan_in``             in    24      both      scan chain inputs
+``scan_out``            out   24      both      scan chain outputs
+======================= ===== ======= ========= ==========================================
 
 A transfer on a valid/ready pair takes place in a cycle where both are high. A source
 holds its valid and data until the transfer. ``p_valid`` has no ready and the receiver
@@ -147,6 +153,43 @@ Each streamed key gives exactly one P beat, in stream order:
 
 P beats are at least two cycles apart. A gap appears where the key fill falls behind.
 
+P tags
+------
+
+Because the key-block order alternates and the first and last key blocks of a query
+block are trimmed, the PV engine cannot work out from the P beats alone which keys and
+rows they belong to. The engine therefore sends one tag for every streamed pair, that is
+for every query block and key block whose keys are streamed, with the pair's keys
+trimmed as in the previous section. The tag names the query block, the position of the
+pair's first key and the number of keys streamed for it, and marks the query block's
+first and last pair (ports ``p_tag_*``).
+
+A tag is a single cycle of ``p_tag_valid``, exactly 16 core cycles before the P beat of
+the pair's first key: a tag in cycle ``n`` belongs to the P beat in cycle ``n + 16``. The
+pair's beats carry keys ``p_tag_key_start`` to ``p_tag_key_start + p_tag_key_count - 1``
+in that order, and the next pair's beats follow them. Tags come in stream order and at
+least two cycles apart.
+Note that the tag of the next pair can come while up to eight beats of the current pair
+are still to come. After the last P beat of a pair with ``p_tag_last`` set, the rows of
+its query block are complete and their statistics follow on the statistics port. Between
+tags the ``p_tag_*`` fields hold their last value. ``p_tag_valid`` is low during a core
+reset.
+
+For example, take one document of 144 tokens and a descriptor for query blocks 16 and 17
+right after its table load. Block 16 (rows 128 to 135) streams keys 0 to 135 in ascending
+key-block order, and block 17 (rows 136 to 143) streams keys 0 to 143 in descending
+order, so key block 1 comes first. The descriptor gives 280 P beats and four tags
+(beats counted from 1):
+
+====== ============= =========== =========== ======= ====== ====================
+tag    query block   key start   key count   first   last   first P beat
+====== ============= =========== =========== ======= ====== ====================
+1      16            0           128         1       0      key 0, beat 1
+2      16            128         8           0       1      key 128, beat 129
+3      17            128         16          1       0      key 128, beat 137
+4      17            0           128         0       1      key 0, beat 153
+====== ============= =========== =========== ======= ====== ====================
+
 Row statistics
 --------------
 
@@ -175,19 +218,29 @@ addr   name             access reset        meaning
 0x00   ``id``           RO     0x41544E01   engine identity
 0x01   ``score_scale``  RW     0x3E38AA3B   FP32 softmax scale, 1/8 times log2 e
 0x02   ``status``       RO/W1C 0            [0] busy, [1] ``index_error`` (write 1 to
-                                            clear), [31:16] descriptors completed
+                                            clear), [2] ``settings_valid``, [31:16]
+                                            descriptors completed
 ====== ================ ====== ============ ==============================================
 
-Reads of other addresses return zero and writes to them are ignored.
+Reads of other addresses return zero and writes to them are ignored. A write to
+``score_scale`` sets ``settings_valid``, and only a ring reset clears it.
 
-Configuration reaches the core as a snapshot. When the core takes a descriptor, it
-requests the ring side's register image. The ring side copies ``score_scale`` into a held
-image, acknowledges, and the core takes it. A ring write that lands during the handshake
-goes to the register and is taken at the next descriptor, so writes are never lost or
-torn. If the snapshot differs from the setting in use, the first key of the new
-descriptor waits until the last key of the old one has left the tiles. Status crosses
-back by the same handshake, at each descriptor start and at each descriptor end, so the
-``busy`` bit and the descriptor count are those of the last handshake.
+Configuration reaches the core as a snapshot. When the core takes a descriptor and the
+ring side is out of reset, the core requests the ring side's register image. The ring
+side copies ``score_scale`` and ``settings_valid`` into a held image and acknowledges.
+The core takes the image's scale only when its ``settings_valid`` is 1, and otherwise
+keeps the scale that it holds, which after a core reset is the reset value 0x3E38AA3B. A
+ring write that lands during the handshake goes to the register and is taken at the next
+descriptor, so writes are never lost or torn. If the snapshot differs from the setting in
+use, the first key of the new descriptor waits until the last key of the old one has left
+the tiles. Status crosses back by the same handshake, at each descriptor start and at
+each descriptor end, so the ``busy`` bit and the descriptor count are those of the last
+handshake.
+
+A ring reset never blocks a descriptor. If the ring side is in reset when a descriptor
+starts, or enters reset while the core waits for the acknowledge, the descriptor starts
+at once with the scale that the core holds. Status updates that fall due while the ring
+side is in reset are dropped, and the status register holds its reset value then anyway.
 
 Resets
 ------
@@ -195,17 +248,21 @@ Resets
 Each reset is asynchronous at its pin, synchronized in its own clock domain (two stages),
 and applied synchronously to all other registers of that domain. While a domain is in
 reset, or while the other side of a crossing it needs is in reset, its ports accept
-nothing: ``fill_tready``, ``fill_req_valid``, ``desc_ready``, ``p_valid`` and
-``stat_valid`` are low during a core reset, and ``ring_out_valid`` is low during a ring
-reset.
+nothing: ``fill_tready``, ``fill_req_valid``, ``desc_ready``, ``p_valid``,
+``p_tag_valid`` and ``stat_valid`` are low during a core reset, and ``ring_out_valid`` is
+low during a ring reset.
 
 A core reset alone ends all traffic. Records and requests in progress are dropped, and
 the fetcher and the PV engine are reset with the engine (they share ``core_rst_n``).
 The slot tags, the statistics FIFO and the credits are cleared. Ring registers keep their
 values, and the first descriptor after the reset takes the current ring settings.
-A ring reset alone sets the ring registers to their reset values and leaves the core
-running with the configuration that it holds. A snapshot requested during a ring reset
-waits until the ring side is out of reset.
+A ring reset alone sets the ring registers to their reset values, which clears
+``settings_valid``, and leaves the core running with the configuration that it holds.
+Descriptors keep that configuration until ``score_scale`` is written again (Register
+ring). For example, with ``score_scale`` written to 0.25 (0x3E800000) and a descriptor
+run, a ring reset alone returns the register to 0x3E38AA3B, and the next descriptor
+still runs at 0.25. So does a descriptor taken while ``ring_rst_n`` is held low. The
+first descriptor after a new write of 0.5 runs at 0.5.
 
 In the first core cycle after the synchronized core reset ends, ``desc_ready`` is high
 and a descriptor offered then is taken. In the first ring cycle after the ring reset

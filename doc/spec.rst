@@ -62,7 +62,8 @@ unit                level  job
                            allocation, fill requests, key issue, query loading, credits
 ``key_broadcast``   top    key-buffer output register and column registers from the
                            key buffer to the tile pins
-``out_collect``     top    P beat assembly and the statistics FIFO at the east edge
+``out_collect``     top    P beat assembly, P tags, the statistics FIFO and its output
+                           register at the east edge
 ``ring_node``       top    ring hop and register file on ``ring_clk``, snapshot and
                            status crossings
 ``score_tile``      tile   row store, masking, dot product, FP32 conversion, scaling,
@@ -127,6 +128,18 @@ of a sequence number in the tag without its width or its wrap. Without it, a seq
 of 65,536 tokens that ends on key block 0 followed by a new sequence starting at block 0
 would reuse stale keys.
 
+P tags
+~~~~~~
+
+The PV engine needs to know which query block and which keys each P beat belongs to, and
+the alternating order and the trimmed ends make that hard to work out at the far side.
+So every pair sends a tag with its query block, its first key, its key count and whether
+it is the first or the last pair of its query block (Interface, section P tags). The
+pair list already carries the key range, and we add the query block and the key-block
+index to each entry of the issue's pair queue. The issue registers the tag together with
+the read of the pair's first key, and ``out_collect`` delays it so that it reaches the
+port 16 cycles before that key's P beat (section Latency).
+
 Query rows
 ~~~~~~~~~~
 
@@ -186,6 +199,12 @@ Sixteen entries let one query block stream while the previous block's statistics
 With eight, every query block would wait about 28 cycles for the previous block's rows to
 leave the tiles and the FIFO, even with ``stat_ready`` high.
 
+The FIFO pops into an output register, which drives ``stat_valid`` and ``stat_data``,
+whenever that register is empty or being taken. A row in the output register has left
+the FIFO but still holds its credit until its handshake, so the count above still
+covers every row and the FIFO still never overflows. The register costs a row one cycle
+on its way out and nothing in throughput.
+
 Configuration and resets
 ------------------------
 
@@ -198,6 +217,19 @@ from the one in use, the new descriptor's first key waits until the last key of 
 descriptor has left the tiles, which is what keeps ``score_scale`` static at the tile
 while keys stream. The register map and the handshake as seen from the ports are in the
 Interface document, section Register ring.
+
+The ring side can be reset alone, and then its ``score_scale`` goes back to its default
+while the core keeps running. A snapshot taken after that would silently hand the core
+the default, and a snapshot requested while ``ring_rst_n`` is held low would never be
+acknowledged, so the descriptor would never start. We therefore keep a
+``settings_valid`` bit in the status register, set by every write of ``score_scale`` and
+cleared only by a ring reset, and send it with the image. The core takes the image's
+scale only when the bit is set, and otherwise keeps its own. The core also watches the
+ring side's reset through a ``sync_bit``. When the ring side is in reset at a descriptor
+start, or goes into reset while the core waits for the acknowledge, the core answers the
+snapshot itself with the scale it holds, so the descriptor starts at once. Status that
+falls due meanwhile is dropped, since the ring's status register is at its reset value
+then anyway.
 
 Each reset is synchronized in its own domain, and every register other than those of
 ``reset_sync`` takes a synchronous reset, because no ASAP7 scan flop has an asynchronous
@@ -452,6 +484,9 @@ channel, carries three tiles' 198 wires. A 4.5 um strip has 272 tracks, so that 
 where a 3 um strip would be at 109%. Each half of that channel carries one row's 264
 wires on M3, M5 and M7, against about 640 tracks across its 10 um.
 
+The P tag bus (40 wires) runs from the scheduler east to ``out_collect`` and crosses
+none of the band cuts above.
+
 Clocking
 --------
 
@@ -494,9 +529,10 @@ Port budgets
 
 Port delays count from the mean clock arrival at the registers, so the time left inside
 the engine is the period less the budget and the setup uncertainty. Every data port is
-registered at its edge. The handshake outputs ``fill_tready``, ``desc_ready`` and
-``stat_valid``, and ``stat_data`` from the FIFO's read multiplexer, pass through a few
-gates after their registers.
+registered at its edge, ``stat_data`` and the ``p_tag_*`` fields included. The handshake
+outputs ``fill_tready`` and ``desc_ready`` pass through a few gates after their
+registers. ``p_valid``, ``p_tag_valid`` and ``stat_valid`` each pass one gate with the
+synchronized core reset, which holds them low from the moment the reset pin falls.
 
 ================ ============= ========== ===========================================
 interface        edge          budget     time left inside
@@ -504,7 +540,8 @@ interface        edge          budget     time left inside
 fill, fill req.  west          375 ps     600 ps, inputs and outputs
 descriptors      north         400 ps     575 ps
 P                east          400 ps     575 ps from the port register
-statistics       east          415 ps     560 ps, ``stat_ready`` into the FIFO pop
+statistics       east          415 ps     560 ps, ``stat_ready`` into the FIFO pop and
+                                          the output register's load
 ring             north         2.0 ns     1,975 ps of the 4 ns ring period
 ================ ============= ========== ===========================================
 
@@ -517,12 +554,34 @@ for the column register's hop and for the outer strips to ``out_collect``.
 Crossings
 ~~~~~~~~~
 
-Only the snapshot and the status cross between the clocks. Each direction has a request
-and an acknowledge through ``sync_bit``. The data is written at least one cycle of its
-own clock before the request or acknowledge that announces it changes, and is held until
-the handshake completes. The data paths of both crossings are bounded to 4.0 ns (one ring
-period) with no hold check, which keeps them well inside the two synchronizer stages and
-the writing cycle.
+Only the snapshot, the status and the ring side's reset cross between the clocks. The
+snapshot and the status share one handshake, a request from the core and an acknowledge
+from the ring side, each through ``sync_bit``. The data is written at least one cycle of
+its own clock before the request or acknowledge that announces it changes, and is held
+until the handshake completes. Each side first copies the other side's data into
+registers of its own clock, enabled by the synchronized request or acknowledge, and only
+then uses it. The ring side applies the status to its registers, the incrementing
+descriptor count among them, one ring cycle after copying it, and the core takes the
+scale and ``settings_valid`` of the image in one copy. The ring side's held copies take no reset,
+so that a ring reset never changes the image while the core may be sampling it.
+
+The ring side's reset reaches the core as a ``ring_clk`` register that is high from the
+first ring edge in reset to the first edge after it, through a ``sync_bit``. It is high
+for at least two ring cycles, so the core always sees it. A ring reset clears the ring
+side of the handshake, and the core drops its request within four core cycles of that
+register rising, a ring cycle before the ring side, out of reset again, first samples
+the request.
+
+A core reset alone can catch the ring side in mid-handshake. The request falls with the
+reset, but the ring side needs up to three ring cycles to see that and to drop its
+acknowledge. A descriptor taken right after the reset would otherwise see that stale
+acknowledge and take the image from before the reset, losing a scale written in between.
+After a core reset the core therefore starts no handshake for 24 core cycles (six ring
+cycles), which delays the first key of the first descriptor by at most that much.
+
+The constraints bound the data paths of the crossings to one ``core_clk`` period with no
+hold check, which keeps them well inside the two synchronizer stages and the writing
+cycle.
 
 Power
 -----
@@ -592,7 +651,16 @@ east port       ``p_valid`` and ``p_data`` at the port       20         22
 The tile's own latency is 16 cycles at 32 lanes (chunk 0 captured at its input register
 on edge ``t``, its P beat in the output register on edge ``t + 16``) and 18 at 16 lanes.
 Statistics leave the tile output register one cycle after the P beat of a block's last
-key.
+key, and reach the port through the FIFO and its output register.
+
+The P tag of a pair is registered in the issue on edge -1, together with the read
+address of the pair's first key, and must be at the port 16 cycles before that key's P
+beat, on edge 4 at 32 lanes and on edge 6 at 16 lanes. ``out_collect`` gives it five
+more registers at 32 lanes (seven at 16), which also carry it the 200 um or so from the
+scheduler to the east edge. Pairs start at least two cycles apart, because each streams
+at least one key, so only the valid bit needs a register every cycle. The 39 field bits
+move in hops of two cycles (registers on edges 1 and 3, then the port register on edge
+4), and each hop is loaded before the one behind it can change.
 
 The three top stages are what the broadcast needs. The SRAM output (218 ps after the
 edge) is registered beside the buffer, one cycle carries each lane to the column
