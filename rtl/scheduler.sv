@@ -16,6 +16,7 @@ module scheduler (
   // configuration snapshot and status
   output logic        snapshot_request,
   input  logic        snapshot_valid,
+  input  logic        snapshot_take,
   input  logic [31:0] snapshot_scale,
   output logic [31:0] score_scale,
   output logic        desc_active,
@@ -59,7 +60,15 @@ module scheduler (
   output logic        read_last,
 
   // statistics handshakes
-  input  logic        stat_taken
+  input  logic        stat_taken,
+
+  // P tags
+  output logic        tag_valid,
+  output logic [12:0] tag_query_block,
+  output logic [15:0] tag_key_start,
+  output logic [7:0]  tag_key_count,
+  output logic        tag_first,
+  output logic        tag_last
 );
 
   import attn_pkg::*;
@@ -119,6 +128,8 @@ module scheduler (
   logic        pair_ready;
   logic        pair_slot;
   logic [1:0]  pair_gen;
+  logic [12:0] pair_query_block;
+  logic [8:0]  pair_key_block;
   logic [6:0]  pair_first_key;
   logic [6:0]  pair_last_key;
   logic        pair_block_first;
@@ -199,8 +210,9 @@ module scheduler (
   // table records are never in flight at once.
   assign desc_done = final_issued || (desc_active && !has_blocks && config_ready && !table_pending);
 
-  // Every descriptor takes a snapshot of the ring registers. A changed scale waits
-  // until the last key of the previous descriptor has drained.
+  // Every descriptor asks for a snapshot of the ring registers. A changed scale waits
+  // until the last key of the previous descriptor has drained, and an answer without
+  // settings keeps the scale in use.
   assign snapshot_request = take;
 
   assign scale_change = config_wait && (drained || snapshot_scale == score_scale);
@@ -216,7 +228,8 @@ module scheduler (
         config_ready <= 1'b0;
       end else if (snapshot_wait && snapshot_valid) begin
         snapshot_wait <= 1'b0;
-        config_wait <= 1'b1;
+        config_wait <= snapshot_take;
+        config_ready <= !snapshot_take;
       end else if (scale_change) begin
         config_wait <= 1'b0;
         config_ready <= 1'b1;
@@ -326,6 +339,8 @@ module scheduler (
     .pair_ready        (pair_ready),
     .pair_slot         (pair_slot),
     .pair_gen          (pair_gen),
+    .pair_query_block  (pair_query_block),
+    .pair_key_block    (pair_key_block),
     .pair_first_key    (pair_first_key),
     .pair_last_key     (pair_last_key),
     .pair_block_first  (pair_block_first),
@@ -342,6 +357,8 @@ module scheduler (
     .pair_ready       (pair_ready),
     .pair_slot        (pair_slot),
     .pair_gen         (pair_gen),
+    .pair_query_block (pair_query_block),
+    .pair_key_block   (pair_key_block),
     .pair_first_key   (pair_first_key),
     .pair_last_key    (pair_last_key),
     .pair_block_first (pair_block_first),
@@ -362,7 +379,13 @@ module scheduler (
     .stream_slot      (stream_slot),
     .swap             (swap),
     .final_issued     (final_issued),
-    .drained          (drained)
+    .drained          (drained),
+    .tag_valid        (tag_valid),
+    .tag_query_block  (tag_query_block),
+    .tag_key_start    (tag_key_start),
+    .tag_key_count    (tag_key_count),
+    .tag_first        (tag_first),
+    .tag_last         (tag_last)
   );
 
 endmodule

@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import numerics, schedule  # noqa: E402
-from model.engine import Engine, encode_descriptor  # noqa: E402
+from model.engine import Engine, decode_descriptor, encode_descriptor  # noqa: E402
 
 CASES = Path(__file__).resolve().parent
 MEMORY_WORDS = 1 << 16
@@ -33,6 +33,7 @@ SECTION_STAT = 9
 SECTION_SCRIPT = 10
 HEADER_WATCHDOG = 11
 HEADER_FLAGS = 12
+SECTION_TAG = 13
 HEADER_WORDS = 16
 
 # script operations of the top bench
@@ -58,6 +59,7 @@ REG_STATUS = 0x02
 ENGINE_ID = 0x41544E01
 STATUS_BUSY = 1 << 0
 STATUS_INDEX_ERROR = 1 << 1
+STATUS_SETTINGS_VALID = 1 << 2
 STATUS_COUNT_MASK = 0xFFFF0000
 
 
@@ -225,6 +227,8 @@ class TopCase:
         self.descriptors = []
         self.script = []
         self.scale = DEFAULT_SCALE
+        self.settings_valid = False
+        self.core_scale = DEFAULT_SCALE
         self.engine = None
         self.loaded = None
         self.last_scale = None
@@ -244,15 +248,22 @@ class TopCase:
 
     # descriptors, in the order the script offers them
 
+    def snapshot(self):
+        """Scale of the next descriptor: the ring's when it holds settings, else the core's own."""
+        if self.settings_valid:
+            self.core_scale = self.scale
+        return self.core_scale
+
     def desc(self, sequence, first, last, load_table=False):
         seq_id = self.sequences.index(sequence)
+        scale = self.snapshot()
         if load_table:
-            self.engine = sequence.engine(self.scale)
+            self.engine = sequence.engine(scale)
             self.loaded = seq_id
         elif self.loaded != seq_id:
             raise ValueError(f"{self.name}: descriptor on a sequence that is not loaded")
         engine = self.engine
-        engine.score_scale = self.scale
+        engine.score_scale = scale
         word = encode_descriptor(sequence.seq_len, sequence.doc_count, first, last, load_table)
 
         # the pair list follows the model's direction before the run
@@ -284,13 +295,13 @@ class TopCase:
             "stat_count": len(stats),
             "pair_base": len(self.pairs),
             "pair_count": len(pairs),
-            "scale_change": int(self.last_scale is not None and self.last_scale != self.scale),
+            "scale_change": int(self.last_scale is not None and self.last_scale != scale),
             "trailing_skipped": min(trailing_skipped, 255),
-            "scale": self.scale,
+            "scale": scale,
             "blocks": [(qblock, sequence) for qblock in range(first, last + 1) if 8 * qblock < sequence.seq_len],
             "pairs": [(kb, sequence) for kb in pairs],
         })
-        self.last_scale = self.scale
+        self.last_scale = scale
         self.pairs.extend(pairs)
 
         position = 0
@@ -313,15 +324,20 @@ class TopCase:
     def ring_write(self, addr, value, hop=0):
         if hop == 0 and addr == REG_SCALE:
             self.scale = value
+            self.settings_valid = True
         self.op(OP_RING_WRITE, hop, addr, value)
 
     def ring_read(self, addr, expect=0, mask=0xFFFFFFFF, hop=0):
+        # settings_valid of the status register follows the script's scale writes
+        if hop == 0 and addr == REG_STATUS and self.settings_valid:
+            expect |= STATUS_SETTINGS_VALID & mask
         self.op(OP_RING_READ, hop, addr, expect, mask)
 
     def core_reset(self, cycles=6, then_desc=None, kind=None, beat=None):
         """Core reset, now or when the fetcher has handed over `beat` beats of a `kind` record."""
         self.loaded = None
         self.last_scale = None
+        self.core_scale = DEFAULT_SCALE
         follow = 0
         if then_desc is not None:
             follow = self.desc(*then_desc) + 1
@@ -330,7 +346,9 @@ class TopCase:
         self.op(OP_CORE_RESET, cycles, follow, *trigger)
 
     def ring_reset(self, ring_cycles=8, addr=REG_STATUS, expect=0, mask=0xFFFFFFFF):
+        """Ring reset alone: the registers return to their reset values and the core keeps its scale."""
         self.scale = DEFAULT_SCALE
+        self.settings_valid = False
         self.op(OP_RING_RESET, ring_cycles, addr, expect, mask)
 
     def stat_ready(self, mode, percent=50):
@@ -428,6 +446,7 @@ class TopCase:
         script = [code | a << 8 | b << 40 | c << 72 | d << 104 for code, a, b, c, d in self.script]
         script.append(OP_END)
         section(SECTION_SCRIPT, script)
+        section(SECTION_TAG, tag_words(self))
 
         words[0] = 0x41544E54
         for number, (base, count) in sections.items():
@@ -449,6 +468,26 @@ class TopCase:
             for word in words:
                 out.write(f"{word:x}\n")
         return path, len(self.beats), len(self.stats)
+
+
+# P tags, one word for each pair of SECTION_PAIR and in the same order:
+# [12:0] query block, [31:16] first key, [39:32] key count, [40] first pair, [41] last pair
+
+def tag_words(case):
+    words = []
+    descending = False
+    for descriptor in case.descriptors:
+        sequence = case.sequences[descriptor["seq"]]
+        fields = decode_descriptor(descriptor["word"])
+        if fields["load_table"]:
+            descending = False
+        tags, descending = schedule.pair_tags(sequence.seq_len, sequence.cu, sequence.doc_count,
+                                              fields["qblock_first"], fields["qblock_last"], descending)
+        if [key_start // KEYS for _, key_start, _, _, _ in tags] != [kb for kb, _ in descriptor["pairs"]]:
+            raise RuntimeError(f"{case.name}: tags and pair list disagree")
+        for qblock, key_start, key_count, first, last in tags:
+            words.append(qblock | key_start << 16 | key_count << 32 | int(first) << 40 | int(last) << 41)
+    return words
 
 
 # top runs
