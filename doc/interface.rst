@@ -26,6 +26,7 @@ port                dir   width   clock     meaning
 ``fill_req_ready``  in    1       core      fill request accepted
 ``fill_req_kind``   out   2       core      record kind (table below)
 ``fill_req_index``  out   16      core      record index
+``fill_req_seq``    out   2       core      sequence number of the record's sequence
 ``desc_valid``      in    1       core      descriptor valid
 ``desc_ready``      out   1       core      descriptor accepted
 ``desc_data``       in    64      core      descriptor
@@ -91,11 +92,22 @@ Fill request and fill stream
 
 The engine asks for one record per request. The fetcher answers requests in order, one
 record each, and ends each record with ``fill_tlast`` on its last beat. The engine counts
-the beats of each record by its kind and does not read ``fill_tlast``. It only requests a
-record that it has room for, so ``fill_tready`` never waits for space. It is low while a
-beat waits for its SRAM ports: at most two cycles in a row for key and query beats, and
-up to 15 cycles for a table beat (and the beat after it), since the table's sixteen
-entries of a beat are written one a cycle.
+the beats of each record by its kind and does not read ``fill_tlast``.
+
+Every request names the sequence that it is for. The sequence number counts the
+descriptors with ``load_table`` taken since the core reset, modulo 4, so the first one
+is sequence 0, and every request of a descriptor (table, query and key) carries its
+number. The fetcher numbers the table-loading descriptors that it hands the engine in
+the same way and answers each request from the sequence with that number. At most two
+sequences have requests outstanding at once, so two bits are enough. The number matters
+where one sequence ends and the next begins. For example, when sequence 0 still has key
+block 0 to fetch and sequence 1 starts on key block 0 as well, the two requests differ
+only in ``fill_req_seq``.
+
+The engine only requests a record that it has room for, so ``fill_tready`` never waits
+for space. It is low while a beat waits for its SRAM ports: at most two cycles in a row
+for key and query beats, and up to 15 cycles for a table beat (and the beat after it),
+since the table's sixteen entries of a beat are written one a cycle.
 
 ===== ========= ============ ======= ==========================================
 kind  record    index        beats   contents of beat ``i``
@@ -112,17 +124,19 @@ record      ``fill_tdata``     ``fill_tuser``
 =========== ================== ============================================================
 key         element ``j`` of   [15:0] index echo, [17:16] kind echo, [25:18] scale of
             the key at         elements 0-31 (E8M0), [33:26] scale of elements 32-63,
-            ``[8j+7:8j]``      [49:34] key position, [50] key valid, [63:51] zero
+            ``[8j+7:8j]``      [49:34] key position, [50] key valid, [61:51] zero,
+                               [63:62] sequence echo
 query       element ``j`` of   [15:0] index echo, [17:16] kind echo, [25:18] scale of
-            the row at         elements 0-31, [33:26] scale of elements 32-63, [63:34] zero
-            ``[8j+7:8j]``
-table       ``cu[16i+m]`` at   [15:0] index echo, [17:16] kind echo, [63:18] zero
-            ``[32m+31:32m]``
+            the row at         elements 0-31, [33:26] scale of elements 32-63, [61:34] zero,
+            ``[8j+7:8j]``      [63:62] sequence echo
+table       ``cu[16i+m]`` at   [15:0] index echo, [17:16] kind echo, [61:18] zero,
+            ``[32m+31:32m]``   [63:62] sequence echo
 =========== ================== ============================================================
 
 Elements are E4M3 and scales E8M0. The engine uses the key position and valid flag as
-given. A beat whose index or kind echo differs from the request that it answers is
-still written, and sets the sticky ``index_error`` bit of the status register.
+given. Every beat echoes the sequence number, kind and index of the request that it
+answers. A beat whose sequence, kind or index echo differs from that request is still
+written, and sets the sticky ``index_error`` bit of the status register.
 
 Score order and the P port
 --------------------------

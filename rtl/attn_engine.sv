@@ -18,6 +18,7 @@ module attn_engine (
   input  logic         fill_req_ready,
   output logic [1:0]   fill_req_kind,
   output logic [15:0]  fill_req_index,
+  output logic [1:0]   fill_req_seq,
 
   // descriptors
   input  logic         desc_valid,
@@ -52,6 +53,7 @@ module attn_engine (
   logic         request_ready;
   logic [1:0]   request_kind;
   logic [15:0]  request_index;
+  logic [1:0]   request_seq;
   logic         request_slot;
   logic         key_write0;
   logic         key_write1;
@@ -152,6 +154,7 @@ module attn_engine (
     .fill_req_ready      (fill_req_ready),
     .fill_req_kind       (fill_req_kind),
     .fill_req_index      (fill_req_index),
+    .fill_req_seq        (fill_req_seq),
     .fill_tvalid         (fill_tvalid),
     .fill_tready         (fill_tready),
     .fill_tdata          (fill_tdata),
@@ -160,6 +163,7 @@ module attn_engine (
     .request_ready       (request_ready),
     .request_kind        (request_kind),
     .request_index       (request_index),
+    .request_seq         (request_seq),
     .request_slot        (request_slot),
     .phase               (phase),
     .key_write0          (key_write0),
@@ -237,6 +241,7 @@ module attn_engine (
     .request_ready      (request_ready),
     .request_kind       (request_kind),
     .request_index      (request_index),
+    .request_seq        (request_seq),
     .request_slot       (request_slot),
     .table_done         (table_done),
     .slot0_filled       (slot0_filled),

@@ -1,7 +1,7 @@
 // Fill intake: the request port, the queue of outstanding requests and the beat
 // register that steers each fill beat into the key buffer, the query buffer or the
 // table. Each beat is matched against the oldest outstanding request, which gives its
-// destination and the index and kind that its echo must carry. A key beat is written as
+// destination and the sequence, kind and index that its echo must carry. A key beat is written as
 // two chunk writes in the cycles that the stream leaves each bank free, so key beats are
 // taken one every two cycles.
 module fill_intake (
@@ -14,6 +14,7 @@ module fill_intake (
   input  logic         fill_req_ready,
   output logic [1:0]   fill_req_kind,
   output logic [15:0]  fill_req_index,
+  output logic [1:0]   fill_req_seq,
 
   // fill stream port
   input  logic         fill_tvalid,
@@ -26,6 +27,7 @@ module fill_intake (
   output logic         request_ready,
   input  logic [1:0]   request_kind,
   input  logic [15:0]  request_index,
+  input  logic [1:0]   request_seq,
   input  logic         request_slot,
 
   // key buffer writes
@@ -69,11 +71,13 @@ module fill_intake (
   logic        req_valid_q;
   logic [1:0]  req_kind_q;
   logic [15:0] req_index_q;
+  logic [1:0]  req_seq_q;
   logic        request_clk;
 
   // outstanding requests, oldest at the head
   logic [1:0]  queue_kind [QUEUE_DEPTH];
   logic [15:0] queue_index [QUEUE_DEPTH];
+  logic [1:0]  queue_seq [QUEUE_DEPTH];
   logic        queue_slot [QUEUE_DEPTH];
   logic [2:0]  queue_write;
   logic [2:0]  queue_read;
@@ -83,6 +87,7 @@ module fill_intake (
 
   logic [1:0]  head_kind;
   logic [15:0] head_index;
+  logic [1:0]  head_seq;
   logic        head_slot;
 
   // beat register
@@ -119,7 +124,7 @@ module fill_intake (
     end
   end
 
-  // The gate also opens in reset, so kind and index are known before the first request.
+  // The gate also opens in reset, so kind, index and sequence are known before the first request.
   clock_gate request_gate (
     .clk       (clk),
     .enable    (queue_push || !rst_n),
@@ -131,21 +136,25 @@ module fill_intake (
     if (!rst_n) begin
       req_kind_q <= 2'd0;
       req_index_q <= 16'd0;
+      req_seq_q <= 2'd0;
     end else begin
       req_kind_q <= request_kind;
       req_index_q <= request_index;
+      req_seq_q <= request_seq;
     end
   end
 
   assign fill_req_valid = req_valid_q && rst_n;
   assign fill_req_kind = req_kind_q;
   assign fill_req_index = req_index_q;
+  assign fill_req_seq = req_seq_q;
 
   // outstanding request queue
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : entry
     logic        entry_clk;
     logic [1:0]  kind;
     logic [15:0] index;
+    logic [1:0]  seq;
     logic        slot;
 
     clock_gate gate (
@@ -158,11 +167,13 @@ module fill_intake (
     always_ff @(posedge entry_clk) begin
       kind <= request_kind;
       index <= request_index;
+      seq <= request_seq;
       slot <= request_slot;
     end
 
     assign queue_kind[e] = kind;
     assign queue_index[e] = index;
+    assign queue_seq[e] = seq;
     assign queue_slot[e] = slot;
   end
 
@@ -184,6 +195,7 @@ module fill_intake (
 
   assign head_kind = queue_kind[queue_read];
   assign head_index = queue_index[queue_read];
+  assign head_seq = queue_seq[queue_read];
   assign head_slot = queue_slot[queue_read];
 
   // beat position within the record
@@ -262,12 +274,12 @@ module fill_intake (
     beat_user <= fill_tuser[50:18];
   end
 
-  // index and kind echo
+  // sequence, index and kind echo
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       index_error <= 1'b0;
     end else begin
-      index_error <= beat_load && (fill_tuser[17:0] != {head_kind, head_index});
+      index_error <= beat_load && ({fill_tuser[63:62], fill_tuser[17:0]} != {head_seq, head_kind, head_index});
     end
   end
 

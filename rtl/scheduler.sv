@@ -26,6 +26,7 @@ module scheduler (
   input  logic        request_ready,
   output logic [1:0]  request_kind,
   output logic [15:0] request_index,
+  output logic [1:0]  request_seq,
   output logic        request_slot,
   input  logic        table_done,
 
@@ -259,6 +260,17 @@ module scheduler (
       prefetch_block <= first_block;
     end else if (query_reserve) begin
       prefetch_block <= prefetch_block + 13'd1;
+    end
+  end
+
+  // Sequence number of the table loaded last, carried by every request. It resets to 3,
+  // so that the first table load after a core reset is sequence 0. A descriptor is taken
+  // only once the previous one has issued its last key, and so has made all its requests.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_seq <= 2'd3;
+    end else if (started && load_table) begin
+      request_seq <= request_seq + 2'd1;
     end
   end
 
