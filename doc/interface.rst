@@ -105,9 +105,12 @@ block 0 to fetch and sequence 1 starts on key block 0 as well, the two requests 
 only in ``fill_req_seq``.
 
 The engine only requests a record that it has room for, so ``fill_tready`` never waits
-for space. It is low while a beat waits for its SRAM ports: at most two cycles in a row
-for key and query beats, and up to 15 cycles for a table beat (and the beat after it),
-since the table's sixteen entries of a beat are written one a cycle.
+for space. The engine holds one beat at a time and writes it into its SRAMs over one
+256-bit bus, so it takes at most one beat every two cycles. After it takes a beat,
+``fill_tready`` is low for one cycle after a key beat, for one cycle after a query beat
+(two after rows 3 and 7, which also write the row scales), and for 15 cycles after a table
+beat, whose sixteen entries are written one a cycle. While a request is outstanding and
+no beat is held, ``fill_tready`` is high.
 
 ===== ========= ============ ======= ==========================================
 kind  record    index        beats   contents of beat ``i``

@@ -52,8 +52,8 @@ Units
 =================== ====== ===========================================================
 unit                level  job
 =================== ====== ===========================================================
-``fill_intake``     top    fill requests, AXI4-Stream receive, index check, write
-                           steering into the query buffer, key buffer and table
+``fill_intake``     top    fill requests, AXI4-Stream receive, echo check, the write
+                           bus into the query buffer, table and key buffer
 ``doc_table``       top    one 256x32 SRAM with the cumulative lengths
 ``query_buffer``    top    four 256x64 SRAMs, a FIFO of query rows and their scales
 ``key_buffer``      top    eight 256x64 and two 256x32 SRAMs in two chunk banks, with
@@ -144,6 +144,57 @@ section Score tile ports). The swap travels with the first key of the next query
 than 36 keys streams in less than the 72 cycles of the next block's load, and the next
 block's first key then waits. This only happens at the start of a document.
 
+Fill path
+---------
+
+The fill port is on the west edge, and the SRAMs that it writes are spread along the
+band: the query buffer beside the pins, then the table, then the key buffer at the band's
+centre. ``fill_intake`` therefore keeps the whole 512-bit beat in one register at the
+west edge and sends it east a chunk at a time, on one 256-bit write bus that the query
+buffer, the table and the key buffer share. The bus is itself a register at the west
+edge, and every SRAM data pin that it reaches is driven straight from it.
+
+=========== ========== ===============================================================
+beat        bus cycles what the bus carries, one item a cycle
+=========== ========== ===============================================================
+key         2          chunk 0 and chunk 1 with their scale, position and valid flag,
+                       each in the cycle before its bank is free
+query       2 or 3     the two halves of the row, then after rows 3 and 7 the scales
+                       of the last four rows
+table       16         one 32-bit entry
+=========== ========== ===============================================================
+
+The bus carries 256 data bits, 25 bits of key scale, position and flag, an 8-bit
+address and five write strobes (key bank 0, key bank 1, query data, query scales, table).
+The intake holds one beat at a time and takes the next one in the last bus cycle of the
+current one, so it takes at most one beat every two cycles. The exact ``fill_tready``
+timing is in the Interface document, section Fill request and fill stream.
+
+A key chunk goes on the bus in the cycle before the stream leaves its bank free, and is
+written in the next cycle. Chunk 0 goes out in an even cycle and is written in the odd
+cycle after it, while the stream reads bank 1, and chunk 1 the other way round. Even and
+odd cycles alternate, so a key beat always leaves in exactly two cycles, whichever chunk
+goes first, and the fill keeps up with the stream at one key every two cycles. Both chunks of
+a key are written three cycles after its beat is taken, and the slot's fill count moves
+on at that same edge, so reads can follow right behind (section Key buffer).
+
+The scales of a query record go into the reserved addresses of the query buffer as one
+64-bit word for four rows (section Query rows). The intake keeps the scales of rows 0 to
+2 (and 4 to 6) as their beats arrive and sends the word after the second half of row 3
+(and 7), on all four lanes of the bus. The query buffer enables only the macro that
+holds it. The table beat shifts down by one entry a cycle in its register, so each entry
+leaves from the lowest 32 bits and no multiplexer sits between the bus register and the
+table SRAM's data pins.
+
+Every request names the sequence that it is for, and every beat echoes that number with
+the kind and index. The order of the requests alone does not tell the fetcher where one
+sequence ends and the next begins, because two sequences back to back may both ask for
+the same key block. The scheduler counts the table loads in two bits, from 0 for the
+first one after a core reset. A descriptor is taken only after the previous one
+has issued its last key, and by then it has made all its requests, so one count numbers
+every request correctly. The intake keeps the number with each outstanding request, and
+a beat whose sequence, kind or index echo differs sets ``index_error``.
+
 Key buffer
 ----------
 
@@ -155,9 +206,10 @@ to 127 are slot 0 and 128 to 255 are slot 1, and key ``i`` of a block is at addr
 
 The stream reads bank 0 in even cycles and bank 1 in odd cycles, so a key's two chunks
 come out on consecutive cycles and each single-ported bank has every other cycle free.
-The fill owns those free cycles. A 512-bit key beat is written as two chunk writes,
-each in the next cycle that its bank is free, so the fill can sustain one key every two
-cycles, the same rate as the stream. A stream that pauses resumes on an even cycle.
+The fill owns those free cycles. A 512-bit key beat comes over the write bus as two
+chunk writes on consecutive cycles, each while the stream reads the other bank, so the
+fill sustains one key every two cycles, the same rate as the stream. A stream that
+pauses resumes on an even cycle.
 
 Reads follow the fill. A stream may read key ``i`` of a slot as soon as both its chunks
 have been written, so a block starts streaming when its first key arrives rather than
@@ -422,11 +474,11 @@ Over an SRAM, M1 to M4 are blocked and only M6 runs east and west, which gives
 656 + 4 x 60.5 = 898 tracks, and we budget every cut at 75% of its tracks (673 wires).
 
 =========================== ===== ===== ===== ===== ===== ===== ====== ======
-cut through                 key   spine query query table ctrl  total  use
+cut through                 fill  spine query query table ctrl  total  use
                             write       load  buf
 =========================== ===== ===== ===== ===== ===== ===== ====== ======
-query buffer, first pair    291   0     0     139   27    0     457    51%
-query buffer, second pair   291   0     0     128   27    0     446    50%
+query buffer, first pair    294   0     0     139   0     0     433    48%
+query buffer, second pair   294   0     0     128   0     0     422    47%
 ``doc_table``               291   0     77    0     26    35    429    48%
 key buffer, lane 0 pair     227   285   77    0     26    35    650    72%
 key buffer, lane 1 pair     163   285   77    0     26    35    586    65%
@@ -435,11 +487,13 @@ key buffer, lane 2 pair     74    285   77    0     26    35    497    55%
 key buffer, lane 3 pair     0     285   77    0     26    35    423    47%
 =========================== ===== ===== ===== ===== ===== ===== ====== ======
 
-The buses are the key write bus (256 bits of chunk data, 25 bits of scale, position and
-flag, address and strobes, 291 wires), the spine (the 285 tile key inputs), the query
-load bus (76 tile inputs and a valid), the query buffer's own write and read data, the
-table (17 data bits, address and enables) and the static control to the tiles
-(``score_scale`` and reset). Every lane of the spine must reach both column 0 and
+The buses are the fill write bus (section Fill path: 256 data bits, 25 bits of key scale,
+position and flag, 8 address bits and five strobes, 294 wires, of which 291 go on past
+the table with the two key strobes), the spine (the 285 tile key inputs), the query load
+bus (76 tile inputs and a valid), the query buffer's own read data and control, the table
+reads (17 data bits, address and enable) and the static control to the tiles
+(``score_scale`` and reset). The table is written from the fill write bus, so no table
+wires cross the query buffer. Every lane of the spine must reach both column 0 and
 column 3, so all 285 wires cross every cut of the key buffer, whichever way its lanes
 are ordered. The lane 0 pair is the worst cut at 72%, with 23 wires to spare. The first
 top global route reports the use at each cut. If a cut goes over 75%, the tiles are

@@ -55,25 +55,18 @@ module attn_engine (
   logic [15:0]  request_index;
   logic [1:0]   request_seq;
   logic         request_slot;
-  logic         key_write0;
-  logic         key_write1;
-  logic [7:0]   key_write_address;
-  logic [255:0] key_write_data0;
-  logic [255:0] key_write_data1;
-  logic [31:0]  key_write_side0;
-  logic [31:0]  key_write_side1;
+  logic         write_key0;
+  logic         write_key1;
+  logic         write_query;
+  logic         write_scale;
+  logic         write_table;
+  logic [7:0]   write_address;
+  logic [255:0] write_data;
+  logic [24:0]  write_side;
   logic [7:0]   slot0_filled;
   logic [7:0]   slot1_filled;
   logic [1:0]   slot0_fill_gen;
   logic [1:0]   slot1_fill_gen;
-  logic         query_beat_valid;
-  logic [2:0]   query_beat_row;
-  logic [511:0] query_beat_data;
-  logic [15:0]  query_beat_scale;
-  logic         query_beat_done;
-  logic         table_write;
-  logic [7:0]   table_write_address;
-  logic [31:0]  table_write_data;
   logic         table_done;
   logic         index_error;
 
@@ -166,61 +159,53 @@ module attn_engine (
     .request_seq         (request_seq),
     .request_slot        (request_slot),
     .phase               (phase),
-    .key_write0          (key_write0),
-    .key_write1          (key_write1),
-    .key_write_address   (key_write_address),
-    .key_write_data0     (key_write_data0),
-    .key_write_data1     (key_write_data1),
-    .key_write_side0     (key_write_side0),
-    .key_write_side1     (key_write_side1),
+    .write_key0          (write_key0),
+    .write_key1          (write_key1),
+    .write_query         (write_query),
+    .write_scale         (write_scale),
+    .write_table         (write_table),
+    .write_address       (write_address),
+    .write_data          (write_data),
+    .write_side          (write_side),
     .slot0_filled        (slot0_filled),
     .slot1_filled        (slot1_filled),
     .slot0_fill_gen      (slot0_fill_gen),
     .slot1_fill_gen      (slot1_fill_gen),
-    .query_beat_valid    (query_beat_valid),
-    .query_beat_row      (query_beat_row),
-    .query_beat_data     (query_beat_data),
-    .query_beat_scale    (query_beat_scale),
-    .query_beat_done     (query_beat_done),
-    .table_write         (table_write),
-    .table_write_address (table_write_address),
-    .table_write_data    (table_write_data),
     .table_done          (table_done),
     .index_error         (index_error)
   );
 
   doc_table table_ram (
     .clk           (core_clk),
-    .write         (table_write),
-    .write_address (table_write_address),
-    .write_data    (table_write_data),
+    .write         (write_table),
+    .write_address (write_address),
+    .write_data    (write_data[31:0]),
     .read          (table_read),
     .read_address  (table_read_address),
     .read_data     (table_read_data)
   );
 
   query_buffer queries (
-    .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
-    .scan_en      (scan_en),
-    .beat_valid   (query_beat_valid),
-    .beat_row     (query_beat_row),
-    .beat_data    (query_beat_data),
-    .beat_scale   (query_beat_scale),
-    .beat_done    (query_beat_done),
-    .reserve      (query_reserve),
-    .space        (query_space),
-    .info_valid   (info_valid),
-    .info_ready   (info_ready),
-    .info_block   (info_block),
-    .info_low     (info_low),
-    .info_starts  (info_starts),
-    .seq_len      (seq_len),
-    .swap         (swap),
-    .shadow_ready (shadow_ready),
-    .qload_valid  (qload_valid),
-    .qload_index  (qload_index),
-    .qload_data   (qload_data)
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
+    .write_query   (write_query),
+    .write_scale   (write_scale),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .reserve       (query_reserve),
+    .space         (query_space),
+    .info_valid    (info_valid),
+    .info_ready    (info_ready),
+    .info_block    (info_block),
+    .info_low      (info_low),
+    .info_starts   (info_starts),
+    .seq_len       (seq_len),
+    .swap          (swap),
+    .shadow_ready  (shadow_ready),
+    .qload_valid   (qload_valid),
+    .qload_index   (qload_index),
+    .qload_data    (qload_data)
   );
 
   scheduler control (
@@ -276,13 +261,11 @@ module attn_engine (
     .read_address  (read_address),
     .read_first    (read_first),
     .read_last     (read_last),
-    .write0        (key_write0),
-    .write1        (key_write1),
-    .write_address (key_write_address),
-    .write_data0   (key_write_data0),
-    .write_data1   (key_write_data1),
-    .write_side0   (key_write_side0),
-    .write_side1   (key_write_side1),
+    .write0        (write_key0),
+    .write1        (write_key1),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .write_side    (write_side),
     .chunk0_out    (chunk0_out),
     .chunk1_out    (chunk1_out),
     .first_out     (first_out),

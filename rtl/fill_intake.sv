@@ -1,9 +1,9 @@
-// Fill intake: the request port, the queue of outstanding requests and the beat
-// register that steers each fill beat into the key buffer, the query buffer or the
-// table. Each beat is matched against the oldest outstanding request, which gives its
-// destination and the sequence, kind and index that its echo must carry. A key beat is written as
-// two chunk writes in the cycles that the stream leaves each bank free, so key beats are
-// taken one every two cycles.
+// Fill intake: the request port, the queue of outstanding requests, and the beat register
+// at the west edge that sends each fill beat east on one 256-bit write bus, one chunk a
+// cycle. Each beat is matched against the oldest outstanding request, which gives its
+// destination and the sequence, kind and index that its echo must carry. A key beat goes
+// out as its two chunks, each in the cycle before its bank is free, a query beat as two
+// halves and after rows 3 and 7 a word of four row scales, a table beat as sixteen entries.
 module fill_intake (
   input  logic         clk,
   input  logic         rst_n,
@@ -30,15 +30,16 @@ module fill_intake (
   input  logic [1:0]   request_seq,
   input  logic         request_slot,
 
-  // key buffer writes
+  // write bus to the query buffer, the table and the key buffer
   input  logic         phase,
-  output logic         key_write0,
-  output logic         key_write1,
-  output logic [7:0]   key_write_address,
-  output logic [255:0] key_write_data0,
-  output logic [255:0] key_write_data1,
-  output logic [31:0]  key_write_side0,
-  output logic [31:0]  key_write_side1,
+  output logic         write_key0,
+  output logic         write_key1,
+  output logic         write_query,
+  output logic         write_scale,
+  output logic         write_table,
+  output logic [7:0]   write_address,
+  output logic [255:0] write_data,
+  output logic [24:0]  write_side,
 
   // key fill progress of each slot
   output logic [7:0]   slot0_filled,
@@ -46,19 +47,7 @@ module fill_intake (
   output logic [1:0]   slot0_fill_gen,
   output logic [1:0]   slot1_fill_gen,
 
-  // query buffer writes
-  output logic         query_beat_valid,
-  output logic [2:0]   query_beat_row,
-  output logic [511:0] query_beat_data,
-  output logic [15:0]  query_beat_scale,
-  input  logic         query_beat_done,
-
-  // table writes
-  output logic         table_write,
-  output logic [7:0]   table_write_address,
-  output logic [31:0]  table_write_data,
   output logic         table_done,
-
   output logic         index_error
 );
 
@@ -96,19 +85,33 @@ module fill_intake (
   logic         beat_slot;
   logic [6:0]   beat_number;
   logic         beat_last;
-  logic         chunk0_pending;
-  logic         chunk1_pending;
-  logic [3:0]   table_entry;
+  logic [3:0]   beat_step;
+  logic         beat_phase;
   logic [511:0] beat_data;
   logic [32:0]  beat_user;
   logic         beat_clk;
+  logic         data_clk;
 
   logic [6:0]   record_beat;
   logic         record_last;
   logic         beat_load;
   logic         beat_done;
   logic         key_beat;
-  logic         key_beat_done;
+  logic         query_beat;
+  logic         table_beat;
+
+  // query row scales of rows 0-2 and 4-6, for the scale word
+  logic [47:0]  scale_gather;
+  logic         gather_clk;
+
+  // bus register
+  logic         send_high;
+  logic         send_scale;
+  logic         key_done;
+  logic         record_start;
+  logic         bus_key_done;
+  logic         bus_record_start;
+  logic         bus_clk;
 
   // request port
   assign request_ready = rst_n && !req_valid_q && (queue_count != 4'(QUEUE_DEPTH));
@@ -207,16 +210,17 @@ module fill_intake (
     endcase
   end
 
-  // The beat register frees at the edge that completes its last write.
-  assign key_beat = (beat_kind == KIND_KEY);
-  assign key_beat_done = (chunk0_pending && !chunk1_pending && phase)
-                      || (chunk1_pending && !chunk0_pending && !phase);
+  // The beat sends one chunk every cycle that it is held. Step 1 ends a key beat, step 1
+  // or 2 a query beat (the scale word after rows 3 and 7), and step 15 a table beat.
+  assign key_beat = beat_full && (beat_kind == KIND_KEY);
+  assign query_beat = beat_full && (beat_kind == KIND_QUERY);
+  assign table_beat = beat_full && (beat_kind == KIND_TABLE);
 
   always_comb begin
     case (beat_kind)
-      KIND_KEY: beat_done = beat_full && key_beat_done;
-      KIND_QUERY: beat_done = query_beat_done;
-      default: beat_done = beat_full && (table_entry == 4'd15);
+      KIND_KEY: beat_done = beat_step[0];
+      KIND_QUERY: beat_done = beat_step[1] || (beat_step[0] && (beat_number[1:0] != 2'd3));
+      default: beat_done = (beat_step == 4'd15);
     endcase
   end
 
@@ -227,38 +231,21 @@ module fill_intake (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_full <= 1'b0;
+      beat_step <= '0;
       record_beat <= '0;
-      chunk0_pending <= 1'b0;
-      chunk1_pending <= 1'b0;
     end else begin
       if (beat_load) begin
         beat_full <= 1'b1;
+        beat_step <= '0;
         record_beat <= record_last ? 7'd0 : record_beat + 7'd1;
-        chunk0_pending <= (head_kind == KIND_KEY);
-        chunk1_pending <= (head_kind == KIND_KEY);
       end else begin
         if (beat_done) begin
           beat_full <= 1'b0;
         end
-        if (key_write0) begin
-          chunk0_pending <= 1'b0;
-        end
-        if (key_write1) begin
-          chunk1_pending <= 1'b0;
+        if (beat_full) begin
+          beat_step <= beat_step + 4'd1;
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      beat_kind <= head_kind;
-      beat_slot <= head_slot;
-      beat_number <= record_beat;
-      beat_last <= record_last;
-      table_entry <= '0;
-    end else if (table_write) begin
-      table_entry <= table_entry + 4'd1;
     end
   end
 
@@ -270,8 +257,39 @@ module fill_intake (
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_data <= fill_tdata;
+    beat_kind <= head_kind;
+    beat_slot <= head_slot;
+    beat_number <= record_beat;
+    beat_last <= record_last;
+    beat_phase <= !phase;
     beat_user <= fill_tuser[50:18];
+  end
+
+  // A table beat shifts down one entry a cycle, so its entry always leaves from bits 31:0.
+  clock_gate data_gate (
+    .clk       (clk),
+    .enable    (beat_load || table_beat),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (beat_load) begin
+      beat_data <= fill_tdata;
+    end else begin
+      beat_data <= {32'd0, beat_data[511:32]};
+    end
+  end
+
+  clock_gate gather_gate (
+    .clk       (clk),
+    .enable    (beat_load && (head_kind == KIND_QUERY) && (record_beat[1:0] != 2'd3)),
+    .scan_en   (scan_en),
+    .gated_clk (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    scale_gather <= {fill_tuser[33:18], scale_gather[47:16]};
   end
 
   // sequence, index and kind echo
@@ -283,17 +301,68 @@ module fill_intake (
     end
   end
 
-  // key writes, chunk 0 while bank 1 streams and chunk 1 while bank 0 streams
-  assign key_write0 = beat_full && key_beat && chunk0_pending && phase;
-  assign key_write1 = beat_full && key_beat && chunk1_pending && !phase;
-  assign key_write_address = {beat_slot, beat_number};
-  assign key_write_data0 = beat_data[255:0];
-  assign key_write_data1 = beat_data[511:256];
-  assign key_write_side0 = {7'd0, beat_user[32], beat_user[31:16], beat_user[7:0]};
-  assign key_write_side1 = {7'd0, beat_user[32], beat_user[31:16], beat_user[15:8]};
+  // Chunk 0 of a key leaves while phase is 0 and chunk 1 while it is 1, so that each is
+  // written in a cycle that the stream leaves its bank free. The beat keeps the phase of
+  // its first cycle, which keeps the key buffer's phase register off the bus select.
+  assign send_high = key_beat ? (beat_phase ^ beat_step[0]) : (query_beat && beat_step[0]);
+  assign send_scale = query_beat && beat_step[1];
+  assign key_done = key_beat && beat_step[0];
+  assign record_start = key_beat && !beat_step[0] && (beat_number == 7'd0);
 
-  // Key fill progress. A new record restarts its slot's count and advances the
-  // slot's generation, so reads of the older block in that slot see it as complete.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_key0 <= 1'b0;
+      write_key1 <= 1'b0;
+      write_query <= 1'b0;
+      write_scale <= 1'b0;
+      write_table <= 1'b0;
+      table_done <= 1'b0;
+    end else begin
+      write_key0 <= key_beat && !send_high;
+      write_key1 <= key_beat && send_high;
+      write_query <= query_beat && !beat_step[1];
+      write_scale <= send_scale;
+      write_table <= table_beat;
+      table_done <= table_beat && beat_last && (beat_step == 4'd15);
+    end
+  end
+
+  clock_gate bus_gate (
+    .clk       (clk),
+    .enable    (beat_full),
+    .scan_en   (scan_en),
+    .gated_clk (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    if (key_beat) begin
+      write_address <= {beat_slot, beat_number};
+    end else begin
+      write_address <= {beat_number[3:0], beat_step};
+    end
+    if (send_scale) begin
+      write_data <= {4{beat_user[15:0], scale_gather}};
+    end else if (send_high) begin
+      write_data <= beat_data[511:256];
+    end else begin
+      write_data <= beat_data[255:0];
+    end
+    write_side <= {beat_user[32:16], send_high ? beat_user[15:8] : beat_user[7:0]};
+  end
+
+  // Key fill progress, counted as the bus writes. The first chunk of a record restarts its
+  // slot's count and advances the slot's generation, so reads of the older block in that
+  // slot see it as complete.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_key_done <= 1'b0;
+      bus_record_start <= 1'b0;
+    end else begin
+      bus_key_done <= key_done;
+      bus_record_start <= record_start;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot0_filled <= '0;
@@ -301,31 +370,19 @@ module fill_intake (
       slot0_fill_gen <= '0;
       slot1_fill_gen <= '0;
     end else begin
-      if (beat_load && head_kind == KIND_KEY && record_beat == 7'd0 && !head_slot) begin
+      if (bus_record_start && !write_address[7]) begin
         slot0_filled <= '0;
         slot0_fill_gen <= slot0_fill_gen + 2'd1;
-      end else if (beat_done && key_beat && !beat_slot) begin
+      end else if (bus_key_done && !write_address[7]) begin
         slot0_filled <= slot0_filled + 8'd1;
       end
-      if (beat_load && head_kind == KIND_KEY && record_beat == 7'd0 && head_slot) begin
+      if (bus_record_start && write_address[7]) begin
         slot1_filled <= '0;
         slot1_fill_gen <= slot1_fill_gen + 2'd1;
-      end else if (beat_done && key_beat && beat_slot) begin
+      end else if (bus_key_done && write_address[7]) begin
         slot1_filled <= slot1_filled + 8'd1;
       end
     end
   end
-
-  // query writes
-  assign query_beat_valid = beat_full && (beat_kind == KIND_QUERY);
-  assign query_beat_row = beat_number[2:0];
-  assign query_beat_data = beat_data;
-  assign query_beat_scale = beat_user[15:0];
-
-  // table writes, sixteen entries a beat
-  assign table_write = beat_full && (beat_kind == KIND_TABLE);
-  assign table_write_address = {beat_number[3:0], table_entry};
-  assign table_write_data = beat_data[32 * table_entry +: 32];
-  assign table_done = table_write && beat_last && (table_entry == 4'd15);
 
 endmodule

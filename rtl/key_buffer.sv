@@ -14,14 +14,12 @@ module key_buffer (
   input  logic         read_first,
   input  logic         read_last,
 
-  // fill writes
+  // fill writes, one chunk a cycle from the write bus
   input  logic         write0,
   input  logic         write1,
   input  logic [7:0]   write_address,
-  input  logic [255:0] write_data0,
-  input  logic [255:0] write_data1,
-  input  logic [31:0]  write_side0,
-  input  logic [31:0]  write_side1,
+  input  logic [255:0] write_data,
+  input  logic [24:0]  write_side,
 
   // read data, one chunk a cycle
   output logic         chunk0_out,
@@ -34,10 +32,11 @@ module key_buffer (
   output logic [31:0]  side1
 );
 
-  logic       enable0;
-  logic       enable1;
-  logic [7:0] address0;
-  logic [7:0] address1;
+  logic        enable0;
+  logic        enable1;
+  logic [7:0]  address0;
+  logic [7:0]  address1;
+  logic [31:0] side_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,6 +51,7 @@ module key_buffer (
   assign enable1 = (read_valid && phase) || write1;
   assign address0 = write0 ? write_address : read_address;
   assign address1 = write1 ? write_address : read_address;
+  assign side_word = {7'd0, write_side};
 
   // read pipeline
   always_ff @(posedge clk) begin
@@ -77,7 +77,7 @@ module key_buffer (
       .enable     (enable0),
       .write      (write0),
       .address    (address0),
-      .write_data (write_data0[64 * i +: 64]),
+      .write_data (write_data[64 * i +: 64]),
       .read_data  (data0[64 * i +: 64])
     );
   end
@@ -87,7 +87,7 @@ module key_buffer (
     .enable     (enable0),
     .write      (write0),
     .address    (address0),
-    .write_data (write_side0),
+    .write_data (side_word),
     .read_data  (side0)
   );
 
@@ -98,7 +98,7 @@ module key_buffer (
       .enable     (enable1),
       .write      (write1),
       .address    (address1),
-      .write_data (write_data1[64 * i +: 64]),
+      .write_data (write_data[64 * i +: 64]),
       .read_data  (data1[64 * i +: 64])
     );
   end
@@ -108,7 +108,7 @@ module key_buffer (
     .enable     (enable1),
     .write      (write1),
     .address    (address1),
-    .write_data (write_side1),
+    .write_data (side_word),
     .read_data  (side1)
   );
 

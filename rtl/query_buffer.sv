@@ -8,12 +8,11 @@ module query_buffer (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // fill writes
-  input  logic         beat_valid,
-  input  logic [2:0]   beat_row,
-  input  logic [511:0] beat_data,
-  input  logic [15:0]  beat_scale,
-  output logic         beat_done,
+  // fill writes from the write bus, row and half in write_address[6:4] and [0]
+  input  logic         write_query,
+  input  logic         write_scale,
+  input  logic [7:0]   write_address,
+  input  logic [255:0] write_data,
 
   // block space
   input  logic         reserve,
@@ -56,12 +55,9 @@ module query_buffer (
   logic       load_start;
   logic       load_end;
 
-  // write sequence
+  // fill writes
+  logic [2:0]  write_row;
   logic        write_half;
-  logic        write_scale;
-  logic [47:0] scale_gather;
-  logic        data_write;
-  logic        scale_write;
 
   // row information queue
   logic [12:0] info_block_q [INFO_DEPTH];
@@ -102,45 +98,10 @@ module query_buffer (
   logic [63:0] word;
   logic        qload_clk;
 
-  // write sequence: half 0, half 1, then a scale word after rows 3 and 7
-  assign data_write = beat_valid && !write_scale;
-  assign scale_write = beat_valid && write_scale;
-  assign beat_done = (data_write && write_half && (beat_row[1:0] != 2'd3)) || scale_write;
-  assign record_done = scale_write && (beat_row == 3'd7);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_half <= 1'b0;
-      write_scale <= 1'b0;
-    end else begin
-      if (data_write) begin
-        write_half <= !write_half;
-      end
-      if (data_write && write_half && (beat_row[1:0] == 2'd3)) begin
-        write_scale <= 1'b1;
-      end else if (scale_write) begin
-        write_scale <= 1'b0;
-      end
-    end
-  end
-
-  for (genvar r = 0; r < 3; r++) begin : gather
-    logic        gather_clk;
-    logic [15:0] scale;
-
-    clock_gate gate (
-      .clk       (clk),
-      .enable    (data_write && !write_half && beat_row[1:0] == 2'(r)),
-      .scan_en   (scan_en),
-      .gated_clk (gather_clk)
-    );
-
-    always_ff @(posedge gather_clk) begin
-      scale <= beat_scale;
-    end
-
-    assign scale_gather[16 * r +: 16] = scale;
-  end
+  // fill writes, each half of a row and the scale word after rows 3 and 7
+  assign write_row = write_address[6:4];
+  assign write_half = write_address[0];
+  assign record_done = write_scale && (write_row == 3'd7);
 
   // block accounting
   assign space = (held != 4'(SLOTS)) && (requested != 3'(IN_FLIGHT));
@@ -215,7 +176,7 @@ module query_buffer (
   // load sequence, paused while a fill beat writes
   assign load_start = !loading && !fetch_valid && !shadow_ready && (swap_wait == 3'd0)
                       && (arrived != 4'd0) && (info_count != 3'd0);
-  assign load_read = loading && !beat_valid;
+  assign load_read = loading && !write_query && !write_scale;
   assign load_end = fetch_valid && (fetch_row == 3'd7) && (fetch_word == 4'd8);
   assign info_pop = load_end;
 
@@ -262,13 +223,13 @@ module query_buffer (
     ram_write = 1'b0;
     ram_enable = 4'b0000;
     ram_address = {read_slot, load_row, load_word[2]};
-    if (data_write) begin
+    if (write_query) begin
       ram_write = 1'b1;
       ram_enable = 4'b1111;
-      ram_address = {write_slot, beat_row, write_half};
-    end else if (scale_write) begin
+      ram_address = {write_slot, write_row, write_half};
+    end else if (write_scale) begin
       ram_write = 1'b1;
-      ram_enable[{write_slot[0], beat_row[2]}] = 1'b1;
+      ram_enable[{write_slot[0], write_row[2]}] = 1'b1;
       ram_address = {5'b11110, write_slot[3:1]};
     end else if (load_read && load_word == 4'd8) begin
       ram_enable[{read_slot[0], load_row[2]}] = 1'b1;
@@ -278,10 +239,10 @@ module query_buffer (
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : lane
-    assign ram_write_data[64 * i +: 64] = scale_write ? {beat_scale, scale_gather}
-                                                      : beat_data[256 * write_half + 64 * i +: 64];
+  // The scale word comes on all four lanes of the bus, and only its own macro is enabled.
+  assign ram_write_data = write_data;
 
+  for (genvar i = 0; i < 4; i++) begin : lane
     sram_256x64 ram (
       .clk        (clk),
       .enable     (ram_enable[i]),
