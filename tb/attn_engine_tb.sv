@@ -18,6 +18,8 @@ module attn_engine_tb;
   localparam int SECTION_SCRIPT = 10;
   localparam int HEADER_WATCHDOG = 11;
   localparam int HEADER_FLAGS = 12;
+  localparam int SECTION_TAG = 13;
+  localparam int SECTION_TAG_DIRECTORY = 14;
 
   // script operations
   localparam int OP_END = 0;
@@ -31,6 +33,9 @@ module attn_engine_tb;
   localparam int OP_STAT_READY = 8;
   localparam int OP_FETCH = 9;
   localparam int OP_RING_TRAFFIC = 10;
+  localparam int OP_RING_HOLD = 11;
+  localparam int OP_RING_RELEASE = 12;
+  localparam int OP_EXPECT_OVERLAP = 13;
   localparam logic [31:0] RESET_NOW = 32'hFFFF_FFFF;
 
   // interface constants
@@ -39,6 +44,15 @@ module attn_engine_tb;
   localparam int KIND_KEY = 0;
   localparam int KIND_QUERY = 1;
   localparam int KIND_TABLE = 2;
+
+  // a pair's tag comes exactly this many cycles before its first P beat
+  localparam int TAG_LEAD = 16;
+
+  // ring sequencer operations
+  localparam int RING_TRANSACTION = 0;
+  localparam int RING_PULSE = 1;
+  localparam int RING_HOLD = 2;
+  localparam int RING_RELEASE = 3;
 
   // The pipeline from a key's issue to its P beat is 20 cycles at 32 lanes and 22 at 16,
   // so desc_ready must rise inside this window before a descriptor's last P beat.
@@ -75,6 +89,7 @@ module attn_engine_tb;
   logic fill_req_ready = 1'b0;
   logic [1:0] fill_req_kind;
   logic [15:0] fill_req_index;
+  logic [1:0] fill_req_seq;
   logic desc_valid = 1'b0;
   logic desc_ready;
   logic [63:0] desc_data = '0;
@@ -84,6 +99,12 @@ module attn_engine_tb;
   logic [31:0] ring_out_data;
   logic p_valid;
   logic [255:0] p_data;
+  logic p_tag_valid;
+  logic [12:0] p_tag_query_block;
+  logic [15:0] p_tag_key_start;
+  logic [7:0] p_tag_key_count;
+  logic p_tag_first;
+  logic p_tag_last;
   logic stat_valid;
   logic stat_ready = 1'b0;
   logic [63:0] stat_data;
@@ -105,6 +126,7 @@ module attn_engine_tb;
     .fill_req_ready (fill_req_ready),
     .fill_req_kind  (fill_req_kind),
     .fill_req_index (fill_req_index),
+    .fill_req_seq   (fill_req_seq),
     .desc_valid     (desc_valid),
     .desc_ready     (desc_ready),
     .desc_data      (desc_data),
@@ -114,6 +136,12 @@ module attn_engine_tb;
     .ring_out_data  (ring_out_data),
     .p_valid        (p_valid),
     .p_data         (p_data),
+    .p_tag_valid       (p_tag_valid),
+    .p_tag_query_block (p_tag_query_block),
+    .p_tag_key_start   (p_tag_key_start),
+    .p_tag_key_count   (p_tag_key_count),
+    .p_tag_first       (p_tag_first),
+    .p_tag_last        (p_tag_last),
     .stat_valid     (stat_valid),
     .stat_ready     (stat_ready),
     .stat_data      (stat_data),
@@ -179,6 +207,18 @@ module attn_engine_tb;
 
   function automatic int pair_block(input int index);
     return int'(case_words[section_base(SECTION_PAIR) + index][15:0]);
+  endfunction
+
+  function automatic logic [41:0] pair_tag(input int index);
+    return case_words[section_base(SECTION_TAG) + index][41:0];
+  endfunction
+
+  function automatic int desc_tag_base(input int index);
+    return int'(case_words[section_base(SECTION_TAG_DIRECTORY) + index][31:0]);
+  endfunction
+
+  function automatic int desc_tag_count(input int index);
+    return int'(case_words[section_base(SECTION_TAG_DIRECTORY) + index][63:32]);
   endfunction
 
   // pseudo-random streams, one per process so that each stays repeatable
@@ -258,6 +298,25 @@ module attn_engine_tb;
   longint figure_beats = 0;
   longint beats_checked = 0;
   longint stats_checked = 0;
+  real largest_weight [8];
+  real weight_expected [];
+
+  // P tags: expected in order, each due TAG_LEAD cycles before its pair's first beat
+  int tag_next = 0;
+  int tag_end = 0;
+  longint tag_due [$];
+  int tag_index [$];
+  int pair_left = 0;
+  logic [41:0] pair_current;
+  bit tag_seen = 1'b0;
+  logic [41:0] tag_held;
+  longint tags_checked = 0;
+
+  // sequence numbers: table-loading descriptors since the core reset, modulo 4
+  int loads_taken = 0;
+  int number_sequence [4];
+  int desc_number [256];
+  int overlap_requests = 0;
 
   // requests
   bit table_pending = 1'b0;
@@ -272,6 +331,7 @@ module attn_engine_tb;
   bit request_waiting = 1'b0;
   logic [1:0] request_kind_held;
   logic [15:0] request_index_held;
+  logic [1:0] request_seq_held;
   bit stat_waiting = 1'b0;
   logic [63:0] stat_data_held;
 
@@ -282,10 +342,12 @@ module attn_engine_tb;
   int fetch_kind [$];
   int fetch_index [$];
   int fetch_seq [$];
+  int fetch_number [$];
   longint fetch_time [$];
   bit serving = 1'b0;
   int serve_kind;
   int serve_index;
+  int serve_number;
   int serve_base;
   int serve_beats;
   int serve_beat;
@@ -307,7 +369,7 @@ module attn_engine_tb;
   // ring
   typedef struct {
     int id;
-    bit reset;
+    int kind;
     bit write;
     logic [7:0] hop;
     logic [7:0] address;
@@ -321,6 +383,7 @@ module attn_engine_tb;
   int ring_ops_queued = 0;
   int ring_ops_done = 0;
   bit ring_traffic = 1'b0;
+  bit ring_held = 1'b0;
   logic [31:0] scale_shadow = SCALE_RESET;
   bit word_header = 1'b0;
   logic [31:0] word_expect = '0;
@@ -385,10 +448,14 @@ module attn_engine_tb;
     pair_end = pair_next + desc_pair_count(index);
   endtask
 
-  task automatic check_request(input int kind, input int index);
+  task automatic check_request(input int kind, input int index, input int number);
     requests_checked++;
     if (request_desc < 0) begin
       fail($sformatf("fill request kind %0d index %0d with no descriptor in progress", kind, index));
+    end
+    if (number != desc_number[request_desc]) begin
+      fail($sformatf("fill request kind %0d index %0d carries sequence number %0d, expected %0d", kind, index,
+                     number, desc_number[request_desc]));
     end
     if (kind == KIND_TABLE) begin
       if (!table_pending || index != 0) begin
@@ -456,11 +523,25 @@ module attn_engine_tb;
     fetch_kind.delete();
     fetch_index.delete();
     fetch_seq.delete();
+    fetch_number.delete();
     fetch_time.delete();
     serving = 1'b0;
     tready_low = 0;
     after_table = 1'b0;
   endtask
+
+  // the fetcher still owes a record of another sequence
+  function automatic bit records_of_other_sequence(input int number);
+    if (serving && serve_number != number) begin
+      return 1'b1;
+    end
+    foreach (fetch_number[entry]) begin
+      if (fetch_number[entry] != number) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   task automatic drive_fetcher();
     logic [575:0] word;
@@ -480,6 +561,7 @@ module attn_engine_tb;
     if (!serving && fetch_kind.size() > 0 && core_cycle >= fetch_time[0]) begin
       serve_kind = fetch_kind.pop_front();
       serve_index = fetch_index.pop_front();
+      serve_number = fetch_number.pop_front();
       serve_base = find_record(serve_kind, fetch_seq.pop_front(), serve_index, serve_beats);
       void'(fetch_time.pop_front());
       if (serve_base < 0) begin
@@ -496,7 +578,7 @@ module attn_engine_tb;
       user = word[575:512];
       user[15:0] = 16'(serve_index) ^ {15'b0, user[63]};
       user[17:16] = 2'(serve_kind);
-      user[63] = 1'b0;
+      user[63:62] = 2'(serve_number) ^ {1'b0, user[62]};
       fill_tvalid <= 1'b1;
       fill_tdata <= word[511:0];
       fill_tuser <= user;
@@ -528,6 +610,40 @@ module attn_engine_tb;
     held_last = -1;
     held_other = '0;
     reset_fetcher();
+    tag_next = tag_end;
+    tag_due.delete();
+    tag_index.delete();
+    pair_left = 0;
+    tag_seen = 1'b0;
+    loads_taken = 0;
+  endtask
+
+  // tag port: fields match the next expected pair, and hold between tags
+  task automatic check_tag();
+    logic [41:0] port;
+    logic [41:0] expected;
+    port = {p_tag_last, p_tag_first, p_tag_key_count, p_tag_key_start, 3'b000, p_tag_query_block};
+    if (!p_tag_valid) begin
+      if (tag_seen && port != tag_held) begin
+        fail($sformatf("P tag fields changed from %011h to %011h with p_tag_valid low", tag_held, port));
+      end
+      return;
+    end
+    if (tag_next >= tag_end) begin
+      fail($sformatf("P tag for query block %0d key %0d with no pair expected", p_tag_query_block, p_tag_key_start));
+    end
+    expected = pair_tag(tag_next);
+    if (port != expected) begin
+      fail($sformatf("P tag %0d: query block %0d, keys %0d+%0d, first %b, last %b; expected %0d, %0d+%0d, %b, %b",
+                     tag_next, p_tag_query_block, p_tag_key_start, p_tag_key_count, p_tag_first, p_tag_last,
+                     expected[12:0], expected[31:16], expected[39:32], expected[40], expected[41]));
+    end
+    tag_due.push_back(core_cycle + TAG_LEAD);
+    tag_index.push_back(tag_next);
+    tag_next++;
+    tag_seen = 1'b1;
+    tag_held = port;
+    tags_checked++;
   endtask
 
   task automatic finish_requests_on_reset();
@@ -555,6 +671,20 @@ module attn_engine_tb;
     if (desc_beat_count(index) > 0) begin
       beat_owner.push_back(index);
     end
+    if (descriptor(index)[51]) begin
+      number_sequence[loads_taken % 4] = desc_seq(index);
+      loads_taken++;
+    end
+    if (loads_taken == 0) begin
+      fail($sformatf("descriptor %0d is the first after the core reset and does not load a table", index));
+    end
+    desc_number[index] = (loads_taken - 1) % 4;
+    if (tag_next == tag_end) begin
+      tag_next = desc_tag_base(index);
+    end else if (desc_tag_base(index) != tag_end) begin
+      fail("case file: descriptor tags are not contiguous");
+    end
+    tag_end = desc_tag_base(index) + desc_tag_count(index);
     start_requests(index);
     ready_cycle[index] = -1;
     ready_watch = index;
@@ -566,6 +696,7 @@ module attn_engine_tb;
     logic [15:0] probability;
     logic [15:0] rescale;
     int owner;
+    string fault;
 
     if (beat_next >= beat_end) begin
       fail("P beat with no beat expected");
@@ -587,6 +718,35 @@ module attn_engine_tb;
         fail($sformatf("beat %0d tile %0d: rescale %04h outside %04h..%04h", beat_next, tile, rescale,
                        word[16 * tile + 128 +: 16], word[16 * tile + 128 +: 16] + 16'(word[264 + tile])));
       end
+      fault = softmax_fault(probability, rescale);
+      if (fault != "") begin
+        fail($sformatf("beat %0d tile %0d: P %04h, rescale %04h: %s", beat_next, tile, probability, rescale, fault));
+      end
+    end
+
+    // pairs: each opens with the tag due this cycle and holds exactly key_count beats
+    if (pair_left == 0) begin
+      if (tag_due.size() == 0 || tag_due[0] != core_cycle) begin
+        fail($sformatf("P beat %0d opens a pair with no tag %0d cycles before it", beat_next, TAG_LEAD));
+      end
+      pair_current = pair_tag(tag_index[0]);
+      pair_left = int'(pair_current[39:32]);
+      void'(tag_due.pop_front());
+      void'(tag_index.pop_front());
+      if (pair_current[40] != word[272]) begin
+        fail($sformatf("P beat %0d: tag first flag %b, but the beat %s a query block", beat_next, pair_current[40],
+                       word[272] ? "starts" : "does not start"));
+      end
+    end else if (word[272]) begin
+      fail($sformatf("P beat %0d starts a query block inside a pair of %0d keys", beat_next, pair_current[39:32]));
+    end
+    pair_left--;
+    if (pair_left == 0 && pair_current[41] != word[273]) begin
+      fail($sformatf("P beat %0d ends a pair whose tag last flag is %b, but it %s a query block", beat_next,
+                     pair_current[41], word[273] ? "ends" : "does not end"));
+    end
+    if (pair_left > 0 && word[273]) begin
+      fail($sformatf("P beat %0d ends a query block with %0d keys of its pair left", beat_next, pair_left));
     end
 
     // first key of a query block: eight free statistics entries, counting rows in the tiles
@@ -598,14 +758,18 @@ module attn_engine_tb;
       blocks_started++;
       for (int tile = 0; tile < 8; tile++) begin
         running_sum[tile] = 32'h0000_0000;
+        largest_weight[tile] = 0.0;
       end
     end
     for (int tile = 0; tile < 8; tile++) begin
       running_sum[tile] = sum_update(running_sum[tile], p_data[16 * tile + 128 +: 16], p_data[16 * tile +: 16]);
+      largest_weight[tile] = weight_update(largest_weight[tile], p_data[16 * tile +: 16],
+                                           p_data[16 * tile + 128 +: 16]);
     end
     if (word[273]) begin
       for (int tile = 0; tile < 8; tile++) begin
         sum_expected[stat_fill + tile] = running_sum[tile];
+        weight_expected[stat_fill + tile] = largest_weight[tile];
         sum_known[stat_fill + tile] = 1'b1;
       end
       stat_fill += 8;
@@ -663,6 +827,18 @@ module attn_engine_tb;
       fail($sformatf("statistics %0d: l %08h, expected %08h from the values sent (model's own %08h)", stat_next,
                      stat_data[63:32], sum_expected[stat_next], word[63:32]));
     end
+
+    // the sum is referred to 2^ceil(m), so the largest key weighs 2^(m - ceil(m))
+    if (fp32_finite(stat_data[31:0])) begin
+      if (!weight_matches(weight_expected[stat_next], stat_data[31:0])) begin
+        fail($sformatf("statistics %0d: largest key weighs %f against 2^ceil(m), m %08h gives %f", stat_next,
+                       weight_expected[stat_next], stat_data[31:0], reference_weight(stat_data[31:0])));
+      end
+      if (!sum_near(stat_data[63:32], word[63:32])) begin
+        fail($sformatf("statistics %0d: l %08h is not within BF16 rounding of the model's %08h", stat_next,
+                       stat_data[63:32], word[63:32]));
+      end
+    end
     stat_next++;
     stats_taken++;
     stats_checked++;
@@ -673,6 +849,7 @@ module attn_engine_tb;
   always @(posedge core_clk) begin
     bit in_reset;
     bit first_cycle;
+    logic [41:0] overdue;
 
     core_cycle++;
     if (!ring_rst_n) begin
@@ -689,9 +866,9 @@ module attn_engine_tb;
     if (!core_checks) begin
       // outputs are not judged before the first reset has acted
     end else if (in_reset) begin
-      if (fill_tready || fill_req_valid || desc_ready || p_valid || stat_valid) begin
-        fail($sformatf("port active during core reset: fill_tready %b fill_req_valid %b desc_ready %b p_valid %b stat_valid %b",
-                       fill_tready, fill_req_valid, desc_ready, p_valid, stat_valid));
+      if (fill_tready || fill_req_valid || desc_ready || p_valid || stat_valid || p_tag_valid) begin
+        fail($sformatf("port active during core reset: fill_tready %b fill_req_valid %b desc_ready %b p_valid %b stat_valid %b p_tag_valid %b",
+                       fill_tready, fill_req_valid, desc_ready, p_valid, stat_valid, p_tag_valid));
       end
       core_reset_seen();
     end else begin
@@ -724,22 +901,27 @@ module attn_engine_tb;
 
       // fill requests: held until taken, and in the order the descriptor needs them
       if (request_waiting && (!fill_req_valid || fill_req_kind != request_kind_held ||
-                              fill_req_index != request_index_held)) begin
+                              fill_req_index != request_index_held || fill_req_seq != request_seq_held)) begin
         fail("fill request changed before it was taken");
       end
       if (fill_req_valid && request_desc < 0) begin
         fail("fill_req_valid with no descriptor in progress");
       end
       if (fill_req_valid && fill_req_ready) begin
-        check_request(int'(fill_req_kind), int'(fill_req_index));
+        check_request(int'(fill_req_kind), int'(fill_req_index), int'(fill_req_seq));
+        if (records_of_other_sequence(int'(fill_req_seq))) begin
+          overlap_requests++;
+        end
         fetch_kind.push_back(int'(fill_req_kind));
         fetch_index.push_back(int'(fill_req_index));
-        fetch_seq.push_back(desc_seq(request_desc));
+        fetch_seq.push_back(number_sequence[fill_req_seq]);
+        fetch_number.push_back(int'(fill_req_seq));
         fetch_time.push_back(core_cycle + fetch_latency);
       end
       request_waiting = fill_req_valid && !fill_req_ready;
       request_kind_held = fill_req_kind;
       request_index_held = fill_req_index;
+      request_seq_held = fill_req_seq;
 
       // fill stream: waits of at most two cycles, or 15 for a table beat and the beat after it
       if (fill_tvalid && !fill_tready) begin
@@ -755,10 +937,16 @@ module attn_engine_tb;
         after_table = serve_kind == KIND_TABLE;
       end
 
-      // P port
+      // P port and its tags
       if (p_valid) begin
         check_beat();
       end
+      if (tag_due.size() > 0 && tag_due[0] <= core_cycle) begin
+        overdue = pair_tag(tag_index[0]);
+        fail($sformatf("no P beat %0d cycles after the tag of query block %0d key %0d", TAG_LEAD, overdue[12:0],
+                       overdue[31:16]));
+      end
+      check_tag();
 
       // statistics port
       if (stat_waiting && (!stat_valid || stat_data != stat_data_held)) begin
@@ -891,16 +1079,16 @@ module attn_engine_tb;
     ring_word(op.data, 1'b0, payload_out, mask, op.id);
   endtask
 
-  task automatic ring_reset_sequence(input ring_op_t op);
+  task automatic ring_reset_start();
     // let the last payload come out before the reset
     ring_idle();
     ring_idle();
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     scale_shadow = SCALE_RESET;
-    repeat (op.cycles) begin
-      ring_word(next_random(ring_random), 1'b1, '0, '0, 0);
-    end
+  endtask
+
+  task automatic ring_reset_end(input ring_op_t op);
     ring_rst_n = 1'b1;
 
     // the words of the synchronizer's two cycles are dropped, the next one is taken
@@ -908,12 +1096,20 @@ module attn_engine_tb;
     ring_transaction(op, 0);
   endtask
 
+  task automatic ring_reset_sequence(input ring_op_t op);
+    ring_reset_start();
+    repeat (op.cycles) begin
+      ring_word(next_random(ring_random), 1'b1, '0, '0, 0);
+    end
+    ring_reset_end(op);
+  endtask
+
   task automatic ring_background();
     ring_op_t op;
     logic [31:0] roll;
     roll = next_random(ring_random);
     op.id = 0;
-    op.reset = 1'b0;
+    op.kind = RING_TRANSACTION;
     op.data = next_random(ring_random);
     op.write = roll[3];
     op.hop = (roll[2:0] < 3) ? 8'd0 : 8'(1 + roll[15:8] % 255);
@@ -947,12 +1143,30 @@ module attn_engine_tb;
     forever begin
       if (ring_queue.size() > 0) begin
         op = ring_queue.pop_front();
-        if (op.reset) begin
-          ring_reset_sequence(op);
-        end else begin
-          ring_transaction(op, 2);
-        end
-        ring_idle();
+        case (op.kind)
+          RING_PULSE: begin
+            ring_reset_sequence(op);
+            ring_idle();
+          end
+          RING_HOLD: begin
+            ring_reset_start();
+            ring_held = 1'b1;
+            ring_ops_done = op.id;
+          end
+          RING_RELEASE: begin
+            @(negedge ring_clk);
+            ring_held = 1'b0;
+            ring_reset_end(op);
+            ring_idle();
+          end
+          default: begin
+            ring_transaction(op, 2);
+            ring_idle();
+          end
+        endcase
+      end else if (ring_held) begin
+        // words offered during the reset are neither taken nor forwarded
+        ring_word(next_random(ring_random), 1'b1, '0, '0, 0);
       end else if (ring_traffic) begin
         ring_background();
       end else begin
@@ -963,14 +1177,14 @@ module attn_engine_tb;
 
   // script
 
-  task automatic queue_ring(input bit reset, input bit write, input int hop, input int address,
+  task automatic queue_ring(input int kind, input bit write, input int hop, input int address,
                             input logic [31:0] data, input logic [31:0] expect_value, input logic [31:0] mask,
                             input int cycles);
     ring_op_t op;
     int stall;
     ring_ops_queued++;
     op.id = ring_ops_queued;
-    op.reset = reset;
+    op.kind = kind;
     op.write = write;
     op.hop = 8'(hop);
     op.address = 8'(address);
@@ -1028,6 +1242,9 @@ module attn_engine_tb;
       @(negedge core_clk);
     end
     finish_requests();
+    if (tag_next != tag_end || pair_left != 0) begin
+      fail($sformatf("P tag %0d of %0d missing with no descriptor in progress", tag_next, tag_end));
+    end
     if (!desc_ready) begin
       fail("desc_ready low with no descriptor in progress");
     end
@@ -1088,12 +1305,21 @@ module attn_engine_tb;
             @(negedge core_clk);
           end
         end
-        OP_RING_WRITE: queue_ring(1'b0, 1'b1, int'(word[39:8]), int'(word[71:40]), word[103:72], '0, '0, 0);
-        OP_RING_READ: queue_ring(1'b0, 1'b0, int'(word[39:8]), int'(word[71:40]), '0, word[103:72], word[135:104],
-                                 0);
+        OP_RING_WRITE: queue_ring(RING_TRANSACTION, 1'b1, int'(word[39:8]), int'(word[71:40]), word[103:72], '0,
+                                  '0, 0);
+        OP_RING_READ: queue_ring(RING_TRANSACTION, 1'b0, int'(word[39:8]), int'(word[71:40]), '0, word[103:72],
+                                 word[135:104], 0);
         OP_CORE_RESET: core_reset(int'(word[39:8]), int'(word[71:40]), int'(word[103:72]), word[135:104]);
-        OP_RING_RESET: queue_ring(1'b1, 1'b0, 0, int'(word[71:40]), '0, word[103:72], word[135:104],
+        OP_RING_RESET: queue_ring(RING_PULSE, 1'b0, 0, int'(word[71:40]), '0, word[103:72], word[135:104],
                                   int'(word[39:8]));
+        OP_RING_HOLD: queue_ring(RING_HOLD, 1'b0, 0, 0, '0, '0, '0, 0);
+        OP_RING_RELEASE: queue_ring(RING_RELEASE, 1'b0, 0, int'(word[71:40]), '0, word[103:72], word[135:104], 0);
+        OP_EXPECT_OVERLAP: begin
+          if (overlap_requests < int'(word[39:8])) begin
+            fail($sformatf("%0d requests went out for a new sequence while the fetcher owed records of the last, the case needs %0d",
+                           overlap_requests, word[39:8]));
+          end
+        end
         OP_STAT_READY: begin
           stat_mode = int'(word[39:8]);
           stat_percent = int'(word[71:40]);
@@ -1142,6 +1368,7 @@ module attn_engine_tb;
     print_figure = case_words[HEADER_FLAGS][0];
     sum_expected = new[section_count(SECTION_STAT) + 8];
     sum_known = new[section_count(SECTION_STAT) + 8];
+    weight_expected = new[section_count(SECTION_STAT) + 8];
     foreach (sum_known[index]) begin
       sum_known[index] = 1'b0;
     end
@@ -1156,7 +1383,7 @@ module attn_engine_tb;
       @(negedge core_clk);
     end
     core_checks = 1'b1;
-    queue_ring(1'b1, 1'b0, 0, 0, '0, ENGINE_ID, 32'hFFFF_FFFF, 3);
+    queue_ring(RING_PULSE, 1'b0, 0, 0, '0, ENGINE_ID, 32'hFFFF_FFFF, 3);
     repeat (3) begin
       @(negedge core_clk);
     end
@@ -1175,8 +1402,11 @@ module attn_engine_tb;
       fail($sformatf("run ended with P beat %0d of %0d and statistics %0d of %0d", beat_next, beat_end, stat_next,
                      stat_end));
     end
-    $display("bench: %s, %0d P beats, %0d statistics, %0d requests, %0d ring words checked in %0d cycles",
-             test, beats_checked, stats_checked, requests_checked, ring_words_checked, core_cycle);
+    if (tag_next != tag_end || pair_left != 0) begin
+      fail($sformatf("run ended with P tag %0d of %0d", tag_next, tag_end));
+    end
+    $display("bench: %s, %0d P beats, %0d statistics, %0d P tags, %0d requests, %0d ring words checked in %0d cycles",
+             test, beats_checked, stats_checked, tags_checked, requests_checked, ring_words_checked, core_cycle);
     if (print_figure && figure_beats > 1) begin
       $display("FIGURE macs_per_cycle %0.2f",
                512.0 * real'(figure_beats) / real'(last_figure_cycle - first_figure_cycle + 1));

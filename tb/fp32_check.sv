@@ -3,6 +3,8 @@ package fp32_check;
 
   localparam logic [31:0] FP32_NAN = 32'h7FC0_0000;
   localparam logic [31:0] FP32_INFINITY = 32'h7F80_0000;
+  localparam logic [15:0] BF16_NAN = 16'h7FC0;
+  localparam logic [15:0] BF16_ONE = 16'h3F80;
 
   // add operands further apart than this leave only a sticky bit of the smaller one
   localparam int ALIGN_LIMIT = 100;
@@ -183,6 +185,79 @@ package fp32_check;
   // a sent BF16 value against its bounds (lo, and hi = lo + step with step 0 or 1)
   function automatic logic in_bounds(input logic [15:0] value, input logic [15:0] low, input logic step);
     return value == low || (step && value == low + 16'd1);
+  endfunction
+
+  // finite values as reals, subnormals read as zero
+  function automatic real fp32_real(input logic [31:0] bits);
+    logic [10:0] exponent;
+    if (bits[30:23] == 8'h00) begin
+      return 0.0;
+    end
+    exponent = 11'(bits[30:23]) + 11'd896;
+    return $bitstoreal({bits[31], exponent, bits[22:0], 29'b0});
+  endfunction
+
+  function automatic real bf16_real(input logic [15:0] bits);
+    return fp32_real({bits, 16'h0000});
+  endfunction
+
+  function automatic bit fp32_finite(input logic [31:0] bits);
+    return bits[30:23] != 8'hFF;
+  endfunction
+
+  // P and the rescale factor of one key under the exponent reference c = ceil(m):
+  // P never exceeds 1.0, r is +0 or an exact power of two up to 1.0, and a NaN in
+  // either comes with a NaN in the other. Returns an empty string when they obey it.
+  function automatic string softmax_fault(input logic [15:0] probability, input logic [15:0] rescale);
+    bit probability_nan;
+    bit rescale_nan;
+    probability_nan = probability == BF16_NAN;
+    rescale_nan = rescale == BF16_NAN;
+    if (probability_nan != rescale_nan) begin
+      return "NaN in only one of P and r";
+    end
+    if (probability_nan) begin
+      return "";
+    end
+    if (probability[15] || probability > BF16_ONE) begin
+      return "P outside +0..1.0";
+    end
+    if (rescale != 16'h0000 && (rescale[15] || rescale[6:0] != 0 || rescale[14:7] == 0 || rescale > BF16_ONE)) begin
+      return "r neither +0 nor a power of two up to 1.0";
+    end
+    return "";
+  endfunction
+
+  // Weight of a row's largest key against 2^ceil(m), from the P and r values sent: each key's
+  // weight is multiplied by every later rescale factor. It is a faithful BF16 value of 2^(m -
+  // ceil(m)), within one BF16 step of 0.5 to 1.0.
+  function automatic real weight_update(input real weight, input logic [15:0] probability,
+                                        input logic [15:0] rescale);
+    real scaled;
+    scaled = weight * bf16_real(rescale);
+    return (bf16_real(probability) > scaled) ? bf16_real(probability) : scaled;
+  endfunction
+
+  function automatic real reference_weight(input logic [31:0] max_bits);
+    real max_value;
+    max_value = fp32_real(max_bits);
+    return $pow(2.0, max_value - $ceil(max_value));
+  endfunction
+
+  function automatic bit weight_matches(input real weight, input logic [31:0] max_bits);
+    real difference;
+    difference = weight - reference_weight(max_bits);
+    return difference <= 0.00390625 && difference >= -0.00390625;
+  endfunction
+
+  // The sum from the values sent against the model's sum from its nearest values. With r exact,
+  // they differ by at most one BF16 step of each P and the FP32 rounding of the adds.
+  function automatic bit sum_near(input logic [31:0] sum, input logic [31:0] model_sum);
+    real difference;
+    real limit;
+    difference = fp32_real(sum) - fp32_real(model_sum);
+    limit = fp32_real(model_sum) * (0.0078125 + 0.0009765625);
+    return difference <= limit && difference >= -limit;
   endfunction
 
   // self-test against the reference model's vectors; returns the number of mismatches

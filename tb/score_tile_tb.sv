@@ -105,6 +105,8 @@ module score_tile_tb;
   int keys_checked = 0;
   int stats_checked = 0;
   logic [31:0] running_sum = '0;
+  real largest_weight = 0.0;
+  string fault;
   longint finish_edge = -1;
 
   task automatic check_outputs();
@@ -135,10 +137,16 @@ module score_tile_tb;
       if (rescale != word[47:32] && rescale != word[63:48]) begin
         fail($sformatf("key %0d: rescale %04h outside %04h..%04h", p_key[0], rescale, word[47:32], word[63:48]));
       end
+      fault = softmax_fault(probability, rescale);
+      if (fault != "") begin
+        fail($sformatf("key %0d: P %04h, rescale %04h: %s", p_key[0], probability, rescale, fault));
+      end
       if (word[64]) begin
         running_sum = 32'h0000_0000;
+        largest_weight = 0.0;
       end
       running_sum = sum_update(running_sum, rescale, probability);
+      largest_weight = weight_update(largest_weight, probability, rescale);
       void'(p_due.pop_front());
       void'(p_key.pop_front());
       keys_checked++;
@@ -152,6 +160,18 @@ module score_tile_tb;
       if (out_data[63:32] != running_sum) begin
         fail($sformatf("block %0d: l %08h, expected %08h from the values sent (model's own %08h)", stat_index[0],
                        out_data[63:32], running_sum, word[63:32]));
+      end
+
+      // the sum is referred to 2^ceil(m), so the largest key weighs 2^(m - ceil(m))
+      if (fp32_finite(out_data[31:0])) begin
+        if (!weight_matches(largest_weight, out_data[31:0])) begin
+          fail($sformatf("block %0d: largest key weighs %f against 2^ceil(m), m %08h gives %f", stat_index[0],
+                         largest_weight, out_data[31:0], reference_weight(out_data[31:0])));
+        end
+        if (!sum_near(out_data[63:32], word[63:32])) begin
+          fail($sformatf("block %0d: l %08h is not within BF16 rounding of the model's %08h", stat_index[0],
+                         out_data[63:32], word[63:32]));
+        end
       end
       void'(stat_due.pop_front());
       void'(stat_index.pop_front());

@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import numerics, schedule  # noqa: E402
-from model.engine import Engine, encode_descriptor  # noqa: E402
+from model.engine import Engine, decode_descriptor, encode_descriptor  # noqa: E402
 
 CASES = Path(__file__).resolve().parent
 MEMORY_WORDS = 1 << 16
@@ -33,6 +33,8 @@ SECTION_STAT = 9
 SECTION_SCRIPT = 10
 HEADER_WATCHDOG = 11
 HEADER_FLAGS = 12
+SECTION_TAG = 13
+SECTION_TAG_DIRECTORY = 14
 HEADER_WORDS = 16
 
 # script operations of the top bench
@@ -47,9 +49,13 @@ OP_RING_RESET = 7
 OP_STAT_READY = 8
 OP_FETCH = 9
 OP_RING_TRAFFIC = 10
+OP_RING_HOLD = 11
+OP_RING_RELEASE = 12
+OP_EXPECT_OVERLAP = 13
 
 RESET_NOW = 0xFFFFFFFF
 CORRUPT_ECHO = 1 << 63
+CORRUPT_SEQUENCE_ECHO = 1 << 62
 
 # ring registers
 REG_ID = 0x00
@@ -58,6 +64,7 @@ REG_STATUS = 0x02
 ENGINE_ID = 0x41544E01
 STATUS_BUSY = 1 << 0
 STATUS_INDEX_ERROR = 1 << 1
+STATUS_SETTINGS_VALID = 1 << 2
 STATUS_COUNT_MASK = 0xFFFF0000
 
 
@@ -225,6 +232,9 @@ class TopCase:
         self.descriptors = []
         self.script = []
         self.scale = DEFAULT_SCALE
+        self.register_scale = DEFAULT_SCALE
+        self.settings_valid = False
+        self.ring_held = False
         self.engine = None
         self.loaded = None
         self.last_scale = None
@@ -233,6 +243,7 @@ class TopCase:
         self.stats = []
         self.wait_cycles = 0
         self.corrupt = set()
+        self.corrupt_sequence = set()
 
     def add(self, sequence):
         self.sequences.append(sequence)
@@ -245,6 +256,7 @@ class TopCase:
     # descriptors, in the order the script offers them
 
     def desc(self, sequence, first, last, load_table=False):
+        take_snapshot(self)
         seq_id = self.sequences.index(sequence)
         if load_table:
             self.engine = sequence.engine(self.scale)
@@ -312,16 +324,18 @@ class TopCase:
 
     def ring_write(self, addr, value, hop=0):
         if hop == 0 and addr == REG_SCALE:
-            self.scale = value
+            self.register_scale = value
+            self.settings_valid = True
         self.op(OP_RING_WRITE, hop, addr, value)
 
     def ring_read(self, addr, expect=0, mask=0xFFFFFFFF, hop=0):
-        self.op(OP_RING_READ, hop, addr, expect, mask)
+        self.op(OP_RING_READ, hop, addr, status_expected(self, addr, expect, mask, hop), mask)
 
     def core_reset(self, cycles=6, then_desc=None, kind=None, beat=None):
         """Core reset, now or when the fetcher has handed over `beat` beats of a `kind` record."""
         self.loaded = None
         self.last_scale = None
+        self.scale = DEFAULT_SCALE
         follow = 0
         if then_desc is not None:
             follow = self.desc(*then_desc) + 1
@@ -330,8 +344,9 @@ class TopCase:
         self.op(OP_CORE_RESET, cycles, follow, *trigger)
 
     def ring_reset(self, ring_cycles=8, addr=REG_STATUS, expect=0, mask=0xFFFFFFFF):
-        self.scale = DEFAULT_SCALE
-        self.op(OP_RING_RESET, ring_cycles, addr, expect, mask)
+        self.register_scale = DEFAULT_SCALE
+        self.settings_valid = False
+        self.op(OP_RING_RESET, ring_cycles, addr, status_expected(self, addr, expect, mask), mask)
 
     def stat_ready(self, mode, percent=50):
         self.op(OP_STAT_READY, mode, percent)
@@ -381,6 +396,8 @@ class TopCase:
                 side = scales[0] << 18 | scales[1] << 26 | (position & 0xFFFF) << 34 | int(valid) << 50
                 if (seq_ids[ident], kb, offset) in self.corrupt:
                     side |= CORRUPT_ECHO
+                if (seq_ids[ident], kb, offset) in self.corrupt_sequence:
+                    side |= CORRUPT_SEQUENCE_ECHO
                 key_data.append(side << 512 | pack(codes, 8))
         section(SECTION_KEY_DATA, key_data)
 
@@ -425,6 +442,10 @@ class TopCase:
         section(SECTION_BEAT, beat_words)
         section(SECTION_STAT, [m | l << 32 for m, l in self.stats])
 
+        tags, tag_directory = pair_tags(self)
+        section(SECTION_TAG, tags)
+        section(SECTION_TAG_DIRECTORY, tag_directory)
+
         script = [code | a << 8 | b << 40 | c << 72 | d << 104 for code, a, b, c, d in self.script]
         script.append(OP_END)
         section(SECTION_SCRIPT, script)
@@ -449,6 +470,73 @@ class TopCase:
             for word in words:
                 out.write(f"{word:x}\n")
         return path, len(self.beats), len(self.stats)
+
+
+# ring settings as the core sees them
+
+def take_snapshot(case):
+    """The core takes the ring image at a descriptor start only while the ring side is out of
+    reset and its settings are valid, and keeps its own configuration otherwise."""
+    if not case.ring_held and case.settings_valid:
+        case.scale = case.register_scale
+
+
+def status_expected(case, addr, expect, mask, hop=0):
+    if hop == 0 and addr == REG_STATUS:
+        expect = (expect & ~STATUS_SETTINGS_VALID) | (STATUS_SETTINGS_VALID if case.settings_valid else 0)
+    return expect & mask
+
+
+def ring_hold(case):
+    """Hold the ring side in reset until ring_release."""
+    case.register_scale = DEFAULT_SCALE
+    case.settings_valid = False
+    case.ring_held = True
+    case.op(OP_RING_HOLD)
+
+
+def ring_release(case, addr=REG_STATUS, expect=0, mask=0xFFFFFFFF):
+    """End the held ring reset, with a transaction in the first ring cycle after it."""
+    case.ring_held = False
+    case.op(OP_RING_RELEASE, 0, addr, status_expected(case, addr, expect, mask), mask)
+
+
+def expect_overlap(case, requests):
+    """At least this many requests so far went out for a new sequence while the fetcher still
+    owed records of the one before."""
+    case.op(OP_EXPECT_OVERLAP, requests)
+
+
+# P tags: one a streamed pair, in stream order
+
+def pair_tags(case):
+    tags = []
+    directory = []
+    for descriptor in case.descriptors:
+        base = len(tags)
+        fields = decode_descriptor(descriptor["word"])
+        sequence = case.sequences[descriptor["seq"]]
+        stream = [kb for kb, _ in descriptor["pairs"]]
+        position = 0
+        for qblock in range(fields["qblock_first"], fields["qblock_last"] + 1):
+            blocks = schedule.key_blocks(sequence.seq_len, sequence.cu, sequence.doc_count, qblock, False)
+            if not blocks:
+                continue
+            taken = stream[position:position + len(blocks)]
+            if taken != [kb for kb, _, _ in blocks]:
+                blocks.reverse()
+            if taken != [kb for kb, _, _ in blocks]:
+                raise RuntimeError(f"{case.name}: pairs of query block {qblock} are out of order")
+            position += len(blocks)
+            for number, (kb, first_key, last_key) in enumerate(blocks):
+                count = last_key - first_key + 1
+                first = number == 0
+                last = number == len(blocks) - 1
+                tags.append(qblock | first_key << 16 | count << 32 | int(first) << 40 | int(last) << 41)
+        if position != len(stream):
+            raise RuntimeError(f"{case.name}: pair list longer than the query blocks need")
+        directory.append(base | (len(tags) - base) << 32)
+    return tags, directory
 
 
 # top runs
@@ -483,7 +571,25 @@ def case_two_sequences():
     case.desc(again, 44, 46, load_table=True)
     case.wait_done()
     case.ring_read(REG_STATUS, 5 << 16)
+    sequence_overlap(case, second)
     return case
+
+
+def sequence_overlap(case, following):
+    """A sequence whose last pair ends early in its key block, so the tail of that record is
+    still owed when the next sequence's table and first query block are requested. The next
+    sequence then asks for key block 0 again, which the fetcher must answer from its own data.
+    One beat of the first record echoes the wrong sequence number."""
+    case.fetch(120)
+    leading = case.add(Sequence("two-d", 2000, [0, 2000]))
+    case.corrupt_sequence.add((case.sequences.index(leading), 0, 33))
+    case.desc(leading, 20, 20, load_table=True)
+    case.desc(following, 0, 3, load_table=True)
+    case.wait_done()
+    expect_overlap(case, 2)
+    case.ring_read(REG_STATUS, STATUS_INDEX_ERROR | len(case.descriptors) << 16)
+    case.ring_write(REG_STATUS, STATUS_INDEX_ERROR)
+    case.ring_read(REG_STATUS, len(case.descriptors) << 16)
 
 
 def case_ring_snapshot():
@@ -616,7 +722,42 @@ def case_rising_scores():
     case.ring_write(REG_SCALE, DEFAULT_SCALE)
     case.desc(sequence, 60, 66)
     case.wait_done()
+    long_rising_rows(case)
     return case
+
+
+def long_rising_key_block(sequence, kb, rng):
+    keys = []
+    for index in range(KEYS):
+        key = KEYS * kb + index
+        targets = [
+            key,                                    # 0.0025 a key at the run's scale
+            key // 2,                               # half that
+            1000,                                   # flat
+            1031 - key,                             # falling
+            3 * key,                                # three times as steep
+            rng.randint(0, 400),                    # noise
+            key + (300 if key % 2 else 0),          # alternating
+            key - 600,                              # negative, rising through zero
+        ]
+        codes = []
+        for target in targets:
+            terms = e4m3_terms(abs(target), 8)
+            if target < 0:
+                terms = [code | 0x80 for code in terms]
+            codes.extend(terms)
+        keys.append((codes, [127, 127], key, True))
+    return keys
+
+
+def long_rising_rows(case):
+    """Row 1024 of a 1,040-token document sees 1,025 keys whose scaled scores rise by 0.0025 a
+    key, so every key raises the max by less than a BF16 rescale factor can show."""
+    sequence = case.add(Sequence("rising-long", 1040, [0, 1040], query_block=rising_query_block,
+                                 key_block=long_rising_key_block))
+    case.ring_write(REG_SCALE, fp32(0.0025))
+    case.desc(sequence, 128, 128, load_table=True)
+    case.wait_done()
 
 
 def case_ring_reset():
@@ -624,7 +765,7 @@ def case_ring_reset():
     sequence = case.add(Sequence("ring", 900, [0, 350, 351, 600, 900]))
     case.fetch(30, gap_percent=5)
     case.ring_traffic(True)
-    case.ring_write(REG_SCALE, fp32(0.3))
+    case.ring_write(REG_SCALE, fp32(0.25))
     case.desc(sequence, 60, 70, load_table=True)
 
     # ring reset in mid-traffic: the core keeps its snapshot
@@ -641,9 +782,26 @@ def case_ring_reset():
     case.wait_done()
     case.desc(sequence, 85, 90)
     case.wait_done()
+    ring_reset_held(case, sequence)
     case.ring_traffic(False)
     case.ring_read(REG_STATUS, 0, STATUS_BUSY)
     return case
+
+
+def ring_reset_held(case, sequence):
+    """A descriptor that starts and ends while the ring side is held in reset runs on the
+    scale the core holds. After the release, a new scale sets settings_valid and the next
+    descriptor takes it."""
+    ring_hold(case)
+    case.wait(40)
+    case.desc(sequence, 91, 96)
+    case.wait_done()
+    ring_release(case, REG_STATUS, 0, STATUS_SETTINGS_VALID | STATUS_INDEX_ERROR)
+    case.ring_read(REG_SCALE, DEFAULT_SCALE)
+    case.ring_write(REG_SCALE, fp32(0.4))
+    case.ring_read(REG_STATUS, 0, STATUS_SETTINGS_VALID | STATUS_INDEX_ERROR)
+    case.desc(sequence, 97, 100)
+    case.wait_done()
 
 
 def case_edge_lengths():
@@ -676,6 +834,10 @@ def case_edge_lengths():
     short = case.add(Sequence("edge-130", 130, [0, 129, 130]))
     case.desc(short, 15, 16, load_table=True)
     case.desc(short, 14, 14)
+
+    # query block 16 streams key blocks 0 and 1, and block 17 streams 1 and 0
+    document = case.add(Sequence("edge-144", 144, [0, 144]))
+    case.desc(document, 16, 17, load_table=True)
     case.wait_done()
     case.ring_read(REG_STATUS, len(case.descriptors) << 16)
     return case
@@ -1205,8 +1367,24 @@ def tile_rising():
             keys.append((codes + [0x00] * 56, [127, 127], 500 + index, True))
         case.load(tile_row(rng, 1000, 500, codes=row_codes, scales=[127, 127]))
         case.block(keys, (0, 0))
+    tile_long_rising(case, row_codes)
     case.drain(40)
     return case
+
+
+def tile_long_rising(case, row_codes):
+    """Scaled scores rising by 0.0025 a key over 1,025 keys, then the same from below zero."""
+    case.set_scale(fp32(0.0025))
+    for offset in (0, -1200):
+        keys = []
+        for index in range(1025):
+            target = offset + index
+            codes = e4m3_terms(abs(target), 8)
+            if target < 0:
+                codes = [code | 0x80 for code in codes]
+            keys.append((codes + [0x00] * 56, [127, 127], 500 + index, True))
+        case.load(tile_row(case.rng, 2000, 500, codes=row_codes, scales=[127, 127]))
+        case.block(keys, (0, 0))
 
 
 def tile_reset():
