@@ -69,6 +69,12 @@ module attn_engine_tb;
   localparam int BEAT_WAIT = 2;
   localparam int TABLE_WAIT = 15;
 
+  // fill_tready is low for exactly this many cycles after a beat is taken
+  localparam int KEY_BUSY = 1;
+  localparam int QUERY_BUSY = 1;
+  localparam int QUERY_SCALE_BUSY = 2;
+  localparam int TABLE_BUSY = 15;
+
   localparam int STALL_LIMIT = 20000;
   localparam real RING_PERIOD = 4.012;
 
@@ -352,6 +358,8 @@ module attn_engine_tb;
   int serve_beats;
   int serve_beat;
   int tready_low = 0;
+  int tready_busy = 0;
+  longint beats_owed = 0;
   bit after_table = 1'b0;
   bit trigger_armed = 1'b0;
   bit trigger_hit = 1'b0;
@@ -528,7 +536,19 @@ module attn_engine_tb;
     serving = 1'b0;
     tready_low = 0;
     after_table = 1'b0;
+    tready_busy = 0;
+    beats_owed = 0;
   endtask
+
+  function automatic int busy_cycles(input int kind, input int beat);
+    if (kind == KIND_TABLE) begin
+      return TABLE_BUSY;
+    end
+    if (kind == KIND_QUERY) begin
+      return (beat % 4 == 3) ? QUERY_SCALE_BUSY : QUERY_BUSY;
+    end
+    return KEY_BUSY;
+  endfunction
 
   // the fetcher still owes a record of another sequence
   function automatic bit records_of_other_sequence(input int number);
@@ -917,6 +937,7 @@ module attn_engine_tb;
         fetch_seq.push_back(number_sequence[fill_req_seq]);
         fetch_number.push_back(int'(fill_req_seq));
         fetch_time.push_back(core_cycle + fetch_latency);
+        beats_owed += (fill_req_kind == KIND_KEY) ? 128 : ((fill_req_kind == KIND_QUERY) ? 8 : 16);
       end
       request_waiting = fill_req_valid && !fill_req_ready;
       request_kind_held = fill_req_kind;
@@ -935,6 +956,20 @@ module attn_engine_tb;
       end
       if (fill_tvalid && fill_tready) begin
         after_table = serve_kind == KIND_TABLE;
+      end
+
+      // the intake writes one beat at a time, and is ready whenever it owes a record and holds none
+      if (tready_busy > 0) begin
+        if (fill_tready) begin
+          fail($sformatf("fill_tready high with the last beat still %0d cycles from written", tready_busy));
+        end
+        tready_busy--;
+      end else if (beats_owed > 0 && !fill_tready) begin
+        fail($sformatf("fill_tready low with %0d beats owed and no beat held", beats_owed));
+      end
+      if (fill_tvalid && fill_tready) begin
+        tready_busy = busy_cycles(serve_kind, serve_beat);
+        beats_owed--;
       end
 
       // P port and its tags
