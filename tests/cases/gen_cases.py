@@ -2,8 +2,10 @@
 """Writes the testbench case files of tests/cases from the reference model."""
 
 import argparse
+import math
 import random
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -1337,8 +1339,65 @@ def tile_special():
     case.load(tile_row(rng, 100, 0, codes=[0x08] * 64, scales=[1, 1]))
     case.block([(negative, [1, 1], 10, True), (positive_zero, [127, 127], 11, True),
                 (negative, [1, 1], 12, True), (random_codes(rng), [127, 127], 13, True)])
+    tile_rounding_edges(case)
     case.drain(40)
     return case
+
+
+def bf16_position(value):
+    """Place of a positive value above the BF16 number below it, in BF16 steps."""
+    step = 2.0 ** (math.floor(math.log2(value)) - 7)
+    return value / step - math.floor(value / step)
+
+
+def tile_rounding_edges(case):
+    """Inputs that sit at the rounding edges of exp2, the chunk sum and the softmax scale."""
+    rng = case.rng
+
+    # exp2 results at most 0.05 of a BF16 step above a BF16 number, where a result one step
+    # low leaves the bound: keys at t = 1 - D x 2^-18 below a max of 1.0, so c - t = D x 2^-18
+    close = [distance for distance in range(1, 1 << 18) if bf16_position(2.0 ** (-distance / 2 ** 18)) < 0.05]
+    distances = sorted(rng.sample(close, 600))
+    row_codes = [0x38] * 8 + [0x00] * 56
+    keys = [(e4m3_terms(512, 8) + [0x00] * 56, [127, 127], 6000, True)]
+    for index, distance in enumerate(distances):
+        keys.append((e4m3_terms(Fraction(2 ** 18 - distance, 2 ** 9), 8) + [0x00] * 56, [127, 127], 6001 + index,
+                     True))
+    case.set_scale(0x3B000000)
+    case.load(tile_row(rng, 7000, 6000, codes=row_codes, scales=[127, 127]))
+    case.block(keys, (0, 0))
+
+    # c0 + c1 cancelling to k - j units of the last place, with c0 = 2^23 + k and c1 = -(2^23 + j)
+    row_codes = [0x48, 0x01] + [0x00] * 30 + [0x48, 0x01] + [0x00] * 30
+    keys = []
+    for k in range(8):
+        for j in range(8):
+            codes = [0x50, k] + [0x00] * 30 + [0xD0, 0x80 | j] + [0x00] * 30
+            keys.append((codes, [136, 136], 6000 + len(keys), True))
+    rng.shuffle(keys)
+    case.set_scale(0x3F800000)
+    case.load(tile_row(rng, 7000, 6000, codes=row_codes, scales=[136, 136]))
+    case.block(keys, (0, 0))
+
+    # c0 = 2^p less 2^(p-30) rounds back up to 2^p, for four exponents p in a row
+    row_codes = [0x38] + [0x00] * 31 + [0x01] + [0x00] * 31
+    keys = []
+    for scale in (128, 127, 126, 125, 128, 126):
+        codes = [0x38] + [0x00] * 31 + [0x81] + [0x00] * 31
+        keys.append((codes, [scale, scale - 12], 6000 + len(keys), True))
+    case.load(tile_row(rng, 7000, 6000, codes=row_codes, scales=[127, 127]))
+    case.block(keys, (0, 0))
+
+    # s = 2^23 + k times scales whose significands end 20 or 21 places down, so that s x scale
+    # lies just off a rounding tie
+    row_codes = [0x48, 0x01] + [0x00] * 62
+    for scale in (0x3F900000, 0x3FA00000, 0x3FB00000, 0x3FE00000):
+        keys = [([0x50, 0x07] + [0x00] * 62, [136, 127], 6000, True)]
+        for k in (1, 2, 3, 4, 5, 6, 7, 6, 5, 4, 3, 2, 1):
+            keys.append(([0x50, k] + [0x00] * 62, [136, 127], 6000 + len(keys), True))
+        case.set_scale(scale)
+        case.load(tile_row(rng, 7000, 6000, codes=row_codes, scales=[136, 127]))
+        case.block(keys, (0, 0))
 
 
 def signed_terms(target, terms=8):
