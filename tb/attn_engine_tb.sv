@@ -19,7 +19,6 @@ module attn_engine_tb;
   localparam int HEADER_WATCHDOG = 11;
   localparam int HEADER_FLAGS = 12;
   localparam int SECTION_TAG = 13;
-  localparam int SECTION_TAG_DIRECTORY = 14;
 
   // script operations
   localparam int OP_END = 0;
@@ -215,16 +214,9 @@ module attn_engine_tb;
     return int'(case_words[section_base(SECTION_PAIR) + index][15:0]);
   endfunction
 
+  // one tag a pair, in the order of the pair section
   function automatic logic [41:0] pair_tag(input int index);
     return case_words[section_base(SECTION_TAG) + index][41:0];
-  endfunction
-
-  function automatic int desc_tag_base(input int index);
-    return int'(case_words[section_base(SECTION_TAG_DIRECTORY) + index][31:0]);
-  endfunction
-
-  function automatic int desc_tag_count(input int index);
-    return int'(case_words[section_base(SECTION_TAG_DIRECTORY) + index][63:32]);
   endfunction
 
   // pseudo-random streams, one per process so that each stays repeatable
@@ -700,11 +692,11 @@ module attn_engine_tb;
     end
     desc_number[index] = (loads_taken - 1) % 4;
     if (tag_next == tag_end) begin
-      tag_next = desc_tag_base(index);
-    end else if (desc_tag_base(index) != tag_end) begin
-      fail("case file: descriptor tags are not contiguous");
+      tag_next = desc_pair_base(index);
+    end else if (desc_pair_base(index) != tag_end) begin
+      fail("case file: descriptor pairs are not contiguous");
     end
-    tag_end = desc_tag_base(index) + desc_tag_count(index);
+    tag_end = desc_pair_base(index) + desc_pair_count(index);
     start_requests(index);
     ready_cycle[index] = -1;
     ready_watch = index;

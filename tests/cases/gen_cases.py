@@ -36,7 +36,6 @@ SECTION_SCRIPT = 10
 HEADER_WATCHDOG = 11
 HEADER_FLAGS = 12
 SECTION_TAG = 13
-SECTION_TAG_DIRECTORY = 14
 HEADER_WORDS = 16
 
 # script operations of the top bench
@@ -444,13 +443,10 @@ class TopCase:
         section(SECTION_BEAT, beat_words)
         section(SECTION_STAT, [m | l << 32 for m, l in self.stats])
 
-        tags, tag_directory = pair_tags(self)
-        section(SECTION_TAG, tags)
-        section(SECTION_TAG_DIRECTORY, tag_directory)
-
         script = [code | a << 8 | b << 40 | c << 72 | d << 104 for code, a, b, c, d in self.script]
         script.append(OP_END)
         section(SECTION_SCRIPT, script)
+        section(SECTION_TAG, tag_words(self))
 
         words[0] = 0x41544E54
         for number, (base, count) in sections.items():
@@ -509,36 +505,24 @@ def expect_overlap(case, requests):
     case.op(OP_EXPECT_OVERLAP, requests)
 
 
-# P tags: one a streamed pair, in stream order
+# P tags, one word for each pair of SECTION_PAIR and in the same order:
+# [12:0] query block, [31:16] first key, [39:32] key count, [40] first pair, [41] last pair
 
-def pair_tags(case):
-    tags = []
-    directory = []
+def tag_words(case):
+    words = []
+    descending = False
     for descriptor in case.descriptors:
-        base = len(tags)
-        fields = decode_descriptor(descriptor["word"])
         sequence = case.sequences[descriptor["seq"]]
-        stream = [kb for kb, _ in descriptor["pairs"]]
-        position = 0
-        for qblock in range(fields["qblock_first"], fields["qblock_last"] + 1):
-            blocks = schedule.key_blocks(sequence.seq_len, sequence.cu, sequence.doc_count, qblock, False)
-            if not blocks:
-                continue
-            taken = stream[position:position + len(blocks)]
-            if taken != [kb for kb, _, _ in blocks]:
-                blocks.reverse()
-            if taken != [kb for kb, _, _ in blocks]:
-                raise RuntimeError(f"{case.name}: pairs of query block {qblock} are out of order")
-            position += len(blocks)
-            for number, (kb, first_key, last_key) in enumerate(blocks):
-                count = last_key - first_key + 1
-                first = number == 0
-                last = number == len(blocks) - 1
-                tags.append(qblock | first_key << 16 | count << 32 | int(first) << 40 | int(last) << 41)
-        if position != len(stream):
-            raise RuntimeError(f"{case.name}: pair list longer than the query blocks need")
-        directory.append(base | (len(tags) - base) << 32)
-    return tags, directory
+        fields = decode_descriptor(descriptor["word"])
+        if fields["load_table"]:
+            descending = False
+        tags, descending = schedule.pair_tags(sequence.seq_len, sequence.cu, sequence.doc_count,
+                                              fields["qblock_first"], fields["qblock_last"], descending)
+        if [key_start // KEYS for _, key_start, _, _, _ in tags] != [kb for kb, _ in descriptor["pairs"]]:
+            raise RuntimeError(f"{case.name}: tags and pair list disagree")
+        for qblock, key_start, key_count, first, last in tags:
+            words.append(qblock | key_start << 16 | key_count << 32 | int(first) << 40 | int(last) << 41)
+    return words
 
 
 # top runs
