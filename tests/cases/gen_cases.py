@@ -233,9 +233,8 @@ class TopCase:
         self.descriptors = []
         self.script = []
         self.scale = DEFAULT_SCALE
-        self.register_scale = DEFAULT_SCALE
         self.settings_valid = False
-        self.ring_held = False
+        self.core_scale = DEFAULT_SCALE
         self.engine = None
         self.loaded = None
         self.last_scale = None
@@ -256,16 +255,22 @@ class TopCase:
 
     # descriptors, in the order the script offers them
 
+    def snapshot(self):
+        """Scale of the next descriptor: the ring's when it holds settings, else the core's own."""
+        if self.settings_valid:
+            self.core_scale = self.scale
+        return self.core_scale
+
     def desc(self, sequence, first, last, load_table=False):
-        take_snapshot(self)
         seq_id = self.sequences.index(sequence)
+        scale = self.snapshot()
         if load_table:
-            self.engine = sequence.engine(self.scale)
+            self.engine = sequence.engine(scale)
             self.loaded = seq_id
         elif self.loaded != seq_id:
             raise ValueError(f"{self.name}: descriptor on a sequence that is not loaded")
         engine = self.engine
-        engine.score_scale = self.scale
+        engine.score_scale = scale
         word = encode_descriptor(sequence.seq_len, sequence.doc_count, first, last, load_table)
 
         # the pair list follows the model's direction before the run
@@ -297,13 +302,13 @@ class TopCase:
             "stat_count": len(stats),
             "pair_base": len(self.pairs),
             "pair_count": len(pairs),
-            "scale_change": int(self.last_scale is not None and self.last_scale != self.scale),
+            "scale_change": int(self.last_scale is not None and self.last_scale != scale),
             "trailing_skipped": min(trailing_skipped, 255),
-            "scale": self.scale,
+            "scale": scale,
             "blocks": [(qblock, sequence) for qblock in range(first, last + 1) if 8 * qblock < sequence.seq_len],
             "pairs": [(kb, sequence) for kb in pairs],
         })
-        self.last_scale = self.scale
+        self.last_scale = scale
         self.pairs.extend(pairs)
 
         position = 0
@@ -325,18 +330,21 @@ class TopCase:
 
     def ring_write(self, addr, value, hop=0):
         if hop == 0 and addr == REG_SCALE:
-            self.register_scale = value
+            self.scale = value
             self.settings_valid = True
         self.op(OP_RING_WRITE, hop, addr, value)
 
     def ring_read(self, addr, expect=0, mask=0xFFFFFFFF, hop=0):
-        self.op(OP_RING_READ, hop, addr, status_expected(self, addr, expect, mask, hop), mask)
+        # settings_valid of the status register follows the script's scale writes
+        if hop == 0 and addr == REG_STATUS and self.settings_valid:
+            expect |= STATUS_SETTINGS_VALID & mask
+        self.op(OP_RING_READ, hop, addr, expect, mask)
 
     def core_reset(self, cycles=6, then_desc=None, kind=None, beat=None):
         """Core reset, now or when the fetcher has handed over `beat` beats of a `kind` record."""
         self.loaded = None
         self.last_scale = None
-        self.scale = DEFAULT_SCALE
+        self.core_scale = DEFAULT_SCALE
         follow = 0
         if then_desc is not None:
             follow = self.desc(*then_desc) + 1
@@ -345,9 +353,10 @@ class TopCase:
         self.op(OP_CORE_RESET, cycles, follow, *trigger)
 
     def ring_reset(self, ring_cycles=8, addr=REG_STATUS, expect=0, mask=0xFFFFFFFF):
-        self.register_scale = DEFAULT_SCALE
+        """Ring reset alone: the registers return to their reset values and the core keeps its scale."""
+        self.scale = DEFAULT_SCALE
         self.settings_valid = False
-        self.op(OP_RING_RESET, ring_cycles, addr, status_expected(self, addr, expect, mask), mask)
+        self.op(OP_RING_RESET, ring_cycles, addr, expect, mask)
 
     def stat_ready(self, mode, percent=50):
         self.op(OP_STAT_READY, mode, percent)
@@ -470,33 +479,19 @@ class TopCase:
         return path, len(self.beats), len(self.stats)
 
 
-# ring settings as the core sees them
-
-def take_snapshot(case):
-    """The core takes the ring image at a descriptor start only while the ring side is out of
-    reset and its settings are valid, and keeps its own configuration otherwise."""
-    if not case.ring_held and case.settings_valid:
-        case.scale = case.register_scale
-
-
-def status_expected(case, addr, expect, mask, hop=0):
-    if hop == 0 and addr == REG_STATUS:
-        expect = (expect & ~STATUS_SETTINGS_VALID) | (STATUS_SETTINGS_VALID if case.settings_valid else 0)
-    return expect & mask
-
+# ring reset held over descriptors
 
 def ring_hold(case):
-    """Hold the ring side in reset until ring_release."""
-    case.register_scale = DEFAULT_SCALE
+    """Hold the ring side in reset until ring_release. Descriptors started meanwhile keep the
+    scale that the core holds, since settings_valid is clear."""
+    case.scale = DEFAULT_SCALE
     case.settings_valid = False
-    case.ring_held = True
     case.op(OP_RING_HOLD)
 
 
 def ring_release(case, addr=REG_STATUS, expect=0, mask=0xFFFFFFFF):
     """End the held ring reset, with a transaction in the first ring cycle after it."""
-    case.ring_held = False
-    case.op(OP_RING_RELEASE, 0, addr, status_expected(case, addr, expect, mask), mask)
+    case.op(OP_RING_RELEASE, 0, addr, expect, mask)
 
 
 def expect_overlap(case, requests):
