@@ -61,10 +61,6 @@ module attn_engine_tb;
   // a changed scale lets the tiles drain before the next descriptor's first key
   localparam int DRAIN_GAP = 16;
 
-  // Whether desc_ready may fall while the ring side is in reset is left open, so its
-  // steadiness is not judged from a ring reset until this many core cycles after it.
-  localparam int RING_RESET_SHADOW = 40;
-
   localparam int BEAT_WAIT = 2;
   localparam int TABLE_WAIT = 15;
 
@@ -274,7 +270,6 @@ module attn_engine_tb;
   int ready_watch = -1;
   bit ready_hold = 1'b0;
   longint ready_cycle [256];
-  longint ring_reset_cycle = 0;
   bit previous_end_known = 1'b0;
   longint previous_end_cycle = 0;
 
@@ -864,9 +859,6 @@ module attn_engine_tb;
     logic [41:0] overdue;
 
     core_cycle++;
-    if (!ring_rst_n) begin
-      ring_reset_cycle = core_cycle;
-    end
     in_reset = !core_rst_n || core_release < 2;
     first_cycle = core_rst_n && core_release == 2;
     core_release = !core_rst_n ? 0 : ((core_release < 3) ? core_release + 1 : core_release);
@@ -892,7 +884,7 @@ module attn_engine_tb;
       end
 
       // descriptors: once desc_ready is up it stays up until a descriptor is taken
-      if (ready_hold && !desc_ready && core_cycle - ring_reset_cycle > RING_RESET_SHADOW) begin
+      if (ready_hold && !desc_ready) begin
         fail("desc_ready fell with no descriptor taken");
       end
       if (first_cycle) begin
