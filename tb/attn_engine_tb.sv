@@ -35,6 +35,7 @@ module attn_engine_tb;
   localparam int OP_RING_HOLD = 11;
   localparam int OP_RING_RELEASE = 12;
   localparam int OP_EXPECT_OVERLAP = 13;
+  localparam int OP_WAIT_MARKED = 14;
   localparam logic [31:0] RESET_NOW = 32'hFFFF_FFFF;
 
   // interface constants
@@ -310,6 +311,8 @@ module attn_engine_tb;
   int number_sequence [4];
   int desc_number [256];
   int overlap_requests = 0;
+  int marked_beats = 0;
+  bit serve_marked = 1'b0;
 
   // requests
   bit table_pending = 1'b0;
@@ -537,6 +540,25 @@ module attn_engine_tb;
     return KEY_BUSY;
   endfunction
 
+  // sequences with records owed by the fetcher, counting one more request
+  function automatic int sequences_owed(input int number);
+    bit [3:0] owed;
+    int count;
+    owed = '0;
+    owed[number] = 1'b1;
+    if (serving) begin
+      owed[serve_number] = 1'b1;
+    end
+    foreach (fetch_number[entry]) begin
+      owed[fetch_number[entry]] = 1'b1;
+    end
+    count = 0;
+    for (int index = 0; index < 4; index++) begin
+      count += int'(owed[index]);
+    end
+    return count;
+  endfunction
+
   // the fetcher still owes a record of another sequence
   function automatic bit records_of_other_sequence(input int number);
     if (serving && serve_number != number) begin
@@ -583,6 +605,7 @@ module attn_engine_tb;
     end else if (serving && (next_random(fetch_random) % 100) >= fetch_gap_percent) begin
       word = case_words[serve_base + serve_beat];
       user = word[575:512];
+      serve_marked = user[63] || user[62];
       user[15:0] = 16'(serve_index) ^ {15'b0, user[63]};
       user[17:16] = 2'(serve_kind);
       user[63:62] = 2'(serve_number) ^ {1'b0, user[62]};
@@ -916,6 +939,9 @@ module attn_engine_tb;
         if (records_of_other_sequence(int'(fill_req_seq))) begin
           overlap_requests++;
         end
+        if (sequences_owed(int'(fill_req_seq)) > 2) begin
+          fail($sformatf("request for sequence %0d while records of two other sequences are owed", fill_req_seq));
+        end
         fetch_kind.push_back(int'(fill_req_kind));
         fetch_index.push_back(int'(fill_req_index));
         fetch_seq.push_back(number_sequence[fill_req_seq]);
@@ -954,6 +980,7 @@ module attn_engine_tb;
       if (fill_tvalid && fill_tready) begin
         tready_busy = busy_cycles(serve_kind, serve_beat);
         beats_owed--;
+        marked_beats += int'(serve_marked);
       end
 
       // P port and its tags
@@ -1333,6 +1360,11 @@ module attn_engine_tb;
                                   int'(word[39:8]));
         OP_RING_HOLD: queue_ring(RING_HOLD, 1'b0, 0, 0, '0, '0, '0, 0);
         OP_RING_RELEASE: queue_ring(RING_RELEASE, 1'b0, 0, int'(word[71:40]), '0, word[103:72], word[135:104], 0);
+        OP_WAIT_MARKED: begin
+          while (marked_beats < int'(word[39:8])) begin
+            @(negedge core_clk);
+          end
+        end
         OP_EXPECT_OVERLAP: begin
           if (overlap_requests < int'(word[39:8])) begin
             fail($sformatf("%0d requests went out for a new sequence while the fetcher owed records of the last, the case needs %0d",

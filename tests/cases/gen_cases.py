@@ -53,6 +53,7 @@ OP_RING_TRAFFIC = 10
 OP_RING_HOLD = 11
 OP_RING_RELEASE = 12
 OP_EXPECT_OVERLAP = 13
+OP_WAIT_MARKED = 14
 
 RESET_NOW = 0xFFFFFFFF
 CORRUPT_ECHO = 1 << 63
@@ -813,6 +814,15 @@ def case_edge_lengths():
     document = case.add(Sequence("edge-144", 144, [0, 144]))
     case.desc(document, 16, 17, load_table=True)
     case.wait_done()
+
+    # Descriptors with a table and no valid block under a slow fetcher: each one ends only
+    # once its table is in, so records of at most two sequences are ever owed.
+    case.fetch(200)
+    case.desc(tiny, 5, 6, load_table=True)
+    case.desc(single, 1, 1, load_table=True)
+    case.desc(short, 20, 21, load_table=True)
+    case.desc(document, 17, 17, load_table=True)
+    case.wait_done()
     case.ring_read(REG_STATUS, len(case.descriptors) << 16)
     return case
 
@@ -973,6 +983,7 @@ def case_special_values():
     # a wrong index echo is written and flagged
     case.corrupt.add((0, 2, 17))
     case.desc(sequence, 30, 47, load_table=True)
+    status_between_handshakes(case)
     case.desc(sequence, 70, 75)
     case.wait_done(200)
     case.ring_read(REG_STATUS, STATUS_INDEX_ERROR | 2 << 16)
@@ -996,7 +1007,48 @@ def case_special_values():
         case.ring_write(REG_SCALE, scale)
         case.desc(special, 0, 24, load_table=True)
         case.wait_done()
+    special_rounding_edges(case)
     return case
+
+
+def status_between_handshakes(case):
+    """Status crosses only with the handshakes at a descriptor's start and end, so a read
+    after a wrong echo in mid-descriptor still shows the descriptor busy and no error."""
+    case.op(OP_WAIT_MARKED, 1)
+    case.wait(200)
+    case.ring_read(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_INDEX_ERROR)
+
+
+def unit_cancel_codes(rng):
+    """c0 = 2^23 + K and c1 = -(2^23 + J) against unit_cancel_row, with J at or near K."""
+    small = [rng.randrange(0x00, 0x18) for _ in range(31)]
+    other = list(small)
+    if rng.random() < 0.7:
+        for _ in range(rng.randint(0, 2)):
+            element = rng.randrange(31)
+            other[element] = max(0, min(0x17, other[element] + rng.choice([-1, 1])))
+    else:
+        other = [rng.randrange(0x00, 0x18) for _ in range(31)]
+    return [0x50] + small + [0xD0] + [0x80 | code for code in other]
+
+
+def unit_cancel_row(rng):
+    return [0x48] + [0x01] * 31 + [0x48] + [0x01] * 31
+
+
+def flush_edge_codes(rng):
+    return [0x38 | rng.randint(0, 7)] + [0x00] * 63
+
+
+def special_rounding_edges(case):
+    """Chunk sums that cancel to a few units of their last place, and chunk scores on either
+    side of 2^-126 with the other chunk zero, scaled by 2^126."""
+    units = case.add(class_sequence("special-units", unit_cancel_codes, unit_cancel_row, scales=(136, 136)))
+    flush = case.add(class_sequence("special-flush", flush_edge_codes, flush_edge_codes, scales=(63, 64)))
+    for special, scale in ((units, 0x3C800000), (flush, 0x7E800000)):
+        case.ring_write(REG_SCALE, scale)
+        case.desc(special, 0, 24, load_table=True)
+        case.wait_done()
 
 
 def case_random(seed):
