@@ -778,6 +778,15 @@ def ring_reset_held(case, sequence):
     case.desc(sequence, 97, 100)
     case.wait_done()
 
+    # a ring reset while the core waits for the acknowledge: the scale is the same on
+    # both sides, so the descriptor runs on it whether the answer or the reset comes first
+    case.ring_traffic(False)
+    case.desc(sequence, 101, 104)
+    case.ring_reset(4, REG_STATUS, 0, STATUS_SETTINGS_VALID | STATUS_INDEX_ERROR)
+    case.wait_done()
+    case.desc(sequence, 105, 108)
+    case.wait_done()
+
 
 def case_edge_lengths():
     case = TopCase("edge_lengths")
