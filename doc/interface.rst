@@ -10,39 +10,6 @@ table, sampled on its rising edge.
 Top ports
 ---------
 
-port                dir   width   clock     meaning
-=================== ===== ======= ========= ==========================================
-``core_clk``        in    1       -         core clock, 1.0 GHz
-``core_rst_n``      in    1       async     core reset, active low
-``ring_clk``        in    1       -         ring clock, 250 MHz, asynchronous to core
-``ring_rst_n``      in    1       async     ring reset, active low
-``fill_tvalid``     in    1       core      fill stream beat valid
-``fill_tready``     out   1       core      fill stream beat accepted
-``fill_tdata``      in    512     core      fill stream data
-``fill_tuser``      in    64      core      fill stream side band
-``fill_tlast``      in    1       core      last beat of a record
-``fill_req_valid``  out   1       core      fill request valid
-``fill_req_ready``  in    1       core      fill request accepted
-``fill_req_kind``   out   2       core      record kind (table below)
-``fill_req_index``  out   16      core      record index
-``fill_req_seq``    out   2       core      sequence number of the record's sequence
-``desc_valid``      in    1       core      descriptor valid
-``desc_ready``      out   1       core      descriptor accepted
-``desc_data``       in    64      core      descriptor
-``ring_in_valid``   in    1       ring      ring word valid
-``ring_in_data``    in    32      ring      ring word
-``ring_out_valid``  out   1       ring      ring word valid
-``ring_out_data``   out   32      ring      ring word
-``p_valid``         out   1       core      P beat valid
-``p_data``          out   256     core      eight P and eight rescale values
-``stat_valid``      out   1       core      row statistics valid
-``stat_ready``      in    1       core      row statistics accepted
-``stat_data``       out   64      core      FP32 max and sum of one row
-``scan_en``         in    1       both      scan shift enable
-``scan_in``         in    24      both      scan chain inputs
-``scan_out``        out   24      both      scan chain outputs
-=================== ===== ======= ========= ==========================================
-=======
 ======================= ===== ======= ========= ==========================================
 port                    dir   width   clock     meaning
 ======================= ===== ======= ========= ==========================================
