@@ -305,6 +305,7 @@ module attn_engine_tb;
   bit tag_seen = 1'b0;
   logic [41:0] tag_held;
   longint tags_checked = 0;
+  longint last_tag_cycle = -10;
 
   // sequence numbers: table-loading descriptors since the core reset, modulo 4
   int loads_taken = 0;
@@ -662,6 +663,10 @@ module attn_engine_tb;
     if (tag_next >= tag_end) begin
       fail($sformatf("P tag for query block %0d key %0d with no pair expected", p_tag_query_block, p_tag_key_start));
     end
+    if (last_tag_cycle == core_cycle - 1) begin
+      fail("P tags in consecutive cycles");
+    end
+    last_tag_cycle = core_cycle;
     expected = pair_tag(tag_next);
     if (port != expected) begin
       fail($sformatf("P tag %0d: query block %0d, keys %0d+%0d, first %b, last %b; expected %0d, %0d+%0d, %b, %b",
