@@ -2,8 +2,10 @@
 """Writes the testbench case files of tests/cases from the reference model."""
 
 import argparse
+import math
 import random
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -48,9 +50,14 @@ OP_RING_RESET = 7
 OP_STAT_READY = 8
 OP_FETCH = 9
 OP_RING_TRAFFIC = 10
+OP_RING_HOLD = 11
+OP_RING_RELEASE = 12
+OP_EXPECT_OVERLAP = 13
+OP_WAIT_MARKED = 14
 
 RESET_NOW = 0xFFFFFFFF
 CORRUPT_ECHO = 1 << 63
+CORRUPT_SEQUENCE_ECHO = 1 << 62
 
 # ring registers
 REG_ID = 0x00
@@ -237,6 +244,7 @@ class TopCase:
         self.stats = []
         self.wait_cycles = 0
         self.corrupt = set()
+        self.corrupt_sequence = set()
 
     def add(self, sequence):
         self.sequences.append(sequence)
@@ -399,6 +407,8 @@ class TopCase:
                 side = scales[0] << 18 | scales[1] << 26 | (position & 0xFFFF) << 34 | int(valid) << 50
                 if (seq_ids[ident], kb, offset) in self.corrupt:
                     side |= CORRUPT_ECHO
+                if (seq_ids[ident], kb, offset) in self.corrupt_sequence:
+                    side |= CORRUPT_SEQUENCE_ECHO
                 key_data.append(side << 512 | pack(codes, 8))
         section(SECTION_KEY_DATA, key_data)
 
@@ -470,6 +480,27 @@ class TopCase:
         return path, len(self.beats), len(self.stats)
 
 
+# ring reset held over descriptors
+
+def ring_hold(case):
+    """Hold the ring side in reset until ring_release. Descriptors started meanwhile keep the
+    scale that the core holds, since settings_valid is clear."""
+    case.scale = DEFAULT_SCALE
+    case.settings_valid = False
+    case.op(OP_RING_HOLD)
+
+
+def ring_release(case, addr=REG_STATUS, expect=0, mask=0xFFFFFFFF):
+    """End the held ring reset, with a transaction in the first ring cycle after it."""
+    case.op(OP_RING_RELEASE, 0, addr, expect, mask)
+
+
+def expect_overlap(case, requests):
+    """At least this many requests so far went out for a new sequence while the fetcher still
+    owed records of the one before."""
+    case.op(OP_EXPECT_OVERLAP, requests)
+
+
 # P tags, one word for each pair of SECTION_PAIR and in the same order:
 # [12:0] query block, [31:16] first key, [39:32] key count, [40] first pair, [41] last pair
 
@@ -522,7 +553,25 @@ def case_two_sequences():
     case.desc(again, 44, 46, load_table=True)
     case.wait_done()
     case.ring_read(REG_STATUS, 5 << 16)
+    sequence_overlap(case, second)
     return case
+
+
+def sequence_overlap(case, following):
+    """A sequence whose last pair ends early in its key block, so the tail of that record is
+    still owed when the next sequence's table and first query block are requested. The next
+    sequence then asks for key block 0 again, which the fetcher must answer from its own data.
+    One beat of the first record echoes the wrong sequence number."""
+    case.fetch(120)
+    leading = case.add(Sequence("two-d", 2000, [0, 2000]))
+    case.corrupt_sequence.add((case.sequences.index(leading), 0, 33))
+    case.desc(leading, 20, 20, load_table=True)
+    case.desc(following, 0, 3, load_table=True)
+    case.wait_done()
+    expect_overlap(case, 2)
+    case.ring_read(REG_STATUS, STATUS_INDEX_ERROR | len(case.descriptors) << 16)
+    case.ring_write(REG_STATUS, STATUS_INDEX_ERROR)
+    case.ring_read(REG_STATUS, len(case.descriptors) << 16)
 
 
 def case_ring_snapshot():
@@ -691,7 +740,7 @@ def case_ring_reset():
     sequence = case.add(Sequence("ring", 900, [0, 350, 351, 600, 900]))
     case.fetch(30, gap_percent=5)
     case.ring_traffic(True)
-    case.ring_write(REG_SCALE, fp32(0.3))
+    case.ring_write(REG_SCALE, fp32(0.25))
     case.desc(sequence, 60, 70, load_table=True)
 
     # ring reset in mid-traffic: the core keeps its snapshot
@@ -708,9 +757,35 @@ def case_ring_reset():
     case.wait_done()
     case.desc(sequence, 85, 90)
     case.wait_done()
+    ring_reset_held(case, sequence)
     case.ring_traffic(False)
     case.ring_read(REG_STATUS, 0, STATUS_BUSY)
     return case
+
+
+def ring_reset_held(case, sequence):
+    """A descriptor that starts and ends while the ring side is held in reset runs on the
+    scale the core holds. After the release, a new scale sets settings_valid and the next
+    descriptor takes it."""
+    ring_hold(case)
+    case.wait(40)
+    case.desc(sequence, 91, 96)
+    case.wait_done()
+    ring_release(case, REG_STATUS, 0, STATUS_SETTINGS_VALID | STATUS_INDEX_ERROR)
+    case.ring_read(REG_SCALE, DEFAULT_SCALE)
+    case.ring_write(REG_SCALE, fp32(0.4))
+    case.ring_read(REG_STATUS, 0, STATUS_SETTINGS_VALID | STATUS_INDEX_ERROR)
+    case.desc(sequence, 97, 100)
+    case.wait_done()
+
+    # a ring reset while the core waits for the acknowledge: the scale is the same on
+    # both sides, so the descriptor runs on it whether the answer or the reset comes first
+    case.ring_traffic(False)
+    case.desc(sequence, 101, 104)
+    case.ring_reset(4, REG_STATUS, 0, STATUS_SETTINGS_VALID | STATUS_INDEX_ERROR)
+    case.wait_done()
+    case.desc(sequence, 105, 108)
+    case.wait_done()
 
 
 def case_edge_lengths():
@@ -743,6 +818,19 @@ def case_edge_lengths():
     short = case.add(Sequence("edge-130", 130, [0, 129, 130]))
     case.desc(short, 15, 16, load_table=True)
     case.desc(short, 14, 14)
+
+    # query block 16 streams key blocks 0 and 1, and block 17 streams 1 and 0
+    document = case.add(Sequence("edge-144", 144, [0, 144]))
+    case.desc(document, 16, 17, load_table=True)
+    case.wait_done()
+
+    # Descriptors with a table and no valid block under a slow fetcher: each one ends only
+    # once its table is in, so records of at most two sequences are ever owed.
+    case.fetch(200)
+    case.desc(tiny, 5, 6, load_table=True)
+    case.desc(single, 1, 1, load_table=True)
+    case.desc(short, 20, 21, load_table=True)
+    case.desc(document, 17, 17, load_table=True)
     case.wait_done()
     case.ring_read(REG_STATUS, len(case.descriptors) << 16)
     return case
@@ -904,6 +992,7 @@ def case_special_values():
     # a wrong index echo is written and flagged
     case.corrupt.add((0, 2, 17))
     case.desc(sequence, 30, 47, load_table=True)
+    status_between_handshakes(case)
     case.desc(sequence, 70, 75)
     case.wait_done(200)
     case.ring_read(REG_STATUS, STATUS_INDEX_ERROR | 2 << 16)
@@ -927,7 +1016,48 @@ def case_special_values():
         case.ring_write(REG_SCALE, scale)
         case.desc(special, 0, 24, load_table=True)
         case.wait_done()
+    special_rounding_edges(case)
     return case
+
+
+def status_between_handshakes(case):
+    """Status crosses only with the handshakes at a descriptor's start and end, so a read
+    after a wrong echo in mid-descriptor still shows the descriptor busy and no error."""
+    case.op(OP_WAIT_MARKED, 1)
+    case.wait(200)
+    case.ring_read(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_INDEX_ERROR)
+
+
+def unit_cancel_codes(rng):
+    """c0 = 2^23 + K and c1 = -(2^23 + J) against unit_cancel_row, with J at or near K."""
+    small = [rng.randrange(0x00, 0x18) for _ in range(31)]
+    other = list(small)
+    if rng.random() < 0.7:
+        for _ in range(rng.randint(0, 2)):
+            element = rng.randrange(31)
+            other[element] = max(0, min(0x17, other[element] + rng.choice([-1, 1])))
+    else:
+        other = [rng.randrange(0x00, 0x18) for _ in range(31)]
+    return [0x50] + small + [0xD0] + [0x80 | code for code in other]
+
+
+def unit_cancel_row(rng):
+    return [0x48] + [0x01] * 31 + [0x48] + [0x01] * 31
+
+
+def flush_edge_codes(rng):
+    return [0x38 | rng.randint(0, 7)] + [0x00] * 63
+
+
+def special_rounding_edges(case):
+    """Chunk sums that cancel to a few units of their last place, and chunk scores on either
+    side of 2^-126 with the other chunk zero, scaled by 2^126."""
+    units = case.add(class_sequence("special-units", unit_cancel_codes, unit_cancel_row, scales=(136, 136)))
+    flush = case.add(class_sequence("special-flush", flush_edge_codes, flush_edge_codes, scales=(63, 64)))
+    for special, scale in ((units, 0x3C800000), (flush, 0x7E800000)):
+        case.ring_write(REG_SCALE, scale)
+        case.desc(special, 0, 24, load_table=True)
+        case.wait_done()
 
 
 def case_random(seed):
@@ -1249,8 +1379,65 @@ def tile_special():
     case.load(tile_row(rng, 100, 0, codes=[0x08] * 64, scales=[1, 1]))
     case.block([(negative, [1, 1], 10, True), (positive_zero, [127, 127], 11, True),
                 (negative, [1, 1], 12, True), (random_codes(rng), [127, 127], 13, True)])
+    tile_rounding_edges(case)
     case.drain(40)
     return case
+
+
+def bf16_position(value):
+    """Place of a positive value above the BF16 number below it, in BF16 steps."""
+    step = 2.0 ** (math.floor(math.log2(value)) - 7)
+    return value / step - math.floor(value / step)
+
+
+def tile_rounding_edges(case):
+    """Inputs that sit at the rounding edges of exp2, the chunk sum and the softmax scale."""
+    rng = case.rng
+
+    # exp2 results at most 0.05 of a BF16 step above a BF16 number, where a result one step
+    # low leaves the bound: keys at t = 1 - D x 2^-18 below a max of 1.0, so c - t = D x 2^-18
+    close = [distance for distance in range(1, 1 << 18) if bf16_position(2.0 ** (-distance / 2 ** 18)) < 0.05]
+    distances = sorted(rng.sample(close, 600))
+    row_codes = [0x38] * 8 + [0x00] * 56
+    keys = [(e4m3_terms(512, 8) + [0x00] * 56, [127, 127], 6000, True)]
+    for index, distance in enumerate(distances):
+        keys.append((e4m3_terms(Fraction(2 ** 18 - distance, 2 ** 9), 8) + [0x00] * 56, [127, 127], 6001 + index,
+                     True))
+    case.set_scale(0x3B000000)
+    case.load(tile_row(rng, 7000, 6000, codes=row_codes, scales=[127, 127]))
+    case.block(keys, (0, 0))
+
+    # c0 + c1 cancelling to k - j units of the last place, with c0 = 2^23 + k and c1 = -(2^23 + j)
+    row_codes = [0x48, 0x01] + [0x00] * 30 + [0x48, 0x01] + [0x00] * 30
+    keys = []
+    for k in range(8):
+        for j in range(8):
+            codes = [0x50, k] + [0x00] * 30 + [0xD0, 0x80 | j] + [0x00] * 30
+            keys.append((codes, [136, 136], 6000 + len(keys), True))
+    rng.shuffle(keys)
+    case.set_scale(0x3F800000)
+    case.load(tile_row(rng, 7000, 6000, codes=row_codes, scales=[136, 136]))
+    case.block(keys, (0, 0))
+
+    # c0 = 2^p less 2^(p-30) rounds back up to 2^p, for four exponents p in a row
+    row_codes = [0x38] + [0x00] * 31 + [0x01] + [0x00] * 31
+    keys = []
+    for scale in (128, 127, 126, 125, 128, 126):
+        codes = [0x38] + [0x00] * 31 + [0x81] + [0x00] * 31
+        keys.append((codes, [scale, scale - 12], 6000 + len(keys), True))
+    case.load(tile_row(rng, 7000, 6000, codes=row_codes, scales=[127, 127]))
+    case.block(keys, (0, 0))
+
+    # s = 2^23 + k times scales whose significands end 20 or 21 places down, so that s x scale
+    # lies just off a rounding tie
+    row_codes = [0x48, 0x01] + [0x00] * 62
+    for scale in (0x3F900000, 0x3FA00000, 0x3FB00000, 0x3FE00000):
+        keys = [([0x50, 0x07] + [0x00] * 62, [136, 127], 6000, True)]
+        for k in (1, 2, 3, 4, 5, 6, 7, 6, 5, 4, 3, 2, 1):
+            keys.append(([0x50, k] + [0x00] * 62, [136, 127], 6000 + len(keys), True))
+        case.set_scale(scale)
+        case.load(tile_row(rng, 7000, 6000, codes=row_codes, scales=[136, 127]))
+        case.block(keys, (0, 0))
 
 
 def signed_terms(target, terms=8):
@@ -1329,8 +1516,22 @@ def tile_rising():
     # small and negative scores, with references of 0 and -1
     block([-0.3, -0.75, -0.01, 0.0, -0.5, 0.2, -1.5, 0.9, 1.0, 1.001])
     block([-3.5, -1.25, -1.0, -0.0, -2.0, -0.25])
+    tile_negative_rise(case, row_codes)
     case.drain(40)
     return case
+
+
+def tile_negative_rise(case, row_codes):
+    """Scaled scores rising by 0.0025 a key from -3.0 over 1,025 keys, so the reference climbs
+    from -3 to 0 with the max a fraction below it."""
+    case.set_scale(fp32(0.0025))
+    keys = []
+    for index in range(1025):
+        target = index - 1200
+        codes = [code | 0x80 for code in e4m3_terms(-target, 8)]
+        keys.append((codes + [0x00] * 56, [127, 127], 500 + index, True))
+    case.load(tile_row(case.rng, 2000, 500, codes=row_codes, scales=[127, 127]))
+    case.block(keys, (0, 0))
 
 
 def tile_reset():
