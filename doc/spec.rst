@@ -52,8 +52,8 @@ Units
 =================== ====== ===========================================================
 unit                level  job
 =================== ====== ===========================================================
-``fill_intake``     top    fill requests, AXI4-Stream receive, index check, write
-                           steering into the query buffer, key buffer and table
+``fill_intake``     top    fill requests, AXI4-Stream receive, echo check, the write
+                           bus into the query buffer, table and key buffer
 ``doc_table``       top    one 256x32 SRAM with the cumulative lengths
 ``query_buffer``    top    four 256x64 SRAMs, a FIFO of query rows and their scales
 ``key_buffer``      top    eight 256x64 and two 256x32 SRAMs in two chunk banks, with
@@ -62,7 +62,8 @@ unit                level  job
                            allocation, fill requests, key issue, query loading, credits
 ``key_broadcast``   top    key-buffer output register and column registers from the
                            key buffer to the tile pins
-``out_collect``     top    P beat assembly and the statistics FIFO at the east edge
+``out_collect``     top    P beat assembly, P tags, the statistics FIFO and its output
+                           register at the east edge
 ``ring_node``       top    ring hop and register file on ``ring_clk``, snapshot and
                            status crossings
 ``score_tile``      tile   row store, masking, dot product, FP32 conversion, scaling,
@@ -127,6 +128,18 @@ of a sequence number in the tag without its width or its wrap. Without it, a seq
 of 65,536 tokens that ends on key block 0 followed by a new sequence starting at block 0
 would reuse stale keys.
 
+P tags
+~~~~~~
+
+The PV engine needs to know which query block and which keys each P beat belongs to, and
+the alternating order and the trimmed ends make that hard to work out at the far side.
+So every pair sends a tag with its query block, its first key, its key count and whether
+it is the first or the last pair of its query block (Interface, section P tags). The
+pair list already carries the key range, and we add the query block and the key-block
+index to each entry of the issue's pair queue. The issue registers the tag together with
+the read of the pair's first key, and ``out_collect`` delays it so that it reaches the
+port 16 cycles before that key's P beat (section Latency).
+
 Query rows
 ~~~~~~~~~~
 
@@ -144,6 +157,57 @@ section Score tile ports). The swap travels with the first key of the next query
 than 36 keys streams in less than the 72 cycles of the next block's load, and the next
 block's first key then waits. This only happens at the start of a document.
 
+Fill path
+---------
+
+The fill port is on the west edge, and the SRAMs that it writes are spread along the
+band: the query buffer beside the pins, then the table, then the key buffer at the band's
+centre. ``fill_intake`` therefore keeps the whole 512-bit beat in one register at the
+west edge and sends it east a chunk at a time, on one 256-bit write bus that the query
+buffer, the table and the key buffer share. The bus is itself a register at the west
+edge, and every SRAM data pin that it reaches is driven straight from it.
+
+=========== ========== ===============================================================
+beat        bus cycles what the bus carries, one item a cycle
+=========== ========== ===============================================================
+key         2          chunk 0 and chunk 1 with their scale, position and valid flag,
+                       each in the cycle before its bank is free
+query       2 or 3     the two halves of the row, then after rows 3 and 7 the scales
+                       of the last four rows
+table       16         one 32-bit entry
+=========== ========== ===============================================================
+
+The bus carries 256 data bits, 25 bits of key scale, position and flag, an 8-bit
+address and five write strobes (key bank 0, key bank 1, query data, query scales, table).
+The intake holds one beat at a time and takes the next one in the last bus cycle of the
+current one, so it takes at most one beat every two cycles. The exact ``fill_tready``
+timing is in the Interface document, section Fill request and fill stream.
+
+A key chunk goes on the bus in the cycle before the stream leaves its bank free, and is
+written in the next cycle. Chunk 0 goes out in an even cycle and is written in the odd
+cycle after it, while the stream reads bank 1, and chunk 1 the other way round. Even and
+odd cycles alternate, so a key beat always leaves in exactly two cycles, whichever chunk
+goes first, and the fill keeps up with the stream at one key every two cycles. Both chunks of
+a key are written three cycles after its beat is taken, and the slot's fill count moves
+on at that same edge, so reads can follow right behind (section Key buffer).
+
+The scales of a query record go into the reserved addresses of the query buffer as one
+64-bit word for four rows (section Query rows). The intake keeps the scales of rows 0 to
+2 (and 4 to 6) as their beats arrive and sends the word after the second half of row 3
+(and 7), on all four lanes of the bus. The query buffer enables only the macro that
+holds it. The table beat shifts down by one entry a cycle in its register, so each entry
+leaves from the lowest 32 bits and no multiplexer sits between the bus register and the
+table SRAM's data pins.
+
+Every request names the sequence that it is for, and every beat echoes that number with
+the kind and index. The order of the requests alone does not tell the fetcher where one
+sequence ends and the next begins, because two sequences back to back may both ask for
+the same key block. The scheduler counts the table loads in two bits, from 0 for the
+first one after a core reset. A descriptor is taken only after the previous one
+has issued its last key, and by then it has made all its requests, so one count numbers
+every request correctly. The intake keeps the number with each outstanding request, and
+a beat whose sequence, kind or index echo differs sets ``index_error``.
+
 Key buffer
 ----------
 
@@ -155,9 +219,10 @@ to 127 are slot 0 and 128 to 255 are slot 1, and key ``i`` of a block is at addr
 
 The stream reads bank 0 in even cycles and bank 1 in odd cycles, so a key's two chunks
 come out on consecutive cycles and each single-ported bank has every other cycle free.
-The fill owns those free cycles. A 512-bit key beat is written as two chunk writes,
-each in the next cycle that its bank is free, so the fill can sustain one key every two
-cycles, the same rate as the stream. A stream that pauses resumes on an even cycle.
+The fill owns those free cycles. A 512-bit key beat comes over the write bus as two
+chunk writes on consecutive cycles, each while the stream reads the other bank, so the
+fill sustains one key every two cycles, the same rate as the stream. A stream that
+pauses resumes on an even cycle.
 
 Reads follow the fill. A stream may read key ``i`` of a slot as soon as both its chunks
 have been written, so a block starts streaming when its first key arrives rather than
@@ -186,6 +251,12 @@ Sixteen entries let one query block stream while the previous block's statistics
 With eight, every query block would wait about 28 cycles for the previous block's rows to
 leave the tiles and the FIFO, even with ``stat_ready`` high.
 
+The FIFO pops into an output register, which drives ``stat_valid`` and ``stat_data``,
+whenever that register is empty or being taken. A row in the output register has left
+the FIFO but still holds its credit until its handshake, so the count above still
+covers every row and the FIFO still never overflows. The register costs a row one cycle
+on its way out and nothing in throughput.
+
 Configuration and resets
 ------------------------
 
@@ -198,6 +269,19 @@ from the one in use, the new descriptor's first key waits until the last key of 
 descriptor has left the tiles, which is what keeps ``score_scale`` static at the tile
 while keys stream. The register map and the handshake as seen from the ports are in the
 Interface document, section Register ring.
+
+The ring side can be reset alone, and then its ``score_scale`` goes back to its default
+while the core keeps running. A snapshot taken after that would silently hand the core
+the default, and a snapshot requested while ``ring_rst_n`` is held low would never be
+acknowledged, so the descriptor would never start. We therefore keep a
+``settings_valid`` bit in the status register, set by every write of ``score_scale`` and
+cleared only by a ring reset, and send it with the image. The core takes the image's
+scale only when the bit is set, and otherwise keeps its own. The core also watches the
+ring side's reset through a ``sync_bit``. When the ring side is in reset at a descriptor
+start, or goes into reset while the core waits for the acknowledge, the core answers the
+snapshot itself with the scale it holds, so the descriptor starts at once. Status that
+falls due meanwhile is dropped, since the ring's status register is at its reset value
+then anyway.
 
 Each reset is synchronized in its own domain, and every register other than those of
 ``reset_sync`` takes a synchronous reset, because no ASAP7 scan flop has an asynchronous
@@ -233,20 +317,30 @@ convert           leading-zero count, normalize, round to nearest even to FP32
 scale             add both E8M0 exponents, with the overflow and flush rules
 combine           FP32 sum of the two chunk scores of a key
 softmax scale     FP32 product with ``score_scale``
-max               running max of the row, one compare a key
-exp2              one exp2 a key, of minus the distance between the score and the max
-output            both rounded to BF16, running sum from those values off the P path
+max               running max ``m`` of the row and its ceiling ``c``, one compare a key
+exp2              one exp2 a key, for P, of ``t - c`` (exact, in fixed point)
+rescale           ``2^(c_old - c_new)``, an exponent alone
+output            P and the rescale factor in BF16, running sum from those values off
+                  the P path
 ================= ===================================================================
 
-One exp2 a key is enough, because one of P and the rescale factor is always exactly 1.0:
-when the score raises the max, P is ``exp2(+0)``, and otherwise the rescale factor is.
-The tile computes ``exp2(-|t - m|)`` once and sends it as the other value.
+The rescale factor needs no exp2, because it is a power of two (see Online softmax). The
+tile sends it as a BF16 word with a zero fraction and takes its exponent from the integer
+part of ``c - t``. One exp2 a key then serves P. It is taken of ``t - c`` for a key that
+leaves the reference as it is, and of ``t - ceil(t)`` for a key that raises the max. Both
+differences are formed in one signed fixed-point field with 18 fraction bits and a
+sticky bit for the bits of ``t`` below ``2^-18``. Where ``|t|`` or ``|c|`` is 256 or
+more, ``c - t`` is formed from the two significands instead. A difference of 126 or less
+is then only reachable with equal signs and exponents at most one apart, and every other
+case gives ``P = +0`` or ``r = +0``.
 
-The running max and the running sum are the two loops in the tile. Both must close in
-one key time, which is two cycles at 32 lanes. The sum is computed from the BF16 values
-actually sent, because the PV engine adds up exactly those. An FP32 sum of the unrounded
-exp2 values gives 0.897 instead of 1 for the normalized output of a row with rising
-scores.
+The running max with its reference, and the running sum, are the two loops in the tile.
+Both must close in one key time, which is two cycles at 32 lanes. The sum is computed
+from the BF16 values actually sent, because the PV engine adds up exactly those. An FP32
+sum of the unrounded exp2 values gives 0.897 instead of 1 for the normalized output of a
+row with rising scores. Since ``r`` is a power of two, ``l x r`` only moves the exponent
+of ``l``, and the loop holds one FP32 add of two non-negative values, aligned in its first
+cycle and rounded in its second.
 
 Score arithmetic
 ----------------
@@ -296,31 +390,63 @@ alone is enough.
 Online softmax
 ~~~~~~~~~~~~~~
 
-Each row holds a running max ``m``, a running sum ``l`` and a NaN flag, set at the first
-key of each query block to ``m = -inf``, ``l = +0`` and clear. For each key the tile
-produces P and a rescale factor ``r``, both BF16:
+Each row holds a running max ``m`` (FP32), an exponent reference ``c``, a running sum
+``l`` (FP32) and a NaN flag, set at the first key of each query block to ``m = -inf``,
+``c = -inf``, ``l = +0`` and clear. The reference is the integer ``c = ceil(m)``, and P
+is taken against ``2^c`` rather than ``2^m``, so that the rescale factor is an exact power
+of two. For each key the tile produces P and a rescale factor ``r``, both BF16:
 
 1. A masked key (not visible to the row, see Interface, section Cumulative-length
    table) gives ``P = +0`` and ``r = 1.0`` (0x3F80), and changes nothing.
 2. A visible key whose row has its NaN flag set, or whose score is non-finite, sets the
    flag and gives ``P = r = 0x7FC0``.
-3. Otherwise ``m_new = max(m, t)`` (``m`` is kept when ``t <= m``, with ``-0 = +0``),
-   ``P = exp2(t - m_new)`` and ``r = exp2(m - m_new)``, where each difference is an FP32
-   subtraction. ``r = +0`` when ``m = -inf``. Then ``m = m_new``.
+3. Otherwise ``m_new = max(m, t)`` (``m`` is kept when ``t <= m``, with ``-0 = +0``) and
+   ``c_new = ceil(m_new)``, which is ``ceil(t)`` when ``t`` raises the max and ``c``
+   otherwise. ``P = exp2(t - c_new)`` and ``r = 2^(c - c_new)``, where ``r = +0`` when
+   ``c = -inf`` or ``c - c_new < -126``. Then ``m = m_new`` and ``c = c_new``.
 4. ``l = (l x r) + P`` in FP32, two rounded operations, with P and ``r`` the BF16 values
    sent. For a masked key this leaves ``l`` unchanged.
+
+The difference ``t - c`` is exact. It is the real difference, not an FP32 subtraction,
+which could round ``2^-100 - 1`` to ``-1``. Because ``c`` is an integer, its bits below
+``2^0`` are those of ``t`` alone, and the tile holds them to ``2^-18`` with a sticky bit
+for the rest. That decides every result exactly, because exp2 reads 11 fraction bits
+and the sticky bit matters only to tell a difference of exactly -126 from one just below.
 
 ``exp2(d)`` for ``d <= 0`` is ``+0`` when ``d < -126``. Otherwise it is faithfully
 rounded to BF16: ``2^d`` itself when that is a BF16 number (so ``exp2(0) = 1.0``), and
 else one of the two BF16 numbers on either side of ``2^d``. This is the whole error bound
 (below one BF16 ulp), which the testbench checks.
 
-The first visible key of a row therefore gives ``P = 1.0`` and ``r = +0``, and a key
-that raises the max gives ``P = 1.0`` and ``r`` at most one.
+The reference always fits an FP32 word. A finite ``m`` is below ``2^128`` in magnitude,
+every FP32 value of magnitude ``2^23`` or more is already an integer, and below ``2^23``
+the ceiling is an integer of at most ``2^23``. So ``c`` is an FP32 number of magnitude at
+most ``2^128 - 2^104``, and the tile holds it as one, with a 9-bit two's complement copy
+while ``|c| < 256``.
 
-The statistics of a row are ``m`` and ``l`` after its last key. A row with its NaN flag
-set sends ``m = l = 0x7FC00000``. A row past the sequence end sees only masked keys and
-sends ``m = 0xFF800000`` and ``l = 0``.
+A key that does not raise ``c`` gives ``r = 1.0`` exactly, and since ``r`` is always a
+power of two, ``l x r`` is exact except where it flushes to zero. The key that holds the
+max has ``t - c`` in ``(-1, 0]``, so its P lies between 0.5 and 1.0. The first visible key
+of a row gives ``P = exp2(t - ceil(t))``, ``r = +0`` and ``l = P``, and ``l`` never falls
+below one half after that.
+
+As an example, take a row whose scores rise by 0.0025 a key from 0 to 2.56 over 1,025
+keys, each one a new max. Against ``2^m`` the rescale factor would be
+``exp2(-0.0025) = 0.99827``, which rounds to 1.0 in BF16 (its neighbours are 1.0 and
+0.99609), so the first key would keep weight 1 against the last instead of
+``2^-2.56 = 0.17``, and the sum would end at 1,025 instead of about 480. With
+``c = ceil(m)`` the reference steps to 1, 2 and 3 at keys 1, 401 and 801. Each step
+sends ``r = 0.5`` exactly, every other key sends ``r = 1.0``, and every P lies between
+0.5 and 1.0. The reference model (``test_slow_rise_over_1025_keys``) ends the row at
+``m = 2.56`` (0x4023D70A) and ``l = 353.70`` (0x43B0D9C0), against 353.68 for the exact
+sum of ``2^(t - 3)``, and ``353.70 x 2^(3 - 2.56) = 479.8`` against the true max.
+
+The statistics of a row are ``m`` and ``l`` after its last key. The sum is referred to
+``2^c`` with ``c = ceil(m)``, not to ``2^m``, so the softmax weight of key ``k`` is
+``exp2(t_k - ceil(m)) / l``. That way ``l`` is formed from exactly the values that the PV
+engine adds up, and no change of reference adds a rounding. A row with its NaN flag set
+sends ``m = l = 0x7FC00000``. A row past the sequence end sees only masked keys and sends
+``m = 0xFF800000`` and ``l = 0``.
 
 Floorplan
 ---------
@@ -422,11 +548,11 @@ Over an SRAM, M1 to M4 are blocked and only M6 runs east and west, which gives
 656 + 4 x 60.5 = 898 tracks, and we budget every cut at 75% of its tracks (673 wires).
 
 =========================== ===== ===== ===== ===== ===== ===== ====== ======
-cut through                 key   spine query query table ctrl  total  use
+cut through                 fill  spine query query table ctrl  total  use
                             write       load  buf
 =========================== ===== ===== ===== ===== ===== ===== ====== ======
-query buffer, first pair    291   0     0     139   27    0     457    51%
-query buffer, second pair   291   0     0     128   27    0     446    50%
+query buffer, first pair    294   0     0     139   0     0     433    48%
+query buffer, second pair   294   0     0     128   0     0     422    47%
 ``doc_table``               291   0     77    0     26    35    429    48%
 key buffer, lane 0 pair     227   285   77    0     26    35    650    72%
 key buffer, lane 1 pair     163   285   77    0     26    35    586    65%
@@ -435,11 +561,13 @@ key buffer, lane 2 pair     74    285   77    0     26    35    497    55%
 key buffer, lane 3 pair     0     285   77    0     26    35    423    47%
 =========================== ===== ===== ===== ===== ===== ===== ====== ======
 
-The buses are the key write bus (256 bits of chunk data, 25 bits of scale, position and
-flag, address and strobes, 291 wires), the spine (the 285 tile key inputs), the query
-load bus (76 tile inputs and a valid), the query buffer's own write and read data, the
-table (17 data bits, address and enables) and the static control to the tiles
-(``score_scale`` and reset). Every lane of the spine must reach both column 0 and
+The buses are the fill write bus (section Fill path: 256 data bits, 25 bits of key scale,
+position and flag, 8 address bits and five strobes, 294 wires, of which 291 go on past
+the table with the two key strobes), the spine (the 285 tile key inputs), the query load
+bus (76 tile inputs and a valid), the query buffer's own read data and control, the table
+reads (17 data bits, address and enable) and the static control to the tiles
+(``score_scale`` and reset). The table is written from the fill write bus, so no table
+wires cross the query buffer. Every lane of the spine must reach both column 0 and
 column 3, so all 285 wires cross every cut of the key buffer, whichever way its lanes
 are ordered. The lane 0 pair is the worst cut at 72%, with 23 wires to spare. The first
 top global route reports the use at each cut. If a cut goes over 75%, the tiles are
@@ -451,6 +579,9 @@ The outer strips carry the tile outputs (66 wires a tile) to the channel between
 channel, carries three tiles' 198 wires. A 4.5 um strip has 272 tracks, so that is 73%,
 where a 3 um strip would be at 109%. Each half of that channel carries one row's 264
 wires on M3, M5 and M7, against about 640 tracks across its 10 um.
+
+The P tag bus (40 wires) runs from the scheduler east to ``out_collect`` and crosses
+none of the band cuts above.
 
 Clocking
 --------
@@ -494,9 +625,10 @@ Port budgets
 
 Port delays count from the mean clock arrival at the registers, so the time left inside
 the engine is the period less the budget and the setup uncertainty. Every data port is
-registered at its edge. The handshake outputs ``fill_tready``, ``desc_ready`` and
-``stat_valid``, and ``stat_data`` from the FIFO's read multiplexer, pass through a few
-gates after their registers.
+registered at its edge, ``stat_data`` and the ``p_tag_*`` fields included. The handshake
+outputs ``fill_tready`` and ``desc_ready`` pass through a few gates after their
+registers. ``p_valid``, ``p_tag_valid`` and ``stat_valid`` each pass one gate with the
+synchronized core reset, which holds them low from the moment the reset pin falls.
 
 ================ ============= ========== ===========================================
 interface        edge          budget     time left inside
@@ -504,7 +636,8 @@ interface        edge          budget     time left inside
 fill, fill req.  west          375 ps     600 ps, inputs and outputs
 descriptors      north         400 ps     575 ps
 P                east          400 ps     575 ps from the port register
-statistics       east          415 ps     560 ps, ``stat_ready`` into the FIFO pop
+statistics       east          415 ps     560 ps, ``stat_ready`` into the FIFO pop and
+                                          the output register's load
 ring             north         2.0 ns     1,975 ps of the 4 ns ring period
 ================ ============= ========== ===========================================
 
@@ -517,12 +650,34 @@ for the column register's hop and for the outer strips to ``out_collect``.
 Crossings
 ~~~~~~~~~
 
-Only the snapshot and the status cross between the clocks. Each direction has a request
-and an acknowledge through ``sync_bit``. The data is written at least one cycle of its
-own clock before the request or acknowledge that announces it changes, and is held until
-the handshake completes. The data paths of both crossings are bounded to 4.0 ns (one ring
-period) with no hold check, which keeps them well inside the two synchronizer stages and
-the writing cycle.
+Only the snapshot, the status and the ring side's reset cross between the clocks. The
+snapshot and the status share one handshake, a request from the core and an acknowledge
+from the ring side, each through ``sync_bit``. The data is written at least one cycle of
+its own clock before the request or acknowledge that announces it changes, and is held
+until the handshake completes. Each side first copies the other side's data into
+registers of its own clock, enabled by the synchronized request or acknowledge, and only
+then uses it. The ring side applies the status to its registers, the incrementing
+descriptor count among them, one ring cycle after copying it, and the core takes the
+scale and ``settings_valid`` of the image in one copy. The ring side's held copies take no reset,
+so that a ring reset never changes the image while the core may be sampling it.
+
+The ring side's reset reaches the core as a ``ring_clk`` register that is high from the
+first ring edge in reset to the first edge after it, through a ``sync_bit``. It is high
+for at least two ring cycles, so the core always sees it. A ring reset clears the ring
+side of the handshake, and the core drops its request within four core cycles of that
+register rising, a ring cycle before the ring side, out of reset again, first samples
+the request.
+
+A core reset alone can catch the ring side in mid-handshake. The request falls with the
+reset, but the ring side needs up to three ring cycles to see that and to drop its
+acknowledge. A descriptor taken right after the reset would otherwise see that stale
+acknowledge and take the image from before the reset, losing a scale written in between.
+After a core reset the core therefore starts no handshake for 24 core cycles (six ring
+cycles), which delays the first key of the first descriptor by at most that much.
+
+The constraints bound the data paths of the crossings to one ``core_clk`` period with no
+hold check, which keeps them well inside the two synchronizer stages and the writing
+cycle.
 
 Power
 -----
@@ -592,7 +747,16 @@ east port       ``p_valid`` and ``p_data`` at the port       20         22
 The tile's own latency is 16 cycles at 32 lanes (chunk 0 captured at its input register
 on edge ``t``, its P beat in the output register on edge ``t + 16``) and 18 at 16 lanes.
 Statistics leave the tile output register one cycle after the P beat of a block's last
-key.
+key, and reach the port through the FIFO and its output register.
+
+The P tag of a pair is registered in the issue on edge -1, together with the read
+address of the pair's first key, and must be at the port 16 cycles before that key's P
+beat, on edge 4 at 32 lanes and on edge 6 at 16 lanes. ``out_collect`` gives it five
+more registers at 32 lanes (seven at 16), which also carry it the 200 um or so from the
+scheduler to the east edge. Pairs start at least two cycles apart, because each streams
+at least one key, so only the valid bit needs a register every cycle. The 39 field bits
+move in hops of two cycles (registers on edges 1 and 3, then the port register on edge
+4), and each hop is loaded before the one behind it can change.
 
 The three top stages are what the broadcast needs. The SRAM output (218 ps after the
 edge) is registered beside the buffer, one cycle carries each lane to the column
@@ -600,23 +764,22 @@ registers up to about 170 um away, and one cycle takes the key from the column r
 into the tile. A fourth top register would give 21 cycles at 32 lanes and 23 at 16 lanes,
 which is over the limit.
 
-Inside the tile, one split that meets 16 cycles at 32 lanes is:
+Inside the tile, the stages at 32 lanes are:
 
 =========== ===================================================================
 edge        registered result
 =========== ===================================================================
 t           chunk 0 at the tile input register
-t + 1       products, exponent sums and mask
-t + 2       aligned products
-t + 3       adder tree, first half
-t + 4       exact sum ``S``
-t + 5       normalized sum
-t + 6       chunk 0 score, rounded and scaled (chunk 1 one cycle behind)
-t + 8       key score sum ``s``
-t + 10      ``t``, after the softmax scale
-t + 11      new max
-t + 13      the two differences for exp2
-t + 15      P and rescale factor, rounded to BF16
+t + 1       lane products, exponent sums and mask
+t + 2       carry-save tree, down to three rows
+t + 3       exact sum ``S``
+t + 4       normalized sum
+t + 5       chunk 0 score, rounded and scaled (chunk 1 one cycle behind)
+t + 9       key score sum ``s``
+t + 11      ``t``, after the softmax scale
+t + 12      new max and reference
+t + 13      exp2 input and the exponent of the rescale factor
+t + 15      P and rescale factor in BF16
 t + 16      tile output register
 =========== ===================================================================
 

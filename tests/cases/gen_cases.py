@@ -2,15 +2,17 @@
 """Writes the testbench case files of tests/cases from the reference model."""
 
 import argparse
+import math
 import random
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import numerics, schedule  # noqa: E402
-from model.engine import Engine, encode_descriptor  # noqa: E402
+from model.engine import Engine, decode_descriptor, encode_descriptor  # noqa: E402
 
 CASES = Path(__file__).resolve().parent
 MEMORY_WORDS = 1 << 16
@@ -33,6 +35,7 @@ SECTION_STAT = 9
 SECTION_SCRIPT = 10
 HEADER_WATCHDOG = 11
 HEADER_FLAGS = 12
+SECTION_TAG = 13
 HEADER_WORDS = 16
 
 # script operations of the top bench
@@ -47,9 +50,14 @@ OP_RING_RESET = 7
 OP_STAT_READY = 8
 OP_FETCH = 9
 OP_RING_TRAFFIC = 10
+OP_RING_HOLD = 11
+OP_RING_RELEASE = 12
+OP_EXPECT_OVERLAP = 13
+OP_WAIT_MARKED = 14
 
 RESET_NOW = 0xFFFFFFFF
 CORRUPT_ECHO = 1 << 63
+CORRUPT_SEQUENCE_ECHO = 1 << 62
 
 # ring registers
 REG_ID = 0x00
@@ -58,6 +66,7 @@ REG_STATUS = 0x02
 ENGINE_ID = 0x41544E01
 STATUS_BUSY = 1 << 0
 STATUS_INDEX_ERROR = 1 << 1
+STATUS_SETTINGS_VALID = 1 << 2
 STATUS_COUNT_MASK = 0xFFFF0000
 
 
@@ -225,6 +234,8 @@ class TopCase:
         self.descriptors = []
         self.script = []
         self.scale = DEFAULT_SCALE
+        self.settings_valid = False
+        self.core_scale = DEFAULT_SCALE
         self.engine = None
         self.loaded = None
         self.last_scale = None
@@ -233,6 +244,7 @@ class TopCase:
         self.stats = []
         self.wait_cycles = 0
         self.corrupt = set()
+        self.corrupt_sequence = set()
 
     def add(self, sequence):
         self.sequences.append(sequence)
@@ -244,15 +256,22 @@ class TopCase:
 
     # descriptors, in the order the script offers them
 
+    def snapshot(self):
+        """Scale of the next descriptor: the ring's when it holds settings, else the core's own."""
+        if self.settings_valid:
+            self.core_scale = self.scale
+        return self.core_scale
+
     def desc(self, sequence, first, last, load_table=False):
         seq_id = self.sequences.index(sequence)
+        scale = self.snapshot()
         if load_table:
-            self.engine = sequence.engine(self.scale)
+            self.engine = sequence.engine(scale)
             self.loaded = seq_id
         elif self.loaded != seq_id:
             raise ValueError(f"{self.name}: descriptor on a sequence that is not loaded")
         engine = self.engine
-        engine.score_scale = self.scale
+        engine.score_scale = scale
         word = encode_descriptor(sequence.seq_len, sequence.doc_count, first, last, load_table)
 
         # the pair list follows the model's direction before the run
@@ -284,13 +303,13 @@ class TopCase:
             "stat_count": len(stats),
             "pair_base": len(self.pairs),
             "pair_count": len(pairs),
-            "scale_change": int(self.last_scale is not None and self.last_scale != self.scale),
+            "scale_change": int(self.last_scale is not None and self.last_scale != scale),
             "trailing_skipped": min(trailing_skipped, 255),
-            "scale": self.scale,
+            "scale": scale,
             "blocks": [(qblock, sequence) for qblock in range(first, last + 1) if 8 * qblock < sequence.seq_len],
             "pairs": [(kb, sequence) for kb in pairs],
         })
-        self.last_scale = self.scale
+        self.last_scale = scale
         self.pairs.extend(pairs)
 
         position = 0
@@ -313,15 +332,20 @@ class TopCase:
     def ring_write(self, addr, value, hop=0):
         if hop == 0 and addr == REG_SCALE:
             self.scale = value
+            self.settings_valid = True
         self.op(OP_RING_WRITE, hop, addr, value)
 
     def ring_read(self, addr, expect=0, mask=0xFFFFFFFF, hop=0):
+        # settings_valid of the status register follows the script's scale writes
+        if hop == 0 and addr == REG_STATUS and self.settings_valid:
+            expect |= STATUS_SETTINGS_VALID & mask
         self.op(OP_RING_READ, hop, addr, expect, mask)
 
     def core_reset(self, cycles=6, then_desc=None, kind=None, beat=None):
         """Core reset, now or when the fetcher has handed over `beat` beats of a `kind` record."""
         self.loaded = None
         self.last_scale = None
+        self.core_scale = DEFAULT_SCALE
         follow = 0
         if then_desc is not None:
             follow = self.desc(*then_desc) + 1
@@ -330,7 +354,9 @@ class TopCase:
         self.op(OP_CORE_RESET, cycles, follow, *trigger)
 
     def ring_reset(self, ring_cycles=8, addr=REG_STATUS, expect=0, mask=0xFFFFFFFF):
+        """Ring reset alone: the registers return to their reset values and the core keeps its scale."""
         self.scale = DEFAULT_SCALE
+        self.settings_valid = False
         self.op(OP_RING_RESET, ring_cycles, addr, expect, mask)
 
     def stat_ready(self, mode, percent=50):
@@ -381,6 +407,8 @@ class TopCase:
                 side = scales[0] << 18 | scales[1] << 26 | (position & 0xFFFF) << 34 | int(valid) << 50
                 if (seq_ids[ident], kb, offset) in self.corrupt:
                     side |= CORRUPT_ECHO
+                if (seq_ids[ident], kb, offset) in self.corrupt_sequence:
+                    side |= CORRUPT_SEQUENCE_ECHO
                 key_data.append(side << 512 | pack(codes, 8))
         section(SECTION_KEY_DATA, key_data)
 
@@ -428,6 +456,7 @@ class TopCase:
         script = [code | a << 8 | b << 40 | c << 72 | d << 104 for code, a, b, c, d in self.script]
         script.append(OP_END)
         section(SECTION_SCRIPT, script)
+        section(SECTION_TAG, tag_words(self))
 
         words[0] = 0x41544E54
         for number, (base, count) in sections.items():
@@ -449,6 +478,47 @@ class TopCase:
             for word in words:
                 out.write(f"{word:x}\n")
         return path, len(self.beats), len(self.stats)
+
+
+# ring reset held over descriptors
+
+def ring_hold(case):
+    """Hold the ring side in reset until ring_release. Descriptors started meanwhile keep the
+    scale that the core holds, since settings_valid is clear."""
+    case.scale = DEFAULT_SCALE
+    case.settings_valid = False
+    case.op(OP_RING_HOLD)
+
+
+def ring_release(case, addr=REG_STATUS, expect=0, mask=0xFFFFFFFF):
+    """End the held ring reset, with a transaction in the first ring cycle after it."""
+    case.op(OP_RING_RELEASE, 0, addr, expect, mask)
+
+
+def expect_overlap(case, requests):
+    """At least this many requests so far went out for a new sequence while the fetcher still
+    owed records of the one before."""
+    case.op(OP_EXPECT_OVERLAP, requests)
+
+
+# P tags, one word for each pair of SECTION_PAIR and in the same order:
+# [12:0] query block, [31:16] first key, [39:32] key count, [40] first pair, [41] last pair
+
+def tag_words(case):
+    words = []
+    descending = False
+    for descriptor in case.descriptors:
+        sequence = case.sequences[descriptor["seq"]]
+        fields = decode_descriptor(descriptor["word"])
+        if fields["load_table"]:
+            descending = False
+        tags, descending = schedule.pair_tags(sequence.seq_len, sequence.cu, sequence.doc_count,
+                                              fields["qblock_first"], fields["qblock_last"], descending)
+        if [key_start // KEYS for _, key_start, _, _, _ in tags] != [kb for kb, _ in descriptor["pairs"]]:
+            raise RuntimeError(f"{case.name}: tags and pair list disagree")
+        for qblock, key_start, key_count, first, last in tags:
+            words.append(qblock | key_start << 16 | key_count << 32 | int(first) << 40 | int(last) << 41)
+    return words
 
 
 # top runs
@@ -483,7 +553,25 @@ def case_two_sequences():
     case.desc(again, 44, 46, load_table=True)
     case.wait_done()
     case.ring_read(REG_STATUS, 5 << 16)
+    sequence_overlap(case, second)
     return case
+
+
+def sequence_overlap(case, following):
+    """A sequence whose last pair ends early in its key block, so the tail of that record is
+    still owed when the next sequence's table and first query block are requested. The next
+    sequence then asks for key block 0 again, which the fetcher must answer from its own data.
+    One beat of the first record echoes the wrong sequence number."""
+    case.fetch(120)
+    leading = case.add(Sequence("two-d", 2000, [0, 2000]))
+    case.corrupt_sequence.add((case.sequences.index(leading), 0, 33))
+    case.desc(leading, 20, 20, load_table=True)
+    case.desc(following, 0, 3, load_table=True)
+    case.wait_done()
+    expect_overlap(case, 2)
+    case.ring_read(REG_STATUS, STATUS_INDEX_ERROR | len(case.descriptors) << 16)
+    case.ring_write(REG_STATUS, STATUS_INDEX_ERROR)
+    case.ring_read(REG_STATUS, len(case.descriptors) << 16)
 
 
 def case_ring_snapshot():
@@ -603,6 +691,27 @@ def rising_query_block(sequence, qblock, rng):
     return rows
 
 
+def long_rising_key_block(sequence, kb, rng):
+    keys = []
+    for index in range(KEYS):
+        key = KEYS * kb + index
+        targets = [
+            key,                                    # 0.0025 a key under the scale below
+            key // 2,                               # rising every other key
+            2 * key,                                # rising twice as fast
+            1031 - key,                             # falling
+            rng.uniform(0.0, 1000.0),               # noise
+            (37 * key) % 1031,                      # saw
+            500.0,                                  # flat
+            min(key, 600),                          # rising, then flat
+        ]
+        codes = []
+        for target in targets:
+            codes.extend(e4m3_terms(target, 8))
+        keys.append((codes, [127, 127], key, True))
+    return keys
+
+
 def case_rising_scores():
     case = TopCase("rising_scores")
     sequence = case.add(Sequence("rising", 600, [0, 400, 600], query_block=rising_query_block,
@@ -616,6 +725,13 @@ def case_rising_scores():
     case.ring_write(REG_SCALE, DEFAULT_SCALE)
     case.desc(sequence, 60, 66)
     case.wait_done()
+
+    # row 1,024 sees 1,025 keys whose scores rise by 0.0025 from 0 to 2.56
+    long = case.add(Sequence("rising-long", 1032, [0, 1032], query_block=rising_query_block,
+                             key_block=long_rising_key_block))
+    case.ring_write(REG_SCALE, fp32(0.0025))
+    case.desc(long, 128, 128, load_table=True)
+    case.wait_done()
     return case
 
 
@@ -624,7 +740,7 @@ def case_ring_reset():
     sequence = case.add(Sequence("ring", 900, [0, 350, 351, 600, 900]))
     case.fetch(30, gap_percent=5)
     case.ring_traffic(True)
-    case.ring_write(REG_SCALE, fp32(0.3))
+    case.ring_write(REG_SCALE, fp32(0.25))
     case.desc(sequence, 60, 70, load_table=True)
 
     # ring reset in mid-traffic: the core keeps its snapshot
@@ -641,9 +757,35 @@ def case_ring_reset():
     case.wait_done()
     case.desc(sequence, 85, 90)
     case.wait_done()
+    ring_reset_held(case, sequence)
     case.ring_traffic(False)
     case.ring_read(REG_STATUS, 0, STATUS_BUSY)
     return case
+
+
+def ring_reset_held(case, sequence):
+    """A descriptor that starts and ends while the ring side is held in reset runs on the
+    scale the core holds. After the release, a new scale sets settings_valid and the next
+    descriptor takes it."""
+    ring_hold(case)
+    case.wait(40)
+    case.desc(sequence, 91, 96)
+    case.wait_done()
+    ring_release(case, REG_STATUS, 0, STATUS_SETTINGS_VALID | STATUS_INDEX_ERROR)
+    case.ring_read(REG_SCALE, DEFAULT_SCALE)
+    case.ring_write(REG_SCALE, fp32(0.4))
+    case.ring_read(REG_STATUS, 0, STATUS_SETTINGS_VALID | STATUS_INDEX_ERROR)
+    case.desc(sequence, 97, 100)
+    case.wait_done()
+
+    # a ring reset while the core waits for the acknowledge: the scale is the same on
+    # both sides, so the descriptor runs on it whether the answer or the reset comes first
+    case.ring_traffic(False)
+    case.desc(sequence, 101, 104)
+    case.ring_reset(4, REG_STATUS, 0, STATUS_SETTINGS_VALID | STATUS_INDEX_ERROR)
+    case.wait_done()
+    case.desc(sequence, 105, 108)
+    case.wait_done()
 
 
 def case_edge_lengths():
@@ -676,6 +818,19 @@ def case_edge_lengths():
     short = case.add(Sequence("edge-130", 130, [0, 129, 130]))
     case.desc(short, 15, 16, load_table=True)
     case.desc(short, 14, 14)
+
+    # query block 16 streams key blocks 0 and 1, and block 17 streams 1 and 0
+    document = case.add(Sequence("edge-144", 144, [0, 144]))
+    case.desc(document, 16, 17, load_table=True)
+    case.wait_done()
+
+    # Descriptors with a table and no valid block under a slow fetcher: each one ends only
+    # once its table is in, so records of at most two sequences are ever owed.
+    case.fetch(200)
+    case.desc(tiny, 5, 6, load_table=True)
+    case.desc(single, 1, 1, load_table=True)
+    case.desc(short, 20, 21, load_table=True)
+    case.desc(document, 17, 17, load_table=True)
     case.wait_done()
     case.ring_read(REG_STATUS, len(case.descriptors) << 16)
     return case
@@ -837,6 +992,7 @@ def case_special_values():
     # a wrong index echo is written and flagged
     case.corrupt.add((0, 2, 17))
     case.desc(sequence, 30, 47, load_table=True)
+    status_between_handshakes(case)
     case.desc(sequence, 70, 75)
     case.wait_done(200)
     case.ring_read(REG_STATUS, STATUS_INDEX_ERROR | 2 << 16)
@@ -860,7 +1016,48 @@ def case_special_values():
         case.ring_write(REG_SCALE, scale)
         case.desc(special, 0, 24, load_table=True)
         case.wait_done()
+    special_rounding_edges(case)
     return case
+
+
+def status_between_handshakes(case):
+    """Status crosses only with the handshakes at a descriptor's start and end, so a read
+    after a wrong echo in mid-descriptor still shows the descriptor busy and no error."""
+    case.op(OP_WAIT_MARKED, 1)
+    case.wait(200)
+    case.ring_read(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_INDEX_ERROR)
+
+
+def unit_cancel_codes(rng):
+    """c0 = 2^23 + K and c1 = -(2^23 + J) against unit_cancel_row, with J at or near K."""
+    small = [rng.randrange(0x00, 0x18) for _ in range(31)]
+    other = list(small)
+    if rng.random() < 0.7:
+        for _ in range(rng.randint(0, 2)):
+            element = rng.randrange(31)
+            other[element] = max(0, min(0x17, other[element] + rng.choice([-1, 1])))
+    else:
+        other = [rng.randrange(0x00, 0x18) for _ in range(31)]
+    return [0x50] + small + [0xD0] + [0x80 | code for code in other]
+
+
+def unit_cancel_row(rng):
+    return [0x48] + [0x01] * 31 + [0x48] + [0x01] * 31
+
+
+def flush_edge_codes(rng):
+    return [0x38 | rng.randint(0, 7)] + [0x00] * 63
+
+
+def special_rounding_edges(case):
+    """Chunk sums that cancel to a few units of their last place, and chunk scores on either
+    side of 2^-126 with the other chunk zero, scaled by 2^126."""
+    units = case.add(class_sequence("special-units", unit_cancel_codes, unit_cancel_row, scales=(136, 136)))
+    flush = case.add(class_sequence("special-flush", flush_edge_codes, flush_edge_codes, scales=(63, 64)))
+    for special, scale in ((units, 0x3C800000), (flush, 0x7E800000)):
+        case.ring_write(REG_SCALE, scale)
+        case.desc(special, 0, 24, load_table=True)
+        case.wait_done()
 
 
 def case_random(seed):
@@ -1182,8 +1379,87 @@ def tile_special():
     case.load(tile_row(rng, 100, 0, codes=[0x08] * 64, scales=[1, 1]))
     case.block([(negative, [1, 1], 10, True), (positive_zero, [127, 127], 11, True),
                 (negative, [1, 1], 12, True), (random_codes(rng), [127, 127], 13, True)])
+    tile_rounding_edges(case)
     case.drain(40)
     return case
+
+
+def bf16_position(value):
+    """Place of a positive value above the BF16 number below it, in BF16 steps."""
+    step = 2.0 ** (math.floor(math.log2(value)) - 7)
+    return value / step - math.floor(value / step)
+
+
+def tile_rounding_edges(case):
+    """Inputs that sit at the rounding edges of exp2, the chunk sum and the softmax scale."""
+    rng = case.rng
+
+    # exp2 results at most 0.05 of a BF16 step above a BF16 number, where a result one step
+    # low leaves the bound: keys at t = 1 - D x 2^-18 below a max of 1.0, so c - t = D x 2^-18
+    close = [distance for distance in range(1, 1 << 18) if bf16_position(2.0 ** (-distance / 2 ** 18)) < 0.05]
+    distances = sorted(rng.sample(close, 600))
+    row_codes = [0x38] * 8 + [0x00] * 56
+    keys = [(e4m3_terms(512, 8) + [0x00] * 56, [127, 127], 6000, True)]
+    for index, distance in enumerate(distances):
+        keys.append((e4m3_terms(Fraction(2 ** 18 - distance, 2 ** 9), 8) + [0x00] * 56, [127, 127], 6001 + index,
+                     True))
+    case.set_scale(0x3B000000)
+    case.load(tile_row(rng, 7000, 6000, codes=row_codes, scales=[127, 127]))
+    case.block(keys, (0, 0))
+
+    # c0 + c1 cancelling to k - j units of the last place, with c0 = 2^23 + k and c1 = -(2^23 + j)
+    row_codes = [0x48, 0x01] + [0x00] * 30 + [0x48, 0x01] + [0x00] * 30
+    keys = []
+    for k in range(8):
+        for j in range(8):
+            codes = [0x50, k] + [0x00] * 30 + [0xD0, 0x80 | j] + [0x00] * 30
+            keys.append((codes, [136, 136], 6000 + len(keys), True))
+    rng.shuffle(keys)
+    case.set_scale(0x3F800000)
+    case.load(tile_row(rng, 7000, 6000, codes=row_codes, scales=[136, 136]))
+    case.block(keys, (0, 0))
+
+    # c0 = 2^p less 2^(p-30) rounds back up to 2^p, for four exponents p in a row
+    row_codes = [0x38] + [0x00] * 31 + [0x01] + [0x00] * 31
+    keys = []
+    for scale in (128, 127, 126, 125, 128, 126):
+        codes = [0x38] + [0x00] * 31 + [0x81] + [0x00] * 31
+        keys.append((codes, [scale, scale - 12], 6000 + len(keys), True))
+    case.load(tile_row(rng, 7000, 6000, codes=row_codes, scales=[127, 127]))
+    case.block(keys, (0, 0))
+
+    # s = 2^23 + k times scales whose significands end 20 or 21 places down, so that s x scale
+    # lies just off a rounding tie
+    row_codes = [0x48, 0x01] + [0x00] * 62
+    for scale in (0x3F900000, 0x3FA00000, 0x3FB00000, 0x3FE00000):
+        keys = [([0x50, 0x07] + [0x00] * 62, [136, 127], 6000, True)]
+        for k in (1, 2, 3, 4, 5, 6, 7, 6, 5, 4, 3, 2, 1):
+            keys.append(([0x50, k] + [0x00] * 62, [136, 127], 6000 + len(keys), True))
+        case.set_scale(scale)
+        case.load(tile_row(rng, 7000, 6000, codes=row_codes, scales=[136, 127]))
+        case.block(keys, (0, 0))
+
+
+def signed_terms(target, terms=8):
+    codes = e4m3_terms(abs(target), terms)
+    if target < 0:
+        codes = [code | 0x80 for code in codes]
+    return codes
+
+
+def target_keys(targets, position=500, chunk_one=None):
+    """Keys whose scores against a row of eight ones in chunk 0 approach the targets."""
+    keys = []
+    for index, target in enumerate(targets):
+        codes = signed_terms(target) + [0x00] * 24
+        scales = [127, 127]
+        if chunk_one is None:
+            codes += [0x00] * 32
+        else:
+            codes += chunk_one[index][0]
+            scales[1] = chunk_one[index][1]
+        keys.append((codes, scales, position + index, True))
+    return keys
 
 
 def tile_rising():
@@ -1194,19 +1470,68 @@ def tile_rising():
     case.idle(2)
     case.set_scale(0x3F800000)
     row_codes = [0x38] * 8 + [0x00] * 56
+
+    def block(targets, scale=None, position=500, chunk_one=None):
+        if scale is not None and scale != case.scale:
+            case.set_scale(scale)
+        case.load(tile_row(rng, position + 4000, 0, codes=row_codes, scales=[127, 127]))
+        case.block(target_keys(targets, position, chunk_one), (0, 0))
+
     for slope, offset, count in [(0.09, -20.0, 200), (0.011, 60.0, 180), (1.0, 0.0, 60), (0.0, 40.0, 120),
                                  (-0.07, 80.0, 150), (0.5, -100.0, 100)]:
-        keys = []
-        for index in range(count):
-            target = offset + slope * index
-            codes = e4m3_terms(abs(target), 8)
-            if target < 0:
-                codes = [code | 0x80 for code in codes]
-            keys.append((codes + [0x00] * 56, [127, 127], 500 + index, True))
-        case.load(tile_row(rng, 1000, 500, codes=row_codes, scales=[127, 127]))
-        case.block(keys, (0, 0))
+        block([offset + slope * index for index in range(count)])
+
+    # 1,025 keys rising by 0.0025 from 0 to 2.56: the reference steps at keys 1, 401 and
+    # 801 with r = 0.5, and the sum ends near 354 (480 against the true max)
+    block(list(range(1025)), scale=fp32(0.0025), position=100)
+
+    # scores above 256, where the difference to the reference comes from the significands:
+    # fractions crossing integers, the 512 binade edge, negative rows and a sign change
+    case.set_scale(0x3F800000)
+    for slope, offset, count in [(0.37, 300.3, 60), (2.7, 400.1, 50), (0.05, 510.6, 70), (0.61, -700.4, 60),
+                                 (9.3, -280.2, 70), (-0.4, 1000.3, 40), (0.125, -513.0, 40), (31.0, 2.5, 100)]:
+        block([offset + slope * index for index in range(count)])
+
+    # rises of the reference by 126, 127 and 128, and keys 126 below it, in both ranges
+    block([0.5, 126.5, 254.25, 380.5, 255.0, 254.99, 380.0, 250.0, 380.25, 507.0, 381.0, -120.0, 510.0,
+           636.75, 510.75, 764.0, 638.0, 637.5])
+    block([-200.5, -74.0, -75.5, -200.0, 52.0, -73.5, -74.0, 179.0, 53.0, 52.5, 55.0, 305.5, 179.5, 178.0])
+
+    # large scores: rises far above 126, equal keys, keys a few units below the max
+    for scale in (fp32(1024.0), fp32(16384.0), fp32(-16384.0), fp32(2.0 ** 100)):
+        targets = [rng.choice([1.0, 0.5, 2.0]) * rng.randint(200, 3500) for _ in range(30)]
+        targets += [targets[-1], targets[-1] - 0.00390625, targets[-1] - 0.125, targets[-1] + 0.0078125]
+        block(targets, scale=scale)
+
+    # a distance of 126 with bits below 2^-18 gives zero, 126 itself gives 2^-126
+    tiny = ([0x01] + [0x00] * 31, 117)
+    nothing = ([0x00] * 32, 127)
+    block([99.5, -26.0, -26.0, -25.75, -26.0, -26.5, 99.0, 100.0], scale=0x3F800000,
+          chunk_one=[nothing, nothing, tiny, tiny, nothing, nothing, tiny, nothing])
+
+    # every 2^-11 step of the exp2 table: t = s / 2048 rising to 1.0 puts the fraction of
+    # each key's distance on a step boundary, where a low result would leave the bound
+    block(list(range(1, 2049)), scale=fp32(2.0 ** -11))
+
+    # small and negative scores, with references of 0 and -1
+    block([-0.3, -0.75, -0.01, 0.0, -0.5, 0.2, -1.5, 0.9, 1.0, 1.001])
+    block([-3.5, -1.25, -1.0, -0.0, -2.0, -0.25])
+    tile_negative_rise(case, row_codes)
     case.drain(40)
     return case
+
+
+def tile_negative_rise(case, row_codes):
+    """Scaled scores rising by 0.0025 a key from -3.0 over 1,025 keys, so the reference climbs
+    from -3 to 0 with the max a fraction below it."""
+    case.set_scale(fp32(0.0025))
+    keys = []
+    for index in range(1025):
+        target = index - 1200
+        codes = [code | 0x80 for code in e4m3_terms(-target, 8)]
+        keys.append((codes + [0x00] * 56, [127, 127], 500 + index, True))
+    case.load(tile_row(case.rng, 2000, 500, codes=row_codes, scales=[127, 127]))
+    case.block(keys, (0, 0))
 
 
 def tile_reset():
