@@ -46,6 +46,7 @@ module reset_sim_tb;
   wire         fill_req_valid;
   wire [1:0]   fill_req_kind;
   wire [15:0]  fill_req_index;
+  wire [1:0]   fill_req_seq;
   wire         desc_ready;
   wire         ring_out_valid;
   wire [31:0]  ring_out_data;
@@ -75,6 +76,7 @@ module reset_sim_tb;
     .fill_req_ready (fill_req_ready),
     .fill_req_kind  (fill_req_kind),
     .fill_req_index (fill_req_index),
+    .fill_req_seq   (fill_req_seq),
     .desc_valid     (desc_valid),
     .desc_ready     (desc_ready),
     .desc_data      (desc_data),
@@ -99,7 +101,7 @@ module reset_sim_tb;
   );
 
   // control outputs, core side
-  localparam int CORE_OUTPUTS = 8;
+  localparam int CORE_OUTPUTS = 9;
   wire [CORE_OUTPUTS-1:0] core_unknown;
   reg  [8*16-1:0] core_name [CORE_OUTPUTS];
 
@@ -112,6 +114,7 @@ module reset_sim_tb;
   assign core_unknown[5] = (^p_valid) === 1'bx;
   assign core_unknown[6] = (^stat_valid) === 1'bx;
   assign core_unknown[7] = (^p_tag_valid) === 1'bx;
+  assign core_unknown[8] = (^fill_req_seq) === 1'bx;
 
   initial begin
     core_name[0] = "fill_tready";
@@ -122,6 +125,7 @@ module reset_sim_tb;
     core_name[5] = "p_valid";
     core_name[6] = "stat_valid";
     core_name[7] = "p_tag_valid";
+    core_name[8] = "fill_req_seq";
   end
 
   // unknown control outputs, with the first cycle of each after the synchronized release
