@@ -487,9 +487,16 @@ estimate), so its core is 92.4 x 70.5 um at 58% and its die 94.4 x 72.6 um
 then 407.6 um wide, and the top outline is set from the top's own first synthesis by
 the same rule.
 
+The tile keeps that outline. With the softmax and sum of section Online softmax it
+synthesizes to 29,276 cells and 3,677 um2, and it is 68.7% full after its clock tree.
+
 The height is set by the routing budget below, not by the utilization alone. At 52%
-exactly the top would be 188 um tall, and the 1 um that we add goes to the outer strips.
-Channels between tile columns are 10 um, under the 12 um limit.
+of the synthesized area the band came out 52.8 um tall, and its cuts over the key
+buffer carried 75 to 90% of their tracks (``runs/top-04-chunk-bus.rst``). The outline
+script therefore keeps the band at least 60 um tall and lets the utilization follow.
+The current outline is a die of 411.6 x 216.5 um (1.90:1) with a 60.1 um band, 4.5 um
+outer strips and 10.6 um channels between tile columns, under the 12 um limit, at 50.2%
+by the measure above.
 
 Placement
 ~~~~~~~~~
@@ -499,7 +506,7 @@ columns 2 and 3, and the south row is MX and R180 in the same columns. Every til
 faces the band, and its input pin group sits at the end of its band-facing edge nearest
 the band's centre.
 
-The band is 46 um tall: one row of 15 SRAMs (42 um) with a 2 um strip above and below.
+The band is 60 um tall: one row of 15 SRAMs (42 um) with a 9 um strip above and below.
 The SRAM pins are all on one edge, so the macros are placed in facing pairs (R0 and MY)
 with their pins in a shared channel. From west to east:
 
@@ -526,15 +533,17 @@ top ``p_*``, ``stat_*``            east             beside the band, M4 and M6
 top ``desc_*``, ``ring_*``,        north            above the centre channel
 clocks, resets
 top ``scan_*``                     south            below the centre channel
-tile key, query, control, clock,   band-facing      one group at the end nearest the centre
-``scan_in``, ``scan_en``
-tile ``out_*``, ``scan_out``       outer            at the same end as the input group
+tile key, query, control, clock,   band-facing      one group at the end nearest the centre,
+``scan_in``, ``scan_en``                            M3, every third track (0.108 um)
+tile ``out_*``, ``scan_out``       outer            in the middle of the edge, M3
 ================================== ================ =========================================
 
 Layers
 ~~~~~~
 
-The tile routes on M1 to M6 and has its supply pins on M6. The top routes signals on M1
+The tile routes on M1 to M6 and has its supply pins on M6. Its signal pins are all on
+M3, because the die width is a whole number of M3 pitches, so the mirrored copies keep
+their pins on the engine's M3 tracks, where M5 pins would fall between them. The top routes signals on M1
 to M7 and crosses the tiles on M7 only. M8 and M9 carry power at the top. In ASAP7 the
 even layers run east and west, so top signals run along the tile rows only on M2, M4 and
 M6, in the band and the outer strips.
@@ -544,8 +553,10 @@ Routing budget
 
 Over an SRAM, M1 to M4 are blocked and only M6 runs east and west, which gives
 42 / 0.064 = 656 tracks. Outside the macros M2, M4 and M6 give 60.5 tracks a micron
-(24.1 + 20.8 + 15.6, after the M2 rails). A cut across the band therefore has
-656 + 4 x 60.5 = 898 tracks, and we budget every cut at 75% of its tracks (673 wires).
+(24.1 + 20.8 + 15.6, after the M2 rails). A cut across the 60 um band therefore has
+656 + 18 x 60.5 = 1,745 tracks, and we budget every cut at 75% of its tracks (1,309
+wires). The table below counts the buses alone, which was the plan's first estimate for
+a 46 um band of 898 tracks.
 
 =========================== ===== ===== ===== ===== ===== ===== ====== ======
 cut through                 fill  spine query query table ctrl  total  use
@@ -569,8 +580,10 @@ reads (17 data bits, address and enable) and the static control to the tiles
 (``score_scale`` and reset). The table is written from the fill write bus, so no table
 wires cross the query buffer. Every lane of the spine must reach both column 0 and
 column 3, so all 285 wires cross every cut of the key buffer, whichever way its lanes
-are ordered. The lane 0 pair is the worst cut at 72%, with 23 wires to spare. The first
-top global route reports the use at each cut. If a cut goes over 75%, the tiles are
+are ordered. The first top global route reports the use at each cut. It finds 1,000 to
+1,340 wires across the key buffer, well above the buses' 650, because the SRAM pins, the
+column registers' local wiring, the clock and the scan chains add to them, and the worst
+cuts lie in the pin columns at the SRAMs' edges (``runs/top-05-band.rst``). If a cut goes over 75%, the tiles are
 reshaped before anything else, since narrower and taller tiles make the band taller at
 the same utilization.
 

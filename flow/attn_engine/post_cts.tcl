@@ -141,11 +141,18 @@ proc group_means {tile_pins} {
   set tiles {}
   set others {}
   foreach pin [all_registers -clock_pins -clock core_clk] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "score_tile"} {
-      lappend tiles [clock_arrival $pin]
-    } else {
-      lappend others [clock_arrival $pin]
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
+      continue
     }
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "score_tile"} {
+      lappend tiles $arrival
+    } else {
+      lappend others $arrival
+    }
+  }
+  if {[llength $tiles] != 8} {
+    utl::error FLW 921 "clock balance: [llength $tiles] of 8 tile clock pins have an arrival"
   }
   return [list [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}] [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]]
 }
