@@ -68,14 +68,13 @@ foreach {side name} {max setup min hold} {
 # insertion and skew over every core_clk register, SRAM and tile register included
 set arrivals {}
 foreach pin [all_registers -clock_pins -clock core_clk] {
-  set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL"} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || ![string is double $arrival]} {
     incr failures
     result $report FAIL "no clock arrival at [get_full_name $pin]"
     continue
   }
-  lappend arrivals [list [sta::time_sta_ui [$path arrival]] [get_full_name $pin]]
+  lappend arrivals [list $arrival [get_full_name $pin]]
 }
 if {[llength $arrivals] < 1000} {
   incr failures

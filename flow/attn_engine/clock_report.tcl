@@ -1,13 +1,13 @@
 # Clock arrival at the tile clock pins, the SRAM clock pins and the engine's own
 # registers, at the slowest corner loaded
 
+# OpenSTA keeps no arrival path on a clock pin, but its property gives the arrival.
 proc clock_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL"} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || ![string is double $arrival]} {
     return ""
   }
-  return [sta::time_sta_ui [$path arrival]]
+  return $arrival
 }
 
 proc arrival_spread {pins} {

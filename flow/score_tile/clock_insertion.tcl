@@ -15,10 +15,9 @@ set_propagated_clock [all_clocks]
 
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
-  set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path ne "NULL"} {
-    lappend arrivals [sta::time_sta_ui [$path arrival]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && [string is double $arrival]} {
+    lappend arrivals $arrival
   }
 }
 if {[llength $arrivals] < 1000} {
