@@ -157,31 +157,40 @@ proc group_means {tile_pins} {
   return [list [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}] [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]]
 }
 
+# Each side's head is the input that the clock port drives for it: the tile root,
+# or the roots of the builder's trees. A delay buffer goes between the port and
+# the head of the early side, and becomes that side's head.
+set tile_heads [list [[$block findInst tile_clk_root] findITerm A]]
+set engine_heads {}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] getName] ne "tile_clk_root"} {
+    lappend engine_heads $iterm
+  }
+}
 set chain 0
 for {set step 0} {$step < 40} {incr step} {
   lassign [group_means $tile_pins] tile_mean engine_mean
   set gap [expr {$tile_mean + $tile_insertion - $engine_mean}]
   puts [format "clock balance: tile pins %.1f ps + tile tree %.1f ps against the engine's registers %.1f ps, gap %.1f ps" \
     $tile_mean $tile_insertion $engine_mean $gap]
-  if {abs($gap) < 12.0} {
+  # a BUFx4 step is about 25 ps, so half of it is as close as the chain gets
+  if {abs($gap) <= 15.0} {
     break
   }
-  # the side that arrives early gets one more buffer right after the clock port
-  set root [$block findInst tile_clk_root]
-  set port_loads {}
-  foreach iterm [$clock_net getITerms] {
-    lappend port_loads $iterm
-  }
+  set early [expr {$gap > 0 ? "engine" : "tile"}]
   set delayed_net [odb::dbNet_create $block core_clk_delay_$chain]
   $delayed_net setSigType CLOCK
-  lassign [pin_centre [$root findITerm A]] x y
-  add_buffer core_clk_delay_$chain $delay_master $x [expr {$y - 1.0 - $chain * 0.27}] $clock_net $delayed_net
-  foreach iterm $port_loads {
-    set is_tile_side [expr {[[$iterm getInst] getName] eq "tile_clk_root"}]
-    if {($gap > 0) != $is_tile_side} {
-      $iterm disconnect
-      $iterm connect $delayed_net
-    }
+  lassign [pin_centre [[$block findInst tile_clk_root] findITerm A]] x y
+  set delay [add_buffer core_clk_delay_$chain $delay_master $x [expr {$y - 1.0 - $chain * 0.27}] $clock_net $delayed_net]
+  set heads [expr {$early eq "engine" ? $engine_heads : $tile_heads}]
+  foreach iterm $heads {
+    $iterm disconnect
+    $iterm connect $delayed_net
+  }
+  if {$early eq "engine"} {
+    set engine_heads [list [$delay findITerm A]]
+  } else {
+    set tile_heads [list [$delay findITerm A]]
   }
   incr chain
   global_connect
