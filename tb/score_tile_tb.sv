@@ -108,6 +108,10 @@ module score_tile_tb;
   real largest_weight = 0.0;
   string fault;
   longint finish_edge = -1;
+  logic [63:0] held_data;
+  bit held_known = 1'b0;
+  bit reset_driven = 1'b1;
+  longint reset_taken = -1;
 
   task automatic check_outputs();
     logic [511:0] word;
@@ -127,6 +131,14 @@ module score_tile_tb;
                        : "out_stat with no statistics due");
     end
 
+    // out_data holds between beats and statistics. The edge that takes a reset may still
+    // load the beat or statistics that the reset cancels, so that one sample is let through.
+    if (!out_valid && !out_stat && held_known && edge_count != reset_taken && out_data != held_data) begin
+      fail($sformatf("out_data changed from %016h to %016h with no beat or statistics", held_data, out_data));
+    end
+    held_data = out_data;
+    held_known = 1'b1;
+
     if (expect_p) begin
       word = case_words[keys_base + p_key[0]];
       probability = out_data[15:0];
@@ -136,6 +148,9 @@ module score_tile_tb;
       end
       if (rescale != word[47:32] && rescale != word[63:48]) begin
         fail($sformatf("key %0d: rescale %04h outside %04h..%04h", p_key[0], rescale, word[47:32], word[63:48]));
+      end
+      if (out_data[63:32] != 32'd0) begin
+        fail($sformatf("key %0d: P beat with %08h in out_data[63:32]", p_key[0], out_data[63:32]));
       end
       fault = softmax_fault(probability, rescale);
       if (fault != "") begin
@@ -225,6 +240,11 @@ module score_tile_tb;
       qload_index <= 4'(next_noise());
       qload_data <= {next_noise(), next_noise()};
     end
+
+    if (!word[0] && !reset_driven) begin
+      reset_taken = line + 2;
+    end
+    reset_driven = !word[0];
 
     if (!word[0]) begin
       // outputs are low from the second edge after a reset line
