@@ -10,7 +10,7 @@
     "inc": [],
     "data": ["tests/cases/tile_*.hex", "tests/cases/fp32_vectors.hex"],
     "seconds": 20,
-    "plusargs": ["+test=stream", "+test=special", "+test=rising", "+test=reset"]
+    "plusargs": ["+test=stream", "+test=special", "+test=rising", "+test=reset", "+test=workload"]
   },
   "spec": "doc/spec.rst",
   "model": "model/engine.py",

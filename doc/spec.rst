@@ -692,7 +692,9 @@ single feed point a bump would crowd the current into one spot. The mesh reaches
 tiles' M6 pins through via stacks on M7, and the SRAMs' M4 supply straps through stacks
 from M8. The SRAMs are counted at 2.0 mW for each 256x64 and 1.0 mW for each 256x32, 27
 mW in all, concentrated in the band. The standard cells' power comes from the activity of
-the sustained workload run.
+the sustained workload run. Each tile instance is counted at the power of the tile's own
+sign-off, taken from the tile bench's ``test=workload``, which streams tile 0's rows of
+three query blocks of that workload back to back at one key every two cycles.
 
 Threshold voltages and leakage recovery
 ----------------------------------------

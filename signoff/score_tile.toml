@@ -35,3 +35,7 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# activity for power: the tile's share of the engine's sustained workload
+[power]
+workload = "test=workload"

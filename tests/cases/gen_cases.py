@@ -1555,7 +1555,58 @@ def tile_reset():
     return case
 
 
-TILE_CASES = [tile_stream, tile_special, tile_rising, tile_reset]
+def tile_workload():
+    """Tile 0's share of the top workload: query blocks 121 to 123 of the same 1,024-token
+    document, every key block streamed back to back at one key every two cycles."""
+    case = TileCase("workload", 15)
+    sequence = Sequence("workload", 1024, [0, 1024])
+    case.idle(3)
+    case.reset = False
+    case.idle(2)
+
+    blocks = []
+    descending = False
+    for qblock in range(121, 124):
+        rows, indices = sequence.query_beats(qblock)
+        codes, scales = rows[indices[0]]
+        row = tile_row(case.rng, indices[0], 0, codes=codes, scales=scales)
+        keys = []
+        for _, first_key, last_key in schedule.key_blocks(sequence.seq_len, sequence.cu, sequence.doc_count,
+                                                           qblock, descending):
+            sequence.fill_keys(first_key)
+            keys.extend(sequence.keys[key] for key in range(first_key, last_key + 1))
+        blocks.append((row, keys))
+        descending = not descending
+
+    # the next row goes into the shadow row while the current block streams
+    case.load(blocks[0][0])
+    for number, (row, keys) in enumerate(blocks):
+        while case.pending_load or case.shadow is None:
+            case.idle()
+        case.active = case.shadow
+        case.shadow = None
+        case.swap_cycle = len(case.cycles)
+        case.load_delay = case.rng.choice([2, 3, 9, 20])
+        if number + 1 < len(blocks):
+            case.load(blocks[number + 1][0])
+        codes, scales, position, start, valid = case.active
+        state = numerics.RowState()
+        for index, (key_codes, key_scales, key_pos, key_flag) in enumerate(keys):
+            first = index == 0
+            last = index == len(keys) - 1
+            shown = valid and key_flag and start <= key_pos <= position
+            score = numerics.key_score(codes, scales, key_codes, key_scales, case.scale) if shown else 0
+            case.keys.append((numerics.step(state, score, shown), first, last))
+            for chunk in range(2):
+                case.cycle(key_valid=1, key_chunk=chunk, key_data=pack(key_codes[32 * chunk:32 * chunk + 32], 8),
+                           key_scale=key_scales[chunk], key_pos=key_pos, key_flag=int(key_flag),
+                           key_first=int(first), key_last=int(last))
+        case.stats.append(numerics.stats(state))
+    case.drain(40)
+    return case
+
+
+TILE_CASES = [tile_stream, tile_special, tile_rising, tile_reset, tile_workload]
 
 
 # FP32 vectors for the bench's own multiply and add
