@@ -36,6 +36,7 @@ module attn_engine_tb;
   localparam int OP_RING_RELEASE = 12;
   localparam int OP_EXPECT_OVERLAP = 13;
   localparam int OP_WAIT_MARKED = 14;
+  localparam int OP_SNAPSHOT_RACE = 15;
   localparam logic [31:0] RESET_NOW = 32'hFFFF_FFFF;
 
   // interface constants
@@ -53,6 +54,7 @@ module attn_engine_tb;
   localparam int RING_PULSE = 1;
   localparam int RING_HOLD = 2;
   localparam int RING_RELEASE = 3;
+  localparam int RING_TIMED = 4;
 
   // The pipeline from a key's issue to its P beat is 20 cycles at 32 lanes and 22 at 16,
   // so desc_ready must rise inside this window before a descriptor's last P beat.
@@ -270,6 +272,7 @@ module attn_engine_tb;
   int request_desc = -1;
   int ready_watch = -1;
   bit ready_hold = 1'b0;
+  longint accept_cycle = -1;
   longint ready_cycle [256];
   bit previous_end_known = 1'b0;
   longint previous_end_cycle = 0;
@@ -395,6 +398,7 @@ module attn_engine_tb;
   logic [31:0] forward_mask;
   int forward_id;
   longint ring_words_checked = 0;
+  int landed_id = 0;
 
   // request order
 
@@ -723,6 +727,7 @@ module attn_engine_tb;
     start_requests(index);
     ready_cycle[index] = -1;
     ready_watch = index;
+    accept_cycle = core_cycle;
     accepted_count++;
   endtask
 
@@ -1062,6 +1067,9 @@ module attn_engine_tb;
       end
 
       forward_expected = ring_in_valid;
+      if (ring_in_valid && !word_header && word_id > 0) begin
+        landed_id = word_id;
+      end
       if (word_header) begin
         forward_data = {ring_in_data[31:24] - 8'd1, ring_in_data[23:0]};
         forward_mask = 32'hFFFF_FFFF;
@@ -1210,6 +1218,13 @@ module attn_engine_tb;
             ring_reset_end(op);
             ring_idle();
           end
+          RING_TIMED: begin
+            while (core_cycle < longint'(op.cycles)) begin
+              ring_idle();
+            end
+            ring_transaction(op, 0);
+            ring_idle();
+          end
           default: begin
             ring_transaction(op, 2);
             ring_idle();
@@ -1228,11 +1243,10 @@ module attn_engine_tb;
 
   // script
 
-  task automatic queue_ring(input int kind, input bit write, input int hop, input int address,
-                            input logic [31:0] data, input logic [31:0] expect_value, input logic [31:0] mask,
-                            input int cycles);
+  task automatic push_ring(input int kind, input bit write, input int hop, input int address,
+                           input logic [31:0] data, input logic [31:0] expect_value, input logic [31:0] mask,
+                           input int cycles, output int id);
     ring_op_t op;
-    int stall;
     ring_ops_queued++;
     op.id = ring_ops_queued;
     op.kind = kind;
@@ -1244,14 +1258,27 @@ module attn_engine_tb;
     op.mask = mask;
     op.cycles = cycles;
     ring_queue.push_back(op);
+    id = op.id;
+  endtask
+
+  task automatic wait_ring(input int id);
+    int stall;
     stall = 0;
-    while (ring_ops_done < op.id) begin
+    while (ring_ops_done < id) begin
       @(negedge core_clk);
       stall++;
       if (stall > 5000) begin
-        fail($sformatf("ring operation %0d never came back", op.id));
+        fail($sformatf("ring operation %0d never came back", id));
       end
     end
+  endtask
+
+  task automatic queue_ring(input int kind, input bit write, input int hop, input int address,
+                            input logic [31:0] data, input logic [31:0] expect_value, input logic [31:0] mask,
+                            input int cycles);
+    int id;
+    push_ring(kind, write, hop, address, data, expect_value, mask, cycles, id);
+    wait_ring(id);
   endtask
 
   task automatic offer_descriptor(input int index);
@@ -1341,6 +1368,31 @@ module attn_engine_tb;
     end
   endtask
 
+  // A scale write that lands while the snapshot of the first descriptor is in flight, then a
+  // one-cycle core reset and the second descriptor in the first cycle after it. The ring
+  // side may still hold its image and acknowledge from the cut handshake, and the second
+  // descriptor must not take them.
+  task automatic snapshot_race(input int first, input int follow, input logic [31:0] value, input int write_offset,
+                               input int reset_delay);
+    int id;
+    int stall;
+    offer_descriptor(first);
+    push_ring(RING_TIMED, 1'b1, 0, 8'h01, value, '0, '0, int'(accept_cycle) + write_offset, id);
+    stall = 0;
+    while (landed_id != id) begin
+      @(negedge core_clk);
+      stall++;
+      if (stall > 5000) begin
+        fail($sformatf("scale write %0d never reached the ring", id));
+      end
+    end
+    repeat (reset_delay) begin
+      @(negedge core_clk);
+    end
+    core_reset(1, follow + 1, 0, RESET_NOW);
+    wait_ring(id);
+  endtask
+
   task automatic run_script();
     logic [575:0] word;
     int address;
@@ -1365,6 +1417,8 @@ module attn_engine_tb;
                                   int'(word[39:8]));
         OP_RING_HOLD: queue_ring(RING_HOLD, 1'b0, 0, 0, '0, '0, '0, 0);
         OP_RING_RELEASE: queue_ring(RING_RELEASE, 1'b0, 0, int'(word[71:40]), '0, word[103:72], word[135:104], 0);
+        OP_SNAPSHOT_RACE: snapshot_race(int'(word[39:8]), int'(word[71:40]), word[103:72], int'(word[119:104]),
+                                        int'(word[135:120]));
         OP_WAIT_MARKED: begin
           while (marked_beats < int'(word[39:8])) begin
             @(negedge core_clk);

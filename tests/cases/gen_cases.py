@@ -54,6 +54,7 @@ OP_RING_HOLD = 11
 OP_RING_RELEASE = 12
 OP_EXPECT_OVERLAP = 13
 OP_WAIT_MARKED = 14
+OP_SNAPSHOT_RACE = 15
 
 RESET_NOW = 0xFFFFFFFF
 CORRUPT_ECHO = 1 << 63
@@ -501,6 +502,22 @@ def expect_overlap(case, requests):
     case.op(OP_EXPECT_OVERLAP, requests)
 
 
+def snapshot_race(case, first, value, write_offset, reset_delay, follow):
+    """Descriptor `first`, a scale write that the bench starts `write_offset` cycles after it is
+    taken, a one-cycle core reset `reset_delay` cycles after the write has landed, and descriptor
+    `follow` in the first cycle after the reset, which must run at the new scale."""
+    index = case.desc(*first)
+    case.script.pop()
+    case.scale = value
+    case.settings_valid = True
+    case.loaded = None
+    case.last_scale = None
+    case.core_scale = DEFAULT_SCALE
+    follow_index = case.desc(*follow)
+    case.script.pop()
+    case.op(OP_SNAPSHOT_RACE, index, follow_index, value, write_offset | reset_delay << 16)
+
+
 # P tags, one word for each pair of SECTION_PAIR and in the same order:
 # [12:0] query block, [31:16] first key, [39:32] key count, [40] first pair, [41] last pair
 
@@ -608,6 +625,22 @@ def case_ring_snapshot():
     case.desc(sequence, 31, 34)
     case.wait_done()
     case.ring_read(REG_STATUS, 0, STATUS_BUSY)
+
+    # A scale write lands just after the ring side has captured its image for a descriptor,
+    # then a one-cycle core reset, and the next descriptor comes in the first cycle after it.
+    # The write and the reset are swept over the handshake, since the capture moves with the
+    # phase of ring_clk.
+    number = 0
+    for write_offset in range(0, 12, 2):
+        for reset_delay in (0, 2):
+            scale = fp32((2.0 if number % 2 else 0.5) * (1 + number / 16))
+            qblock = 16 + number % 4
+            case.wait(60)
+            snapshot_race(case, (sequence, 44, 44, True), scale, write_offset, reset_delay,
+                          (sequence, qblock, qblock, True))
+            case.wait_done()
+            number += 1
+    case.ring_read(REG_SCALE, scale)
     return case
 
 
