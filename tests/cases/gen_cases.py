@@ -1611,7 +1611,6 @@ def tile_workload():
         blocks.append((row, keys))
         descending = not descending
 
-    # the next row goes into the shadow row while the current block streams
     case.load(blocks[0][0])
     for number, (row, keys) in enumerate(blocks):
         while case.pending_load or case.shadow is None:
@@ -1620,6 +1619,8 @@ def tile_workload():
         case.shadow = None
         case.swap_cycle = len(case.cycles)
         case.load_delay = case.rng.choice([2, 3, 9, 20])
+
+        # the next row goes into the shadow row while this block streams
         if number + 1 < len(blocks):
             case.load(blocks[number + 1][0])
         codes, scales, position, start, valid = case.active
