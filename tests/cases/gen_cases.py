@@ -54,6 +54,7 @@ OP_RING_HOLD = 11
 OP_RING_RELEASE = 12
 OP_EXPECT_OVERLAP = 13
 OP_WAIT_MARKED = 14
+OP_SNAPSHOT_RACE = 15
 
 RESET_NOW = 0xFFFFFFFF
 CORRUPT_ECHO = 1 << 63
@@ -501,6 +502,22 @@ def expect_overlap(case, requests):
     case.op(OP_EXPECT_OVERLAP, requests)
 
 
+def snapshot_race(case, first, value, write_offset, reset_delay, follow):
+    """Descriptor `first`, a scale write that the bench starts `write_offset` cycles after it is
+    taken, a one-cycle core reset `reset_delay` cycles after the write has landed, and descriptor
+    `follow` in the first cycle after the reset, which must run at the new scale."""
+    index = case.desc(*first)
+    case.script.pop()
+    case.scale = value
+    case.settings_valid = True
+    case.loaded = None
+    case.last_scale = None
+    case.core_scale = DEFAULT_SCALE
+    follow_index = case.desc(*follow)
+    case.script.pop()
+    case.op(OP_SNAPSHOT_RACE, index, follow_index, value, write_offset | reset_delay << 16)
+
+
 # P tags, one word for each pair of SECTION_PAIR and in the same order:
 # [12:0] query block, [31:16] first key, [39:32] key count, [40] first pair, [41] last pair
 
@@ -608,6 +625,22 @@ def case_ring_snapshot():
     case.desc(sequence, 31, 34)
     case.wait_done()
     case.ring_read(REG_STATUS, 0, STATUS_BUSY)
+
+    # A scale write lands just after the ring side has captured its image for a descriptor,
+    # then a one-cycle core reset, and the next descriptor comes in the first cycle after it.
+    # The write and the reset are swept over the handshake, since the capture moves with the
+    # phase of ring_clk.
+    number = 0
+    for write_offset in range(0, 12, 2):
+        for reset_delay in (0, 2):
+            scale = fp32((2.0 if number % 2 else 0.5) * (1 + number / 16))
+            qblock = 16 + number % 4
+            case.wait(60)
+            snapshot_race(case, (sequence, 44, 44, True), scale, write_offset, reset_delay,
+                          (sequence, qblock, qblock, True))
+            case.wait_done()
+            number += 1
+    case.ring_read(REG_SCALE, scale)
     return case
 
 
@@ -1555,7 +1588,59 @@ def tile_reset():
     return case
 
 
-TILE_CASES = [tile_stream, tile_special, tile_rising, tile_reset]
+def tile_workload():
+    """Tile 0's share of the top workload: query blocks 121 to 123 of the same 1,024-token
+    document, every key block streamed back to back at one key every two cycles."""
+    case = TileCase("workload", 15)
+    sequence = Sequence("workload", 1024, [0, 1024])
+    case.idle(3)
+    case.reset = False
+    case.idle(2)
+
+    blocks = []
+    descending = False
+    for qblock in range(121, 124):
+        rows, indices = sequence.query_beats(qblock)
+        codes, scales = rows[indices[0]]
+        row = tile_row(case.rng, indices[0], 0, codes=codes, scales=scales)
+        keys = []
+        for _, first_key, last_key in schedule.key_blocks(sequence.seq_len, sequence.cu, sequence.doc_count,
+                                                           qblock, descending):
+            sequence.fill_keys(first_key)
+            keys.extend(sequence.keys[key] for key in range(first_key, last_key + 1))
+        blocks.append((row, keys))
+        descending = not descending
+
+    case.load(blocks[0][0])
+    for number, (row, keys) in enumerate(blocks):
+        while case.pending_load or case.shadow is None:
+            case.idle()
+        case.active = case.shadow
+        case.shadow = None
+        case.swap_cycle = len(case.cycles)
+        case.load_delay = case.rng.choice([2, 3, 9, 20])
+
+        # the next row goes into the shadow row while this block streams
+        if number + 1 < len(blocks):
+            case.load(blocks[number + 1][0])
+        codes, scales, position, start, valid = case.active
+        state = numerics.RowState()
+        for index, (key_codes, key_scales, key_pos, key_flag) in enumerate(keys):
+            first = index == 0
+            last = index == len(keys) - 1
+            shown = valid and key_flag and start <= key_pos <= position
+            score = numerics.key_score(codes, scales, key_codes, key_scales, case.scale) if shown else 0
+            case.keys.append((numerics.step(state, score, shown), first, last))
+            for chunk in range(2):
+                case.cycle(key_valid=1, key_chunk=chunk, key_data=pack(key_codes[32 * chunk:32 * chunk + 32], 8),
+                           key_scale=key_scales[chunk], key_pos=key_pos, key_flag=int(key_flag),
+                           key_first=int(first), key_last=int(last))
+        case.stats.append(numerics.stats(state))
+    case.drain(40)
+    return case
+
+
+TILE_CASES = [tile_stream, tile_special, tile_rising, tile_reset, tile_workload]
 
 
 # FP32 vectors for the bench's own multiply and add
