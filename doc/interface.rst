@@ -326,7 +326,9 @@ elements ``8w`` to ``8w+7`` of the row; word 8 holds [7:0] the scale of elements
 chunk is on the pins.
 
 A P beat has P in ``out_data[15:0]``, the rescale factor in ``out_data[31:16]`` and zero
-in ``out_data[63:32]``. Between beats ``out_data`` holds its last value.
+in ``out_data[63:32]``. Between beats ``out_data`` holds its last value, except on the edge
+that takes a reset, where it may load a beat or statistics that the reset cancels
+(``out_valid`` and ``out_stat`` stay low).
 Statistics have ``m`` in ``out_data[31:0]`` and ``l`` in ``out_data[63:32]``. Every tile
 fed the same key stream emits its P beats on the same cycles. The tile's latency from
 capturing chunk 0 of a key to ``out_valid`` for it is given in the specification.
