@@ -85,8 +85,12 @@ foreach side {west east} {
 puts "clock tree: tile branch of [llength $tile_pins] leaves from tile_clk_root at ([format %.1f $centre_x], [format %.1f $root_y]) um"
 
 # SRAMs
-# Each SRAM clock pin joins the nearest leaf of the tree of its own net, which is
-# core_clk_regs for the plain clock; a net whose tree has no leaf takes it back.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net
+# that drives the nearest leaf buffer of the register tree of its old net
+# (core_clk_regs for the plain clock). It then sits at the depth of the
+# registers' leaves, with a short wire of its own, where sharing a leaf left the
+# query SRAMs 56 um from theirs and 200 ps late. A net whose tree has no leaf
+# takes the pin back.
 proc tree_leaves {net_name} {
   set tree [expr {$net_name eq "core_clk" ? "core_clk_regs" : $net_name}]
   set leaves {}
@@ -96,11 +100,12 @@ proc tree_leaves {net_name} {
       continue
     }
     if {[string match "*_$tree" [[$output getNet] getName]]} {
-      lappend leaves [list [$inst getLocation] [$output getNet]]
+      lappend leaves [list [$inst getLocation] [[$inst findITerm A] getNet]]
     }
   }
   return $leaves
 }
+set sram_index 0
 foreach entry $sram_pins {
   lassign $entry pin old_net
   lassign [pin_centre $pin] pin_x pin_y
@@ -115,10 +120,16 @@ foreach entry $sram_pins {
   if {$best eq ""} {
     $pin connect [$block findNet $old_net]
     puts "clock tree: [[$pin getInst] getName] back on $old_net, which has no leaf buffer"
-  } else {
-    $pin connect [lindex $best 1]
-    puts [format "clock tree: %s on %s, %.1f um away" [[$pin getInst] getName] [[lindex $best 1] getName] [lindex $best 0]]
+    continue
   }
+  set sram_net [odb::dbNet_create $block sram_clk_$sram_index]
+  $sram_net setSigType CLOCK
+  set outside [expr {[[$pin getInst] getOrient] eq "MY" ? 2.0 : -2.0}]
+  add_buffer sram_clk_buffer_$sram_index $buffer_master [expr {$pin_x + $outside}] $pin_y [lindex $best 1] $sram_net
+  $pin connect $sram_net
+  puts [format "clock tree: %s on its own buffer from %s, %.1f um from that net's leaf" [[$pin getInst] getName] \
+    [[lindex $best 1] getName] [lindex $best 0]]
+  incr sram_index
 }
 global_connect
 
