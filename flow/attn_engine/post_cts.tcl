@@ -86,8 +86,9 @@ puts "clock tree: tile branch of [llength $tile_pins] leaves from tile_clk_root 
 
 # SRAMs
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net
-# that drives the nearest leaf buffer of the register tree of its old net
-# (core_clk_regs for the plain clock). It then sits at the depth of the
+# that drives the nearest leaf buffer of the trees of its old net (for the plain
+# clock, the register tree core_clk_regs and the clock gates' tree core_clk,
+# which the builder balances to each other). It then sits at the depth of the
 # registers' leaves, with a short wire of its own, where sharing a leaf left the
 # query SRAMs 56 um from theirs and 200 ps late. A net whose tree has no leaf
 # takes the pin back.
@@ -99,7 +100,8 @@ proc tree_leaves {net_name} {
     if {![string match clkbuf_leaf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
-    if {[string match "*_$tree" [[$output getNet] getName]]} {
+    set leaf_net [[$output getNet] getName]
+    if {[string match "*_$tree" $leaf_net] || ($net_name eq "core_clk" && [string match "*_core_clk" $leaf_net])} {
       lappend leaves [list [$inst getLocation] [[$inst findITerm A] getNet]]
     }
   }
