@@ -7,20 +7,20 @@ TILE_GDS ?= $(CURDIR)/build/score_tile/results/asap7/score_tile/base/6_final.gds
 TILE_CLOCK_INSERTION ?= $(CURDIR)/build/score_tile/clock_insertion.txt
 
 # clock tree
-# BUFx12 in LVT, like the flops. Levels are balanced across the clock gates: without
-# it the gated registers came 190 ps after the free ones, and hold repair on the
-# scan paths between them ran out of buffers. The flow's own repair after the tree is skipped,
+# BUFx12 in LVT, like the flops. The flow's own repair after the tree is skipped,
 # because port budgets count from the built tree's mean arrival, so post_cts.tcl
 # reads the constraints again (from TOP_SDC, since SDC_FILE is unset by then)
-# and then repairs. Setup is repaired to 20 ps for the routing that follows.
+# and then repairs. Setup is repaired to 20 ps for the routing that follows, and
+# hold to 10 ps.
 TOP_CTS_SETTINGS := \
   PRE_CTS_TCL=$(TOP_HOOKS)/cts.tcl \
-  'CTS_ARGS=-sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -balance_levels' \
+  'CTS_ARGS=-sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L' \
   SKIP_CTS_REPAIR_TIMING=1 \
   POST_CTS_TCL=$(TOP_HOOKS)/post_cts.tcl \
   TOP_SDC=$(CURDIR)/constraints/attn_engine.sdc \
   TILE_CLOCK_INSERTION=$(TILE_CLOCK_INSERTION) \
-  SETUP_SLACK_MARGIN=20
+  SETUP_SLACK_MARGIN=20 \
+  HOLD_SLACK_MARGIN=10
 
 # routing and finish
 TOP_ROUTE_SETTINGS := \

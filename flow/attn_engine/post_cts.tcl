@@ -1,5 +1,5 @@
-# Engine after the clock tree: the tile branch, the SRAMs on the register tree, the
-# tree balanced to the tiles' own registers, then timing repair
+# Engine after the clock tree: the tile branch, the tree balanced to the tiles' own
+# registers, then timing repair
 
 source [file join [file dirname [info script]] .. common slack_summary.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
@@ -25,17 +25,11 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# tiles and SRAMs held off the tree by cts.tcl
+# tiles held off the tree by cts.tcl
 set tile_pins {}
-set sram_pins {}
 foreach entry $::held_clock_pins {
   lassign $entry name terminal old_net
-  set pin [[$block findInst $name] findITerm $terminal]
-  if {$terminal eq "core_clk"} {
-    lappend tile_pins $pin
-  } else {
-    lappend sram_pins [list $pin $old_net]
-  }
+  lappend tile_pins [[$block findInst $name] findITerm $terminal]
 }
 
 # Tile branch
@@ -84,55 +78,6 @@ foreach side {west east} {
 }
 puts "clock tree: tile branch of [llength $tile_pins] leaves from tile_clk_root at ([format %.1f $centre_x], [format %.1f $root_y]) um"
 
-# SRAMs
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net
-# that drives the nearest leaf buffer of the trees of its old net (for the plain
-# clock, the register tree core_clk_regs and the clock gates' tree core_clk,
-# which the builder balances to each other). It then sits at the depth of the
-# registers' leaves, with a short wire of its own, where sharing a leaf left the
-# query SRAMs 56 um from theirs and 200 ps late. A net whose tree has no leaf
-# takes the pin back.
-proc tree_leaves {net_name} {
-  set tree [expr {$net_name eq "core_clk" ? "core_clk_regs" : $net_name}]
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set output [$inst findITerm Y]
-    if {![string match clkbuf_leaf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set leaf_net [[$output getNet] getName]
-    if {[string match "*_$tree" $leaf_net] || ($net_name eq "core_clk" && [string match "*_core_clk" $leaf_net])} {
-      lappend leaves [list [$inst getLocation] [[$inst findITerm A] getNet]]
-    }
-  }
-  return $leaves
-}
-set sram_index 0
-foreach entry $sram_pins {
-  lassign $entry pin old_net
-  lassign [pin_centre $pin] pin_x pin_y
-  set best ""
-  foreach leaf [tree_leaves $old_net] {
-    lassign $leaf location net
-    set distance [expr {abs([lindex $location 0] / double($dbu) - $pin_x) + abs([lindex $location 1] / double($dbu) - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
-  }
-  if {$best eq ""} {
-    $pin connect [$block findNet $old_net]
-    puts "clock tree: [[$pin getInst] getName] back on $old_net, which has no leaf buffer"
-    continue
-  }
-  set sram_net [odb::dbNet_create $block sram_clk_$sram_index]
-  $sram_net setSigType CLOCK
-  set outside [expr {[[$pin getInst] getOrient] eq "MY" ? 2.0 : -2.0}]
-  add_buffer sram_clk_buffer_$sram_index $buffer_master [expr {$pin_x + $outside}] $pin_y [lindex $best 1] $sram_net
-  $pin connect $sram_net
-  puts [format "clock tree: %s on its own buffer from %s, %.1f um from that net's leaf" [[$pin getInst] getName] \
-    [[lindex $best 1] getName] [lindex $best 0]]
-  incr sram_index
-}
 global_connect
 
 # Port budgets count from the tree's mean arrival once it is built, so the
@@ -214,8 +159,11 @@ puts "clock balance: $chain delay buffers after the clock port"
 report_stage_slack "clock tree, before repair"
 report_clock_groups "clock tree"
 
-# setup at the slow corner and hold at the fast one, both corners loaded
-repair_timing_helper
+# Setup at the slow corner, then hold at the fast one, both corners loaded. The
+# gated registers spread over about 140 ps of the tree, and the scan paths between
+# them take many hold buffers, more than the default limit of 20% of the cells.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 50
 
 detailed_placement
 check_placement -verbose
