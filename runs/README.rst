@@ -13,6 +13,7 @@ tile-02-first-placement     score_tile  ed2d527    placement 0       0       +6.
 tile-04-scan-pins           score_tile  c12bd99-   placement -7.8    -8.4                           33,231 inst., 4,265
 tile-05-placement           score_tile  c12bd99    placement 0       0       +8.2                   32,921 inst., 4,245
 tile-06-routed-signoff      score_tile  c12bd99    GDS       +21.0   0       +5.2   0        0      34,538 cells, 4,469
+tile-07-review-fixes        score_tile  fd7e231    GDS       +14.7   0       +0.2   0        0      32,761 cells, 4,250
 top-01-first-placement      attn_engine f36a694    groute    -55.3   -1,562  +6.0   15,808          27,252 inst., 3,113
 top-02-placement            attn_engine 40d9cfd+   groute    +9.5    0       -1.8   34,353
 top-03-clean-placement      attn_engine 56792e6*   groute    -10.5   -10.5   -0.2   30,186

@@ -4,71 +4,78 @@ The engine computes attention scores for packed training sequences and turns the
 softmax probabilities on the fly. Eight score tiles each hold one query row in MXFP8,
 take a 256-bit key chunk every cycle from a broadcast spine, form the exact 32-element
 dot product, scale it and run online softmax, and the top sends P and the rescale factor
-of all eight rows to the neighbouring PV engine every two cycles. The top holds the
-scheduler, which skips every empty query-block/key-block pair of the block-diagonal
-causal mask, the query and key buffers in 15 SRAM macros, the output collection and a
-register ring on its own clock. The target is ASAP7 at 1.0 GHz, with `score_tile`
-hardened once and placed eight times in `attn_engine`.
+of all eight rows to the neighbouring PV engine every two cycles, with a tag ahead of
+each key range. The top holds the scheduler, which skips every empty
+query-block/key-block pair of the block-diagonal causal mask, the query and key buffers
+in 15 SRAM macros, the output collection and a register ring on its own clock. The
+target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight times in
+`attn_engine`.
 
 ![placed top](runs/img/attn_engine_place.png)
 
 ## Status
 
-The engine stands at full size in RTL, with both levels synthesized and placed.
-Figures come from the commits and runs named in the last column; the runs are recorded in
-[runs/](runs/README.rst). Nothing is signed off yet: the sign-off command has been run on
-the function checks (lock, design, bench, mutants, coverage) and the early constraint
-checks only.
+Not signed off. The tile's whole sign-off run passes; the top has not yet had a whole
+sign-off run. Figures come from the commits and runs named in the last column; the runs
+are recorded in [runs/](runs/README.rst). Figures that involve the SRAMs rest on the
+kit's typical-only fakeram model and are estimates.
+
+RTL freeze is declared at commit fd7e231 (the RTL of every later commit is the same):
+the review fixes R11 to R16 and the single fill write bus, with the tile routed to GDS
+and passing its whole sign-off run (`runs/tile-07-review-fixes.rst`) and the top placed
+with setup met after its first global route (`runs/top-05-band.rst`). After freeze an
+RTL change needs a reason from a report, a review or a failing test, named in its
+commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| workload throughput (`bench_macs_per_cycle`) | at least 250 | 252.76 | `signoff --only bench`, top, commit f36a694 |
-| key-buffer read to P at the east port | at most 22 cycles | 20 | `make latency`, commit f36a694 |
-| bench, mutants, coverage | pass | pass at both levels | `signoff --only lock,design,bench,mutants,coverage`, commit f36a694 |
-| control outputs known after reset (four-state) | none unknown | none unknown | `make reset-sim`, commit f36a694 |
-| tile cells | 28,000 planned, 56,000 ceiling | 31,193 after synthesis | `runs/tile-05-placement.rst` |
-| tile utilization at the start | 58% | 58.0% at first synthesis, 65.2% placed with scan and taps | `runs/tile-01-first-synthesis.rst`, `runs/tile-05-placement.rst` |
-| tile setup at SS, placed, ideal clocks | WNS no worse than -50 ps | WNS 0, worst +9.1 ps | `runs/tile-05-placement.rst` |
-| tile scan chains | two, flushed | two of 1,641 flops, flushed | `make scan-flush-tile` |
-| top utilization at the start | 52%, outline about 2:1 | 53.0% placed, die 415.7 x 214.4 um | `runs/top-01-first-placement.rst` |
-| top setup at SS, placed, ideal clocks | WNS no worse than -50 ps | WNS +9.5 ps (-75.3 ps after the first global route), with a command-line scan setting | `runs/top-02-placement.rst` |
-| band cuts at the first global route | at most 75% of tracks | 93.7% band, 103.4% north strip (open) | `runs/top-02-placement.rst` |
-| top scan chains (16 to 23) | at most about 1,500 flops, one clock each | seven of 601 to 602 on core_clk, one of 130 on ring_clk, flushed | `make scan-flush-top` |
+| workload throughput (`bench_macs_per_cycle`) | at least 250 | 252.73 | `signoff --only bench`, top, commit fd7e231 |
+| key-buffer read to P at the east port | at most 22 cycles | 20 | `make latency`, commit fd7e231 |
+| bench, mutants, coverage | pass, coverage at least 90% | pass at both levels; lines and branches 97.2% and 97.7% (tile), 99.0% and 99.2% (top) | `signoff --only lock,design,bench,mutants,coverage`, commit fd7e231 |
+| control outputs known after reset (four-state) | none unknown | none unknown | `make reset-sim`, commit fd7e231 |
+| tile sign-off | SIGNOFF PASS | see the row below | `runs/tile-07-review-fixes.rst` |
+| tile setup / hold, SS and FF, extracted | met | +14.7 ps at SS / +1.3 ps (sign-off), +0.2 ps (flow) at FF | `runs/tile-07-review-fixes.rst` |
+| tile cells | 28,000 planned, 56,000 ceiling | 29,276 at synthesis, 32,761 routed | `runs/tile-07-review-fixes.rst` |
+| tile clock insertion and skew | 250 ps budget inside the tile | 205 to 244 ps, mean 227 ps at SS | `make tile-clock-insertion` |
+| tile static IR drop | 0.75% of the supply | passes (sign-off `ir`) | `runs/tile-07-review-fixes.rst` |
+| tile Vt mix, before recovery | SLVT at most 28%, RVT at least 30% | SLVT 9.1%, RVT 71.5%, leakage 323 uW at SS | `make tile-vt-mix` |
+| top utilization at the start | 52%, outline about 2:1 | 50.2%, die 411.6 x 216.5 um (1.90:1): the band's height is set by its routing budget | `runs/top-05-band.rst` |
+| top setup at SS, placed and first global route, ideal clocks | WNS no worse than -50 ps | +138.7 ps placed, +64.0 ps after the first global route | `runs/top-05-band.rst` |
+| band cuts at the first global route | at most 75% of tracks | 3 of 718 cuts over: 88.0% worst (open) | `runs/top-05-band.rst` |
+| top scan chains (16 to 23) | at most about 1,500 flops, one clock each | seven of 697 to 699 on core_clk, one of 137 on ring_clk | `runs/top-04-chunk-bus.rst` |
 
 ### Closed
 
-- Specification, interface and design review table, with the reference model (exact
-  arithmetic, exp2 bounds) and its self-checks.
-- RTL of every unit at full size, `LANES` = 32, and self-checking benches at both levels
-  whose runs cover the review findings R1 to R7.
-- Tile constraints and flow through placement on its designed floorplan, with scan
-  chains stitched by location, and the project's floorplan, latency, reset and scan checks,
-  each seen to fail on a bad input.
+- Specification, interface and design review table (R1 to R16), with the reference model
+  (exact arithmetic, exp2 bounds, P tags) and its self-checks.
+- RTL of every unit at full size, `LANES` = 32, with the fixes of the second review: the
+  softmax against an integer exponent reference, P tags, the sequence number on fill
+  requests, the ring settings' valid bit, and registered statistics.
+- Self-checking benches at both levels whose runs cover R1 to R16, with a tile workload
+  run that gives the tile's power.
+- The tile from RTL to GDS with its timing views, and its whole sign-off run.
+- The top floorplan, placement and first global route from a clean checkout, with scan
+  chains stitched by location and no chain ending on a synchronizer's first stage.
+- The project's floorplan, latency, reset, scan-flush and flat-timing checks, each seen
+  to fail on a bad input.
 
 ### Open
 
-- `make top-place` does not run through from a clean checkout: the scan stitch stops on
-  the ring's synchronizers (FLW-0900). The recorded top runs set
-  `SCAN_SYNC_FIRST_STAGE=no_synchronizer_match` on the command line (`signoff/pending`).
-- The first top global route overflows: the band and the north strip are over their 75%
-  track budget, mainly because the fill carries whole 512-bit beats to both buffers
-  (`signoff/pending`, `runs/top-02-placement.rst`).
-- The tile is routed to GDS and its whole sign-off run gives SIGNOFF OPEN: setup +21.0
-  ps, hold +5.2 ps, insertion 238 ps, skew 28 ps, IR drop 0.29%, with `structure`
-  (constant `out_data[63]`), `rtl` (124 register names) and `record` open
-  (`runs/tile-06-routed-signoff.rst`, `signoff/pending`). The top has no clock tree,
-  route or whole sign-off run yet.
-- The tile's timing views come from its placed database (`make tile-abstract`); the top
-  is timed against them.
-- Figures that involve the SRAMs rest on the kit's typical-only fakeram model and are
-  estimates.
+- The top's clock tree, routing, GDS and whole sign-off run are in progress; the top
+  clock tree gives the tiles a branch of their own, balanced to the tiles' registers.
+- Three band cuts stay over 75% at the first global route (`signoff/pending`).
+- Flat timing, insertion and skew across both levels (`make flat-timing`) need the
+  routed top.
+- Leakage recovery has not run; the tile already meets the Vt mix before it.
+- The 16-lane configuration is not verified: at `LANES` = 16 the tile's P latency in
+  the RTL is two cycles more than the specification's 18.
 
 ## Documents
 
 | document | contents |
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | the specification: function, schedule, buffers, tile datapath and arithmetic, floorplan, clocking, power, Vt plan, latency |
-| [doc/interface.rst](doc/interface.rst) | ports, descriptor, records, P and statistics formats, ring registers, resets |
+| [doc/interface.rst](doc/interface.rst) | ports, descriptor, records, P, tags and statistics formats, ring registers, resets |
 | [doc/design_review.rst](doc/design_review.rst) | the plan's review findings, their fixes and the runs that cover them |
 | [runs/README.rst](runs/README.rst) | the run table and a record of each run that decided something |
 
@@ -83,7 +90,7 @@ checks only.
 | `tests/cases/` | the benches' case files and their generator `gen_cases.py` |
 | `constraints/` | one SDC per level; the mode (`func`, `shift`) comes from `SIGNOFF_MODE` |
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks per level, common hooks in `flow/common/` |
-| `scripts/` | the project's own checks (utilization, floorplan and scan targets, band cuts) |
+| `scripts/` | the project's own checks (utilization, floorplan and scan targets, band cuts, flat timing, Vt mix, latency, reset and scan simulations) |
 | `signoff/` | sign-off configuration per level, the specification's locked limits, and `pending` |
 | `designs/` | the design description of each level for the sign-off tool |
 | `runs/` | run table, run records, layout pictures and report excerpts |
@@ -102,8 +109,11 @@ off. `.ci/run` installs `pytest` where it is missing.
 
 ```
 make test           # the CI checks: model, lock, design, bench, mutants, coverage, early constraints, tile to placement, own checks
-make tile-place     # score_tile through detailed placement
-make top-place      # attn_engine through detailed placement (needs the tile's abstract)
+make tile-finish    # score_tile to GDS; make tile-views writes its LEF and a Liberty view a corner
+make top-place      # attn_engine through detailed placement (needs the tile's views)
+make top-finish     # attn_engine to GDS
+make signoff        # every level from a clean checkout to GDS, the whole sign-off of each, and the project's checks (hours)
+make flat-timing    # setup, hold, insertion and skew across both routed levels
 make latency        # key-buffer read to P in simulation
 make reset-sim      # four-state reset simulation (Icarus)
 make scan-flush-tile scan-flush-top   # flush every scan chain of the placed netlists
