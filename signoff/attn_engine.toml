@@ -29,6 +29,29 @@ lef = "build/score_tile/abstract/score_tile.lef"
 gds = "build/score_tile/results/asap7/score_tile/base/6_final.gds"
 lib = { slow = "build/score_tile/abstract/score_tile_slow.lib", fast = "build/score_tile/abstract/score_tile_fast.lib", typical = "build/score_tile/abstract/score_tile_typ.lib" }
 
+# clock-domain crossings of the register ring (Specification, section Clock-domain
+# crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.request", "ring.acknowledge", "ring.ring_resetting"]
+reason = "request and acknowledge of the four-phase snapshot handshake, and the ring side's reset state, each through a sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.image", "ring.image_settings"]
+reason = "held by the ring side from a cycle before the acknowledge until the request falls; the core loads them only when it sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.sent_busy", "ring.sent_error", "ring.sent_done"]
+reason = "written by the core a cycle before it raises the request and held until the handshake ends; the ring side loads them when it sees the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin goes only through its own reset_sync"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
