@@ -90,8 +90,8 @@ signoff:
 
 # layout pictures for runs/img, reduced to sixteen colours to stay small
 CONVERT ?= /usr/bin/convert
-PICTURE_DBS := score_tile_place:build/score_tile/results/asap7/score_tile/base/3_place.odb \
-  attn_engine_place:build/attn_engine/results/asap7/attn_engine/base/3_place.odb
+# the latest database of each level
+PICTURE_DBS = score_tile:$(tile_latest) attn_engine:$(top_latest)
 
 .PHONY: pictures
 pictures:
