@@ -151,9 +151,11 @@ named in its last column, and R16 turned up while fixing R15.
        their budgets while a tile cell saw more than 3%.
      - serious
      - The top's drop analysis counts each tile instance with the power of the tile's own
-       sign-off run, on its workload, drawn at the tile's M6 supply pins (Specification,
-       section Power).
-     - the top's sign-off ``ir`` check, whose macro power includes the eight tiles
+       sign-off run, drawn at the tile's M6 supply pins (Specification, section Power).
+       That power comes from the tile's ``test=workload`` run, the tile's share of the
+       engine's sustained workload.
+     - the top's sign-off ``power`` and ``ir`` checks, whose macro power includes the eight
+       tiles
    * - R14
      - Fill requests did not name their sequence. With sequence A on its last query block
        and key blocks 300 down to 0 still to fetch, the engine may request sequence B's
@@ -164,8 +166,9 @@ named in its last column, and R16 turned up while fixing R15.
      - ``fill_req_seq`` on every request, the count of table-loading descriptors since the
        core reset modulo 4, echoed in ``fill_tuser[63:62]`` and checked like the index
        (Interface, section Fill request and fill stream).
-     - ``test=two_sequences`` with the fetcher answering by sequence number, and one beat
-       with a wrong sequence echo that must set ``index_error``
+     - ``test=two_sequences``: the next sequence's table and query requests go out while
+       the fetcher still owes the last key record, the fetcher answers by sequence
+       number, and one beat with a wrong sequence echo must set ``index_error``
    * - R15
      - The softmax scale is set to 0.25 and descriptor A runs. A ring reset alone returns
        the ring registers to their reset values, and descriptor B silently ran with 0.180
