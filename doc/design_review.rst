@@ -186,5 +186,5 @@ named in its last column, and R16 turned up while fixing R15.
        acknowledge of the handshake cut by the reset, with the stale image.
      - serious
      - After a core reset the core starts no handshake for 24 core cycles, six ring
-       cycles (Specification, section Clock-domain crossings).
+       cycles (Specification, section Crossings).
      - ``test=ring_snapshot``
