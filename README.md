@@ -11,7 +11,7 @@ in 15 SRAM macros, the output collection and a register ring on its own clock. T
 target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight times in
 `attn_engine`.
 
-![placed top](runs/img/attn_engine_place.png)
+![placed top](runs/img/attn_engine.png)
 
 ## Status
 
