@@ -42,7 +42,8 @@ commit.
 | top utilization at the start | 52%, outline about 2:1 | 50.2%, die 411.6 x 216.5 um (1.90:1): the band's height is set by its routing budget | `runs/top-05-band.rst` |
 | top setup at SS, placed and first global route, ideal clocks | WNS no worse than -50 ps | +138.7 ps placed, +64.0 ps after the first global route | `runs/top-05-band.rst` |
 | band cuts at the first global route | at most 75% of tracks | 3 of 718 cuts over: 88.0% worst (open) | `runs/top-05-band.rst` |
-| top scan chains (16 to 23) | at most about 1,500 flops, one clock each | seven of 697 to 699 on core_clk, one of 137 on ring_clk | `runs/top-04-chunk-bus.rst` |
+| tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
+| top scan chains (16 to 23) | at most about 1,500 flops, one clock each, flushed | seven of 697 to 700 on core_clk, one of 137 on ring_clk, flushed | `make scan-flush-top`, placement of `runs/top-05-band.rst` |
 
 ### Closed
 
