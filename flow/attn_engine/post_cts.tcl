@@ -78,6 +78,11 @@ foreach side {west east} {
 }
 puts "clock tree: tile branch of [llength $tile_pins] leaves from tile_clk_root at ([format %.1f $centre_x], [format %.1f $root_y]) um"
 
+# The branch's segments run up to 100 um. Unbuffered, the global route made each of
+# them about 300 ps where the placement estimate had 50, so they get repeaters.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 50
+
 global_connect
 
 # Port budgets count from the tree's mean arrival once it is built, so the
