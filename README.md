@@ -62,11 +62,18 @@ commit.
 
 ### Open
 
-- The top's clock tree, routing, GDS and whole sign-off run are in progress; the top
-  clock tree gives the tiles a branch of their own, balanced to the tiles' registers.
+- The top's routing, GDS and whole sign-off run. Its clock tree is built
+  (`runs/top-06-clock-tree.rst`): the tiles take a branch of their own from the clock
+  port, balanced so that their registers sit at the engine registers' mean arrival
+  (about 487 against 494 ps at SS). The first back-end global route had no overflow, but
+  it routed the tile branch's unbuffered 100 um segments at about 300 ps each, which
+  left hold -507 ps at the tile scan inputs; the branch now gets repeaters. A route of
+  the top without them was still in detailed routing when this README was written.
+- The engine's own registers spread over 150 ps after the clock tree (gated trees
+  against the free one), over the 100 ps skew limit (`signoff/pending`).
 - Three band cuts stay over 75% at the first global route (`signoff/pending`).
 - Flat timing, insertion and skew across both levels (`make flat-timing`) need the
-  routed top.
+  routed top and have not run.
 - Leakage recovery has not run; the tile already meets the Vt mix before it.
 - The 16-lane configuration is not verified: at `LANES` = 16 the tile's P latency in
   the RTL is two cycles more than the specification's 18.
