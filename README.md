@@ -75,8 +75,10 @@ commit.
 - Flat timing, insertion and skew across both levels (`make flat-timing`) need the
   routed top and have not run.
 - Leakage recovery has not run; the tile already meets the Vt mix before it.
-- The 16-lane configuration is not verified: at `LANES` = 16 the tile's P latency in
-  the RTL is two cycles more than the specification's 18.
+- Only `LANES` = 32 is built and verified. With `LANES` set to 16 in a copy of the RTL,
+  `scripts/latency/run_latency.sh` measures 20 cycles where the specification gives 22
+  (18 in the tile) and the package's `TILE_LATENCY` is 18, so the P tags would come two
+  cycles early; the 16-lane configuration is not consistent yet.
 
 ## Documents
 
