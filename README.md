@@ -77,8 +77,8 @@ commit.
 - Leakage recovery has not run; the tile already meets the Vt mix before it.
 - Only `LANES` = 32 is built and verified. With `LANES` set to 16 in a copy of the RTL,
   `scripts/latency/run_latency.sh` measures 20 cycles where the specification gives 22
-  (18 in the tile) and the package's `TILE_LATENCY` is 18, so the P tags would come two
-  cycles early; the 16-lane configuration is not consistent yet.
+  (18 in the tile) and the package's `TILE_LATENCY` is 18, so the P tags' lead would be off
+  by two cycles; the 16-lane configuration is not consistent yet.
 
 ## Documents
 
