@@ -123,12 +123,41 @@ proc group_means {tile_pins} {
 # Each side's head is the input that the clock port drives for it: the tile root,
 # or the roots of the builder's trees. A delay buffer goes between the port and
 # the head of the early side, and becomes that side's head.
-set tile_heads [list [[$block findInst tile_clk_root] findITerm A]]
+# A repeater may now stand between the port and the tile root, so a head belongs to
+# the tile side when the tile root lies behind it.
+proc feeds_tile_root {iterm} {
+  set visit [list [$iterm getInst]]
+  for {set depth 0} {$depth < 8 && [llength $visit]} {incr depth} {
+    set next {}
+    foreach inst $visit {
+      if {[$inst getName] eq "tile_clk_root"} {
+        return 1
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend next [$load getInst]
+        }
+      }
+    }
+    set visit $next
+  }
+  return 0
+}
+set tile_heads {}
 set engine_heads {}
 foreach iterm [$clock_net getITerms] {
-  if {[[$iterm getInst] getName] ne "tile_clk_root"} {
+  if {[feeds_tile_root $iterm]} {
+    lappend tile_heads $iterm
+  } else {
     lappend engine_heads $iterm
   }
+}
+if {[llength $tile_heads] != 1} {
+  utl::error FLW 922 "clock balance: [llength $tile_heads] inputs on the clock port's net lead to the tile root"
 }
 set chain 0
 for {set step 0} {$step < 40} {incr step} {
