@@ -123,8 +123,9 @@ proc group_means {tile_pins} {
 # Each side's head is the input that the clock port drives for it: the tile root,
 # or the roots of the builder's trees. A delay buffer goes between the port and
 # the head of the early side, and becomes that side's head.
-# A repeater may now stand between the port and the tile root, so a head belongs to
-# the tile side when the tile root lies behind it.
+# Repeaters may now stand between the port and the split, so the split is the
+# first net below the port with more than one load. The tile side's head is the
+# load there that leads to the tile root, the engine side's heads are the others.
 proc feeds_tile_root {iterm} {
   set visit [list [$iterm getInst]]
   for {set depth 0} {$depth < 8 && [llength $visit]} {incr depth} {
@@ -147,18 +148,39 @@ proc feeds_tile_root {iterm} {
   }
   return 0
 }
+set split_net $clock_net
+for {set depth 0} {$depth < 8} {incr depth} {
+  set loads {}
+  foreach iterm [$split_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    break
+  }
+  set split_net [[[lindex $loads 0] getInst] findITerm Y]
+  if {$split_net eq "NULL"} {
+    utl::error FLW 923 "clock balance: the clock port's path ends before the tile root"
+  }
+  set split_net [$split_net getNet]
+}
 set tile_heads {}
 set engine_heads {}
-foreach iterm [$clock_net getITerms] {
+foreach iterm [$split_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
   if {[feeds_tile_root $iterm]} {
     lappend tile_heads $iterm
   } else {
     lappend engine_heads $iterm
   }
 }
-if {[llength $tile_heads] != 1} {
-  utl::error FLW 922 "clock balance: [llength $tile_heads] inputs on the clock port's net lead to the tile root"
+if {[llength $tile_heads] != 1 || ![llength $engine_heads]} {
+  utl::error FLW 922 "clock balance: at [$split_net getName], [llength $tile_heads] tile and [llength $engine_heads] engine heads"
 }
+puts "clock balance: the tile branch and the builder's trees split at [$split_net getName]"
 set chain 0
 for {set step 0} {$step < 40} {incr step} {
   lassign [group_means $tile_pins] tile_mean engine_mean
@@ -173,7 +195,7 @@ for {set step 0} {$step < 40} {incr step} {
   set delayed_net [odb::dbNet_create $block core_clk_delay_$chain]
   $delayed_net setSigType CLOCK
   lassign [pin_centre [[$block findInst tile_clk_root] findITerm A]] x y
-  set delay [add_buffer core_clk_delay_$chain $delay_master $x [expr {$y - 1.0 - $chain * 0.27}] $clock_net $delayed_net]
+  set delay [add_buffer core_clk_delay_$chain $delay_master $x [expr {$y - 1.0 - $chain * 0.27}] $split_net $delayed_net]
   set heads [expr {$early eq "engine" ? $engine_heads : $tile_heads}]
   foreach iterm $heads {
     $iterm disconnect
