@@ -50,3 +50,21 @@ placement estimate had it. The repair that followed saw hold -507 ps at the tile
 inputs over 2,840 endpoints and started to fill the band with hold buffers, so the run
 was stopped. The route now keeps clock nets on M4 and up and skips the repair on the
 global-route estimate; what remains after detailed route is for the ECO stage.
+
+Fifth try (flow commit 1d573e3 and the two before it): repeaters on the tile branch
+(``repair_clock_nets -max_wire_length 50``), and the delay buffers put in at the net
+where the branch and the builder's trees split, since the repeaters now stand between
+the port and both of them (the fourth try's delay buffers drove nothing, 40 of them)::
+
+    clock balance: the tile branch and the builder's trees split at net10665
+    clock balance: tile pins 267.6 ps + tile tree 227.3 ps against the engine's registers 476.2 ps, gap 18.7 ps
+    clock balance: tile pins 274.2 ps + tile tree 227.3 ps against the engine's registers 489.1 ps, gap 12.4 ps
+    clock arrival: clock tree, after repair, tile clock pins: 8 pins, 237.0 to 312.7 ps, mean 274.5 ps
+    clock arrival: clock tree, after repair, SRAM clock pins: 15 pins, 439.3 to 565.3 ps, mean 500.1 ps
+    clock arrival: clock tree, after repair, engine registers: 4888 pins, 387.6 to 581.8 ps, mean 490.5 ps
+    slack: clock tree, after repair, slow: setup worst 460.7 ps, total 0.0 ps over 0 endpoints; hold worst 11.4 ps, total 0.0 ps over 0 endpoints
+    slack: clock tree, after repair, fast: setup worst 680.1 ps, total 0.0 ps over 0 endpoints; hold worst 4.5 ps, total 0.0 ps over 0 endpoints
+
+Setup and hold are met at both corners after the tree, with 2,399 hold buffers. The
+engine's registers still spread over 194 ps, and the repeaters spread the tile pins over
+76 ps.
