@@ -64,12 +64,12 @@ commit.
 
 - The top's routing, GDS and whole sign-off run. Its clock tree is built
   (`runs/top-06-clock-tree.rst`): the tiles take a branch of their own from the clock
-  port, balanced so that their registers sit at the engine registers' mean arrival
-  (about 487 against 494 ps at SS). The first back-end global route had no overflow, but
-  it routed the tile branch's unbuffered 100 um segments at about 300 ps each, which
-  left hold -507 ps at the tile scan inputs; the branch now gets repeaters. A route of
-  the top without them was still in detailed routing when this README was written.
-- The engine's own registers spread over 150 ps after the clock tree (gated trees
+  port, with repeaters, balanced so that their registers sit at the engine registers'
+  mean arrival (about 502 against 491 ps at SS), and setup and hold are met at SS and FF
+  after the tree's repair. A first back-end global route had no overflow but showed the
+  branch's unbuffered segments at about 300 ps each; the detailed route of that database
+  and the route of the repaired tree were still running when this README was written.
+- The engine's own registers spread over 194 ps after the clock tree (gated trees
   against the free one), over the 100 ps skew limit (`signoff/pending`).
 - Three band cuts stay over 75% at the first global route (`signoff/pending`).
 - Flat timing, insertion and skew across both levels (`make flat-timing`) need the
