@@ -38,4 +38,7 @@ turns north and south to the column registers. Every other cut is at 72% or less
 three stay listed in ``signoff/pending`` until the back end's global route shows whether
 they route.
 
+The congestion map of this route, as ``make band-cuts`` draws it, is
+``runs/img/band_congestion.png`` (reduced to 16 colours).
+
 Not run: the clock tree, hold at the fast corner, ``shift`` timing and IR drop.
