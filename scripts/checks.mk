@@ -81,18 +81,23 @@ scan-flush-selftest:
 	    echo "scan-flush-selftest FAIL: the check did not reject tile chain 0 with one scan input cut"; exit 1; \
 	  fi
 
-# Flat timing across both levels: the routed engine's netlist and SPEF with the
-# routed tile's netlist and SPEF read into each of the eight tile instances,
-# one corner and one mode an openroad session.
+# Flat timing across both levels in OpenSTA: the routed engine's netlist and SPEF
+# with the routed tile's netlist and SPEF read into each of the eight tile
+# instances, one corner and one mode a session. The cell libraries are the flow's
+# own lists for each corner, without the tile's view.
 FLAT_TOP_RESULTS ?= $(CURDIR)/build/attn_engine/results/asap7/attn_engine/base
 FLAT_TILE_RESULTS ?= $(CURDIR)/build/score_tile/results/asap7/score_tile/base
 FLAT_RUNS := func:slow func:fast shift:slow shift:fast
+STA ?= sta
 
-flat_timing = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl RUN_LOG_NAME_STEM=flat_$(1)_$(2)$(4) \
-  CORNERS=$(2) FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_SDC=$(CURDIR)/constraints/attn_engine.sdc \
+flat_libs = $(shell $(TOP_ORFS) print-$(1)_LIB_FILES 2>/dev/null | sed -n 's/^$(1)_LIB_FILES: //p')
+
+flat_timing = SLOW_LIB_FILES='$(call flat_libs,SLOW)' FAST_LIB_FILES='$(call flat_libs,FAST)' \
+  FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_SDC=$(CURDIR)/constraints/attn_engine.sdc \
   FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
   FLAT_TILE_NETLIST=$(FLAT_TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(FLAT_TILE_RESULTS)/6_final.spef \
-  FLAT_REPORT=$(CHECKS_BUILD)/flat-timing/flat_$(1)_$(2)$(4).txt $(3)
+  FLAT_REPORT=$(CHECKS_BUILD)/flat-timing/flat_$(1)_$(2)$(4).txt $(3) \
+  $(STA) -no_splash -exit $(CURDIR)/scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-selftest
 
@@ -100,7 +105,7 @@ flat-timing:
 	@mkdir -p $(CHECKS_BUILD)/flat-timing
 	@status=0; for run in $(FLAT_RUNS); do \
 	  mode=$${run%%:*}; corner=$${run#*:}; \
-	  $(call flat_timing,$$mode,$$corner) > $(CHECKS_BUILD)/flat-timing/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  $(call flat_timing,$${mode},$${corner}) > $(CHECKS_BUILD)/flat-timing/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
 	  grep '^flat timing:' $(CHECKS_BUILD)/flat-timing/flat_$${mode}_$${corner}.log || \
 	    { echo "flat timing: FAIL $$mode $$corner did not run, see $(CHECKS_BUILD)/flat-timing/flat_$${mode}_$${corner}.log"; status=1; }; \
 	done; exit $$status

@@ -1,5 +1,5 @@
-# Flat timing of the engine with its eight tiles, one corner and one mode a session:
-# setup, hold, and the core_clk insertion delay and skew at every register
+# Flat timing of the engine with its eight tiles in OpenSTA, one corner and one mode
+# a session: setup, hold, and the core_clk insertion delay and skew at every register
 
 foreach name {FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_SDC FLAT_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -37,6 +37,7 @@ if {[llength $tiles] != 8} {
 # constraints of the routed engine, with port budgets against the built tree
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
+set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
