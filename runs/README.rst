@@ -20,6 +20,7 @@ top-03-clean-placement      attn_engine 56792e6*   groute    -10.5   -10.5   -0.
 top-04-chunk-bus            attn_engine 0288a7f*   groute    +35.3   0       -13.8  35,689
 top-05-band                 attn_engine 0288a7f+   groute    +138.7  0       -13.9  29,774
 top-06-clock-tree           attn_engine 23828be    groute                    -58.1  0
+top-07-global-route         attn_engine 1d573e3    groute    -458.8  -35,630 -721.7 0
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -36,4 +37,6 @@ placement, and -84.3 and -150.5 ps after the first global route. ``0288a7f+``
 (top-05) is the same RTL with the flow of 553671f; after its first global route WNS is
 +64.0 ps and TNS 0. In top-06 the
 hold figure is at FF after the clock tree's repair, and the global route was stopped in
-its repair (``runs/top-06-clock-tree.rst``).
+its repair (``runs/top-06-clock-tree.rst``). In top-07 WNS
+is the worst setup path read from the global route's estimate (the flow's summary line
+reports another group first), and hold is at FF.
