@@ -23,15 +23,10 @@ TOP_CTS_SETTINGS := \
   HOLD_SLACK_MARGIN=10
 
 # routing and finish
-# Clock nets route on M4 and up. On the lower layers the global route took the tile
-# branch's 100 um segments through M2 and M3, and the tiles' clock came about 250 ps
-# late against the placement estimate (hold -507 ps at the tile scan inputs). The
-# repair after the global route is skipped: the tree's repair already holds setup,
-# and its estimate with the wrong clock wires would have buried the band in hold
-# buffers. What remains is fixed by ECO on the routed database.
+# Clock nets route on M4 and up, where the global route had taken the tile branch's
+# long segments through M2 and M3 (runs/top-06-clock-tree.rst).
 TOP_ROUTE_SETTINGS := \
   MIN_CLK_ROUTING_LAYER=M4 \
-  SKIP_INCREMENTAL_REPAIR=1 \
   POST_GLOBAL_ROUTE_TCL=$(TOP_HOOKS)/groute_report.tcl \
   POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/route_check.tcl \
   POST_FINAL_REPORT_TCL=$(TOP_HOOKS)/final_report.tcl \

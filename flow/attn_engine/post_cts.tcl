@@ -78,6 +78,29 @@ foreach side {west east} {
 }
 puts "clock tree: tile branch of [llength $tile_pins] leaves from tile_clk_root at ([format %.1f $centre_x], [format %.1f $root_y]) um"
 
+# SRAMs
+# The builder hangs each SRAM clock pin on a leaf of its macro tree, which can lie
+# far from the pin: one such wire took 714 ps after the global route. Each pin gets a
+# buffer of its own beside it, so the long wire is a clock net that drives one
+# buffer input and gets repeaters below.
+set sram_index 0
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set leaf_net [$pin getNet]
+  lassign [pin_centre $pin] pin_x pin_y
+  set outside [expr {[$inst getOrient] eq "MY" ? 2.0 : -2.0}]
+  set sram_net [odb::dbNet_create $block sram_clk_$sram_index]
+  $sram_net setSigType CLOCK
+  $pin disconnect
+  add_buffer sram_clk_buffer_$sram_index $buffer_master [expr {$pin_x + $outside}] $pin_y $leaf_net $sram_net
+  $pin connect $sram_net
+  incr sram_index
+}
+puts "clock tree: $sram_index SRAM clock pins on buffers of their own"
+
 # The branch's segments run up to 100 um. Unbuffered, the global route made each of
 # them about 300 ps where the placement estimate had 50, so they get repeaters.
 estimate_parasitics -placement
