@@ -15,8 +15,8 @@ target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight tim
 
 ## Status
 
-Not signed off. The tile's whole sign-off run passes; the top has not yet had a whole
-sign-off run. Figures come from the commits and runs named in the last column; the runs
+Not signed off. The tile's whole sign-off run passes; the top is routed globally but not
+yet in detail, and has had no whole sign-off run. Figures come from the commits and runs named in the last column; the runs
 are recorded in [runs/](runs/README.rst). Figures that involve the SRAMs rest on the
 kit's typical-only fakeram model and are estimates.
 
@@ -66,9 +66,11 @@ commit.
   (`runs/top-06-clock-tree.rst`): the tiles take a branch of their own from the clock
   port, with repeaters, balanced so that their registers sit at the engine registers'
   mean arrival (about 502 against 491 ps at SS), and setup and hold are met at SS and FF
-  after the tree's repair. A first back-end global route had no overflow but showed the
-  branch's unbuffered segments at about 300 ps each; the detailed route of that database
-  and the route of the repaired tree were still running when this README was written.
+  after the tree's repair. The back-end global route has no overflow, but its estimate
+  shows an SRAM clock wire of 714 ps and long data nets behind weak drivers (hold
+  -722 ps, setup TNS -35.6 ns; `runs/top-07-global-route.rst`), so no detailed route of
+  the top has been finished. The next run buffers each SRAM clock pin and repairs after
+  the global route.
 - The engine's own registers spread over 194 ps after the clock tree (gated trees
   against the free one), over the 100 ps skew limit (`signoff/pending`).
 - Three band cuts stay over 75% at the first global route (`signoff/pending`).
