@@ -16,8 +16,8 @@ target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight tim
 ## Status
 
 Not signed off. The tile's whole sign-off run passes; the top is routed globally but not
-yet in detail, and has had no whole sign-off run. Figures come from the commits and runs named in the last column; the runs
-are recorded in [runs/](runs/README.rst). Figures that involve the SRAMs rest on the
+yet in detail, and has had no whole sign-off run. Figures come from the commits and
+runs named in the last column; the runs are recorded in [runs/](runs/README.rst). Figures that involve the SRAMs rest on the
 kit's typical-only fakeram model and are estimates.
 
 RTL freeze is declared at commit fd7e231 (the RTL of every later commit is the same):
@@ -36,7 +36,7 @@ commit.
 | tile sign-off | SIGNOFF PASS | see the row below | `runs/tile-07-review-fixes.rst` |
 | tile setup / hold, SS and FF, extracted | met | +14.7 ps at SS / +1.3 ps (sign-off), +0.2 ps (flow) at FF | `runs/tile-07-review-fixes.rst` |
 | tile cells | 28,000 planned, 56,000 ceiling | 29,276 at synthesis, 32,761 routed | `runs/tile-07-review-fixes.rst` |
-| tile clock insertion and skew | 250 ps budget inside the tile | 205 to 244 ps, mean 227 ps at SS | `make tile-clock-insertion` |
+| tile clock insertion and skew | 250 ps budget inside the tile | 205 to 244 ps (39 ps of spread), mean 227 ps at SS | `make tile-clock-insertion` |
 | tile static IR drop | 0.75% of the supply | passes (sign-off `ir`) | `runs/tile-07-review-fixes.rst` |
 | tile Vt mix, before recovery | SLVT at most 28%, RVT at least 30% | SLVT 9.1%, RVT 71.5%, leakage 323 uW at SS | `make tile-vt-mix` |
 | top utilization at the start | 52%, outline about 2:1 | 50.2%, die 411.6 x 216.5 um (1.90:1): the band's height is set by its routing budget | `runs/top-05-band.rst` |
@@ -58,7 +58,8 @@ commit.
 - The top floorplan, placement and first global route from a clean checkout, with scan
   chains stitched by location and no chain ending on a synchronizer's first stage.
 - The project's floorplan, latency, reset, scan-flush and flat-timing checks, each seen
-  to fail on a bad input.
+  to fail on a bad input (the flat-timing check so far only on the top's clock-tree
+  netlist without top parasitics).
 
 ### Open
 
@@ -75,7 +76,7 @@ commit.
   against the free one), over the 100 ps skew limit (`signoff/pending`).
 - Three band cuts stay over 75% at the first global route (`signoff/pending`).
 - Flat timing, insertion and skew across both levels (`make flat-timing`) need the
-  routed top and have not run.
+  routed top and have not run on it.
 - Leakage recovery has not run; the tile already meets the Vt mix before it.
 - Only `LANES` = 32 is built and verified. With `LANES` set to 16 in a copy of the RTL,
   `scripts/latency/run_latency.sh` measures 20 cycles where the specification gives 22
