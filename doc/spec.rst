@@ -633,6 +633,15 @@ and 3 about 100 um away, so the near branches are delayed to match. The top's ow
 registers and the SRAM clock pins are balanced to the tiles' mean arrival. A project
 script measures insertion and skew flat across both levels.
 
+In the flow the tiles' branch is built by ``flow/attn_engine/post_cts.tcl`` after the
+tree builder has clocked the top's registers, clock gates and SRAMs: a root buffer at the
+centre channel under the clock pin, a buffer over each pair of columns and one beside
+each tile's clock pin, with repeaters on the long segments. Delay buffers then go ahead
+of whichever side is early until the tile pins lead the top's registers by the tile's own
+mean insertion (227 ps in the routed tile). The measured figures so far are in
+``runs/top-06-clock-tree.rst``: the tile pins at 237 to 313 ps and the top's registers at
+388 to 582 ps, whose spread comes from the gated trees and is over the skew limit.
+
 Port budgets
 ~~~~~~~~~~~~
 
