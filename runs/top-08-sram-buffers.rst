@@ -23,8 +23,10 @@ On the global route's estimate the repair then started from, and reached:
 ======================== =================== ===================
 setup, worst endpoint    -203.5 ps           -25.4 ps
 setup, failing endpoints 401                 1
-hold, worst (at start)   -52.1 ps, 1,130 endpoints, TNS -3,477 ps
 ======================== =================== ===================
+
+The hold repair started from -52.1 ps at its worst endpoint, 1,130 endpoints and a
+total of -3,477 ps.
 
 Against top-07 (hold -721.7 ps, setup TNS -35.6 ns) the SRAM clock buffers removed the
 long SRAM clock wires, and the repair removed the long nets behind weak drivers. The
