@@ -69,9 +69,11 @@ commit.
   mean arrival (about 502 against 491 ps at SS), and setup and hold are met at SS and FF
   after the tree's repair. The back-end global route has no overflow, but its estimate
   shows an SRAM clock wire of 714 ps and long data nets behind weak drivers (hold
-  -722 ps, setup TNS -35.6 ns; `runs/top-07-global-route.rst`), so no detailed route of
-  the top has been finished. The next run buffers each SRAM clock pin and repairs after
-  the global route.
+  -722 ps, setup TNS -35.6 ns; `runs/top-07-global-route.rst`). With each SRAM clock
+  pin on a buffer of its own and the repair after the global route restored, setup on
+  that estimate came to -25.4 ps at one endpoint and hold repair started from -52.1 ps
+  (`runs/top-08-sram-buffers.rst`); that run had not reached detailed route when the
+  session ended, and no detailed route of the top has been finished.
 - The engine's own registers spread over 194 ps after the clock tree (gated trees
   against the free one), over the 100 ps skew limit (`signoff/pending`).
 - Three band cuts stay over 75% at the first global route (`signoff/pending`).
