@@ -24,27 +24,38 @@ TOP_CTS_SETTINGS := \
 
 # routing and finish
 # Clock nets route on M4 and up, where the global route had taken the tile branch's
-# long segments through M2 and M3 (runs/top-06-clock-tree.rst).
+# long segments through M2 and M3 (runs/top-06-clock-tree.rst). The flow's repair
+# after the global route is replaced by groute_repair.tcl (design rules and setup only),
+# and hold is repaired on the detailed-routed database by eco.tcl, which runs
+# ahead of the fill cells.
 TOP_ROUTE_SETTINGS := \
   MIN_CLK_ROUTING_LAYER=M4 \
-  POST_GLOBAL_ROUTE_TCL=$(TOP_HOOKS)/groute_report.tcl \
+  SKIP_INCREMENTAL_REPAIR=1 \
+  POST_GLOBAL_ROUTE_TCL=$(TOP_HOOKS)/groute_repair.tcl \
   POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/route_check.tcl \
+  PRE_FILLCELL_TCL=$(TOP_HOOKS)/eco.tcl \
+  ECO_HOLD_MARGIN=10 \
   POST_FINAL_REPORT_TCL=$(TOP_HOOKS)/final_report.tcl \
   ADDITIONAL_GDS=$(TILE_GDS)
 
 TOP_BACKEND_ORFS = $(TOP_ORFS) $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS)
+
+# The detailed route and the ECO's route run on more threads than the other stages;
+# the count is fixed, since the router's result follows it.
+TOP_ROUTE_CORES ?= 12
 
 # inputs of each stage
 TOP_BACKEND_SETTINGS := $(TOP_SETTINGS) flow/attn_engine_backend.mk flow/common/slack_summary.tcl \
   flow/attn_engine/clock_report.tcl
 TOP_CTS_INPUTS := $(TOP_STAMPS)/place.stamp $(TOP_BACKEND_SETTINGS) constraints/attn_engine.sdc \
   flow/attn_engine/cts.tcl flow/attn_engine/post_cts.tcl $(TILE_CLOCK_INSERTION)
-TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/groute_report.tcl
+TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/groute_repair.tcl
 TOP_ROUTE_INPUTS := $(TOP_STAMPS)/grt.stamp $(TOP_BACKEND_SETTINGS) flow/common/route_check.tcl
-TOP_FINISH_INPUTS := $(TOP_STAMPS)/route.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/final_report.tcl \
+TOP_ECO_INPUTS := $(TOP_STAMPS)/route.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/eco.tcl
+TOP_FINISH_INPUTS := $(TOP_STAMPS)/eco.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/final_report.tcl \
   flow/common/final_report.tcl flow/attn_engine/layer_rc.tcl $(TILE_GDS)
 
-.PHONY: top-cts top-grt top-route top-finish
+.PHONY: top-cts top-grt top-route top-eco top-finish
 
 top-cts: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/cts.stamp $(TOP_RESULTS)/4_cts.odb $(TOP_CTS_INPUTS) -- \
@@ -54,12 +65,17 @@ top-grt: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/grt.stamp $(TOP_RESULTS)/5_1_grt.odb $(TOP_GRT_INPUTS) -- \
 	  $(TOP_BACKEND_ORFS) do-grt
 
-# detailed route and fill cells; the flow's do-route would run global route again
+# detailed route; the flow's do-route would run global route again
 top-route: top-grt
-	$(TOP_STAGE) $(TOP_STAMPS)/route.stamp $(TOP_RESULTS)/5_route.odb $(TOP_ROUTE_INPUTS) -- \
-	  $(TOP_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_STAGE) $(TOP_STAMPS)/route.stamp $(TOP_RESULTS)/5_2_route.odb $(TOP_ROUTE_INPUTS) -- \
+	  $(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
+
+# hold ECO on the routed database (eco.tcl, ahead of the fill cells), then fill
+top-eco: top-route
+	$(TOP_STAGE) $(TOP_STAMPS)/eco.stamp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_INPUTS) -- \
+	  $(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # extraction, final report, netlist and GDS with the tile's own GDS merged in
-top-finish: top-route
+top-finish: top-eco
 	$(TOP_STAGE) $(TOP_STAMPS)/finish.stamp $(TOP_RESULTS)/6_final.gds $(TOP_FINISH_INPUTS) -- \
 	  $(TOP_BACKEND_ORFS) do-finish do-gds
