@@ -75,7 +75,7 @@ test: model-test
 SIGNOFF_SCRIPTS := tile-utilization tile-check-floorplan check-floorplan-selftest \
   top-utilization top-check-floorplan flat-timing flat-timing-selftest \
   latency latency-selftest reset-sim reset-sim-selftest scan-flush scan-flush-selftest \
-  tile-vt-mix top-vt-mix
+  tile-vt-mix top-vt-mix top-power-sources-selftest
 
 signoff:
 	@status=0; \
@@ -87,6 +87,33 @@ signoff:
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	  done; \
 	  exit $$status
+
+# Bump feed points of the top's supplies for its IR analysis (Architecture, Power),
+# written from the floorplan database into signoff/attn_engine.power.toml, which is
+# committed and included by signoff/attn_engine.toml. The selftest gives the script
+# the synthesis database, which has no M9 straps, and it must fail.
+POWER_SOURCES_DB ?= $(CURDIR)/build/attn_engine/results/asap7/attn_engine/base/2_floorplan.odb
+
+.PHONY: top-power-sources top-power-sources-selftest
+top-power-sources:
+	@test -f $(POWER_SOURCES_DB) || { echo "top-power-sources: no $(POWER_SOURCES_DB); run make top-floorplan"; exit 1; }
+	POWER_SOURCES_DB=$(POWER_SOURCES_DB) POWER_SOURCES_OUT=$(CURDIR)/signoff/attn_engine.power.toml \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/power_sources.tcl
+
+top-power-sources-selftest:
+	@mkdir -p build/checks/power-sources-selftest
+	@test -f $(dir $(POWER_SOURCES_DB))1_synth.odb || { echo "top-power-sources-selftest: no synthesis database; run make top-synth"; exit 1; }
+	@status=0; POWER_SOURCES_DB=$(dir $(POWER_SOURCES_DB))1_synth.odb \
+	  POWER_SOURCES_OUT=$(CURDIR)/build/checks/power-sources-selftest/out.toml \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/power_sources.tcl \
+	  > build/checks/power-sources-selftest/check.log 2>&1 || status=$$?; \
+	  cat build/checks/power-sources-selftest/check.log; \
+	  if [ $$status -ne 0 ] && grep -q '^power_sources: VDD has no M9 straps' build/checks/power-sources-selftest/check.log \
+	    && [ ! -f build/checks/power-sources-selftest/out.toml ]; then \
+	    echo "top-power-sources-selftest PASS: the script refused a database without M9 straps"; \
+	  else \
+	    echo "top-power-sources-selftest FAIL: the script did not refuse a database without M9 straps"; exit 1; \
+	  fi
 
 # layout pictures for runs/img, reduced to sixteen colours to stay small
 CONVERT ?= /usr/bin/convert

@@ -1,4 +1,4 @@
-include = "signoff/attn_engine.limits.toml"
+include = ["signoff/attn_engine.limits.toml", "signoff/attn_engine.power.toml"]
 design = "designs/attn_engine.json"
 patience = 4
 
