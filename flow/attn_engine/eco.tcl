@@ -9,6 +9,21 @@
 # the run record, before the flow places the fill cells.
 source [file join [file dirname [info script]] .. common slack_summary.tcl]
 
+# The tile branch's leaf buffers and nets are named after the tile instances by
+# post_cts.tcl, and keep the backslashes of those escaped names
+# (tile_clk_leaf_tile\_6\__score), which the SPEF reader refuses. They lose the
+# backslashes here, before the first extraction.
+set block [ord::get_db_block]
+set renamed 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[string match tile_clk_leaf_* $name] && [string first "\\" $name] >= 0} {
+    $object rename [string map [list "\\" ""] $name]
+    incr renamed
+  }
+}
+puts "route report: $renamed tile clock leaf names without backslashes"
+
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
