@@ -24,6 +24,19 @@ foreach object [concat [$block getNets] [$block getInsts]] {
 }
 puts "route report: $renamed tile clock leaf names without backslashes"
 
+# post_cts.tcl gives some of its buffers and their output nets one name
+# (core_clk_delay_N, tile_clk_leaf_*, clock_leaf_delay_N). Verilog keeps cells and
+# wires in one name space, so the final netlist could not be read by Yosys; each such
+# net takes the suffix _net.
+set clashes 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr clashes
+  }
+}
+puts "route report: $clashes nets renamed apart from the cells of the same name"
+
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
