@@ -1,18 +1,15 @@
-# Engine: the detailed route's slack on extracted parasitics, ahead of the fill cells
+# Engine: names made by the clock-tree hooks, made readable before the final netlist
 #
-# No repair runs here. A repair on the detailed-routed database that routes only the
-# changed nets again was tried on the routed tile and did not work: with guides on
-# every net the router took up every net again, and with guides on the changed nets
-# alone it still reported over 350,000 violations in its first round, against none
-# before. Hold is therefore repaired before the detailed route, and this stage only
-# extracts the routed wires, reads them for each corner and reports the slack for
-# the run record, before the flow places the fill cells.
-source [file join [file dirname [info script]] .. common slack_summary.tcl]
+# Sourced ahead of the fill cells (PRE_FILLCELL_TCL). Nothing is extracted here: an
+# extraction in this session dropped the detailed route's patches from the database
+# that the stage writes, and the first routed top then failed the sign-off's routing
+# rules (13,238 minimum-area faults on M2 and others, runs/top-10-first-detailed-route.rst).
+# The final report extracts the routed wires after the database is written.
 
 # The tile branch's leaf buffers and nets are named after the tile instances by
 # post_cts.tcl, and keep the backslashes of those escaped names
 # (tile_clk_leaf_tile\_6\__score), which the SPEF reader refuses. They lose the
-# backslashes here, before the first extraction.
+# backslashes here.
 set block [ord::get_db_block]
 set renamed 0
 foreach object [concat [$block getNets] [$block getInsts]] {
@@ -22,7 +19,7 @@ foreach object [concat [$block getNets] [$block getInsts]] {
     incr renamed
   }
 }
-puts "route report: $renamed tile clock leaf names without backslashes"
+puts "names: $renamed tile clock leaf names without backslashes"
 
 # post_cts.tcl gives some of its buffers and their output nets one name
 # (core_clk_delay_N, tile_clk_leaf_*, clock_leaf_delay_N). Verilog keeps cells and
@@ -35,14 +32,4 @@ foreach net [$block getNets] {
     incr clashes
   }
 }
-puts "route report: $clashes nets renamed apart from the cells of the same name"
-
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-report_stage_slack "detailed route, extracted"
+puts "names: $clashes nets renamed apart from the cells of the same name"
