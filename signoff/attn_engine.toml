@@ -77,3 +77,21 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
+
+# ports that the interface fixes but the engine does not need
+[[allow]]
+what = "unread_input"
+names = ["desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]",
+         "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "descriptor bits 63:52 are reserved, written as zero and ignored (Interface, Descriptor)"
+
+[[allow]]
+what = "constant_output"
+names = ["fill_req_index[13]", "fill_req_index[14]", "fill_req_index[15]"]
+reason = "the largest record index is a query block, at most 8,191 (65,536 tokens in blocks of 8), so index bits 15:13 stay zero; the port keeps the interface's 16 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_tlast", "fill_tuser[51]", "fill_tuser[52]", "fill_tuser[53]", "fill_tuser[54]", "fill_tuser[55]",
+         "fill_tuser[56]", "fill_tuser[57]", "fill_tuser[58]", "fill_tuser[59]", "fill_tuser[60]", "fill_tuser[61]"]
+reason = "the engine counts each record's beats by its kind and does not read fill_tlast, and fill_tuser bits 61:51 are zero in every record kind (Interface, Fill request and fill stream)"
