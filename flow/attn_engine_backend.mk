@@ -25,23 +25,23 @@ TOP_CTS_SETTINGS := \
 # routing and finish
 # Clock nets route on M4 and up, where the global route had taken the tile branch's
 # long segments through M2 and M3 (runs/top-06-clock-tree.rst). The flow's repair
-# after the global route is replaced by groute_repair.tcl (design rules and setup only),
-# and hold is repaired on the detailed-routed database by eco.tcl, which runs
-# ahead of the fill cells.
+# after the global route is replaced by groute_repair.tcl (design rules and setup
+# only). eco.tcl, ahead of the fill cells, repairs nothing: a repair on the routed
+# database could not be routed again incrementally (runs/top-09-post-route-eco-trial.rst),
+# and it only fixes the names that the clock-tree hooks made.
 TOP_ROUTE_SETTINGS := \
   MIN_CLK_ROUTING_LAYER=M4 \
   SKIP_INCREMENTAL_REPAIR=1 \
   POST_GLOBAL_ROUTE_TCL=$(TOP_HOOKS)/groute_repair.tcl \
   POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/route_check.tcl \
   PRE_FILLCELL_TCL=$(TOP_HOOKS)/eco.tcl \
-  ECO_HOLD_MARGIN=10 \
   POST_FINAL_REPORT_TCL=$(TOP_HOOKS)/final_report.tcl \
   ADDITIONAL_GDS=$(TILE_GDS)
 
 TOP_BACKEND_ORFS = $(TOP_ORFS) $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS)
 
-# The detailed route and the ECO's route run on more threads than the other stages;
-# the count is fixed, since the router's result follows it.
+# The detailed route runs on more threads than the other stages; the count is
+# fixed, since the router's result follows it.
 TOP_ROUTE_CORES ?= 12
 
 # inputs of each stage
@@ -70,10 +70,10 @@ top-route: top-grt
 	$(TOP_STAGE) $(TOP_STAMPS)/route.stamp $(TOP_RESULTS)/5_2_route.odb $(TOP_ROUTE_INPUTS) -- \
 	  $(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
 
-# hold ECO on the routed database (eco.tcl, ahead of the fill cells), then fill
+# the post-route hook (eco.tcl: names only), then fill cells
 top-eco: top-route
 	$(TOP_STAGE) $(TOP_STAMPS)/eco.stamp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_INPUTS) -- \
-	  $(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(TOP_BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # extraction, final report, netlist and GDS with the tile's own GDS merged in
 top-finish: top-eco

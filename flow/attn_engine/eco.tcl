@@ -1,5 +1,8 @@
 # Engine: names made by the clock-tree hooks, made readable before the final netlist
 #
+# (The file is named after the timing repair it held at first, which could not be
+# routed again: runs/top-09-post-route-eco-trial.rst.)
+#
 # Sourced ahead of the fill cells (PRE_FILLCELL_TCL). Nothing is extracted here: an
 # extraction in this session dropped the detailed route's patches from the database
 # that the stage writes, and the first routed top then failed the sign-off's routing

@@ -1,0 +1,182 @@
+# Engine clock tree: leaf balance (a trial, not in the flow)
+#
+# Not sourced by the flow. It was tried inside post_cts.tcl, after the tile/engine
+# balance and before the repair, with that balance's tolerance raised to 25 ps
+# (runs/top-11-leaf-balance.rst): on the placement estimate it brought every register,
+# SRAM and tile register sink within 493.6 to 573.5 ps (about 380 to 580 ps without
+# it), but the clock tree's hold repair then inserted 5,430 buffers instead of 2,473,
+# and the global route that followed ended with 120 overflows. It expects what
+# post_cts.tcl defines: block, delay_master, add_buffer, pin_centre, clock_arrival and
+# the TILE_CLOCK_INSERTION setting.
+
+# Leaf balance
+# The builder balances the trees under the clock gates against the free tree only
+# coarsely, and its repeaters on long wires add to the spread: after the steps above
+# the engine's registers spread from about 380 to 580 ps (runs/top-08-sram-buffers.rst).
+# A leaf is a clock net that drives register, SRAM or tile clock pins; a tile pin
+# counts as the tile's registers, from the pin's arrival plus the tile's earliest
+# insertion to the pin's arrival plus its latest (TILE_CLOCK_INSERTION). The ceiling
+# is the latest such arrival before this step. Each leaf whose earliest sink comes
+# more than CLOCK_LEAF_WINDOW (80 ps) before the ceiling gets a BUFx4 at its sinks'
+# centre (beside the driver for a single macro pin), and its sinks, not the buffers
+# or clock gates on the same net, move behind it. This repeats until no leaf is
+# early; a leaf whose latest sink would pass the ceiling is not delayed, and one
+# that passed it after its buffer loses that buffer again and is left as it was.
+set leaf_window [expr {[info exists ::env(CLOCK_LEAF_WINDOW)] ? $::env(CLOCK_LEAF_WINDOW) : 80.0}]
+set stream [open $::env(TILE_CLOCK_INSERTION)]
+set tile_figures [read $stream]
+close $stream
+set tile_min [dict get $tile_figures min]
+set tile_max [dict get $tile_figures max]
+
+proc leaf_arrivals {tile_min tile_max} {
+  # net name -> {earliest latest} arrival of its sinks; and the latest arrival anywhere
+  set leaves [dict create]
+  set ::leaf_sinks [dict create]
+  set latest 0.0
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master]} {
+      continue
+    }
+    if {$master eq "score_tile"} {
+      set early [expr {$arrival + $tile_min}]
+      set late [expr {$arrival + $tile_max}]
+    } else {
+      set early $arrival
+      set late $arrival
+    }
+    set latest [expr {max($latest, $late)}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [[$iterm getNet] getName]
+    dict lappend ::leaf_sinks $net $iterm
+    if {[dict exists $leaves $net]} {
+      lassign [dict get $leaves $net] low high
+      dict set leaves $net [list [expr {min($low, $early)}] [expr {max($high, $late)}]]
+    } else {
+      dict set leaves $net [list $early $late]
+    }
+  }
+  return [list $leaves $latest]
+}
+
+# a leaf is delayed only while its own latest sink stays a buffer's delay
+# (CLOCK_LEAF_STEP, 30 ps) under the ceiling
+set leaf_step [expr {[info exists ::env(CLOCK_LEAF_STEP)] ? $::env(CLOCK_LEAF_STEP) : 30.0}]
+set leaf_buffers 0
+set ceiling ""
+set last_pass {}
+set held [dict create]
+for {set pass 0} {$pass < 10} {incr pass} {
+  lassign [leaf_arrivals $tile_min $tile_max] leaves latest
+  if {$ceiling eq ""} {
+    set ceiling $latest
+  }
+  set floor [expr {$ceiling - $leaf_window}]
+  set early_nets {}
+  set earliest $latest
+  set blocked 0
+  dict for {name span} $leaves {
+    lassign $span low high
+    set earliest [expr {min($earliest, $low)}]
+    if {$low < $floor} {
+      if {$high + $leaf_step <= $ceiling} {
+        lappend early_nets $name
+      } else {
+        incr blocked
+      }
+    }
+  }
+  puts [format "clock leaf balance: pass %d, sinks from %.1f to %.1f ps, %d leaves before %.1f ps to delay, %d too wide to delay" \
+    $pass $earliest $latest [llength $early_nets] $floor $blocked]
+  # a leaf delayed in the pass before that now ends after the ceiling loses its
+  # buffer again, and is left as it was
+  set undone 0
+  foreach {name buffer_name} $last_pass {
+    if {![dict exists $leaves $name]} {
+      continue
+    }
+    if {[lindex [dict get $leaves $name] 1] <= $ceiling} {
+      continue
+    }
+    set buffer [$block findInst $buffer_name]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+    dict set held [$input_net getName] 1
+    incr undone
+  }
+  if {$undone} {
+    puts "clock leaf balance: pass $pass, $undone buffers taken out again, their leaves ending after the ceiling"
+    estimate_parasitics -placement
+    lassign [leaf_arrivals $tile_min $tile_max] leaves latest
+    set early_nets {}
+    dict for {name span} $leaves {
+      if {[lindex $span 0] < $floor && [lindex $span 1] + $leaf_step <= $ceiling} {
+        lappend early_nets $name
+      }
+    }
+  }
+  set early_nets [lmap name $early_nets {expr {[dict exists $held $name] ? [continue] : $name}}]
+  set last_pass {}
+  if {![llength $early_nets]} {
+    break
+  }
+  foreach name $early_nets {
+    set net [$block findNet $name]
+    # only the register, SRAM and tile clock pins move behind the delay; a buffer
+    # or clock gate on the same net keeps its arrival
+    set sinks [dict get $::leaf_sinks $name]
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $sinks {
+      lassign [pin_centre $iterm] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    set sx [expr {$sx / [llength $sinks]}]
+    set sy [expr {$sy / [llength $sinks]}]
+    # a macro's pin lies on the macro: the buffer goes beside the net's driver
+    if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [pin_centre $iterm] sx sy
+          set sy [expr {$sy + 0.27}]
+        }
+      }
+    }
+    set delayed [odb::dbNet_create $block clock_leaf_delay_$leaf_buffers]
+    $delayed setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    add_buffer clock_leaf_delay_$leaf_buffers $delay_master $sx $sy $net $delayed
+    lappend last_pass clock_leaf_delay_$leaf_buffers clock_leaf_delay_$leaf_buffers
+    incr leaf_buffers
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+puts "clock leaf balance: $leaf_buffers delay buffers on leaves"
