@@ -67,15 +67,23 @@ foreach {side name} {max setup min hold} {
 }
 
 # insertion and skew over every core_clk register, SRAM and tile register included
+# A pin that the clock does not reach has no arrival, or an infinite one (OpenSTA
+# passes no edge through a clock gate whose test enable is held at 1, as scan_en
+# holds it in shift). Such pins are counted and fail the check: they are not timed.
 set arrivals {}
+set unreached {}
 foreach pin [all_registers -clock_pins -clock core_clk] {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || ![string is double $arrival]} {
-    incr failures
-    result $report FAIL "no clock arrival at [get_full_name $pin]"
+  if {$arrival eq "" || ![string is double $arrival] || [string match -nocase *inf* $arrival]} {
+    lappend unreached [get_full_name $pin]
     continue
   }
   lappend arrivals [list $arrival [get_full_name $pin]]
+}
+if {[llength $unreached]} {
+  incr failures
+  result $report FAIL [format "%s %s unreached: %d clock pins without a finite arrival, first %s" $mode $corner \
+    [llength $unreached] [lindex $unreached 0]]
 }
 if {[llength $arrivals] < 1000} {
   incr failures
