@@ -21,6 +21,10 @@ top-04-chunk-bus            attn_engine 0288a7f*   groute    +35.3   0       -13
 top-05-band                 attn_engine 0288a7f+   groute    +138.7  0       -13.9  29,774
 top-06-clock-tree           attn_engine 23828be    groute                    -58.1  0
 top-07-global-route         attn_engine 1d573e3    groute    -458.8  -35,630 -721.7 0
+top-08-sram-buffers         attn_engine 9882a78    groute    -25.4           -52.1  0
+top-09-post-route-eco-trial score_tile  ea4b6fb*   ECO       +14.7   0       +0.2          356,474
+top-10-first-detailed-route attn_engine c0c3937    GDS       -26.2   -26.2   -34.4  0        2,484  27,211 cells, 3,794
+top-11-leaf-balance         attn_engine (trial)    groute                    -58.4  120
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -40,3 +44,15 @@ hold figure is at FF after the clock tree's repair, and the global route was sto
 its repair (``runs/top-06-clock-tree.rst``). In top-07 WNS
 is the worst setup path read from the global route's estimate (the flow's summary line
 reports another group first), and hold is at FF.
+
+In top-08 the figures are on the global route's estimate after its setup repair, hold at
+SS before any hold repair (the run was stopped in it). ``ea4b6fb*`` (top-09) is the
+post-route ECO script of that commit and two uncommitted changes to it (described in the record), run on a copy of the
+routed tile of tile-07; its WNS and hold are the tile's before the ECO, and its DRC count
+is the router's count 30% into its first round, when it was stopped. In top-10 WNS, TNS
+and hold come from the whole sign-off run (SS setup, worst hold over the corners), the
+DRC count is the sign-off deck's (V6 spacing in the power grid), and the area is the
+top's own standard cells. top-11 ran on a branch that was not merged (its two scripts
+are kept out of the flow); its hold is at FF before the clock tree's repair, and its
+global route stopped with 120 overflows.
+

@@ -7,7 +7,10 @@ the routed wires, read them for each corner, repair setup and hold on them, lock
 cells that were there before, legalize the new ones, and route again only the nets the
 repair changed. Before the top reached that stage, the script was run on a copy of the
 routed tile's ``5_2_route.odb`` (frozen RTL, ``runs/tile-07-review-fixes.rst``), in a
-scratch work folder, with the tile's flow settings. Three tries, each stopped:
+scratch work folder, with the tile's flow settings. Three tries, each stopped; the
+first is the script of ea4b6fb, the other two are working changes to it that were not
+committed (own guides in place of the incremental global route, then guides removed from
+the nets that keep their wires):
 
 ============================= ============ ================================================
 route of the changed nets      hold margin  what happened
