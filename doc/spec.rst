@@ -638,9 +638,12 @@ tree builder has clocked the top's registers, clock gates and SRAMs: a root buff
 centre channel under the clock pin, a buffer over each pair of columns and one beside
 each tile's clock pin, with repeaters on the long segments. Delay buffers then go ahead
 of whichever side is early until the tile pins lead the top's registers by the tile's own
-mean insertion (227 ps in the routed tile). The measured figures so far are in
-``runs/top-06-clock-tree.rst``: the tile pins at 237 to 313 ps and the top's registers at
-388 to 582 ps, whose spread comes from the gated trees and is over the skew limit.
+mean insertion (227 ps in the routed tile). Each SRAM clock pin hangs on a buffer of
+its own beside the pin, fed from the builder's tree. The measured figures are in
+``runs/top-10-first-detailed-route.rst``: once routed, at SS, the tile pins arrive at 227
+to 343 ps, the SRAM clock pins at 474 to 609 ps and the top's registers at 416 to
+637 ps, whose spread comes from the gated trees and the builder's repeaters and is over
+the skew limit, as is the latest register over the insertion limit.
 
 Port budgets
 ~~~~~~~~~~~~
