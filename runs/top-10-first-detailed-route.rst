@@ -131,8 +131,8 @@ Every failing item is in ``signoff/pending``. The open items:
   (``signoff/attn_engine.power.toml``); both in the band. Estimates: the SRAMs' power is
   the configuration's 2.0 and 1.0 mW each.
 - drc: 2,484 markers of V6 spacing (45 nm) on 185 of the die's 924 windows, in the
-  power grid's via arrays; the top's M5-to-M8 via stacks in ``pdn.tcl`` have no cut
-  pitch. 95,568 markers in 20 rules that stock blocks break too are not judged.
+  power grid's via arrays; the likely cause, not yet checked marker by marker, is that
+  the top's M5-to-M8 via stacks in ``pdn.tcl`` have no cut pitch. 95,568 markers in 20 rules that stock blocks break too are not judged.
 
 Passed among others: routing rules (after the hook fix above), LVS, equivalence of the
 final netlist with the RTL (scan_en = 0), gate-level simulation, crossings, levels (the

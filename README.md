@@ -102,12 +102,12 @@ commit.
   - signal slew on tile outputs along the outer strips (worst 0.87 ns on a tile's
     constant `out_data[63]`, which has no timing arc in the tile's view).
   - static IR drop of 2.81% (VDD) and 3.51% (VSS) against 2.25%, worst in the band.
-  - DRC: V6 spacing in the power grid's via arrays (the M5-to-M8 stacks have no cut
-    pitch set).
+  - DRC: V6 spacing in the power grid's via arrays; the likely cause, not yet checked
+    marker by marker, is that the M5-to-M8 via stacks have no cut pitch set.
 - Flat timing (`make flat-timing`) runs on the routed top and fails as above, with hold
   misses at both corners and clock pins behind clock gates unreached in shift mode
   (OpenSTA passes no edge through a gate whose test enable is held at 1), so shift-mode
-  skew is not measured there.
+  skew covers only the other 10,270 clock pins.
 - Three band cuts stay over 75% at the first global route (`signoff/pending`); the
   back-end global route had no overflow.
 - Leakage recovery has not run; both levels already meet the Vt mix before it.
