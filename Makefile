@@ -63,6 +63,7 @@ ci-checks: tile-place
 -include flow/attn_engine.mk
 -include flow/attn_engine_backend.mk
 -include scripts/checks.mk
+-include flow/views.mk
 
 # The function checks run beside the tile flow; everything after the tile's
 # placement waits for it.

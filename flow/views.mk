@@ -1,0 +1,76 @@
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+
+# Uses TILE_RESULTS from flow/score_tile.mk and TOP_RESULTS from flow/attn_engine.mk.
+
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_CORES ?= 2
+
+# signed-off database of each level; a later stage that replaces it sets these
+VIEWS_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
+VIEWS_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+
+# Liberty of each corner. The SRAMs have a typical view only, which stands in
+# every corner. The top reads the tile's view of the same corner.
+VIEWS_TILE_LIBS := \
+  'SS_LIB_FILES=$$(WC_NLDM_LIB_FILES)' \
+  'TT_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
+  'FF_LIB_FILES=$$(BC_NLDM_LIB_FILES)'
+VIEWS_TOP_LIBS = \
+  'SS_LIB_FILES=$$(WC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(VIEWS_DIR)/score_tile/score_tile_ss.lib' \
+  'TT_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(VIEWS_DIR)/score_tile/score_tile_tt.lib' \
+  'FF_LIB_FILES=$$(BC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(VIEWS_DIR)/score_tile/score_tile_ff.lib'
+
+VIEWS_TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/score_tile/config.mk \
+  WORK_HOME=$(VIEWS_WORK)/score_tile NUM_CORES=$(VIEWS_CORES) $(VIEWS_TILE_LIBS)
+
+# The top's GDS takes the tile's cells from the tile's own hand-off GDS.
+VIEWS_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/attn_engine/config.mk \
+  WORK_HOME=$(VIEWS_WORK)/attn_engine NUM_CORES=$(VIEWS_CORES) $(VIEWS_TOP_LIBS) \
+  TILE_VIEW_DIR=$(VIEWS_DIR)/score_tile ADDITIONAL_GDS=$(VIEWS_DIR)/score_tile/score_tile.gds
+
+VIEWS_FILES = $(1).gds $(1).lef $(1).v $(1)_func.sdc $(1)_shift.sdc \
+  $(foreach corner,ss tt ff,$(1)_$(corner).spef $(1)_$(corner).lib)
+
+# Steps of one level: $(call views_level,LEVEL,ORFS command,database,constraints).
+# The Liberty views are written from the resolved functional constraints without
+# set_driving_cell, because write_timing_model would count the driver into every
+# arc. Each corner is written in an openroad session of its own.
+define views_level
+@test -f $(3) || { echo "views: $(1): no database $(3)"; exit 1; }
+rm -rf $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
+mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)/results/asap7/$(1)/base
+$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_layout CORNERS=ss \
+  VIEWS_DB=$(3) VIEWS_OUT=$(VIEWS_DIR)/$(1) VIEWS_CORNERS='ss tt ff' \
+  VIEWS_DEF=$(VIEWS_WORK)/$(1)/results/asap7/$(1)/base/6_final.def
+$(2) do-klayout_tech do-klayout do-gds-merged
+cp $(VIEWS_WORK)/$(1)/results/asap7/$(1)/base/6_1_merged.gds $(VIEWS_DIR)/$(1)/$(1).gds
+for mode in func shift; do \
+  $(2) run RUN_SCRIPT=$(CURDIR)/flow/common/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode CORNERS=ss \
+    VIEWS_DB=$(3) VIEWS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_ss.spef VIEWS_SDC=$(CURDIR)/$(4) \
+    VIEWS_MODE=$$mode VIEWS_SDC_OUT=$(VIEWS_DIR)/$(1)/$(1)_$$mode.sdc || exit 1; \
+done
+grep -v '^set_driving_cell ' $(VIEWS_DIR)/$(1)/$(1)_func.sdc > $(VIEWS_WORK)/$(1)/liberty.sdc
+for corner in ss tt ff; do \
+  /usr/bin/time -f "views: $(1) $$corner Liberty took %e s, %M kB" \
+  $(2) run RUN_SCRIPT=$(CURDIR)/flow/score_tile/abstract.tcl RUN_LOG_NAME_STEM=views_lib_$$corner \
+    CORNERS=$$corner ABSTRACT_DB=$(3) ABSTRACT_DIR=$(VIEWS_DIR)/$(1) \
+    ABSTRACT_SDC=$(VIEWS_WORK)/$(1)/liberty.sdc ABSTRACT_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$$corner.spef || exit 1; \
+done
+@missing=0; for file in $(call VIEWS_FILES,$(1)); do \
+  test -s $(VIEWS_DIR)/$(1)/$$file || { echo "views: $(1): $$file was not written"; missing=1; }; \
+done; test $$missing -eq 0
+@echo "views: $(1) from $(3) in $(VIEWS_DIR)/$(1)"
+endef
+
+.PHONY: views views-tile views-top
+
+views: views-top
+
+views-tile:
+	$(call views_level,score_tile,$(VIEWS_TILE_ORFS),$(VIEWS_TILE_DB),constraints/score_tile.sdc)
+
+views-top: views-tile
+	$(call views_level,attn_engine,$(VIEWS_TOP_ORFS),$(VIEWS_TOP_DB),constraints/attn_engine.sdc)
