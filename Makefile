@@ -89,10 +89,10 @@ signoff:
 	  done; \
 	  exit $$status
 
-# Bump feed points of the top's supplies for its IR analysis (Architecture, Power),
-# written from the floorplan database into signoff/attn_engine.power.toml, which is
-# committed and included by signoff/attn_engine.toml. The selftest gives the script
-# the synthesis database, which has no M9 straps, and it must fail.
+# Bump feed points of the top's supplies for its IR analysis (Specification, Power,
+# Bump plan), written from the floorplan database into signoff/attn_engine.power.toml,
+# which is committed and included by signoff/attn_engine.toml. The selftest gives the
+# script the synthesis database, which has no M9 straps, and it must fail.
 POWER_SOURCES_DB ?= $(CURDIR)/build/attn_engine/results/asap7/attn_engine/base/2_floorplan.odb
 
 .PHONY: top-power-sources top-power-sources-selftest

@@ -1,14 +1,14 @@
 Design review
 =============
 
-Before design work started, the engine's plan was worked through with concrete cases in
+Before design work started, the specification was worked through with concrete cases in
 ordinary operation, at limits, errors and mode changes, and against its budgets. Each row
 below is a fault that a case showed, the fix now in the specification, and the bench run
 or project script that covers it. Bench runs are named by their plusargs. A change to the
 architecture later gets the same treatment and a new row.
 
-Rows R11 to R16 come from a second reading of the plan, again with worked cases and
-no simulation, after the RTL existed. Each was then shown on the design by the test
+Rows R11 to R16 come from a second reading of the specification, again with worked cases
+and no simulation, after the RTL existed. Each was then shown on the design by the test
 named in its last column, and R16 turned up while fixing R15.
 
 .. list-table::

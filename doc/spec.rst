@@ -555,7 +555,7 @@ Over an SRAM, M1 to M4 are blocked and only M6 runs east and west, which gives
 42 / 0.064 = 656 tracks. Outside the macros M2, M4 and M6 give 60.5 tracks a micron
 (24.1 + 20.8 + 15.6, after the M2 rails). A cut across the 60 um band therefore has
 656 + 18 x 60.5 = 1,745 tracks, and we budget every cut at 75% of its tracks (1,309
-wires). The table below counts the buses alone, which was the plan's first estimate for
+wires). The table below counts the buses alone, which was the first estimate, made for
 a 46 um band of 898 tracks.
 
 =========================== ===== ===== ===== ===== ===== ===== ====== ======
@@ -711,15 +711,28 @@ Static IR drop must stay within 3% on each rail, and the drops of the two levels
 so we give 0.75% to the tile, measured from its M6 supply pins, and 2.25% to the top,
 measured from the bump feed points.
 
-The top's grid is a mesh on M8 and M9. Each rail's bumps are 50 um apart with 16 um pads,
-and the feed points are the M9 strap points under each pad, because M9 is thin and a
-single feed point a bump would crowd the current into one spot. The mesh reaches the
-tiles' M6 pins through via stacks on M7, and the SRAMs' M4 supply straps through stacks
-from M8. The SRAMs are counted at 2.0 mW for each 256x64 and 1.0 mW for each 256x32, 27
-mW in all, concentrated in the band. The standard cells' power comes from the activity of
-the sustained workload run. Each tile instance is counted at the power of the tile's own
-sign-off, taken from the tile bench's ``test=workload``, which streams tile 0's rows of
-three query blocks of that workload back to back at one key every two cycles.
+The top's grid is a mesh on M8 and M9, fed from the bumps of section Bump plan. The mesh
+reaches the tiles' M6 pins through via stacks on M7, and the SRAMs' M4 supply straps
+through stacks from M8. The SRAMs are counted at 2.0 mW for each 256x64 and 1.0 mW for
+each 256x32, 27 mW in all, concentrated in the band. The standard cells' power comes
+from the activity of the sustained workload run. Each tile instance is counted at the
+power of the tile's own sign-off, taken from the tile bench's ``test=workload``, which
+streams tile 0's rows of three query blocks of that workload back to back at one key
+every two cycles.
+
+Bump plan
+~~~~~~~~~
+
+The top's drop is measured from the bumps that the engine expects above it. Each rail's
+bumps stand on a square grid of 50 um pitch with 16 um pads, and the VDD and VSS grids
+are offset from each other by 25 um in x and in y, so that the two rails alternate on a
+25 um checkerboard. The checkerboard is centred on the die, and a bump is kept only
+where its pad lies wholly inside the die. M9 is thin, so a single feed point a bump
+would crowd the current into one spot. Each bump therefore feeds its rail at three
+points on every M9 strap of that rail that runs under its pad, on the pad's centre line
+and 6 um either side of it. ``scripts/power_sources.tcl`` finds the straps in the
+floorplan database and writes these points into ``signoff/attn_engine.power.toml``
+(``make top-power-sources``), so the points follow the outline and the grid.
 
 Threshold voltages and leakage recovery
 ----------------------------------------

@@ -5,14 +5,15 @@ Run on the tile RTL of commit ed2d527 with the flow of commit 349a056 (``make ti
 8 threads). Synthesis at the slow corner with an empty adder map, ``-noabc`` and the
 Vt list LVT, RVT, SLVT.
 
-Yosys gave 30,112 cells and 3,778.4 um2, of which 943.3 um2 (25%) are flops. The plan
-estimated 28,000 cells at 0.115 um2 a cell, 3,220 um2, so the tile is 17% larger in
-area and 8% more in cells. The core follows from 58%: 3,778.4 / 0.58 = 6,514.5 um2, at
-the planned aspect of 85:65 that is 1,712 sites by 261 rows, 92.448 x 70.47 um. With
-18 sites and 4 rows around the core for pins, the die is 94.392 x 72.63 um.
+Yosys gave 30,112 cells and 3,778.4 um2, of which 943.3 um2 (25%) are flops. The
+specification's estimate (section Outlines) was 28,000 cells at 0.115 um2 a cell, 3,220
+um2, so the tile is 17% larger in area and 8% more in cells. The core follows from 58%:
+3,778.4 / 0.58 = 6,514.5 um2, at the planned aspect of 85:65 that is 1,712 sites by 261
+rows, 92.448 x 70.47 um. With 18 sites and 4 rows around the core for pins, the die is
+94.392 x 72.63 um.
 
 =================== ============ ==============
-item                plan         first synthesis
+item                estimate     first synthesis
 =================== ============ ==============
 cells               28,000       30,112
 cell area           3,220 um2    3,778 um2

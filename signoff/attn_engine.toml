@@ -29,8 +29,7 @@ lef = "build/score_tile/abstract/score_tile.lef"
 gds = "build/score_tile/results/asap7/score_tile/base/6_final.gds"
 lib = { slow = "build/score_tile/abstract/score_tile_slow.lib", fast = "build/score_tile/abstract/score_tile_fast.lib", typical = "build/score_tile/abstract/score_tile_typ.lib" }
 
-# clock-domain crossings of the register ring (Specification, section Clock-domain
-# crossings)
+# clock-domain crossings of the register ring (Specification, Clocking, Crossings)
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring.request", "ring.acknowledge", "ring.ring_resetting"]

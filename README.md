@@ -122,7 +122,7 @@ commit.
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | the specification: function, schedule, buffers, tile datapath and arithmetic, floorplan, clocking, power, Vt plan, latency |
 | [doc/interface.rst](doc/interface.rst) | ports, descriptor, records, P, tags and statistics formats, ring registers, resets |
-| [doc/design_review.rst](doc/design_review.rst) | the plan's review findings, their fixes and the runs that cover them |
+| [doc/design_review.rst](doc/design_review.rst) | the specification's review findings, their fixes and the runs that cover them |
 | [runs/README.rst](runs/README.rst) | the run table and a record of each run that decided something |
 
 ## Layout of the repository
