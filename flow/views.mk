@@ -74,3 +74,18 @@ views-tile:
 
 views-top: views-tile
 	$(call views_level,attn_engine,$(VIEWS_TOP_ORFS),$(VIEWS_TOP_DB),constraints/attn_engine.sdc)
+
+# Outline and pin tables of the integration notes, from the same databases. The
+# run records named here go into the tables' first line.
+VIEWS_TILE_RUN ?= runs/tile-07-review-fixes.rst
+VIEWS_TOP_RUN ?= runs/top-10-first-detailed-route.rst
+
+.PHONY: integration-tables
+integration-tables:
+	@test -f $(VIEWS_TILE_DB) || { echo "integration-tables: no database $(VIEWS_TILE_DB)"; exit 1; }
+	@test -f $(VIEWS_TOP_DB) || { echo "integration-tables: no database $(VIEWS_TOP_DB)"; exit 1; }
+	mkdir -p doc/integration
+	TABLES_DB=$(VIEWS_TILE_DB) TABLES_OUT=doc/integration/score_tile.inc TABLES_RUN=$(VIEWS_TILE_RUN) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/integration_tables.tcl
+	TABLES_DB=$(VIEWS_TOP_DB) TABLES_OUT=doc/integration/attn_engine.inc TABLES_RUN=$(VIEWS_TOP_RUN) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/integration_tables.tcl

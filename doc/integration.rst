@@ -1,0 +1,272 @@
+Integration notes
+=================
+
+``attn_engine`` is handed to chip integration as one hard block. It holds eight copies
+of the hardened ``score_tile``, whose layout is merged into the engine's GDS, and 15
+SRAM macros. The chip sees the engine's ports, two clocks, two resets, a VDD and VSS
+mesh on M9 and the scan ports. The ports and their protocols are specified in the
+Interface document, and the floorplan and clocking in the specification. These notes
+give what the chip team needs besides: the outline and pins, the clock insertion that
+the engine adds to the shared root, the port budgets by mode, scan, resets, power, and
+the views and how they are built.
+
+The engine is not signed off yet. The tile's whole sign-off run passes, and the top's
+ends SIGNOFF OPEN with hold, one setup path, clock skew and insertion, signal slew, IR
+drop and a DRC rule in the power grid open (``signoff/pending``). Unless a figure says
+otherwise, the top's figures come from ``runs/top-10-first-detailed-route.rst`` (RTL of
+commit fd7e231, flow of commit c0c3937, sign-off configuration of commit 62c2fe9) and
+the tile's from ``runs/tile-07-review-fixes.rst`` (commit fd7e231). Figures that involve
+the SRAMs rest on the kit's typical-only SRAM model and are estimates (section
+Estimates).
+
+Views
+-----
+
+``make views`` writes the views of both levels into ``build/views/score_tile`` and
+``build/views/attn_engine``, from the signed-off routed database of each level.
+``make views-tile`` writes the tile's alone. The databases are named by
+``VIEWS_TILE_DB`` and ``VIEWS_TOP_DB`` (by default each level's ``6_final.odb``), so a
+later stage that replaces a level's database names its own. The views are not kept in
+the repository.
+
+=============================== ===============================================================
+file                            contents
+=============================== ===============================================================
+``LEVEL.gds``                   layout, streamed from the database's DEF with the kit's cells;
+                                the top's holds the tile's GDS as well, and each SRAM as an
+                                empty cell of its name (the kit has no SRAM layout)
+``LEVEL.lef``                   abstract with pins and the occupied layers blocked
+``LEVEL.v``                     netlist without fill, tap and decap cells; the top instantiates
+                                ``score_tile`` and the SRAMs as cells
+``LEVEL_ss.spef`` and so on     parasitics of the level's own nets, one file a corner
+``LEVEL_func.sdc``,             the constraints of each mode as the timer resolves them on the
+``LEVEL_shift.sdc``             routed database (ps and fF)
+``LEVEL_ss.lib`` and so on      timing model of each corner, written with ``write_timing_model``
+=============================== ===============================================================
+
+======= ============================== =================================================
+corner  Liberty of the standard cells  conditions
+======= ============================== =================================================
+SS      the platform's WC list         0.63 V, 100 C, setup and hold sign-off
+TT      the platform's TC list         0.70 V, 25 C, power and clock slew
+FF      the platform's BC list         0.77 V, 0 C, hold sign-off
+======= ============================== =================================================
+
+The kit comes with one set of extraction rules, so the three SPEF files of a level hold
+the same extraction and differ only in their name and date line. The corners differ in
+the cell libraries alone. The SRAMs have only a typical view, which stands in at every
+corner.
+
+Each SDC is written by ``flow/common/views_sdc.tcl``, which reads the level's
+``constraints/LEVEL.sdc`` with the mode fixed on the routed database and its SPEF, and
+then writes what the timer holds. The clocks are propagated, and every port delay is
+given against the register clock pin nearest the mean clock arrival (``-reference_pin``),
+which is how the constraints count port budgets (section Port budgets). The written
+files carry no comments; the reason for each exception is in ``constraints/LEVEL.sdc``.
+
+The Liberty views are written by ``flow/score_tile/abstract.tcl``, one corner in each
+openroad session, because with several corners loaded the fast view gets the slow
+clock-to-output. They are written from the functional SDC above without its
+``set_driving_cell`` lines, since ``write_timing_model`` would count the driver into
+every arc, and with no source latency. The top's view reads the tile's view of the same
+corner. ``write_timing_model`` leaves the constraints' derates out: the tile's SS view
+written from the same SDC without its ``set_timing_derate`` lines is the same file. The
+chip's own OCV derates therefore apply to the views as to any other cell. Each view
+also carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on its clock pins
+as ``write_timing_model`` derives them. The insertion figures in section Clocks come
+from the timing runs instead.
+
+The views were built from the routed databases of ``runs/tile-07-review-fixes.rst`` and
+``runs/top-10-first-detailed-route.rst`` at commit 6025d56. At both levels the views'
+DEF, netlist and SPEF (apart from its date line) are the same files as the flow's, and
+the GDS has the same number of shapes on every layer as the flow's GDS. The tile's LEF
+and its three Liberty views are the same as those that ``make tile-abstract`` writes
+for the engine's flow, apart from the library names. ``make views`` took 9.5 minutes on
+two threads of a shared machine, of which 34 s for each of the top's Liberty views. The
+tiles enter those as their own views, so the top is timed with its own 27,211 cells and
+its 23 macros rather than flat.
+
+Outline and pins
+----------------
+
+The tables below are written by ``make integration-tables`` (``scripts/integration_tables.tcl``)
+from the same databases as the views. Positions are pin centres along the edge,
+counted from the die's south-west corner. Every top signal pin sits on the die edge,
+on M4 or M6 at the west and east edges and on M5 or M7 at the north and south edges.
+The top routes signals on M2 to M7 and its grid on M8 and M9, and its LEF blocks M1 to
+M9 over the whole die, so no chip wiring can cross the engine. Note that the top's
+outline is that of the routed database named in the tables' first line.
+
+.. include:: integration/attn_engine.inc
+
+The tile is placed inside the engine only. Its pins are all on M3, and its supply pins
+are M6 straps, which the engine's mesh reaches through via stacks on M7.
+
+.. include:: integration/score_tile.inc
+
+Clocks
+------
+
+================ ======= ============ ========== ======================================
+pin              edge    functional   shift      registers
+================ ======= ============ ========== ======================================
+``core_clk``     north   1.0 ns       5.0 ns     everything but the ring, the tiles' too
+``ring_clk``     north   4.0 ns       5.0 ns     the ring hop and register file
+================ ======= ============ ========== ======================================
+
+The two clocks are asynchronous to each other. ``core_clk`` hangs on the same root as
+the PV engine and the key fetcher, and the specification limits its insertion from the
+block pin to any register, tile registers included, to 595 ps, with 100 ps of skew
+(Specification, Clocking, Insertion delay and skew). The routed engine gives the root
+the following at SS, from the flow's final report and from ``make flat-timing``
+(commit 62c2fe9), which times both levels flat with the tiles' own netlist and SPEF.
+Both take the constraints' ``BUFx4_ASAP7_75t_L`` as the clock pin's driver.
+
+=============================================== ======================= =================
+point                                           arrival at SS           source
+=============================================== ======================= =================
+tile clock pins                                 227.4 to 343.2 ps       final report
+tile registers, from the tile's clock pin       205.3 to 244.2 ps,      ``make tile-clock-insertion``
+                                                mean 227.3 ps           (tile-07)
+SRAM clock pins                                 473.6 to 608.7 ps       final report
+the top's own registers                         415.9 to 637.1 ps,      final report
+                                                mean 533.8 ps
+every register, flat across both levels         latest 637.1 ps,        ``make flat-timing``
+                                                skew 221.1 ps
+mean at the top's port registers (core_clk)     499.3 ps                sign-off ``clocks``
+mean at the top's port registers (ring_clk)     148.6 ps                sign-off ``clocks``
+=============================================== ======================= =================
+
+Flat across both levels the latest register is 637.1 ps at SS and 373.9 ps at FF, and
+the skew is 221.1 ps at SS and 121.5 ps at FF, so the engine misses both limits by
+42 ps and 121 ps. At the TT and FF corners the mean at the core_clk port registers is
+373.1 and 302.2 ps, and at the ring_clk port registers 108.6 and 86.2 ps (sign-off
+``clocks``). The chip's root should treat the ``core_clk`` pin as a sink whose own
+insertion is that mean, because the port budgets below count from it. The neighbours'
+registers on the same root then see the budgets as stated.
+
+Port budgets
+------------
+
+A port budget is the time that the outside may use. An input's maximum delay and an
+output's maximum delay are counted from the mean clock arrival at the engine's
+registers, so the engine keeps the rest of the period less the setup uncertainty. The
+minimum delays are zero, so the outside may change a port right at the clock edge.
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output sees 4 fF. The
+budgets are set in ``constraints/attn_engine.sdc`` and locked in
+``signoff/attn_engine.limits.toml``.
+
+================== ============================================ ========== ======== ========
+interface          ports                                        clock      func     shift
+================== ============================================ ========== ======== ========
+fill stream,       ``fill_*``, inputs and outputs               core_clk   375 ps   375 ps
+fill requests
+descriptors        ``desc_*``, inputs and outputs               core_clk   400 ps   400 ps
+P and P tags       ``p_*``, outputs                             core_clk   400 ps   400 ps
+statistics         ``stat_*``, inputs and outputs               core_clk   415 ps   415 ps
+ring               ``ring_in_*``, ``ring_out_*``                ring_clk   2.0 ns   2.0 ns
+scan               ``scan_in``, ``scan_out`` (chain 23 on       core_clk   200 ps   1.0 ns
+                   ring_clk), ``scan_en`` (both clocks)
+================== ============================================ ========== ======== ========
+
+In shift mode both clocks run at 5.0 ns and every data port keeps its functional
+budget. The scan ports get a fifth of the ``core_clk`` period in either mode. The
+reset pins are asynchronous, and only their assertion is timed (section Resets). The
+only other exceptions are the crossings between the two clocks, each bounded to one
+``core_clk`` period with no hold check, and the tiles' constant ``out_data[63]``, which
+is held at zero (``constraints/attn_engine.sdc`` gives the reason for each).
+
+Scan and test modes
+-------------------
+
+Scan is full except for the flops inside ``reset_sync``, which need an asynchronous
+reset that no ASAP7 scan flop has. In shift mode ``scan_en`` is high, both clocks run at
+5.0 ns, and every clock gate passes the clock through its test enable, so every chain
+shifts. Outside shift mode ``scan_en`` must be held low. Chains never mix the two
+clocks.
+
+========= ========== ========================================= =====================================
+chains    clock      registers                                 flops a chain
+========= ========== ========================================= =====================================
+0 to 15   core_clk   tile ``i`` holds chains ``2i`` and        1,620 (``make scan-flush-tile``,
+                     ``2i + 1``                                commit fd7e231)
+16 to 22  core_clk   the top's core_clk registers              697 to 700 (``make scan-flush-top``,
+                                                               placement of ``runs/top-05-band.rst``)
+23        ring_clk   the ring hop and register file            137 (same run)
+========= ========== ========================================= =====================================
+
+``scan_in[n]`` and ``scan_out[n]`` are the ends of chain ``n``. Both flush scripts shift
+a pattern through every chain of the placed netlist in simulation. The modes signed off
+are ``func`` and ``shift``. No test patterns are delivered and no capture mode is
+constrained apart from ``func``.
+
+Resets
+------
+
+=============== ========== =================================================================
+pin             clock      behaviour
+=============== ========== =================================================================
+``core_rst_n``  core_clk   asynchronous assertion, released on the second rising edge of
+                           ``core_clk`` after the pin rises
+``ring_rst_n``  ring_clk   the same on ``ring_clk``
+=============== ========== =================================================================
+
+Each reset pin reaches only its own ``reset_sync``, which asserts with the pin and
+releases its domain on the second clock edge, so the clock must run for the release.
+Every other register takes the synchronized reset synchronously. The constraints bound
+the path from each pin to its synchronizer to 1.0 ns and check no hold or removal on
+it. The key fetcher and the PV engine must share ``core_rst_n`` with the engine,
+because a core reset drops any record or request in progress on both sides. A ring
+reset alone leaves the core running. What is seen at the ports during and after each
+reset is given in the Interface document, section Resets.
+
+Power
+-----
+
+On the sustained workload (``test=workload``, ``func`` at 1.0 ns, TT) the sign-off's
+power check gives 225.5 mW for the whole engine, which is about 322 mA through each
+rail at 0.70 V. It is an estimate, because the SRAMs count only the fixed power that the
+configuration gives them.
+
+=========================================== ============= ===============================
+part                                        power         source
+=========================================== ============= ===============================
+eight tiles, each at its own sign-off's     136.5 mW      17.06 mW a tile, tile sign-off
+workload power                                            on ``test=workload``
+12 ``fakeram_256x64`` and 3                 27.0 mW       2.0 and 1.0 mW each, the
+``fakeram7_256x32``                                       specification's figures
+the top's own cells                         62.0 mW       internal 49.1, switching 10.9,
+                                                          leakage 2.0 mW
+whole engine                                225.5 mW      sign-off ``power``
+=========================================== ============= ===============================
+
+The static IR drop limit of 3% a rail is shared between the levels, because their drops
+add: 0.75% for the tile, measured from its M6 pins, and 2.25% for the top, measured from
+the bump feed points (Specification, Power). The tile passes its share. The top reads
+2.81% on VDD (19.7 mV) and 3.51% on VSS (24.6 mV), both in the band, so it misses its
+share (an estimate, like the power it rests on).
+
+The top's analysis assumes the bumps of the specification's bump plan (Specification,
+Power, Bump plan): each rail on a 50 um square grid with 16 um pads, the two rails
+offset by 25 um in x and y, centred on the die, each bump feeding its rail at three
+points on every M9 strap under its pad. On the routed outline that is 72 bumps a rail,
+fed at 324 points on VDD and 309 on VSS (``signoff/attn_engine.power.toml``). The
+chip's bumps must be at least as dense, and lie over the engine's straps of the right
+rail, for the drop figures to hold. The supply pins are the 38 M9 straps of each rail
+in the outline tables.
+
+Estimates
+---------
+
+The kit's SRAMs (``fakeram_256x64`` and ``fakeram7_256x32``) come with one typical
+Liberty view and no layout. The following therefore rest on that model and are
+estimates:
+
+- the SRAMs' timing at SS and FF, which is the typical view with 10% derates (0.90
+  early, 1.10 late), and with it every path of the top that starts or ends at an SRAM
+  and the top's Liberty views at SS and FF;
+- the SRAMs' power, which is the configuration's 2.0 and 1.0 mW a macro, and with it
+  the engine's power and the top's IR drop;
+- the SRAMs in the GDS, which are abstracts without layout.
+
+The tile holds no SRAM, so none of its figures rests on that model.

@@ -122,6 +122,7 @@ commit.
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | the specification: function, schedule, buffers, tile datapath and arithmetic, floorplan, clocking, power, Vt plan, latency |
 | [doc/interface.rst](doc/interface.rst) | ports, descriptor, records, P, tags and statistics formats, ring registers, resets |
+| [doc/integration.rst](doc/integration.rst) | integration notes: hand-off views, outline and pins, clock insertion, port budgets by mode, scan, resets, power and bumps |
 | [doc/design_review.rst](doc/design_review.rst) | the specification's review findings, their fixes and the runs that cover them |
 | [runs/README.rst](runs/README.rst) | the run table and a record of each run that decided something |
 
@@ -166,6 +167,8 @@ make reset-sim      # four-state reset simulation (Icarus)
 make scan-flush-tile scan-flush-top   # flush every scan chain of the placed netlists
 make band-cuts      # track use at each cut across the band after a first top global route
 make pictures       # the layout pictures in runs/img
+make views          # hand-off views of both levels into build/views (GDS, LEF, netlist, SPEF and Liberty a corner, SDC a mode)
+make integration-tables   # the outline and pin tables of doc/integration.rst, from the same databases
 ```
 
 The test command is `make test`.
