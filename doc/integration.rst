@@ -153,8 +153,8 @@ output's maximum delay are counted from the mean clock arrival at the engine's
 registers, so the engine keeps the rest of the period less the setup uncertainty. The
 minimum delays are zero, so the outside may change a port right at the clock edge.
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output sees 4 fF. The
-budgets are set in ``constraints/attn_engine.sdc`` and locked in
-``signoff/attn_engine.limits.toml``.
+budgets are set in ``constraints/attn_engine.sdc``, and the functional ones of the data
+ports are the specification's locked limits (``signoff/attn_engine.limits.toml``).
 
 ================== ============================================ ========== ======== ========
 interface          ports                                        clock      func     shift
@@ -263,10 +263,11 @@ Liberty view and no layout. The following therefore rest on that model and are
 estimates:
 
 - the SRAMs' timing at SS and FF, which is the typical view with 10% derates (0.90
-  early, 1.10 late), and with it every path of the top that starts or ends at an SRAM
-  and the top's Liberty views at SS and FF;
+  early, 1.10 late), and with it every path of the top that starts or ends at an SRAM;
+- the top's Liberty views at every corner, whose paths through the SRAMs use the
+  typical arcs without those derates, since ``write_timing_model`` leaves derates out;
 - the SRAMs' power, which is the configuration's 2.0 and 1.0 mW a macro, and with it
   the engine's power and the top's IR drop;
-- the SRAMs in the GDS, which are abstracts without layout.
+- the SRAMs in the GDS, which are empty cells.
 
 The tile holds no SRAM, so none of its figures rests on that model.
