@@ -69,8 +69,9 @@ openroad session, because with several corners loaded the fast view gets the slo
 clock-to-output. They are written from the functional SDC above without its
 ``set_driving_cell`` lines, since ``write_timing_model`` would count the driver into
 every arc, and with no source latency. The top's view reads the tile's view of the same
-corner. ``write_timing_model`` leaves the constraints' derates out: the tile's SS view
-written from the same SDC without its ``set_timing_derate`` lines is the same file. The
+corner. ``write_timing_model`` leaves the constraints' derates out: the SS view of
+either level written from the same SDC without its ``set_timing_derate`` lines is the
+same file. The
 chip's own OCV derates therefore apply to the views as to any other cell. Each view
 also carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on its clock pins
 as ``write_timing_model`` derives them. The insertion figures in section Clocks come
