@@ -1,6 +1,7 @@
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 
-# Uses TILE_RESULTS from flow/score_tile.mk and TOP_RESULTS from flow/attn_engine.mk.
+# Uses FLOW_HOME, OPENROAD and TILE_RESULTS from flow/score_tile.mk and TOP_RESULTS
+# from flow/attn_engine.mk.
 
 VIEWS_DIR ?= $(CURDIR)/build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
