@@ -41,6 +41,22 @@ set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# clock gates
+# OpenSTA passes no rising edge through an ASAP7 ICG whose SE is held at 1, because the
+# true condition of the cell's falling-edge arcs then disables its one rising arc. We set
+# the gates' SE pins unknown, so that each gate keeps the arcs that it has in func mode,
+# while scan_en stays held at the port and at every scan flop (a generated clock on GCLK
+# would start from the disabled arc and lose the latency in front of it).
+set gates [get_cells -hierarchical -filter "ref_name =~ ICGx*_ASAP7_75t_*" *]
+set gate_test_pins [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+if {[llength $gate_test_pins] != [llength $gates]} {
+  error "flat timing: [llength $gates] clock gates but [llength $gate_test_pins] SE pins"
+}
+if {[llength $gates]} {
+  set_logic_dc $gate_test_pins
+}
+puts "flat timing: $mode $corner [llength $gates] clock gates with SE unknown"
+
 read_spef $::env(FLAT_TOP_SPEF)
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
