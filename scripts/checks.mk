@@ -110,7 +110,8 @@ flat-timing:
 	    { echo "flat timing: FAIL $$mode $$corner did not run, see $(CHECKS_BUILD)/flat-timing/flat_$${mode}_$${corner}.log"; status=1; }; \
 	done; exit $$status
 
-# A skew limit of 1 ps must fail, and so must a missing tile SPEF.
+# A skew limit of 1 ps must fail, and so must a missing tile SPEF and, in shift mode, an
+# engine netlist with one clock gate that the timer cannot pass (its enable tied high).
 flat-timing-selftest:
 	@mkdir -p $(CHECKS_BUILD)/flat-timing
 	@status=0; $(call flat_timing,func,slow,FLAT_SKEW_LIMIT_PS=1,_tight) > $(CHECKS_BUILD)/flat-timing/selftest_skew.log 2>&1 || status=$$?; \
@@ -125,4 +126,20 @@ flat-timing-selftest:
 	    echo "flat-timing-selftest PASS: a missing tile SPEF stopped the check"; \
 	  else \
 	    echo "flat-timing-selftest FAIL: a missing tile SPEF did not stop the check"; exit 1; \
+	  fi
+	@test -f $(FLAT_TOP_RESULTS)/6_final.v || \
+	  { echo "flat-timing-selftest FAIL: no routed engine netlist $(FLAT_TOP_RESULTS)/6_final.v"; exit 1; }
+	@sed -f tests/cases/flat_timing_gate_tied.sed $(FLAT_TOP_RESULTS)/6_final.v > $(CHECKS_BUILD)/flat-timing/gate_tied.v
+	@changed=$$(diff $(FLAT_TOP_RESULTS)/6_final.v $(CHECKS_BUILD)/flat-timing/gate_tied.v | grep -c '^>' || true); \
+	  if [ "$$changed" -ne 1 ]; then \
+	    echo "flat-timing-selftest FAIL: tests/cases/flat_timing_gate_tied.sed changed $$changed netlist lines, 1 expected"; exit 1; \
+	  fi
+	@status=0; $(call flat_timing,shift,slow,FLAT_TOP_NETLIST=$(CHECKS_BUILD)/flat-timing/gate_tied.v,_gate_tied) \
+	  > $(CHECKS_BUILD)/flat-timing/selftest_gate_tied.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^flat timing: FAIL shift slow unreached: [1-9][0-9]* clock pins' \
+	    $(CHECKS_BUILD)/flat-timing/selftest_gate_tied.log; then \
+	    echo "flat-timing-selftest PASS: $$(sed -n 's/^flat timing: FAIL shift slow unreached: \([0-9]*\) clock pins.*/\1/p' \
+	      $(CHECKS_BUILD)/flat-timing/selftest_gate_tied.log) clock pins behind a gate with its enable tied high were rejected as unreached"; \
+	  else \
+	    echo "flat-timing-selftest FAIL: a clock gate with its enable tied high did not fail the reach check"; exit 1; \
 	  fi
