@@ -46,7 +46,7 @@ set_propagated_clock [all_clocks]
 # true condition of the cell's falling-edge arcs then disables its one rising arc. We set
 # the gates' SE pins unknown, so that each gate keeps the arcs that it has in func mode,
 # while scan_en stays held at the port and at every scan flop (a generated clock on GCLK
-# would start from the disabled arc and lose the latency in front of it).
+# would trace its latency through the same disabled arc, and start at zero).
 set gates [get_cells -hierarchical -filter "ref_name =~ ICGx*_ASAP7_75t_*" *]
 set gate_test_pins [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
 if {[llength $gate_test_pins] != [llength $gates]} {
@@ -83,9 +83,9 @@ foreach {side name} {max setup min hold} {
 }
 
 # insertion and skew over every core_clk register, SRAM and tile register included
-# A pin that the clock does not reach has no arrival, or an infinite one (OpenSTA
-# passes no edge through a clock gate whose test enable is held at 1, as scan_en
-# holds it in shift). Such pins are counted and fail the check: they are not timed.
+# A pin that the clock does not reach has no arrival, or an infinite one (behind a
+# clock gate whose enable is tied high, for example). Such pins are counted and fail
+# the check: they are not timed.
 set arrivals {}
 set unreached {}
 foreach pin [all_registers -clock_pins -clock core_clk] {
