@@ -14,8 +14,13 @@ package attn_pkg;
   localparam int QUERY_BLOCK_ROWS = 8;
   localparam int ROW_WORDS = 9;
 
-  // tile latency from chunk 0 at the tile input register to its P beat
-  localparam int TILE_LATENCY = (LANES == 32) ? 16 : 18;
+  // cycles of one key on the broadcast, two chunks of CHUNK_ELEMENTS / LANES passes each
+  localparam int KEY_CYCLES = 2 * CHUNK_ELEMENTS / LANES;
+
+  // Tile latency from chunk 0 at the tile input register to its P beat. The last pass of
+  // chunk 1 starts KEY_CYCLES - 1 cycles after chunk 0 is captured, and its P beat leaves
+  // 15 cycles after that.
+  localparam int TILE_LATENCY = KEY_CYCLES + 14;
 
   // register ring
   localparam logic [31:0] ENGINE_ID = 32'h41544E01;

@@ -1,8 +1,8 @@
 // Key issue: takes pairs in order and reads their keys from the key buffer, one key
-// every two cycles. A key is read only after the fill has written it. The first key of
-// a query block also waits for the loaded shadow rows, eight free statistics entries
-// and the descriptor's configuration, and carries the swap to the tiles. The first read
-// of every pair also sends the pair's P tag towards the east port.
+// every two cycles (four at 16 lanes). A key is read only after the fill has written it.
+// The first key of a query block also waits for the loaded shadow rows, eight free
+// statistics entries and the descriptor's configuration, and carries the swap to the
+// tiles. The first read of every pair also sends the pair's P tag towards the east port.
 module scheduler_issue (
   input  logic       clk,
   input  logic       rst_n,
@@ -95,6 +95,7 @@ module scheduler_issue (
   logic       key_written;
   logic       block_clear;
   logic       go;
+  logic       key_rest;
   logic [4:0] credits;
   logic [4:0] in_flight;
   logic       tag_clk;
@@ -168,7 +169,21 @@ module scheduler_issue (
   assign key_written = (fill_gen == gen) ? (filled > {1'b0, key}) : (fill_gen == gen + 2'd1);
 
   assign block_clear = !block_first || (shadow_ready && config_ready && (credits >= 5'd8));
-  assign go = phase && stream_valid && key_written && block_clear;
+  assign go = phase && !key_rest && stream_valid && key_written && block_clear;
+
+  // At 16 lanes a key takes four cycles, so the issue rests for one key time after each
+  // read.
+  if (KEY_CYCLES == 2) begin : g_no_rest
+    assign key_rest = 1'b0;
+  end else begin : g_rest
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        key_rest <= 1'b0;
+      end else if (phase) begin
+        key_rest <= go;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

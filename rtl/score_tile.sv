@@ -73,6 +73,23 @@ module score_tile
     score_scale_in <= score_scale;
   end
 
+  // At 16 lanes a chunk stays in the input register for two cycles and passes through
+  // the lanes twice, lower half first. Its control enters the chunk pipeline with the
+  // upper half.
+  logic upper_pass;
+
+  if (KEY_CYCLES == 2) begin : g_one_pass
+    assign upper_pass = 1'b0;
+  end else begin : g_two_passes
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        upper_pass <= 1'b0;
+      end else begin
+        upper_pass <= valid_in;
+      end
+    end
+  end
+
   // query row
   // The swap is decoded at the pins so that the new row is active for the first chunk.
   logic [511:0] row_elements;
@@ -119,7 +136,7 @@ module score_tile
     if (!rst_n) begin
       chunk_valid <= '{default: 1'b0};
     end else begin
-      chunk_valid[0] <= valid_in;
+      chunk_valid[0] <= (KEY_CYCLES == 2) ? valid_in : upper_pass;
       for (int stage = 1; stage < CHUNK_STAGES; stage++) begin
         chunk_valid[stage] <= chunk_valid[stage-1];
       end
@@ -152,8 +169,9 @@ module score_tile
   tile_dot dot (
     .clk             (core_clk),
     .scan_en         (scan_en),
-    .lane_load       (valid_in),
-    .tree_load       (chunk_valid[0]),
+    .lane_load       (valid_in | upper_pass),
+    .tree_load       (chunk_valid[0] | upper_pass),
+    .upper_pass      (upper_pass),
     .row_elements    (chunk_in ? row_elements[511:256] : row_elements[255:0]),
     .key_elements    (data_in),
     .total           (total),

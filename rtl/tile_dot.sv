@@ -1,4 +1,6 @@
-// Exact dot product of one 32-element chunk, three pipeline stages.
+// Exact dot product of one 32-element chunk, three pipeline stages. At 16 lanes a chunk
+// takes two passes on consecutive cycles, lower half first, and the sum follows the upper
+// half by the same three stages.
 // Each lane forms a significand product, its sign and its shift. A negative product
 // enters the carry-save tree inverted, and the count of negative lanes adds the missing
 // ones. Two carry-propagate adders then give S and S - 1, from which the magnitude of
@@ -10,6 +12,7 @@ module tile_dot
   input  logic                  scan_en,
   input  logic                  lane_load,
   input  logic                  tree_load,
+  input  logic                  upper_pass,
   input  logic [CHUNK_BITS-1:0] row_elements,
   input  logic [CHUNK_BITS-1:0] key_elements,
   output logic [41:0]           total,
@@ -20,8 +23,12 @@ module tile_dot
   localparam int TERM_BITS = 37;
   localparam int SUM_BITS = 42;
 
+  localparam int PASSES = CHUNK_ELEMENTS / LANES;
+
   logic             lane_clk;
   logic             tree_clk;
+  logic [8*LANES-1:0] pass_row;
+  logic [8*LANES-1:0] pass_key;
   logic [7:0]       lane_product [LANES];
   logic [LANES-1:0] lane_negative;
   logic [4:0]       lane_shift [LANES];
@@ -42,10 +49,21 @@ module tile_dot
     .gated_clk (lane_clk)
   );
 
+  // elements of this pass: the whole chunk, or at 16 lanes its lower half, then its upper half
+  if (LANES == CHUNK_ELEMENTS) begin : g_one_pass
+    assign pass_row = row_elements;
+    assign pass_key = key_elements;
+  end else if (2 * LANES == CHUNK_ELEMENTS) begin : g_two_passes
+    assign pass_row = upper_pass ? row_elements[CHUNK_BITS-1 -: 8*LANES] : row_elements[8*LANES-1:0];
+    assign pass_key = upper_pass ? key_elements[CHUNK_BITS-1 -: 8*LANES] : key_elements[8*LANES-1:0];
+  end else begin : g_lanes_unsupported
+    $error("LANES must be 16 or 32");
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     tile_lane multiply (
-      .row_element (row_elements[8*lane +: 8]),
-      .key_element (key_elements[8*lane +: 8]),
+      .row_element (pass_row[8*lane +: 8]),
+      .key_element (pass_key[8*lane +: 8]),
       .product     (lane_product[lane]),
       .negative    (lane_negative[lane]),
       .shift       (lane_shift[lane]),
@@ -85,7 +103,7 @@ module tile_dot
   // align into one field
   // A negative lane shifts in ones, giving ~(p << k) = -(p << k) - 1 as a 37-bit term. Bit 36 of
   // every term is inverted, which makes it unsigned and adds 2^41 (mod 2^42) over the
-  // 32 lanes, undone at the adders.
+  // 32 elements of the chunk, undone at the adders.
   logic [SUM_BITS-1:0] terms [LANES + 1];
 
   // The product register feeds the shift with no named copy in between, so that
@@ -126,17 +144,46 @@ module tile_dot
     nan_tree_q <= nan_q;
   end
 
-  // carry-save tree, last level
+  // carry-save tree, last levels
+  // At 16 lanes the lower half's three rows are held while the upper half reaches the
+  // tree register, and the last levels add both halves.
   logic [SUM_BITS-1:0] pair [2];
+  logic                nan_held;
 
-  tile_csa_tree #(
-    .WIDTH (SUM_BITS),
-    .ROWS  (3),
-    .STOP  (2)
-  ) tree_lower (
-    .rows_in  (partial_q),
-    .rows_out (pair)
-  );
+  if (PASSES == 1) begin : g_one_sum
+    assign nan_held = 1'b0;
+
+    tile_csa_tree #(
+      .WIDTH (SUM_BITS),
+      .ROWS  (3),
+      .STOP  (2)
+    ) tree_lower (
+      .rows_in  (partial_q),
+      .rows_out (pair)
+    );
+  end else begin : g_two_sums
+    logic [SUM_BITS-1:0] held [3];
+    logic [SUM_BITS-1:0] both [6];
+
+    always_ff @(posedge tree_clk) begin
+      held <= partial_q;
+      nan_held <= nan_tree_q;
+    end
+
+    for (genvar row = 0; row < 3; row++) begin : g_row
+      assign both[row] = held[row];
+      assign both[3 + row] = partial_q[row];
+    end
+
+    tile_csa_tree #(
+      .WIDTH (SUM_BITS),
+      .ROWS  (6),
+      .STOP  (2)
+    ) tree_lower (
+      .rows_in  (both),
+      .rows_out (pair)
+    );
+  end
 
   logic [SUM_BITS-1:0] minus_one_sum;
   logic [SUM_BITS-1:0] minus_one_carry;
@@ -152,7 +199,7 @@ module tile_dot
   always_ff @(posedge clk) begin
     total <= sum;
     total_minus_one <= sum_minus_one;
-    nan <= nan_tree_q;
+    nan <= nan_tree_q | nan_held;
   end
 
 endmodule
