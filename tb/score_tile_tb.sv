@@ -4,8 +4,11 @@ module score_tile_tb;
 
   import fp32_check::*;
 
-  // chunk 0 captured at the tile's input register on edge t gives its P beat on edge t + 16
-  localparam int LATENCY = 16;
+  // Chunk 0 captured at the tile's input register on edge t gives its P beat on edge
+  // t + 16 at 32 lanes and t + 18 at 16 lanes. At 16 lanes every line of the case file is
+  // followed by an idle cycle, so chunks come two cycles apart and keys four.
+  localparam int LATENCY = (attn_pkg::LANES == 32) ? 16 : 18;
+  localparam int LINE_CYCLES = (attn_pkg::LANES == 32) ? 1 : 2;
 
   localparam int MEMORY_WORDS = 65536;
   localparam int DRAIN_CYCLES = 60;
@@ -194,8 +197,9 @@ module score_tile_tb;
     end
   endtask
 
-  // line c is driven after edge c and captured on edge c + 1
-  task automatic drive_line(input longint line);
+  // A line is driven after edge edge_number and captured on the next edge. Its idle copy
+  // drops the key and the query word and keeps the reset and the scale.
+  task automatic drive_line(input longint line, input longint edge_number, input bit idle);
     logic [511:0] word;
     bit key_on;
     bit load_on;
@@ -207,8 +211,8 @@ module score_tile_tb;
       word[0] = 1'b1;
       word[71:40] = case_words[lines_base + lines - 1][71:40];
     end
-    key_on = word[1];
-    load_on = word[6];
+    key_on = word[1] && !idle;
+    load_on = word[6] && !idle;
 
     rst_n <= word[0];
     score_scale <= word[71:40];
@@ -242,26 +246,26 @@ module score_tile_tb;
     end
 
     if (!word[0] && !reset_driven) begin
-      reset_taken = line + 2;
+      reset_taken = edge_number + 2;
     end
     reset_driven = !word[0];
 
     if (!word[0]) begin
       // outputs are low from the second edge after a reset line
-      while (p_due.size() > 0 && p_due[$] >= line + 2) begin
+      while (p_due.size() > 0 && p_due[$] >= edge_number + 2) begin
         void'(p_due.pop_back());
         void'(p_key.pop_back());
       end
-      while (stat_due.size() > 0 && stat_due[$] >= line + 2) begin
+      while (stat_due.size() > 0 && stat_due[$] >= edge_number + 2) begin
         void'(stat_due.pop_back());
         void'(stat_index.pop_back());
       end
     end else if (key_on && !word[2]) begin
-      p_due.push_back(line + LATENCY + 2);
+      p_due.push_back(edge_number + LATENCY + 2);
       p_key.push_back(keys_driven);
       keys_driven++;
       if (word[5]) begin
-        stat_due.push_back(line + LATENCY + 3);
+        stat_due.push_back(edge_number + LATENCY + 3);
         stat_index.push_back(stats_driven);
         stats_driven++;
       end
@@ -274,9 +278,9 @@ module score_tile_tb;
       if (edge_count >= 3) begin
         check_outputs();
       end
-      drive_line(edge_count);
+      drive_line(edge_count / LINE_CYCLES, edge_count, edge_count % LINE_CYCLES != 0);
 
-      if (edge_count >= lines && p_due.size() == 0 && stat_due.size() == 0 && finish_edge < 0) begin
+      if (edge_count >= LINE_CYCLES * lines && p_due.size() == 0 && stat_due.size() == 0 && finish_edge < 0) begin
         finish_edge = edge_count + DRAIN_CYCLES;
       end
       if (edge_count == finish_edge) begin
@@ -289,7 +293,7 @@ module score_tile_tb;
         $display("BENCH PASS");
         $finish;
       end
-      if (edge_count > lines + 10 * DRAIN_CYCLES) begin
+      if (edge_count > LINE_CYCLES * lines + 10 * DRAIN_CYCLES) begin
         fail("watchdog");
       end
     end
