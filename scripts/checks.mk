@@ -2,8 +2,14 @@
 
 CHECKS_BUILD ?= $(CURDIR)/build/checks
 
-# Latency section of the specification: key-buffer read to P at the port
+# Latency section of the specification: key-buffer read to P at the port, at most 22
+# cycles, and its table for each lane count
 LATENCY_LIMIT := 22
+LATENCY_CYCLES_32 := 20
+LATENCY_CYCLES_16 := 22
+
+# LANES as set in the package of an RTL folder
+rtl_lanes = $(shell sed -n 's/^  localparam int LANES = \([0-9]*\);.*/\1/p' $(1)/attn_pkg.sv)
 
 SCAN_FLUSH_TILE_DB ?= $(CURDIR)/build/score_tile/results/asap7/score_tile/base/3_place.odb
 SCAN_FLUSH_TOP_DB ?= $(CURDIR)/build/attn_engine/results/asap7/attn_engine/base/3_place.odb
@@ -12,6 +18,7 @@ SCAN_FLUSH_TOP_DB ?= $(CURDIR)/build/attn_engine/results/asap7/attn_engine/base/
 SCAN_FLUSH_CUT := 0:100
 
 .PHONY: checks-sim checks-selftest latency latency-selftest reset-sim reset-sim-selftest
+.PHONY: lanes-16 lanes-16-selftest
 .PHONY: scan-flush scan-flush-tile scan-flush-top scan-flush-selftest
 
 checks-sim: latency reset-sim scan-flush
@@ -19,7 +26,7 @@ checks-sim: latency reset-sim scan-flush
 checks-selftest: latency-selftest reset-sim-selftest scan-flush-selftest
 
 latency:
-	scripts/latency/run_latency.sh rtl $(CHECKS_BUILD)/latency $(LATENCY_LIMIT)
+	scripts/latency/run_latency.sh rtl $(CHECKS_BUILD)/latency $(LATENCY_LIMIT) $(LATENCY_CYCLES_$(call rtl_lanes,rtl))
 
 # three extra P stages must take the latency over the limit
 latency-selftest:
@@ -27,13 +34,52 @@ latency-selftest:
 	@cp -r rtl $(CHECKS_BUILD)/latency-selftest/rtl
 	@patch -s -p1 -d $(CHECKS_BUILD)/latency-selftest < tests/cases/checks_latency_bad.patch || \
 	  { echo "latency-selftest FAIL: tests/cases/checks_latency_bad.patch does not apply"; exit 1; }
-	@status=0; scripts/latency/run_latency.sh $(CHECKS_BUILD)/latency-selftest/rtl \
-	  $(CHECKS_BUILD)/latency-selftest $(LATENCY_LIMIT) > $(CHECKS_BUILD)/latency-selftest/check.log 2>&1 || status=$$?; \
+	@status=0; scripts/latency/run_latency.sh $(CHECKS_BUILD)/latency-selftest/rtl $(CHECKS_BUILD)/latency-selftest \
+	  $(LATENCY_LIMIT) $(LATENCY_CYCLES_32) > $(CHECKS_BUILD)/latency-selftest/check.log 2>&1 || status=$$?; \
 	  cat $(CHECKS_BUILD)/latency-selftest/check.log; \
 	  if [ $$status -ne 0 ] && grep -q '^latency FAIL: latency_cycles [0-9]* over the limit' $(CHECKS_BUILD)/latency-selftest/check.log; then \
 	    echo "latency-selftest PASS: the check rejected the RTL with three extra P stages"; \
 	  else \
 	    echo "latency-selftest FAIL: the check did not reject the RTL with three extra P stages"; exit 1; \
+	  fi
+
+# The 16-lane configuration on a copy of the RTL with LANES set to 16: the tile bench
+# on every tile case, then the latency and the P tags' lead through the top.
+LANES16_BUILD := $(CHECKS_BUILD)/lanes-16
+TILE_CASES := stream special rising reset workload
+
+lanes16_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/rtl && \
+  sed -i 's/^  localparam int LANES = 32;/  localparam int LANES = 16;/' $(1)/rtl/attn_pkg.sv && \
+  grep -q '^  localparam int LANES = 16;' $(1)/rtl/attn_pkg.sv || \
+  { echo "lanes-16 FAIL: LANES could not be set to 16 in $(1)/rtl/attn_pkg.sv"; exit 1; }
+
+lanes-16:
+	@$(call lanes16_copy,$(LANES16_BUILD))
+	scripts/lanes/run_tile_bench.sh $(LANES16_BUILD)/rtl $(LANES16_BUILD)/tile $(TILE_CASES)
+	scripts/latency/run_latency.sh $(LANES16_BUILD)/rtl $(LANES16_BUILD)/latency $(LATENCY_LIMIT) $(LATENCY_CYCLES_16)
+
+# At 16 lanes, a tile latency set by hand to its 32-lane figure must give a wrong tag
+# lead, and the measured 22 cycles must not pass for the 32-lane figure of 20.
+lanes-16-selftest: lanes-16
+	@$(call lanes16_copy,$(CHECKS_BUILD)/lanes-16-selftest)
+	@patch -s -p1 -d $(CHECKS_BUILD)/lanes-16-selftest < tests/cases/checks_lanes16_bad.patch || \
+	  { echo "lanes-16-selftest FAIL: tests/cases/checks_lanes16_bad.patch does not apply"; exit 1; }
+	@status=0; scripts/latency/run_latency.sh $(CHECKS_BUILD)/lanes-16-selftest/rtl $(CHECKS_BUILD)/lanes-16-selftest \
+	  $(LATENCY_LIMIT) $(LATENCY_CYCLES_16) > $(CHECKS_BUILD)/lanes-16-selftest/check.log 2>&1 || status=$$?; \
+	  cat $(CHECKS_BUILD)/lanes-16-selftest/check.log; \
+	  if [ $$status -ne 0 ] && grep -q '^latency FAIL: tag_lead_cycles 18, expected 16' $(CHECKS_BUILD)/lanes-16-selftest/check.log; then \
+	    echo "lanes-16-selftest PASS: the check rejected P tags 18 cycles ahead of their beats"; \
+	  else \
+	    echo "lanes-16-selftest FAIL: the check did not reject P tags 18 cycles ahead of their beats"; exit 1; \
+	  fi
+	@status=0; $(LANES16_BUILD)/latency/obj/Vlatency_tb +limit=$(LATENCY_LIMIT) +expected=$(LATENCY_CYCLES_32) \
+	  > $(CHECKS_BUILD)/lanes-16-selftest/expected.log 2>&1 || status=$$?; \
+	  grep '^latency' $(CHECKS_BUILD)/lanes-16-selftest/expected.log; \
+	  if grep -q '^latency FAIL: latency_cycles 22 where the specification gives 20' $(CHECKS_BUILD)/lanes-16-selftest/expected.log \
+	    && ! grep -q '^latency PASS' $(CHECKS_BUILD)/lanes-16-selftest/expected.log; then \
+	    echo "lanes-16-selftest PASS: the check rejected 22 cycles against an expected 20"; \
+	  else \
+	    echo "lanes-16-selftest FAIL: the check did not reject 22 cycles against an expected 20"; exit 1; \
 	  fi
 
 reset-sim:

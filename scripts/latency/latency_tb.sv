@@ -8,6 +8,9 @@ module latency_tb;
   localparam int FETCH_LATENCY = 40;
   localparam int WATCHDOG_CYCLES = 200000;
 
+  // Interface, P tags: a tag comes exactly 16 cycles before its pair's first P beat
+  localparam int TAG_LEAD = 16;
+
   localparam int KIND_KEY = 0;
   localparam int KIND_QUERY = 1;
   localparam int KIND_TABLE = 2;
@@ -42,6 +45,8 @@ module latency_tb;
   logic [31:0]  ring_out_data;
   logic         p_valid;
   logic [255:0] p_data;
+  logic         p_tag_valid;
+  logic [7:0]   p_tag_key_count;
   logic         stat_valid;
   logic [63:0]  stat_data;
   logic [23:0]  scan_out;
@@ -69,6 +74,8 @@ module latency_tb;
     .ring_out_data  (ring_out_data),
     .p_valid        (p_valid),
     .p_data         (p_data),
+    .p_tag_valid    (p_tag_valid),
+    .p_tag_key_count (p_tag_key_count),
     .stat_valid     (stat_valid),
     .stat_ready     (1'b1),
     .stat_data      (stat_data),
@@ -82,6 +89,7 @@ module latency_tb;
   wire key_read = dut.keys.bank0_lane[0].ram.macro.ce_in && !dut.keys.bank0_lane[0].ram.macro.we_in;
 
   int  limit;
+  int  expected;
   longint edge_count = 0;
   bit  failed = 1'b0;
 
@@ -125,6 +133,13 @@ module latency_tb;
   longint latency_max = 0;
   longint latency_min = 1 << 30;
 
+  // tags and the keys of the pair that is streaming
+  longint tag_edges [$];
+  int     tag_counts [$];
+  int     pair_left = 0;
+  longint tags = 0;
+  string  tag_fault = "";
+
   // Every port is driven and sampled in this one process, on values from before the edge.
   always @(posedge core_clk) begin
     longint latency;
@@ -135,6 +150,12 @@ module latency_tb;
     end
 
     // p_valid seen before this edge was loaded by the edge before it
+    if (p_tag_valid) begin
+      tag_edges.push_back(edge_count);
+      tag_counts.push_back(int'(p_tag_key_count));
+      tags++;
+    end
+
     if (p_valid) begin
       if (read_edges.size() == 0) begin
         fail($sformatf("P beat with no key-buffer read before it (edge %0d)", edge_count));
@@ -142,6 +163,20 @@ module latency_tb;
       latency = edge_count - 1 - read_edges.pop_front();
       latency_max = (latency > latency_max) ? latency : latency_max;
       latency_min = (latency < latency_min) ? latency : latency_min;
+
+      // The first beat of a pair is due TAG_LEAD cycles after its tag. The first wrong
+      // lead is reported after the latency.
+      if (pair_left == 0) begin
+        if (tag_edges.size() == 0) begin
+          fail($sformatf("P beat %0d opens a pair with no tag before it", beats));
+        end else if (edge_count - tag_edges[0] != TAG_LEAD && tag_fault == "") begin
+          tag_fault = $sformatf("tag_lead_cycles %0d, expected %0d (P beat %0d)", edge_count - tag_edges[0],
+                                TAG_LEAD, beats);
+        end
+        void'(tag_edges.pop_front());
+        pair_left = tag_counts.pop_front();
+      end
+      pair_left--;
       beats++;
     end
     if (stat_valid) begin
@@ -228,6 +263,9 @@ module latency_tb;
     if (!$value$plusargs("limit=%d", limit)) begin
       fail("no +limit given");
     end
+    if (!$value$plusargs("expected=%d", expected)) begin
+      fail("no +expected given");
+    end
 
     repeat (8) @(posedge core_clk);
     #0.2;
@@ -244,6 +282,7 @@ module latency_tb;
 
     // The specification fixes the latency, so a spread between beats fails as well.
     $display("latency_cycles %0d", latency_max);
+    $display("tags %0d", tags);
     if (beats != expected_beats()) begin
       fail($sformatf("%0d P beats, expected %0d", beats, expected_beats()));
     end else if (read_edges.size() != 0) begin
@@ -252,8 +291,16 @@ module latency_tb;
       fail($sformatf("latency_cycles %0d over the limit of %0d (%0d beats)", latency_max, limit, beats));
     end else if (latency_min != latency_max) begin
       fail($sformatf("latency_cycles from %0d to %0d, not fixed (%0d beats)", latency_min, latency_max, beats));
+    end else if (latency_max != expected) begin
+      fail($sformatf("latency_cycles %0d where the specification gives %0d at LANES = %0d", latency_max, expected,
+                     attn_pkg::LANES));
+    end else if (tag_fault != "") begin
+      fail(tag_fault);
+    end else if (tag_edges.size() != 0 || pair_left != 0) begin
+      fail($sformatf("%0d tags with no P beats, %0d beats of the last pair missing", tag_edges.size(), pair_left));
     end else if (!failed) begin
-      $display("latency PASS: latency_cycles %0d, limit %0d, %0d beats", latency_max, limit, beats);
+      $display("latency PASS: latency_cycles %0d as specified at LANES = %0d, limit %0d, %0d beats, %0d tags %0d cycles ahead",
+               latency_max, attn_pkg::LANES, limit, beats, tags, TAG_LEAD);
     end
     $finish;
   end
