@@ -56,7 +56,8 @@ ci-tile-flow:
 	$(MAKE) -j1 --no-print-directory tile-place tile-utilization tile-check-floorplan check-floorplan-selftest
 
 ci-checks: tile-place
-	$(MAKE) --no-print-directory latency latency-selftest reset-sim reset-sim-selftest scan-flush-tile scan-flush-selftest
+	$(MAKE) --no-print-directory latency latency-selftest lanes-16 lanes-16-selftest reset-sim reset-sim-selftest \
+	  scan-flush-tile scan-flush-selftest
 
 -include flow/score_tile.mk
 -include flow/score_tile_backend.mk
@@ -75,7 +76,7 @@ test: model-test
 # project's own checks. A failing step is reported and the rest still run.
 SIGNOFF_SCRIPTS := tile-utilization tile-check-floorplan check-floorplan-selftest \
   top-utilization top-check-floorplan flat-timing flat-timing-selftest \
-  latency latency-selftest reset-sim reset-sim-selftest scan-flush scan-flush-selftest \
+  latency latency-selftest lanes-16 lanes-16-selftest reset-sim reset-sim-selftest scan-flush scan-flush-selftest \
   tile-vt-mix top-vt-mix top-power-sources-selftest
 
 signoff:

@@ -43,10 +43,12 @@ latency-selftest:
 	    echo "latency-selftest FAIL: the check did not reject the RTL with three extra P stages"; exit 1; \
 	  fi
 
-# The 16-lane configuration on a copy of the RTL with LANES set to 16: the tile bench
-# on every tile case, then the latency and the P tags' lead through the top.
+# The 16-lane configuration on a copy of the RTL with LANES set to 16: both benches on
+# every case of their sign-off runs, then the latency and the P tags' lead through the top.
 LANES16_BUILD := $(CHECKS_BUILD)/lanes-16
 TILE_CASES := stream special rising reset workload
+TOP_CASES := workload two_sequences ring_snapshot core_reset stat_backpressure rising_scores ring_reset \
+  edge_lengths special_values "random +seed=1" "random +seed=2" "random +seed=3"
 
 lanes16_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/rtl && \
   sed -i 's/^  localparam int LANES = 32;/  localparam int LANES = 16;/' $(1)/rtl/attn_pkg.sv && \
@@ -55,7 +57,8 @@ lanes16_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/rtl && \
 
 lanes-16:
 	@$(call lanes16_copy,$(LANES16_BUILD))
-	scripts/lanes/run_tile_bench.sh $(LANES16_BUILD)/rtl $(LANES16_BUILD)/tile $(TILE_CASES)
+	scripts/lanes/run_bench.sh score_tile $(LANES16_BUILD)/rtl $(LANES16_BUILD)/tile $(TILE_CASES)
+	scripts/lanes/run_bench.sh attn_engine $(LANES16_BUILD)/rtl $(LANES16_BUILD)/top $(TOP_CASES)
 	scripts/latency/run_latency.sh $(LANES16_BUILD)/rtl $(LANES16_BUILD)/latency $(LATENCY_LIMIT) $(LATENCY_CYCLES_16)
 
 # At 16 lanes, a tile latency set by hand to its 32-lane figure must give a wrong tag

@@ -64,11 +64,13 @@ module attn_engine_tb;
   // a changed scale lets the tiles drain before the next descriptor's first key
   localparam int DRAIN_GAP = 16;
 
-  localparam int BEAT_WAIT = 2;
+  // At 16 lanes the engine takes a key beat every four cycles (Interface, section Fill
+  // request and fill stream).
+  localparam int BEAT_WAIT = (attn_pkg::LANES == 32) ? 2 : 3;
   localparam int TABLE_WAIT = 15;
 
   // fill_tready is low for exactly this many cycles after a beat is taken
-  localparam int KEY_BUSY = 1;
+  localparam int KEY_BUSY = (attn_pkg::LANES == 32) ? 1 : 3;
   localparam int QUERY_BUSY = 1;
   localparam int QUERY_SCALE_BUSY = 2;
   localparam int TABLE_BUSY = 15;
