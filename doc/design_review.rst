@@ -81,7 +81,8 @@ named in its last column, and R16 turned up while fixing R15.
      - One top register fewer, with the key-buffer output register feeding the column
        registers directly: 20 cycles at 32 lanes and 22 at 16 lanes (Specification,
        section Latency).
-     - ``make latency`` on the built configuration, at most 22 cycles
+     - ``make latency`` on the built configuration (20 cycles) and ``make lanes-16`` on
+       a copy at 16 lanes (22 cycles), each with the P tags 16 cycles ahead
    * - R7
      - The running sum added the FP32 exp2 results while the PV engine adds the BF16 P and
        rescale values. For a row with rising scores the normalized output came to 0.897

@@ -116,7 +116,9 @@ for space. The engine holds one beat at a time and writes it into its SRAMs over
 ``fill_tready`` is low for one cycle after a key beat, for one cycle after a query beat
 (two after rows 3 and 7, which also write the row scales), and for 15 cycles after a table
 beat, whose sixteen entries are written one a cycle. While a request is outstanding and
-no beat is held, ``fill_tready`` is high.
+no beat is held, ``fill_tready`` is high. In a build with ``LANES`` = 16 the engine takes
+at most one key beat every four cycles, and ``fill_tready`` is low for three cycles after a
+key beat (Specification, section Tile datapath).
 
 ===== ========= ============ ======= ==========================================
 kind  record    index        beats   contents of beat ``i``
@@ -168,7 +170,8 @@ Each streamed key gives exactly one P beat, in stream order:
 [16i+143:16i+128]  rescale factor of tile ``i``'s row (BF16)
 ================== ==================================================
 
-P beats are at least two cycles apart. A gap appears where the key fill falls behind.
+P beats are at least two cycles apart, or four in a build with ``LANES`` = 16
+(Specification, section Tile datapath). A gap appears where the key fill falls behind.
 
 P tags
 ------
@@ -185,7 +188,8 @@ A tag is a single cycle of ``p_tag_valid``, exactly 16 core cycles before the P 
 the pair's first key: a tag in cycle ``n`` belongs to the P beat in cycle ``n + 16``. The
 pair's beats carry keys ``p_tag_key_start`` to ``p_tag_key_start + p_tag_key_count - 1``
 in that order, and the next pair's beats follow them. Tags come in stream order and at
-least two cycles apart.
+least two cycles apart (four at 16 lanes). The lead of 16 cycles is the same at both lane
+counts.
 Note that the tag of the next pair can come while up to eight beats of the current pair
 are still to come. After the last P beat of a pair with ``p_tag_last`` set, the rows of
 its query block are complete and their statistics follow on the statistics port. Between
@@ -317,8 +321,10 @@ port                dir   width   meaning
 ``scan_out``        out   2       scan chain outputs
 =================== ===== ======= ==========================================
 
-A key is two chunks on consecutive cycles, chunk 0 first. ``key_pos``, ``key_flag``,
-``key_first`` and ``key_last`` are the same on both chunks. Query words 0 to 7 hold
+A key is two chunks, chunk 0 first, on consecutive cycles at 32 lanes. At 16 lanes the
+chunks are two cycles apart with ``key_valid`` low in between, and keys are at least four
+cycles apart. ``key_pos``, ``key_flag``, ``key_first`` and ``key_last`` are the same on
+both chunks. Query words 0 to 7 hold
 elements ``8w`` to ``8w+7`` of the row; word 8 holds [7:0] the scale of elements 0-31,
 [15:8] the scale of elements 32-63, [31:16] the row position, [47:32] the document start,
 [48] row valid, [63:49] zero. The shadow row becomes active with the chunk 0 that has
@@ -331,4 +337,5 @@ that takes a reset, where it may load a beat or statistics that the reset cancel
 (``out_valid`` and ``out_stat`` stay low).
 Statistics have ``m`` in ``out_data[31:0]`` and ``l`` in ``out_data[63:32]``. Every tile
 fed the same key stream emits its P beats on the same cycles. The tile's latency from
-capturing chunk 0 of a key to ``out_valid`` for it is given in the specification.
+capturing chunk 0 of a key to ``out_valid`` for it is given in the Specification, section
+Latency, for both lane counts.

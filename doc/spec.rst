@@ -305,6 +305,26 @@ in one cycle and a key takes two cycles. At 16 lanes a chunk takes two cycles, c
 reaches the tile two cycles after chunk 0 and a key takes four cycles, which halves the
 throughput. The numeric result is the same at both lane counts.
 
+At 16 lanes a chunk stays in the tile's input register for two cycles and passes through
+the lanes twice, elements 0 to 15 first. The three carry-save rows of the first pass are
+held while the second pass reaches the tree register, and the last carry-save levels add
+all six, so the exact sum is the one formed at 32 lanes. The chunk's mask, scales and
+control enter the tile pipeline with the second pass.
+
+In the top, the issue leaves one key time free after every read, and ``key_broadcast``
+holds chunk 1 for one cycle before its output register. The SRAM output cannot wait that
+cycle itself, because the fill may write bank 1 in it. The fill intake holds a key beat
+for four cycles and writes its chunks in the first two, so the fill writes keys no faster
+than the stream reads them and still trails the read pointer of a slot's last stream
+(section Key buffer). Without that pacing the refill of a slot would overtake its last
+stream and overwrite keys before they are read. Everything else works as at 32 lanes. P
+beats then come at least four cycles apart, and the engine does 128 MACs a cycle, about half
+the specification's workload goal.
+
+The delivered design is built at 32 lanes. The 16-lane configuration is run in
+simulation only, by ``make lanes-16`` on a copy of the RTL with ``LANES`` set to 16 (both
+benches on every case, and the latency check of section Latency).
+
 ================= ===================================================================
 step              work
 ================= ===================================================================
@@ -780,6 +800,7 @@ clock edge      register                                     LANES = 32 LANES = 
 1               key-buffer output register, band centre      1          1
 2               column register                              2          2
 3               tile input register                          3          3
+chunk 1         tile input register, chunk 1                 4          5
 tile output     tile output register                         19         21
 east port       ``p_valid`` and ``p_data`` at the port       20         22
 =============== ============================================ ========== ==========
@@ -796,7 +817,9 @@ more registers at 32 lanes (seven at 16), which also carry it the 200 um or so f
 scheduler to the east edge. Pairs start at least two cycles apart, because each streams
 at least one key, so only the valid bit needs a register every cycle. The 39 field bits
 move in hops of two cycles (registers on edges 1 and 3, then the port register on edge
-4), and each hop is loaded before the one behind it can change.
+4, and at 16 lanes one more hop on edge 5 and the port register on edge 6), and each hop
+is loaded before the one behind it can change. The number of tag registers follows from
+the tile latency in ``attn_pkg``, which in turn follows from ``LANES``.
 
 The three top stages are what the broadcast needs. The SRAM output (218 ps after the
 edge) is registered beside the buffer, one cycle carries each lane to the column
@@ -804,26 +827,35 @@ registers up to about 170 um away, and one cycle takes the key from the column r
 into the tile. A fourth top register would give 21 cycles at 32 lanes and 23 at 16 lanes,
 which is over the limit.
 
-Inside the tile, the stages at 32 lanes are:
+Inside the tile, the stages are:
 
-=========== ===================================================================
-edge        registered result
-=========== ===================================================================
-t           chunk 0 at the tile input register
-t + 1       lane products, exponent sums and mask
-t + 2       carry-save tree, down to three rows
-t + 3       exact sum ``S``
-t + 4       normalized sum
-t + 5       chunk 0 score, rounded and scaled (chunk 1 one cycle behind)
-t + 9       key score sum ``s``
-t + 11      ``t``, after the softmax scale
-t + 12      new max and reference
-t + 13      exp2 input and the exponent of the rescale factor
-t + 15      P and rescale factor in BF16
-t + 16      tile output register
-=========== ===================================================================
+============================================================== ========== ==========
+registered result                                              LANES = 32 LANES = 16
+============================================================== ========== ==========
+chunk 0 at the tile input register                             t          t
+lane products, exponent sums and mask (second pass at 16)      t + 1      t + 2
+carry-save tree, down to three rows                            t + 2      t + 3
+exact sum ``S``                                                t + 3      t + 4
+normalized sum                                                 t + 4      t + 5
+chunk 0 score, rounded and scaled                              t + 5      t + 6
+chunk 1 score                                                  t + 6      t + 8
+key score sum ``s``                                            t + 9      t + 11
+``t``, after the softmax scale                                 t + 11     t + 13
+new max and reference                                          t + 12     t + 14
+exp2 input and the exponent of the rescale factor              t + 13     t + 15
+P and rescale factor in BF16                                   t + 15     t + 17
+tile output register                                           t + 16     t + 18
+============================================================== ========== ==========
 
-At 16 lanes chunk 1's second half reaches the reduce step three cycles after chunk 0's
-first half instead of one, so the key score is ready two cycles later and the tile
-takes 18 cycles. That leaves two cycles of reserve at 32 lanes and none at 16 lanes.
-The built latency is measured in simulation by a project script.
+At 16 lanes the first pass of chunk 0 is in the lane registers on edge ``t + 1``, and
+chunk 1's second half reaches the lanes three cycles after chunk 0's first half instead
+of one, so the key score is ready two cycles later and the tile takes 18
+cycles. In ``attn_pkg`` the tile latency is ``KEY_CYCLES + 14``, where ``KEY_CYCLES`` is
+a key's time on the broadcast, two cycles at 32 lanes and four at 16. That leaves two
+cycles of reserve at 32 lanes and none at 16 lanes.
+
+``make latency`` measures the built configuration in simulation of the whole engine, and
+``make lanes-16`` a copy of the RTL at 16 lanes. Both fail unless every P beat comes
+exactly the table's number of cycles after its key-buffer read and every P tag exactly
+16 cycles before its pair's first beat. At commit cb1faf1 they measured 20 and 22
+cycles, with all 160 tags of the check's descriptor 16 cycles ahead.
