@@ -25,7 +25,9 @@ commits and runs named in the last column; the runs are recorded in
 [runs/](runs/README.rst). Figures that involve the SRAMs rest on the kit's typical-only
 fakeram model and are estimates.
 
-RTL freeze is declared at commit fd7e231 (the RTL of every later commit is the same):
+RTL freeze is declared at commit fd7e231 (at `LANES` = 32 the RTL of every later commit
+elaborates to the same logic, shown by Yosys equivalence where the 16-lane configuration
+was added):
 the review fixes R11 to R16 and the single fill write bus, with the tile routed to GDS
 and passing its whole sign-off run (`runs/tile-07-review-fixes.rst`) and the top placed
 with setup met after its first global route (`runs/top-05-band.rst`). After freeze an
@@ -36,6 +38,7 @@ commit.
 |---|---|---|---|
 | workload throughput (`bench_macs_per_cycle`) | at least 250 | 252.73 | `signoff --only bench`, top, commit fd7e231 |
 | key-buffer read to P at the east port | at most 22 cycles | 20 | `make latency`, commit fd7e231 |
+| the same at `LANES` = 16 (copy of the RTL, simulation only) | at most 22 cycles | 22, P tags 16 cycles ahead; both benches pass, 127.19 MACs a cycle | `make lanes-16`, commit cb1faf1 |
 | bench, mutants, coverage | pass, coverage at least 90% | pass at both levels; lines and branches 97.2% and 97.7% (tile), 99.0% and 99.2% (top) | `signoff --only lock,design,bench,mutants,coverage`, commit fd7e231 |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make reset-sim`, commit fd7e231 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, lock included (27 checks passed) | `signoff run signoff/score_tile.toml`, commit 0989728 on the tile of `runs/tile-07-review-fixes.rst` |
@@ -111,10 +114,8 @@ commit.
 - Three band cuts stay over 75% at the first global route (`signoff/pending`); the
   back-end global route had no overflow.
 - Leakage recovery has not run; both levels already meet the Vt mix before it.
-- Only `LANES` = 32 is built and verified. With `LANES` set to 16 in a copy of the RTL,
-  `scripts/latency/run_latency.sh` measures 20 cycles where the specification gives 22
-  (18 in the tile) and the package's `TILE_LATENCY` is 18, so the P tags' lead would be off
-  by two cycles; the 16-lane configuration is not consistent yet.
+- Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
+  (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
 ## Documents
 
@@ -162,7 +163,8 @@ make top-finish     # attn_engine to GDS (global route and its repair about 70 m
 make top-power-sources   # the top's bump feed points for its IR analysis, into signoff/attn_engine.power.toml
 make signoff        # every level from a clean checkout to GDS, the whole sign-off of each, and the project's checks (hours)
 make flat-timing    # setup, hold, insertion and skew across both routed levels
-make latency        # key-buffer read to P in simulation
+make latency        # key-buffer read to P in simulation, with the P tags' lead
+make lanes-16       # both benches and the latency on a copy of the RTL with LANES = 16
 make reset-sim      # four-state reset simulation (Icarus)
 make scan-flush-tile scan-flush-top   # flush every scan chain of the placed netlists
 make band-cuts      # track use at each cut across the band after a first top global route
