@@ -14,8 +14,9 @@ package attn_pkg;
   localparam int QUERY_BLOCK_ROWS = 8;
   localparam int ROW_WORDS = 9;
 
-  // cycles of one key on the broadcast, two chunks of CHUNK_ELEMENTS / LANES passes each
-  localparam int KEY_CYCLES = 2 * CHUNK_ELEMENTS / LANES;
+  // passes of a chunk through the lanes, and cycles of one key on the broadcast
+  localparam int LANE_PASSES = CHUNK_ELEMENTS / LANES;
+  localparam int KEY_CYCLES = 2 * LANE_PASSES;
 
   // Tile latency from chunk 0 at the tile input register to its P beat. The last pass of
   // chunk 1 starts KEY_CYCLES - 1 cycles after chunk 0 is captured, and its P beat leaves

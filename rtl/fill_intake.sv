@@ -212,16 +212,33 @@ module fill_intake (
 
   // The beat sends one chunk every cycle that it is held. Step 1 ends a key beat, step 1
   // or 2 a query beat (the scale word after rows 3 and 7), and step 15 a table beat.
-  assign key_beat = beat_full && (beat_kind == KIND_KEY);
+  // At 16 lanes a key beat is held for four cycles and sends its chunks in the first two,
+  // so key_beat is set only in those. The fill then writes keys no faster than the
+  // stream reads them and trails the read pointer of a slot's last stream as at 32 lanes.
+  if (attn_pkg::KEY_CYCLES == 2) begin : g_key_two_cycles
+    assign key_beat = beat_full && (beat_kind == KIND_KEY);
+  end else begin : g_key_four_cycles
+    assign key_beat = beat_full && (beat_kind == KIND_KEY) && !beat_step[1];
+  end
   assign query_beat = beat_full && (beat_kind == KIND_QUERY);
   assign table_beat = beat_full && (beat_kind == KIND_TABLE);
 
-  always_comb begin
-    case (beat_kind)
-      KIND_KEY: beat_done = (attn_pkg::KEY_CYCLES == 2) ? beat_step[0] : (beat_step[1:0] == 2'd3);
-      KIND_QUERY: beat_done = beat_step[1] || (beat_step[0] && (beat_number[1:0] != 2'd3));
-      default: beat_done = (beat_step == 4'd15);
-    endcase
+  if (attn_pkg::KEY_CYCLES == 2) begin : g_done_two_cycles
+    always_comb begin
+      case (beat_kind)
+        KIND_KEY: beat_done = beat_step[0];
+        KIND_QUERY: beat_done = beat_step[1] || (beat_step[0] && (beat_number[1:0] != 2'd3));
+        default: beat_done = (beat_step == 4'd15);
+      endcase
+    end
+  end else begin : g_done_four_cycles
+    always_comb begin
+      case (beat_kind)
+        KIND_KEY: beat_done = (beat_step[1:0] == 2'd3);
+        KIND_QUERY: beat_done = beat_step[1] || (beat_step[0] && (beat_number[1:0] != 2'd3));
+        default: beat_done = (beat_step == 4'd15);
+      endcase
+    end
   end
 
   assign fill_tready = rst_n && (queue_count != 4'd0) && (!beat_full || beat_done);
@@ -301,24 +318,13 @@ module fill_intake (
     end
   end
 
-  // At 16 lanes a key beat is held for four cycles and sends its chunks in the first two.
-  // The fill then writes keys no faster than the stream reads them, so it trails the read
-  // pointer of a slot's last stream as at 32 lanes.
-  logic key_send;
-
-  if (attn_pkg::KEY_CYCLES == 2) begin : g_key_send_whole
-    assign key_send = key_beat;
-  end else begin : g_key_send_first
-    assign key_send = key_beat && !beat_step[1];
-  end
-
   // Chunk 0 of a key leaves while phase is 0 and chunk 1 while it is 1, so that each is
   // written in a cycle that the stream leaves its bank free. The beat keeps the phase of
   // its first cycle, which keeps the key buffer's phase register off the bus select.
-  assign send_high = key_send ? (beat_phase ^ beat_step[0]) : (query_beat && beat_step[0]);
+  assign send_high = key_beat ? (beat_phase ^ beat_step[0]) : (query_beat && beat_step[0]);
   assign send_scale = query_beat && beat_step[1];
-  assign key_done = key_send && beat_step[0];
-  assign record_start = key_send && !beat_step[0] && (beat_number == 7'd0);
+  assign key_done = key_beat && beat_step[0];
+  assign record_start = key_beat && !beat_step[0] && (beat_number == 7'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -329,8 +335,8 @@ module fill_intake (
       write_table <= 1'b0;
       table_done <= 1'b0;
     end else begin
-      write_key0 <= key_send && !send_high;
-      write_key1 <= key_send && send_high;
+      write_key0 <= key_beat && !send_high;
+      write_key1 <= key_beat && send_high;
       write_query <= query_beat && !beat_step[1];
       write_scale <= send_scale;
       write_table <= table_beat;

@@ -25,50 +25,6 @@ module key_broadcast (
   output logic [3:0]       key_flag
 );
 
-  import attn_pkg::*;
-
-  // At 16 lanes a chunk stays on the bus for two cycles, so chunk 1 is held here for one
-  // cycle before the output register takes it. The SRAM output itself can't wait,
-  // because the fill may write bank 1 in the next cycle and a write changes it.
-  logic         late_chunk1;
-  logic [255:0] late_data1;
-  logic [31:0]  late_side1;
-
-  if (KEY_CYCLES == 2) begin : g_chunk1_direct
-    assign late_chunk1 = chunk1_in;
-    assign late_data1 = data1;
-    assign late_side1 = side1;
-  end else begin : g_chunk1_held
-    logic         hold_clk;
-    logic         hold_valid;
-    logic [255:0] hold_data;
-    logic [24:0]  hold_side;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        hold_valid <= 1'b0;
-      end else begin
-        hold_valid <= chunk1_in;
-      end
-    end
-
-    clock_gate hold_gate (
-      .clk       (clk),
-      .enable    (chunk1_in),
-      .scan_en   (scan_en),
-      .gated_clk (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      hold_data <= data1;
-      hold_side <= side1[24:0];
-    end
-
-    assign late_chunk1 = hold_valid;
-    assign late_data1 = hold_data;
-    assign late_side1 = {7'd0, hold_side};
-  end
-
   // key-buffer output register
   logic         out_valid;
   logic         out_chunk;
@@ -80,33 +36,57 @@ module key_broadcast (
   logic         out_flag;
   logic         out_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_chunk <= 1'b0;
-      out_first <= 1'b0;
-      out_last <= 1'b0;
-    end else begin
-      out_valid <= chunk0_in || late_chunk1;
-      out_chunk <= late_chunk1;
-      out_first <= first_in;
-      out_last <= last_in;
+  // At 16 lanes a chunk stays on the bus for two cycles. Chunk 1 is taken into the data
+  // register as at 32 lanes, since the fill may write its bank in the next cycle, but
+  // is marked valid one cycle later, when the column registers take it. The data
+  // register holds it, because the next key is read four cycles after this one.
+  if (attn_pkg::KEY_CYCLES == 2) begin : g_chunk1_direct
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid <= 1'b0;
+        out_chunk <= 1'b0;
+        out_first <= 1'b0;
+        out_last <= 1'b0;
+      end else begin
+        out_valid <= chunk0_in || chunk1_in;
+        out_chunk <= chunk1_in;
+        out_first <= first_in;
+        out_last <= last_in;
+      end
+    end
+  end else begin : g_chunk1_late
+    logic chunk1_late;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        chunk1_late <= 1'b0;
+        out_valid <= 1'b0;
+        out_chunk <= 1'b0;
+        out_first <= 1'b0;
+        out_last <= 1'b0;
+      end else begin
+        chunk1_late <= chunk1_in;
+        out_valid <= chunk0_in || chunk1_late;
+        out_chunk <= chunk1_late;
+        out_first <= first_in;
+        out_last <= last_in;
+      end
     end
   end
 
   clock_gate out_gate (
     .clk       (clk),
-    .enable    (chunk0_in || late_chunk1),
+    .enable    (chunk0_in || chunk1_in),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (late_chunk1) begin
-      out_data <= late_data1;
-      out_scale <= late_side1[7:0];
-      out_pos <= late_side1[23:8];
-      out_flag <= late_side1[24];
+    if (chunk1_in) begin
+      out_data <= data1;
+      out_scale <= side1[7:0];
+      out_pos <= side1[23:8];
+      out_flag <= side1[24];
     end else begin
       out_data <= data0;
       out_scale <= side0[7:0];

@@ -95,7 +95,6 @@ module scheduler_issue (
   logic       key_written;
   logic       block_clear;
   logic       go;
-  logic       key_rest;
   logic [4:0] credits;
   logic [4:0] in_flight;
   logic       tag_clk;
@@ -169,13 +168,13 @@ module scheduler_issue (
   assign key_written = (fill_gen == gen) ? (filled > {1'b0, key}) : (fill_gen == gen + 2'd1);
 
   assign block_clear = !block_first || (shadow_ready && config_ready && (credits >= 5'd8));
-  assign go = phase && !key_rest && stream_valid && key_written && block_clear;
-
   // At 16 lanes a key takes four cycles, so the issue rests for one key time after each
   // read.
-  if (KEY_CYCLES == 2) begin : g_no_rest
-    assign key_rest = 1'b0;
+  if (KEY_CYCLES == 2) begin : g_every_key_time
+    assign go = phase && stream_valid && key_written && block_clear;
   end else begin : g_rest
+    logic key_rest;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         key_rest <= 1'b0;
@@ -183,6 +182,8 @@ module scheduler_issue (
         key_rest <= go;
       end
     end
+
+    assign go = phase && !key_rest && stream_valid && key_written && block_clear;
   end
 
   always_ff @(posedge clk) begin

@@ -33,8 +33,11 @@ module score_tile
   assign scan_out = 2'b00;
 
   // input registers
-  logic         input_clk;
-  logic         valid_in;
+  // At 16 lanes a chunk stays in the input register for two cycles and passes through
+  // the lanes twice. Bit 0 of valid_in is set in both cycles and bit 1 in the second,
+  // with which the chunk's control enters the chunk pipeline.
+  logic                   input_clk;
+  logic [LANE_PASSES-1:0] valid_in;
   logic         chunk_in;
   logic [255:0] data_in;
   logic [7:0]   scale_in;
@@ -51,11 +54,22 @@ module score_tile
     .gated_clk (input_clk)
   );
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      valid_in <= 1'b0;
-    end else begin
-      valid_in <= key_valid;
+  if (LANE_PASSES == 1) begin : g_one_pass
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        valid_in <= 1'b0;
+      end else begin
+        valid_in <= key_valid;
+      end
+    end
+  end else begin : g_two_passes
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        valid_in <= '0;
+      end else begin
+        valid_in[0] <= key_valid || (valid_in[0] && !valid_in[1]);
+        valid_in[1] <= valid_in[0] && !valid_in[1];
+      end
     end
   end
 
@@ -71,23 +85,6 @@ module score_tile
 
   always_ff @(posedge core_clk) begin
     score_scale_in <= score_scale;
-  end
-
-  // At 16 lanes a chunk stays in the input register for two cycles and passes through
-  // the lanes twice, lower half first. Its control enters the chunk pipeline with the
-  // upper half.
-  logic upper_pass;
-
-  if (KEY_CYCLES == 2) begin : g_one_pass
-    assign upper_pass = 1'b0;
-  end else begin : g_two_passes
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        upper_pass <= 1'b0;
-      end else begin
-        upper_pass <= valid_in;
-      end
-    end
   end
 
   // query row
@@ -136,7 +133,7 @@ module score_tile
     if (!rst_n) begin
       chunk_valid <= '{default: 1'b0};
     end else begin
-      chunk_valid[0] <= (KEY_CYCLES == 2) ? valid_in : upper_pass;
+      chunk_valid[0] <= valid_in[LANE_PASSES-1];
       for (int stage = 1; stage < CHUNK_STAGES; stage++) begin
         chunk_valid[stage] <= chunk_valid[stage-1];
       end
@@ -169,9 +166,8 @@ module score_tile
   tile_dot dot (
     .clk             (core_clk),
     .scan_en         (scan_en),
-    .lane_load       (valid_in | upper_pass),
-    .tree_load       (chunk_valid[0] | upper_pass),
-    .upper_pass      (upper_pass),
+    .lane_load       (valid_in),
+    .tree_load       (chunk_valid[0]),
     .row_elements    (chunk_in ? row_elements[511:256] : row_elements[255:0]),
     .key_elements    (data_in),
     .total           (total),

@@ -1,6 +1,6 @@
 // Exact dot product of one 32-element chunk, three pipeline stages. At 16 lanes a chunk
-// takes two passes on consecutive cycles, lower half first, and the sum follows the upper
-// half by the same three stages.
+// takes two passes on consecutive cycles, lower half first, and the sum follows the
+// second pass by the same three stages.
 // Each lane forms a significand product, its sign and its shift. A negative product
 // enters the carry-save tree inverted, and the count of negative lanes adds the missing
 // ones. Two carry-propagate adders then give S and S - 1, from which the magnitude of
@@ -10,9 +10,8 @@ module tile_dot
 (
   input  logic                  clk,
   input  logic                  scan_en,
-  input  logic                  lane_load,
+  input  logic [LANE_PASSES-1:0] lane_load,
   input  logic                  tree_load,
-  input  logic                  upper_pass,
   input  logic [CHUNK_BITS-1:0] row_elements,
   input  logic [CHUNK_BITS-1:0] key_elements,
   output logic [41:0]           total,
@@ -23,12 +22,12 @@ module tile_dot
   localparam int TERM_BITS = 37;
   localparam int SUM_BITS = 42;
 
-  localparam int PASSES = CHUNK_ELEMENTS / LANES;
+  // Lanes fed straight from the chunk. At 16 lanes they are in g_two_passes, behind the
+  // choice of half.
+  localparam int CHUNK_LANES = (LANE_PASSES == 1) ? LANES : 0;
 
   logic             lane_clk;
   logic             tree_clk;
-  logic [8*LANES-1:0] pass_row;
-  logic [8*LANES-1:0] pass_key;
   logic [7:0]       lane_product [LANES];
   logic [LANES-1:0] lane_negative;
   logic [4:0]       lane_shift [LANES];
@@ -44,26 +43,15 @@ module tile_dot
 
   clock_gate lane_gate (
     .clk       (clk),
-    .enable    (lane_load),
+    .enable    (lane_load[0]),
     .scan_en   (scan_en),
     .gated_clk (lane_clk)
   );
 
-  // elements of this pass: the whole chunk, or at 16 lanes its lower half, then its upper half
-  if (LANES == CHUNK_ELEMENTS) begin : g_one_pass
-    assign pass_row = row_elements;
-    assign pass_key = key_elements;
-  end else if (2 * LANES == CHUNK_ELEMENTS) begin : g_two_passes
-    assign pass_row = upper_pass ? row_elements[CHUNK_BITS-1 -: 8*LANES] : row_elements[8*LANES-1:0];
-    assign pass_key = upper_pass ? key_elements[CHUNK_BITS-1 -: 8*LANES] : key_elements[8*LANES-1:0];
-  end else begin : g_lanes_unsupported
-    $error("LANES must be 16 or 32");
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+  for (genvar lane = 0; lane < CHUNK_LANES; lane++) begin : g_lane
     tile_lane multiply (
-      .row_element (pass_row[8*lane +: 8]),
-      .key_element (pass_key[8*lane +: 8]),
+      .row_element (row_elements[8*lane +: 8]),
+      .key_element (key_elements[8*lane +: 8]),
       .product     (lane_product[lane]),
       .negative    (lane_negative[lane]),
       .shift       (lane_shift[lane]),
@@ -119,9 +107,11 @@ module tile_dot
   assign terms[LANES] = {36'd0, negative_count_q};
 
   // carry-save tree, first part
-  logic [SUM_BITS-1:0] partial [3];
-  logic [SUM_BITS-1:0] partial_q [3];
-  logic                nan_tree_q;
+  // At 16 lanes the tree register also holds the first pass's three rows in rows 3 to 5
+  // and its NaN flag in bit 1.
+  logic [SUM_BITS-1:0]    partial [3];
+  logic [SUM_BITS-1:0]    partial_q [3 * LANE_PASSES];
+  logic [LANE_PASSES-1:0] nan_tree_q;
 
   tile_csa_tree #(
     .WIDTH (SUM_BITS),
@@ -139,51 +129,57 @@ module tile_dot
     .gated_clk (tree_clk)
   );
 
-  always_ff @(posedge tree_clk) begin
-    partial_q <= partial;
-    nan_tree_q <= nan_q;
+  if (LANE_PASSES == 1) begin : g_one_pass
+    always_ff @(posedge tree_clk) begin
+      partial_q <= partial;
+      nan_tree_q <= nan_q;
+    end
+  end else begin : g_two_passes
+    // Lane inputs: the lower half of the chunk, then the upper half. Bit 1 of lane_load
+    // marks the second pass.
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      tile_lane multiply (
+        .row_element (row_elements[8*(LANES*lane_load[1] + lane) +: 8]),
+        .key_element (key_elements[8*(LANES*lane_load[1] + lane) +: 8]),
+        .product     (lane_product[lane]),
+        .negative    (lane_negative[lane]),
+        .shift       (lane_shift[lane]),
+        .nan         (lane_nan[lane])
+      );
+    end
+
+    // The tree register takes the first pass's rows while the second pass is in the
+    // lanes, and both are added when the chunk's tree_load follows. tree_gate opens
+    // only for the latter, so the register has a gate of its own here.
+    logic pass_tree_clk;
+
+    clock_gate pass_tree_gate (
+      .clk       (clk),
+      .enable    (tree_load || lane_load[1]),
+      .scan_en   (scan_en),
+      .gated_clk (pass_tree_clk)
+    );
+
+    always_ff @(posedge pass_tree_clk) begin
+      for (int row = 0; row < 3; row++) begin
+        partial_q[row] <= partial[row];
+        partial_q[3 + row] <= partial_q[row];
+      end
+      nan_tree_q <= {nan_tree_q[0], nan_q};
+    end
   end
 
   // carry-save tree, last levels
-  // At 16 lanes the lower half's three rows are held while the upper half reaches the
-  // tree register, and the last levels add both halves.
   logic [SUM_BITS-1:0] pair [2];
-  logic                nan_held;
 
-  if (PASSES == 1) begin : g_one_sum
-    assign nan_held = 1'b0;
-
-    tile_csa_tree #(
-      .WIDTH (SUM_BITS),
-      .ROWS  (3),
-      .STOP  (2)
-    ) tree_lower (
-      .rows_in  (partial_q),
-      .rows_out (pair)
-    );
-  end else begin : g_two_sums
-    logic [SUM_BITS-1:0] held [3];
-    logic [SUM_BITS-1:0] both [6];
-
-    always_ff @(posedge tree_clk) begin
-      held <= partial_q;
-      nan_held <= nan_tree_q;
-    end
-
-    for (genvar row = 0; row < 3; row++) begin : g_row
-      assign both[row] = held[row];
-      assign both[3 + row] = partial_q[row];
-    end
-
-    tile_csa_tree #(
-      .WIDTH (SUM_BITS),
-      .ROWS  (6),
-      .STOP  (2)
-    ) tree_lower (
-      .rows_in  (both),
-      .rows_out (pair)
-    );
-  end
+  tile_csa_tree #(
+    .WIDTH (SUM_BITS),
+    .ROWS  (3 * LANE_PASSES),
+    .STOP  (2)
+  ) tree_lower (
+    .rows_in  (partial_q),
+    .rows_out (pair)
+  );
 
   logic [SUM_BITS-1:0] minus_one_sum;
   logic [SUM_BITS-1:0] minus_one_carry;
@@ -196,10 +192,18 @@ module tile_dot
   assign sum = (pair[0] + pair[1]) ^ {1'b1, {(SUM_BITS - 1){1'b0}}};
   assign sum_minus_one = 41'(minus_one_sum + minus_one_carry);
 
-  always_ff @(posedge clk) begin
-    total <= sum;
-    total_minus_one <= sum_minus_one;
-    nan <= nan_tree_q | nan_held;
+  if (LANE_PASSES == 1) begin : g_one_sum
+    always_ff @(posedge clk) begin
+      total <= sum;
+      total_minus_one <= sum_minus_one;
+      nan <= nan_tree_q;
+    end
+  end else begin : g_two_sums
+    always_ff @(posedge clk) begin
+      total <= sum;
+      total_minus_one <= sum_minus_one;
+      nan <= |nan_tree_q;
+    end
   end
 
 endmodule
