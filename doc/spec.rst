@@ -311,19 +311,32 @@ held while the second pass reaches the tree register, and the last carry-save le
 all six, so the exact sum is the one formed at 32 lanes. The chunk's mask, scales and
 control enter the tile pipeline with the second pass.
 
-In the top, the issue leaves one key time free after every read, and ``key_broadcast``
-holds chunk 1 for one cycle before its output register. The SRAM output cannot wait that
-cycle itself, because the fill may write bank 1 in it. The fill intake holds a key beat
-for four cycles and writes its chunks in the first two, so the fill writes keys no faster
-than the stream reads them and still trails the read pointer of a slot's last stream
-(section Key buffer). Without that pacing the refill of a slot would overtake its last
-stream and overwrite keys before they are read. Everything else works as at 32 lanes. P
-beats then come at least four cycles apart, and the engine does 128 MACs a cycle, about half
-the specification's workload goal.
+In the top, the issue leaves one key time free after every read. ``key_broadcast`` takes
+chunk 1 into its output register in the cycle after chunk 0, as at 32 lanes, because the
+fill may write bank 1 in the next cycle and change the SRAM output. It marks chunk 1
+valid one cycle later, and the column registers take it then from the output register,
+which is not loaded again before the next key's read four cycles after this one. The
+fill intake holds a key beat for four cycles and writes its chunks in the first two, so
+the fill writes keys no faster than the stream reads them and still trails the read
+pointer of a slot's last stream (section Key buffer). Without that pacing the refill of
+a slot would overtake its last stream and overwrite keys before they are read.
+Everything else works as at 32 lanes. P beats then come at least four cycles apart, and
+the engine does 128 MACs a cycle, about half the specification's workload goal.
 
 The delivered design is built at 32 lanes. The 16-lane configuration is run in
 simulation only, by ``make lanes-16`` on a copy of the RTL with ``LANES`` set to 16 (both
 benches on every case, and the latency check of section Latency).
+
+The 16-lane logic sits in generate branches of its own, and at 32 lanes the RTL
+elaborates to exactly the logic that it had before the 16-lane configuration was added.
+No signal, register or expression is added outside those branches. Where an instance
+needs another input at 16 lanes, a wider existing signal carries it (``valid_in`` in the
+tile, ``lane_load`` into ``tile_dot``), and ``tile_dot`` places its 16 lane multipliers
+in its own 16-lane branch. We keep to this because synthesis follows the order in which
+the front end elaborates the design, and that order changes with every added
+declaration. One unused signal in ``score_tile`` gave 26,251 cells at synthesis instead
+of 26,023, which would re-place the tile and reopen its timing closure
+(``runs/lanes-16-netlist.rst``).
 
 ================= ===================================================================
 step              work
@@ -857,5 +870,5 @@ cycles of reserve at 32 lanes and none at 16 lanes.
 ``make latency`` measures the built configuration in simulation of the whole engine, and
 ``make lanes-16`` a copy of the RTL at 16 lanes. Both fail unless every P beat comes
 exactly the table's number of cycles after its key-buffer read and every P tag exactly
-16 cycles before its pair's first beat. At commit cb1faf1 they measured 20 and 22
+16 cycles before its pair's first beat. At commit c2d00ca they measured 20 and 22
 cycles, with all 160 tags of the check's descriptor 16 cycles ahead.

@@ -25,7 +25,8 @@ top-08-sram-buffers         attn_engine 9882a78    groute    -25.4           -52
 top-09-post-route-eco-trial score_tile  ea4b6fb*   ECO       +14.7   0       +0.2          356,474
 top-10-first-detailed-route attn_engine c0c3937    GDS       -26.2   -26.2   -34.4  0        2,484  27,211 cells, 3,794
 top-11-leaf-balance         attn_engine (trial)    groute                    -58.4  120
-lanes-16-simulation         both        cb1faf1    RTL
+lanes-16-simulation         both        822c13c    RTL
+lanes-16-netlist            both        c2d00ca    synthesis                                        26,023 tile cells (unchanged)
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -57,4 +58,6 @@ top's own standard cells. top-11 ran on a branch that was not merged (its two sc
 are kept out of the flow); its hold is at FF before the clock tree's repair, and its
 global route stopped with 120 overflows. lanes-16-simulation ran the benches and the
 latency harness on a copy of the RTL with ``LANES`` = 16, and built nothing.
+lanes-16-netlist synthesized both levels at 32 lanes and compared the netlists with those
+of the RTL before the 16-lane configuration.
 

@@ -24,7 +24,7 @@ check the tags and passed anything within the limit.
 Fix
 ---
 
-Commit 3ea1164 builds the 16-lane configuration that the specification describes
+Commit c3311b4 builds the 16-lane configuration that the specification describes
 (Tile datapath): two lane passes a chunk with the first pass's carry-save rows held,
 the chunk's control entering with the second pass, chunk 1 held one cycle in
 ``key_broadcast``, and the issue resting one key time after each read. ``TILE_LATENCY``
@@ -41,7 +41,7 @@ runs, all on P values in the middle of a descriptor::
 A slot is refilled behind the read pointer of its last stream, which holds only while
 the fill writes keys no faster than the stream reads them. At 16 lanes the stream reads
 one key every four cycles and the fill still wrote one every two, so the refill overtook
-the stream and replaced keys before they were read. Commit fd6e52c holds a key beat in
+the stream and replaced keys before they were read. Commit 4755b3a holds a key beat in
 the fill intake for four cycles at 16 lanes, and the top bench expects ``fill_tready``
 low for three cycles after a key beat.
 
@@ -49,7 +49,7 @@ Results
 -------
 
 ================================================ ================== ===============
-run (LANES = 16, copy of the RTL)                6f9dd25            cb1faf1
+run (LANES = 16, copy of the RTL)                6f9dd25            822c13c
 ================================================ ================== ===============
 tile bench, 5 cases                              0 pass             5 pass
 top bench, 12 runs                               not run            12 pass
@@ -58,7 +58,7 @@ P tags 16 cycles ahead                           not checked        160 of 160
 workload throughput (``macs_per_cycle``)         not run            127.19
 ================================================ ================== ===============
 
-The figures come from ``make lanes-16``. At 32 lanes the RTL of commit cb1faf1
+The figures come from ``make lanes-16``. At 32 lanes the RTL of commit 822c13c
 elaborates to the same logic as that of 6f9dd25. Yosys read both with ``read_slang``,
 ran ``proc``, ``memory``, ``async2sync``, ``flatten`` and ``opt``, and proved them equal
 with ``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq 2`` and
@@ -73,3 +73,7 @@ script.
 
 Not run at 16 lanes: synthesis, timing, the flow, mutants and coverage. The
 16-lane configuration stays a simulation build, and its timing is unknown.
+
+The synthesized 32-lane netlist of 822c13c still differed from that of 6f9dd25. The RTL
+was rebuilt afterwards so that both levels synthesize to the same netlist at 32 lanes
+(``runs/lanes-16-netlist.rst``).

@@ -25,9 +25,9 @@ commits and runs named in the last column; the runs are recorded in
 [runs/](runs/README.rst). Figures that involve the SRAMs rest on the kit's typical-only
 fakeram model and are estimates.
 
-RTL freeze is declared at commit fd7e231 (at `LANES` = 32 the RTL of every later commit
-elaborates to the same logic, shown by Yosys equivalence where the 16-lane configuration
-was added):
+RTL freeze is declared at commit fd7e231 (at `LANES` = 32 the RTL of later commits
+elaborates to the same logic, and from commit c2d00ca it also synthesizes to the same
+netlist at both levels, `runs/lanes-16-netlist.rst`):
 the review fixes R11 to R16 and the single fill write bus, with the tile routed to GDS
 and passing its whole sign-off run (`runs/tile-07-review-fixes.rst`) and the top placed
 with setup met after its first global route (`runs/top-05-band.rst`). After freeze an
@@ -38,7 +38,7 @@ commit.
 |---|---|---|---|
 | workload throughput (`bench_macs_per_cycle`) | at least 250 | 252.73 | `signoff --only bench`, top, commit fd7e231 |
 | key-buffer read to P at the east port | at most 22 cycles | 20 | `make latency`, commit fd7e231 |
-| the same at `LANES` = 16 (copy of the RTL, simulation only) | at most 22 cycles | 22, P tags 16 cycles ahead; both benches pass, 127.19 MACs a cycle | `make lanes-16`, commit cb1faf1 |
+| the same at `LANES` = 16 (copy of the RTL, simulation only) | at most 22 cycles | 22, P tags 16 cycles ahead; both benches pass, 127.19 MACs a cycle | `make lanes-16`, commit c2d00ca |
 | bench, mutants, coverage | pass, coverage at least 90% | pass at both levels; lines and branches 97.2% and 97.7% (tile), 99.0% and 99.2% (top) | `signoff --only lock,design,bench,mutants,coverage`, commit fd7e231 |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make reset-sim`, commit fd7e231 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, lock included (27 checks passed) | `signoff run signoff/score_tile.toml`, commit 0989728 on the tile of `runs/tile-07-review-fixes.rst` |
