@@ -38,14 +38,14 @@ module score_tile
   // with which the chunk's control enters the chunk pipeline.
   logic                   input_clk;
   logic [LANE_PASSES-1:0] valid_in;
-  logic         chunk_in;
-  logic [255:0] data_in;
-  logic [7:0]   scale_in;
-  logic [15:0]  position_in;
-  logic         flag_in;
-  logic         first_in;
-  logic         last_in;
-  logic [31:0]  score_scale_in;
+  logic                   chunk_in;
+  logic [255:0]           data_in;
+  logic [7:0]             scale_in;
+  logic [15:0]            position_in;
+  logic                   flag_in;
+  logic                   first_in;
+  logic                   last_in;
+  logic [31:0]            score_scale_in;
 
   clock_gate input_gate (
     .clk       (core_clk),

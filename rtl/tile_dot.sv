@@ -8,15 +8,15 @@
 module tile_dot
   import attn_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  scan_en,
+  input  logic                   clk,
+  input  logic                   scan_en,
   input  logic [LANE_PASSES-1:0] lane_load,
-  input  logic                  tree_load,
-  input  logic [CHUNK_BITS-1:0] row_elements,
-  input  logic [CHUNK_BITS-1:0] key_elements,
-  output logic [41:0]           total,
-  output logic [40:0]           total_minus_one,
-  output logic                  nan
+  input  logic                   tree_load,
+  input  logic [CHUNK_BITS-1:0]  row_elements,
+  input  logic [CHUNK_BITS-1:0]  key_elements,
+  output logic [41:0]            total,
+  output logic [40:0]            total_minus_one,
+  output logic                   nan
 );
 
   localparam int TERM_BITS = 37;
@@ -25,6 +25,10 @@ module tile_dot
   // Lanes fed straight from the chunk. At 16 lanes they are in g_two_passes, behind the
   // choice of half.
   localparam int CHUNK_LANES = (LANE_PASSES == 1) ? LANES : 0;
+
+  if (LANES != 32 && LANES != 16) begin : g_lanes_unsupported
+    $error("LANES must be 32 or 16");
+  end
 
   logic             lane_clk;
   logic             tree_clk;
