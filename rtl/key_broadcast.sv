@@ -36,10 +36,11 @@ module key_broadcast (
   logic         out_flag;
   logic         out_clk;
 
-  // At 16 lanes a chunk stays on the bus for two cycles. Chunk 1 is taken into the data
-  // register as at 32 lanes, since the fill may write its bank in the next cycle, but
-  // is marked valid one cycle later, when the column registers take it. The data
-  // register holds it, because the next key is read four cycles after this one.
+  // At 16 lanes chunk 1 reaches the tiles two cycles after chunk 0. It is taken into the
+  // data register in the cycle after chunk 0, as at 32 lanes, since the fill may write its
+  // bank in the next cycle, and marked valid one cycle later, when the column registers
+  // take it. The data register still holds it then, because the next key is read four
+  // cycles after this one.
   if (attn_pkg::KEY_CYCLES == 2) begin : g_chunk1_direct
     always_ff @(posedge clk) begin
       if (!rst_n) begin

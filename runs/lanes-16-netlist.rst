@@ -4,9 +4,9 @@ The 16-lane RTL and the 32-lane netlist
 The 16-lane configuration (``runs/lanes-16-simulation.rst``) was proven equivalent to the
 earlier RTL at 32 lanes, but it did not synthesize to the same netlist. ``make
 tile-synth`` on commit 822c13c gave 26,159 cell lines in ``1_2_yosys.v`` against 26,023
-for commit 4ca90a5, which has the RTL of the routed tile. The tile's timing closure is
-thin (a re-placement after a one-bit port change missed setup by 44 ps), so a different
-netlist at 32 lanes would have meant placing and closing the tile again.
+for commit 4ca90a5, which has the RTL of the routed tile. The routed tile meets setup by
+14.7 ps at SS (``runs/tile-07-review-fixes.rst``), so a different netlist at 32 lanes
+would have meant placing the tile again and closing its timing anew.
 
 Cause
 -----
@@ -49,8 +49,8 @@ logic in generate branches of its own, with its registers declared inside them:
   clock gate of its own that opens in both passes. The first pass's rows are rows 3 to 5
   of ``partial_q``.
 - ``key_broadcast``: chunk 1 enters the output register in the cycle after chunk 0, as at
-  32 lanes, and is marked valid one cycle later. This drops the 281-bit hold register of
-  822c13c.
+  32 lanes, and is marked valid one cycle later. One register bit replaces the 282 that
+  held chunk 1 in 822c13c.
 - ``fill_intake`` and ``scheduler_issue``: ``key_beat``, ``beat_done`` and ``go`` have one
   assignment for each lane count.
 
@@ -77,9 +77,10 @@ top ``1_synth.odb`` sha1               120c74d8     not compared 120c74d8
 
 Only the source line numbers differ (2,556 changed lines in the tile netlist and 4,928 in
 the top's, all of them ``src`` attributes). The synthesis databases are the same files.
-Without d513862 the elaborated top of c2d00ca is the same as that of 4ca90a5; its
-synthesis was not run. A second tile synthesis of 4ca90a5 gave the same netlist as the
-first, so the flow is repeatable here.
+Commit e27a595 (a check on ``LANES``, declarations aligned) gave the same figures at both
+levels. Without d513862 the elaborated top of c2d00ca is the same as that of 4ca90a5, but
+its synthesis was not run. A second tile synthesis of 4ca90a5 gave the same netlist as
+the first, so the flow is repeatable here.
 
 At 16 lanes ``make lanes-16`` passes as before (both benches on every case, 22 cycles and
 the P tags 16 cycles ahead). Not run: synthesis at 16 lanes, and an equivalence check
