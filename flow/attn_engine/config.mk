@@ -43,12 +43,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_FAST_LIB)
 # floorplan: die and core from the outline rule, written after synthesis
 -include $(WORK_HOME)/outline.mk
 export TOP_UTILIZATION = 0.52
-export TOP_ASPECT = 2.0
 export TOP_STRIP = 4.5
 # The band's height comes from its routing budget, not from the utilization alone.
-# At 52% the band was 52.8 um and its cuts over the key buffer reached 80 to 90% of
-# their tracks; at 60 um (about 50.3%) the cuts have the room that the budget asks for.
+# At 52% and 10.6 um channels the band was 52.8 um and its cuts over the key buffer
+# reached 80 to 90% of their tracks; at 60 um the cuts have the room that the budget
+# asks for, and the channels give up the width instead.
 export TOP_BAND_MIN = 60.0
+# The centre channel carries the clock trunk and about 140 descriptor, ring and
+# reset wires from the north pins to the band, the others only the tiles' supply
+# straps: 5.4 um leave over 300 vertical tracks on M3, M5 and M7 in each.
+export TOP_CHANNEL_MIN = 5.4
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export RTLMP_ARGS = -halo_width 0 -halo_height 0
 # no rows within 1 um of a tile or SRAM, the keep-out of the floorplan targets

@@ -59,22 +59,21 @@ set used [expr {$cell_area + $tile_count * $tile_cells + $sram_area}]
 set core_target [expr {$used / $::env(TOP_UTILIZATION)}]
 
 # shape
-# The tiles fix the frame: four columns with channels of 10 to 12 um, two rows with
-# the band and the outer strips. Width comes from the aspect ratio within that
-# range, and height then from the area, so that the band takes what is left.
+# The tiles fix the frame: four columns and two rows, with the band and the outer
+# strips. The band's height is set by its routing budget, so the height is fixed
+# first and the width follows from the area. The channels between the tile columns
+# take what is left, between TOP_CHANNEL_MIN and 12 um. They are rounded down to
+# 0.54 um, so that a few more cells in a later run keep the die within its goal.
 set strip $::env(TOP_STRIP)
 set margin [expr {4 * $row_h}]
-set core_w [expr {sqrt($::env(TOP_ASPECT) * $core_target) - 2 * $margin}]
-set channel [expr {($core_w - 4 * $tile_w) / 3}]
-set channel [expr {min(12.0, max(10.0, $channel))}]
-set channel [expr {floor($channel / $site_w + 1e-6) * $site_w}]
-set core_w [expr {4 * $tile_w + 3 * $channel}]
-set core_h [expr {$core_target / $core_w}]
-set band [expr {$core_h - 2 * $tile_h - 2 * $strip}]
-if {$band < $::env(TOP_BAND_MIN)} {
-    set band $::env(TOP_BAND_MIN)
-}
+set band $::env(TOP_BAND_MIN)
 set core_h [expr {2 * $tile_h + 2 * $strip + $band}]
+set core_w [expr {$core_target / $core_h}]
+set channel [expr {($core_w - 4 * $tile_w) / 3}]
+set channel_step [expr {10 * $site_w}]
+set channel [expr {floor($channel / $channel_step + 1e-6) * $channel_step}]
+set channel [expr {min(12.0, max($::env(TOP_CHANNEL_MIN), $channel))}]
+set core_w [expr {4 * $tile_w + 3 * $channel}]
 
 # snap to sites and rows
 set core_w [expr {ceil($core_w / $site_w - 1e-6) * $site_w}]

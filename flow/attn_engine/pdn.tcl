@@ -23,8 +23,11 @@ foreach inst [$block getInsts] {
         lappend tile_tops [expr {double([[$inst getBBox] yMax]) / $dbu}]
     }
 }
-set m8_width 0.96
-set m8_gap 0.6
+# Straps of 1.6 um on M8 and 2.0 um (the kit's widest) on M9 spread the bumps'
+# current over the band, where the top's cells and SRAMs draw the most per area.
+# Long M8 edges need 1.0 um of spacing.
+set m8_width 1.6
+set m8_gap 1.0
 set pair_half [expr {$m8_width + $m8_gap / 2}]
 set south_centre [expr {($core_ly + [tcl::mathfunc::min {*}$tile_bottoms]) / 2 - $core_ly}]
 set north_centre [expr {([tcl::mathfunc::max {*}$tile_tops] + $core_uy) / 2 - $core_ly}]
@@ -35,17 +38,19 @@ set m8_offset [expr {($south_centre + $north_centre - $pairs * $m8_pitch) / 2 - 
 # standard cells
 # Rails on M1 and M2, M5 straps across them, and short via stacks from M5 up to M8.
 # M6 carries the band's east-west signals, so it gets no straps, and each stack is
-# held to two cuts a row to keep its M6 landing small.
+# held to two rows of cuts to keep its M6 landing small. The cut pitch keeps the
+# V6 and V7 cuts 46 nm apart, where the kit's default arrays put them 34 nm apart
+# and break the deck's 45 nm spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_gap -pitch $m8_pitch -offset $m8_offset \
     -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -max_rows 2 -max_columns 2
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 2 -cut_pitch 0.078
 
 # The kit's default M8-M9 via arrays break the GDS rules, so the cut pitch is set.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -64,4 +69,4 @@ define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_256x32} -volt
     -halo {0.54 0.27 0.54 0.27}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -max_rows 2 -max_columns 2
+add_pdn_connect -grid srams -layers {M5 M8} -max_rows 2 -cut_pitch 0.078
