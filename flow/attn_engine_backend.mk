@@ -49,7 +49,8 @@ TOP_BACKEND_SETTINGS := $(TOP_SETTINGS) flow/attn_engine_backend.mk flow/common/
   flow/attn_engine/clock_report.tcl
 TOP_CTS_INPUTS := $(TOP_STAMPS)/place.stamp $(TOP_BACKEND_SETTINGS) constraints/attn_engine.sdc \
   flow/attn_engine/cts.tcl flow/attn_engine/post_cts.tcl $(TILE_CLOCK_INSERTION)
-TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/groute_repair.tcl
+TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/groute_repair.tcl \
+  flow/attn_engine/hold_fix.tcl
 TOP_ROUTE_INPUTS := $(TOP_STAMPS)/grt.stamp $(TOP_BACKEND_SETTINGS) flow/common/route_check.tcl
 TOP_ECO_INPUTS := $(TOP_STAMPS)/route.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/eco.tcl
 TOP_FINISH_INPUTS := $(TOP_STAMPS)/eco.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/final_report.tcl \

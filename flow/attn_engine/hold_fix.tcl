@@ -1,17 +1,16 @@
 # Engine: hold repair on the global route's estimate, by delay buffers ahead of the
-# failing endpoints (a trial, not in the flow)
+# failing endpoints
 #
-# Not sourced by the flow. The resizer's hold repair on this estimate legalizes and
+# Sourced at the end of groute_repair.tcl. The resizer's hold repair on this estimate legalizes and
 # reroutes as it goes, and at this size it ran for over 90 minutes without ending
 # (runs/top-08-sram-buffers.rst); a repair on the detailed-routed database could not
 # be routed again incrementally (runs/top-09-post-route-eco-trial.rst). Here each
-# endpoint whose hold slack at either corner is under HOLD_FIX_MARGIN (10 ps) gets a
+# endpoint whose hold slack at either corner is under HOLD_FIX_MARGIN (12 ps) gets a
 # chain of BUFx2 (RVT) ahead of its pin, as long as its setup slack leaves room for
 # the chain, and the new nets are routed in the global route's incremental mode. A
-# pass reads the slack again; at most HOLD_FIX_PASSES passes (2).
+# pass reads the slack again; at most HOLD_FIX_PASSES passes (3).
 #
-# Meant to be sourced at the end of groute_repair.tcl, with the global route's
-# estimate loaded. Tried on the global-route database of runs/top-10-first-detailed-route.rst
+# Tried on the global-route database of runs/top-10-first-detailed-route.rst
 # with one pass at a 15 ps margin: hold went from -52.1 ps (SS) and -34.3 ps (FF) to
 # -13.3 and -22.6 ps at five endpoints, setup unchanged, with 2,969 buffers
 # (runs/top-11-leaf-balance.rst). The count per endpoint takes 10 ps a buffer at FF
@@ -91,8 +90,8 @@ proc hold_fix_pass {pass margin} {
 }
 
 set ::hold_fix_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set hold_fix_margin [expr {[info exists ::env(HOLD_FIX_MARGIN)] ? $::env(HOLD_FIX_MARGIN) : 10.0}]
-set hold_fix_passes [expr {[info exists ::env(HOLD_FIX_PASSES)] ? $::env(HOLD_FIX_PASSES) : 2}]
+set hold_fix_margin [expr {[info exists ::env(HOLD_FIX_MARGIN)] ? $::env(HOLD_FIX_MARGIN) : 12.0}]
+set hold_fix_passes [expr {[info exists ::env(HOLD_FIX_PASSES)] ? $::env(HOLD_FIX_PASSES) : 3}]
 for {set pass 0} {$pass < $hold_fix_passes} {incr pass} {
   global_route -start_incremental
   set inserted [hold_fix_pass $pass $hold_fix_margin]

@@ -8,8 +8,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 pitch
 # The outer strips are the only rows above and below the tile rows, and their M5
 # straps reach M8 nowhere else. The M8 pitch is therefore fitted, on a 40 nm step,
-# so that a VDD and VSS pair lies inside both strips, with about 10.8 um between pairs.
+# so that a VDD and VSS pair lies inside both strips, with about 5.4 um between pairs.
 # The offset gives the first strap's centre from the core's lower edge.
+#
+# Most of the first routed top's drop (VSS 3.51%, VDD 2.81%, worst in the band's
+# channels between the SRAMs) lay in the 0.12 um M5 straps, which ran 11 um between
+# M8 crossings, and in their two-cut stacks: with M5 made ideal in the analysis the
+# worst VSS drop fell from 24.6 to 14.2 mV. Halving the M8 pitch there gave 2.15%
+# (VSS) and 1.79% (VDD), and the wider M9 took VSS to 2.10%. The M5 straps are also
+# twice as wide now, which gives each stack three columns of cuts.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -31,7 +38,7 @@ set m8_gap 1.0
 set pair_half [expr {$m8_width + $m8_gap / 2}]
 set south_centre [expr {($core_ly + [tcl::mathfunc::min {*}$tile_bottoms]) / 2 - $core_ly}]
 set north_centre [expr {([tcl::mathfunc::max {*}$tile_tops] + $core_uy) / 2 - $core_ly}]
-set pairs [expr {round(($north_centre - $south_centre) / 10.8)}]
+set pairs [expr {round(($north_centre - $south_centre) / 5.4)}]
 set m8_pitch [expr {round(($north_centre - $south_centre) / $pairs / 0.04) * 0.04}]
 set m8_offset [expr {($south_centre + $north_centre - $pairs * $m8_pitch) / 2 - $pair_half + $m8_width / 2}]
 
@@ -44,7 +51,7 @@ set m8_offset [expr {($south_centre + $north_centre - $pairs * $m8_pitch) / 2 - 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.24 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_gap -pitch $m8_pitch -offset $m8_offset \
     -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0 -starts_with POWER
@@ -64,9 +71,12 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 
 # SRAMs
-# Their supply pins are M4 bars across the whole macro.
+# Their supply pins are M4 bars across the whole macro. The M5 straps over them
+# stand 4.32 um apart, twice the earlier pitch, so that with the halved M8 pitch
+# the stacks over an SRAM, and their M6 landings, are as many as before. M6 is the
+# only east-west layer over an SRAM.
 define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_256x32} -voltage_domains CORE \
     -halo {0.54 0.27 0.54 0.27}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.6 -pitch 4.32 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -max_rows 2 -cut_pitch 0.078

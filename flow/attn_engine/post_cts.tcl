@@ -33,50 +33,63 @@ foreach entry $::held_clock_pins {
 }
 
 # Tile branch
-# One BUFx12 beside each tile's clock pin, just inside the band, two half buffers
-# in the band strips between the column pairs, and a root at the centre channel
-# under the clock port. The branch is short, so the tiles' registers, which sit
-# a tile tree further on, end up near the top's own.
+# An H-tree in the band: a root in the key buffer's middle channel at the band's
+# half height, a buffer in each of the band's two strips above it, one in each strip
+# between the clock pins of a column pair, and a leaf beside each tile's clock pin.
+# Every level's wires are of one length on both sides, so the eight tile pins see
+# the same tree, and the tiles' registers, which sit a tile tree further on, can be
+# balanced against the top's own as one group.
 set clock_net [[$block findBTerm core_clk] getNet]
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set north_pin_y {}
+set pin_ys {}
 foreach pin $tile_pins {
-  lappend north_pin_y [lindex [pin_centre $pin] 1]
+  lappend pin_ys [lindex [pin_centre $pin] 1]
 }
-set north_pin_y [lsort -real $north_pin_y]
-set band_low [lindex $north_pin_y 0]
-set band_high [lindex $north_pin_y end]
+set pin_ys [lsort -real $pin_ys]
+set band_low [lindex $pin_ys 0]
+set band_high [lindex $pin_ys end]
 set band_middle [expr {($band_low + $band_high) / 2.0}]
-set root_y [expr {$band_high - 3.0}]
-set trunk [odb::dbNet_create $block tile_clk_trunk]
-$trunk setSigType CLOCK
-add_buffer tile_clk_root $buffer_master $centre_x $root_y $clock_net $trunk
-foreach side {west east} {
-  set half_net [odb::dbNet_create $block tile_clk_$side]
-  $half_net setSigType CLOCK
-  set xs {}
-  set members {}
-  foreach pin $tile_pins {
-    lassign [pin_centre $pin] x y
-    if {($side eq "west") == ($x < $centre_x)} {
-      lappend xs $x
-      lappend members $pin
+set strip_y [dict create north [expr {$band_high - 4.5}] south [expr {$band_low + 4.5}]]
+
+proc clock_net_create {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set trunk [clock_net_create tile_clk_trunk_net]
+add_buffer tile_clk_root $buffer_master $centre_x $band_middle $clock_net $trunk
+foreach row {north south} {
+  set row_net [clock_net_create tile_clk_${row}_net]
+  add_buffer tile_clk_$row $buffer_master $centre_x [dict get $strip_y $row] $trunk $row_net
+  foreach side {west east} {
+    set members {}
+    set xs {}
+    foreach pin $tile_pins {
+      lassign [pin_centre $pin] x y
+      if {($y > $band_middle) == ($row eq "north") && ($x < $centre_x) == ($side eq "west")} {
+        lappend members $pin
+        lappend xs $x
+      }
+    }
+    if {[llength $members] != 2} {
+      utl::error FLW 924 "tile clock branch: [llength $members] tile clock pins in the $row $side quarter"
+    }
+    set quarter_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}]
+    set quarter_net [clock_net_create tile_clk_${row}_${side}_net]
+    add_buffer tile_clk_${row}_$side $buffer_master $quarter_x [dict get $strip_y $row] $row_net $quarter_net
+    foreach pin $members {
+      lassign [pin_centre $pin] x y
+      set leaf_name tile_clk_leaf_[string map {[ _ ] _ . _ \\ {}} [[$pin getInst] getName]]
+      set leaf_net [clock_net_create ${leaf_name}_net]
+      set leaf_y [expr {$row eq "north" ? $y - 1.5 : $y + 1.5}]
+      add_buffer $leaf_name $buffer_master $x $leaf_y $quarter_net $leaf_net
+      $pin connect $leaf_net
     }
   }
-  set half_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  add_buffer tile_clk_half_$side $buffer_master $half_x $root_y $trunk $half_net
-  foreach pin $members {
-    lassign [pin_centre $pin] x y
-    set inst_name [[$pin getInst] getName]
-    set leaf_net [odb::dbNet_create $block tile_clk_leaf_[string map {[ _ ] _ . _} $inst_name]]
-    $leaf_net setSigType CLOCK
-    set leaf_y [expr {$y > $band_middle ? $y - 1.5 : $y + 1.5}]
-    add_buffer tile_clk_leaf_[string map {[ _ ] _ . _} $inst_name] $buffer_master $x $leaf_y $half_net $leaf_net
-    $pin connect $leaf_net
-  }
 }
-puts "clock tree: tile branch of [llength $tile_pins] leaves from tile_clk_root at ([format %.1f $centre_x], [format %.1f $root_y]) um"
+puts "clock tree: tile H-tree of [llength $tile_pins] leaves from tile_clk_root at ([format %.1f $centre_x], [format %.1f $band_middle]) um"
 
 # SRAMs
 # The builder hangs each SRAM clock pin on a leaf of its macro tree, which can lie
@@ -215,7 +228,7 @@ for {set step 0} {$step < 40} {incr step} {
     break
   }
   set early [expr {$gap > 0 ? "engine" : "tile"}]
-  set delayed_net [odb::dbNet_create $block core_clk_delay_$chain]
+  set delayed_net [odb::dbNet_create $block core_clk_delay_${chain}_net]
   $delayed_net setSigType CLOCK
   lassign [pin_centre [[$block findInst tile_clk_root] findITerm A]] x y
   set delay [add_buffer core_clk_delay_$chain $delay_master $x [expr {$y - 1.0 - $chain * 0.27}] $split_net $delayed_net]
