@@ -14,7 +14,7 @@ TILE_CLOCK_INSERTION ?= $(CURDIR)/build/score_tile/clock_insertion.txt
 # hold to 10 ps.
 TOP_CTS_SETTINGS := \
   PRE_CTS_TCL=$(TOP_HOOKS)/cts.tcl \
-  'CTS_ARGS=-sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L' \
+  'CTS_ARGS=-sink_clustering_enable -balance_levels -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L' \
   SKIP_CTS_REPAIR_TIMING=1 \
   POST_CTS_TCL=$(TOP_HOOKS)/post_cts.tcl \
   TOP_SDC=$(CURDIR)/constraints/attn_engine.sdc \
@@ -48,7 +48,7 @@ TOP_ROUTE_CORES ?= 12
 TOP_BACKEND_SETTINGS := $(TOP_SETTINGS) flow/attn_engine_backend.mk flow/common/slack_summary.tcl \
   flow/attn_engine/clock_report.tcl
 TOP_CTS_INPUTS := $(TOP_STAMPS)/place.stamp $(TOP_BACKEND_SETTINGS) constraints/attn_engine.sdc \
-  flow/attn_engine/cts.tcl flow/attn_engine/post_cts.tcl $(TILE_CLOCK_INSERTION)
+  flow/attn_engine/cts.tcl flow/attn_engine/post_cts.tcl flow/attn_engine/leaf_balance.tcl $(TILE_CLOCK_INSERTION)
 TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/groute_repair.tcl \
   flow/attn_engine/hold_fix.tcl
 TOP_ROUTE_INPUTS := $(TOP_STAMPS)/grt.stamp $(TOP_BACKEND_SETTINGS) flow/common/route_check.tcl

@@ -22,3 +22,19 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "clock tree: [llength $::held_clock_pins] tile clock pins held off the tree"
+
+# Clock gates
+# The clock_gate wrapper holds ICGx1 in RVT. Here each gate drives the root of a
+# tree of up to 512 registers, and the weak RVT cell, slower than the LVT buffers
+# around it and scaling differently between corners, set the gated registers apart
+# from the free ones. On the placement estimate the ICGx4 in LVT, with the builder's
+# level balance, took the latest register from 643 to 592 ps.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "clock tree: $swapped clock gates swapped to ICGx4_ASAP7_75t_L"

@@ -1,13 +1,12 @@
-# Engine clock tree: leaf balance (a trial, not in the flow)
+# Engine clock tree: leaf balance, sourced by post_cts.tcl between its two balances
+# of the tile branch against the engine's registers. It uses what post_cts.tcl
+# defines: block, delay_master, add_buffer, pin_centre, clock_arrival and the
+# TILE_CLOCK_INSERTION setting.
 #
-# Not sourced by the flow. It was tried inside post_cts.tcl, after the tile/engine
-# balance and before the repair, with that balance's tolerance raised to 25 ps
-# (runs/top-11-leaf-balance.rst): on the placement estimate it brought every register,
-# SRAM and tile register sink within 493.6 to 573.5 ps (about 380 to 580 ps without
-# it), but the clock tree's hold repair then inserted 5,430 buffers instead of 2,473,
-# and the global route that followed ended with 120 overflows. It expects what
-# post_cts.tcl defines: block, delay_master, add_buffer, pin_centre, clock_arrival and
-# the TILE_CLOCK_INSERTION setting.
+# A first trial (runs/top-11-leaf-balance.rst) brought every sink within 80 ps on
+# the placement estimate, but the clock tree's hold repair then inserted 5,430
+# buffers and the global route overflowed. The out_collect fence and the stronger
+# clock gates of the later floorplan lower the ceiling and the number of early leaves.
 
 # Leaf balance
 # The builder balances the trees under the clock gates against the free tree only
@@ -166,14 +165,14 @@ for {set pass 0} {$pass < 10} {incr pass} {
         }
       }
     }
-    set delayed [odb::dbNet_create $block clock_leaf_delay_$leaf_buffers]
+    set delayed [odb::dbNet_create $block clock_leaf_delay_${leaf_buffers}_net]
     $delayed setSigType CLOCK
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $delayed
     }
     add_buffer clock_leaf_delay_$leaf_buffers $delay_master $sx $sy $net $delayed
-    lappend last_pass clock_leaf_delay_$leaf_buffers clock_leaf_delay_$leaf_buffers
+    lappend last_pass clock_leaf_delay_${leaf_buffers}_net clock_leaf_delay_$leaf_buffers
     incr leaf_buffers
   }
   global_connect

@@ -16,7 +16,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 crossings, and in their two-cut stacks: with M5 made ideal in the analysis the
 # worst VSS drop fell from 24.6 to 14.2 mV. Halving the M8 pitch there gave 2.15%
 # (VSS) and 1.79% (VDD), and the wider M9 took VSS to 2.10%. The M5 straps are also
-# twice as wide now, which gives each stack three columns of cuts.
+# 0.216 um wide now, which gives each stack two columns of cuts.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -51,7 +51,7 @@ set m8_offset [expr {($south_centre + $north_centre - $pairs * $m8_pitch) / 2 - 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.24 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_gap -pitch $m8_pitch -offset $m8_offset \
     -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0 -starts_with POWER

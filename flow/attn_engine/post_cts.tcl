@@ -217,34 +217,41 @@ if {[llength $tile_heads] != 1 || ![llength $engine_heads]} {
   utl::error FLW 922 "clock balance: at [$split_net getName], [llength $tile_heads] tile and [llength $engine_heads] engine heads"
 }
 puts "clock balance: the tile branch and the builder's trees split at [$split_net getName]"
+# The means are balanced twice: on the builder's tree, and again after the leaf
+# balance (leaf_balance.tcl) has delayed the early leaves of the engine's side.
 set chain 0
-for {set step 0} {$step < 40} {incr step} {
-  lassign [group_means $tile_pins] tile_mean engine_mean
-  set gap [expr {$tile_mean + $tile_insertion - $engine_mean}]
-  puts [format "clock balance: tile pins %.1f ps + tile tree %.1f ps against the engine's registers %.1f ps, gap %.1f ps" \
-    $tile_mean $tile_insertion $engine_mean $gap]
-  # a BUFx4 step is about 25 ps, so half of it is as close as the chain gets
-  if {abs($gap) <= 15.0} {
-    break
+foreach round {tree leaves} {
+  if {$round eq "leaves"} {
+    source [file join [file dirname [info script]] leaf_balance.tcl]
   }
-  set early [expr {$gap > 0 ? "engine" : "tile"}]
-  set delayed_net [odb::dbNet_create $block core_clk_delay_${chain}_net]
-  $delayed_net setSigType CLOCK
-  lassign [pin_centre [[$block findInst tile_clk_root] findITerm A]] x y
-  set delay [add_buffer core_clk_delay_$chain $delay_master $x [expr {$y - 1.0 - $chain * 0.27}] $split_net $delayed_net]
-  set heads [expr {$early eq "engine" ? $engine_heads : $tile_heads}]
-  foreach iterm $heads {
-    $iterm disconnect
-    $iterm connect $delayed_net
+  for {set step 0} {$step < 40} {incr step} {
+    lassign [group_means $tile_pins] tile_mean engine_mean
+    set gap [expr {$tile_mean + $tile_insertion - $engine_mean}]
+    puts [format "clock balance: %s, tile pins %.1f ps + tile tree %.1f ps against the engine's registers %.1f ps, gap %.1f ps" \
+      $round $tile_mean $tile_insertion $engine_mean $gap]
+    # a BUFx4 step is about 25 ps, so half of it is as close as the chain gets
+    if {abs($gap) <= 15.0} {
+      break
+    }
+    set early [expr {$gap > 0 ? "engine" : "tile"}]
+    set heads [expr {$early eq "engine" ? $engine_heads : $tile_heads}]
+    lassign [pin_centre [lindex $heads 0]] x y
+    set delayed_net [odb::dbNet_create $block core_clk_delay_${chain}_net]
+    $delayed_net setSigType CLOCK
+    set delay [add_buffer core_clk_delay_$chain $delay_master $x [expr {$y + 0.27}] $split_net $delayed_net]
+    foreach iterm $heads {
+      $iterm disconnect
+      $iterm connect $delayed_net
+    }
+    if {$early eq "engine"} {
+      set engine_heads [list [$delay findITerm A]]
+    } else {
+      set tile_heads [list [$delay findITerm A]]
+    }
+    incr chain
+    global_connect
+    estimate_parasitics -placement
   }
-  if {$early eq "engine"} {
-    set engine_heads [list [$delay findITerm A]]
-  } else {
-    set tile_heads [list [$delay findITerm A]]
-  }
-  incr chain
-  global_connect
-  estimate_parasitics -placement
 }
 puts "clock balance: $chain delay buffers after the clock port"
 
