@@ -249,9 +249,12 @@ module fill_intake (
     end
   end
 
+  // The beat and data gates open whenever the intake is ready, so that their enables
+  // come from registers and not from fill_tvalid at the end of its input budget. A
+  // load without a beat only fills registers that are not read until the next beat.
   clock_gate beat_gate (
     .clk       (clk),
-    .enable    (beat_load),
+    .enable    (fill_tready),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
@@ -268,7 +271,7 @@ module fill_intake (
   // A table beat shifts down one entry a cycle, so its entry always leaves from bits 31:0.
   clock_gate data_gate (
     .clk       (clk),
-    .enable    (beat_load || table_beat),
+    .enable    (fill_tready || table_beat),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
