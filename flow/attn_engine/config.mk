@@ -91,4 +91,5 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 128
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl

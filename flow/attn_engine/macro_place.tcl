@@ -235,15 +235,15 @@ set x $west_edge
 # strip beside the centre channel to 108% of its tracks and stretched their gated
 # clock trees over the whole die (up to 590 ps). A fence holds the unit in the band's
 # east end, next to its east pins, from the last key pair's channel plus room for
-# the scheduler to the core's edge. post_detail_place.tcl removes the fence once the
-# cells are placed, so that the clock tree and the repairs may use the space.
+# the scheduler to the core's edge. Other cells may share it. pre_detail_place.tcl
+# removes the fence once the global placement is done.
 set key_east [placed_edge [lindex $key_pairs end end] east]
 set fence_lx [expr {$key_east + $::env(TOP_SCHEDULER_ROOM)}]
 set fence_ly [expr {$band_ly + 1.08}]
 set fence_ux [expr {$core_ux - 1.08}]
 set fence_uy [expr {$band_uy - 1.08}]
 set fence [odb::dbRegion_create $block out_collect_fence]
-$fence setRegionType EXCLUSIVE
+$fence setRegionType INCLUSIVE
 odb::dbBox_create $fence [expr {round($fence_lx * $dbu)}] [expr {round($fence_ly * $dbu)}] \
     [expr {round($fence_ux * $dbu)}] [expr {round($fence_uy * $dbu)}]
 set group [odb::dbGroup_create $fence out_collect_group]

@@ -48,15 +48,4 @@ repair_design
 detailed_placement
 puts "tile outputs: $buffered pins each drive a BUFx4f beside them"
 
-# The fence of macro_place.tcl has done its work.
-set fence [$block findRegion out_collect_fence]
-if {$fence eq "NULL"} {
-  utl::error FLW 926 "out_collect fence: not in the database"
-}
-foreach group [$fence getGroups] {
-  odb::dbGroup_destroy $group
-}
-odb::dbRegion_destroy $fence
-puts "out_collect fence removed after placement"
-
 source [file join [file dirname [info script]] .. common post_detail_place.tcl]
