@@ -490,13 +490,28 @@ the same rule.
 The tile keeps that outline. With the softmax and sum of section Online softmax it
 synthesizes to 29,276 cells and 3,677 um2, and it is 68.7% full after its clock tree.
 
-The height is set by the routing budget below, not by the utilization alone. At 52%
-of the synthesized area the band came out 52.8 um tall, and its cuts over the key
-buffer carried 75 to 90% of their tracks (``runs/top-04-chunk-bus.rst``). The outline
-script therefore keeps the band at least 60 um tall and lets the utilization follow.
-The current outline is a die of 411.6 x 216.5 um (1.90:1) with a 60.1 um band, 4.5 um
-outer strips and 10.6 um channels between tile columns, under the 12 um limit, at 50.2%
-by the measure above.
+The top's height is set by the tiles, the outer strips and the band, whose height
+comes from the routing budget below. At 52% of the synthesized area with 10.6 um
+channels the band came out 52.8 um tall, and its cuts over the key buffer carried 75 to
+90% of their tracks (``runs/top-04-chunk-bus.rst``). The outline script therefore fixes
+the band at 60 um and takes the width from the area at 52%, so the channels between
+the tile columns give up the width instead. The synthesized top counts 2,449 um2 of its
+own cells, 8 x 4,019 um2 of tile cells and 9,480 um2 of SRAMs, 44,081 um2 in all.
+
+================================ ==========================================================
+item                             outline
+================================ ==========================================================
+core height                      2 x 72.63 + 2 x 4.5 + 60.12 = 214.38 um
+core width at 52%                44,081 / 0.52 / 214.38 = 395.4 um
+channels                         (395.4 - 4 x 94.39) / 3 = 5.95, so 5.94 um (0.54 um steps)
+core                             395.39 x 214.38 um, 52.0%
+die                              397.55 x 216.54 um = 86,085 um2, 1.84:1
+================================ ==========================================================
+
+The pin ring is 1.08 um wide, four rows. The channels are rounded down so that a few
+more cells in a later synthesis keep the die under its 86,100 um2 goal (52% of the
+counted area plus the ring); the width only grows once the channels reach the next
+0.54 um step, at about 1,700 um2 more.
 
 Placement
 ~~~~~~~~~
@@ -521,6 +536,9 @@ with their pins in a shared channel. From west to east:
 
 ``ring_node`` sits at the top of the centre channel under the north pins. Each column
 register sits beside its column's pin group in the band.
+
+Every tile output drives a BUFx4f placed beside its pin, so that the long wire to
+``out_collect`` hangs on a cell that the repair can size and repeat.
 
 Pins
 ~~~~
@@ -587,11 +605,18 @@ cuts lie in the pin columns at the SRAMs' edges (``runs/top-05-band.rst``). If a
 reshaped before anything else, since narrower and taller tiles make the band taller at
 the same utilization.
 
-The outer strips carry the tile outputs (66 wires a tile) to the channel between columns
-2 and 3, and from there down to ``out_collect``. A strip's worst cut, beside that
-channel, carries three tiles' 198 wires. A 4.5 um strip has 272 tracks, so that is 73%,
-where a 3 um strip would be at 109%. Each half of that channel carries one row's 264
-wires on M3, M5 and M7, against about 640 tracks across its 10 um.
+The outer strips carry the tile outputs (66 wires a tile) east to column 3, and from
+there down to ``out_collect``, through the channel between columns 2 and 3 or across
+tile 3 on M7. A strip's worst cut, beside that channel, carries three tiles' 198 wires.
+A 4.5 um strip has 272 tracks, so that is 73%, where a 3 um strip would be at 109%. A
+5.94 um channel has 380 vertical tracks (165 on M3, 123 on M5, 92 on M7), so one row's
+264 wires would fill 69% of it; M7 over tile 3 adds about 1,300 tracks.
+
+The descriptor, ring and reset pins (132) stand on the north edge over the inner ends
+of tiles 1 and 2, 30 um either side of the centre, and reach the band on M7 across the
+tiles. Over the centre channel alone they filled every M5 and M7 track, and their wires
+spread along the north strip to 112% of its tracks beside the channel. The clock pins
+stay over the centre channel, which carries the clock trunk down to the band.
 
 The P tag bus (40 wires) runs from the scheduler east to ``out_collect`` and crosses
 none of the band cuts above.

@@ -54,8 +54,6 @@ export TOP_BAND_MIN = 60.0
 # straps: 5.4 um leave over 300 vertical tracks on M3, M5 and M7 in each.
 export TOP_CHANNEL_MIN = 5.4
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
-# room between the key buffer and out_collect's fence for the scheduler's 800 cells
-export TOP_SCHEDULER_ROOM = 25.0
 export RTLMP_ARGS = -halo_width 0 -halo_height 0
 # no rows within 1 um of a tile or SRAM, the keep-out of the floorplan targets
 export MACRO_ROWS_HALO_X = 1.08
@@ -79,9 +77,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-# The 134 descriptor, ring, clock and reset pins stand over the 5.9 um centre channel,
-# which holds them only on every track of M5 and M7.
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # The placer diverged (GPL-0305) among the fixed tiles and SRAMs with its default
 # grid of 512 x 512 bins, each smaller than a few cells; 128 x 128 converges. Its
 # routability mode inflated the band's cells until it diverged as well, so the
@@ -91,5 +86,4 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 128
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
-export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl

@@ -5,8 +5,9 @@
 #
 # A first trial (runs/top-11-leaf-balance.rst) brought every sink within 80 ps on
 # the placement estimate, but the clock tree's hold repair then inserted 5,430
-# buffers and the global route overflowed. The out_collect fence and the stronger
-# clock gates of the later floorplan lower the ceiling and the number of early leaves.
+# buffers and the global route overflowed. The stronger clock gates and the
+# builder's level balance (cts.tcl) now lower the ceiling and the early leaves'
+# number, and hold is left to the global route's hold fix (hold_fix.tcl).
 
 # Leaf balance
 # The builder balances the trees under the clock gates against the free tree only

@@ -229,37 +229,6 @@ foreach pair [lreverse $query_pairs] {
 }
 set x $west_edge
 
-# out_collect
-# The P and statistics registers take the tiles' outputs. Left free, the placer
-# spread them along the outer strips next to the tile pins, which crowded the north
-# strip beside the centre channel to 108% of its tracks and stretched their gated
-# clock trees over the whole die (up to 590 ps). A fence holds the unit in the band's
-# east end, next to its east pins, from the last key pair's channel plus room for
-# the scheduler to the core's edge. Other cells may share it. pre_detail_place.tcl
-# removes the fence once the global placement is done.
-set key_east [placed_edge [lindex $key_pairs end end] east]
-set fence_lx [expr {$key_east + $::env(TOP_SCHEDULER_ROOM)}]
-set fence_ly [expr {$band_ly + 1.08}]
-set fence_ux [expr {$core_ux - 1.08}]
-set fence_uy [expr {$band_uy - 1.08}]
-set fence [odb::dbRegion_create $block out_collect_fence]
-$fence setRegionType INCLUSIVE
-odb::dbBox_create $fence [expr {round($fence_lx * $dbu)}] [expr {round($fence_ly * $dbu)}] \
-    [expr {round($fence_ux * $dbu)}] [expr {round($fence_uy * $dbu)}]
-set group [odb::dbGroup_create $fence out_collect_group]
-set fenced 0
-foreach inst [$block getInsts] {
-    if {[string match east.* [$inst getName]]} {
-        $group addInst $inst
-        incr fenced
-    }
-}
-if {$fenced == 0} {
-    error "macro placement: no out_collect cells (east.*) for the fence"
-}
-puts [format "macro placement: out_collect fence of %d cells at %.1f to %.1f um, %.1f to %.1f um" \
-    $fenced $fence_lx $fence_ux $fence_ly $fence_uy]
-
 # The floorplan's tie repair leaves its cells in the core corner, away from any row
 # rail. Global placement takes them from here.
 foreach inst [$block getInsts] {

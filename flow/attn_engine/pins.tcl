@@ -45,10 +45,15 @@ set band [format "%.3f-%.3f" $band_ly $band_uy]
 set_io_pin_constraint -pin_names [ports_like {fill_*}] -region left:$band
 set_io_pin_constraint -pin_names [ports_like {p_* stat_*}] -region right:$band
 
-# north and south: over the centre channel between the tile columns, which leads
-# straight into the band, so that these nets never run along the thin outer strips
+# north: the clocks over the centre channel, which leads straight into the band.
+# The descriptor, ring and reset pins stand over the inner ends of tiles 1 and 2,
+# 30 um either side of the centre, and drop to the band on M7 across the tiles. Over
+# the 5.9 um channel alone they filled every M5 and M7 track, and their wires spread
+# along the north strip to 112% of its tracks beside the channel.
 set_io_pin_constraint -pin_names [ports_like {core_clk ring_clk}] \
     -region top:[format "%.3f-%.3f" [expr {$die_cx - 2}] [expr {$die_cx + 2}]]
 set_io_pin_constraint -pin_names [ports_like {desc_* ring_in_* ring_out_* core_rst_n ring_rst_n}] \
-    -region top:$channel
+    -region top:[format "%.3f-%.3f" [expr {$die_cx - 30}] [expr {$die_cx + 30}]]
+
+# south: scan over the centre channel
 set_io_pin_constraint -pin_names [ports_like {scan_*}] -region bottom:$channel
