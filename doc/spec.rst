@@ -455,7 +455,7 @@ The floorplan follows the data flow. Keys come in on the west edge, are stored i
 row of SRAMs along the middle of the top, and are broadcast north and south to two rows
 of four tiles. P and the statistics leave on the east edge. We call the strip between the
 tile rows the band. Descriptors, the ring, the clocks and the resets enter on the north
-edge above the centre channel, and scan on the south edge.
+edge around the centre, and scan on the south edge.
 
 Outlines
 ~~~~~~~~
@@ -496,7 +496,11 @@ channels the band came out 52.8 um tall, and its cuts over the key buffer carrie
 90% of their tracks (``runs/top-04-chunk-bus.rst``). The outline script therefore fixes
 the band at 60 um and takes the width from the area at 52%, so the channels between
 the tile columns give up the width instead. The synthesized top counts 2,449 um2 of its
-own cells, 8 x 4,019 um2 of tile cells and 9,480 um2 of SRAMs, 44,081 um2 in all.
+own cells, 9,480 um2 of SRAMs and 8 x 4,019 um2 of tile cells, the standard cells of the
+placed tile database that the outline script reads (its clock tree and repairs later add
+about 5% more), 44,081 um2 in all. The tile's die is 94.392 x 72.63 um, a whole number
+of M3 pitches wide (2,622), so that mirrored tiles keep their pins on the engine's
+tracks.
 
 ================================ ==========================================================
 item                             outline
@@ -504,14 +508,16 @@ item                             outline
 core height                      2 x 72.63 + 2 x 4.5 + 60.12 = 214.38 um
 core width at 52%                44,081 / 0.52 / 214.38 = 395.4 um
 channels                         (395.4 - 4 x 94.39) / 3 = 5.95, so 5.94 um (0.54 um steps)
-core                             395.39 x 214.38 um, 52.0%
-die                              397.55 x 216.54 um = 86,085 um2, 1.84:1
+core                             395.388 x 214.38 um, 52.0%
+die                              397.548 x 216.54 um = 86,085 um2, 1.84:1
 ================================ ==========================================================
 
-The pin ring is 1.08 um wide, four rows. The channels are rounded down so that a few
-more cells in a later synthesis keep the die under its 86,100 um2 goal (52% of the
-counted area plus the ring); the width only grows once the channels reach the next
-0.54 um step, at about 1,700 um2 more.
+The pin ring is 1.08 um wide, four rows. The channels are rounded down to 0.54 um
+steps, so the die stays at 86,085 um2, under its 86,100 um2 goal (52% of the counted
+area plus the ring), while the counted area grows by up to 177 um2 (22 um2 a tile);
+beyond that the channels step to 6.48 um and the die to 86,436 um2, over the goal, so
+a larger tile needs the outline rule to hold the die at the goal instead of the
+utilization. The outline script prints the die and the utilization it gives.
 
 Placement
 ~~~~~~~~~
@@ -548,9 +554,10 @@ pins                               edge             placement
 ================================== ================ =========================================
 top ``fill_*``                     west             beside the band, M4 and M6
 top ``p_*``, ``stat_*``            east             beside the band, M4 and M6
-top ``desc_*``, ``ring_*``,        north            above the centre channel
-clocks, resets
-top ``scan_*``                     south            below the centre channel
+top ``core_clk``, ``ring_clk``     north            above the centre channel, M5 and M7
+top ``desc_*``, ``ring_*``,        north            30 um either side of the centre, over
+resets                                              the inner ends of tiles 1 and 2, M5 and M7
+top ``scan_*``                     south            below the centre channel, M5 and M7
 tile key, query, control, clock,   band-facing      one group at the end nearest the centre,
 ``scan_in``, ``scan_en``                            M3, every third track (0.108 um)
 tile ``out_*``, ``scan_out``       outer            in the middle of the edge, M3
