@@ -752,6 +752,38 @@ power of the tile's own sign-off, taken from the tile bench's ``test=workload``,
 streams tile 0's rows of three query blocks of that workload back to back at one key
 every two cycles.
 
+Grid
+~~~~
+
+================== ============================================ =================================
+layer              straps                                       joins
+================== ============================================ =================================
+M1, M2             0.018 um rails on every row                  M2 to M5 at each strap
+M5                 0.216 um pairs every 5.4 um, vertical        M8 by stacks of two rows of cuts
+M7 (over tiles)    0.544 um pairs every 10.8 um                 the tiles' M6 pins, and M8
+M8                 1.6 um pairs, 1.0 um apart, every 5.5 um     M9
+M9                 2.0 um pairs, 3.4 um apart, every 10.8 um    the bumps
+M5 (over SRAMs)    0.12 um pairs every 4.32 um                  the SRAMs' M4 bars, and M8
+================== ============================================ =================================
+
+The M8 pitch is fitted so that a pair lies in each outer strip, where the strips' M5
+straps meet M8. Every via stack from M5 up has a cut pitch of 78 nm, which keeps the V6
+and V7 cuts 46 nm apart: the kit's default arrays put them 34 nm apart and broke the
+deck's 45 nm V6 spacing 2,484 times on the first routed top.
+
+On that top the drop was 3.51% (VSS) and 2.81% (VDD), worst in the band's standard-cell
+channels between the SRAMs, with M8 pairs every 11 um, 0.12 um M5 straps and M9 straps
+of 1.6 um. An analysis of that sign-off run with one layer's resistance made ideal at a
+time put most of it in the M5 straps and their stacks (VSS 24.6 mV, 14.2 mV with M5
+ideal, 17.2 mV with the M5-to-M8 cuts ideal), and little in M8 or M9 (19.6 and 20.0 mV).
+VSS is worse because the band's centre line is a bump row where a VDD bump stands over
+the worst channel, while the nearest VSS bumps are 25 um away and two of them meet only
+one VSS M9 strap. Halving the M8 pitch, so that M5 runs 5.5 um between crossings, took
+that analysis to 2.15% (VSS) and 1.79% (VDD), and the wider M9 to 2.10%. The SRAMs' M5
+straps are spread to 4.32 um so that the stacks over them, whose M6 landings cost the
+band's only east-west layer over an SRAM, stay as many as before. These figures rest on
+the SRAMs' typical-only model and are estimates.
+
 Bump plan
 ~~~~~~~~~
 
