@@ -32,6 +32,19 @@ foreach entry $::held_clock_pins {
   lappend tile_pins [[$block findInst $name] findITerm $terminal]
 }
 
+# The builder's trees start at the loads that it left on the clock port's net. They
+# are the engine side's heads for the balance below, kept before the tile branch
+# joins that net and the repeaters change it.
+set engine_heads {}
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend engine_heads $iterm
+  }
+}
+if {![llength $engine_heads]} {
+  utl::error FLW 922 "clock balance: the clock port drives none of the builder's trees"
+}
+
 # Tile branch
 # An H-tree in the band: a root in the key buffer's middle channel at the band's
 # half height, a buffer in each of the band's two strips above it, one in each strip
@@ -156,67 +169,16 @@ proc group_means {tile_pins} {
   return [list [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}] [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]]
 }
 
-# Each side's head is the input that the clock port drives for it: the tile root,
-# or the roots of the builder's trees. A delay buffer goes between the port and
-# the head of the early side, and becomes that side's head.
-# Repeaters may now stand between the port and the split, so the split is the
-# first net below the port with more than one load. The tile side's head is the
-# load there that leads to the tile root, the engine side's heads are the others.
-proc feeds_tile_root {iterm} {
-  set visit [list [$iterm getInst]]
-  for {set depth 0} {$depth < 8 && [llength $visit]} {incr depth} {
-    set next {}
-    foreach inst $visit {
-      if {[$inst getName] eq "tile_clk_root"} {
-        return 1
-      }
-      set output [$inst findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend next [$load getInst]
-        }
-      }
-    }
-    set visit $next
-  }
-  return 0
-}
-set split_net $clock_net
-for {set depth 0} {$depth < 8} {incr depth} {
-  set loads {}
-  foreach iterm [$split_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1} {
-    break
-  }
-  set split_net [[[lindex $loads 0] getInst] findITerm Y]
-  if {$split_net eq "NULL"} {
-    utl::error FLW 923 "clock balance: the clock port's path ends before the tile root"
-  }
-  set split_net [$split_net getNet]
-}
-set tile_heads {}
-set engine_heads {}
-foreach iterm [$split_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  if {[feeds_tile_root $iterm]} {
-    lappend tile_heads $iterm
-  } else {
-    lappend engine_heads $iterm
-  }
-}
-if {[llength $tile_heads] != 1 || ![llength $engine_heads]} {
-  utl::error FLW 922 "clock balance: at [$split_net getName], [llength $tile_heads] tile and [llength $engine_heads] engine heads"
-}
-puts "clock balance: the tile branch and the builder's trees split at [$split_net getName]"
+# Each side's head is the first input of its tree: the tile root, or the builder's
+# tree roots recorded above. A delay buffer goes in front of each head of the early
+# side, beside it, and its input becomes that side's head, so the delay stays where it
+# is whatever repeaters now stand between the port and the heads. (Searching for the
+# net where the two sides split, as before, found a repeater with a small part of the
+# engine behind it once the root moved to the band's middle, and 26 buffers there put
+# some registers 600 ps late.)
+set tile_heads [list [[$block findInst tile_clk_root] findITerm A]]
+puts "clock balance: [llength $engine_heads] heads of the builder's trees against the tile root"
+
 # The means are balanced twice: on the builder's tree, and again after the leaf
 # balance (leaf_balance.tcl) has delayed the early leaves of the engine's side.
 set chain 0
@@ -229,26 +191,30 @@ foreach round {tree leaves} {
     set gap [expr {$tile_mean + $tile_insertion - $engine_mean}]
     puts [format "clock balance: %s, tile pins %.1f ps + tile tree %.1f ps against the engine's registers %.1f ps, gap %.1f ps" \
       $round $tile_mean $tile_insertion $engine_mean $gap]
-    # a BUFx4 step is about 25 ps, so half of it is as close as the chain gets
-    if {abs($gap) <= 15.0} {
+    # A BUFx4 step is about 25 ps, so half of it is as close as the chain gets. After
+    # the leaf balance the engine's latest register sets the insertion, so a gap of
+    # up to 20 ps is left rather than delaying every engine register by another step.
+    if {abs($gap) <= ($round eq "tree" ? 15.0 : 20.0)} {
       break
     }
     set early [expr {$gap > 0 ? "engine" : "tile"}]
-    set heads [expr {$early eq "engine" ? $engine_heads : $tile_heads}]
-    lassign [pin_centre [lindex $heads 0]] x y
-    set delayed_net [odb::dbNet_create $block core_clk_delay_${chain}_net]
-    $delayed_net setSigType CLOCK
-    set delay [add_buffer core_clk_delay_$chain $delay_master $x [expr {$y + 0.27}] $split_net $delayed_net]
-    foreach iterm $heads {
+    set new_heads {}
+    foreach iterm [expr {$early eq "engine" ? $engine_heads : $tile_heads}] {
+      lassign [pin_centre $iterm] x y
+      set input_net [$iterm getNet]
+      set delayed_net [odb::dbNet_create $block core_clk_delay_${chain}_net]
+      $delayed_net setSigType CLOCK
       $iterm disconnect
       $iterm connect $delayed_net
+      set delay [add_buffer core_clk_delay_$chain $delay_master $x [expr {$y + 0.27}] $input_net $delayed_net]
+      lappend new_heads [$delay findITerm A]
+      incr chain
     }
     if {$early eq "engine"} {
-      set engine_heads [list [$delay findITerm A]]
+      set engine_heads $new_heads
     } else {
-      set tile_heads [list [$delay findITerm A]]
+      set tile_heads $new_heads
     }
-    incr chain
     global_connect
     estimate_parasitics -placement
   }
