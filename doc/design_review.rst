@@ -188,3 +188,61 @@ named in its last column, and R16 turned up while fixing R15.
      - After a core reset the core starts no handshake for 24 core cycles, six ring
        cycles (Specification, section Crossings).
      - ``test=ring_snapshot``
+   * - R17
+     - A cut across the 60 um band has 1,745 tracks, so 75% is 1,309 wires, but the first
+       global route of ``runs/top-05-band.rst`` carried up to 1,340 wires over the key
+       buffer (76.8%). Raising the band to 61 um would take the channels to 5.40 um, where
+       one row's 264 tile outputs fill 76% of a channel, and the die over its goal.
+     - serious
+     - Not fixed. The band stays at 60 um, since the die goal leaves no height for more.
+       The first global route of the new outline has 2 of 694 band cuts over 75% (78.2%
+       worst, in an SRAM's M4 pin column, and 76.2%), against 3 (88.0%) before; the
+       tiles have not been reshaped. Listed in ``signoff/pending`` (``band_cuts``).
+     - ``make band-cuts``, ``runs/top-12-outline-86k.rst``
+   * - R18
+     - The outline text said the die grows only at about 1,700 um2 more counted area.
+       One 0.54 um step of the three channels is 181 um2 of counted area at 52%, and the
+       exact channel (5.954 um) reaches 6.48 um after 177 um2 more, with the die then at
+       86,436 um2, over the goal.
+     - minor
+     - The figure corrected (Specification, Outlines), and the limit stated: a larger
+       tile needs the outline rule to hold the die instead of the utilization.
+     - ``outline.tcl``'s report in the floorplan log
+   * - R19
+     - The 8 x 4,019 um2 of tile cells follows from none of the tile's stated areas
+       (3,778 um2 first synthesis, 3,677 um2 current, 4,465 um2 after the tree), and only
+       it gives 52.0%.
+     - minor
+     - The source named: the standard cells of the placed tile database that the outline
+       script reads (Specification, Outlines).
+     - ``make top-utilization``
+   * - R20
+     - The tool's own utilization counts each tile as its 6,856 um2 outline and reads
+       78.8%, not the 52% of the measure.
+     - minor
+     - The measure is the project's own script, which counts the tile's placed cells and
+       the SRAMs over the top core (Specification, Outlines); the tool's figure is not used.
+     - ``make top-utilization``
+   * - R21
+     - The band cut table puts no spine wires at the west cuts, but column 0's pin group
+       (about 400 pins, x = 51 to 94 um) lies over the second query pair and
+       ``doc_table``, so those cuts may carry 105 to 285 more wires.
+     - minor
+     - The table stays the buses' first estimate; the measured figure at every cut is
+       the first global route's (``make band-cuts``), which counts all wires, and it is
+       the one held to 75%.
+     - ``make band-cuts``
+   * - R22
+     - The section put the descriptor, ring and reset pins both above the centre channel
+       and 30 um either side of the centre, with no layer for the north and south pins.
+     - minor
+     - Intro and pin table corrected: clocks over the channel, the 132 others over the
+       inner tile ends, M5 and M7, scan below the channel.
+     - ``make top-check-floorplan`` (pin sides)
+   * - R23
+     - The M3 alignment of mirrored tiles needs the tile width to be exactly 94.392 um
+       (2,622 M3 pitches), which the text rounded to 94.39 and 94.4.
+     - minor
+     - Exact widths stated (Specification, Outlines); the tile's die in
+       ``flow/score_tile/config.mk`` is 94.392 um.
+     - ``make tile-check-floorplan``
