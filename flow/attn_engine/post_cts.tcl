@@ -227,8 +227,15 @@ report_clock_groups "clock tree"
 # Setup at the slow corner, then hold at the fast one, both corners loaded. The
 # gated registers spread over about 140 ps of the tree, and the scan paths between
 # them take many hold buffers, more than the default limit of 20% of the cells.
+#
+# Most hold misses are scan shift paths (QN straight to SI) between registers of
+# different leaves. With BUFx2 alone the repair put in 4,990 buffers and the global
+# route could not clear its overflow. The kit's HB delay cells, which the platform's
+# *xp* pattern bars, delay two to three times as much per cell.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 50
+set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
 detailed_placement
 check_placement -verbose
