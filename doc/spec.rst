@@ -488,7 +488,7 @@ The floorplan follows the data flow. Keys come in on the west edge, are stored i
 row of SRAMs along the middle of the top, and are broadcast north and south to two rows
 of four tiles. P and the statistics leave on the east edge. We call the strip between the
 tile rows the band. Descriptors, the ring, the clocks and the resets enter on the north
-edge above the centre channel, and scan on the south edge.
+edge around the centre, and scan on the south edge.
 
 Outlines
 ~~~~~~~~
@@ -523,13 +523,34 @@ the same rule.
 The tile keeps that outline. With the softmax and sum of section Online softmax it
 synthesizes to 29,276 cells and 3,677 um2, and it is 68.7% full after its clock tree.
 
-The height is set by the routing budget below, not by the utilization alone. At 52%
-of the synthesized area the band came out 52.8 um tall, and its cuts over the key
-buffer carried 75 to 90% of their tracks (``runs/top-04-chunk-bus.rst``). The outline
-script therefore keeps the band at least 60 um tall and lets the utilization follow.
-The current outline is a die of 411.6 x 216.5 um (1.90:1) with a 60.1 um band, 4.5 um
-outer strips and 10.6 um channels between tile columns, under the 12 um limit, at 50.2%
-by the measure above.
+The top's height is set by the tiles, the outer strips and the band, whose height
+comes from the routing budget below. At 52% of the synthesized area with 10.6 um
+channels the band came out 52.8 um tall, and its cuts over the key buffer carried 75 to
+90% of their tracks (``runs/top-04-chunk-bus.rst``). The outline script therefore fixes
+the band at 60 um and takes the width from the area at 52%, so the channels between
+the tile columns give up the width instead. The synthesized top counts 2,449 um2 of its
+own cells, 9,480 um2 of SRAMs and 8 x 4,019 um2 of tile cells, the standard cells of the
+placed tile database that the outline script reads (its clock tree and repairs later add
+about 5% more), 44,081 um2 in all. The tile's die is 94.392 x 72.63 um, a whole number
+of M3 pitches wide (2,622), so that mirrored tiles keep their pins on the engine's
+tracks.
+
+================================ ==========================================================
+item                             outline
+================================ ==========================================================
+core height                      2 x 72.63 + 2 x 4.5 + 60.12 = 214.38 um
+core width at 52%                44,081 / 0.52 / 214.38 = 395.4 um
+channels                         (395.4 - 4 x 94.39) / 3 = 5.95, so 5.94 um (0.54 um steps)
+core                             395.388 x 214.38 um, 52.0%
+die                              397.548 x 216.54 um = 86,085 um2, 1.84:1
+================================ ==========================================================
+
+The pin ring is 1.08 um wide, four rows. The channels are rounded down to 0.54 um
+steps, so the die stays at 86,085 um2, under its 86,100 um2 goal (52% of the counted
+area plus the ring), while the counted area grows by up to 177 um2 (22 um2 a tile);
+beyond that the channels step to 6.48 um and the die to 86,436 um2, over the goal, so
+a larger tile needs the outline rule to hold the die at the goal instead of the
+utilization. The outline script prints the die and the utilization it gives.
 
 Placement
 ~~~~~~~~~
@@ -555,6 +576,9 @@ with their pins in a shared channel. From west to east:
 ``ring_node`` sits at the top of the centre channel under the north pins. Each column
 register sits beside its column's pin group in the band.
 
+Every tile output drives a BUFx4f placed beside its pin, so that the long wire to
+``out_collect`` hangs on a cell that the repair can size and repeat.
+
 Pins
 ~~~~
 
@@ -563,9 +587,10 @@ pins                               edge             placement
 ================================== ================ =========================================
 top ``fill_*``                     west             beside the band, M4 and M6
 top ``p_*``, ``stat_*``            east             beside the band, M4 and M6
-top ``desc_*``, ``ring_*``,        north            above the centre channel
-clocks, resets
-top ``scan_*``                     south            below the centre channel
+top ``core_clk``, ``ring_clk``     north            above the centre channel, M5 and M7
+top ``desc_*``, ``ring_*``,        north            30 um either side of the centre, over
+resets                                              the inner ends of tiles 1 and 2, M5 and M7
+top ``scan_*``                     south            below the centre channel, M5 and M7
 tile key, query, control, clock,   band-facing      one group at the end nearest the centre,
 ``scan_in``, ``scan_en``                            M3, every third track (0.108 um)
 tile ``out_*``, ``scan_out``       outer            in the middle of the edge, M3
@@ -620,11 +645,18 @@ cuts lie in the pin columns at the SRAMs' edges (``runs/top-05-band.rst``). If a
 reshaped before anything else, since narrower and taller tiles make the band taller at
 the same utilization.
 
-The outer strips carry the tile outputs (66 wires a tile) to the channel between columns
-2 and 3, and from there down to ``out_collect``. A strip's worst cut, beside that
-channel, carries three tiles' 198 wires. A 4.5 um strip has 272 tracks, so that is 73%,
-where a 3 um strip would be at 109%. Each half of that channel carries one row's 264
-wires on M3, M5 and M7, against about 640 tracks across its 10 um.
+The outer strips carry the tile outputs (66 wires a tile) east to column 3, and from
+there down to ``out_collect``, through the channel between columns 2 and 3 or across
+tile 3 on M7. A strip's worst cut, beside that channel, carries three tiles' 198 wires.
+A 4.5 um strip has 272 tracks, so that is 73%, where a 3 um strip would be at 109%. A
+5.94 um channel has 380 vertical tracks (165 on M3, 123 on M5, 92 on M7), so one row's
+264 wires would fill 69% of it; M7 over tile 3 adds about 1,300 tracks.
+
+The descriptor, ring and reset pins (132) stand on the north edge over the inner ends
+of tiles 1 and 2, 30 um either side of the centre, and reach the band on M7 across the
+tiles. Over the centre channel alone they filled every M5 and M7 track, and their wires
+spread along the north strip to 112% of its tracks beside the channel. The clock pins
+stay over the centre channel, which carries the clock trunk down to the band.
 
 The P tag bus (40 wires) runs from the scheduler east to ``out_collect`` and crosses
 none of the band cuts above.
@@ -752,6 +784,38 @@ from the activity of the sustained workload run. Each tile instance is counted a
 power of the tile's own sign-off, taken from the tile bench's ``test=workload``, which
 streams tile 0's rows of three query blocks of that workload back to back at one key
 every two cycles.
+
+Grid
+~~~~
+
+================== ============================================ =================================
+layer              straps                                       joins
+================== ============================================ =================================
+M1, M2             0.018 um rails on every row                  M2 to M5 at each strap
+M5                 0.216 um pairs every 5.4 um, vertical        M8 by stacks of two rows of cuts
+M7 (over tiles)    0.544 um pairs every 10.8 um                 the tiles' M6 pins, and M8
+M8                 1.6 um pairs, 1.0 um apart, every 5.5 um     M9
+M9                 2.0 um pairs, 3.4 um apart, every 10.8 um    the bumps
+M5 (over SRAMs)    0.12 um pairs every 4.32 um                  the SRAMs' M4 bars, and M8
+================== ============================================ =================================
+
+The M8 pitch is fitted so that a pair lies in each outer strip, where the strips' M5
+straps meet M8. Every via stack from M5 up has a cut pitch of 78 nm, which keeps the V6
+and V7 cuts 46 nm apart: the kit's default arrays put them 34 nm apart and broke the
+deck's 45 nm V6 spacing 2,484 times on the first routed top.
+
+On that top the drop was 3.51% (VSS) and 2.81% (VDD), worst in the band's standard-cell
+channels between the SRAMs, with M8 pairs every 11 um, 0.12 um M5 straps and M9 straps
+of 1.6 um. An analysis of that sign-off run with one layer's resistance made ideal at a
+time put most of it in the M5 straps and their stacks (VSS 24.6 mV, 14.2 mV with M5
+ideal, 17.2 mV with the M5-to-M8 cuts ideal), and little in M8 or M9 (19.6 and 20.0 mV).
+VSS is worse because the band's centre line is a bump row where a VDD bump stands over
+the worst channel, while the nearest VSS bumps are 25 um away and two of them meet only
+one VSS M9 strap. Halving the M8 pitch, so that M5 runs 5.5 um between crossings, took
+that analysis to 2.15% (VSS) and 1.79% (VDD), and the wider M9 to 2.10%. The SRAMs' M5
+straps are spread to 4.32 um so that the stacks over them, whose M6 landings cost the
+band's only east-west layer over an SRAM, stay as many as before. These figures rest on
+the SRAMs' typical-only model and are estimates.
 
 Bump plan
 ~~~~~~~~~

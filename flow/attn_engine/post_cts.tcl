@@ -32,51 +32,77 @@ foreach entry $::held_clock_pins {
   lappend tile_pins [[$block findInst $name] findITerm $terminal]
 }
 
+# The builder's trees start at the loads that it left on the clock port's net. They
+# are the engine side's heads for the balance below, kept before the tile branch
+# joins that net and the repeaters change it.
+set engine_heads {}
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend engine_heads $iterm
+  }
+}
+if {![llength $engine_heads]} {
+  utl::error FLW 922 "clock balance: the clock port drives none of the builder's trees"
+}
+
 # Tile branch
-# One BUFx12 beside each tile's clock pin, just inside the band, two half buffers
-# in the band strips between the column pairs, and a root at the centre channel
-# under the clock port. The branch is short, so the tiles' registers, which sit
-# a tile tree further on, end up near the top's own.
+# An H-tree in the band: a root in the key buffer's middle channel at the band's
+# half height, a buffer in each of the band's two strips above it, one in each strip
+# between the clock pins of a column pair, and a leaf beside each tile's clock pin.
+# Every level's wires are of one length on both sides, so the eight tile pins see
+# the same tree, and the tiles' registers, which sit a tile tree further on, can be
+# balanced against the top's own as one group.
 set clock_net [[$block findBTerm core_clk] getNet]
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set north_pin_y {}
+set pin_ys {}
 foreach pin $tile_pins {
-  lappend north_pin_y [lindex [pin_centre $pin] 1]
+  lappend pin_ys [lindex [pin_centre $pin] 1]
 }
-set north_pin_y [lsort -real $north_pin_y]
-set band_low [lindex $north_pin_y 0]
-set band_high [lindex $north_pin_y end]
+set pin_ys [lsort -real $pin_ys]
+set band_low [lindex $pin_ys 0]
+set band_high [lindex $pin_ys end]
 set band_middle [expr {($band_low + $band_high) / 2.0}]
-set root_y [expr {$band_high - 3.0}]
-set trunk [odb::dbNet_create $block tile_clk_trunk]
-$trunk setSigType CLOCK
-add_buffer tile_clk_root $buffer_master $centre_x $root_y $clock_net $trunk
-foreach side {west east} {
-  set half_net [odb::dbNet_create $block tile_clk_$side]
-  $half_net setSigType CLOCK
-  set xs {}
-  set members {}
-  foreach pin $tile_pins {
-    lassign [pin_centre $pin] x y
-    if {($side eq "west") == ($x < $centre_x)} {
-      lappend xs $x
-      lappend members $pin
+set strip_y [dict create north [expr {$band_high - 4.5}] south [expr {$band_low + 4.5}]]
+
+proc clock_net_create {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set trunk [clock_net_create tile_clk_trunk_net]
+add_buffer tile_clk_root $buffer_master $centre_x $band_middle $clock_net $trunk
+foreach row {north south} {
+  set row_net [clock_net_create tile_clk_${row}_net]
+  add_buffer tile_clk_$row $buffer_master $centre_x [dict get $strip_y $row] $trunk $row_net
+  foreach side {west east} {
+    set members {}
+    set xs {}
+    foreach pin $tile_pins {
+      lassign [pin_centre $pin] x y
+      if {($y > $band_middle) == ($row eq "north") && ($x < $centre_x) == ($side eq "west")} {
+        lappend members $pin
+        lappend xs $x
+      }
+    }
+    if {[llength $members] != 2} {
+      utl::error FLW 924 "tile clock branch: [llength $members] tile clock pins in the $row $side quarter"
+    }
+    set quarter_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}]
+    set quarter_net [clock_net_create tile_clk_${row}_${side}_net]
+    add_buffer tile_clk_${row}_$side $buffer_master $quarter_x [dict get $strip_y $row] $row_net $quarter_net
+    foreach pin $members {
+      lassign [pin_centre $pin] x y
+      set leaf_name tile_clk_leaf_[string map {[ _ ] _ . _ \\ {}} [[$pin getInst] getName]]
+      set leaf_net [clock_net_create ${leaf_name}_net]
+      set leaf_y [expr {$row eq "north" ? $y - 1.5 : $y + 1.5}]
+      add_buffer $leaf_name $buffer_master $x $leaf_y $quarter_net $leaf_net
+      $pin connect $leaf_net
     }
   }
-  set half_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  add_buffer tile_clk_half_$side $buffer_master $half_x $root_y $trunk $half_net
-  foreach pin $members {
-    lassign [pin_centre $pin] x y
-    set inst_name [[$pin getInst] getName]
-    set leaf_net [odb::dbNet_create $block tile_clk_leaf_[string map {[ _ ] _ . _} $inst_name]]
-    $leaf_net setSigType CLOCK
-    set leaf_y [expr {$y > $band_middle ? $y - 1.5 : $y + 1.5}]
-    add_buffer tile_clk_leaf_[string map {[ _ ] _ . _} $inst_name] $buffer_master $x $leaf_y $half_net $leaf_net
-    $pin connect $leaf_net
-  }
 }
-puts "clock tree: tile branch of [llength $tile_pins] leaves from tile_clk_root at ([format %.1f $centre_x], [format %.1f $root_y]) um"
+puts "clock tree: tile H-tree of [llength $tile_pins] leaves from tile_clk_root at ([format %.1f $centre_x], [format %.1f $band_middle]) um"
 
 # SRAMs
 # The builder hangs each SRAM clock pin on a leaf of its macro tree, which can lie
@@ -143,95 +169,55 @@ proc group_means {tile_pins} {
   return [list [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}] [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]]
 }
 
-# Each side's head is the input that the clock port drives for it: the tile root,
-# or the roots of the builder's trees. A delay buffer goes between the port and
-# the head of the early side, and becomes that side's head.
-# Repeaters may now stand between the port and the split, so the split is the
-# first net below the port with more than one load. The tile side's head is the
-# load there that leads to the tile root, the engine side's heads are the others.
-proc feeds_tile_root {iterm} {
-  set visit [list [$iterm getInst]]
-  for {set depth 0} {$depth < 8 && [llength $visit]} {incr depth} {
-    set next {}
-    foreach inst $visit {
-      if {[$inst getName] eq "tile_clk_root"} {
-        return 1
-      }
-      set output [$inst findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend next [$load getInst]
-        }
-      }
-    }
-    set visit $next
-  }
-  return 0
-}
-set split_net $clock_net
-for {set depth 0} {$depth < 8} {incr depth} {
-  set loads {}
-  foreach iterm [$split_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1} {
-    break
-  }
-  set split_net [[[lindex $loads 0] getInst] findITerm Y]
-  if {$split_net eq "NULL"} {
-    utl::error FLW 923 "clock balance: the clock port's path ends before the tile root"
-  }
-  set split_net [$split_net getNet]
-}
-set tile_heads {}
-set engine_heads {}
-foreach iterm [$split_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  if {[feeds_tile_root $iterm]} {
-    lappend tile_heads $iterm
-  } else {
-    lappend engine_heads $iterm
-  }
-}
-if {[llength $tile_heads] != 1 || ![llength $engine_heads]} {
-  utl::error FLW 922 "clock balance: at [$split_net getName], [llength $tile_heads] tile and [llength $engine_heads] engine heads"
-}
-puts "clock balance: the tile branch and the builder's trees split at [$split_net getName]"
+# Each side's head is the first input of its tree: the tile root, or the builder's
+# tree roots recorded above. A delay buffer goes in front of each head of the early
+# side, beside it, and its input becomes that side's head, so the delay stays where it
+# is whatever repeaters now stand between the port and the heads. (Searching for the
+# net where the two sides split, as before, found a repeater with a small part of the
+# engine behind it once the root moved to the band's middle, and 26 buffers there put
+# some registers 600 ps late.)
+set tile_heads [list [[$block findInst tile_clk_root] findITerm A]]
+puts "clock balance: [llength $engine_heads] heads of the builder's trees against the tile root"
+
+# The means are balanced twice: on the builder's tree, and again after the leaf
+# balance (leaf_balance.tcl) has delayed the early leaves of the engine's side.
 set chain 0
-for {set step 0} {$step < 40} {incr step} {
-  lassign [group_means $tile_pins] tile_mean engine_mean
-  set gap [expr {$tile_mean + $tile_insertion - $engine_mean}]
-  puts [format "clock balance: tile pins %.1f ps + tile tree %.1f ps against the engine's registers %.1f ps, gap %.1f ps" \
-    $tile_mean $tile_insertion $engine_mean $gap]
-  # a BUFx4 step is about 25 ps, so half of it is as close as the chain gets
-  if {abs($gap) <= 15.0} {
-    break
+foreach round {tree leaves} {
+  if {$round eq "leaves"} {
+    source [file join [file dirname [info script]] leaf_balance.tcl]
   }
-  set early [expr {$gap > 0 ? "engine" : "tile"}]
-  set delayed_net [odb::dbNet_create $block core_clk_delay_$chain]
-  $delayed_net setSigType CLOCK
-  lassign [pin_centre [[$block findInst tile_clk_root] findITerm A]] x y
-  set delay [add_buffer core_clk_delay_$chain $delay_master $x [expr {$y - 1.0 - $chain * 0.27}] $split_net $delayed_net]
-  set heads [expr {$early eq "engine" ? $engine_heads : $tile_heads}]
-  foreach iterm $heads {
-    $iterm disconnect
-    $iterm connect $delayed_net
+  for {set step 0} {$step < 40} {incr step} {
+    lassign [group_means $tile_pins] tile_mean engine_mean
+    set gap [expr {$tile_mean + $tile_insertion - $engine_mean}]
+    puts [format "clock balance: %s, tile pins %.1f ps + tile tree %.1f ps against the engine's registers %.1f ps, gap %.1f ps" \
+      $round $tile_mean $tile_insertion $engine_mean $gap]
+    # A BUFx4 step is about 25 ps, so half of it is as close as the chain gets. After
+    # the leaf balance the engine's latest register sets the insertion, so a gap of
+    # up to 20 ps is left rather than delaying every engine register by another step.
+    if {abs($gap) <= ($round eq "tree" ? 15.0 : 20.0)} {
+      break
+    }
+    set early [expr {$gap > 0 ? "engine" : "tile"}]
+    set new_heads {}
+    foreach iterm [expr {$early eq "engine" ? $engine_heads : $tile_heads}] {
+      lassign [pin_centre $iterm] x y
+      set input_net [$iterm getNet]
+      set delayed_net [odb::dbNet_create $block core_clk_delay_${chain}_net]
+      $delayed_net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $delayed_net
+      set delay [add_buffer core_clk_delay_$chain $delay_master $x [expr {$y + 0.27}] $input_net $delayed_net]
+      lappend new_heads [$delay findITerm A]
+      incr chain
+    }
+    if {$early eq "engine"} {
+      set engine_heads $new_heads
+    } else {
+      set tile_heads $new_heads
+    }
+    global_connect
+    estimate_parasitics -placement
   }
-  if {$early eq "engine"} {
-    set engine_heads [list [$delay findITerm A]]
-  } else {
-    set tile_heads [list [$delay findITerm A]]
-  }
-  incr chain
-  global_connect
-  estimate_parasitics -placement
 }
 puts "clock balance: $chain delay buffers after the clock port"
 
@@ -241,8 +227,15 @@ report_clock_groups "clock tree"
 # Setup at the slow corner, then hold at the fast one, both corners loaded. The
 # gated registers spread over about 140 ps of the tree, and the scan paths between
 # them take many hold buffers, more than the default limit of 20% of the cells.
+#
+# Most hold misses are scan shift paths (QN straight to SI) between registers of
+# different leaves. With BUFx2 alone the repair put in 4,990 buffers and the global
+# route could not clear its overflow. The kit's HB delay cells, which the platform's
+# *xp* pattern bars, delay two to three times as much per cell.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 50
+set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
 detailed_placement
 check_placement -verbose
