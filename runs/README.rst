@@ -22,9 +22,11 @@ top-05-band                 attn_engine 0288a7f+   groute    +138.7  0       -13
 top-06-clock-tree           attn_engine 23828be    groute                    -58.1  0
 top-07-global-route         attn_engine 1d573e3    groute    -458.8  -35,630 -721.7 0
 top-08-sram-buffers         attn_engine 9882a78    groute    -25.4           -52.1  0
-top-09-post-route-eco-trial score_tile  ea4b6fb*   ECO       +14.7   0       +0.2          356,474
+top-09-post-route-eco-trial score_tile  ea4b6fb*   ECO       +14.7   0       +0.2            356k
 top-10-first-detailed-route attn_engine c0c3937    GDS       -26.2   -26.2   -34.4  0        2,484  27,211 cells, 3,794
 top-11-leaf-balance         attn_engine (trial)    groute                    -58.4  120
+tile-08-sum-sign-port       score_tile  6f9dd25*   groute    -44.6   -223.8  +7.8   107             29,308 cells at synthesis
+top-12-outline-86k          attn_engine c50efd0    groute                    +2.0   (open)          die 86,085 um2
 lanes-16-simulation         both        822c13c    RTL
 lanes-16-netlist            both        c2d00ca    synthesis                                        26,023 tile cells (unchanged)
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
@@ -60,4 +62,12 @@ global route stopped with 120 overflows. lanes-16-simulation ran the benches and
 latency harness on a copy of the RTL with ``LANES`` = 16, and built nothing.
 lanes-16-netlist synthesized both levels at 32 lanes and compared the netlists with those
 of the RTL before the 16-lane configuration.
+
+tile-08 ran the tile with a trial change to its RTL (``out_data`` without the sum's sign
+bit) on the flow of commit 6f9dd25, marked ``6f9dd25*``; its WNS and TNS are after the
+clock tree's repair, its hold is the fast corner's there, and its global route stopped
+with 107 overflows, so the change was not taken. top-12 is the 86,085 um2 outline on the
+flow of commit c50efd0 with the signed-off tile; its hold is the fast corner's after the
+clock tree's repair, and its back-end global route was still clearing overflow when this
+table was written.
 

@@ -63,14 +63,14 @@ Clock tree
 Measured on the clock tree's estimate (placement parasitics, SS), each trial built on
 the same placement without repair (``post_cts.tcl`` cut before its repairs):
 
-====================================================== =============== ============= ============
-tree                                                   engine regs ps  tile pins ps  all sinks
-====================================================== =============== ============= ============
-builder as before, tile branch as an H-tree            428.9 to 642.7  286.8 to 320.0  213.8 ps
-clock gates ICGx4 LVT, builder's level balance         412.6 to 591.5  266.3 to 299.5  178.8 ps
-the same with the leaf balance                         511.5 to 591.5  308.3 to 335.3   79.9 ps
-the same, the builder without insertion delay          606.5 to 735.1  430.8 to 439.6  128.6 ps
-====================================================== =============== ============= ============
+============================================ ================ ================ ==========
+tree                                         engine regs ps   tile pins ps     all sinks
+============================================ ================ ================ ==========
+builder as before, tile branch as an H-tree  428.9 to 642.7   286.8 to 320.0   213.8 ps
+gates ICGx4 LVT, builder's level balance     412.6 to 591.5   266.3 to 299.5   178.8 ps
+the same with the leaf balance               511.5 to 591.5   308.3 to 335.3   79.9 ps
+the same, builder without insertion delay    606.5 to 735.1   430.8 to 439.6   128.6 ps
+============================================ ================ ================ ==========
 
 ("all sinks" counts each tile's registers as its pin plus 205.3 to 244.2 ps.) The
 latest leaves are ``east.stat_block[*]``'s, whose registers the placer spreads along the
