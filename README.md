@@ -15,15 +15,18 @@ target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight tim
 
 ## Status
 
-Not signed off. The tile's whole sign-off run passes. The top is routed to GDS for the
-first time and has had its whole sign-off run, which ends SIGNOFF OPEN (24 checks
-passed; every failing item is on the pending list): hold and one setup path, clock
-slew and skew, signal slew, static IR drop and a DRC rule in the power grid are open
-(`runs/top-10-first-detailed-route.rst`, `signoff/pending`). The top's layout comes
-from the flow as of commit c0c3937; the run record says which commits its stages ran on. Figures come from the
-commits and runs named in the last column; the runs are recorded in
-[runs/](runs/README.rst). Figures that involve the SRAMs rest on the kit's typical-only
-fakeram model and are estimates.
+Not signed off. The tile's whole sign-off run passes. The top's last routed layout
+(`runs/top-10-first-detailed-route.rst`, flow of commit c0c3937, 89,137 um2) had its
+whole sign-off run, which ends SIGNOFF OPEN (24 checks passed; every failing item is on
+the pending list). The locked limits now hold the top's die to 86,100 um2. The top has a
+new outline of 86,085 um2 with the power grid's fixes, a designed clock tree, hold repair
+after the tree and after the global route, a driver at every tile output and the fill
+intake's clock-gate enables taken from registers (`runs/top-12-outline-86k.rst`, flow of
+commit c50efd0). It is placed and its clock tree is built; its back-end global route had
+not cleared its overflow when this was written, so the top's routed and sign-off figures
+below are still those of top-10. Figures come from the commits and runs named in the
+last column; the runs are recorded in [runs/](runs/README.rst). Figures that involve the
+SRAMs rest on the kit's typical-only fakeram model and are estimates.
 
 RTL freeze is declared at commit fd7e231 (at `LANES` = 32 the RTL of later commits
 elaborates to the same logic, and from commit c2d00ca it also synthesizes to the same
@@ -32,7 +35,9 @@ the review fixes R11 to R16 and the single fill write bus, with the tile routed 
 and passing its whole sign-off run (`runs/tile-07-review-fixes.rst`) and the top placed
 with setup met after its first global route (`runs/top-05-band.rst`). After freeze an
 RTL change needs a reason from a report, a review or a failing test, named in its
-commit.
+commit. One has been made since: the fill intake's beat and data clock gates open on
+`fill_tready` (commit d513862, for the sign-off's setup miss at
+`intake.data_gate.icg/ENA` from `fill_tvalid`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -47,9 +52,11 @@ commit.
 | tile clock insertion and skew | 250 ps budget inside the tile | 205 to 244 ps (39 ps of spread), mean 227 ps at SS | `make tile-clock-insertion` |
 | tile static IR drop | 0.75% of the supply | passes (sign-off `ir`) | `runs/tile-07-review-fixes.rst` |
 | tile Vt mix, before recovery | SLVT at most 28%, RVT at least 30% | SLVT 9.1%, RVT 71.5%, leakage 323 uW at SS | `make tile-vt-mix` |
-| top utilization at the start | 52%, outline about 2:1 | 50.2%, die 411.6 x 216.5 um (1.90:1): the band's height is set by its routing budget | `runs/top-05-band.rst` |
+| top utilization at the start | 52%, outline about 2:1 | 52.0%, die 397.55 x 216.54 um (1.84:1), channels 5.94 um, band 60.12 um | `runs/top-12-outline-86k.rst` |
+| top die area (goal) | at most 86,100 um2 | 86,085 um2 on the new outline, placed; the last routed top is 89,137 um2 (open) | `runs/top-12-outline-86k.rst`, `runs/top-10-first-detailed-route.rst` |
 | top setup at SS, placed and first global route, ideal clocks | WNS no worse than -50 ps | +138.7 ps placed, +64.0 ps after the first global route | `runs/top-05-band.rst` |
-| band cuts at the first global route | at most 75% of tracks | 3 of 718 cuts over: 88.0% worst (open) | `runs/top-05-band.rst` |
+| band cuts at the first global route | at most 75% of tracks | 2 of 694 cuts over: 78.2% worst, in an SRAM's M4 pin column (open) | `runs/top-12-outline-86k.rst` |
+| clock tree, every sink within (estimate before routing) | 100 ps skew, 595 ps insertion | 529.5 to 611.3 ps at SS, tiles' registers included (82 ps) | `runs/top-12-outline-86k.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed; slack, electrical, clocks, ir and drc open | `runs/top-10-first-detailed-route.rst` |
 | top setup / hold, SS and FF, extracted (sign-off) | met | setup -26.2 ps at one endpoint (SS); hold -34.4 ps at 120 (SS) to 202 (FF) of 14,149 endpoints | `runs/top-10-first-detailed-route.rst` |
@@ -64,56 +71,50 @@ commit.
 
 ### Closed
 
-- Specification, interface and design review table (R1 to R16), with the reference model
-  (exact arithmetic, exp2 bounds, P tags) and its self-checks.
+- Specification, interface and design review table (R1 to R23, R17 to R23 from a reading
+  of the new floorplan), with the reference model (exact arithmetic, exp2 bounds, P tags)
+  and its self-checks.
 - RTL of every unit at full size, `LANES` = 32, with the fixes of the second review: the
   softmax against an integer exponent reference, P tags, the sequence number on fill
-  requests, the ring settings' valid bit, and registered statistics.
+  requests, the ring settings' valid bit, and registered statistics. The 16-lane
+  configuration is consistent in simulation (22 cycles, tags 16 cycles ahead) and leaves
+  the 32-lane netlist unchanged (`runs/lanes-16-netlist.rst`).
 - Self-checking benches at both levels whose runs cover R1 to R16, with a tile workload
   run that gives the tile's power.
 - The tile from RTL to GDS with its timing views, and its whole sign-off run.
-- The top floorplan, placement and first global route from a clean checkout, with scan
-  chains stitched by location and no chain ending on a synchronizer's first stage.
-- The top from RTL to GDS: detailed route with no violation left, fill, the tile GDS
-  merged, LVS passing, and its whole sign-off run with every miss listed
-  (`runs/top-10-first-detailed-route.rst`).
-- IR analysis of the top from bump feed points on the M9 straps
-  (`make top-power-sources`, `signoff/attn_engine.power.toml`).
-- The project's floorplan, latency, reset, scan-flush, flat-timing and power-source
-  scripts, each seen to fail on a bad input; the flat-timing check has run on the
-  routed top with both levels' netlists and SPEF.
+- The top from RTL to GDS once (top-10): detailed route with no violation left, fill, the
+  tile GDS merged, LVS passing, and its whole sign-off run with every miss listed.
+- The top's outline within its 86,100 um2 goal, the power grid's V6 spacing fixed at its
+  cause (a cut pitch on the M5-to-M8 stacks), and a grid chosen from an analysis of where
+  the first route's drop came from (Specification, Grid).
+- Hand-off views for both levels (`make views`) and the integration notes
+  (`doc/integration.rst`).
+- The project's floorplan, latency, reset, scan-flush, flat-timing, lane and
+  power-source scripts, each seen to fail on a bad input; flat timing now reaches every
+  clock pin in shift mode too.
 
 ### Open
 
-- The top's whole sign-off run ends with these open, each listed in `signoff/pending`
-  with its figure (`runs/top-10-first-detailed-route.rst`):
-  - hold at up to 202 endpoints (-34.4 ps) and setup at one (-26.2 ps, `fill_tvalid` to
-    the fill intake's data clock gate). The flow repairs no hold after the clock tree:
-    the resizer's hold repair on the global route's estimate did not end in 90 minutes
-    (`runs/top-08-sram-buffers.rst`), and a repair on the routed database could not be
-    routed again incrementally (`runs/top-09-post-route-eco-trial.rst`). A repair by
-    delay buffers on the global route's estimate (`flow/attn_engine/hold_fix.tcl`,
-    not in the flow yet) took the estimate to -22.6 ps at five endpoints in one pass
-    (`runs/top-11-leaf-balance.rst`).
-  - clock skew and insertion: the engine's registers arrive 415.9 to 637.1 ps at SS once
-    routed; flat across both levels the skew is 221.1 ps (SS) and 121.5 ps (FF) against
-    100 ps, and the latest register is 42 ps over the 595 ps insertion limit; port
-    registers and 38 clock pins of the fill intake miss the sign-off's port-skew and
-    clock-slew limits. A leaf balance (`flow/attn_engine/leaf_balance.tcl`, not in the
-    flow) brought the estimate within 80 ps but then overflowed the global route
-    (`runs/top-11-leaf-balance.rst`).
-  - signal slew on tile outputs along the outer strips (worst 0.87 ns on a tile's
-    constant `out_data[63]`, which has no timing arc in the tile's view).
-  - static IR drop of 2.81% (VDD) and 3.51% (VSS) against 2.25%, worst in the band.
-  - DRC: V6 spacing in the power grid's via arrays; the likely cause, not yet checked
-    marker by marker, is that the M5-to-M8 via stacks have no cut pitch set.
-- Flat timing (`make flat-timing`) runs on the routed top and fails as above, with hold
-  misses at both corners and clock pins behind clock gates unreached in shift mode
-  (OpenSTA passes no edge through a gate whose test enable is held at 1), so shift-mode
-  skew covers only the other 10,270 clock pins.
-- Three band cuts stay over 75% at the first global route (`signoff/pending`); the
-  back-end global route had no overflow.
-- Leakage recovery has not run; both levels already meet the Vt mix before it.
+- The new outline's route: its back-end global route was still clearing overflow after
+  an hour (two clock-tree variants, `runs/top-12-outline-86k.rst`). Until it routes, the
+  sign-off figures are those of top-10, listed in `signoff/pending`: hold (-34.4 ps),
+  setup at `fill_tvalid` (-26.2 ps, RTL fixed since), signal slew on the tile outputs
+  (drivers added since), clock port skew and slew, static IR drop 2.81% (VDD) and 3.51%
+  (VSS) against 2.25% (new grid since, 2.10% and 1.79% in an analysis), V6 spacing (cut
+  pitch since), and the die goal.
+- Clock skew and insertion: flat across both levels the routed top-10 has 221.1 ps of
+  skew (SS) and its latest register at 637.1 ps; the new tree brings every sink within
+  82 ps on its estimate, but its latest at 611.3 ps is over the 595 ps limit before
+  routing adds to it. The latest leaves are the statistics registers, which the placer
+  spreads along the outer strips.
+- Flat timing fails on the routed top-10, and its worst setup path shows that synthesis
+  merged the four spine columns' control registers into one (`signoff/pending`).
+- Two band cuts stay over 75% at the first global route of the new outline.
+- The tile's constant `out_data[63]`: taking it off the port re-placed the tile, which then
+  missed setup by 44.6 ps and overflowed its global route, so the port stays
+  (`runs/tile-08-sum-sign-port.rst`).
+- Leakage recovery has not run on a closed level; both levels already meet the Vt mix
+  before it.
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
