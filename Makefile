@@ -62,6 +62,7 @@ ci-checks: tile-place
 -include flow/score_tile_backend.mk
 -include flow/attn_engine.mk
 -include flow/attn_engine_backend.mk
+-include flow/recovery.mk
 -include scripts/checks.mk
 
 # The function checks run beside the tile flow; everything after the tile's
