@@ -736,6 +736,22 @@ thin setup slack. We keep those stages in the base at 50 ps of setup slack or mo
 that recovery can move them. The Vt-mix and leakage report compares the database before
 and after recovery, and both levels sign off the database after it.
 
+Recovery is an ECO on each level's routed database (``make tile-recover``, ``make
+top-recover``). One OpenSTA session times the level with its extracted parasitics in
+``func`` and ``shift`` at SS and FF, each mode and corner with its own reading of the
+constraints, and also in the flow's own constraints, in which the tile times
+``scan_en`` at the functional clock. Flops, clock gates and every cell on a clock
+network keep their Vt, so the clock tree stays as built. The other SLVT and LVT cells
+go up one flavour a round, the cells with the most setup slack first. After each round
+the whole level is timed again, and a cell is put back for good when an endpoint falls
+under the back end's margins (setup 20 ps, hold 8 ps in the tile and 10 ps at the top),
+loses slack where it was already under them, or a pin goes over its slew or capacitance
+limit. An R, L and SL cell of one name have the same footprint and pins, so only the
+masters change, and the placement, the routing and the extraction stay as signed off.
+The flow's final report and GDS step then write the recovered database, netlist,
+parasitics and GDS as the flow variant ``recovered``. The top is recovered after the
+tile, timed with the recovered tile's views, and merges the recovered tile's GDS.
+
 Scan and clock gating
 ---------------------
 

@@ -59,7 +59,8 @@ same_extraction = cmp -s <(sed -e '/^\*DATE/d' -e 's/ \*D .*//' $(1)) <(sed -e '
 # LEF and one Liberty view a corner of the recovered tile, for the top
 tile-recover-views: tile-recover
 	for corner in slow typ fast; do \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/score_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_recovered_$$corner \
+	  $(TILE_ORFS) NUM_CORES=$(RECOVER_CORES) run RUN_SCRIPT=$(CURDIR)/flow/score_tile/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_recovered_$$corner \
 	    FLOW_VARIANT=recovered CORNERS=$$corner ABSTRACT_DB=$(TILE_RECOVERED)/6_final.odb \
 	    ABSTRACT_DIR=$(TILE_RECOVERED_VIEWS) || exit 1; \
 	done

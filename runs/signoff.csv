@@ -25,3 +25,15 @@ score_tile,setup_slack_ns,0.014746
 score_tile,synth_cells,29276
 score_tile,timed_endpoints,13120
 score_tile,wire_length_um,136516
+score_tile_recovered,cell_area_um2,4250.41
+score_tile_recovered,core_area_um2,6514.81
+score_tile_recovered,die_area_um2,6855.69
+score_tile_recovered,excepted_endpoints,0
+score_tile_recovered,exceptions,1
+score_tile_recovered,hold_slack_ns,0.002092
+score_tile_recovered,period_ns,1
+score_tile_recovered,power_mw,16.8822
+score_tile_recovered,setup_slack_ns,0.014939
+score_tile_recovered,synth_cells,29276
+score_tile_recovered,timed_endpoints,13120
+score_tile_recovered,wire_length_um,136516

@@ -1,0 +1,94 @@
+score_tile: leakage recovery on the routed tile
+===============================================
+
+The first run of the leakage-recovery stage (``make tile-recover``, scripts of commit
+daef292) on the signed-off routed tile of ``runs/tile-07-review-fixes.rst`` (RTL of
+commit fd7e231, flow of commit 476aba8, 64 output bits), copied unchanged into the
+build folder as ``results/asap7/score_tile/base``. The recovered tile is that database
+with cells moved to a higher Vt, written as the flow variant ``recovered``.
+
+The stage timed the tile in ``func`` and ``shift`` at SS and FF and in the flow's own
+constraints, with the back end's margins (setup 20 ps, hold 8 ps). Of 32,761 cells,
+5,545 SLVT and LVT cells were candidates. The 3,240 flops and clock gates and 550 cells
+on the clock network stayed as they were. Eight rounds moved 4,021 cells in 729 s on
+4 threads::
+
+    before: 2 endpoints under the setup margin of 20 ps, 125 under the hold margin of 8 ps, 0 pins over a slew or capacitance limit
+    round 4 (step 40 ps): 1727 cells tried, 265 put back, 1462 kept (362 s)
+    round 5 (step 20 ps): 1843 cells tried, 1045 put back, 798 kept (483 s)
+    swaps: L to R 2332, SL to L 712, SL to R 977
+
+A first version timed only sign-off's two modes, where ``scan_en`` is constant. It
+moved the ``scan_en`` buffers too, and the flow's final report, whose constraints leave
+``scan_en`` free at the functional clock, then read -83.2 ps from ``scan_en`` to the
+row store's clock gates. Sign-off does not time that path, but the stage now also
+keeps the flow's own constraints, and the flow's report reads +14.9 ps.
+
+The flow's final report and GDS step then wrote the database, netlist, parasitics and
+GDS. The extraction equals the routed tile's line for line, except for the cell names
+on its pins, so no wire changed.
+
+Vt mix and leakage (``make vt-report``, on the two databases):
+
+=========================== ============ ============
+figure                      before       after
+=========================== ============ ============
+SLVT cells                  2,990 (9.1%) 1,301 (4.0%)
+LVT cells                   6,345        4,725
+RVT cells                   23,426       26,735
+                            (71.5%)      (81.6%)
+leakage at SS               323.4 uW     223.4 uW
+leakage at TT               43.0 uW      26.8 uW
+setup, func SS              +14.7 ps     +14.9 ps
+hold, func FF               +2.4 ps      +2.6 ps
+hold, shift FF              +0.4 ps      +2.6 ps
+=========================== ============ ============
+
+That recovers 100.0 uW (30.9%) at SS and 16.2 uW (37.7%) at TT. Most of what is left
+is in the LVT flops and clock buffers (4,725 LVT cells, of which 3,790 stay by rule),
+which hold 116.3 uW at SS.
+
+The alignment shifters and the upper carry-save tree, and the last tree level with the
+carry-propagate adders, took their share. Their cones went down to the 20 ps margin
+at SS:
+
+=========================== ========== ============== ============== =========
+cone                        candidates SLVT, LVT      SLVT, LVT, RVT setup ps
+                                       before         after          before, after
+=========================== ========== ============== ============== =========
+alignment and upper tree    1,306      849, 457       249, 408, 649  34.7, 20.1
+last level and adders       275        181, 94        117, 66, 92    40.9, 20.1
+=========================== ========== ============== ============== =========
+
+The tile's views were written again from the recovered database (``make
+tile-recover-views``, into ``abstract_recovered``). The LEF is the same as before.
+
+Sign-off
+--------
+
+``signoff run signoff/score_tile_recovered.toml --record`` on the recovered tile ended
+``SIGNOFF PASS`` (28 checks passed). Its ``[frozen]`` table held the logic, the
+placement, the clock tree, the ports, pins and outline, and M1 to M6 with V0 to V6
+against the routed tile, and found 4,021 cells resized and nothing added, removed,
+moved or rerouted::
+
+    PASS  frozen       20 of 20 items passed, 217 s
+    PASS  slack        30 of 30 items passed, 149 s
+    PASS  drc          3 of 3 items passed, 664 s
+    PASS  lvs          7 of 7 items passed, 310 s
+    SIGNOFF PASS score_tile_recovered: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+======================= ============== ==============
+sign-off figure         routed tile    recovered tile
+======================= ============== ==============
+setup slack (SS)        +14.7 ps       +14.9 ps
+hold slack (worst)      +1.3 ps        +2.1 ps
+power on the workload   17.06 mW       16.88 mW
+======================= ============== ==============
+
+The first sign-off run failed ``frozen``, whose layer list had named ``via``; the
+check knows the via layers only by name (V0 to V9). The run with ``--record`` wrote
+the recovered tile's rows of ``runs/signoff.csv``.
+
+The tile was not re-signed with 63 output bits in this run. The stage and its checks
+name no port, so they run unchanged on that tile.
