@@ -190,11 +190,7 @@ say "candidates: [dict size $candidates] cells in SLVT or LVT; kept: $kept_seque
 # are reported with the candidates in their fan-in cones, by flavour before and
 # after, and their worst setup slack at SS in func.
 proc group_slack {pins} {
-  set worst [find_timing_paths -path_delay max -scenes func_SS -to $pins -group_path_count 1]
-  if {![llength $worst]} {
-    return none
-  }
-  return [format %.1f [sta::time_sta_ui [[lindex $worst 0] slack]]]
+  return [vt_worst_slack func_SS max $pins]
 }
 
 set group_settings [expr {[info exists ::env(VT_RECOVER_GROUPS)] ? $::env(VT_RECOVER_GROUPS) : ""}]
@@ -415,8 +411,10 @@ foreach scene $scenes {
 }
 
 set group_format "%-28s %6s %6s %6s %6s %6s %6s %8s %8s"
-say "register group cones: candidates, their flavours before and after, worst setup slack at SS in func (ps)"
-say [format $group_format group cells SL L "SL now" "L now" "R now" before after]
+if {[llength $group_settings]} {
+  say "register group cones: candidates, their flavours before and after, worst setup slack at SS in func (ps)"
+  say [format $group_format group cells SL L "SL now" "L now" "R now" before after]
+}
 foreach {label pattern} $group_settings {
   set counts [dict create SL 0 L 0 R 0]
   set now [dict create SL 0 L 0 R 0]

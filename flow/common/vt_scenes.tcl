@@ -104,11 +104,20 @@ proc vt_define_scenes {modes corners spef} {
   return $scenes
 }
 
-# worst slack of one scene in ps, "none" where nothing is timed
-proc vt_worst_slack {scene side} {
-  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
-  if {![llength $paths]} {
+# Worst slack of one scene in ps, "none" where nothing is timed. The search
+# gives one path for each path group (each clock, and recovery and removal), so
+# the least of them is taken.
+proc vt_worst_slack {scene side {to {}}} {
+  set options [expr {[llength $to] ? [list -to $to] : {}}]
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 {*}$options] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
     return none
   }
-  return [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+  return [format %.1f $worst]
 }
