@@ -28,11 +28,15 @@ if {$check && !$timing} {
   exit 1
 }
 
-# every Vt flavour of the kit's cells at SS and TT for leakage, and at SS and FF
-# with the macros' views for timing
-set leakage_corners [dict create SS [vt_kit_libraries SS] TT [vt_kit_libraries TT]]
+# Every Vt flavour of the kit's cells at SS and TT for leakage, and at SS and FF
+# with the macros' views for timing. The power engine stops on a cell without a
+# view in a scene, so the slow macro views stand in both leakage scenes. Macro
+# leakage is not counted.
+set macro_views [vt_macro_libraries VT_MACRO_LIBS_SS]
+set leakage_corners [dict create SS [concat [vt_kit_libraries SS] $macro_views] \
+  TT [concat [vt_kit_libraries TT] $macro_views]]
 set timing_corners [dict create \
-  SS [concat [vt_kit_libraries SS] [vt_macro_libraries VT_MACRO_LIBS_SS]] \
+  SS [concat [vt_kit_libraries SS] $macro_views] \
   FF [concat [vt_kit_libraries FF] [vt_macro_libraries VT_MACRO_LIBS_FF]]]
 vt_read_design [dict merge $leakage_corners $timing_corners] $::env(VT_MIX_DB) \
   [expr {$timing ? $::env(VT_MIX_SPEF) : ""}]
