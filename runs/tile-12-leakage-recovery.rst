@@ -92,3 +92,53 @@ the recovered tile's rows of ``runs/signoff.csv``.
 
 The tile was not re-signed with 63 output bits in this run. The stage and its checks
 name no port, so they run unchanged on that tile.
+
+Trial on the first routed top
+-----------------------------
+
+The top's stage (``make top-recover``, scripts of commit fc735b4 but for the group
+table's header) ran on the routed top of ``runs/top-10-first-detailed-route.rst``,
+copied unchanged, with the recovered tile's views and GDS. Its hold is not met yet,
+so this run only shows that the stage works at the top: endpoints already under the
+margins (23 for setup, 790 for hold at 10 ps) only had to lose no slack. It moved
+4,619 of 5,098 candidates in 466 s on 3 threads (L to R 4,108, SL to L 89, SL to R
+422), and the extraction again equals the routed top's. ``signoff run signoff/attn_engine_recovered.toml --only frozen,levels``
+passed both checks (26 frozen items, M1 to M9 and V0 to V9 among them, 4,619 cells
+resized and nothing else changed). The whole sign-off of the recovered top was not run.
+
+=========================== ============= =============
+top figure                  before        after
+=========================== ============= =============
+SLVT cells                  903 (3.3%)    392 (1.4%)
+RVT cells                   16,077        20,607
+                            (59.1%)       (75.7%)
+leakage at SS               298.4 uW      237.8 uW
+leakage at TT               34.0 uW       26.0 uW
+setup, func SS              -26.2 ps      -25.8 ps
+hold, func SS               -34.4 ps      -25.2 ps
+hold, func FF               -29.0 ps      -25.0 ps
+=========================== ============= =============
+
+The top's own cells save 60.6 uW (20.3%) at SS. Its hold improves by 9 ps because the
+recovered tile's output buffers, now RVT, give the tile's outputs a later earliest
+arrival in its views, and the worst hold paths run from tile outputs into the
+statistics block. The top's leakage here is 298.4 uW where ``make top-vt-mix`` gave
+285.5 uW for the top of top-10; the figures above are of this run's copy of the
+database, and the tile's leakage is not in them. Both rest on the SRAMs' typical-only
+views for timing and are estimates at the top.
+
+The flow's final report for the recovered top gives a slow-corner setup of +420.2 ps,
+because its summary takes the first path group's worst path (reset recovery), as
+``flow/common/slack_summary.tcl`` does at every stage. The Vt scripts take the least
+over all path groups.
+
+Not run
+-------
+
+- The recovered tile's flat timing with the top, its clock insertion, and its scan
+  flush: recovery moves no flop or clock cell, and the views were written again.
+- Flops in a higher Vt. The 3,240 LVT flops hold about 78 uW of the tile's 223 uW at SS
+  (about 24 nW each). A trial that let the stage move them stopped in its first
+  round: an RVT flop loads its clock net differently, which moves other registers'
+  clock arrival, and a scan-path hold endpoint lost 1.9 ps with no moved cell in its
+  data fan-in. Flops stay in LVT until the clock tree is checked after such a move.
