@@ -295,32 +295,12 @@ proc taken_among {taken names} {
   return $found
 }
 
-# rounds
-# Each round takes every open cell whose setup slack stands at least the
-# round's step above the margin up one flavour, times the whole design once,
-# and then puts back the round's cells on every path that lost what it may not
-# lose. Such a cell is closed and not tried again. The steps fall, so the cells
-# with the most slack go first.
-set steps {300 150 80 40 20 10 5 2 2 2}
-set closed {}
-set round 0
-foreach step $steps {
-  incr round
-  set batch {}
-  dict for {name entry} $candidates {
-    if {[dict get $entry flavour] eq "R" || [dict exists $closed $name]} {
-      continue
-    }
-    if {[cell_setup_slack $name] - $setup_margin >= $step} {
-      lappend batch $name [dict get $entry flavour]
-    }
-  }
-  if {![llength $batch]} {
-    say "round $round (step $step ps): no cell to try"
-    continue
-  }
+# One batch of cells (name and flavour pairs) goes up one flavour, the whole
+# level is timed once, and the batch's cells on every path that lost what it
+# may not lose are put back and closed. Returns the count kept.
+proc try_batch {label batch} {
   foreach {name flavour} $batch {
-    swap $name [dict get $next_flavour $flavour]
+    swap $name [dict get $::next_flavour $flavour]
   }
   set taken [dict create {*}$batch]
 
@@ -342,7 +322,7 @@ foreach step $steps {
         }
       }
       if {![llength $cells]} {
-        say "round $round: $endpoint [expr {$side eq "max" ? "setup" : "hold"}] $slack ps under $floor ps with no cell of this round in its fan-in"
+        say "$label: $endpoint [expr {$side eq "max" ? "setup" : "hold"}] $slack ps under $floor ps with no cell of this batch in its fan-in"
         exit 1
       }
       lappend undo {*}$cells
@@ -357,7 +337,7 @@ foreach step $steps {
         }
       }
       if {![llength $cells]} {
-        say "round $round: $pin over its slew or capacitance limit with no cell of this round in its fan-in"
+        say "$label: $pin over its slew or capacitance limit with no cell of this batch in its fan-in"
         exit 1
       }
       lappend undo {*}$cells
@@ -369,17 +349,81 @@ foreach step $steps {
     foreach name $undo {
       swap $name [dict get $taken $name]
       dict unset taken $name
-      dict set closed $name 1
+      dict set ::closed $name 1
     }
     incr reverted [llength $undo]
   }
   if {[llength $undo]} {
-    say "round $round: violations left after 20 passes"
+    say "$label: violations left after 20 passes"
     exit 1
   }
-  say "round $round (step $step ps): [expr {[llength $batch] / 2}] cells tried, $reverted put back,\
-    [dict size $taken] kept ([expr {[clock seconds] - $started}] s)"
+  say "$label: [expr {[llength $batch] / 2}] cells tried, $reverted put back, [dict size $taken] kept\
+    ([expr {[clock seconds] - $::started}] s)"
+  return [dict size $taken]
 }
+
+# open cells with setup slack at least a step above the margin, most slack first
+proc open_cells {step} {
+  set found {}
+  dict for {name entry} $::candidates {
+    if {[dict get $entry flavour] eq "R" || [dict exists $::closed $name]} {
+      continue
+    }
+    set slack [cell_setup_slack $name]
+    if {$slack - $::setup_margin >= $step} {
+      lappend found [list $name [dict get $entry flavour] $slack]
+    }
+  }
+  set batch {}
+  foreach cell [lsort -real -decreasing -index 2 $found] {
+    lappend batch [lindex $cell 0] [lindex $cell 1]
+  }
+  return $batch
+}
+
+# rounds
+# Each round takes every open cell whose setup slack stands at least the
+# round's step above the margin. The steps fall, so the cells with the most
+# slack go first.
+set closed {}
+set round 0
+foreach step {300 150 80 40 20 10 5 2} {
+  incr round
+  set batch [open_cells $step]
+  if {![llength $batch]} {
+    say "round $round (step $step ps): no cell to try"
+    continue
+  }
+  try_batch "round $round (step $step ps)" $batch
+}
+
+# retry
+# A round puts back every cell of its own on a lost path, though fewer would
+# do. The closed cells therefore go once more, in batches of 100 by slack, so
+# that few of a batch share a path. A cell put back here stays closed.
+set retry {}
+foreach name [dict keys $closed] {
+  set entry [dict get $candidates $name]
+  if {[dict get $entry flavour] ne "R" && [cell_setup_slack $name] - $setup_margin >= 2} {
+    lappend retry [list $name [dict get $entry flavour] [cell_setup_slack $name]]
+  }
+}
+set retry [lsort -real -decreasing -index 2 $retry]
+set kept 0
+for {set first 0} {$first < [llength $retry]} {incr first 100} {
+  set batch {}
+  foreach cell [lrange $retry $first [expr {$first + 99}]] {
+    set name [lindex $cell 0]
+    set flavour [dict get $candidates $name flavour]
+    if {$flavour ne "R" && [cell_setup_slack $name] - $setup_margin >= 2} {
+      lappend batch $name $flavour
+    }
+  }
+  if {[llength $batch]} {
+    incr kept [try_batch "retry [expr {$first / 100 + 1}]" $batch]
+  }
+}
+say "retry: [llength $retry] closed cells tried again, $kept kept"
 
 # final check
 set left [new_violations]
