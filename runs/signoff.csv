@@ -32,7 +32,7 @@ score_tile_recovered,excepted_endpoints,0
 score_tile_recovered,exceptions,1
 score_tile_recovered,hold_slack_ns,0.002092
 score_tile_recovered,period_ns,1
-score_tile_recovered,power_mw,16.8822
+score_tile_recovered,power_mw,16.8644
 score_tile_recovered,setup_slack_ns,0.014939
 score_tile_recovered,synth_cells,29276
 score_tile_recovered,timed_endpoints,13120
