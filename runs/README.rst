@@ -25,7 +25,7 @@ top-08-sram-buffers         attn_engine 9882a78    groute    -25.4           -52
 top-09-post-route-eco-trial score_tile  ea4b6fb*   ECO       +14.7   0       +0.2          356,474
 top-10-first-detailed-route attn_engine c0c3937    GDS       -26.2   -26.2   -34.4  0        2,484  27,211 cells, 3,794
 top-11-leaf-balance         attn_engine (trial)    groute                    -58.4  120
-tile-12-leakage-recovery    score_tile  daef292    GDS (ECO) +14.9   0       +2.1   0        0      32,761 cells, 4,250
+tile-12-leakage-recovery    score_tile  de509e8    GDS (ECO) +14.9   0       +2.1   0        0      32,761 cells, 4,250
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
