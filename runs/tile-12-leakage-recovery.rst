@@ -102,6 +102,15 @@ layer list had named ``via``. The check knows the via layers only by their names
 to V9). With those, that tile also passed the whole run (28 checks, 16.88 mW). The
 run with ``--record`` on the tile above wrote its rows of ``runs/signoff.csv``.
 
+The specification's Vt targets are checked by ``make tile-vt-check``, which passed on
+the recovered tile::
+
+    vt_mix: PASS SLVT 3.4% (at most 28%), RVT 82.3% (at least 30%), setup and hold met in func_SS, func_FF, shift_SS, shift_FF
+
+Its selftest (``make vt-check-selftest``) gives the check the routed tile with every
+cell moved to SLVT, and then to RVT, and both were refused (SLVT 100.0% of the cells,
+and setup -549.3 ps in ``func`` at SS).
+
 The tile was not re-signed with 63 output bits in this run. The stage and its checks
 name no port, so they run unchanged on that tile.
 
