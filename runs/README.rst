@@ -29,6 +29,7 @@ tile-08-sum-sign-port       score_tile  6f9dd25*   groute    -44.6   -223.8  +7.
 top-12-outline-86k          attn_engine c50efd0    groute                    +2.0   (open)          die 86,085 um2
 lanes-16-simulation         both        822c13c    RTL
 lanes-16-netlist            both        c2d00ca    synthesis                                        26,023 tile cells (unchanged)
+tile-12-leakage-recovery    score_tile  de509e8    GDS (ECO) +14.9   0       +2.1   0        0      32,761 cells, 4,250
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -70,4 +71,7 @@ with 107 overflows, so the change was not taken. top-12 is the 86,085 um2 outlin
 flow of commit c50efd0 with the signed-off tile; its hold is the fast corner's after the
 clock tree's repair, and its back-end global route was still clearing overflow when this
 table was written.
+
+tile-12 is the leakage-recovery ECO on the routed tile of tile-07; its WNS and hold
+come from the recovered tile's whole sign-off run.
 
