@@ -10,12 +10,19 @@ proc corner_slack {corner side} {
   }
   set count [llength $failing]
 
-  # find_timing_paths frees the paths of the call before, so each is read at once.
-  set worst [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
-  if {![llength $worst]} {
+  # find_timing_paths frees the paths of the call before, so each is read at once. It
+  # gives one path for each path group, and the worst is the least of them: the first
+  # group alone was the reset recovery at the top, 420 ps from the real worst setup.
+  set worst_slack ""
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$worst_slack eq "" || $slack < $worst_slack} {
+      set worst_slack $slack
+    }
+  }
+  if {$worst_slack eq ""} {
     return [list none 0.0 0]
   }
-  set worst_slack [sta::time_sta_ui [[lindex $worst 0] slack]]
   return [list [format %.1f $worst_slack] [format %.1f [sta::time_sta_ui $total]] $count]
 }
 
