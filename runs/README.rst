@@ -26,7 +26,7 @@ top-09-post-route-eco-trial score_tile  ea4b6fb*   ECO       +14.7   0       +0.
 top-10-first-detailed-route attn_engine c0c3937    GDS       -26.2   -26.2   -34.4  0        2,484  27,211 cells, 3,794
 top-11-leaf-balance         attn_engine (trial)    groute                    -58.4  120
 tile-08-sum-sign-port       score_tile  6f9dd25*   groute    -44.6   -223.8  +7.8   107             29,308 cells at synthesis
-top-12-outline-86k          attn_engine c50efd0    groute                    +2.0   (open)          die 86,085 um2
+top-12-outline-86k          attn_engine c50efd0    groute                    met    (open)          die 86,085 um2
 lanes-16-simulation         both        822c13c    RTL
 lanes-16-netlist            both        c2d00ca    synthesis                                        26,023 tile cells (unchanged)
 tile-12-leakage-recovery    score_tile  de509e8    GDS (ECO) +14.9   0       +2.1   0        0      32,761 cells, 4,250
@@ -68,8 +68,8 @@ tile-08 ran the tile with a trial change to its RTL (``out_data`` without the su
 bit) on the flow of commit 6f9dd25, marked ``6f9dd25*``; its WNS and TNS are after the
 clock tree's repair, its hold is the fast corner's there, and its global route stopped
 with 107 overflows, so the change was not taken. top-12 is the 86,085 um2 outline on the
-flow of commit c50efd0 with the signed-off tile; its hold is the fast corner's after the
-clock tree's repair, and its back-end global route was still clearing overflow when this
+flow of commit c50efd0 with the signed-off tile; its hold is met at both corners after
+the clock tree's repair, and its back-end global route was still clearing overflow when this
 table was written.
 
 tile-12 is the leakage-recovery ECO on the routed tile of tile-07; its WNS and hold

@@ -95,5 +95,5 @@ repair found 2,916 endpoints under its 10 ps margin, two thirds of them scan inp
 With BUFx2 alone it put in 4,990 buffers (4,897 without the leaf balance, so the leaf
 balance is not their cause), and the global route that followed was still clearing
 overflow after two rounds of 30 iterations and an hour, when it was stopped. With the
-kit's HB delay cells allowed for that repair, 2,543 cells met hold at both corners
-(+10.5 ps SS, +2.0 ps FF).
+kit's HB delay cells allowed for that repair, 2,543 cells left no hold endpoint failing
+at either corner.
