@@ -52,6 +52,7 @@ commit. One has been made since: the fill intake's beat and data clock gates ope
 | tile clock insertion and skew | 250 ps budget inside the tile | 205 to 244 ps (39 ps of spread), mean 227 ps at SS | `make tile-clock-insertion` |
 | tile static IR drop | 0.75% of the supply | passes (sign-off `ir`) | `runs/tile-07-review-fixes.rst` |
 | tile Vt mix, before recovery | SLVT at most 28%, RVT at least 30% | SLVT 9.1%, RVT 71.5%, leakage 323 uW at SS | `make tile-vt-mix` |
+| tile after leakage recovery (ECO) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | SLVT 3.4%, RVT 82.3%; leakage at SS 323.4 to 212.6 uW (-34.3%), at TT 43.0 to 25.0 uW; setup +14.9 ps, hold +2.1 ps | `signoff run signoff/score_tile_recovered.toml`: SIGNOFF PASS (28 checks), `runs/tile-12-leakage-recovery.rst` |
 | top utilization at the start | 52%, outline about 2:1 | 52.0%, die 397.55 x 216.54 um (1.84:1), channels 5.94 um, band 60.12 um | `runs/top-12-outline-86k.rst` |
 | top die area (goal) | at most 86,100 um2 | 86,085 um2 on the new outline, placed; the last routed top is 89,137 um2 (open) | `runs/top-12-outline-86k.rst`, `runs/top-10-first-detailed-route.rst` |
 | top setup at SS, placed and first global route, ideal clocks | WNS no worse than -50 ps | +138.7 ps placed, +64.0 ps after the first global route | `runs/top-05-band.rst` |
@@ -89,6 +90,10 @@ commit. One has been made since: the fill intake's beat and data clock gates ope
   the first route's drop came from (Specification, Grid).
 - Hand-off views for both levels (`make views`) and the integration notes
   (`doc/integration.rst`).
+- The tile's leakage recovery, an ECO on its routed database that swaps cells to higher
+  Vt by slack, with the Vt-mix and leakage report (`make vt-report`) and its own whole
+  sign-off run, which passes with the [frozen] proof of a Vt-only change
+  (`runs/tile-12-leakage-recovery.rst`).
 - The project's floorplan, latency, reset, scan-flush, flat-timing, lane and
   power-source scripts, each seen to fail on a bad input; flat timing now reaches every
   clock pin in shift mode too.
@@ -113,8 +118,9 @@ commit. One has been made since: the fill intake's beat and data clock gates ope
 - The tile's constant `out_data[63]`: taking it off the port re-placed the tile, which then
   missed setup by 44.6 ps and overflowed its global route, so the port stays
   (`runs/tile-08-sum-sign-port.rst`).
-- Leakage recovery has not run on a closed level; both levels already meet the Vt mix
-  before it.
+- The top's leakage recovery waits for a closed top; a trial on top-10's routed
+  database ran (the top's own cells 298.4 to 237.8 uW at SS, [frozen] and levels
+  passing), and it must then be run with the recovered tile's views.
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
