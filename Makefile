@@ -73,12 +73,13 @@ test: model-test
 	$(MAKE) --no-print-directory -j 3 function-tile function-top ci-tile-flow
 	$(MAKE) -j1 --no-print-directory ci-checks early
 
-# Every level from its sources to GDS, the whole sign-off of each, then the
-# project's own checks. A failing step is reported and the rest still run.
+# Every level from its sources to GDS, the whole sign-off of each, the leakage
+# recovery of each and its sign-off, the hand-off views, then the project's own checks.
+# A failing step is reported and the rest still run.
 SIGNOFF_SCRIPTS := tile-utilization tile-check-floorplan check-floorplan-selftest \
   top-utilization top-check-floorplan flat-timing flat-timing-selftest \
   latency latency-selftest lanes-16 lanes-16-selftest reset-sim reset-sim-selftest scan-flush scan-flush-selftest \
-  tile-vt-mix top-vt-mix top-power-sources-selftest
+  tile-vt-mix top-vt-mix top-power-sources-selftest tile-vt-check top-vt-check vt-check-selftest vt-report
 
 signoff:
 	@status=0; \
@@ -86,6 +87,11 @@ signoff:
 	  $(SIGNOFF) run signoff/score_tile.toml || { echo "make signoff: score_tile sign-off failed"; status=1; }; \
 	  $(MAKE) --no-print-directory top-finish || { echo "make signoff: top-finish failed"; status=1; }; \
 	  $(SIGNOFF) run signoff/attn_engine.toml || { echo "make signoff: attn_engine sign-off failed"; status=1; }; \
+	  $(MAKE) --no-print-directory tile-recover-views || { echo "make signoff: tile-recover-views failed"; status=1; }; \
+	  $(SIGNOFF) run signoff/score_tile_recovered.toml || { echo "make signoff: score_tile_recovered sign-off failed"; status=1; }; \
+	  $(MAKE) --no-print-directory top-recover || { echo "make signoff: top-recover failed"; status=1; }; \
+	  $(SIGNOFF) run signoff/attn_engine_recovered.toml || { echo "make signoff: attn_engine_recovered sign-off failed"; status=1; }; \
+	  $(MAKE) --no-print-directory views || { echo "make signoff: views failed"; status=1; }; \
 	  for check in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	  done; \
