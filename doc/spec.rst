@@ -699,16 +699,31 @@ registers and the SRAM clock pins are balanced to the tiles' mean arrival. A pro
 script measures insertion and skew flat across both levels.
 
 In the flow the tiles' branch is built by ``flow/attn_engine/post_cts.tcl`` after the
-tree builder has clocked the top's registers, clock gates and SRAMs: a root buffer at the
-centre channel under the clock pin, a buffer over each pair of columns and one beside
-each tile's clock pin, with repeaters on the long segments. Delay buffers then go ahead
-of whichever side is early until the tile pins lead the top's registers by the tile's own
-mean insertion (227 ps in the routed tile). Each SRAM clock pin hangs on a buffer of
-its own beside the pin, fed from the builder's tree. The measured figures are in
-``runs/top-10-first-detailed-route.rst``: once routed, at SS, the tile pins arrive at 227
-to 343 ps, the SRAM clock pins at 474 to 609 ps and the top's registers at 416 to
-637 ps, whose spread comes from the gated trees and the builder's repeaters and is over
-the skew limit, as is the latest register over the insertion limit.
+tree builder has clocked the top's registers, clock gates and SRAMs. It is an H-tree in
+the band: a root in the key buffer's middle channel at the band's half height, a buffer
+in each of the band's strips above it, one in each strip between the clock pins of a
+column pair, and a leaf beside each tile's clock pin, so that the eight pins see wires
+of one length at every level. The top's clock gates are ICGx4 in LVT, where the
+``clock_gate`` wrapper holds ICGx1 in RVT, because each gate drives the root of a tree of
+up to 512 registers. Delay buffers then go in front of whichever side is early until
+the tile pins lead the top's registers by the tile's own mean insertion (227 ps in the
+routed tile). A leaf balance (``flow/attn_engine/leaf_balance.tcl``) delays every leaf
+whose sinks come more than 80 ps before the latest sink, the tiles' registers counted at
+their pin plus the tile's own insertion, and the two sides' means are matched again.
+Each SRAM clock pin hangs on a buffer of its own beside the pin.
+
+On the tree's estimate of ``runs/top-12-outline-86k.rst`` every sink, the tiles'
+registers included, lies within 529.5 to 611.3 ps at SS. The latest are the statistics
+registers of ``out_collect``, which the placer spreads along the outer strips beside the
+tile outputs, so their gated trees span the die; they put the tree 16 ps over the
+insertion limit before routing. Once routed, the previous tree of
+``runs/top-10-first-detailed-route.rst`` gave the tile pins 227 to 343 ps, the SRAM clock
+pins 474 to 609 ps and the top's registers 416 to 637 ps, over both limits.
+
+Hold is repaired after the tree with the kit's HB delay cells, which took 2,543 cells
+where BUFx2 alone took 4,990, and again after the global route by delay buffers ahead
+of the failing endpoints (``flow/attn_engine/hold_fix.tcl``). Two thirds of the misses
+after the tree are scan shift paths between registers of different leaves.
 
 Port budgets
 ~~~~~~~~~~~~
