@@ -97,3 +97,32 @@ balance is not their cause), and the global route that followed was still cleari
 overflow after two rounds of 30 iterations and an hour, when it was stopped. With the
 kit's HB delay cells allowed for that repair, 2,543 cells left no hold endpoint failing
 at either corner.
+
+Global route
+------------
+
+The back-end global route of the HB variant (flow of commit c50efd0, run outside the
+make stamps on the same placement) started at 23:29 and ran its congestion rounds:
+
+====================================== ===================================================
+variant                                global route
+====================================== ===================================================
+BUFx2 hold buffers (4,990)             30 iterations, then 30 more with the clock nets'
+                                       non-default rule dropped (GRT-0273), stopped
+HB hold cells (2,543)                  30, then 30 more, then a third round begun, stopped
+                                       after 2 hours 10 minutes
+====================================== ===================================================
+
+Neither reached the flow's repair, the hold fix or the detailed route, so this outline
+has no routed figures yet. The first global route of the placement (one round) shows
+where the demand lies: 37,623 overflows against 29,774 on the 89,137 um2 outline of
+top-05, most of the increase on M3 (20,737 against 8,117), in the band and the centre
+and east channels. The band is 3.5% narrower at the same height, its SRAM channels are
+7.18 um where they were 8.0 um, and the tile pins are on M3, so the spine's vertical
+hops into the tiles crowd M3 at the band's edges. What follows from it, for the next
+run: the scan chains stitched again after the tree by clock leaf, which removes most of
+the hold cells, and the band's densest cuts relieved before anything else (the SRAM pin
+columns' place against them, or a taller band with narrower tiles).
+
+Not run on this outline: the detailed route, the sign-off, flat timing, the IR and DRC
+checks of the new grid on a routed database.
