@@ -69,8 +69,8 @@ bit) on the flow of commit 6f9dd25, marked ``6f9dd25*``; its WNS and TNS are aft
 clock tree's repair, its hold is the fast corner's there, and its global route stopped
 with 107 overflows, so the change was not taken. top-12 is the 86,085 um2 outline on the
 flow of commit c50efd0 with the signed-off tile; its hold is met at both corners after
-the clock tree's repair, and its back-end global route was still clearing overflow when this
-table was written.
+the clock tree's repair, and its back-end global route was stopped after 2 hours 10 minutes,
+still clearing overflow.
 
 tile-12 is the leakage-recovery ECO on the routed tile of tile-07; its WNS and hold
 come from the recovered tile's whole sign-off run.

@@ -22,9 +22,9 @@ the pending list). The locked limits now hold the top's die to 86,100 um2. The t
 new outline of 86,085 um2 with the power grid's fixes, a designed clock tree, hold repair
 after the tree and after the global route, a driver at every tile output and the fill
 intake's clock-gate enables taken from registers (`runs/top-12-outline-86k.rst`, flow of
-commit c50efd0). It is placed and its clock tree is built; its back-end global route had
-not cleared its overflow when this was written, so the top's routed and sign-off figures
-below are still those of top-10. Figures come from the commits and runs named in the
+commit c50efd0). It is placed and its clock tree is built; its back-end global route did
+not clear its overflow in 2 hours 10 minutes and was stopped, so the top's routed and
+sign-off figures below are still those of top-10. Figures come from the commits and runs named in the
 last column; the runs are recorded in [runs/](runs/README.rst). Figures that involve the
 SRAMs rest on the kit's typical-only fakeram model and are estimates.
 
