@@ -101,7 +101,7 @@ commit. One has been made since: the fill intake's beat and data clock gates ope
 ### Open
 
 - The new outline's route: its back-end global route was still clearing overflow after
-  an hour (two clock-tree variants, `runs/top-12-outline-86k.rst`). Until it routes, the
+  two rounds for each of two clock-tree variants (`runs/top-12-outline-86k.rst`). Until it routes, the
   sign-off figures are those of top-10, listed in `signoff/pending`: hold (-34.4 ps),
   setup at `fill_tvalid` (-26.2 ps, RTL fixed since), signal slew on the tile outputs
   (drivers added since), clock port skew and slew, static IR drop 2.81% (VDD) and 3.51%
