@@ -124,5 +124,12 @@ run: the scan chains stitched again after the tree by clock leaf, which removes 
 the hold cells, and the band's densest cuts relieved before anything else (the SRAM pin
 columns' place against them, or a taller band with narrower tiles).
 
+A hold ECO on the routed database (``flow/attn_engine/hold_eco.tcl``, not in the flow)
+was tried on top-10's routed and extracted database, which it read back with the
+sign-off's hold (-34.4 ps at 125 endpoints at SS and 202 at FF). At a 12 ps margin it put
+1,538 buffers ahead of 1,121 endpoints and routed again only the nets they touched; its
+detailed route stood at 30% of the first iteration with 1,421 violations after 18
+minutes on 4 threads, and was stopped to leave the machine to the run above.
+
 Not run on this outline: the detailed route, the sign-off, flat timing, the IR and DRC
 checks of the new grid on a routed database.

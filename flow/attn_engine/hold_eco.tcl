@@ -1,5 +1,11 @@
 # Engine: hold ECO on the routed and extracted database, with an incremental route of
-# the changed nets only
+# the changed nets only (a trial, not in the flow yet)
+#
+# Tried on the routed top of runs/top-10-first-detailed-route.rst through the flow's
+# run target (ECO_DB, ECO_SDC, ECO_SPEF, ECO_OUT): it reproduced the sign-off's hold
+# (-34.4 ps at 125 and 202 endpoints) and put in 1,538 buffers at 1,121 endpoints under
+# 12 ps, but its detailed route stood at 30% of its first iteration with 1,421
+# violations after 18 minutes, when it was stopped (runs/top-12-outline-86k.rst).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_DB) $::env(ECO_SDC)
