@@ -177,6 +177,8 @@ make scan-flush-tile scan-flush-top   # flush every scan chain of the placed net
 make band-cuts      # track use at each cut across the band after a first top global route
 make pictures       # the layout pictures in runs/img
 make views          # hand-off views of both levels into build/views (GDS, LEF, netlist, SPEF and Liberty a corner, SDC a mode)
+make tile-recover   # the tile's leakage-recovery ECO on its routed database (make top-recover for the top)
+make vt-report      # cells and leakage by Vt class, before and after recovery, with the worst slack
 make integration-tables   # the outline and pin tables of doc/integration.rst, from the same databases
 ```
 
