@@ -108,6 +108,9 @@ module key_broadcast (
     logic [15:0]  pos;
     logic         flag;
 
+    // Each column keeps its own copy. Merged, one flop drove all eight tiles' row
+    // control and missed setup in the flat timing across both levels.
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid <= 1'b0;
