@@ -573,8 +573,14 @@ with their pins in a shared channel. From west to east:
    stay in its own channel. Each lane's output register sits beside its pair.
 #. The scheduler, then ``out_collect`` and the P and statistics pins at the east end.
 
-``ring_node`` sits at the top of the centre channel under the north pins. Each column
-register sits beside its column's pin group in the band.
+The channels between the tile columns carry wires only: the clock trunk and the north
+pins' nets in the centre channel, and the tiles' supply in all three. A soft placement
+blockage over each channel, the height of a tile row, keeps the global placement out,
+so that the cells that used to gather there (the statistics FIFO in the east channel,
+the ring registers in the centre one) sit in the band or the strips, while a repeater
+on a wire through a channel can still be legalized in it. ``ring_node`` sits in the
+north strip under its pins. Each column register sits beside its column's pin group in
+the band.
 
 Every tile output drives a BUFx4f placed beside its pin, so that the long wire to
 ``out_collect`` hangs on a cell that the repair can size and repeat.

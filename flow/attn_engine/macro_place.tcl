@@ -229,6 +229,34 @@ foreach pair [lreverse $query_pairs] {
 }
 set x $west_edge
 
+# channels between the tile columns
+# The channels carry wires only: the clock trunk, the north pins' nets and the tiles'
+# supply. Left open, they took about 450 um2 of cells (the statistics FIFO's storage
+# in the east channel, ring registers in the centre one), and with only 3.8 um of
+# rows between two blocked tiles their pins had no horizontal tracks to leave by, so
+# the global route could not clear its overflow there. The blockages are soft, so that
+# they keep global placement out while repeaters on the wires through a channel can
+# still be legalized there: the middle of a channel lies 36 um from its ends, beyond
+# the legalizer's reach of 27 um.
+foreach name $tiles {
+    set box [[$block findInst $name] getBBox]
+    set next_west {}
+    foreach other $tiles {
+        set other_box [[$block findInst $other] getBBox]
+        if {[$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMax]
+            && ($next_west eq "" || [$other_box xMin] < $next_west)} {
+            set next_west [$other_box xMin]
+        }
+    }
+    if {$next_west eq ""} {
+        continue
+    }
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] $next_west [$box yMax]]
+    $blockage setSoft
+    puts [format "macro placement: soft placement blockage x %.2f-%.2f um, y %.2f-%.2f um" \
+        [um [$box xMax]] [um $next_west] [um [$box yMin]] [um [$box yMax]]]
+}
+
 # The floorplan's tie repair leaves its cells in the core corner, away from any row
 # rail. Global placement takes them from here.
 foreach inst [$block getInsts] {
