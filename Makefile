@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 
 LEVELS := score_tile attn_engine
 
-.PHONY: all test model-test bench bench-tile bench-top function-tile function-top early early-tile early-top ci-tile-flow ci-checks signoff help
+.PHONY: all test model-test bench bench-tile bench-top function-tile function-top early early-tile early-top ci-flow ci-tile-flow ci-checks signoff help
 all: test
 
 help:
@@ -67,11 +67,12 @@ ci-checks: tile-place
 -include scripts/checks.mk
 -include flow/views.mk
 
-# The function checks run beside the tile flow; everything after the tile's
-# placement waits for it.
+# The function checks run beside the tile flow and the checks that follow it.
 test: model-test
-	$(MAKE) --no-print-directory -j 3 function-tile function-top ci-tile-flow
-	$(MAKE) -j1 --no-print-directory ci-checks early
+	$(MAKE) --no-print-directory -j 3 function-tile function-top ci-flow
+
+ci-flow:
+	$(MAKE) -j1 --no-print-directory ci-tile-flow ci-checks early
 
 # Every level from its sources to GDS, the whole sign-off of each, the leakage
 # recovery of each and its sign-off, the hand-off views, then the project's own checks.
