@@ -31,6 +31,7 @@ TOP_CTS_SETTINGS := \
 # and it only fixes the names that the clock-tree hooks made.
 TOP_ROUTE_SETTINGS := \
   MIN_CLK_ROUTING_LAYER=M4 \
+  PRE_GLOBAL_ROUTE_TCL=$(TOP_HOOKS)/groute_layers.tcl \
   SKIP_INCREMENTAL_REPAIR=1 \
   POST_GLOBAL_ROUTE_TCL=$(TOP_HOOKS)/groute_repair.tcl \
   POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/route_check.tcl \
@@ -49,7 +50,7 @@ TOP_BACKEND_SETTINGS := $(TOP_SETTINGS) flow/attn_engine_backend.mk flow/common/
   flow/attn_engine/clock_report.tcl
 TOP_CTS_INPUTS := $(TOP_STAMPS)/place.stamp $(TOP_BACKEND_SETTINGS) constraints/attn_engine.sdc \
   flow/attn_engine/cts.tcl flow/attn_engine/post_cts.tcl flow/attn_engine/leaf_balance.tcl $(TILE_CLOCK_INSERTION)
-TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/groute_repair.tcl \
+TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/groute_layers.tcl flow/attn_engine/groute_repair.tcl \
   flow/attn_engine/hold_fix.tcl
 TOP_ROUTE_INPUTS := $(TOP_STAMPS)/grt.stamp $(TOP_BACKEND_SETTINGS) flow/common/route_check.tcl
 TOP_ECO_INPUTS := $(TOP_STAMPS)/route.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/eco.tcl
