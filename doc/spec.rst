@@ -667,6 +667,14 @@ stay over the centre channel, which carries the clock trunk down to the band.
 The P tag bus (40 wires) runs from the scheduler east to ``out_collect`` and crosses
 none of the band cuts above.
 
+The global route holds back part of each layer for the detailed route: a quarter on M2
+and M3, where the cells' pins are, 20% on M4, 15% on M5 and 10% on M6 and M7. M6 over
+the SRAM row and M7 over the tiles carry only long straight wires, and with a quarter
+held back there the band's M6 gcells over the SRAMs (6 tracks each) kept about 1,000
+overflows after 25 congestion iterations (``runs/top-13-channel-blockages.rst``).
+In that run the tile outputs came down over the tiles on M7 near their own columns and
+ran east inside the band, so the band's worst cut rose to 87.1%.
+
 Clocking
 --------
 
