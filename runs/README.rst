@@ -30,6 +30,7 @@ top-12-outline-86k          attn_engine c50efd0    groute                    met
 lanes-16-simulation         both        822c13c    RTL
 lanes-16-netlist            both        c2d00ca    synthesis                                        26,023 tile cells (unchanged)
 tile-12-leakage-recovery    score_tile  de509e8    GDS (ECO) +14.9   0       +2.1   0        0      32,761 cells, 4,250
+top-13-channel-blockages    attn_engine b77cf16    groute    +19.9   0       +7.0   0               die 86,085 um2
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -75,3 +76,9 @@ still clearing overflow.
 tile-12 is the leakage-recovery ECO on the routed tile of tile-07; its WNS and hold
 come from the recovered tile's whole sign-off run.
 
+top-13 is the 86,085 um2 outline with soft placement blockages over the channels (flow
+of commit e31f0bf) and the global route's own layer adjustment (commit b77cf16); its
+WNS and hold are the back-end global route's estimate after the flow's repairs (setup at
+SS, hold at FF; +22.3 ps at SS). A first back-end global route of the same clock-tree
+database on the platform's adjustment was stopped in its second round of congestion
+iterations.

@@ -22,9 +22,13 @@ the pending list). The locked limits now hold the top's die to 86,100 um2. The t
 new outline of 86,085 um2 with the power grid's fixes, a designed clock tree, hold repair
 after the tree and after the global route, a driver at every tile output and the fill
 intake's clock-gate enables taken from registers (`runs/top-12-outline-86k.rst`, flow of
-commit c50efd0). It is placed and its clock tree is built; its back-end global route did
-not clear its overflow in 2 hours 10 minutes and was stopped, so the top's routed and
-sign-off figures below are still those of top-10. Figures come from the commits and runs named in the
+commit c50efd0), whose back-end global route did not clear its overflow. With the
+channels between the tile columns kept free of cells and the global route's own layer
+adjustment, the same outline's back-end global route ends with no overflow, and its
+clock tree brings every sink, the tiles' registers included, within 504.0 to 584.2 ps
+(`runs/top-13-channel-blockages.rst`, flow of commit b77cf16). Its detailed route and
+sign-off have not run to the end, so the top's routed and sign-off figures below are
+still those of top-10. Figures come from the commits and runs named in the
 last column; the runs are recorded in [runs/](runs/README.rst). Figures that involve the
 SRAMs rest on the kit's typical-only fakeram model and are estimates.
 
@@ -35,9 +39,11 @@ the review fixes R11 to R16 and the single fill write bus, with the tile routed 
 and passing its whole sign-off run (`runs/tile-07-review-fixes.rst`) and the top placed
 with setup met after its first global route (`runs/top-05-band.rst`). After freeze an
 RTL change needs a reason from a report, a review or a failing test, named in its
-commit. One has been made since: the fill intake's beat and data clock gates open on
+commit. Two have been made since: the fill intake's beat and data clock gates open on
 `fill_tready` (commit d513862, for the sign-off's setup miss at
-`intake.data_gate.icg/ENA` from `fill_tvalid`).
+`intake.data_gate.icg/ENA` from `fill_tvalid`), and the key spine's four columns keep
+their own control registers, which synthesis had merged into one flop for all eight
+tiles (commit 7aecda2, for the flat timing's worst setup path).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -56,8 +62,9 @@ commit. One has been made since: the fill intake's beat and data clock gates ope
 | top utilization at the start | 52%, outline about 2:1 | 52.0%, die 397.55 x 216.54 um (1.84:1), channels 5.94 um, band 60.12 um | `runs/top-12-outline-86k.rst` |
 | top die area (goal) | at most 86,100 um2 | 86,085 um2 on the new outline, placed; the last routed top is 89,137 um2 (open) | `runs/top-12-outline-86k.rst`, `runs/top-10-first-detailed-route.rst` |
 | top setup at SS, placed and first global route, ideal clocks | WNS no worse than -50 ps | +138.7 ps placed, +64.0 ps after the first global route | `runs/top-05-band.rst` |
-| band cuts at the first global route | at most 75% of tracks | 2 of 694 cuts over: 78.2% worst, in an SRAM's M4 pin column (open) | `runs/top-12-outline-86k.rst` |
-| clock tree, every sink within (estimate before routing) | 100 ps skew, 595 ps insertion | 529.5 to 611.3 ps at SS, tiles' registers included (82 ps) | `runs/top-12-outline-86k.rst` |
+| band cuts at the first global route | at most 75% of tracks | 18 of 694 cuts over: 87.1% worst, with the channels free of cells; 78.2% (2 over) with cells in the channels, whose route did not converge (open) | `runs/top-13-channel-blockages.rst`, `runs/top-12-outline-86k.rst` |
+| clock tree, every sink within (estimate before routing) | 100 ps skew, 595 ps insertion | 504.0 to 584.2 ps at SS, tiles' registers included (80 ps) | `runs/top-13-channel-blockages.rst` |
+| top back-end global route | no overflow | none after 15 congestion iterations; on its estimate after repair setup +19.9 ps (SS), hold +22.3 ps (SS) and +7.0 ps (FF) | `runs/top-13-channel-blockages.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed; slack, electrical, clocks, ir and drc open | `runs/top-10-first-detailed-route.rst` |
 | top setup / hold, SS and FF, extracted (sign-off) | met | setup -26.2 ps at one endpoint (SS); hold -34.4 ps at 120 (SS) to 202 (FF) of 14,149 endpoints | `runs/top-10-first-detailed-route.rst` |
@@ -100,21 +107,21 @@ commit. One has been made since: the fill intake's beat and data clock gates ope
 
 ### Open
 
-- The new outline's route: its back-end global route was still clearing overflow after
-  two rounds for each of two clock-tree variants (`runs/top-12-outline-86k.rst`). Until it routes, the
+- The new outline's detailed route and sign-off: its back-end global route now ends with
+  no overflow (`runs/top-13-channel-blockages.rst`). Until it is routed and signed, the
   sign-off figures are those of top-10, listed in `signoff/pending`: hold (-34.4 ps),
   setup at `fill_tvalid` (-26.2 ps, RTL fixed since), signal slew on the tile outputs
   (drivers added since), clock port skew and slew, static IR drop 2.81% (VDD) and 3.51%
   (VSS) against 2.25% (new grid since, 2.10% and 1.79% in an analysis), V6 spacing (cut
   pitch since), and the die goal.
 - Clock skew and insertion: flat across both levels the routed top-10 has 221.1 ps of
-  skew (SS) and its latest register at 637.1 ps; the new tree brings every sink within
-  82 ps on its estimate, but its latest at 611.3 ps is over the 595 ps limit before
-  routing adds to it. The latest leaves are the statistics registers, which the placer
-  spreads along the outer strips.
-- Flat timing fails on the routed top-10, and its worst setup path shows that synthesis
-  merged the four spine columns' control registers into one (`signoff/pending`).
-- Two band cuts stay over 75% at the first global route of the new outline.
+  skew (SS) and its latest register at 637.1 ps; on top-13's clock-tree estimate every
+  sink lies within 504.0 to 584.2 ps, not yet measured routed.
+- Flat timing fails on the routed top-10; its worst setup path came from the four spine
+  columns' control registers merged into one, which the RTL now keeps apart
+  (`signoff/pending`).
+- Band cuts over 75% at the first global route: 18 of 694 (87.1% worst) with the
+  channels free of cells, since the tile outputs now cross the band.
 - The tile's constant `out_data[63]`: taking it off the port re-placed the tile, which then
   missed setup by 44.6 ps and overflowed its global route, so the port stays
   (`runs/tile-08-sum-sign-port.rst`).
@@ -166,7 +173,7 @@ off. `.ci/run` installs `pytest` where it is missing.
 make test           # the CI checks: model, lock, design, bench, mutants, coverage, early constraints, tile to placement, own checks
 make tile-finish    # score_tile to GDS; make tile-views writes its LEF and a Liberty view a corner
 make top-place      # attn_engine through detailed placement (needs the tile's views)
-make top-finish     # attn_engine to GDS (global route and its repair about 70 min, detailed route about 90 min on TOP_ROUTE_CORES = 12 threads)
+make top-finish     # attn_engine to GDS (clock tree 5 min, global route and its repair about 35 min, detailed route about 2 h on TOP_ROUTE_CORES = 12 threads)
 make top-power-sources   # the top's bump feed points for its IR analysis, into signoff/attn_engine.power.toml
 make signoff        # every level from a clean checkout to GDS, the whole sign-off of each, and the project's checks (hours)
 make flat-timing    # setup, hold, insertion and skew across both routed levels
@@ -182,4 +189,4 @@ make vt-report      # cells and leakage by Vt class, before and after recovery, 
 make integration-tables   # the outline and pin tables of doc/integration.rst, from the same databases
 ```
 
-The test command is `make test`.
+The test command is `make test`. On a clean checkout it took 25 minutes on a shared machine (commit b12fa3e).
