@@ -64,6 +64,7 @@ ci-checks: tile-place
 -include flow/attn_engine.mk
 -include flow/attn_engine_backend.mk
 -include flow/recovery.mk
+-include flow/attn_engine_gds.mk
 -include scripts/checks.mk
 -include flow/views.mk
 

@@ -84,9 +84,9 @@ top-recover-swap:
 # the top's final report and GDS, with the recovered tile's views and GDS
 top-recover: top-recover-swap
 	$(TOP_STAGE) $(TOP_STAMPS)/recover.stamp $(TOP_RECOVERED)/6_final.gds $(TOP_STAMPS)/recover_swap.stamp \
-	  $(TILE_RECOVERED)/6_final.gds -- \
+	  $(TOP_TILE_RECOVERED_MERGE_GDS) flow/attn_engine_gds.mk -- \
 	  $(TOP_BACKEND_ORFS) FLOW_VARIANT=recovered NUM_CORES=$(RECOVER_CORES) TILE_VIEW_DIR=$(TILE_RECOVERED_VIEWS) \
-	    ADDITIONAL_GDS=$(TILE_RECOVERED)/6_final.gds do-6_report do-gds
+	    ADDITIONAL_GDS=$(TOP_TILE_RECOVERED_MERGE_GDS) do-6_report do-gds
 	cp $(TOP_RECOVERED)/6_1_fill.sdc $(TOP_RECOVERED)/6_final.sdc
 	$(call same_extraction,$(TOP_RESULTS)/6_final.spef,$(TOP_RECOVERED)/6_final.spef)
 
