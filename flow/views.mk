@@ -26,11 +26,12 @@ VIEWS_TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/score_tile/config.mk \
   WORK_HOME=$(VIEWS_WORK)/score_tile NUM_CORES=$(VIEWS_CORES) $(VIEWS_TILE_LIBS)
 
-# The top's GDS takes the tile's cells from the tile's own hand-off GDS.
+# The top's GDS takes the tile's cells from the tile's own hand-off GDS, its via
+# cells renamed so that the top's vias of the same names stay apart (flow/common/merge_gds.py).
 VIEWS_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/attn_engine/config.mk \
   WORK_HOME=$(VIEWS_WORK)/attn_engine NUM_CORES=$(VIEWS_CORES) $(VIEWS_TOP_LIBS) \
-  TILE_VIEW_DIR=$(VIEWS_DIR)/score_tile ADDITIONAL_GDS=$(VIEWS_DIR)/score_tile/score_tile.gds
+  TILE_VIEW_DIR=$(VIEWS_DIR)/score_tile ADDITIONAL_GDS=$(VIEWS_WORK)/score_tile_merge.gds
 
 VIEWS_FILES = $(1).gds $(1).lef $(1).v $(1)_func.sdc $(1)_shift.sdc \
   $(foreach corner,ss tt ff,$(1)_$(corner).spef $(1)_$(corner).lib)
@@ -74,6 +75,7 @@ views-tile:
 	$(call views_level,score_tile,$(VIEWS_TILE_ORFS),$(VIEWS_TILE_DB),constraints/score_tile.sdc)
 
 views-top: views-tile
+	$(PYTHON_EXE) flow/common/merge_gds.py $(VIEWS_DIR)/score_tile/score_tile.gds $(VIEWS_WORK)/score_tile_merge.gds score_tile_
 	$(call views_level,attn_engine,$(VIEWS_TOP_ORFS),$(VIEWS_TOP_DB),constraints/attn_engine.sdc)
 
 # Outline and pin tables of the integration notes, from the same databases. The
