@@ -6,7 +6,9 @@ set width 800
 if {[info exists ::env(LAYOUT_WIDTH)]} {
     set width $::env(LAYOUT_WIDTH)
 }
+# signal and clock wiring with the cells; the supply grid and fill would cover them
 save_image -width $width \
-    -display_option [list "Nets/*" false] \
+    -display_option [list "Nets/Power" false] \
+    -display_option [list "Nets/Ground" false] \
     -display_option [list "Instances/Physical/*" false] \
     $::env(LAYOUT_PNG)
