@@ -328,13 +328,28 @@ proc try_batch {label batch} {
       lappend undo {*}$cells
     }
     # A slower edge passes on down the next cells, so the search for the cause
-    # of a slow pin starts a few levels up.
+    # of a slow pin starts a few levels up, and ends with the whole fan-in: on the
+    # top's long repeated wires the cause lay further up than eight levels.
     foreach pin [new_electrical_violations] {
       set cells {}
-      foreach levels {3 8} {
+      foreach levels {3 8 0} {
         if {![llength $cells]} {
           set cells [taken_among $taken [fanin_cells $pin $levels]]
         }
+      }
+      # A cell beside the path, on one of its nets, changes a driver's load and so
+      # the slew that passes down to the pin.
+      if {![llength $cells]} {
+        set beside {}
+        foreach net [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -quiet [fanin_cells $pin 8]]]] {
+          foreach load [get_pins -quiet -of_objects $net] {
+            lappend beside [get_full_name [$load instance]]
+          }
+        }
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]]] {
+          lappend beside [get_full_name [$load instance]]
+        }
+        set cells [taken_among $taken [lsort -unique $beside]]
       }
       if {![llength $cells]} {
         say "$label: $pin over its slew or capacitance limit with no cell of this batch in its fan-in"
