@@ -30,7 +30,7 @@ top-12-outline-86k          attn_engine c50efd0    groute                    met
 lanes-16-simulation         both        822c13c    RTL
 lanes-16-netlist            both        c2d00ca    synthesis                                        26,023 tile cells (unchanged)
 tile-12-leakage-recovery    score_tile  de509e8    GDS (ECO) +14.9   0       +2.1   0        0      32,761 cells, 4,250
-top-13-channel-blockages    attn_engine b77cf16    groute    +19.9   0       +7.0   0               die 86,085 um2
+top-13-channel-blockages    attn_engine 4a72b2b    GDS       -21.9   -463.4  -0.05  0        156    die 86,085 um2, 3,860 um2 cells
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -77,8 +77,9 @@ tile-12 is the leakage-recovery ECO on the routed tile of tile-07; its WNS and h
 come from the recovered tile's whole sign-off run.
 
 top-13 is the 86,085 um2 outline with soft placement blockages over the channels (flow
-of commit e31f0bf) and the global route's own layer adjustment (commit b77cf16); its
-WNS and hold are the back-end global route's estimate after the flow's repairs (setup at
-SS, hold at FF; +22.3 ps at SS). A first back-end global route of the same clock-tree
-database on the platform's adjustment was stopped in its second round of congestion
-iterations.
+of commit e31f0bf), the global route's own layer adjustment (commit b77cf16) and the
+tile's via cells renamed for the GDS merge (commit 4a72b2b); its WNS, TNS, hold and DRC
+come from the whole sign-off run (SS setup, FF hold, the deck's markers in the tiles'
+M7 grid). On the global route's estimate after repair it had setup +19.9 ps (SS) and
+hold +7.0 ps (FF). A first back-end global route of the same clock-tree database on the
+platform's adjustment was stopped in its second round of congestion iterations.

@@ -107,3 +107,111 @@ so the hook ``flow/attn_engine/groute_layers.tcl`` now holds back 10% there, 15%
 M5, 20% on M4 and the quarter on M2 and M3, where the cells' pins are. The run on the
 platform's adjustment was stopped in its second round. Both runs started from the same
 clock-tree database (the stage is repeatable: the two ``4_cts.odb`` files are equal).
+
+Detailed route and sign-off
+---------------------------
+
+The detailed route (``make top-route``, 12 threads) took 2 hours 16 minutes and ended
+with no violation after eight iterations (18,028, 4,249, 3,579, 587, 206, 28, 22, 22,
+0); top-10's took 91 minutes from 12,922. The fill and the final report took 5 minutes.
+The flow's own report on the extracted database::
+
+    slack: routed, extracted, slow: setup worst -4.1 ps, total -7.8 ps over 5 endpoints; hold worst 18.5 ps
+    slack: routed, extracted, fast: setup worst 193.1 ps; hold worst -0.1 ps, total -0.1 ps over 1 endpoints
+
+The whole sign-off run (``signoff run signoff/attn_engine.toml``, 1.6d) gave, against
+top-10:
+
+================================== =============================== ===============================
+item                               top-10 (89,137 um2)             top-13 (86,085 um2)
+================================== =============================== ===============================
+setup, SS                          -26.2 ps, 1 endpoint            -21.9 ps, 42 of 14,209
+hold, FF                           -34.4 ps, 202 endpoints         -0.05 ps, 1 of 14,173
+signal slew over 0.32 ns, SS       256 pins                        400 pins
+clock port skew, SS (limit 50 ps)  85 of 1,041 over, 111 ps        1 of 1,037 over, 64.9 ps
+clock slew, TT (limit 60 ps)       38 pins, 123 ps                 3 pins, 70.6 ps
+static IR drop (limit 2.25%)       VDD 2.81%, VSS 3.51%            VDD 1.21%, VSS 1.23%
+================================== =============================== ===============================
+
+The IR figures rest on the SRAMs' typical-only model and are estimates. The setup
+misses are all ``fill_tvalid`` into ``intake.beat_data[*]``: the port arrives 375 ps
+after the reference clock pin's arrival (555.6 ps) and selects the 512 beat data
+registers' D through a buffer tree of about 300 ps, whose capture clock arrives at
+476.1 ps. The one hold miss is a scan shift path between two spine column registers
+(``spine.column[1].data[132]`` to ``spine.column[0].scale[6]/SI``). The slew misses are
+on long data nets that the detailed route made slower than the global route's estimate:
+the spine's column data, the statistics FIFO's D pins and repeaters of the placement's
+repair (worst ``place9138/A``, 0.66 ns).
+
+``make flat-timing`` on both routed netlists with their SPEF:
+
+======================= ========================== ==========================
+item                    top-10                     top-13
+======================= ========================== ==========================
+func SS setup           -46.2 ps (2)               -39.0 ps (75)
+func SS hold            -44.5 ps (150)             +13.5 ps
+func FF hold            -38.8 ps (766)             -0.1 ps (1)
+SS insertion, latest    637.1 ps                   624.2 ps
+SS skew                 221.1 ps                   126.3 ps
+FF skew                 121.5 ps                   89.0 ps
+======================= ========================== ==========================
+
+The worst setup path is now ``fill_tvalid`` as above; the spine's column registers are
+no longer among the misses. The latest register, 624.2 ps at SS, is in the scheduler
+(``control.issue.entry[0].stored_key_block[4]``), and the earliest 497.9 ps
+(``control.doc_search.next_start[9]``): after the detailed route the engine's leaves
+spread over 126 ps where the clock tree's estimate gave 80. ``make top-utilization``
+gives 53.9%, and ``make top-check-floorplan`` passes.
+
+The first sign-off run also failed its DRC on 8,010 M4 markers (M4.W.3, M4.S.1,
+M4.AUX.3) and its LVS on ``score_tile is not drawn as in its library``. Every M4
+marker lay inside a tile, most within the tile's pin corner (tile coordinates x 77 to
+93 um, y 2 to 9 um), where the top draws no M4. A comparison of the cells of the top's
+GDS with those of the tile's own GDS found one that differed, ``VIA_VIA45_1_2_58_58``:
+the GDS merge reads the top's DEF, which defines a cell for each of its vias, and then
+the tile's GDS, whose vias are cells of the same names, and the top's detailed route had
+given that name another shape. The merge drew both into every such via of the tiles.
+top-10's routes happened to agree on every shared name. The tile's via cells are now
+renamed in a copy of its GDS before the merge (``flow/common/merge_gds.py``, commit
+4a72b2b), and the finish was run again; after it the top's GDS draws every cell of the
+tile's GDS as the tile's GDS does.
+
+The second whole sign-off run, on the GDS merged again (``signoff run
+signoff/attn_engine.toml --record``), ends SIGNOFF FAIL with 24 checks passed: LVS
+passes, DRC has no M4 marker left and no V6 marker (the 78 nm cut pitch of the
+M5-to-M8 stacks holds), and the die-area goal passes at 86,085 um2. Open, and listed in
+``signoff/pending``: setup, hold, signal slew, clock port skew and clock slew as in the
+table above, and 156 DRC markers in four rules of the tiles' M7 straps and M7-to-M8 via
+arrays over tile column 1 (V7.S.1-2-3 108, V7.W.1 24, M7.AUX.3 16, M7.W.2 8), not
+diagnosed further. The one failed check is ``levels``: this build reused the tile's
+sign-off report of ``runs/tile-07-review-fixes.rst``, and the tile's RTL text has
+changed since (the 16-lane work, which leaves its netlist the same), so the check found
+the report stale. ``make signoff`` runs the tile's own sign-off first, and that was not
+run here. The DRC reads 176 of the die's 880 windows.
+
+Leakage recovery
+----------------
+
+``make top-recover`` ran on this routed top with the recovered tile's views. It stopped
+at first on its own check (a pin's slew grew with no swapped cell within eight levels
+of its fan-in); the search now takes the whole fan-in and the loads of the path's nets
+(commit 1cd927e). ``make vt-report`` then gave for the top's own 26,720 cells:
+
+=============================== ============ ============
+figure                          before       after
+=============================== ============ ============
+SLVT cells                      886 (3.3%)   354 (1.3%)
+LVT cells                       11,227       6,810
+RVT cells                       14,607       19,556 (73.2%)
+leakage at SS                   322.2 uW     252.2 uW (-21.7%)
+leakage at TT                   36.4 uW      27.5 uW (-24.4%)
+worst setup, func SS            -21.9 ps     -21.9 ps
+worst hold, func FF             -1.6 ps      -1.6 ps
+=============================== ============ ============
+
+(The recovery's own timing; the slacks are those of the top before recovery, which
+does not meet them, so the recovered top is not signed off either, and its sign-off
+run, ``signoff/attn_engine_recovered.toml``, was not run.)
+
+Not run on this layout: ``make views``, ``make integration-tables`` and the scan-flush
+and reset simulations of the routed netlist.

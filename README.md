@@ -15,20 +15,17 @@ target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight tim
 
 ## Status
 
-Not signed off. The tile's whole sign-off run passes. The top's last routed layout
-(`runs/top-10-first-detailed-route.rst`, flow of commit c0c3937, 89,137 um2) had its
-whole sign-off run, which ends SIGNOFF OPEN (24 checks passed; every failing item is on
-the pending list). The locked limits now hold the top's die to 86,100 um2. The top has a
-new outline of 86,085 um2 with the power grid's fixes, a designed clock tree, hold repair
-after the tree and after the global route, a driver at every tile output and the fill
-intake's clock-gate enables taken from registers (`runs/top-12-outline-86k.rst`, flow of
-commit c50efd0), whose back-end global route did not clear its overflow. With the
-channels between the tile columns kept free of cells and the global route's own layer
-adjustment, the same outline's back-end global route ends with no overflow, and its
-clock tree brings every sink, the tiles' registers included, within 504.0 to 584.2 ps
-(`runs/top-13-channel-blockages.rst`, flow of commit b77cf16). Its detailed route and
-sign-off have not run to the end, so the top's routed and sign-off figures below are
-still those of top-10. Figures come from the commits and runs named in the
+Not signed off. The tile's whole sign-off run passes. The top now has a routed layout at
+its 86,085 um2 outline (`runs/top-13-channel-blockages.rst`, flow of commit 4a72b2b on
+the RTL of commit 7aecda2): the channels between the tile columns are kept free of cells,
+the global route holds back less capacity on its upper layers, and the tile's via cells
+are renamed for the GDS merge. Its whole sign-off run ends SIGNOFF FAIL with 24 checks
+passed, LVS, static IR drop and the die-area goal among them. Open on the pending list:
+setup (-21.9 ps at 42 endpoints, all from `fill_tvalid`), hold (-0.05 ps at one scan
+path), signal slew (400 pins), clock port skew (one register) and clock slew (3 pins),
+and 156 DRC markers in the tiles' M7 grid. The one failed check, `levels`, found the
+reused tile sign-off report older than the tile's RTL text; `make signoff` runs the
+tile's sign-off first, and that was not run for this layout. Figures come from the commits and runs named in the
 last column; the runs are recorded in [runs/](runs/README.rst). Figures that involve the
 SRAMs rest on the kit's typical-only fakeram model and are estimates.
 
@@ -60,21 +57,21 @@ tiles (commit 7aecda2, for the flat timing's worst setup path).
 | tile Vt mix, before recovery | SLVT at most 28%, RVT at least 30% | SLVT 9.1%, RVT 71.5%, leakage 323 uW at SS | `make tile-vt-mix` |
 | tile after leakage recovery (ECO) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | SLVT 3.4%, RVT 82.3%; leakage at SS 323.4 to 212.6 uW (-34.3%), at TT 43.0 to 25.0 uW; setup +14.9 ps, hold +2.1 ps | `signoff run signoff/score_tile_recovered.toml`: SIGNOFF PASS (28 checks), `runs/tile-12-leakage-recovery.rst` |
 | top utilization at the start | 52%, outline about 2:1 | 52.0%, die 397.55 x 216.54 um (1.84:1), channels 5.94 um, band 60.12 um | `runs/top-12-outline-86k.rst` |
-| top die area (goal) | at most 86,100 um2 | 86,085 um2 on the new outline, placed; the last routed top is 89,137 um2 (open) | `runs/top-12-outline-86k.rst`, `runs/top-10-first-detailed-route.rst` |
+| top die area (goal) | at most 86,100 um2 | 86,085 um2, routed; the sign-off's goal passes | `runs/top-13-channel-blockages.rst` |
 | top setup at SS, placed and first global route, ideal clocks | WNS no worse than -50 ps | +138.7 ps placed, +64.0 ps after the first global route | `runs/top-05-band.rst` |
 | band cuts at the first global route | at most 75% of tracks | 18 of 694 cuts over: 87.1% worst, with the channels free of cells; 78.2% (2 over) with cells in the channels, whose route did not converge (open) | `runs/top-13-channel-blockages.rst`, `runs/top-12-outline-86k.rst` |
 | clock tree, every sink within (estimate before routing) | 100 ps skew, 595 ps insertion | 504.0 to 584.2 ps at SS, tiles' registers included (80 ps) | `runs/top-13-channel-blockages.rst` |
 | top back-end global route | no overflow | none after 15 congestion iterations; on its estimate after repair setup +19.9 ps (SS), hold +22.3 ps (SS) and +7.0 ps (FF) | `runs/top-13-channel-blockages.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed; slack, electrical, clocks, ir and drc open | `runs/top-10-first-detailed-route.rst` |
-| top setup / hold, SS and FF, extracted (sign-off) | met | setup -26.2 ps at one endpoint (SS); hold -34.4 ps at 120 (SS) to 202 (FF) of 14,149 endpoints | `runs/top-10-first-detailed-route.rst` |
-| top detailed route | no violation | none left after 7 rounds (91 min on 12 threads); sign-off routing rules pass | `runs/top-10-first-detailed-route.rst` |
-| top DRC and LVS (sign-off) | pass | LVS passes (the kit has no LVS deck: metal and vias traced to the cells' and blocks' pins); DRC 2,484 V6 spacing markers in the power grid's via arrays | `runs/top-10-first-detailed-route.rst` |
-| top static IR drop, from bump feed points | 2.25% of the supply | VDD 2.81%, VSS 3.51% (estimate) | `runs/top-10-first-detailed-route.rst` |
-| top power on the workload | none set | 225.5 mW, each tile counted with its own 17.06 mW (estimate) | `runs/top-10-first-detailed-route.rst` |
-| insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 637.1 ps, skew 221.1 ps; FF: 373.9 ps, 121.5 ps | `make flat-timing`, `runs/top-10-first-detailed-route.rst` |
-| top Vt mix, before recovery | SLVT at most 28%, RVT at least 30% | SLVT 3.3%, RVT 59.1%, leakage 285.5 uW at SS (the top's own 27,211 cells) | `make top-vt-mix`, `runs/top-10-first-detailed-route.rst` |
-| top utilization, routed | (52% at the start) | 52.0% by the project's measure | `make top-utilization`, `runs/top-10-first-detailed-route.rst` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; slack, electrical, clocks and drc open, levels failed on a stale tile report (see Status) | `signoff run signoff/attn_engine.toml`, `runs/top-13-channel-blockages.rst` |
+| top setup / hold, SS and FF, extracted (sign-off) | met | setup -21.9 ps at 42 of 14,209 endpoints (SS, `fill_tvalid`); hold -0.05 ps at 1 of 14,173 (FF) | `runs/top-13-channel-blockages.rst` |
+| top detailed route | no violation | none left after 8 iterations (2 h 16 min on 12 threads); sign-off routing rules pass | `runs/top-13-channel-blockages.rst` |
+| top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC 156 markers in the tiles' M7 straps and M7-to-M8 vias over column 1, none of V6 or M4 | `runs/top-13-channel-blockages.rst` |
+| top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.21%, VSS 1.23% (estimate) | `runs/top-13-channel-blockages.rst` |
+| top power on the workload | none set | 225.2 mW, each tile counted with its own 17.06 mW (estimate) | `runs/top-13-channel-blockages.rst` |
+| insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 624.2 ps, skew 126.3 ps; FF: 385.0 ps, 89.0 ps | `make flat-timing`, `runs/top-13-channel-blockages.rst` |
+| top Vt mix before and after recovery (ECO trial on the unsigned top) | SLVT at most 28%, RVT at least 30% | before SLVT 3.3%, RVT 54.7%, leakage 322.2 uW at SS; after SLVT 1.3%, RVT 73.2%, 252.2 uW (-21.7%), worst slacks unchanged (the top's own 26,720 cells) | `make top-recover vt-report`, `runs/top-13-channel-blockages.rst` |
+| top utilization, routed | (52% at the start) | 53.9% by the project's measure | `make top-utilization`, `runs/top-13-channel-blockages.rst` |
 | top scan chains (16 to 23) | at most about 1,500 flops, one clock each, flushed | seven of 697 to 700 on core_clk, one of 137 on ring_clk, flushed | `make scan-flush-top`, placement of `runs/top-05-band.rst` |
 
 ### Closed
@@ -90,11 +87,13 @@ tiles (commit 7aecda2, for the flat timing's worst setup path).
 - Self-checking benches at both levels whose runs cover R1 to R16, with a tile workload
   run that gives the tile's power.
 - The tile from RTL to GDS with its timing views, and its whole sign-off run.
-- The top from RTL to GDS once (top-10): detailed route with no violation left, fill, the
-  tile GDS merged, LVS passing, and its whole sign-off run with every miss listed.
-- The top's outline within its 86,100 um2 goal, the power grid's V6 spacing fixed at its
-  cause (a cut pitch on the M5-to-M8 stacks), and a grid chosen from an analysis of where
-  the first route's drop came from (Specification, Grid).
+- The top from RTL to GDS at its 86,085 um2 outline (top-13, after top-10 at 89,137
+  um2): detailed route with no violation left, fill, the tile GDS merged with its via
+  cells kept apart, LVS passing, and its whole sign-off run with every miss listed.
+- The die-area goal, the static IR drop (VDD 1.21%, VSS 1.23% against 2.25%, estimates)
+  and the V6 spacing of the power grid, each passing in the top's sign-off run.
+- The top's clock tree on its estimate: every sink, the tiles' registers included,
+  within 504.0 to 584.2 ps, and hold met after the tree with 895 cells.
 - Hand-off views for both levels (`make views`) and the integration notes
   (`doc/integration.rst`).
 - The tile's leakage recovery, an ECO on its routed database that swaps cells to higher
@@ -107,27 +106,31 @@ tiles (commit 7aecda2, for the flat timing's worst setup path).
 
 ### Open
 
-- The new outline's detailed route and sign-off: its back-end global route now ends with
-  no overflow (`runs/top-13-channel-blockages.rst`). Until it is routed and signed, the
-  sign-off figures are those of top-10, listed in `signoff/pending`: hold (-34.4 ps),
-  setup at `fill_tvalid` (-26.2 ps, RTL fixed since), signal slew on the tile outputs
-  (drivers added since), clock port skew and slew, static IR drop 2.81% (VDD) and 3.51%
-  (VSS) against 2.25% (new grid since, 2.10% and 1.79% in an analysis), V6 spacing (cut
-  pitch since), and the die goal.
-- Clock skew and insertion: flat across both levels the routed top-10 has 221.1 ps of
-  skew (SS) and its latest register at 637.1 ps; on top-13's clock-tree estimate every
-  sink lies within 504.0 to 584.2 ps, not yet measured routed.
-- Flat timing fails on the routed top-10; its worst setup path came from the four spine
-  columns' control registers merged into one, which the RTL now keeps apart
-  (`signoff/pending`).
+- The top's timing and electrical misses on the routed top-13 (`signoff/pending`): setup
+  -21.9 ps from `fill_tvalid` through the select tree of the 512 beat data registers,
+  hold -0.05 ps on one scan path, 400 pins over the slew limit on long data nets, one
+  port register 64.9 ps from the mean and one clock leaf at 70.6 ps at TT. A scripted
+  ECO on the routed database (`flow/attn_engine/route_eco.tcl`, not in the flow) put in
+  the repairs, but its incremental detailed route ended its first iteration with 8,818
+  violations and was stopped.
+- DRC: 156 markers in the tiles' M7 straps and M7-to-M8 via arrays over tile column 1,
+  not yet diagnosed.
+- Clock skew and insertion flat across both levels: at SS the engine's leaves spread from
+  497.9 to 624.2 ps after the detailed route (126.3 ps, where the tree's estimate gave
+  80), the latest in the scheduler; at FF both pass.
+- Flat timing: setup -39.0 ps (75 endpoints, `fill_tvalid`), insertion and skew at SS,
+  hold -0.1 ps at FF (`signoff/pending`).
+- The tile's sign-off was not run again in this build, so the top's `levels` check read
+  a stale report; `make signoff` from a clean checkout has not been run.
 - Band cuts over 75% at the first global route: 18 of 694 (87.1% worst) with the
   channels free of cells, since the tile outputs now cross the band.
 - The tile's constant `out_data[63]`: taking it off the port re-placed the tile, which then
   missed setup by 44.6 ps and overflowed its global route, so the port stays
   (`runs/tile-08-sum-sign-port.rst`).
-- The top's leakage recovery waits for a closed top; a trial on top-10's routed
-  database ran (the top's own cells 298.4 to 237.8 uW at SS, [frozen] and levels
-  passing), and it must then be run with the recovered tile's views.
+- The top's leakage recovery ran on the routed top-13 with the recovered tile's views
+  (322.2 to 252.2 uW at SS for the top's own cells, worst slacks unchanged); its own
+  sign-off run waits for a closed top. The integration notes and `make views` still
+  carry top-10's figures.
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
@@ -189,4 +192,4 @@ make vt-report      # cells and leakage by Vt class, before and after recovery, 
 make integration-tables   # the outline and pin tables of doc/integration.rst, from the same databases
 ```
 
-The test command is `make test`. On a clean checkout it took 25 minutes on a shared machine (commit b12fa3e).
+The test command is `make test`. On a clean checkout it took 25 to 27 minutes on a shared machine (commits b12fa3e and 1cd927e).
