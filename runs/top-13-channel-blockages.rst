@@ -182,8 +182,11 @@ passes, DRC has no M4 marker left and no V6 marker (the 78 nm cut pitch of the
 M5-to-M8 stacks holds), and the die-area goal passes at 86,085 um2. Open, and listed in
 ``signoff/pending``: setup, hold, signal slew, clock port skew and clock slew as in the
 table above, and 156 DRC markers in four rules of the tiles' M7 straps and M7-to-M8 via
-arrays over tile column 1 (V7.S.1-2-3 108, V7.W.1 24, M7.AUX.3 16, M7.W.2 8), not
-diagnosed further. The one failed check is ``levels``: this build reused the tile's
+arrays over tile column 1 (V7.S.1-2-3 108, V7.W.1 24, M7.AUX.3 16, M7.W.2 8). Read
+from the routed database, the tiles' last M7 strap of column 1 runs at x 195.44 to
+195.98 um, past the tile's east edge at 195.80 um, and the core grid's M5 strap in the
+channel (195.96 to 196.17 um) climbs to M8 right beside it, so the two grids' M7 shapes
+and V7 arrays touch; in the other columns the grids' phases keep them apart. The one failed check is ``levels``: this build reused the tile's
 sign-off report of ``runs/tile-07-review-fixes.rst``, and the tile's RTL text has
 changed since (the 16-lane work, which leaves its netlist the same), so the check found
 the report stale. ``make signoff`` runs the tile's own sign-off first, and that was not

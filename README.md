@@ -113,8 +113,8 @@ tiles (commit 7aecda2, for the flat timing's worst setup path).
   ECO on the routed database (`flow/attn_engine/route_eco.tcl`, not in the flow) put in
   the repairs, but its incremental detailed route ended its first iteration with 8,818
   violations and was stopped.
-- DRC: 156 markers in the tiles' M7 straps and M7-to-M8 via arrays over tile column 1,
-  not yet diagnosed.
+- DRC: 156 markers where the tiles' last M7 strap of column 1 runs past the tile's east
+  edge and meets the core grid's M5-to-M8 stack in the channel beside it.
 - Clock skew and insertion flat across both levels: at SS the engine's leaves spread from
   497.9 to 624.2 ps after the detailed route (126.3 ps, where the tree's estimate gave
   80), the latest in the scheduler; at FF both pass.
