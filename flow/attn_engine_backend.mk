@@ -29,8 +29,14 @@ TOP_CTS_SETTINGS := \
 # only). eco.tcl, ahead of the fill cells, repairs nothing: a repair on the routed
 # database could not be routed again incrementally (runs/top-09-post-route-eco-trial.rst),
 # and it only fixes the names that the clock-tree hooks made.
+#
+# The design-rule repair on the global route's estimate keeps 20% of the slew and
+# capacitance limits in hand, because top-13's detailed route made 400 pins slower
+# than the limit that the estimate had met (runs/top-13-channel-blockages.rst).
 TOP_ROUTE_SETTINGS := \
   MIN_CLK_ROUTING_LAYER=M4 \
+  SLEW_MARGIN=20 \
+  CAP_MARGIN=20 \
   PRE_GLOBAL_ROUTE_TCL=$(TOP_HOOKS)/groute_layers.tcl \
   SKIP_INCREMENTAL_REPAIR=1 \
   POST_GLOBAL_ROUTE_TCL=$(TOP_HOOKS)/groute_repair.tcl \
