@@ -51,7 +51,11 @@ set m8_offset [expr {($south_centre + $north_centre - $pairs * $m8_pitch) / 2 - 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+set m5_width 0.216
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_gap -pitch $m8_pitch -offset $m8_offset \
     -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0 -starts_with POWER
@@ -65,8 +69,58 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # score tiles
 # The tile's supply pins are M6 straps. M7 straps cross them, and the default V6
 # arrays stand closer than the deck allows, hence the cut pitch.
+#
+# pdngen counts the M7 offset from each tile's west edge and keeps a strap whose
+# centre lies inside the tile, and it runs the straps on into the outer strips to
+# reach M8. At the old offset of 2.5 um the last strap stood 0.18 um past the east
+# edge, and in one tile column every strap landed on a core M5 strap, whose stack
+# up to M8 then merged with it (156 M7 and V7 markers on top-13). The offset is
+# therefore chosen here, with every strap inside the tile, to keep the straps of
+# all four columns as far as possible from the core's M5 straps.
+set m7_width 0.544
+set m7_step 5.4
+set tile_xs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "score_tile"} {
+        lappend tile_xs [expr {double([[$inst getBBox] xMin]) / $dbu}]
+        set tile_w [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    }
+}
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set m5_lo [expr {$m5_offset - $m5_width / 2}]
+set m5_hi [expr {$m5_offset + $m5_width + $m5_spacing + $m5_width / 2}]
+set edge_gap 0.3
+set m7_count [expr {int(floor(($tile_w - 2 * $edge_gap - $m7_width) / $m7_step)) + 1}]
+set m7_first [expr {$edge_gap + $m7_width / 2}]
+set m7_last [expr {$tile_w - $edge_gap - $m7_width / 2 - ($m7_count - 1) * $m7_step}]
+set m7_offset $m7_first
+set best_clearance -1.0
+for {set candidate $m7_first} {$candidate <= $m7_last} {set candidate [expr {$candidate + 0.004}]} {
+    set clearance 1e9
+    foreach tile_x $tile_xs {
+        set centre [expr {fmod($tile_x - $core_lx + $candidate, $m5_pitch)}]
+        set lo [expr {$centre - $m7_width / 2}]
+        set hi [expr {$centre + $m7_width / 2}]
+        foreach shift [list [expr {-$m5_pitch}] 0.0 $m5_pitch] {
+            set gap [expr {max($m5_lo + $shift - $hi, $lo - $m5_hi - $shift)}]
+            set clearance [expr {min($clearance, $gap)}]
+        }
+    }
+    if {$clearance > $best_clearance} {
+        set best_clearance $clearance
+        set m7_offset $candidate
+    }
+}
+if {$best_clearance < 0.1} {
+    error "pdn: no M7 offset keeps the tile straps 0.1 um from the core M5 straps (best [format %.3f $best_clearance] um)"
+}
+set m7_offset [format %.3f $m7_offset]
+puts [format "pdn: tile M7 straps at offset %s um, %d a tile, %.3f um from the nearest core M5 strap" \
+    $m7_offset $m7_count $best_clearance]
+
 define_pdn_grid -name tiles -macro -cells score_tile -voltage_domains CORE
-add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.5
+add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing [expr {$m7_step - $m7_width}] \
+    -pitch [expr {2 * $m7_step}] -offset $m7_offset
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 
