@@ -65,7 +65,7 @@ TOP_FINISH_INPUTS := $(TOP_STAMPS)/eco.stamp $(TOP_BACKEND_SETTINGS) flow/attn_e
 
 .PHONY: top-cts top-grt top-route top-eco top-finish
 
-top-cts: top-place
+top-cts: top-place tile-clock-insertion
 	$(TOP_STAGE) $(TOP_STAMPS)/cts.stamp $(TOP_RESULTS)/4_cts.odb $(TOP_CTS_INPUTS) -- \
 	  $(TOP_BACKEND_ORFS) do-cts
 
