@@ -286,9 +286,6 @@ module fill_intake (
   end
 
   // A table beat shifts down one entry a cycle, so its entry always leaves from bits 31:0.
-  // The load select is fill_tready and not beat_load, which keeps fill_tvalid off the
-  // 512 data selects. Where the intake is ready the current beat is done, so data loaded
-  // without a beat is never read.
   clock_gate data_gate (
     .clk       (clk),
     .enable    (fill_tready || table_beat),
@@ -297,7 +294,7 @@ module fill_intake (
   );
 
   always_ff @(posedge data_clk) begin
-    if (fill_tready) begin
+    if (beat_load) begin
       beat_data <= fill_tdata;
     end else begin
       beat_data <= {32'd0, beat_data[511:32]};
