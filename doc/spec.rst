@@ -833,6 +833,16 @@ straps meet M8. Every via stack from M5 up has a cut pitch of 78 nm, which keeps
 and V7 cuts 46 nm apart: the kit's default arrays put them 34 nm apart and broke the
 deck's 45 nm V6 spacing 2,484 times on the first routed top.
 
+The tiles' M7 straps are placed by offset from each tile's west edge, and pdngen runs
+them on into the outer strips to reach M8. With 18 straps in a 94.4 um tile the offset
+can move by about 1.4 um, and the floorplan script picks the value within that range
+that keeps the straps of all four columns furthest from the core's M5 straps, whose
+stacks in the strips also reach M8. Each strap also stays 0.3 um inside its tile. On
+top-13, at a fixed offset of 2.5 um, the last strap of each tile stood 0.18 um past
+its east edge, and in column 1 every strap overlapped a core M5 strap, which gave 156
+V7 and M7 markers. On the present floorplan the offset is 1.172 um and the nearest
+core M5 strap is 0.204 um away.
+
 On that top the drop was 3.51% (VSS) and 2.81% (VDD), worst in the band's standard-cell
 channels between the SRAMs, with M8 pairs every 11 um, 0.12 um M5 straps and M9 straps
 of 1.6 um. An analysis of that sign-off run with one layer's resistance made ideal at a
