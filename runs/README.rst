@@ -31,6 +31,9 @@ lanes-16-simulation         both        822c13c    RTL
 lanes-16-netlist            both        c2d00ca    synthesis                                        26,023 tile cells (unchanged)
 tile-12-leakage-recovery    score_tile  de509e8    GDS (ECO) +14.9   0       +2.1   0        0      32,761 cells, 4,250
 top-13-channel-blockages    attn_engine 4a72b2b    GDS       -21.9   -463.4  -0.05  0        156    die 86,085 um2, 3,860 um2 cells
+top-14-grid-offset          attn_engine 38f8aa5    GDS       -12.5   -21.1   +5.9   0        0      die 86,085 um2, 3,942 um2 cells
+top-14 select on tready     attn_engine 6a9b6aa    groute                    +5.4   (open)          band 110.1%
+top-14 statistics gates     attn_engine (branch)   groute                    -0.7   (open)          band 95.2%
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -83,3 +86,13 @@ come from the whole sign-off run (SS setup, FF hold, the deck's markers in the t
 M7 grid). On the global route's estimate after repair it had setup +19.9 ps (SS) and
 hold +7.0 ps (FF). A first back-end global route of the same clock-tree database on the
 platform's adjustment was stopped in its second round of congestion iterations.
+
+top-14 is the RTL of top-13 on the flow of commit 38f8aa5: the tiles' M7 offset chosen
+by the floorplan script, the design-rule repair on the global route at 20% margins, and
+the tile rebuilt on this machine. Its WNS, TNS, hold and DRC come from the whole
+sign-off run (SS setup, FF hold at the worst endpoint, the deck's markers); its
+detailed route left one M6 short. The two rows below it are netlists with RTL changes on
+the same flow, stopped in the back end's global route; their hold is at FF after the
+clock tree's repair: the beat data select on ``fill_tready`` (commit 6a9b6aa, taken back
+in commit 3a072e2) and, on a branch that is not merged, that change with a clock gate
+for each statistics slice.

@@ -1,18 +1,18 @@
 name,figure,value
 attn_engine,bench_macs_per_cycle,252.73
-attn_engine,cell_area_um2,3860.2
+attn_engine,cell_area_um2,3941.73
 attn_engine,core_area_um2,84763.3
 attn_engine,die_area_um2,86085
 attn_engine,excepted_endpoints,172
 attn_engine,exceptions,9
-attn_engine,hold_slack_ns,-5.4e-05
+attn_engine,hold_slack_ns,0.005858
 attn_engine,max_delays_ns,1
 attn_engine,period_ns,1
-attn_engine,power_mw,225.175
-attn_engine,setup_slack_ns,-0.021947
+attn_engine,power_mw,225.418
+attn_engine,setup_slack_ns,-0.012523
 attn_engine,synth_cells,17233
 attn_engine,timed_endpoints,29304
-attn_engine,wire_length_um,685371
+attn_engine,wire_length_um,686845
 score_tile,cell_area_um2,4250.41
 score_tile,core_area_um2,6514.81
 score_tile,die_area_um2,6855.69

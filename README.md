@@ -15,19 +15,26 @@ target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight tim
 
 ## Status
 
-Not signed off. The tile's whole sign-off run passes. The top now has a routed layout at
-its 86,085 um2 outline (`runs/top-13-channel-blockages.rst`, flow of commit 4a72b2b on
-the RTL of commit 7aecda2): the channels between the tile columns are kept free of cells,
-the global route holds back less capacity on its upper layers, and the tile's via cells
-are renamed for the GDS merge. Its whole sign-off run ends SIGNOFF FAIL with 24 checks
-passed, LVS, static IR drop and the die-area goal among them. Open on the pending list:
-setup (-21.9 ps at 42 endpoints, all from `fill_tvalid`), hold (-0.05 ps at one scan
-path), signal slew (400 pins), clock port skew (one register) and clock slew (3 pins),
-and 156 DRC markers in the tiles' M7 grid. The one failed check, `levels`, found the
-reused tile sign-off report older than the tile's RTL text; `make signoff` runs the
-tile's sign-off first, and that was not run for this layout. Figures come from the commits and runs named in the
-last column; the runs are recorded in [runs/](runs/README.rst). Figures that involve the
-SRAMs rest on the kit's typical-only fakeram model and are estimates.
+Not signed off. The tile was rebuilt from its sources and its whole sign-off run passes
+again, as does that of its recovered copy. The top is routed again at its 86,085 um2
+outline (`runs/top-14-grid-offset.rst`, flow of commit 38f8aa5 on the RTL of commit
+7aecda2): the tiles' M7 straps now stay inside the tiles and clear of the core's M5
+straps, the design-rule repair on the global route keeps 20% of the slew and
+capacitance limits in hand, and the tile's routed clock insertion is built before the
+top's clock tree. Its whole sign-off run ends SIGNOFF FAIL with 24 checks passed, LVS, static IR
+drop, hold and the die-area goal among them, and its DRC finds no marker in a judged
+rule. It read top-13's
+pending list, whose hold and M7 DRC rows no longer had anything under them, and one
+M6 short that the detailed route left was not listed; the list is updated. Open:
+setup (-12.5 ps at 2 endpoints, from `fill_tvalid`), signal slew (181 pins), clock port
+skew (one register) and clock slew (7 pins), the M6 short, and the flat insertion and
+skew at SS. Two RTL changes were tried on the same flow and stopped at
+the global route, because their placements filled the band's cuts: the beat data
+select on `fill_tready` (for the setup miss at `fill_tvalid`, taken back) and a clock
+gate for each statistics slice (37 ps off the latest clock arrival, on a branch only).
+Figures come from the commits and runs named in the last column; the runs are recorded
+in [runs/](runs/README.rst). Figures that involve the SRAMs rest on the kit's
+typical-only fakeram model and are estimates.
 
 RTL freeze is declared at commit fd7e231 (at `LANES` = 32 the RTL of later commits
 elaborates to the same logic, and from commit c2d00ca it also synthesizes to the same
@@ -40,7 +47,9 @@ commit. Two have been made since: the fill intake's beat and data clock gates op
 `fill_tready` (commit d513862, for the sign-off's setup miss at
 `intake.data_gate.icg/ENA` from `fill_tvalid`), and the key spine's four columns keep
 their own control registers, which synthesis had merged into one flop for all eight
-tiles (commit 7aecda2, for the flat timing's worst setup path).
+tiles (commit 7aecda2, for the flat timing's worst setup path). A third, the beat data select on
+`fill_tready` (commit 6a9b6aa, for the setup misses at `fill_tvalid`), was taken back in
+commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -49,29 +58,29 @@ tiles (commit 7aecda2, for the flat timing's worst setup path).
 | the same at `LANES` = 16 (copy of the RTL, simulation only) | at most 22 cycles | 22, P tags 16 cycles ahead; both benches pass, 127.19 MACs a cycle | `make lanes-16`, commit c2d00ca |
 | bench, mutants, coverage | pass, coverage at least 90% | pass at both levels; lines and branches 97.2% and 97.7% (tile), 99.0% and 99.2% (top) | `signoff --only lock,design,bench,mutants,coverage`, commit fd7e231 |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make reset-sim`, commit fd7e231 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, lock included (27 checks passed) | `signoff run signoff/score_tile.toml`, commit 0989728 on the tile of `runs/tile-07-review-fixes.rst` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, lock included (28 checks passed), the tile rebuilt from its sources and equal to that of `runs/tile-07-review-fixes.rst` | `signoff run signoff/score_tile.toml`, commit 38f8aa5, `runs/top-14-grid-offset.rst` |
 | tile setup / hold, SS and FF, extracted | met | +14.7 ps at SS / +1.3 ps (sign-off), +0.2 ps (flow) at FF | `runs/tile-07-review-fixes.rst` |
 | tile cells | 28,000 planned, 56,000 ceiling | 29,276 at synthesis, 32,761 routed | `runs/tile-07-review-fixes.rst` |
 | tile clock insertion and skew | 250 ps budget inside the tile | 205 to 244 ps (39 ps of spread), mean 227 ps at SS | `make tile-clock-insertion` |
 | tile static IR drop | 0.75% of the supply | passes (sign-off `ir`) | `runs/tile-07-review-fixes.rst` |
 | tile Vt mix, before recovery | SLVT at most 28%, RVT at least 30% | SLVT 9.1%, RVT 71.5%, leakage 323 uW at SS | `make tile-vt-mix` |
-| tile after leakage recovery (ECO) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | SLVT 3.4%, RVT 82.3%; leakage at SS 323.4 to 212.6 uW (-34.3%), at TT 43.0 to 25.0 uW; setup +14.9 ps, hold +2.1 ps | `signoff run signoff/score_tile_recovered.toml`: SIGNOFF PASS (28 checks), `runs/tile-12-leakage-recovery.rst` |
+| tile after leakage recovery (ECO) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | SLVT 3.4%, RVT 82.3%; leakage at SS 323.4 to 212.6 uW (-34.3%), at TT 43.0 to 25.0 uW; setup +14.9 ps, hold +2.1 ps | `signoff run signoff/score_tile_recovered.toml`: SIGNOFF PASS (29 checks), commit 38f8aa5; `runs/tile-12-leakage-recovery.rst` |
 | top utilization at the start | 52%, outline about 2:1 | 52.0%, die 397.55 x 216.54 um (1.84:1), channels 5.94 um, band 60.12 um | `runs/top-12-outline-86k.rst` |
-| top die area (goal) | at most 86,100 um2 | 86,085 um2, routed; the sign-off's goal passes | `runs/top-13-channel-blockages.rst` |
+| top die area (goal) | at most 86,100 um2 | 86,085 um2, routed; the sign-off's goal passes | `runs/top-14-grid-offset.rst` |
 | top setup at SS, placed and first global route, ideal clocks | WNS no worse than -50 ps | +138.7 ps placed, +64.0 ps after the first global route | `runs/top-05-band.rst` |
-| band cuts at the first global route | at most 75% of tracks | 18 of 694 cuts over: 87.1% worst, with the channels free of cells; 78.2% (2 over) with cells in the channels, whose route did not converge (open) | `runs/top-13-channel-blockages.rst`, `runs/top-12-outline-86k.rst` |
-| clock tree, every sink within (estimate before routing) | 100 ps skew, 595 ps insertion | 504.0 to 584.2 ps at SS, tiles' registers included (80 ps) | `runs/top-13-channel-blockages.rst` |
-| top back-end global route | no overflow | none after 15 congestion iterations; on its estimate after repair setup +19.9 ps (SS), hold +22.3 ps (SS) and +7.0 ps (FF) | `runs/top-13-channel-blockages.rst` |
+| band cuts at the first global route | at most 75% of tracks | 19 of 694 cuts over: 84.5% worst; 110.1% and 95.2% on two netlists with RTL changes (open) | `runs/top-14-grid-offset.rst`, `runs/top-12-outline-86k.rst` |
+| clock tree, every sink within (estimate before routing) | 100 ps skew, 595 ps insertion | 504.0 to 584.2 ps at SS, tiles' registers included (80 ps); 488.4 to 569.1 ps with a clock gate for each statistics slice (branch, not routed) | `runs/top-14-grid-offset.rst` |
+| top back-end global route | no overflow | none after 14 congestion iterations; on its estimate after repair setup +19.6 ps (SS), hold -2.5 ps at 3 endpoints (FF) | `runs/top-14-grid-offset.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; slack, electrical, clocks and drc open, levels failed on a stale tile report (see Status) | `signoff run signoff/attn_engine.toml`, `runs/top-13-channel-blockages.rst` |
-| top setup / hold, SS and FF, extracted (sign-off) | met | setup -21.9 ps at 42 of 14,209 endpoints (SS, `fill_tvalid`); hold -0.05 ps at 1 of 14,173 (FF) | `runs/top-13-channel-blockages.rst` |
-| top detailed route | no violation | none left after 8 iterations (2 h 16 min on 12 threads); sign-off routing rules pass | `runs/top-13-channel-blockages.rst` |
-| top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC 156 markers in the tiles' M7 straps and M7-to-M8 vias over column 1, none of V6 or M4 | `runs/top-13-channel-blockages.rst` |
-| top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.21%, VSS 1.23% (estimate) | `runs/top-13-channel-blockages.rst` |
-| top power on the workload | none set | 225.2 mW, each tile counted with its own 17.06 mW (estimate) | `runs/top-13-channel-blockages.rst` |
-| insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 624.2 ps, skew 126.3 ps; FF: 385.0 ps, 89.0 ps | `make flat-timing`, `runs/top-13-channel-blockages.rst` |
-| top Vt mix before and after recovery (ECO trial on the unsigned top) | SLVT at most 28%, RVT at least 30% | before SLVT 3.3%, RVT 54.7%, leakage 322.2 uW at SS; after SLVT 1.3%, RVT 73.2%, 252.2 uW (-21.7%), worst slacks unchanged (the top's own 26,720 cells) | `make top-recover vt-report`, `runs/top-13-channel-blockages.rst` |
-| top utilization, routed | (52% at the start) | 53.9% by the project's measure | `make top-utilization`, `runs/top-13-channel-blockages.rst` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; failed slack and drc only on the stale hold and M7 rows of the pending list it read, and routing on one M6 short; clocks and electrical open (see Status) | `signoff run signoff/attn_engine.toml --record`, commit 38f8aa5, `runs/top-14-grid-offset.rst` |
+| top setup / hold, SS and FF, extracted (sign-off) | met | setup -12.5 ps at 2 of 14,209 endpoints (SS, `fill_tvalid`); hold met, +5.9 ps | `runs/top-14-grid-offset.rst` |
+| top detailed route | no violation | one M6 short left after 64 iterations (1 h 18 min on 12 threads), at the east edge of tile 1 | `runs/top-14-grid-offset.rst` |
+| top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC has no marker in a judged rule (176 of 880 windows); top-13's 156 M7 and V7 markers are gone | `runs/top-14-grid-offset.rst` |
+| top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.23%, VSS 1.26% (estimate) | `runs/top-14-grid-offset.rst` |
+| top power on the workload | none set | 225.4 mW, each tile counted with its own 17.06 mW (estimate) | `runs/top-14-grid-offset.rst` |
+| insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 611.6 ps, skew 114.2 ps; FF: 366.3 ps, 70.1 ps | `make flat-timing`, `runs/top-14-grid-offset.rst` |
+| top Vt mix before and after recovery (ECO on the unsigned top) | SLVT at most 28%, RVT at least 30% | before SLVT 3.3%, RVT 55.1%, leakage 327.4 uW at SS; after SLVT 1.3%, RVT 74.3%, 251.1 uW (-23.3%), worst slacks unchanged (the top's own 27,195 cells) | `make top-recover vt-report`, `runs/top-14-grid-offset.rst` |
+| top utilization, routed | (52% at the start) | 54.0% by the project's measure | `make top-utilization`, `runs/top-14-grid-offset.rst` |
 | top scan chains (16 to 23) | at most about 1,500 flops, one clock each, flushed | seven of 697 to 700 on core_clk, one of 137 on ring_clk, flushed | `make scan-flush-top`, placement of `runs/top-05-band.rst` |
 
 ### Closed
@@ -87,11 +96,12 @@ tiles (commit 7aecda2, for the flat timing's worst setup path).
 - Self-checking benches at both levels whose runs cover R1 to R16, with a tile workload
   run that gives the tile's power.
 - The tile from RTL to GDS with its timing views, and its whole sign-off run.
-- The top from RTL to GDS at its 86,085 um2 outline (top-13, after top-10 at 89,137
-  um2): detailed route with no violation left, fill, the tile GDS merged with its via
-  cells kept apart, LVS passing, and its whole sign-off run with every miss listed.
-- The die-area goal, the static IR drop (VDD 1.21%, VSS 1.23% against 2.25%, estimates)
-  and the V6 spacing of the power grid, each passing in the top's sign-off run.
+- The top from RTL to GDS at its 86,085 um2 outline (top-14, after top-13 and top-10):
+  detailed route with one M6 short left, fill, the tile GDS merged with its via cells
+  kept apart, LVS passing, and its whole sign-off run with every miss listed.
+- The die-area goal, the static IR drop (VDD 1.23%, VSS 1.26% against 2.25%, estimates),
+  hold at every corner, and the power grid's DRC (V6 spacing, and the tiles' M7 straps
+  now inside the tiles), each passing in the top's sign-off run.
 - The top's clock tree on its estimate: every sink, the tiles' registers included,
   within 504.0 to 584.2 ps, and hold met after the tree with 895 cells.
 - Hand-off views for both levels (`make views`) and the integration notes
@@ -106,31 +116,32 @@ tiles (commit 7aecda2, for the flat timing's worst setup path).
 
 ### Open
 
-- The top's timing and electrical misses on the routed top-13 (`signoff/pending`): setup
-  -21.9 ps from `fill_tvalid` through the select tree of the 512 beat data registers,
-  hold -0.05 ps on one scan path, 400 pins over the slew limit on long data nets, one
-  port register 64.9 ps from the mean and one clock leaf at 70.6 ps at TT. A scripted
-  ECO on the routed database (`flow/attn_engine/route_eco.tcl`, not in the flow) put in
-  the repairs, but its incremental detailed route ended its first iteration with 8,818
-  violations and was stopped.
-- DRC: 156 markers where the tiles' last M7 strap of column 1 runs past the tile's east
-  edge and meets the core grid's M5-to-M8 stack in the channel beside it.
+- The top's timing and electrical misses on the routed top-14 (`signoff/pending`): setup
+  -12.5 ps at 2 endpoints from `fill_tvalid` through the select tree of the 512 beat
+  data registers, 181 pins over the slew limit at SS on long data nets, one port
+  register 62.1 ps from the mean, one clock leaf of the fill request registers at
+  105.95 ps at TT, and one M6 short at the east edge of tile 1. A scripted ECO on the
+  routed database (`flow/attn_engine/route_eco.tcl`, not in the flow) put in such
+  repairs on top-13, but its incremental detailed route ended its first iteration with
+  8,818 violations and was stopped.
 - Clock skew and insertion flat across both levels: at SS the engine's leaves spread from
-  497.9 to 624.2 ps after the detailed route (126.3 ps, where the tree's estimate gave
-  80), the latest in the scheduler; at FF both pass.
-- Flat timing: setup -39.0 ps (75 endpoints, `fill_tvalid`), insertion and skew at SS,
-  hold -0.1 ps at FF (`signoff/pending`).
-- The tile's sign-off was not run again in this build, so the top's `levels` check read
-  a stale report; `make signoff` from a clean checkout has not been run.
-- Band cuts over 75% at the first global route: 18 of 694 (87.1% worst) with the
-  channels free of cells, since the tile outputs now cross the band.
+  497.4 to 611.6 ps after the detailed route (114.2 ps, where the tree's estimate gave
+  80), the latest in the P tag stages; at FF both pass. A clock gate for each statistics
+  slice took the tree's latest sink 37 ps earlier, but its run was stopped at the global
+  route (`runs/top-14-grid-offset.rst`).
+- Flat timing: setup -34.8 ps (75 endpoints, `fill_tvalid`), insertion and skew at SS
+  (`signoff/pending`).
+- Band cuts over 75% at the first global route: 19 of 694 (84.5% worst). Each RTL change
+  tried so far moved the band's logic in placement and filled its cuts (110.1% and
+  95.2%), so the select change for `fill_tvalid` was taken back.
+- `make signoff` from a clean checkout has not been run; the top's recovered sign-off,
+  `make views` on top-14 and the integration notes (still top-10's figures) wait for it.
 - The tile's constant `out_data[63]`: taking it off the port re-placed the tile, which then
   missed setup by 44.6 ps and overflowed its global route, so the port stays
   (`runs/tile-08-sum-sign-port.rst`).
-- The top's leakage recovery ran on the routed top-13 with the recovered tile's views
-  (322.2 to 252.2 uW at SS for the top's own cells, worst slacks unchanged); its own
-  sign-off run waits for a closed top. The integration notes and `make views` still
-  carry top-10's figures.
+- The top's leakage recovery ran on the routed top-14 with the recovered tile's views
+  (327.4 to 251.1 uW at SS for the top's own cells, worst slacks unchanged); its own
+  sign-off run waits for a closed top.
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
