@@ -730,7 +730,11 @@ On the tree's estimate of ``runs/top-12-outline-86k.rst`` every sink, the tiles'
 registers included, lies within 529.5 to 611.3 ps at SS. The latest are the statistics
 registers of ``out_collect``, which the placer spreads along the outer strips beside the
 tile outputs, so their gated trees span the die; they put the tree 16 ps over the
-insertion limit before routing. Once routed, the previous tree of
+insertion limit before routing. With one clock gate for each tile's 64-bit slice of a
+statistics block, so that each gate can sit beside its slice, the tree's latest sink came
+37 ps earlier than on the netlist without them (every sink within 488.4 to 569.1 ps,
+``runs/top-14-grid-offset.rst``); that netlist's placement filled the band, and the
+change is not made yet. Once routed, the previous tree of
 ``runs/top-10-first-detailed-route.rst`` gave the tile pins 227 to 343 ps, the SRAM clock
 pins 474 to 609 ps and the top's registers 416 to 637 ps, over both limits.
 

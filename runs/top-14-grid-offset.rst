@@ -48,7 +48,7 @@ figure                                              RTL of top-13      select on
 first global route, band worst cut (cuts over 75%)  84.5% (19)         110.1% (135)
 north strip / south strip, worst cut                59.2% / 45.2%      57.1% / 38.2%
 back-end global route, overflows at round 5 / 10    8,026 / 3          9,876 / 1,036
-back-end global route, end                          converged at 10    29 rounds, then a
+back-end global route, end                          converged at 14    29 rounds, then a
                                                                        clock net's rule off
                                                                        and a second round
 clock tree: engine registers                        504.0 to 584.2 ps  525.5 to 606.3 ps
