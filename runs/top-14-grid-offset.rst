@@ -129,7 +129,10 @@ is again on the repeaters of the placement's repair (``place9348/A``, 0.734 ns) 
 the spine's column data. The clock slew misses are one leaf of the fill request
 registers (``intake.fill_req_kind[1]``). The run ended SIGNOFF FAIL with 24 checks passed: it read top-13's
 pending list, whose hold row and four M7 and V7 DRC rows no longer had anything under
-them, and the M6 short was not on it. The list is updated.
+them, and the M6 short was not on it. The list is updated. A second run of the five
+checks concerned on the updated list (``--only slack,routing,electrical,clocks,drc``)
+gave DRC PASS and the other four OPEN, so every check of the whole run now passes or
+stands on the pending list; the whole run was not repeated.
 
 ``make flat-timing`` on both routed netlists with their SPEF:
 

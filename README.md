@@ -25,7 +25,8 @@ top's clock tree. Its whole sign-off run ends SIGNOFF FAIL with 24 checks passed
 drop, hold and the die-area goal among them, and its DRC finds no marker in a judged
 rule. It read top-13's
 pending list, whose hold and M7 DRC rows no longer had anything under them, and one
-M6 short that the detailed route left was not listed; the list is updated. Open:
+M6 short that the detailed route left was not listed; the list is updated, and a run
+of those checks on it gives DRC PASS and the rest OPEN. Open:
 setup (-12.5 ps at 2 endpoints, from `fill_tvalid`), signal slew (181 pins), clock port
 skew (one register) and clock slew (7 pins), the M6 short, and the flat insertion and
 skew at SS. Two RTL changes were tried on the same flow and stopped at
