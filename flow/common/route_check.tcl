@@ -7,7 +7,9 @@ if {![file exists $drc_report]} {
 set report [open $drc_report]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
+# The routed database is written aside before the stop, so that an ECO can start from it.
 if {$markers} {
-  utl::error FLW 911 "detailed route left $markers violations, listed in $drc_report"
+  write_db $::env(RESULTS_DIR)/5_2_route_violations.odb
+  utl::error FLW 911 "detailed route left $markers violations, listed in $drc_report; the database is kept as 5_2_route_violations.odb"
 }
 puts "detailed route: no violations left"
