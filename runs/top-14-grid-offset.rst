@@ -100,8 +100,9 @@ iterations::
 
 The flow's route check stops a run on any violation left, and the database would have
 been lost, so for this run alone the check only warned (a change to
-``flow/common/route_check.tcl`` that is not committed; the repository's check still
-stops). The short is where a top net runs on M6 into the east edge of tile 1 beside the
+``flow/common/route_check.tcl`` that is not committed). The repository's check still
+stops a run, and since commit ac84991 it first writes the database aside as
+``5_2_route_violations.odb`` for an ECO to start from. The short is where a top net runs on M6 into the east edge of tile 1 beside the
 tile's M6 supply strap, which ends at the tile's edge. The flow's own report on the
 extracted database::
 
