@@ -34,6 +34,13 @@ if {[llength $tiles] != 8} {
   error "flat timing: [llength $tiles] score_tile instances, 8 expected"
 }
 
+# The parasitics come ahead of the constraints, because the port budgets count from the
+# tree's mean arrival, which the constraints measure when they are read.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+}
+
 # constraints of the routed engine, with port budgets against the built tree
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
@@ -56,11 +63,6 @@ if {[llength $gates]} {
   set_logic_dc $gate_test_pins
 }
 puts "flat timing: $mode $corner [llength $gates] clock gates with SE unknown"
-
-read_spef $::env(FLAT_TOP_SPEF)
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
-}
 
 set report [open $::env(FLAT_REPORT) w]
 set failures 0
