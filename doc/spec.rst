@@ -738,6 +738,27 @@ change is not made yet. Once routed, the previous tree of
 ``runs/top-10-first-detailed-route.rst`` gave the tile pins 227 to 343 ps, the SRAM clock
 pins 474 to 609 ps and the top's registers 416 to 637 ps, over both limits.
 
+The routed tree is finished by the route ECO (``flow/attn_engine/route_eco.tcl``), which
+times the detailed route's own extraction. On routed top-14 the top's registers and
+SRAMs arrived at 497.4 to 611.6 ps at SS, and the latest were gated branches (the P tag
+stages, the issue tags and two query-buffer SRAMs) behind four or six delay buffers that
+the builder had put in to match the tile branch. Every clock buffer and gate whose sinks
+all lie later than 515 ps, and of which at least one is later than 585 ps, goes to the
+SLVT cell of the same footprint. That took 53 cells and brought the latest sink to
+589.2 ps without moving a wire. One P port register, 55 um from its leaf buffer behind
+two repeaters, was still later than 585 ps; the ECO takes those repeaters out, and the
+leaf buffer drives the register directly.
+
+The tiles' registers arrive at their clock pin plus the tile's own mean insertion
+(227.3 ps). Flat timing counts the port budgets from the mean over every register, the
+tiles' included, while sign-off at the top counts them from the top's own registers, so
+the two means must agree for one port budget to hold in both. On routed top-14 the
+tiles' mean was 562.0 ps and the top's 531.3 ps. When they differ by more than 10 ps,
+the ECO puts every buffer that clocks tile pins alone into SLVT, which took 20 cells and
+brought the tiles' mean to 535.8 ps. Leaf drivers whose sinks see more than 65 ps of
+slew at SS get the next stronger buffer. All these cells keep their Vt through the
+leakage recovery, which leaves every cell on a clock network as it is.
+
 Hold is repaired after the tree with the kit's HB delay cells, which took 2,543 cells
 where BUFx2 alone took 4,990, and again after the global route by delay buffers ahead
 of the failing endpoints (``flow/attn_engine/hold_fix.tcl``). Two thirds of the misses

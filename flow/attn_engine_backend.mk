@@ -26,9 +26,9 @@ TOP_CTS_SETTINGS := \
 # Clock nets route on M4 and up, where the global route had taken the tile branch's
 # long segments through M2 and M3 (runs/top-06-clock-tree.rst). The flow's repair
 # after the global route is replaced by groute_repair.tcl (design rules and setup
-# only). eco.tcl, ahead of the fill cells, repairs nothing: a repair on the routed
-# database could not be routed again incrementally (runs/top-09-post-route-eco-trial.rst),
-# and it only fixes the names that the clock-tree hooks made.
+# only). What the detailed route leaves, violations included, goes to the route ECO
+# (route_eco.tcl), which checks that its own detailed route leaves none. eco.tcl,
+# ahead of the fill cells, only fixes the names that the clock-tree hooks made.
 #
 # The design-rule repair on the global route's estimate keeps 20% of the slew and
 # capacitance limits in hand, because top-13's detailed route made 400 pins slower
@@ -40,7 +40,6 @@ TOP_ROUTE_SETTINGS := \
   PRE_GLOBAL_ROUTE_TCL=$(TOP_HOOKS)/groute_layers.tcl \
   SKIP_INCREMENTAL_REPAIR=1 \
   POST_GLOBAL_ROUTE_TCL=$(TOP_HOOKS)/groute_repair.tcl \
-  POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/route_check.tcl \
   PRE_FILLCELL_TCL=$(TOP_HOOKS)/eco.tcl \
   POST_FINAL_REPORT_TCL=$(TOP_HOOKS)/final_report.tcl \
   ADDITIONAL_GDS=$(TILE_GDS)
@@ -58,12 +57,22 @@ TOP_CTS_INPUTS := $(TOP_STAMPS)/place.stamp $(TOP_BACKEND_SETTINGS) constraints/
   flow/attn_engine/cts.tcl flow/attn_engine/post_cts.tcl flow/attn_engine/leaf_balance.tcl $(TILE_CLOCK_INSERTION)
 TOP_GRT_INPUTS := $(TOP_STAMPS)/cts.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/groute_layers.tcl flow/attn_engine/groute_repair.tcl \
   flow/attn_engine/hold_fix.tcl
-TOP_ROUTE_INPUTS := $(TOP_STAMPS)/grt.stamp $(TOP_BACKEND_SETTINGS) flow/common/route_check.tcl
-TOP_ECO_INPUTS := $(TOP_STAMPS)/route.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/eco.tcl
+TOP_ROUTE_INPUTS := $(TOP_STAMPS)/grt.stamp $(TOP_BACKEND_SETTINGS) flow/common/keep_route.sh
+TOP_ROUTE_EXTRACT_INPUTS := $(TOP_STAMPS)/route.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/route_extract.tcl \
+  flow/attn_engine/via_rc.tcl
+TOP_ROUTE_ECO_INPUTS := $(TOP_STAMPS)/route_extract.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/route_eco.tcl \
+  flow/attn_engine/hold_fix.tcl flow/attn_engine/groute_layers.tcl constraints/attn_engine.sdc $(TILE_CLOCK_INSERTION)
+TOP_ECO_INPUTS := $(TOP_STAMPS)/route_eco.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/eco.tcl
 TOP_FINISH_INPUTS := $(TOP_STAMPS)/eco.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/final_report.tcl \
-  flow/common/final_report.tcl flow/attn_engine/layer_rc.tcl $(TILE_GDS)
+  flow/common/final_report.tcl flow/attn_engine/layer_rc.tcl flow/attn_engine/via_rc.tcl $(TILE_GDS)
 
-.PHONY: top-cts top-grt top-route top-eco top-finish
+# route ECO (route_eco.tcl, which holds its own limits)
+TOP_ROUTE_ECO_SETTINGS := \
+  ROUTE_ECO_INPUT=5_2_route_drt.odb \
+  ROUTE_ECO_DRC_INPUT=$(TOP_BUILD)/reports/asap7/attn_engine/base/5_route_drt_drc.rpt \
+  ROUTE_ECO_OUTPUT=5_2_route.odb
+
+.PHONY: top-cts top-grt top-route top-route-extract top-route-eco top-eco top-finish
 
 top-cts: top-place tile-clock-insertion
 	$(TOP_STAGE) $(TOP_STAMPS)/cts.stamp $(TOP_RESULTS)/4_cts.odb $(TOP_CTS_INPUTS) -- \
@@ -73,13 +82,26 @@ top-grt: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/grt.stamp $(TOP_RESULTS)/5_1_grt.odb $(TOP_GRT_INPUTS) -- \
 	  $(TOP_BACKEND_ORFS) do-grt
 
-# detailed route; the flow's do-route would run global route again
+# detailed route; the flow's do-route would run global route again. Its database and
+# violation report are kept under their own names for the route ECO.
 top-route: top-grt
-	$(TOP_STAGE) $(TOP_STAMPS)/route.stamp $(TOP_RESULTS)/5_2_route.odb $(TOP_ROUTE_INPUTS) -- \
+	$(TOP_STAGE) $(TOP_STAMPS)/route.stamp $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_ROUTE_INPUTS) -- \
+	  flow/common/keep_route.sh $(TOP_RESULTS) $(TOP_BUILD)/reports/asap7/attn_engine/base \
 	  $(TOP_BACKEND_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
 
+# extraction in a session of its own, then the ECO and its incremental route
+top-route-extract: top-route
+	$(TOP_STAGE) $(TOP_STAMPS)/route_extract.stamp $(TOP_RESULTS)/5_2_route_drt.spef $(TOP_ROUTE_EXTRACT_INPUTS) -- \
+	  $(TOP_BACKEND_ORFS) $(TOP_ROUTE_ECO_SETTINGS) \
+	  run RUN_SCRIPT=$(TOP_HOOKS)/route_extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract
+
+top-route-eco: top-route-extract
+	$(TOP_STAGE) $(TOP_STAMPS)/route_eco.stamp $(TOP_RESULTS)/5_2_route.odb $(TOP_ROUTE_ECO_INPUTS) -- \
+	  $(TOP_BACKEND_ORFS) $(TOP_ROUTE_ECO_SETTINGS) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  run RUN_SCRIPT=$(TOP_HOOKS)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+
 # the post-route hook (eco.tcl: names only), then fill cells
-top-eco: top-route
+top-eco: top-route-eco
 	$(TOP_STAGE) $(TOP_STAMPS)/eco.stamp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_INPUTS) -- \
 	  $(TOP_BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
