@@ -746,8 +746,9 @@ the builder had put in to match the tile branch. Every clock buffer and gate who
 all lie later than 515 ps, and of which at least one is later than 585 ps, goes to the
 SLVT cell of the same footprint. That took 53 cells and brought the latest sink to
 589.2 ps without moving a wire. One P port register, 55 um from its leaf buffer behind
-two repeaters, was still later than 585 ps; the ECO takes those repeaters out, and the
-leaf buffer drives the register directly.
+two small repeaters, was still later than 585 ps. The ECO gives such repeaters the
+strongest buffer. With the repeaters taken out instead, the leaf buffer drove the wire
+to the register with 72 ps of slew at TT.
 
 The tiles' registers arrive at their clock pin plus the tile's own mean insertion
 (227.3 ps). Flat timing counts the port budgets from the mean over every register, the

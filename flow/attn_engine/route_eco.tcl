@@ -10,6 +10,12 @@ source [file join [file dirname [info script]] .. common slack_summary.tcl]
 set ::env(HOLD_FIX_PASSES) 0
 source [file join [file dirname [info script]] hold_fix.tcl]
 
+# The flow's stages set the cells that the repairs may not use themselves, so this one
+# does too; without it the design-rule repair drove a 43 fF wire with HB1xp67.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The nets that the repairs make or split are timed without wires (EST-0027): the
+# resizer refuses placement estimates beside an extraction (EST-0104).
 set spef $::env(RESULTS_DIR)/[file rootname $::env(ROUTE_ECO_INPUT)].spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -161,9 +167,9 @@ puts "route ECO: $swapped clock buffers and gates of late branches to SLVT"
 report_clock_spread "late branches in SLVT"
 
 # design-rule repeaters ahead of a sink that is still late
-# The leaf buffer then drives the sink's wire itself.
-set repeaters_removed 0
-set repeater_nets {}
+# They get the strongest buffer of their Vt. Taken out instead, they left the leaf buffer
+# driving 55 um of wire to a P port register with 72 ps of slew at TT.
+set repeaters_upsized 0
 foreach sink [core_clock_sinks] {
   lassign $sink arrival pin
   if {$arrival <= $late_ps} {
@@ -171,29 +177,19 @@ foreach sink [core_clock_sinks] {
   }
   set cell [clock_driver $pin]
   while {$cell ne "" && [regexp {^(wire|max_length)\d+$} [get_full_name $cell]]} {
-    set upstream [clock_driver [clock_input $cell]]
     set inst [sta::sta_to_db_inst $cell]
-    set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        lappend loads $iterm
+    if {[regexp {^BUFx\w+_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
+      set strongest [$db findMaster BUFx12f_ASAP7_75t_$vt]
+      if {$strongest ne "NULL" && [[$inst getMaster] getName] ne [$strongest getName]} {
+        $inst swapMaster $strongest
+        puts "route ECO: clock repeater [get_full_name $cell] to BUFx12f ahead of [get_full_name $pin] ([format %.1f $arrival] ps)"
+        incr repeaters_upsized
       }
     }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $in_net
-    }
-    puts "route ECO: clock repeater [get_full_name $cell] removed ahead of [get_full_name $pin] ([format %.1f $arrival] ps)"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    lappend repeater_nets $in_net
-    incr repeaters_removed
-    set cell $upstream
+    set cell [clock_driver [clock_input $cell]]
   }
 }
-report_clock_spread "late repeaters removed"
+report_clock_spread "late repeaters upsized"
 
 # tile branch
 # A tile's registers arrive at its clock pin plus the tile's own mean insertion. Flat
@@ -356,9 +352,6 @@ foreach {-> name} [regexp -all -inline {net:(\S+)} [read $drc_report]] {
   }
 }
 close $drc_report
-foreach net $repeater_nets {
-  lappend nets $net
-}
 set nets [lsort -unique $nets]
 foreach net $nets {
   set wire [$net getWire]
@@ -368,7 +361,7 @@ foreach net $nets {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 puts "route ECO: [llength $changed_insts] cells added or changed ($swapped late clock cells and $tile_swapped tile branch cells to SLVT,\
-  $repeaters_removed clock repeaters removed, $upsized clock leaf drivers upsized, $hold_buffers hold buffers),\
+  $repeaters_upsized clock repeaters upsized, $upsized clock leaf drivers upsized, $hold_buffers hold buffers),\
   [llength $nets] nets routed again: those of $moved placed or resized cells and of $neighbours cells abutting them,\
   and $violation_nets of the detailed route's violations"
 
