@@ -386,12 +386,12 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
   if {![llength $pins] || $attempt >= 3} {
-    utl::error FLW 922 "route ECO: detailed route failed: $error"
+    utl::error FLW 952 "route ECO: detailed route failed: $error"
   }
   foreach {-> pin_name} $pins {
     set iterm [$block findITerm [string map {"\\" ""} $pin_name]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 923 "route ECO: no pin $pin_name in the database"
+      utl::error FLW 953 "route ECO: no pin $pin_name in the database"
     }
     set wire [[$iterm getNet] getWire]
     if {$wire ne "NULL"} {
@@ -407,7 +407,7 @@ set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 if {$markers} {
   write_db $::env(RESULTS_DIR)/5_2_route_eco_violations.odb
-  utl::error FLW 921 "route ECO: the detailed route left $markers violations (5_route_eco_drc.rpt); the database is kept as 5_2_route_eco_violations.odb"
+  utl::error FLW 951 "route ECO: the detailed route left $markers violations (5_route_eco_drc.rpt); the database is kept as 5_2_route_eco_violations.odb"
 }
 puts "route ECO: detailed route left no violation"
 write_db $::env(RESULTS_DIR)/$::env(ROUTE_ECO_OUTPUT)
