@@ -34,6 +34,8 @@ top-13-channel-blockages    attn_engine 4a72b2b    GDS       -21.9   -463.4  -0.
 top-14-grid-offset          attn_engine 38f8aa5    GDS       -12.5   -21.1   +5.9   0        0      die 86,085 um2, 3,942 um2 cells
 top-14 select on tready     attn_engine 6a9b6aa    groute                    +5.4   (open)          band 110.1%
 top-14 statistics gates     attn_engine (branch)   groute                    -0.7   (open)          band 95.2%
+top-15-route-eco            attn_engine b654545*   GDS (ECO) +4.6    0       +5.8   0        0      die 86,085 um2, 3,951 um2 cells
+top-15 wire length limit    attn_engine (trial)    ECO                              (open)          1,765 buffers, stopped
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -78,6 +80,13 @@ still clearing overflow.
 
 tile-12 is the leakage-recovery ECO on the routed tile of tile-07; its WNS and hold
 come from the recovered tile's whole sign-off run.
+
+``b654545*`` (top-15) is the route ECO of that commit on the detailed route of top-14,
+whose stages up to the detailed route are those of the flow of commit 38f8aa5; fill, the
+final report and the GDS ran with that flow and the final report's cut resistances of
+commit 2be2a8c. Its WNS, TNS and hold come from the whole sign-off run (SS setup, worst
+hold over the corners). The wire length trial ran the route ECO with a 90 um limit on
+its design-rule repair and was stopped in its incremental global route.
 
 top-13 is the 86,085 um2 outline with soft placement blockages over the channels (flow
 of commit e31f0bf), the global route's own layer adjustment (commit b77cf16) and the
