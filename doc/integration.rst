@@ -10,14 +10,15 @@ give what the chip team needs besides: the outline and pins, the clock insertion
 the engine adds to the shared root, the port budgets by mode, scan, resets, power, and
 the views and how they are built.
 
-The engine is not signed off yet. The tile's whole sign-off run passes, and the top's
-ends SIGNOFF OPEN with hold, one setup path, clock skew and insertion, signal slew, IR
-drop and a DRC rule in the power grid open (``signoff/pending``). Unless a figure says
-otherwise, the top's figures come from ``runs/top-10-first-detailed-route.rst`` (RTL of
-commit fd7e231, flow of commit c0c3937, sign-off configuration of commit 62c2fe9) and
-the tile's from ``runs/tile-07-review-fixes.rst`` (commit fd7e231). Figures that involve
-the SRAMs rest on the kit's typical-only SRAM model and are estimates (section
-Estimates).
+The engine is not signed off yet. The tile's whole sign-off run passes, and so does
+that of its recovered copy. The top's ends with signal slew on 71 pins and the clock
+slew of one leaf open (``signoff/pending``), with setup, hold, the routing rules, LVS,
+the IR drop and the DRC passing. Unless a figure says otherwise, the top's figures come
+from ``runs/top-15-route-eco.rst`` (RTL of commit 7aecda2, the flow of commit 38f8aa5
+with the route ECO of commit b654545) and the tile's from
+``runs/tile-07-review-fixes.rst`` and ``runs/tile-12-leakage-recovery.rst``. Figures
+that involve the SRAMs rest on the kit's typical-only SRAM model and are estimates
+(section Estimates).
 
 Views
 -----
@@ -77,15 +78,18 @@ also carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on its clo
 as ``write_timing_model`` derives them. The insertion figures in section Clocks come
 from the timing runs instead.
 
-The views were built from the routed databases of ``runs/tile-07-review-fixes.rst`` and
-``runs/top-10-first-detailed-route.rst`` at commit 6025d56. At both levels the views'
-DEF, netlist and SPEF (apart from its date line) are the same files as the flow's, and
-the GDS has the same number of shapes on every layer as the flow's GDS. The tile's LEF
-and its three Liberty views are the same as those that ``make tile-abstract`` writes
-for the engine's flow, apart from the library names. ``make views`` took 9.5 minutes on
-two threads of a shared machine, of which 34 s for each of the top's Liberty views. The
-tiles enter those as their own views, so the top is timed with its own 27,211 cells and
-its 23 macros rather than flat.
+The views were built from the recovered databases of ``runs/tile-12-leakage-recovery.rst``
+and ``runs/top-15-route-eco.rst`` (``VIEWS_TILE_DB`` and ``VIEWS_TOP_DB`` set to each
+level's ``recovered/6_final.odb``). An earlier build from the databases of
+``runs/tile-07-review-fixes.rst`` and ``runs/top-10-first-detailed-route.rst`` (commit
+6025d56) was compared with the flow's own files: the views' DEF, netlist and SPEF
+(apart from its date line) were the same files, the GDS had the same number of shapes
+on every layer, and the tile's LEF and Liberty views were those that ``make
+tile-abstract`` writes, apart from the library names. That comparison was not repeated
+on the present build. ``make views`` took about 10 minutes on two threads, of which
+about 48 s for each of the top's Liberty views. The tiles enter those as their own
+views, so the top is timed with its own 27,277 cells and its 23 macros rather than
+flat.
 
 Outline and pins
 ----------------
@@ -119,32 +123,30 @@ The two clocks are asynchronous to each other. ``core_clk`` hangs on the same ro
 the PV engine and the key fetcher, and the specification limits its insertion from the
 block pin to any register, tile registers included, to 595 ps, with 100 ps of skew
 (Specification, Clocking, Insertion delay and skew). The routed engine gives the root
-the following at SS, from the flow's final report and from ``make flat-timing``
-(commit 62c2fe9), which times both levels flat with the tiles' own netlist and SPEF.
-Both take the constraints' ``BUFx4_ASAP7_75t_L`` as the clock pin's driver.
+the following at SS, from the route ECO's timing of the routed tree and from ``make
+flat-timing`` (commit e5585fd), which times both levels flat with the tiles' own
+netlist and SPEF. Both take the constraints' ``BUFx4_ASAP7_75t_L`` as the clock pin's
+driver.
 
 =============================================== ======================= =================
 point                                           arrival at SS           source
 =============================================== ======================= =================
-tile clock pins                                 227.4 to 343.2 ps       final report
+the top's own registers and SRAM clock pins     497.5 to 581.9 ps,      route ECO log
+                                                mean 531.4 ps
+the tiles' registers, counted at their clock    mean 535.8 ps           route ECO log
+pin plus the tile's own mean insertion
 tile registers, from the tile's clock pin       205.3 to 244.2 ps,      ``make tile-clock-insertion``
                                                 mean 227.3 ps           (tile-07)
-SRAM clock pins                                 473.6 to 608.7 ps       final report
-the top's own registers                         415.9 to 637.1 ps,      final report
-                                                mean 533.8 ps
-every register, flat across both levels         latest 637.1 ps,        ``make flat-timing``
-                                                skew 221.1 ps
-mean at the top's port registers (core_clk)     499.3 ps                sign-off ``clocks``
-mean at the top's port registers (ring_clk)     148.6 ps                sign-off ``clocks``
+every register, flat across both levels         499.6 to 588.2 ps,      ``make flat-timing``
+                                                skew 88.6 ps
 =============================================== ======================= =================
 
-Flat across both levels the latest register is 637.1 ps at SS and 373.9 ps at FF, and
-the skew is 221.1 ps at SS and 121.5 ps at FF, so the engine misses both limits by
-42 ps and 121 ps. At the TT and FF corners the mean at the core_clk port registers is
-373.1 and 302.2 ps, and at the ring_clk port registers 108.6 and 86.2 ps (sign-off
-``clocks``). The chip's root should treat the ``core_clk`` pin as a sink whose own
-insertion is that mean, because the port budgets below count from it. The neighbours'
-registers on the same root then see the budgets as stated.
+Flat across both levels the latest register is 588.2 ps at SS and 365.4 ps at FF, and
+the skew is 88.6 ps at SS and 68.8 ps at FF, within both limits in ``func`` and
+``shift``. The port budgets below count from the mean clock arrival at the engine's
+registers, which the constraints measure on the routed tree. The chip's root should
+treat the ``core_clk`` pin as a sink whose own insertion is that mean (about 531 ps at
+SS), so that the neighbours' registers on the same root see the budgets as stated.
 
 Port budgets
 ------------
@@ -191,9 +193,11 @@ chains    clock      registers                                 flops a chain
 ========= ========== ========================================= =====================================
 0 to 15   core_clk   tile ``i`` holds chains ``2i`` and        1,620 (``make scan-flush-tile``,
                      ``2i + 1``                                commit fd7e231)
-16 to 22  core_clk   the top's core_clk registers              697 to 700 (``make scan-flush-top``,
-                                                               placement of ``runs/top-05-band.rst``)
-23        ring_clk   the ring hop and register file            137 (same run)
+16 to 22  core_clk   the top's core_clk registers              699 to 702 on top-15 (``make
+                                                               top-check-floorplan``); flushed by
+                                                               ``make scan-flush-top`` on the
+                                                               placement of top-05 (697 to 700)
+23        ring_clk   the ring hop and register file            137 (both)
 ========= ========== ========================================= =====================================
 
 ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain ``n``. Both flush scripts shift
@@ -225,7 +229,7 @@ Power
 -----
 
 On the sustained workload (``test=workload``, ``func`` at 1.0 ns, TT) the sign-off's
-power check gives 225.5 mW for the whole engine, which is about 322 mA through each
+power check gives 225.6 mW for the whole engine, which is about 322 mA through each
 rail at 0.70 V. It is an estimate, because the SRAMs count only the fixed power that the
 configuration gives them.
 
@@ -236,25 +240,24 @@ eight tiles, each at its own sign-off's     136.5 mW      17.06 mW a tile, tile 
 workload power                                            on ``test=workload``
 12 ``fakeram_256x64`` and 3                 27.0 mW       2.0 and 1.0 mW each, the
 ``fakeram7_256x32``                                       specification's figures
-the top's own cells                         62.0 mW       internal 49.1, switching 10.9,
-                                                          leakage 2.0 mW
-whole engine                                225.5 mW      sign-off ``power``
+the top's own cells                         62.1 mW        the rest
+whole engine                                225.6 mW      sign-off ``power``
 =========================================== ============= ===============================
 
 The static IR drop limit of 3% a rail is shared between the levels, because their drops
 add: 0.75% for the tile, measured from its M6 pins, and 2.25% for the top, measured from
-the bump feed points (Specification, Power). The tile passes its share. The top reads
-2.81% on VDD (19.7 mV) and 3.51% on VSS (24.6 mV), both in the band, so it misses its
-share (an estimate, like the power it rests on).
+the bump feed points (Specification, Power). The tile passes its share, and the top
+reads 1.26% on VDD (8.8 mV) and 1.26% on VSS (8.8 mV), so it passes its share too (an
+estimate, like the power it rests on).
 
 The top's analysis assumes the bumps of the specification's bump plan (Specification,
 Power, Bump plan): each rail on a 50 um square grid with 16 um pads, the two rails
 offset by 25 um in x and y, centred on the die, each bump feeding its rail at three
 points on every M9 strap under its pad. On the routed outline that is 72 bumps a rail,
-fed at 324 points on VDD and 309 on VSS (``signoff/attn_engine.power.toml``). The
+fed at 324 points on VDD and 312 on VSS (``signoff/attn_engine.power.toml``). The
 chip's bumps must be at least as dense, and lie over the engine's straps of the right
-rail, for the drop figures to hold. The supply pins are the 38 M9 straps of each rail
-in the outline tables.
+rail, for the drop figures to hold. The supply pins are the M9 straps of each rail in
+the outline tables.
 
 Estimates
 ---------

@@ -900,7 +900,8 @@ Threshold voltages and leakage recovery
 ----------------------------------------
 
 The base implementation closes at 1.0 GHz with flops and clock buffers in LVT, logic in
-LVT and RVT, and SLVT only where timing needs it. A leakage-recovery stage then swaps
+LVT and RVT, and SLVT only where timing needs it. The route ECO puts the late clock
+branches and the tile branch into SLVT (section Insertion delay and skew). A leakage-recovery stage then swaps
 cells by slack on the routed database, keeping the footprint and the routing, until each
 level has SLVT on at most 28% of its standard cells and RVT on at least 30%, with setup
 and hold still met at SS and FF. In a tile that means at most 7,840 SLVT cells and at

@@ -15,27 +15,24 @@ target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight tim
 
 ## Status
 
-Not signed off. The tile was rebuilt from its sources and its whole sign-off run passes
-again, as does that of its recovered copy. The top is routed again at its 86,085 um2
-outline (`runs/top-14-grid-offset.rst`, flow of commit 38f8aa5 on the RTL of commit
-7aecda2): the tiles' M7 straps now stay inside the tiles and clear of the core's M5
-straps, the design-rule repair on the global route keeps 20% of the slew and
-capacitance limits in hand, and the tile's routed clock insertion is built before the
-top's clock tree. Its whole sign-off run ends SIGNOFF FAIL with 24 checks passed, LVS, static IR
-drop, hold and the die-area goal among them, and its DRC finds no marker in a judged
-rule. It read top-13's
-pending list, whose hold and M7 DRC rows no longer had anything under them, and one
-M6 short that the detailed route left was not listed; the list is updated, and a run
-of those checks on it gives DRC PASS and the rest OPEN. Open:
-setup (-12.5 ps at 2 endpoints, from `fill_tvalid`), signal slew (181 pins), clock port
-skew (one register) and clock slew (7 pins), the M6 short, and the flat insertion and
-skew at SS. Two RTL changes were tried on the same flow and stopped at
-the global route, because their placements filled the band's cuts: the beat data
-select on `fill_tready` (for the setup miss at `fill_tvalid`, taken back) and a clock
-gate for each statistics slice (37 ps off the latest clock arrival, on a branch only).
-Figures come from the commits and runs named in the last column; the runs are recorded
-in [runs/](runs/README.rst). Figures that involve the SRAMs rest on the kit's
-typical-only fakeram model and are estimates.
+Not signed off. The tile's whole sign-off run passes, as does that of its recovered copy.
+The top is routed at its 86,085 um2 outline and finished by a new route ECO stage
+(`runs/top-15-route-eco.rst`: the detailed route of `runs/top-14-grid-offset.rst`, flow
+of commit 38f8aa5, with the route ECO of commit b654545). The ECO times the route's own
+extraction, puts the late clock branches and the tile branch into SLVT, repairs slew,
+setup and hold, and routes again only the nets that changed. Its whole sign-off run
+ends SIGNOFF OPEN with 27 checks passed: setup and hold now pass at every corner, and
+so do the routing rules (the M6 short is gone), the clock port skew, LVS, the static IR
+drop, the die-area goal and the DRC. The top after leakage recovery ends SIGNOFF OPEN
+with 28 checks passed, its [frozen] proof of a Vt-only change among them. Flat across
+both levels the clock insertion (588.2 ps) and skew (88.6 ps) now pass at SS and FF in
+both modes. Open: signal slew on 71 pins at SS
+(from 181), the clock slew of one leaf (60.8 ps at TT on 2 pins, against 60 ps), flat
+setup at SS (-4.2 ps at 7 endpoints from `fill_tvalid`), and the band cuts of the first
+global route (84.5%). The database was built in a work tree of its own, not by `make`
+from a clean checkout. Figures come from the commits and runs named in the last column;
+the runs are recorded in [runs/](runs/README.rst). Figures that involve the SRAMs rest
+on the kit's typical-only fakeram model and are estimates.
 
 RTL freeze is declared at commit fd7e231 (at `LANES` = 32 the RTL of later commits
 elaborates to the same logic, and from commit c2d00ca it also synthesizes to the same
@@ -59,7 +56,7 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | the same at `LANES` = 16 (copy of the RTL, simulation only) | at most 22 cycles | 22, P tags 16 cycles ahead; both benches pass, 127.19 MACs a cycle | `make lanes-16`, commit c2d00ca |
 | bench, mutants, coverage | pass, coverage at least 90% | pass at both levels; lines and branches 97.2% and 97.7% (tile), 99.0% and 99.2% (top) | `signoff --only lock,design,bench,mutants,coverage`, commit fd7e231 |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make reset-sim`, commit fd7e231 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, lock included (28 checks passed), the tile rebuilt from its sources and equal to that of `runs/tile-07-review-fixes.rst` | `signoff run signoff/score_tile.toml`, commit 38f8aa5, `runs/top-14-grid-offset.rst` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) after the tile's route and finish ran again (a route-check script they read had changed); its database, netlist and SPEF came out byte for byte as before, its GDS differs in its date alone | `signoff run signoff/score_tile.toml --record`, commit b654545, `runs/top-15-route-eco.rst` |
 | tile setup / hold, SS and FF, extracted | met | +14.7 ps at SS / +1.3 ps (sign-off), +0.2 ps (flow) at FF | `runs/tile-07-review-fixes.rst` |
 | tile cells | 28,000 planned, 56,000 ceiling | 29,276 at synthesis, 32,761 routed | `runs/tile-07-review-fixes.rst` |
 | tile clock insertion and skew | 250 ps budget inside the tile | 205 to 244 ps (39 ps of spread), mean 227 ps at SS | `make tile-clock-insertion` |
@@ -67,21 +64,24 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | tile Vt mix, before recovery | SLVT at most 28%, RVT at least 30% | SLVT 9.1%, RVT 71.5%, leakage 323 uW at SS | `make tile-vt-mix` |
 | tile after leakage recovery (ECO) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | SLVT 3.4%, RVT 82.3%; leakage at SS 323.4 to 212.6 uW (-34.3%), at TT 43.0 to 25.0 uW; setup +14.9 ps, hold +2.1 ps | `signoff run signoff/score_tile_recovered.toml`: SIGNOFF PASS (29 checks), commit 38f8aa5; `runs/tile-12-leakage-recovery.rst` |
 | top utilization at the start | 52%, outline about 2:1 | 52.0%, die 397.55 x 216.54 um (1.84:1), channels 5.94 um, band 60.12 um | `runs/top-12-outline-86k.rst` |
-| top die area (goal) | at most 86,100 um2 | 86,085 um2, routed; the sign-off's goal passes | `runs/top-14-grid-offset.rst` |
+| top die area (goal) | at most 86,100 um2 | 86,085 um2, routed; the sign-off's goal passes | `runs/top-15-route-eco.rst` |
 | top setup at SS, placed and first global route, ideal clocks | WNS no worse than -50 ps | +138.7 ps placed, +64.0 ps after the first global route | `runs/top-05-band.rst` |
 | band cuts at the first global route | at most 75% of tracks | 19 of 694 cuts over: 84.5% worst; 110.1% and 95.2% on two netlists with RTL changes (open) | `runs/top-14-grid-offset.rst`, `runs/top-12-outline-86k.rst` |
 | clock tree, every sink within (estimate before routing) | 100 ps skew, 595 ps insertion | 504.0 to 584.2 ps at SS, tiles' registers included (80 ps); 488.4 to 569.1 ps with a clock gate for each statistics slice (branch, not routed) | `runs/top-14-grid-offset.rst` |
+| route ECO, clock | latest top register under 585 ps, tiles' mean within 10 ps of the top's | top registers and SRAMs 497.4 to 611.6 ps before, 497.5 to 581.9 ps after (73 clock cells to SLVT, 2 repeaters and 6 leaf drivers upsized); tiles' mean 562.0 to 535.8 ps against the top's 531.4 ps | route ECO log, `runs/top-15-route-eco.rst` |
 | top back-end global route | no overflow | none after 14 congestion iterations; on its estimate after repair setup +19.6 ps (SS), hold -2.5 ps at 3 endpoints (FF) | `runs/top-14-grid-offset.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; failed slack and drc only on the stale hold and M7 rows of the pending list it read, and routing on one M6 short; clocks and electrical open (see Status) | `signoff run signoff/attn_engine.toml --record`, commit 38f8aa5, `runs/top-14-grid-offset.rst` |
-| top setup / hold, SS and FF, extracted (sign-off) | met | setup -12.5 ps at 2 of 14,209 endpoints (SS, `fill_tvalid`); hold met, +5.9 ps | `runs/top-14-grid-offset.rst` |
-| top detailed route | no violation | one M6 short left after 64 iterations (1 h 18 min on 12 threads), at the east edge of tile 1 | `runs/top-14-grid-offset.rst` |
-| top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC has no marker in a judged rule (176 of 880 windows); top-13's 156 M7 and V7 markers are gone | `runs/top-14-grid-offset.rst` |
-| top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.23%, VSS 1.26% (estimate) | `runs/top-14-grid-offset.rst` |
-| top power on the workload | none set | 225.4 mW, each tile counted with its own 17.06 mW (estimate) | `runs/top-14-grid-offset.rst` |
-| insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 611.6 ps, skew 114.2 ps; FF: 366.3 ps, 70.1 ps | `make flat-timing`, `runs/top-14-grid-offset.rst` |
-| top Vt mix before and after recovery (ECO on the unsigned top) | SLVT at most 28%, RVT at least 30% | before SLVT 3.3%, RVT 55.1%, leakage 327.4 uW at SS; after SLVT 1.3%, RVT 74.3%, 251.1 uW (-23.3%), worst slacks unchanged (the top's own 27,195 cells) | `make top-recover vt-report`, `runs/top-14-grid-offset.rst` |
-| top utilization, routed | (52% at the start) | 54.0% by the project's measure | `make top-utilization`, `runs/top-14-grid-offset.rst` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; open on the pending list: signal slew and one clock leaf's slew | `signoff run signoff/attn_engine.toml --record`, `runs/top-15-route-eco.rst` |
+| top setup / hold, SS and FF, extracted (sign-off) | met | setup +4.6 ps (SS), hold +5.8 ps (worst over the corners), both modes | `runs/top-15-route-eco.rst` |
+| top detailed route and route ECO | no violation | the detailed route left one M6 short after 64 iterations (top-14); the route ECO routed 563 nets again and left no violation (37 min on 12 threads) | `runs/top-15-route-eco.rst` |
+| top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC has no marker in a judged rule (176 of 880 windows) | `runs/top-15-route-eco.rst` |
+| top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.26%, VSS 1.26% (estimate) | `runs/top-15-route-eco.rst` |
+| top power on the workload | none set | 225.6 mW, each tile counted with its own 17.06 mW (estimate) | `runs/top-15-route-eco.rst` |
+| insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 588.2 ps, skew 88.6 ps; FF: 365.4 ps, 68.8 ps; both modes | `make flat-timing`, `runs/top-15-route-eco.rst` |
+| top Vt mix before and after recovery (ECO on the unsigned top) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | before SLVT 3.6%, RVT 54.9%, leakage 347.9 uW at SS; after SLVT 1.6%, RVT 74.6%, 270.1 uW (-22.4%); setup +4.9 ps, hold +2.1 ps (the top's own 27,277 cells) | `make top-recover vt-report`, `runs/top-15-route-eco.rst` |
+| top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF OPEN: 28 checks passed, [frozen] among them (logic, placement, clock tree, pins and outline kept, every layer and via unchanged); setup +4.9 ps, hold +5.8 ps, 223.9 mW; open: the same slew misses and clock leaf | `signoff run signoff/attn_engine_recovered.toml --record`, `runs/top-15-route-eco.rst` |
+| flat timing, setup and hold across both levels | met in `func` and `shift` at SS and FF | hold met; setup -4.2 ps at 7 endpoints at SS in `func` (`fill_tvalid`), met elsewhere | `make flat-timing`, `runs/top-15-route-eco.rst` |
+| top utilization, routed | (52% at the start) | 54.0% by the project's measure; `make top-check-floorplan` passes | `make top-utilization`, `runs/top-15-route-eco.rst` |
 | top scan chains (16 to 23) | at most about 1,500 flops, one clock each, flushed | seven of 697 to 700 on core_clk, one of 137 on ring_clk, flushed | `make scan-flush-top`, placement of `runs/top-05-band.rst` |
 
 ### Closed
@@ -97,16 +97,24 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 - Self-checking benches at both levels whose runs cover R1 to R16, with a tile workload
   run that gives the tile's power.
 - The tile from RTL to GDS with its timing views, and its whole sign-off run.
-- The top from RTL to GDS at its 86,085 um2 outline (top-14, after top-13 and top-10):
-  detailed route with one M6 short left, fill, the tile GDS merged with its via cells
-  kept apart, LVS passing, and its whole sign-off run with every miss listed.
-- The die-area goal, the static IR drop (VDD 1.23%, VSS 1.26% against 2.25%, estimates),
-  hold at every corner, and the power grid's DRC (V6 spacing, and the tiles' M7 straps
-  now inside the tiles), each passing in the top's sign-off run.
+- The top from RTL to GDS at its 86,085 um2 outline (top-15, after top-14, top-13 and
+  top-10): detailed route, a route ECO stage that repairs on the route's own extraction
+  and routes the changed nets again with no violation left, fill, the tile GDS merged,
+  LVS passing, and its whole sign-off run with every miss listed.
+- Setup and hold at every corner in both modes, the routing rules, the clock port
+  skew, the die-area goal, the static IR drop (estimates) and the DRC, each passing in
+  the top's sign-off run (`runs/top-15-route-eco.rst`).
+- Clock insertion and skew flat across both levels: at most 588.2 ps and 88.6 ps at SS,
+  365.4 ps and 68.8 ps at FF, in both modes (`make flat-timing`), after the route ECO
+  put the late branches and the tile branch into SLVT.
 - The top's clock tree on its estimate: every sink, the tiles' registers included,
   within 504.0 to 584.2 ps, and hold met after the tree with 895 cells.
-- Hand-off views for both levels (`make views`) and the integration notes
-  (`doc/integration.rst`).
+- Hand-off views for both levels (`make views`), built from the recovered databases of
+  tile-12 and top-15, and the integration notes (`doc/integration.rst`) with top-15's
+  figures.
+- The top's leakage recovery on top-15 (347.9 to 270.1 uW at SS for the top's own cells,
+  SLVT 1.6%, RVT 74.6%, setup and hold still met) and its own whole sign-off run, whose
+  [frozen] check proves a Vt-only change (`runs/top-15-route-eco.rst`).
 - The tile's leakage recovery, an ECO on its routed database that swaps cells to higher
   Vt by slack, with the Vt-mix and leakage report (`make vt-report`) and its own whole
   sign-off run, which passes with the [frozen] proof of a Vt-only change
@@ -117,32 +125,33 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 
 ### Open
 
-- The top's timing and electrical misses on the routed top-14 (`signoff/pending`): setup
-  -12.5 ps at 2 endpoints from `fill_tvalid` through the select tree of the 512 beat
-  data registers, 181 pins over the slew limit at SS on long data nets, one port
-  register 62.1 ps from the mean, one clock leaf of the fill request registers at
-  105.95 ps at TT, and one M6 short at the east edge of tile 1. A scripted ECO on the
-  routed database (`flow/attn_engine/route_eco.tcl`, not in the flow) put in such
-  repairs on top-13, but its incremental detailed route ended its first iteration with
-  8,818 violations and was stopped.
-- Clock skew and insertion flat across both levels: at SS the engine's leaves spread from
-  497.4 to 611.6 ps after the detailed route (114.2 ps, where the tree's estimate gave
-  80), the latest in the P tag stages; at FF both pass. A clock gate for each statistics
-  slice took the tree's latest sink 37 ps earlier, but its run was stopped at the global
-  route (`runs/top-14-grid-offset.rst`).
-- Flat timing: setup -34.8 ps (75 endpoints, `fill_tvalid`), insertion and skew at SS
-  (`signoff/pending`).
+- Signal slew on the routed top-15: 71 pins over the limit at SS (38 at TT, 36 at FF),
+  from 181 on top-14. The route ECO's repair plans on the resizer's own wire model and
+  leaves long nets that the extraction shows over the limit (a 97 um net and the tile
+  outputs to the statistics FIFO, up to 216 um). A wire length limit on the ECO's repair
+  or repeaters on the violating nets alone is the next step; a limit of 90 um for every
+  net put in 1,765 buffers, and its incremental global route was stopped after 60
+  minutes (`runs/top-15-route-eco.rst`).
+- Clock slew of one leaf of the fill intake: 60.8 ps at TT on 2 pins against 60 ps,
+  after the route ECO took its driver from BUFx4 to BUFx12.
+- Flat timing: setup -4.2 ps at 7 endpoints at SS (`fill_tvalid` into the beat data
+  registers); hold, insertion and skew pass.
 - Band cuts over 75% at the first global route: 19 of 694 (84.5% worst). Each RTL change
   tried so far moved the band's logic in placement and filled its cuts (110.1% and
   95.2%), so the select change for `fill_tvalid` was taken back.
-- `make signoff` from a clean checkout has not been run; the top's recovered sign-off,
-  `make views` on top-14 and the integration notes (still top-10's figures) wait for it.
+- `make signoff` from a clean checkout has not been run. The routed top-15 was built in a
+  work tree of its own from top-14's detailed route; a rebuild of the top by `make` on
+  the committed flow was started and stopped in its detailed route, to leave the machine
+  to the ECO runs.
+- Three surviving mutants that the mutant checks name while passing (they allow up to
+  15% and 30% survivors): `rtl/score_tile.sv` line 192 (the held chunk's load enable
+  stuck at 1) in the tile's run, and `rtl/tile_chunk_round.sv` line 73 and
+  `rtl/tile_fp_add.sv` line 91 (bits of two constants) in the top's run. The benches do
+  not tell them from the design, and no test has been added for them yet; whether the
+  first is equivalent to the design has not been worked out.
 - The tile's constant `out_data[63]`: taking it off the port re-placed the tile, which then
   missed setup by 44.6 ps and overflowed its global route, so the port stays
   (`runs/tile-08-sum-sign-port.rst`).
-- The top's leakage recovery ran on the routed top-14 with the recovered tile's views
-  (327.4 to 251.1 uW at SS for the top's own cells, worst slacks unchanged); its own
-  sign-off run waits for a closed top.
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
@@ -188,7 +197,7 @@ off. `.ci/run` installs `pytest` where it is missing.
 make test           # the CI checks: model, lock, design, bench, mutants, coverage, early constraints, tile to placement, own checks
 make tile-finish    # score_tile to GDS; make tile-views writes its LEF and a Liberty view a corner
 make top-place      # attn_engine through detailed placement (needs the tile's views)
-make top-finish     # attn_engine to GDS (clock tree 5 min, global route and its repair about 35 min, detailed route about 2 h on TOP_ROUTE_CORES = 12 threads)
+make top-finish     # attn_engine to GDS (clock tree 5 min, global route and its repair about 75 min, detailed route about 80 min and the route ECO about 45 min on TOP_ROUTE_CORES = 12 threads)
 make top-power-sources   # the top's bump feed points for its IR analysis, into signoff/attn_engine.power.toml
 make signoff        # every level from a clean checkout to GDS, the whole sign-off of each, and the project's checks (hours)
 make flat-timing    # setup, hold, insertion and skew across both routed levels
