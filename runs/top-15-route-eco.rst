@@ -55,9 +55,10 @@ Trials on the way
 trial                               what happened                                       change that followed
 =================================== =================================================== ======================================
 first run                           the router stopped in its second iteration with     nets of cells abutting a changed cell
-                                    DRT-1231 (no access point on the SE pin of          are routed again too, and a pin named
-                                    ``spine.column[1].data[193]``, an untouched flop    by DRT-1231 gets its net routed again
-                                    beside a changed cell), 29 minutes in
+                                    DRT-1231 (no access point on the SE pin of          are routed again too, since a new
+                                    ``spine.column[1].data[193]``, an untouched         neighbour can take a pin's access
+                                    flop), 29 minutes in; whether a changed cell        point, and a pin named by DRT-1231
+                                    stood beside it was not looked up                   gets its net routed again
 second run (routed, signed off in   setup -24.9 ps at 3 endpoints, 49 pins over the     the session sets the flow's dont-use
 part)                               capacitance limit and 181 over the slew limit:      list; late clock repeaters get
                                     the design-rule repair had used HB1xp67 delay       BUFx12f instead of being taken out
@@ -125,7 +126,8 @@ func FF hold            +2.5 ps                    +2.5 ps
 SS insertion, latest    611.6 ps                   588.2 ps
 SS skew                 114.2 ps                   88.6 ps
 FF insertion, skew      366.3 ps, 70.1 ps          365.4 ps, 68.8 ps
-shift, SS and FF        fail at SS                 pass
+shift, SS and FF        insertion and skew fail    pass
+                        at SS
 ======================= ========================== ==========================
 
 top-14's column is the same database timed by the reordered script; with the
