@@ -122,6 +122,30 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 - The project's floorplan, latency, reset, scan-flush, flat-timing, lane and
   power-source scripts, each seen to fail on a bad input; flat timing now reaches every
   clock pin in shift mode too.
+- The three mutants that survive the mutant checks (which allow 15% and 30% survivors)
+  give the design's outputs for every input that the Interface document allows. No test
+  can catch them, so none was added, and every run still lists them. At
+  `rtl/tile_chunk_round.sv` line 73 Yosys holds the constant of `exponent_q <= 11'sd0` as
+  a one-bit signed zero, so the mutant flushes only at `exponent_q <= -1`. A chunk score
+  with an exponent of exactly 0 then leaves as a word with a zero exponent field and some
+  fraction bits instead of a zero of the same sign, and the chunk adder, the score's only
+  reader, takes both as that zero. A copy of the RTL that flushes at `exponent_q <= 1`
+  instead fails the tile bench's `special` run at key 631. The mutant at
+  `rtl/tile_fp_add.sv` line 91 counts 30 leading zeros instead of 26 for a sum whose
+  leading one is bit 1, and the adder never forms such a sum. The larger significand
+  starts at bit 26 of the adder's field, so a non-zero result keeps its leading one at
+  bit 25 or above unless the operands are at most one place apart and cancel, and their
+  difference is then a multiple of 4 (8 for equal exponents). SAT proofs with Yosys on the
+  rounding stage and the adder alone confirm both. The mutant at `rtl/score_tile.sv` line
+  192 also loads the held chunk score on chunk 1, on the edge at which the adder takes
+  the held score, and the next chunk 0 loads it again before the next chunk 1 arrives,
+  because a key's chunks come in order on consecutive cycles (Interface, Score tile
+  ports). Only a chunk 1 with no chunk 0 just before it shows the change. The interface
+  does not allow that stream and the top never sends it, so the tile's result for it is
+  not specified and a test would have nothing to check. On commit de0b742 the tile's
+  check (`signoff run signoff/score_tile.toml --only lock,design,bench,mutants`) catches
+  30 of 30 and 19 of 20 mutants with survivor 92 (line 192), and the top's catches 29 of
+  30 and 19 of 20 with survivors 15 (line 73) and 90 (line 91), the same draws as before.
 
 ### Open
 
@@ -143,12 +167,6 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
   work tree of its own from top-14's detailed route; a rebuild of the top by `make` on
   the committed flow was started and stopped in its detailed route, to leave the machine
   to the ECO runs.
-- Three surviving mutants that the mutant checks name while passing (they allow up to
-  15% and 30% survivors): `rtl/score_tile.sv` line 192 (the held chunk's load enable
-  stuck at 1) in the tile's run, and `rtl/tile_chunk_round.sv` line 73 and
-  `rtl/tile_fp_add.sv` line 91 (bits of two constants) in the top's run. The benches do
-  not tell them from the design, and no test has been added for them yet; whether the
-  first is equivalent to the design has not been worked out.
 - The tile's constant `out_data[63]`: taking it off the port re-placed the tile, which then
   missed setup by 44.6 ps and overflowed its global route, so the port stays
   (`runs/tile-08-sum-sign-port.rst`).
