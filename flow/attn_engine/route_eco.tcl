@@ -2,7 +2,10 @@
 
 # The detailed route leaves what only its wires show: slew on long nets, clock leaves
 # over the slew limit, a setup miss of a few ps, now and then a short. We repair them on
-# the route's own extraction and route again only the nets whose pins changed.
+# the route's own extraction and route again only the nets whose pins changed. A second
+# round works on the extraction of the first round's route: it gives the nets that are
+# still over the slew limit a stronger driver or a repeater, and the clock leaves still
+# over 60 ps a stronger buffer.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUTE_ECO_INPUT) 3_place.sdc
@@ -16,10 +19,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # The nets that the repairs make or split are timed without wires (EST-0027): the
 # resizer refuses placement estimates beside an extraction (EST-0104).
-set spef $::env(RESULTS_DIR)/[file rootname $::env(ROUTE_ECO_INPUT)].spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+proc read_extraction {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
+read_extraction $::env(RESULTS_DIR)/[file rootname $::env(ROUTE_ECO_INPUT)].spef
 
 # Port budgets count from the clock tree's mean arrival, which the constraints measure
 # when they are read, so they are read once the parasitics are in, as sign-off reads
@@ -37,12 +42,19 @@ set block [ord::get_db_block]
 # insertion limit of 595 ps. It may be made faster only when its earliest sink is over
 # 515 ps, since the top's earliest registers arrive at about 497 ps and the skew limit
 # is 100 ps. Clock slew over 65 ps at SS was about 55 ps at TT, against the limit of
-# 60 ps there (runs/top-14-grid-offset.rst). Slew and capacitance keep 10% in hand,
-# setup 10 ps and hold 5 ps, since the timing here is the sign-off's own extraction.
+# 60 ps there (runs/top-14-grid-offset.rst). A leaf taken from BUFx4 to BUFx12 at
+# 76.1 ps still had 66.7 ps at SS and 60.8 ps at TT once routed on top-15, so the second
+# round, on the first round's wires, takes the leaves over 60 ps. The first round keeps
+# 10% of the slew and capacitance limits in hand, setup 10 ps and hold 5 ps, since the
+# timing here is the sign-off's own extraction. The second round keeps 5% of the slew
+# limit, because its timing differs from the route's only on the nets that it changes.
 set late_ps 585.0
 set floor_ps 515.0
 set clock_slew_ps 65.0
+set clock_slew_final_ps 60.0
+set slew_limit_ps 320.0
 set slew_margin 10
+set long_net_margin 5
 set setup_margin 10.0
 set hold_margin 5.0
 
@@ -104,10 +116,13 @@ report_stage_slack "routed, before the ECO"
 puts "route ECO: before, design-rule violations: [design_rule_counts]"
 report_clock_spread "before"
 
-array set master_before {}
-foreach inst [$block getInsts] {
-  set master_before([$inst getName]) [[$inst getMaster] getName]
+proc record_masters {} {
+  array unset ::master_before
+  foreach inst [$::block getInsts] {
+    set ::master_before([$inst getName]) [[$inst getMaster] getName]
+  }
 }
+record_masters
 
 # the global route's layers and capacities, as in the flow's own global route
 source $::env(FASTROUTE_TCL)
@@ -233,36 +248,201 @@ if {$tile_mean - $top_mean > 10.0} {
 }
 
 # clock leaves over the slew limit
-set upsized 0
 set stronger [dict create BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx12 BUFx4f BUFx12 BUFx5 BUFx12 BUFx6f BUFx12 \
   BUFx8 BUFx12 BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx16f]
-array set upsized_inst {}
-foreach sink [core_clock_sinks] {
-  set pin [lindex $sink 1]
-  set slew [get_property $pin slew_max_rise]
-  if {$slew <= $clock_slew_ps} {
-    continue
+proc upsize_clock_leaves {limit_ps} {
+  set upsized 0
+  array set upsized_inst {}
+  foreach sink [core_clock_sinks] {
+    set pin [lindex $sink 1]
+    set slew [get_property $pin slew_max_rise]
+    if {$slew <= $limit_ps} {
+      continue
+    }
+    set cell [clock_driver $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[info exists upsized_inst([$inst getName])]
+        || ![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]
+        || ![dict exists $::stronger $size]} {
+      continue
+    }
+    set master [$::db findMaster "[dict get $::stronger $size]_ASAP7_75t_$vt"]
+    if {$master ne "NULL" && [$inst swapMaster $master]} {
+      puts "route ECO: clock leaf [get_full_name $cell] $size to [dict get $::stronger $size]\
+        ([format %.1f $slew] ps at [get_full_name $pin])"
+      set upsized_inst([$inst getName]) 1
+      incr upsized
+    }
   }
-  set cell [clock_driver $pin]
-  if {$cell eq ""} {
-    continue
-  }
-  set inst [sta::sta_to_db_inst $cell]
-  if {[info exists upsized_inst([$inst getName])]
-      || ![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]
-      || ![dict exists $stronger $size]} {
-    continue
-  }
-  set master [$db findMaster "[dict get $stronger $size]_ASAP7_75t_$vt"]
-  if {$master ne "NULL" && [$inst swapMaster $master]} {
-    puts "route ECO: clock leaf [get_full_name $cell] $size to [dict get $stronger $size]\
-      ([format %.1f $slew] ps at [get_full_name $pin])"
-    set upsized_inst([$inst getName]) 1
-    incr upsized
-  }
+  puts "route ECO: $upsized clock leaf drivers upsized"
+  return $upsized
 }
-puts "route ECO: $upsized clock leaf drivers upsized"
+set upsized [upsize_clock_leaves $clock_slew_ps]
 report_stage_slack "clock ECO"
+
+# long nets over the slew limit, for the second round
+# The design-rule repair plans its buffers on its own wire model, and leaves a net alone
+# where that model meets the limit. On top-15 it left 33 pins over the limit on the
+# extraction, most of them routed round the band's crowded cuts: place9349 drove 97 um
+# between its pins through 320 um of wire (61 fF). Each net still over the limit gets the
+# smallest stronger buffer that brings it under, where its driver is a buffer, and a
+# repeater halfway to its late loads where not. Repairing with the resizer instead, on
+# 1,655 rerouted nets, sent many of them round the band (runs/top-16-make-rebuild.rst).
+#
+# The tiles' timing views give their input pins no slew limit, so these are left alone
+# and counted: the query load bus reaches the far tiles with up to 1,039 ps.
+set buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f}
+set repeater_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set repeater_count 0
+set tile_pins_left 0
+
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [pin_slew $pin])}]
+  }
+  return $worst
+}
+
+proc centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+proc repair_slow_nets {stage} {
+  set target [expr {$::slew_limit_ps * (100.0 - $::long_net_margin) / 100.0}]
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+
+  # violating pins by net; a driver over the limit stands for all its loads
+  set violations [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $report]
+  if {[llength $violations] / 2 != [regexp -all {\(VIOLATED\)} $report]
+      || ([llength $violations] == 0) != ([sta::max_slew_violation_count] == 0)} {
+    utl::error FLW 955 "route ECO: the slew report does not read as expected"
+  }
+  set loads_of [dict create]
+  set net_of [dict create]
+  set clock_nets 0
+  set ports 0
+  foreach {-> name} $violations {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      # an output port keeps the load and budget that the constraints give it
+      if {[llength [get_ports -quiet $name]]} {
+        incr ports
+        continue
+      }
+      utl::error FLW 954 "route ECO: no pin $name from the slew report"
+    }
+    if {[get_property $pin direction] ne "output" && [is_tile_pin $pin]} {
+      incr ::tile_pins_left
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      incr clock_nets
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+    } else {
+      set loads [list $pin]
+    }
+    dict lappend loads_of [get_full_name $net] {*}$loads
+    dict set net_of [get_full_name $net] $net
+  }
+
+  set upsized 0
+  set repeaters 0
+  dict for {net_name loads} $loads_of {
+    set net [dict get $net_of $net_name]
+    set loads [lsort -unique $loads]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set before [worst_slew $loads]
+    set fixed 0
+    if {[llength $driver] == 1} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set original [$inst getMaster]
+      if {[regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [$original getName] -> size vt]} {
+        set strength [regsub -all {[^0-9]} $size {}]
+        foreach candidate $::buffer_sizes {
+          if {[regsub -all {[^0-9]} $candidate {}] <= $strength} {
+            continue
+          }
+          set master [$::db findMaster ${candidate}_ASAP7_75t_$vt]
+          if {$master eq "NULL"} {
+            continue
+          }
+          $inst swapMaster $master
+          set judged $driver
+          foreach load $loads {
+            if {![is_tile_pin $load]} {
+              lappend judged $load
+            }
+          }
+          if {[worst_slew $judged] <= $target} {
+            puts [format "route ECO: %s, %s %s to %s (%.1f to %.1f ps at %d loads)" $stage \
+              [$inst getName] $size $candidate $before [worst_slew $loads] [llength $loads]]
+            set fixed 1
+            incr upsized
+            break
+          }
+        }
+        if {!$fixed} {
+          $inst swapMaster $original
+        }
+      }
+    }
+    if {$fixed} {
+      continue
+    }
+
+    # a repeater halfway from the driver to the late loads
+    set db_net [sta::sta_to_db_net $net]
+    if {[llength $driver] == 1} {
+      lassign [centre $driver] driver_x driver_y
+    } else {
+      set box [[lindex [$db_net getBTerms] 0] getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    lassign [centre $loads] load_x load_y
+    set name slew_fix_${stage}_$::repeater_count
+    incr ::repeater_count
+    set repeater [odb::dbInst_create $::block $::repeater_master $name]
+    $repeater setLocation [expr {round(($driver_x + $load_x) / 2.0)}] [expr {round(($driver_y + $load_y) / 2.0)}]
+    $repeater setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $::block ${name}_net]
+    [$repeater findITerm A] connect $db_net
+    [$repeater findITerm Y] connect $new_net
+    foreach load $loads {
+      set iterm [sta::sta_to_db_pin $load]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    puts [format "route ECO: %s, repeater %s on %s (%.1f ps at %d loads)" $stage $name $net_name $before [llength $loads]]
+    incr repeaters
+  }
+  set_max_transition 1000000 [current_design]
+  puts "route ECO: $stage, [dict size $loads_of] nets over [format %.0f $target] ps of slew ($clock_nets clock nets left to the leaf pass,\
+    $ports ports and $::tile_pins_left tile input pins left): $upsized buffers upsized, $repeaters repeaters"
+  report_check_types -max_slew -violators
+}
 
 # signal slew and capacitance, setup, then hold
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
@@ -272,35 +452,12 @@ set hold_buffers [hold_fix_pass eco $hold_margin]
 report_stage_slack "ECO placed, on the extraction with estimates for changed nets"
 report_clock_spread "after the ECO"
 
-# Only new and resized cells may move while they are legalized, so every other wire
-# stays valid.
-set changed_insts {}
-array set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
-    lappend changed_insts $inst
-    set changed($name) 1
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists changed([$inst getName])]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_connect
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
 # A cell swapped to another Vt keeps its footprint and pins, so its nets stay routed.
-# Every other changed cell's nets are routed again, and so are those of the cells that
-# abut it in its row: with a new neighbour the router found no access point on an
-# untouched flop's pin whose old wire it had to move (DRT-1231 in the first trial).
-# The nets of the violations that the detailed route left are routed again too.
+# Only new and resized cells may move while they are legalized, so every other wire
+# stays valid. Every other changed cell's nets are routed again, and so are those of the
+# cells that abut it in its row: with a new neighbour the router found no access point
+# on an untouched flop's pin whose old wire it had to move (DRT-1231 in the first
+# trial). The nets of the violations that a detailed route left are routed again too.
 proc signal_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -312,102 +469,164 @@ proc signal_nets {inst} {
   return $nets
 }
 
-array set row_cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore]} {
-    set box [$inst getBBox]
-    lappend row_cells([$box yMin]) [list [$box xMin] [$box xMax] $inst]
-  }
-}
-set nets {}
-set moved 0
-set neighbours 0
-foreach inst $changed_insts {
-  set name [$inst getName]
-  if {[info exists master_before($name)]} {
-    set old_footprint [regsub {_ASAP7_75t_\w+$} $master_before($name) {}]
-    set new_footprint [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]
-    if {$old_footprint eq $new_footprint} {
-      continue
+proc route_changed_nets {round drc_input grt_args} {
+  set changed_insts {}
+  array set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![info exists ::master_before($name)] || $::master_before($name) ne [[$inst getMaster] getName]} {
+      lappend changed_insts $inst
+      set changed($name) 1
     }
   }
-  incr moved
-  lappend nets {*}[signal_nets $inst]
-  set box [$inst getBBox]
-  foreach cell $row_cells([$box yMin]) {
-    lassign $cell x_min x_max neighbour
-    if {$neighbour ne $inst && $x_max >= [$box xMin] && $x_min <= [$box xMax]} {
-      lappend nets {*}[signal_nets $neighbour]
-      incr neighbours
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists changed([$inst getName])]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-set violation_nets 0
-set drc_report [open $::env(ROUTE_ECO_DRC_INPUT)]
-foreach {-> name} [regexp -all -inline {net:(\S+)} [read $drc_report]] {
-  set net [$block findNet [string map {"\\" ""} $name]]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    lappend nets $net
-    incr violation_nets
+  global_connect
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-close $drc_report
-set nets [lsort -unique $nets]
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
-puts "route ECO: [llength $changed_insts] cells added or changed ($swapped late clock cells and $tile_swapped tile branch cells to SLVT,\
-  $repeaters_upsized clock repeaters upsized, $upsized clock leaf drivers upsized, $hold_buffers hold buffers),\
-  [llength $nets] nets routed again: those of $moved placed or resized cells and of $neighbours cells abutting them,\
-  and $violation_nets of the detailed route's violations"
 
-# the flow's own detailed-route arguments
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# Should the router still find a pin without an access point, that pin's net is routed
-# again as well, and the route starts over (at most three times).
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args -verbose 1} error]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {![llength $pins] || $attempt >= 3} {
-    utl::error FLW 952 "route ECO: detailed route failed: $error"
-  }
-  foreach {-> pin_name} $pins {
-    set iterm [$block findITerm [string map {"\\" ""} $pin_name]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 953 "route ECO: no pin $pin_name in the database"
+  array set row_cells {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+      set box [$inst getBBox]
+      lappend row_cells([$box yMin]) [list [$box xMin] [$box xMax] $inst]
     }
-    set wire [[$iterm getNet] getWire]
+  }
+  set nets {}
+  set moved 0
+  set neighbours 0
+  foreach inst $changed_insts {
+    set name [$inst getName]
+    if {[info exists ::master_before($name)]} {
+      set old_footprint [regsub {_ASAP7_75t_\w+$} $::master_before($name) {}]
+      set new_footprint [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]
+      if {$old_footprint eq $new_footprint} {
+        continue
+      }
+    }
+    incr moved
+    lappend nets {*}[signal_nets $inst]
+    set box [$inst getBBox]
+    foreach cell $row_cells([$box yMin]) {
+      lassign $cell x_min x_max neighbour
+      if {$neighbour ne $inst && $x_max >= [$box xMin] && $x_min <= [$box xMax]} {
+        lappend nets {*}[signal_nets $neighbour]
+        incr neighbours
+      }
+    }
+  }
+  set violation_nets 0
+  if {$drc_input ne ""} {
+    set drc_report [open $drc_input]
+    foreach {-> name} [regexp -all -inline {net:(\S+)} [read $drc_report]] {
+      set net [$::block findNet [string map {"\\" ""} $name]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+        incr violation_nets
+      }
+    }
+    close $drc_report
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    puts "route ECO: no access point on $pin_name, its net is routed again"
   }
+  global_route -end_incremental {*}$grt_args -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco$round.rpt
+  puts "route ECO: round $round, [llength $changed_insts] cells added or changed, [llength $nets] nets routed again:\
+    those of $moved placed or resized cells and of $neighbours cells abutting them, and $violation_nets of the detailed route's violations"
+
+  # the flow's own detailed-route arguments
+  set drc_output $::env(REPORTS_DIR)/5_route_eco${round}_drc.rpt
+  set route_args [list -output_drc $drc_output -output_maze $::env(RESULTS_DIR)/maze_eco$round.log]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  # Should the router still find a pin without an access point, that pin's net is routed
+  # again as well, and the route starts over (at most three times).
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args -verbose 1} error]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins] || $attempt >= 3} {
+      utl::error FLW 952 "route ECO: detailed route of round $round failed: $error"
+    }
+    foreach {-> pin_name} $pins {
+      set iterm [$::block findITerm [string map {"\\" ""} $pin_name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 953 "route ECO: no pin $pin_name in the database"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "route ECO: no access point on $pin_name, its net is routed again"
+    }
+  }
+
+  # no violation may be left
+  set report [open $drc_output]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  if {$markers} {
+    write_db $::env(RESULTS_DIR)/5_2_route_eco_violations.odb
+    utl::error FLW 951 "route ECO: the detailed route of round $round left $markers violations ([file tail $drc_output]);\
+      the database is kept as 5_2_route_eco_violations.odb"
+  }
+  puts "route ECO: round $round, detailed route left no violation"
 }
 
-# no violation may be left
-set report [open $::env(REPORTS_DIR)/5_route_eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-if {$markers} {
-  write_db $::env(RESULTS_DIR)/5_2_route_eco_violations.odb
-  utl::error FLW 951 "route ECO: the detailed route left $markers violations (5_route_eco_drc.rpt); the database is kept as 5_2_route_eco_violations.odb"
-}
-puts "route ECO: detailed route left no violation"
+route_changed_nets 1 $::env(ROUTE_ECO_DRC_INPUT) {}
+puts "route ECO: round 1 made $swapped late clock cells and $tile_swapped tile branch cells SLVT, upsized $repeaters_upsized clock\
+  repeaters and $upsized clock leaf drivers, and added $hold_buffers hold buffers"
+
+# second round, on the first round's extraction
+# The extraction runs in a session of its own (route_extract.tcl), because it drops
+# the router's patches from the database of its session.
+set first_round [file rootname $::env(ROUTE_ECO_OUTPUT)]_1
+write_db $::env(RESULTS_DIR)/$first_round.odb
+set eco_input $::env(ROUTE_ECO_INPUT)
+set ::env(ROUTE_ECO_INPUT) $first_round.odb
+exec {*}$::env(OPENROAD_CMD) -no_splash [file join [file dirname [info script]] route_extract.tcl] \
+  >& $::env(LOG_DIR)/5_2_route_eco_extract.log
+set ::env(ROUTE_ECO_INPUT) $eco_input
+read_extraction $::env(RESULTS_DIR)/$first_round.spef
+report_stage_slack "round 1 routed, extracted"
+puts "route ECO: round 1 routed, design-rule violations: [design_rule_counts]"
+report_clock_spread "round 1 routed"
+
+record_masters
+global_route -start_incremental
+set upsized [upsize_clock_leaves $clock_slew_final_ps]
+repair_slow_nets eco2
+puts "route ECO: round 2, after the long nets: [design_rule_counts]"
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+set hold_buffers [hold_fix_pass eco2 $hold_margin]
+report_stage_slack "round 2 placed, on the extraction with estimates for changed nets"
+report_clock_spread "after round 2"
+# The global route counts the band's detailed wires against capacities that keep a
+# share back, so it can find overflow there that its maze passes don't clear: with
+# 1,655 nets its 50 passes had not ended after 13 minutes. Ten passes are allowed, and
+# what is left goes to the detailed route, which must end clean.
+route_changed_nets 2 "" {-congestion_iterations 10 -allow_congestion}
+puts "route ECO: round 2 upsized $upsized clock leaf drivers and added $hold_buffers hold buffers"
+
 write_db $::env(RESULTS_DIR)/$::env(ROUTE_ECO_OUTPUT)
