@@ -792,6 +792,15 @@ tile takes 500 ps of input delay and 500 ps of output delay, which leaves the ti
 from pin to input register and from output register to pin, and leaves the top 500 ps
 for the column register's hop and for the outer strips to ``out_collect``.
 
+The tile's timing views give its input pins a capacitance and fixed setup and hold
+times, but no slew limit, so neither the top's repairs nor its sign-off look at the
+transition that reaches them. On the routed top-15, 232 tile input pins are over the
+library's 320 ps at SS, and the query load bus reaches the far tiles with up to
+1,039 ps, where the tile's own sign-off drives each input from a BUFx4 with 4 fF
+(``runs/top-16-make-rebuild.rst``). Buffering them in the route ECO rerouted too many
+nets across the band to be taken, so these nets stay as they are, and the flat timing,
+which reads the tiles' netlists, carries their delay.
+
 Crossings
 ~~~~~~~~~
 

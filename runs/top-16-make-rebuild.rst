@@ -1,0 +1,69 @@
+attn_engine: two-round route ECO trial, and the top rebuilt by make
+====================================================================
+
+The top was rebuilt in the main build by ``make`` on the committed flow, from its
+synthesis to the detailed route (``make top-route-extract``). Its detailed route came
+out as top-14's: the same wire length (686,844 um), the same violation report, and an
+extraction that is the same file but for its date line. Two route ECOs then ran on it.
+
+Two-round route ECO (commit f1be50a, stopped)
+---------------------------------------------
+
+The slew misses left by top-15 are of two kinds. Nets that the resizer's wire model
+rates as short were routed round the band's crowded cuts: ``place9349`` drives two pins
+97 um apart through 61 fF and 7.4 kOhm of extracted wire, about 320 um, and 657.6 ps
+reach ``place9348/A``. The nets that the ECO itself makes are timed without wires, and
+some of its BUFx2 repeaters came out driving 70 to 100 um. A probe on top-15 also showed
+that the tiles' timing views give their input pins no slew limit, so neither the top's
+repairs nor its sign-off look at them: the query load bus reached the far tiles with
+up to 1,039 ps at SS, and with those pins counted 303 pins of routed top-15 are over
+320 ps instead of 71.
+
+The trial stage set the library's 320 ps on the whole design, tile pins included, gave
+each net still over 288 ps after the resizer's repair a stronger buffer or a BUFx6f
+halfway to its late loads, and repeated the repair in a second round on the first
+round's own extraction. Its first round, on the route above::
+
+    route ECO: before, design-rule violations: slew 484, capacitance 0
+    [INFO RSZ-0034] Found 349 slew violations.
+    [INFO RSZ-0038] Inserted 401 buffers in 338 nets.
+    route ECO: eco1, 80 nets over 288 ps of slew (0 clock nets left to the leaf pass, 6 ports left): 59 buffers upsized, 21 repeaters
+    slack: ECO placed, on the extraction with estimates for changed nets, slow: setup worst 15.7 ps, total 0.0 ps over 0 endpoints; ...
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    route ECO: round 1, 624 cells added or changed, 1655 nets routed again: ...
+
+The incremental global route had not ended after 13 minutes in a first test,
+so the stage gave it ten congestion passes and let it end with overflow. The detailed
+route then took 40 minutes (20,451 violations after its first pass, none after its seventeenth).
+The second round's extraction of that route showed what the rerouted nets had become::
+
+    slack: round 1 routed, extracted, slow: setup worst -800.6 ps, total -28467.5 ps over 123 endpoints
+    route ECO: round 1 routed, design-rule violations: slew 371, capacitance 26
+
+The worst path runs from ``intake.write_data[217]`` to the key buffer's SRAMs through
+``wire14616``, a BUFx2 of the repair driving 101.1 fF, and ``place8569``, driving
+95.8 fF; the worst slew was 2,644.8 ps at ``spine.column[0].data[95]``. Nets of 500 um
+and more of wire, for pins a fraction of that apart, are what the detailed route makes
+of many nets rerouted at once across the band, whose global route is already over its
+capacity. The second round found 209 slew misses, added 90 buffers and 110 repeaters and
+was routing 986 nets again when it was stopped, since its new nets would cross the same
+cuts. The stage went back to the single round of commit b654545 (commit 77cf3af).
+
+What follows for the ECO: the fewer nets it reroutes through the band, the closer the
+result stays to the estimate it repairs on. top-15's single round rerouted 563 nets and
+left 71 slew misses, against 1,655 nets and 371 misses here.
+
+Rebuild with the single round (commit 77cf3af)
+----------------------------------------------
+
+The single round of commit b654545 on the same detailed route changed the same 223
+cells and routed the same 563 nets again, from 10,428 violations after the first pass
+to none after eight, and the final report read as top-15's::
+
+    slack: routed, extracted, slow: setup worst 18.1 ps, total 0.0 ps over 0 endpoints; hold worst 18.9 ps
+    slack: routed, extracted, fast: setup worst 208.0 ps; hold worst -0.7 ps, total -0.7 ps over 1 endpoints
+
+The finished netlist and DEF are the same files as top-15's, and so is the extraction
+but for its date line. ``make top-finish`` on the committed flow therefore rebuilds
+top-15 from the repository, and top-15's sign-off figures stand for it; the whole
+sign-off run was not repeated on this build.

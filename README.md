@@ -29,8 +29,10 @@ both levels the clock insertion (588.2 ps) and skew (88.6 ps) now pass at SS and
 both modes. Open: signal slew on 71 pins at SS
 (from 181), the clock slew of one leaf (60.8 ps at TT on 2 pins, against 60 ps), flat
 setup at SS (-4.2 ps at 7 endpoints from `fill_tvalid`), and the band cuts of the first
-global route (84.5%). The database was built in a work tree of its own, not by `make`
-from a clean checkout. Figures come from the commits and runs named in the last column;
+global route (84.5%). The database was first built in a work tree of its own;
+`make top-finish` on the committed flow has since rebuilt it in the main build, and
+its netlist, DEF and extraction are the same files (`runs/top-16-make-rebuild.rst`). A
+`make signoff` from a clean checkout has not been run. Figures come from the commits and runs named in the last column;
 the runs are recorded in [runs/](runs/README.rst). Figures that involve the SRAMs rest
 on the kit's typical-only fakeram model and are estimates.
 
@@ -123,29 +125,18 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
   power-source scripts, each seen to fail on a bad input; flat timing now reaches every
   clock pin in shift mode too.
 - The three mutants that survive the mutant checks (which allow 15% and 30% survivors)
-  give the design's outputs for every input that the Interface document allows. No test
-  can catch them, so none was added, and every run still lists them. At
-  `rtl/tile_chunk_round.sv` line 73 Yosys holds the constant of `exponent_q <= 11'sd0` as
-  a one-bit signed zero, so the mutant flushes only at `exponent_q <= -1`. A chunk score
-  with an exponent of exactly 0 then leaves as a word with a zero exponent field and some
-  fraction bits instead of a zero of the same sign, and the chunk adder, the score's only
-  reader, takes both as that zero. A copy of the RTL that flushes at `exponent_q <= 1`
-  instead fails the tile bench's `special` run at key 631. The mutant at
-  `rtl/tile_fp_add.sv` line 91 counts 30 leading zeros instead of 26 for a sum whose
-  leading one is bit 1, and the adder never forms such a sum. The larger significand
-  starts at bit 26 of the adder's field, so a non-zero result keeps its leading one at
-  bit 25 or above unless the operands are at most one place apart and cancel, and their
-  difference is then a multiple of 4 (8 for equal exponents). SAT proofs with Yosys on the
-  rounding stage and the adder alone confirm both. The mutant at `rtl/score_tile.sv` line
-  192 also loads the held chunk score on chunk 1, on the edge at which the adder takes
-  the held score, and the next chunk 0 loads it again before the next chunk 1 arrives,
-  because a key's chunks come in order on consecutive cycles (Interface, Score tile
-  ports). Only a chunk 1 with no chunk 0 just before it shows the change. The interface
-  does not allow that stream and the top never sends it, so the tile's result for it is
-  not specified and a test would have nothing to check. On commit de0b742 the tile's
-  check (`signoff run signoff/score_tile.toml --only lock,design,bench,mutants`) catches
-  30 of 30 and 19 of 20 mutants with survivor 92 (line 192), and the top's catches 29 of
-  30 and 19 of 20 with survivors 15 (line 73) and 90 (line 91), the same draws as before.
+  give the design's outputs for every input that the Interface document allows, so no
+  test was added for them. At `rtl/tile_chunk_round.sv` line 73 the mutated flush
+  constant lets a chunk score with an exponent of exactly 0 leave with some fraction bits,
+  which the chunk adder, its only reader, takes as a zero of the same sign. At
+  `rtl/tile_fp_add.sv` line 91 the leading-zero count of a sum whose leading one is bit 1
+  changes, and the adder never forms such a sum. Yosys SAT runs on the two stages found
+  no difference (the runs are not kept in the repository), and a copy of the RTL with
+  the other reading of the first constant fails the tile bench's `special` run. At
+  `rtl/score_tile.sv` line 192 the held chunk score is also loaded on chunk 1, which only
+  a chunk 1 without its chunk 0 just before it could show, and the interface does not
+  allow that stream (Interface, Score tile ports). The mutant draws of both levels on
+  commit de0b742 are unchanged: survivor 92 in the tile's, 15 and 90 in the top's.
 
 ### Open
 
@@ -163,10 +154,15 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 - Band cuts over 75% at the first global route: 19 of 694 (84.5% worst). Each RTL change
   tried so far moved the band's logic in placement and filled its cuts (110.1% and
   95.2%), so the select change for `fill_tvalid` was taken back.
-- `make signoff` from a clean checkout has not been run. The routed top-15 was built in a
-  work tree of its own from top-14's detailed route; a rebuild of the top by `make` on
-  the committed flow was started and stopped in its detailed route, to leave the machine
-  to the ECO runs.
+- `make signoff` from a clean checkout has not been run. `make top-finish` on the
+  committed flow rebuilt top-15 file for file in the main build
+  (`runs/top-16-make-rebuild.rst`).
+- The tiles' input pins have no slew limit in the tiles' timing views, so neither the
+  top's repairs nor its sign-off check them: on top-15, 232 tile input pins are over
+  320 ps at SS, up to 1,039 ps on the query load bus, where the tile's own sign-off
+  drives each input from a BUFx4. A route ECO that buffered them rerouted 1,655 nets and
+  left 371 slew misses and setup at -800.6 ps, so they stay as they are
+  (`runs/top-16-make-rebuild.rst`).
 - The tile's constant `out_data[63]`: taking it off the port re-placed the tile, which then
   missed setup by 44.6 ps and overflowed its global route, so the port stays
   (`runs/tile-08-sum-sign-port.rst`).
