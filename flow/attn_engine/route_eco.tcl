@@ -3,9 +3,8 @@
 # The detailed route leaves what only its wires show: slew on long nets, clock leaves
 # over the slew limit, a setup miss of a few ps, now and then a short. We repair them on
 # the route's own extraction and route again only the nets whose pins changed. A second
-# round works on the extraction of the first round's route: it gives the nets that are
-# still over the slew limit a stronger driver or a repeater, and the clock leaves still
-# over 60 ps a stronger buffer.
+# round works on the extraction of the first round's route and gives the nets that are
+# still over the slew limit a stronger driver or a repeater.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUTE_ECO_INPUT) 3_place.sdc
@@ -42,16 +41,14 @@ set block [ord::get_db_block]
 # insertion limit of 595 ps. It may be made faster only when its earliest sink is over
 # 515 ps, since the top's earliest registers arrive at about 497 ps and the skew limit
 # is 100 ps. Clock slew over 65 ps at SS was about 55 ps at TT, against the limit of
-# 60 ps there (runs/top-14-grid-offset.rst). A leaf taken from BUFx4 to BUFx12 at
-# 76.1 ps still had 66.7 ps at SS and 60.8 ps at TT once routed on top-15, so the second
-# round, on the first round's wires, takes the leaves over 60 ps. The first round keeps
-# 10% of the slew and capacitance limits in hand, setup 10 ps and hold 5 ps, since the
-# timing here is the sign-off's own extraction. The second round keeps 5% of the slew
-# limit, because its timing differs from the route's only on the nets that it changes.
+# 60 ps there (runs/top-14-grid-offset.rst). The first round keeps 10% of the slew and
+# capacitance limits in hand, setup 10 ps and hold 5 ps, since the timing here is the
+# sign-off's own extraction. The second round keeps 5% of the slew limit, because its
+# timing differs from the route's only on the nets that it changes. It leaves every
+# clock net alone (see below).
 set late_ps 585.0
 set floor_ps 515.0
 set clock_slew_ps 65.0
-set clock_slew_final_ps 60.0
 set slew_limit_ps 320.0
 set slew_margin 10
 set long_net_margin 5
@@ -458,18 +455,18 @@ report_clock_spread "after the ECO"
 # cells that abut it in its row: with a new neighbour the router found no access point
 # on an untouched flop's pin whose old wire it had to move (DRT-1231 in the first
 # trial). The nets of the violations that a detailed route left are routed again too.
-proc signal_nets {inst} {
+proc signal_nets {inst {with_clock 1}} {
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ($with_clock || [$net getSigType] ne "CLOCK")} {
       lappend nets $net
     }
   }
   return $nets
 }
 
-proc route_changed_nets {round drc_input grt_args} {
+proc route_changed_nets {round drc_input grt_args neighbour_clocks} {
   set changed_insts {}
   array set changed {}
   foreach inst [$::block getInsts] {
@@ -517,7 +514,7 @@ proc route_changed_nets {round drc_input grt_args} {
     foreach cell $row_cells([$box yMin]) {
       lassign $cell x_min x_max neighbour
       if {$neighbour ne $inst && $x_max >= [$box xMin] && $x_min <= [$box xMax]} {
-        lappend nets {*}[signal_nets $neighbour]
+        lappend nets {*}[signal_nets $neighbour $neighbour_clocks]
         incr neighbours
       }
     }
@@ -594,7 +591,7 @@ proc route_changed_nets {round drc_input grt_args} {
   puts "route ECO: round $round, detailed route left no violation"
 }
 
-route_changed_nets 1 $::env(ROUTE_ECO_DRC_INPUT) {}
+route_changed_nets 1 $::env(ROUTE_ECO_DRC_INPUT) {} 1
 puts "route ECO: round 1 made $swapped late clock cells and $tile_swapped tile branch cells SLVT, upsized $repeaters_upsized clock\
   repeaters and $upsized clock leaf drivers, and added $hold_buffers hold buffers"
 
@@ -615,7 +612,6 @@ report_clock_spread "round 1 routed"
 
 record_masters
 global_route -start_incremental
-set upsized [upsize_clock_leaves $clock_slew_final_ps]
 repair_slow_nets eco2
 puts "route ECO: round 2, after the long nets: [design_rule_counts]"
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
@@ -625,8 +621,13 @@ report_clock_spread "after round 2"
 # The global route counts the band's detailed wires against capacities that keep a
 # share back, so it can find overflow there that its maze passes don't clear: with
 # 1,655 nets its 50 passes had not ended after 13 minutes. Ten passes are allowed, and
-# what is left goes to the detailed route, which must end clean.
-route_changed_nets 2 "" {-congestion_iterations 10 -allow_congestion}
-puts "route ECO: round 2 upsized $upsized clock leaf drivers and added $hold_buffers hold buffers"
+# what is left goes to the detailed route, which must end clean. The clock nets of the
+# cells that abut a changed cell stay as they are. The first version of this round also
+# upsized the leaf drivers over 60 ps at SS and routed those nets again; one leaf then
+# had 92 ps of slew at TT and a P port register arrived 50.6 ps after the mean, over the
+# port skew limit (runs/top-16-make-rebuild.rst). Which of the two moved them was not
+# looked into.
+route_changed_nets 2 "" {-congestion_iterations 10 -allow_congestion} 0
+puts "route ECO: round 2 added $hold_buffers hold buffers"
 
 write_db $::env(RESULTS_DIR)/$::env(ROUTE_ECO_OUTPUT)
