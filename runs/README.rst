@@ -38,6 +38,7 @@ top-15-route-eco            attn_engine b654545*   GDS (ECO) +4.6    0       +5.
 top-15 wire length limit    attn_engine (trial)    ECO                              (open)          1,765 buffers, stopped
 top-16 two-round ECO        attn_engine f1be50a    ECO       -800.6  -28,467 +22.1  (open)   0      1,655 nets rerouted, stopped
 top-16-make-rebuild         attn_engine 77cf3af    GDS (ECO) +18.1   0       -0.7   0        0      same files as top-15
+top-16 second round         attn_engine fdc2ca3    GDS (ECO) +20.6   0       +5.2   0        0      die 86,085 um2, 3,958 um2 cells
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -95,7 +96,8 @@ two-round trial's figures are from its second round's extraction of its first ro
 route (SS setup and hold), and it was stopped in its second round's detailed route. The
 rebuild with the single route ECO round has the flow's final report's figures (SS setup,
 FF hold at one endpoint, which sign-off finds met), and its netlist, DEF and extraction
-are the same files as top-15's.
+are the same files as top-15's. The second round's figures come from its whole sign-off
+run (SS setup, worst hold over the corners).
 
 top-13 is the 86,085 um2 outline with soft placement blockages over the channels (flow
 of commit e31f0bf), the global route's own layer adjustment (commit b77cf16) and the

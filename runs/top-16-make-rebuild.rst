@@ -67,3 +67,54 @@ The finished netlist and DEF are the same files as top-15's, and so is the extra
 but for its date line. ``make top-finish`` on the committed flow therefore rebuilds
 top-15 from the repository, and top-15's sign-off figures stand for it; the whole
 sign-off run was not repeated on this build.
+
+Second round on the first round's extraction (commit fdc2ca3)
+-------------------------------------------------------------
+
+The stage keeps b654545's round and then extracts its route in a session of its own
+(26 s) and works on that extraction. It repairs what it finds there without the
+resizer: each net over 304 ps (5% under the limit) gets the smallest stronger buffer
+that brings its driver and loads under, where its driver is a buffer, and a BUFx6f
+halfway to its late loads where not. Tile input pins are counted and left alone. The
+clock leaves over 60 ps at SS got the next stronger buffer. Then setup repair, the hold
+fix, and an incremental route of the changed nets with ten congestion passes::
+
+    route ECO: round 1 routed, design-rule violations: slew 71, capacitance 0
+    route ECO: eco2, 91 nets over 304 ps of slew (0 clock nets left to the leaf pass, 2 ports and 277 tile input pins left): 63 buffers upsized, 28 repeaters
+    route ECO: round 2, 110 cells added or changed, 316 nets routed again: those of 100 placed or resized cells and of 71 cells abutting them, and 0 of the detailed route's violations
+    route ECO: round 2, detailed route left no violation
+    route ECO: round 2 upsized 8 clock leaf drivers and added 1 hold buffers
+
+The second round's detailed route took 21 minutes on 12 threads (9,351 violations after
+the first pass, none after eight). The whole sign-off run (``signoff run
+signoff/attn_engine.toml --record``) ended SIGNOFF FAIL with 27 checks passed:
+
+=================================== =============================== ===============================
+item                                top-15 (single round)           top-16 (second round)
+=================================== =============================== ===============================
+setup, SS                           +4.6 ps                         +20.6 ps
+hold, worst corner                  +5.8 ps                         +5.2 ps
+signal slew over 0.32 ns            71 pins SS, 38 TT, 36 FF        18 pins SS, 13 TT, 12 FF
+worst signal slew                   0.644 ns (place9348/A)          0.569 ns (slew_fix_eco2_12/A)
+clock slew, TT (limit 60 ps)        2 pins, 60.8 ps                 3 pins, 91.96 ps
+                                                                    (intake.write_side[12])
+clock port skew, SS (limit 50 ps)   passes                          1 of 1,037, 50.6 ps
+                                                                    (east.p_data[135])
+static IR drop, VDD / VSS           1.26% / 1.26%                   1.26% / 1.23%
+power on the workload               225.6 mW                        225.6 mW
+cell area                           3,950.6 um2                     3,957.8 um2
+=================================== =============================== ===============================
+
+Routing, DRC (none judged, 176 of 880 windows), LVS, the die-area goal and the rest
+pass as before. ``make flat-timing`` passes in both modes at SS and FF for the first
+time: setup +14.8 ps and hold +13.5 ps at SS in ``func``, insertion 587.1 ps and skew
+87.7 ps at SS, 365.6 ps and 69.1 ps at FF.
+
+The worst slew left is at the input of a repeater of this round (``slew_fix_eco2_12``),
+so the net from its driver is still long, and the clocks got worse. The leaf of
+``intake.write_side[12]``, which this round took from BUFx4 to BUFx12 at 61.5 ps, has
+92 ps at TT once routed, and ``east.p_data[135]`` arrives 50.6 ps after the mean of the
+port registers. Both are on clock nets that the round routed again: the leaves it
+upsized, and the clock nets of the cells abutting a changed cell. Which of the two moved
+them was not looked into. The next version of the round (commit 7903818) upsizes no
+clock leaf and leaves the clock nets of abutting cells as they are.

@@ -16,23 +16,25 @@ target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight tim
 ## Status
 
 Not signed off. The tile's whole sign-off run passes, as does that of its recovered copy.
-The top is routed at its 86,085 um2 outline and finished by a new route ECO stage
-(`runs/top-15-route-eco.rst`: the detailed route of `runs/top-14-grid-offset.rst`, flow
-of commit 38f8aa5, with the route ECO of commit b654545). The ECO times the route's own
-extraction, puts the late clock branches and the tile branch into SLVT, repairs slew,
-setup and hold, and routes again only the nets that changed. Its whole sign-off run
-ends SIGNOFF OPEN with 27 checks passed: setup and hold now pass at every corner, and
-so do the routing rules (the M6 short is gone), the clock port skew, LVS, the static IR
-drop, the die-area goal and the DRC. The top after leakage recovery ends SIGNOFF OPEN
-with 28 checks passed, its [frozen] proof of a Vt-only change among them. Flat across
-both levels the clock insertion (588.2 ps) and skew (88.6 ps) now pass at SS and FF in
-both modes. Open: signal slew on 71 pins at SS
-(from 181), the clock slew of one leaf (60.8 ps at TT on 2 pins, against 60 ps), flat
-setup at SS (-4.2 ps at 7 endpoints from `fill_tvalid`), and the band cuts of the first
-global route (84.5%). The database was first built in a work tree of its own;
-`make top-finish` on the committed flow has since rebuilt it in the main build, and
-its netlist, DEF and extraction are the same files (`runs/top-16-make-rebuild.rst`). A
-`make signoff` from a clean checkout has not been run. Figures come from the commits and runs named in the last column;
+The top is routed at its 86,085 um2 outline and built by `make` on the committed flow in
+the main build. Its route ECO stage times the route's own extraction, puts the late
+clock branches and the tile branch into SLVT, repairs slew, setup and hold, and routes
+again only the nets that changed (`runs/top-15-route-eco.rst`); a second round then
+repairs the nets still over the slew limit on the extraction of the first round's route
+(`runs/top-16-make-rebuild.rst`, commit fdc2ca3). With it the whole sign-off run ends
+SIGNOFF FAIL with 27 checks passed: setup (+20.6 ps) and hold (+5.2 ps) pass at every
+corner, and so do the routing rules, LVS, the static IR drop, the die-area goal and the
+DRC, and signal slew is down to 18 pins at SS from 71. The second round also routed
+some clock nets again, so one leaf has 92 ps of clock slew at TT (against 60 ps) and
+one P port register is 50.6 ps from the port registers' mean (against 50 ps). A run of
+commit 7903818, whose second round leaves every clock net alone, is in progress. Flat
+across both levels, setup, hold, insertion (587.1 ps) and skew (87.7 ps) now pass at
+SS and FF in both modes. The leakage recovery and its sign-off (SIGNOFF OPEN, 28 checks
+passed, [frozen] among them) and the hand-off views are those of top-15, the database
+before the second round. Also open: the band cuts of the first global route (84.5%).
+The single-round database was first built in a work tree of its own; `make
+top-finish` has since rebuilt it file for file in the main build. A `make signoff`
+from a clean checkout has not been run. Figures come from the commits and runs named in the last column;
 the runs are recorded in [runs/](runs/README.rst). Figures that involve the SRAMs rest
 on the kit's typical-only fakeram model and are estimates.
 
@@ -73,16 +75,16 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | route ECO, clock | latest top register under 585 ps, tiles' mean within 10 ps of the top's | top registers and SRAMs 497.4 to 611.6 ps before, 497.5 to 581.9 ps after (73 clock cells to SLVT, 2 repeaters and 6 leaf drivers upsized); tiles' mean 562.0 to 535.8 ps against the top's 531.4 ps | route ECO log, `runs/top-15-route-eco.rst` |
 | top back-end global route | no overflow | none after 14 congestion iterations; on its estimate after repair setup +19.6 ps (SS), hold -2.5 ps at 3 endpoints (FF) | `runs/top-14-grid-offset.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; open on the pending list: signal slew and one clock leaf's slew | `signoff run signoff/attn_engine.toml --record`, `runs/top-15-route-eco.rst` |
-| top setup / hold, SS and FF, extracted (sign-off) | met | setup +4.6 ps (SS), hold +5.8 ps (worst over the corners), both modes | `runs/top-15-route-eco.rst` |
-| top detailed route and route ECO | no violation | the detailed route left one M6 short after 64 iterations (top-14); the route ECO routed 563 nets again and left no violation (37 min on 12 threads) | `runs/top-15-route-eco.rst` |
-| top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC has no marker in a judged rule (176 of 880 windows) | `runs/top-15-route-eco.rst` |
-| top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.26%, VSS 1.26% (estimate) | `runs/top-15-route-eco.rst` |
-| top power on the workload | none set | 225.6 mW, each tile counted with its own 17.06 mW (estimate) | `runs/top-15-route-eco.rst` |
-| insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 588.2 ps, skew 88.6 ps; FF: 365.4 ps, 68.8 ps; both modes | `make flat-timing`, `runs/top-15-route-eco.rst` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed; signal slew 18 pins at SS (13 TT, 12 FF), clock slew 91.96 ps at TT on 3 pins, clock port skew 50.6 ps on 1 of 1,037 port registers, all on the pending list (top-15: SIGNOFF OPEN, 71 slew pins, 60.8 ps clock slew, port skew passing) | `signoff run signoff/attn_engine.toml --record`, commit fdc2ca3, `runs/top-16-make-rebuild.rst` |
+| top setup / hold, SS and FF, extracted (sign-off) | met | setup +20.6 ps (SS), hold +5.2 ps (worst over the corners), both modes | `runs/top-16-make-rebuild.rst` |
+| top detailed route and route ECO | no violation | the detailed route left one M6 short after 64 iterations (top-14); the route ECO's first round routed 563 nets again (37 min on 12 threads), its second 316 nets (21 min), and neither left a violation | `runs/top-16-make-rebuild.rst` |
+| top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC has no marker in a judged rule (176 of 880 windows) | `runs/top-16-make-rebuild.rst` |
+| top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.26%, VSS 1.23% (estimate) | `runs/top-16-make-rebuild.rst` |
+| top power on the workload | none set | 225.6 mW, each tile counted with its own 17.06 mW (estimate) | `runs/top-16-make-rebuild.rst` |
+| insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 587.1 ps, skew 87.7 ps; FF: 365.6 ps, 69.1 ps; both modes | `make flat-timing`, commit fdc2ca3, `runs/top-16-make-rebuild.rst` |
 | top Vt mix before and after recovery (ECO on the unsigned top) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | before SLVT 3.6%, RVT 54.9%, leakage 347.9 uW at SS; after SLVT 1.6%, RVT 74.6%, 270.1 uW (-22.4%); setup +4.9 ps, hold +2.1 ps (the top's own 27,277 cells) | `make top-recover vt-report`, `runs/top-15-route-eco.rst` |
 | top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF OPEN: 28 checks passed, [frozen] among them (logic, placement, clock tree, pins and outline kept, every layer and via unchanged); setup +4.9 ps, hold +5.8 ps, 223.9 mW; open: the same slew misses and clock leaf | `signoff run signoff/attn_engine_recovered.toml --record`, `runs/top-15-route-eco.rst` |
-| flat timing, setup and hold across both levels | met in `func` and `shift` at SS and FF | hold met; setup -4.2 ps at 7 endpoints at SS in `func` (`fill_tvalid`), met elsewhere | `make flat-timing`, `runs/top-15-route-eco.rst` |
+| flat timing, setup and hold across both levels | met in `func` and `shift` at SS and FF | met: setup +14.8 ps and hold +13.5 ps at SS in `func`, hold +2.5 ps at FF (top-15: setup -4.2 ps at 7 endpoints from `fill_tvalid`) | `make flat-timing`, commit fdc2ca3, `runs/top-16-make-rebuild.rst` |
 | top utilization, routed | (52% at the start) | 54.0% by the project's measure; `make top-check-floorplan` passes | `make top-utilization`, `runs/top-15-route-eco.rst` |
 | top scan chains (16 to 23) | at most about 1,500 flops, one clock each, flushed | seven of 697 to 700 on core_clk, one of 137 on ring_clk, flushed | `make scan-flush-top`, placement of `runs/top-05-band.rst` |
 
@@ -140,17 +142,18 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 
 ### Open
 
-- Signal slew on the routed top-15: 71 pins over the limit at SS (38 at TT, 36 at FF),
-  from 181 on top-14. The route ECO's repair plans on the resizer's own wire model and
-  leaves long nets that the extraction shows over the limit (a 97 um net and the tile
-  outputs to the statistics FIFO, up to 216 um). A wire length limit on the ECO's repair
-  or repeaters on the violating nets alone is the next step; a limit of 90 um for every
-  net put in 1,765 buffers, and its incremental global route was stopped after 60
-  minutes (`runs/top-15-route-eco.rst`).
-- Clock slew of one leaf of the fill intake: 60.8 ps at TT on 2 pins against 60 ps,
-  after the route ECO took its driver from BUFx4 to BUFx12.
-- Flat timing: setup -4.2 ps at 7 endpoints at SS (`fill_tvalid` into the beat data
-  registers); hold, insertion and skew pass.
+- Signal slew on the routed top-16: 18 pins over the limit at SS (13 at TT, 12 at FF),
+  from 71 on top-15 and 181 on top-14. The worst is the input of a repeater of the
+  ECO's second round, whose net from its driver is still long. Repairing with the
+  resizer on the extraction, or with a length limit on every net, rerouted so many nets
+  across the crowded band that the router took them round it (371 misses and setup at
+  -800.6 ps with 1,655 nets, `runs/top-16-make-rebuild.rst`; 1,765 buffers at 90 um,
+  `runs/top-15-route-eco.rst`).
+- Clock slew and port skew on top-16: the leaf of `intake.write_side[12]` has 91.96 ps
+  at TT on 3 pins against 60 ps, and `east.p_data[135]` is 50.6 ps from the port
+  registers' mean against 50 ps. The ECO's second round had upsized that leaf and routed
+  some clock nets again; the round of commit 7903818 leaves every clock net alone. On
+  top-15 one leaf had 60.8 ps on 2 pins and the port skew passed.
 - Band cuts over 75% at the first global route: 19 of 694 (84.5% worst). Each RTL change
   tried so far moved the band's logic in placement and filled its cuts (110.1% and
   95.2%), so the select change for `fill_tvalid` was taken back.
