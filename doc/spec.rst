@@ -765,6 +765,17 @@ where BUFx2 alone took 4,990, and again after the global route by delay buffers 
 of the failing endpoints (``flow/attn_engine/hold_fix.tcl``). Two thirds of the misses
 after the tree are scan shift paths between registers of different leaves.
 
+The detailed route leaves some nets over the 320 ps slew limit that the resizer rates
+as short, because the router took them round the band's crowded cuts (``place9349``
+drives two pins 97 um apart through 320 um of wire on top-15), and the nets that the
+route ECO itself makes are timed without wires until they are routed. The ECO
+therefore works in two rounds. The second extracts the first round's route and gives
+each net still over 304 ps the smallest stronger buffer that brings it under, where its
+driver is a buffer, or a BUFx6f halfway to its late loads, and then routes again only
+those nets and the signal nets of abutting cells. It leaves the clock nets alone. A
+repair by the resizer itself rerouted 1,655 nets, which the router then took round the
+band (``runs/top-16-make-rebuild.rst``).
+
 Port budgets
 ~~~~~~~~~~~~
 
