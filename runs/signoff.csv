@@ -1,18 +1,18 @@
 name,figure,value
 attn_engine,bench_macs_per_cycle,252.73
-attn_engine,cell_area_um2,3957.83
+attn_engine,cell_area_um2,3956.79
 attn_engine,core_area_um2,84763.3
 attn_engine,die_area_um2,86085
 attn_engine,excepted_endpoints,172
 attn_engine,exceptions,9
-attn_engine,hold_slack_ns,0.005173
+attn_engine,hold_slack_ns,0.004887
 attn_engine,max_delays_ns,1
 attn_engine,period_ns,1
-attn_engine,power_mw,225.603
-attn_engine,setup_slack_ns,0.02062
+attn_engine,power_mw,225.573
+attn_engine,setup_slack_ns,0.021521
 attn_engine,synth_cells,17233
 attn_engine,timed_endpoints,29304
-attn_engine,wire_length_um,687788
+attn_engine,wire_length_um,687452
 attn_engine_recovered,bench_macs_per_cycle,252.73
 attn_engine_recovered,cell_area_um2,3950.58
 attn_engine_recovered,core_area_um2,84763.3

@@ -118,3 +118,43 @@ port registers. Both are on clock nets that the round routed again: the leaves i
 upsized, and the clock nets of the cells abutting a changed cell. Which of the two moved
 them was not looked into. The next version of the round (commit 7903818) upsizes no
 clock leaf and leaves the clock nets of abutting cells as they are.
+
+Second round with the clock nets kept (commit 7903818)
+------------------------------------------------------
+
+The same second round, but with no clock leaf upsized and with the clock nets of the
+abutting cells left as they are. It found the same 91 nets (63 buffers upsized, 28
+repeaters), routed 267 nets again (9,233 violations after the first pass, none after
+eight) and added no hold buffer. Its whole sign-off run ended SIGNOFF FAIL with 27
+checks passed. The clocks check failed only on the pending list's port skew row, which
+no longer has a miss to cover (``nothing fails under the pending row
+attn_engine:clocks:port_skew/*: remove the row``); the row has been taken out.
+
+=================================== =================== =================== ===================
+item                                top-15              fdc2ca3             7903818
+=================================== =================== =================== ===================
+setup, SS                           +4.6 ps             +20.6 ps            +21.5 ps
+hold, worst corner                  +5.8 ps             +5.2 ps             +4.9 ps
+signal slew over 0.32 ns, SS/TT/FF  71 / 38 / 36        18 / 13 / 12        18 / 12 / 12
+worst signal slew, SS               0.644 ns            0.569 ns            0.633 ns
+clock slew at TT (limit 60 ps)      60.8 ps, 2 pins     91.96 ps, 3 pins    61.4 ps, 2 pins
+clock port skew (limit 50 ps)       passes              50.6 ps             passes
+static IR drop, VDD / VSS           1.26% / 1.26%       1.26% / 1.23%       1.26% / 1.26%
+power on the workload               225.6 mW            225.6 mW            225.6 mW
+=================================== =================== =================== ===================
+
+``make flat-timing`` passes in both modes at SS and FF: setup +14.8 ps and hold +13.5 ps
+at SS, hold +2.5 ps at FF, insertion 587.2 ps and skew 87.7 ps at SS, 365.2 ps and
+68.6 ps at FF. The clock slew left is top-15's leaf of ``intake.write_address[7]``
+(61.4 ps against 60.8 ps there); the worst signal slew is again at the input of
+``slew_fix_eco2_12``, whose net from its driver runs long, and the statistics FIFO's
+``stored[127]`` register from a tile output.
+
+``make top-recover`` stopped on this database in its first batch::
+
+    vt_recover: round 1 (step 300 ps): east.stat_block[1].stored[319]$_DFF_P_/D over its slew or capacitance limit with no cell of this batch in its fan-in
+
+That pin was over the limit before the batch (389.8 ps in sign-off) and read worse by
+more than the script's 0.01 ps after it, with no swapped cell in its fan-in or on the
+nets of its fan-in that the script searches. The cause was not found, so the recovered
+top, its sign-off and the hand-off views are still those of top-15.

@@ -21,17 +21,18 @@ the main build. Its route ECO stage times the route's own extraction, puts the l
 clock branches and the tile branch into SLVT, repairs slew, setup and hold, and routes
 again only the nets that changed (`runs/top-15-route-eco.rst`); a second round then
 repairs the nets still over the slew limit on the extraction of the first round's route
-(`runs/top-16-make-rebuild.rst`, commit fdc2ca3). With it the whole sign-off run ends
-SIGNOFF FAIL with 27 checks passed: setup (+20.6 ps) and hold (+5.2 ps) pass at every
-corner, and so do the routing rules, LVS, the static IR drop, the die-area goal and the
-DRC, and signal slew is down to 18 pins at SS from 71. The second round also routed
-some clock nets again, so one leaf has 92 ps of clock slew at TT (against 60 ps) and
-one P port register is 50.6 ps from the port registers' mean (against 50 ps). A run of
-commit 7903818, whose second round leaves every clock net alone, is in progress. Flat
-across both levels, setup, hold, insertion (587.1 ps) and skew (87.7 ps) now pass at
-SS and FF in both modes. The leakage recovery and its sign-off (SIGNOFF OPEN, 28 checks
-passed, [frozen] among them) and the hand-off views are those of top-15, the database
-before the second round. Also open: the band cuts of the first global route (84.5%).
+(`runs/top-16-make-rebuild.rst`, commit 7903818), leaving every clock net as it is.
+The whole sign-off run of that database passes 27 checks: setup (+21.5 ps) and hold
+(+4.9 ps) at every corner, the clock port skew, the routing rules, LVS, the static IR
+drop, the die-area goal and the DRC. Open on the pending list: signal slew on 18 pins at
+SS (from 71 on top-15) and the clock slew of one leaf (61.4 ps at TT on 2 pins, against
+60 ps). The run ended SIGNOFF FAIL only on a pending row for the port skew that no
+longer fails, which has been taken out. Flat across both levels, setup, hold,
+insertion (587.2 ps) and skew (87.7 ps) now pass at SS and FF in both modes. The
+leakage recovery stopped on this database (a slew miss that it could not trace to its
+swaps), so the recovered top and its sign-off (SIGNOFF OPEN, 28 checks passed, [frozen]
+among them) and the hand-off views are those of top-15, the database before the second
+round. Also open: the band cuts of the first global route (84.5%).
 The single-round database was first built in a work tree of its own; `make
 top-finish` has since rebuilt it file for file in the main build. A `make signoff`
 from a clean checkout has not been run. Figures come from the commits and runs named in the last column;
@@ -75,16 +76,16 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | route ECO, clock | latest top register under 585 ps, tiles' mean within 10 ps of the top's | top registers and SRAMs 497.4 to 611.6 ps before, 497.5 to 581.9 ps after (73 clock cells to SLVT, 2 repeaters and 6 leaf drivers upsized); tiles' mean 562.0 to 535.8 ps against the top's 531.4 ps | route ECO log, `runs/top-15-route-eco.rst` |
 | top back-end global route | no overflow | none after 14 congestion iterations; on its estimate after repair setup +19.6 ps (SS), hold -2.5 ps at 3 endpoints (FF) | `runs/top-14-grid-offset.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed; signal slew 18 pins at SS (13 TT, 12 FF), clock slew 91.96 ps at TT on 3 pins, clock port skew 50.6 ps on 1 of 1,037 port registers, all on the pending list (top-15: SIGNOFF OPEN, 71 slew pins, 60.8 ps clock slew, port skew passing) | `signoff run signoff/attn_engine.toml --record`, commit fdc2ca3, `runs/top-16-make-rebuild.rst` |
-| top setup / hold, SS and FF, extracted (sign-off) | met | setup +20.6 ps (SS), hold +5.2 ps (worst over the corners), both modes | `runs/top-16-make-rebuild.rst` |
-| top detailed route and route ECO | no violation | the detailed route left one M6 short after 64 iterations (top-14); the route ECO's first round routed 563 nets again (37 min on 12 threads), its second 316 nets (21 min), and neither left a violation | `runs/top-16-make-rebuild.rst` |
+| top sign-off | SIGNOFF PASS | 27 checks passed; open on the pending list: signal slew on 18 pins at SS (12 TT, 12 FF) and clock slew 61.4 ps at TT on 2 pins (top-15: 71 slew pins, 60.8 ps); the run ended SIGNOFF FAIL on a stale pending row, since taken out | `signoff run signoff/attn_engine.toml --record`, commit 7903818, `runs/top-16-make-rebuild.rst` |
+| top setup / hold, SS and FF, extracted (sign-off) | met | setup +21.5 ps (SS), hold +4.9 ps (worst over the corners), both modes | commit 7903818, `runs/top-16-make-rebuild.rst` |
+| top detailed route and route ECO | no violation | the detailed route left one M6 short after 64 iterations (top-14); the route ECO's first round routed 563 nets again (37 min on 12 threads), its second 267 nets (about 20 min), and neither left a violation | commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC has no marker in a judged rule (176 of 880 windows) | `runs/top-16-make-rebuild.rst` |
-| top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.26%, VSS 1.23% (estimate) | `runs/top-16-make-rebuild.rst` |
-| top power on the workload | none set | 225.6 mW, each tile counted with its own 17.06 mW (estimate) | `runs/top-16-make-rebuild.rst` |
-| insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 587.1 ps, skew 87.7 ps; FF: 365.6 ps, 69.1 ps; both modes | `make flat-timing`, commit fdc2ca3, `runs/top-16-make-rebuild.rst` |
+| top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.26%, VSS 1.26% (estimate) | commit 7903818, `runs/top-16-make-rebuild.rst` |
+| top power on the workload | none set | 225.6 mW, each tile counted with its own 17.06 mW (estimate) | commit 7903818, `runs/top-16-make-rebuild.rst` |
+| insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 587.2 ps, skew 87.7 ps; FF: 365.2 ps, 68.6 ps; both modes | `make flat-timing`, commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top Vt mix before and after recovery (ECO on the unsigned top) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | before SLVT 3.6%, RVT 54.9%, leakage 347.9 uW at SS; after SLVT 1.6%, RVT 74.6%, 270.1 uW (-22.4%); setup +4.9 ps, hold +2.1 ps (the top's own 27,277 cells) | `make top-recover vt-report`, `runs/top-15-route-eco.rst` |
 | top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF OPEN: 28 checks passed, [frozen] among them (logic, placement, clock tree, pins and outline kept, every layer and via unchanged); setup +4.9 ps, hold +5.8 ps, 223.9 mW; open: the same slew misses and clock leaf | `signoff run signoff/attn_engine_recovered.toml --record`, `runs/top-15-route-eco.rst` |
-| flat timing, setup and hold across both levels | met in `func` and `shift` at SS and FF | met: setup +14.8 ps and hold +13.5 ps at SS in `func`, hold +2.5 ps at FF (top-15: setup -4.2 ps at 7 endpoints from `fill_tvalid`) | `make flat-timing`, commit fdc2ca3, `runs/top-16-make-rebuild.rst` |
+| flat timing, setup and hold across both levels | met in `func` and `shift` at SS and FF | met: setup +14.8 ps and hold +13.5 ps at SS in `func`, hold +2.5 ps at FF (top-15: setup -4.2 ps at 7 endpoints from `fill_tvalid`) | `make flat-timing`, commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top utilization, routed | (52% at the start) | 54.0% by the project's measure; `make top-check-floorplan` passes | `make top-utilization`, `runs/top-15-route-eco.rst` |
 | top scan chains (16 to 23) | at most about 1,500 flops, one clock each, flushed | seven of 697 to 700 on core_clk, one of 137 on ring_clk, flushed | `make scan-flush-top`, placement of `runs/top-05-band.rst` |
 
@@ -142,18 +143,20 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 
 ### Open
 
-- Signal slew on the routed top-16: 18 pins over the limit at SS (13 at TT, 12 at FF),
+- Signal slew on the routed top-16: 18 pins over the limit at SS (12 at TT, 12 at FF),
   from 71 on top-15 and 181 on top-14. The worst is the input of a repeater of the
   ECO's second round, whose net from its driver is still long. Repairing with the
   resizer on the extraction, or with a length limit on every net, rerouted so many nets
   across the crowded band that the router took them round it (371 misses and setup at
   -800.6 ps with 1,655 nets, `runs/top-16-make-rebuild.rst`; 1,765 buffers at 90 um,
   `runs/top-15-route-eco.rst`).
-- Clock slew and port skew on top-16: the leaf of `intake.write_side[12]` has 91.96 ps
-  at TT on 3 pins against 60 ps, and `east.p_data[135]` is 50.6 ps from the port
-  registers' mean against 50 ps. The ECO's second round had upsized that leaf and routed
-  some clock nets again; the round of commit 7903818 leaves every clock net alone. On
-  top-15 one leaf had 60.8 ps on 2 pins and the port skew passed.
+- Clock slew of one leaf of the fill intake: 61.4 ps at TT on 2 pins against 60 ps
+  (60.8 ps on top-15), after the route ECO's first round took its driver from BUFx4 to
+  BUFx12. A second round that also upsized leaves and routed their nets again left one
+  at 91.96 ps and a P port register over the port skew limit (commit fdc2ca3).
+- The leakage recovery stops on top-16 (a pin over its slew limit reads worse after a
+  batch, with no swapped cell in the fan-in that the script searches), so the recovered
+  top, its sign-off run and the views are top-15's.
 - Band cuts over 75% at the first global route: 19 of 694 (84.5% worst). Each RTL change
   tried so far moved the band's logic in placement and filled its cuts (110.1% and
   95.2%), so the select change for `fill_tvalid` was taken back.
