@@ -276,10 +276,13 @@ proc new_electrical_violations {} {
   return $found
 }
 
+# Every arc is traced, constant ones too: the tiles' out_data[63] is a constant, and a
+# trace of timing arcs stopped at the statistics register that it feeds, short of the
+# repeater on its net (runs/top-16-make-rebuild.rst).
 proc fanin_cells {pin levels} {
   set options [expr {$levels ? [list -levels $levels] : {}}]
   set names {}
-  foreach cell [get_fanin -to [sta::find_pin $pin] -only_cells -flat {*}$options] {
+  foreach cell [get_fanin -to [sta::find_pin $pin] -only_cells -flat -trace_arcs all {*}$options] {
     lappend names [get_full_name $cell]
   }
   return $names
