@@ -11,11 +11,12 @@ the engine adds to the shared root, the port budgets by mode, scan, resets, powe
 the views and how they are built.
 
 The engine is not signed off yet. The tile's whole sign-off run passes, and so does
-that of its recovered copy. The top's ends with signal slew on 71 pins and the clock
-slew of one leaf open (``signoff/pending``), with setup, hold, the routing rules, LVS,
-the IR drop and the DRC passing. Unless a figure says otherwise, the top's figures come
-from ``runs/top-15-route-eco.rst`` (RTL of commit 7aecda2, the flow of commit 38f8aa5
-with the route ECO of commit b654545) and the tile's from
+that of its recovered copy. The top's ends with signal slew on 18 pins and the clock
+slew of one leaf open (``signoff/pending``), with setup, hold, the clock port skew, the
+routing rules, LVS, the IR drop and the DRC passing. Unless a figure says otherwise, the
+top's figures come from ``runs/top-16-make-rebuild.rst`` (RTL of commit 7aecda2, built
+by ``make`` with the route ECO of commit 7903818 and the leakage recovery of commit
+b94d191) and the tile's from
 ``runs/tile-07-review-fixes.rst`` and ``runs/tile-12-leakage-recovery.rst``. Figures
 that involve the SRAMs rest on the kit's typical-only SRAM model and are estimates
 (section Estimates).
@@ -79,7 +80,7 @@ as ``write_timing_model`` derives them. The insertion figures in section Clocks 
 from the timing runs instead.
 
 The views were built from the recovered databases of ``runs/tile-12-leakage-recovery.rst``
-and ``runs/top-15-route-eco.rst`` (``VIEWS_TILE_DB`` and ``VIEWS_TOP_DB`` set to each
+and ``runs/top-16-make-rebuild.rst`` (``VIEWS_TILE_DB`` and ``VIEWS_TOP_DB`` set to each
 level's ``recovered/6_final.odb``). An earlier build from the databases of
 ``runs/tile-07-review-fixes.rst`` and ``runs/top-10-first-detailed-route.rst`` (commit
 6025d56) was compared with the flow's own files: the views' DEF, netlist and SPEF
@@ -88,7 +89,7 @@ on every layer, and the tile's LEF and Liberty views were those that ``make
 tile-abstract`` writes, apart from the library names. That comparison was not repeated
 on the present build. ``make views`` took about 10 minutes on two threads, of which
 about 48 s for each of the top's Liberty views. The tiles enter those as their own
-views, so the top is timed with its own 27,277 cells and its 23 macros rather than
+views, so the top is timed with its own 27,305 cells and its 23 macros rather than
 flat.
 
 Outline and pins
@@ -131,18 +132,18 @@ driver.
 =============================================== ======================= =================
 point                                           arrival at SS           source
 =============================================== ======================= =================
-the top's own registers and SRAM clock pins     497.5 to 581.9 ps,      route ECO log
+the top's own registers and SRAM clock pins     497.5 to 581.9 ps,      route ECO, first round
                                                 mean 531.4 ps
-the tiles' registers, counted at their clock    mean 535.8 ps           route ECO log
+the tiles' registers, counted at their clock    mean 535.8 ps           route ECO, first round
 pin plus the tile's own mean insertion
 tile registers, from the tile's clock pin       205.3 to 244.2 ps,      ``make tile-clock-insertion``
                                                 mean 227.3 ps           (tile-07)
-every register, flat across both levels         499.6 to 588.2 ps,      ``make flat-timing``
-                                                skew 88.6 ps
+every register, flat across both levels         499.5 to 587.2 ps,      ``make flat-timing``
+                                                skew 87.7 ps
 =============================================== ======================= =================
 
-Flat across both levels the latest register is 588.2 ps at SS and 365.4 ps at FF, and
-the skew is 88.6 ps at SS and 68.8 ps at FF, within both limits in ``func`` and
+Flat across both levels the latest register is 587.2 ps at SS and 365.2 ps at FF, and
+the skew is 87.7 ps at SS and 68.6 ps at FF, within both limits in ``func`` and
 ``shift``. The port budgets below count from the mean clock arrival at the engine's
 registers, which the constraints measure on the routed tree. The chip's root should
 treat the ``core_clk`` pin as a sink whose own insertion is that mean (about 531 ps at

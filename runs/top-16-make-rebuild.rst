@@ -150,11 +150,36 @@ at SS, hold +2.5 ps at FF, insertion 587.2 ps and skew 87.7 ps at SS, 365.2 ps a
 ``slew_fix_eco2_12``, whose net from its driver runs long, and the statistics FIFO's
 ``stored[127]`` register from a tile output.
 
-``make top-recover`` stopped on this database in its first batch::
+``make top-recover`` first stopped on this database in its first batch::
 
     vt_recover: round 1 (step 300 ps): east.stat_block[1].stored[319]$_DFF_P_/D over its slew or capacitance limit with no cell of this batch in its fan-in
 
-That pin was over the limit before the batch (389.8 ps in sign-off) and read worse by
-more than the script's 0.01 ps after it, with no swapped cell in its fan-in or on the
-nets of its fan-in that the script searches. The cause was not found, so the recovered
-top, its sign-off and the hand-off views are still those of top-15.
+That pin was over the limit before the batch (389.8 ps in sign-off) and read worse
+after it. Bit 319 of the statistics block is tile 4's ``out_data[63]``, the constant
+that the tile's view gives no timing arc, and the script's fan-in search traced timing
+arcs only, so it stopped at the register. Traced over every arc, the fan-in holds the
+tile, its output driver and ``slew_fix_eco2_8``, the repeater of the second round on
+that net, which the batch had moved to RVT. With the search tracing every arc (commit
+b94d191) the recovery ran through::
+
+    vt_recover: swaps: L to R 5082, SL to L 117, SL to R 454
+    vt_recover: func_SS            21.5         20.0         19.7         19.7
+    vt_recover: func_FF           250.0        241.0          2.2          2.2
+
+The tile's recovery, run again with the changed script, wrote the same database, byte
+for byte; its GDS was written again with a new date, and the tile's recovered sign-off
+run on it passes (SIGNOFF PASS, 29 checks). ``make vt-report`` for the top's own
+27,305 cells::
+
+                                             before        after       change
+    SLVT share of 27305 cells                  3.6%         1.6%
+    RVT share of 27305 cells                  54.9%        75.1%
+    leakage SS uW                           350.766      268.296 -82.470 (-23.5%)
+    leakage TT uW                            40.512       30.121 -10.391 (-25.6%)
+    worst setup func_SS ps                     21.5         20.0
+    worst hold func_FF ps                       2.2          2.2
+
+The recovered top's whole sign-off run (``signoff run signoff/attn_engine_recovered.toml
+--record``) ended SIGNOFF OPEN with 28 checks passed, ``frozen`` among them, setup
++20.0 ps, hold +5.0 ps and 223.9 mW on the workload. It keeps the base's slew misses
+(18 pins at SS) and clock leaf (61.4 ps at TT), both on the pending list.

@@ -29,13 +29,12 @@ SS (from 71 on top-15) and the clock slew of one leaf (61.4 ps at TT on 2 pins, 
 60 ps). The run ended SIGNOFF FAIL only on a pending row for the port skew that no
 longer fails, which has been taken out. Flat across both levels, setup, hold,
 insertion (587.2 ps) and skew (87.7 ps) now pass at SS and FF in both modes. The
-leakage recovery stopped on this database (a slew miss that it could not trace to its
-swaps), so the recovered top and its sign-off (SIGNOFF OPEN, 28 checks passed, [frozen]
-among them) and the hand-off views are those of top-15, the database before the second
-round. Also open: the band cuts of the first global route (84.5%).
-The single-round database was first built in a work tree of its own; `make
-top-finish` has since rebuilt it file for file in the main build. A `make signoff`
-from a clean checkout has not been run. Figures come from the commits and runs named in the last column;
+leakage recovery on this database (commit b94d191) takes the top's leakage at SS from
+350.8 to 268.3 uW with setup and hold still met, and the recovered top's sign-off ends
+SIGNOFF OPEN with 28 checks passed, [frozen] among them, on the same two open items.
+The hand-off views are built from the recovered databases. Also open: the band cuts of
+the first global route (84.5%). A `make signoff` from a clean checkout has not been
+run; the top's stages were rebuilt by `make` in the main build. Figures come from the commits and runs named in the last column;
 the runs are recorded in [runs/](runs/README.rst). Figures that involve the SRAMs rest
 on the kit's typical-only fakeram model and are estimates.
 
@@ -83,8 +82,8 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.26%, VSS 1.26% (estimate) | commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top power on the workload | none set | 225.6 mW, each tile counted with its own 17.06 mW (estimate) | commit 7903818, `runs/top-16-make-rebuild.rst` |
 | insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 587.2 ps, skew 87.7 ps; FF: 365.2 ps, 68.6 ps; both modes | `make flat-timing`, commit 7903818, `runs/top-16-make-rebuild.rst` |
-| top Vt mix before and after recovery (ECO on the unsigned top) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | before SLVT 3.6%, RVT 54.9%, leakage 347.9 uW at SS; after SLVT 1.6%, RVT 74.6%, 270.1 uW (-22.4%); setup +4.9 ps, hold +2.1 ps (the top's own 27,277 cells) | `make top-recover vt-report`, `runs/top-15-route-eco.rst` |
-| top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF OPEN: 28 checks passed, [frozen] among them (logic, placement, clock tree, pins and outline kept, every layer and via unchanged); setup +4.9 ps, hold +5.8 ps, 223.9 mW; open: the same slew misses and clock leaf | `signoff run signoff/attn_engine_recovered.toml --record`, `runs/top-15-route-eco.rst` |
+| top Vt mix before and after recovery (ECO on the unsigned top) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | before SLVT 3.6%, RVT 54.9%, leakage 350.8 uW at SS; after SLVT 1.6%, RVT 75.1%, 268.3 uW (-23.5%); setup +20.0 ps at SS, hold +2.2 ps at FF (the top's own 27,305 cells) | `make top-recover vt-report`, commit b94d191, `runs/top-16-make-rebuild.rst` |
+| top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF OPEN: 28 checks passed, [frozen] among them (logic, placement, clock tree, pins and outline kept, every layer and via unchanged); setup +20.0 ps, hold +5.0 ps, 223.9 mW; open: the base's 18 slew pins and clock leaf | `signoff run signoff/attn_engine_recovered.toml --record`, commit b94d191, `runs/top-16-make-rebuild.rst` |
 | flat timing, setup and hold across both levels | met in `func` and `shift` at SS and FF | met: setup +14.8 ps and hold +13.5 ps at SS in `func`, hold +2.5 ps at FF (top-15: setup -4.2 ps at 7 endpoints from `fill_tvalid`) | `make flat-timing`, commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top utilization, routed | (52% at the start) | 54.0% by the project's measure; `make top-check-floorplan` passes | `make top-utilization`, `runs/top-15-route-eco.rst` |
 | top scan chains (16 to 23) | at most about 1,500 flops, one clock each, flushed | seven of 697 to 700 on core_clk, one of 137 on ring_clk, flushed | `make scan-flush-top`, placement of `runs/top-05-band.rst` |
@@ -115,11 +114,14 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 - The top's clock tree on its estimate: every sink, the tiles' registers included,
   within 504.0 to 584.2 ps, and hold met after the tree with 895 cells.
 - Hand-off views for both levels (`make views`), built from the recovered databases of
-  tile-12 and top-15, and the integration notes (`doc/integration.rst`) with top-15's
+  tile-12 and top-16, and the integration notes (`doc/integration.rst`) with top-16's
   figures.
-- The top's leakage recovery on top-15 (347.9 to 270.1 uW at SS for the top's own cells,
-  SLVT 1.6%, RVT 74.6%, setup and hold still met) and its own whole sign-off run, whose
-  [frozen] check proves a Vt-only change (`runs/top-15-route-eco.rst`).
+- The top's leakage recovery on top-16 (350.8 to 268.3 uW at SS for the top's own cells,
+  SLVT 1.6%, RVT 75.1%, setup and hold still met) and its own whole sign-off run, whose
+  [frozen] check proves a Vt-only change (`runs/top-16-make-rebuild.rst`). Its fan-in
+  search now traces every arc, after it missed a repeater behind the tiles' constant
+  output; the tile's recovery, run again with it, wrote the same database and passes
+  its sign-off again.
 - The tile's leakage recovery, an ECO on its routed database that swaps cells to higher
   Vt by slack, with the Vt-mix and leakage report (`make vt-report`) and its own whole
   sign-off run, which passes with the [frozen] proof of a Vt-only change
@@ -154,9 +156,6 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
   (60.8 ps on top-15), after the route ECO's first round took its driver from BUFx4 to
   BUFx12. A second round that also upsized leaves and routed their nets again left one
   at 91.96 ps and a P port register over the port skew limit (commit fdc2ca3).
-- The leakage recovery stops on top-16 (a pin over its slew limit reads worse after a
-  batch, with no swapped cell in the fan-in that the script searches), so the recovered
-  top, its sign-off run and the views are top-15's.
 - Band cuts over 75% at the first global route: 19 of 694 (84.5% worst). Each RTL change
   tried so far moved the band's logic in placement and filled its cuts (110.1% and
   95.2%), so the select change for `fill_tvalid` was taken back.
