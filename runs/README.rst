@@ -98,7 +98,9 @@ route (SS setup and hold), and it was stopped in its second round's detailed rou
 rebuild with the single route ECO round has the flow's final report's figures (SS setup,
 FF hold at one endpoint, which sign-off finds met), and its netlist, DEF and extraction
 are the same files as top-15's. The second round's figures come from its whole sign-off
-run (SS setup, worst hold over the corners).
+run (SS setup, worst hold over the corners). The leakage recovery of commit b94d191 and
+the recovered top's sign-off ran on the database of commit 7903818 and are in the same
+record.
 
 top-13 is the 86,085 um2 outline with soft placement blockages over the channels (flow
 of commit e31f0bf), the global route's own layer adjustment (commit b77cf16) and the

@@ -232,4 +232,4 @@ make vt-report      # cells and leakage by Vt class, before and after recovery, 
 make integration-tables   # the outline and pin tables of doc/integration.rst, from the same databases
 ```
 
-The test command is `make test`. On a clean checkout it took 25 to 27 minutes on a shared machine (commits b12fa3e and 1cd927e), and 14 minutes on a new machine of the same kind, at low priority beside a single-threaded flow step (commit b316432), and 29 minutes at low priority beside two sign-off runs and a detailed route (commit 0716505).
+The test command is `make test`. On a clean checkout it took 25 to 27 minutes on a shared machine (commits b12fa3e and 1cd927e), and 14 minutes on a new machine of the same kind, at low priority beside a single-threaded flow step (commit b316432), and 29 minutes at low priority beside two sign-off runs and a detailed route (commit 0716505), and 10 to 16 minutes at low priority beside route ECO and sign-off runs (commits f1be50a, db06a0f, 60387a8 and 433ca25).
