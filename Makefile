@@ -77,20 +77,35 @@ ci-flow:
 
 # Every level from its sources to GDS, the whole sign-off of each, the leakage
 # recovery of each and its sign-off, the hand-off views, then the project's own checks.
-# A failing step is reported and the rest still run.
-SIGNOFF_SCRIPTS := tile-utilization tile-check-floorplan check-floorplan-selftest \
-  top-utilization top-check-floorplan flat-timing flat-timing-selftest \
-  latency latency-selftest lanes-16 lanes-16-selftest reset-sim reset-sim-selftest scan-flush scan-flush-selftest \
-  tile-vt-mix top-vt-mix top-power-sources-selftest tile-vt-check top-vt-check vt-check-selftest vt-report
+# Once the tile is built, its sign-off runs, its recovery and the checks that need no
+# routed top run beside the top's flow, which takes about four hours. A failing step
+# is reported and the rest still run.
+SIGNOFF_TILE_SCRIPTS := tile-utilization tile-check-floorplan check-floorplan-selftest \
+  latency latency-selftest lanes-16 lanes-16-selftest reset-sim reset-sim-selftest \
+  scan-flush-tile scan-flush-selftest tile-vt-mix tile-vt-check vt-check-selftest
+SIGNOFF_SCRIPTS := top-utilization top-check-floorplan band-cuts scan-flush-top \
+  flat-timing flat-timing-recovered flat-timing-selftest \
+  top-vt-mix top-power-sources-selftest top-vt-check vt-report
 
-signoff:
+.PHONY: signoff-tile-chain
+signoff-tile-chain:
 	@status=0; \
-	  $(MAKE) --no-print-directory tile-views || { echo "make signoff: tile-views failed"; status=1; }; \
 	  $(SIGNOFF) run signoff/score_tile.toml || { echo "make signoff: score_tile sign-off failed"; status=1; }; \
-	  $(MAKE) --no-print-directory top-finish || { echo "make signoff: top-finish failed"; status=1; }; \
-	  $(SIGNOFF) run signoff/attn_engine.toml || { echo "make signoff: attn_engine sign-off failed"; status=1; }; \
 	  $(MAKE) --no-print-directory tile-recover-views || { echo "make signoff: tile-recover-views failed"; status=1; }; \
 	  $(SIGNOFF) run signoff/score_tile_recovered.toml || { echo "make signoff: score_tile_recovered sign-off failed"; status=1; }; \
+	  for check in $(SIGNOFF_TILE_SCRIPTS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	  done; \
+	  exit $$status
+
+signoff:
+	@mkdir -p build/signoff; status=0; \
+	  $(MAKE) --no-print-directory tile-views || { echo "make signoff: tile-views failed"; status=1; }; \
+	  $(MAKE) --no-print-directory signoff-tile-chain > build/signoff/tile-chain.log 2>&1 & chain=$$!; \
+	  $(MAKE) --no-print-directory top-finish || { echo "make signoff: top-finish failed"; status=1; }; \
+	  wait $$chain || status=1; \
+	  cat build/signoff/tile-chain.log; \
+	  $(SIGNOFF) run signoff/attn_engine.toml || { echo "make signoff: attn_engine sign-off failed"; status=1; }; \
 	  $(MAKE) --no-print-directory top-recover || { echo "make signoff: top-recover failed"; status=1; }; \
 	  $(SIGNOFF) run signoff/attn_engine_recovered.toml || { echo "make signoff: attn_engine_recovered sign-off failed"; status=1; }; \
 	  $(MAKE) --no-print-directory views || { echo "make signoff: views failed"; status=1; }; \

@@ -7,9 +7,9 @@ VIEWS_DIR ?= $(CURDIR)/build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_CORES ?= 2
 
-# signed-off database of each level; a later stage that replaces it sets these
-VIEWS_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
-VIEWS_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+# the delivered database of each level, after its leakage recovery
+VIEWS_TILE_DB ?= $(TILE_RECOVERED)/6_final.odb
+VIEWS_TOP_DB ?= $(TOP_RECOVERED)/6_final.odb
 
 # Liberty of each corner. The SRAMs have a typical view only, which stands in
 # every corner. The top reads the tile's view of the same corner.

@@ -137,6 +137,7 @@ scan-flush-selftest:
 FLAT_TOP_RESULTS ?= $(CURDIR)/build/attn_engine/results/asap7/attn_engine/base
 FLAT_TILE_RESULTS ?= $(CURDIR)/build/score_tile/results/asap7/score_tile/base
 FLAT_RUNS := func:slow func:fast shift:slow shift:fast
+FLAT_DIR ?= $(CHECKS_BUILD)/flat-timing
 STA ?= sta
 
 flat_libs = $(shell $(TOP_ORFS) print-$(1)_LIB_FILES 2>/dev/null | sed -n 's/^$(1)_LIB_FILES: //p')
@@ -145,19 +146,24 @@ flat_timing = SLOW_LIB_FILES='$(call flat_libs,SLOW)' FAST_LIB_FILES='$(call fla
   FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_SDC=$(CURDIR)/constraints/attn_engine.sdc \
   FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
   FLAT_TILE_NETLIST=$(FLAT_TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(FLAT_TILE_RESULTS)/6_final.spef \
-  FLAT_REPORT=$(CHECKS_BUILD)/flat-timing/flat_$(1)_$(2)$(4).txt $(3) \
+  FLAT_REPORT=$(FLAT_DIR)/flat_$(1)_$(2)$(4).txt $(3) \
   $(STA) -no_splash -exit $(CURDIR)/scripts/flat_timing.tcl
 
-.PHONY: flat-timing flat-timing-selftest
+.PHONY: flat-timing flat-timing-recovered flat-timing-selftest
 
 flat-timing:
-	@mkdir -p $(CHECKS_BUILD)/flat-timing
+	@mkdir -p $(FLAT_DIR)
 	@status=0; for run in $(FLAT_RUNS); do \
 	  mode=$${run%%:*}; corner=$${run#*:}; \
-	  $(call flat_timing,$${mode},$${corner}) > $(CHECKS_BUILD)/flat-timing/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
-	  grep '^flat timing:' $(CHECKS_BUILD)/flat-timing/flat_$${mode}_$${corner}.log || \
-	    { echo "flat timing: FAIL $$mode $$corner did not run, see $(CHECKS_BUILD)/flat-timing/flat_$${mode}_$${corner}.log"; status=1; }; \
+	  $(call flat_timing,$${mode},$${corner}) > $(FLAT_DIR)/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep '^flat timing:' $(FLAT_DIR)/flat_$${mode}_$${corner}.log || \
+	    { echo "flat timing: FAIL $$mode $$corner did not run, see $(FLAT_DIR)/flat_$${mode}_$${corner}.log"; status=1; }; \
 	done; exit $$status
+
+# the same on the delivered pair, both levels after their leakage recovery
+flat-timing-recovered:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RESULTS=$(TOP_RECOVERED) FLAT_TILE_RESULTS=$(TILE_RECOVERED) \
+	  FLAT_DIR=$(CHECKS_BUILD)/flat-timing-recovered
 
 # A skew limit of 1 ps must fail, and so must a missing tile SPEF and, in shift mode, an
 # engine netlist with one clock gate that the timer cannot pass (its enable tied high).
