@@ -67,6 +67,7 @@ ci-checks: tile-place
 -include flow/attn_engine_gds.mk
 -include scripts/checks.mk
 -include flow/views.mk
+-include flow/trials.mk
 
 # The function checks run beside the tile flow and the checks that follow it.
 test: model-test

@@ -40,6 +40,8 @@ top-16 two-round ECO        attn_engine f1be50a    ECO       -800.6  -28,467 +22
 top-16-make-rebuild         attn_engine 77cf3af    GDS (ECO) +18.1   0       -0.7   0        0      same files as top-15
 top-16 second round         attn_engine fdc2ca3    GDS (ECO) +20.6   0       +5.2   0        0      die 86,085 um2, 3,958 um2 cells
 top-16 clock nets kept      attn_engine 7903818    GDS (ECO) +21.5   0       +4.9   0        0      die 86,085 um2, 3,957 um2 cells
+top-17-clean-signoff        attn_engine 0eb0514    GDS (ECO) +21.5   0       +5.0   0        0      clean clone, 19 slew pins SS
+top-17 slew round 3         attn_engine (trial)    ECO       +21.5   0       +5.5   0        0      44 repeaters, 0 slew (own RC)
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile

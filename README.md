@@ -33,8 +33,16 @@ leakage recovery on this database (commit b94d191) takes the top's leakage at SS
 350.8 to 268.3 uW with setup and hold still met, and the recovered top's sign-off ends
 SIGNOFF OPEN with 28 checks passed, [frozen] among them, on the same two open items.
 The hand-off views are built from the recovered databases. Also open: the band cuts of
-the first global route (84.5%). A `make signoff` from a clean checkout has not been
-run; the top's stages were rebuilt by `make` in the main build. Figures come from the commits and runs named in the last column;
+the first global route (84.5%). A `make signoff` from a clean checkout of commit 0eb0514 ran in one run (5 h 24 min,
+`runs/top-17-clean-signoff.rst`): SIGNOFF PASS for `score_tile` and `score_tile_recovered`,
+SIGNOFF OPEN for `attn_engine` and `attn_engine_recovered` (28 and 29 checks passed; signal
+slew 19 pins at SS, 16 TT, 15 FF, and the same clock leaf), the views built, and every
+project script passed but one listed miss: `make flat-timing-recovered`, the flat timing
+with both recovered databases, fails setup at SS in `func` by 13.6 ps at 14 endpoints in
+`tile[3]` (cause not traced). Release 1.0 is not stated. A third route ECO round for slew,
+run as a trial on that run's route (`make top-slew-eco-trial`), placed 44 repeaters on the
+routed paths and left no slew pin and no route violation on its own extraction at SS and
+FF; it is not yet in the flow. Figures come from the commits and runs named in the last column;
 the runs are recorded in [runs/](runs/README.rst). Figures that involve the SRAMs rest
 on the kit's typical-only fakeram model and are estimates.
 
@@ -75,6 +83,8 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | route ECO, clock | latest top register under 585 ps, tiles' mean within 10 ps of the top's | top registers and SRAMs 497.4 to 611.6 ps before, 497.5 to 581.9 ps after (73 clock cells to SLVT, 2 repeaters and 6 leaf drivers upsized); tiles' mean 562.0 to 535.8 ps against the top's 531.4 ps | route ECO log, `runs/top-15-route-eco.rst` |
 | top back-end global route | no overflow | none after 14 congestion iterations; on its estimate after repair setup +19.6 ps (SS), hold -2.5 ps at 3 endpoints (FF) | `runs/top-14-grid-offset.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
+| top sign-off, clean checkout | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed (recovered: 29); setup +21.5 ps, hold +5.0 ps; signal slew 19 pins SS, 16 TT, 15 FF; clock slew 61.4 ps at TT on 2 pins | `make signoff`, commit 0eb0514, `runs/top-17-clean-signoff.rst` |
+| flat timing, recovered tile and top | setup, hold, insertion, skew met | setup -13.6 ps at 14 endpoints (SS, func, `tile[3]`); the rest passes (listed miss) | `make flat-timing-recovered`, commit 0eb0514, `runs/top-17-clean-signoff.rst` |
 | top sign-off | SIGNOFF PASS | 27 checks passed; open on the pending list: signal slew on 18 pins at SS (12 TT, 12 FF) and clock slew 61.4 ps at TT on 2 pins (top-15: 71 slew pins, 60.8 ps); the run ended SIGNOFF FAIL on a stale pending row, since taken out | `signoff run signoff/attn_engine.toml --record`, commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top setup / hold, SS and FF, extracted (sign-off) | met | setup +21.5 ps (SS), hold +4.9 ps (worst over the corners), both modes | commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top detailed route and route ECO | no violation | the detailed route left one M6 short after 64 iterations (top-14); the route ECO's first round routed 563 nets again (37 min on 12 threads), its second 267 nets (about 20 min), and neither left a violation | commit 7903818, `runs/top-16-make-rebuild.rst` |
@@ -232,4 +242,4 @@ make vt-report      # cells and leakage by Vt class, before and after recovery, 
 make integration-tables   # the outline and pin tables of doc/integration.rst, from the same databases
 ```
 
-The test command is `make test`. On a clean checkout it took 25 to 27 minutes on a shared machine (commits b12fa3e and 1cd927e), and 14 minutes on a new machine of the same kind, at low priority beside a single-threaded flow step (commit b316432), and 29 minutes at low priority beside two sign-off runs and a detailed route (commit 0716505), and 10 to 16 minutes at low priority beside route ECO and sign-off runs (commits f1be50a, db06a0f, 60387a8 and 433ca25).
+The test command is `make test`. On a clean checkout it took 25 to 27 minutes on a shared machine (commits b12fa3e and 1cd927e), and 14 minutes on a new machine of the same kind, at low priority beside a single-threaded flow step (commit b316432), and 29 minutes at low priority beside two sign-off runs and a detailed route (commit 0716505), and 10 to 16 minutes at low priority beside route ECO and sign-off runs (commits f1be50a, db06a0f, 60387a8 and 433ca25), and 19 min 27 s at low priority beside a 12-thread detailed route (commit 0eb0514).
