@@ -4,7 +4,9 @@
 # over the slew limit, a setup miss of a few ps, now and then a short. We repair them on
 # the route's own extraction and route again only the nets whose pins changed. A second
 # round works on the extraction of the first round's route and gives the nets that are
-# still over the slew limit a stronger driver or a repeater.
+# still over the slew limit a stronger driver or a repeater. A third round, on the second
+# round's extraction, places repeaters on the routed wire of each net still over the
+# limit, and gives clock leaves still over the clock slew limit an SLVT driver.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUTE_ECO_INPUT) 3_place.sdc
@@ -629,5 +631,406 @@ report_clock_spread "after round 2"
 # looked into.
 route_changed_nets 2 "" {-congestion_iterations 10 -allow_congestion} 0
 puts "route ECO: round 2 added $hold_buffers hold buffers"
+
+
+# third round, on the second round's extraction
+# The second round puts its repeater halfway between a slow net's driver and the centre
+# of its late loads. For most of the 19 pins that it left on top-17 that point lay inside
+# a tile, so legalization moved the repeater next to its loads and the long wire stayed
+# on one side of it: tile_6__score_out_data_158_driver runs about 175 um along the north
+# strip, down a channel and east into the band. This round reads each slow net's routed
+# wire as a graph, takes the path from the driver to the slowest load, and places a
+# repeater where that path is half done (at a third and two thirds on paths over
+# 150 um). The loads beyond that point move to the repeater's net. On top-17's route this
+# took the signal slew from 19 pins to none (runs/top-17-clean-signoff.rst).
+set second_round [file rootname $::env(ROUTE_ECO_OUTPUT)]_2
+write_db $::env(RESULTS_DIR)/$second_round.odb
+set ::env(ROUTE_ECO_INPUT) $second_round.odb
+exec {*}$::env(OPENROAD_CMD) -no_splash [file join [file dirname [info script]] route_extract.tcl] \
+  >& $::env(LOG_DIR)/5_2_route_eco2_extract.log
+set ::env(ROUTE_ECO_INPUT) $eco_input
+read_extraction $::env(RESULTS_DIR)/$second_round.spef
+report_stage_slack "round 2 routed, extracted"
+puts "route ECO: round 2 routed, design-rule violations: [design_rule_counts]"
+report_clock_spread "round 2 routed"
+
+# The routed wire as a graph: nodes are the points of the wire's paths, keyed by x and y
+# (a via joins two layers at one point), edges are the segments between them with their
+# length. A path that starts inside another path's segment splits it.
+proc wire_graph {wire} {
+  set segments {}
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    set point [$path cget -point]
+    set from [list [$point getX] [$point getY]]
+    while {[$itr getNextShape $shape]} {
+      set point [$shape cget -point]
+      set to [list [$point getX] [$point getY]]
+      if {$to ne $from} {
+        lappend segments [list {*}$from {*}$to]
+      }
+      set from $to
+    }
+  }
+  set points {}
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    lappend points "$x1 $y1" "$x2 $y2"
+  }
+  set points [lsort -unique $points]
+  set graph [dict create]
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    set on {}
+    foreach point $points {
+      lassign $point x y
+      if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
+        lappend on [list [expr {abs($x - $x1) + abs($y - $y1)}] $x $y]
+      }
+    }
+    set on [lsort -real -index 0 $on]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      lassign [lindex $on [expr {$i - 1}]] d0 xa ya
+      lassign [lindex $on $i] d1 xb yb
+      if {$d1 > $d0} {
+        dict lappend graph "$xa $ya" [list "$xb $yb" [expr {$d1 - $d0}]]
+        dict lappend graph "$xb $yb" [list "$xa $ya" [expr {$d1 - $d0}]]
+      }
+    }
+  }
+
+  # The router joins some pieces by overlapping shapes rather than at a common point
+  # (on the routed tile, two M3 segments 36 nm apart), so the parts of the graph are
+  # bridged, each time at the closest pair of points, until it is one piece.
+  while {1} {
+    set nodes [dict keys $graph]
+    set reached [dict create [lindex $nodes 0] 1]
+    set frontier [list [lindex $nodes 0]]
+    while {[llength $frontier]} {
+      set next_frontier {}
+      foreach node $frontier {
+        foreach edge [dict get $graph $node] {
+          set next [lindex $edge 0]
+          if {![dict exists $reached $next]} {
+            dict set reached $next 1
+            lappend next_frontier $next
+          }
+        }
+      }
+      set frontier $next_frontier
+    }
+    if {[dict size $reached] == [llength $nodes]} {
+      return $graph
+    }
+    set best_length inf
+    foreach inside [dict keys $reached] {
+      lassign $inside xa ya
+      foreach outside $nodes {
+        if {[dict exists $reached $outside]} {
+          continue
+        }
+        lassign $outside xb yb
+        set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+        if {$length < $best_length} {
+          set best_length $length
+          set bridge [list $inside $outside]
+        }
+      }
+    }
+    lassign $bridge inside outside
+    dict lappend graph $inside [list $outside $best_length]
+    dict lappend graph $outside [list $inside $best_length]
+  }
+}
+
+proc nearest_node {graph x y} {
+  set best ""
+  set best_distance inf
+  foreach node [dict keys $graph] {
+    lassign $node node_x node_y
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# shortest distances and predecessors from one node (Dijkstra, small graphs)
+proc shortest_paths {graph source} {
+  set distance [dict create $source 0]
+  set previous [dict create]
+  set open [list $source]
+  set done [dict create]
+  while {[llength $open]} {
+    set best ""
+    set best_distance inf
+    foreach node $open {
+      if {[dict get $distance $node] < $best_distance} {
+        set best $node
+        set best_distance [dict get $distance $node]
+      }
+    }
+    set open [lsearch -all -inline -exact -not $open $best]
+    dict set done $best 1
+    foreach edge [dict get $graph $best] {
+      lassign $edge next length
+      if {[dict exists $done $next]} {
+        continue
+      }
+      set through [expr {$best_distance + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set previous $next $best
+      }
+    }
+  }
+  return [list $distance $previous]
+}
+
+proc pin_point {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The point at a given distance from the driver on the path to a node, and the node just
+# beyond it; the loads whose path from the driver runs through that node move to the
+# repeater.
+proc point_on_path {previous target along distance} {
+  set node $target
+  while {[dict exists $previous $node]} {
+    set back [dict get $previous $node]
+    if {[dict get $distance $back] <= $along} {
+      lassign $back xa ya
+      lassign $node xb yb
+      set step [expr {$along - [dict get $distance $back]}]
+      set x [expr {$xa + ($xb > $xa ? $step : ($xb < $xa ? -$step : 0))}]
+      set y [expr {$ya + ($yb > $ya ? $step : ($yb < $ya ? -$step : 0))}]
+      return [list $x $y $node]
+    }
+    set node $back
+  }
+  return {}
+}
+
+proc on_path_through {previous node through} {
+  while {1} {
+    if {$node eq $through} {
+      return 1
+    }
+    if {![dict exists $previous $node]} {
+      return 0
+    }
+    set node [dict get $previous $node]
+  }
+}
+
+# Signal nets with a pin over 95% of the slew limit. Tile input pins have no limit in the
+# tiles' views and are left out unless asked for.
+proc slow_signal_nets {with_tile_pins} {
+  set target [expr {$::slew_limit_ps * (100.0 - $::long_net_margin) / 100.0}]
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_max_transition 1000000 [current_design]
+  set violations [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $report]
+  if {[llength $violations] / 2 != [regexp -all {\(VIOLATED\)} $report]} {
+    utl::error FLW 956 "route ECO: the slew report does not read as expected"
+  }
+  set nets [dict create]
+  foreach {-> name} $violations {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    if {!$with_tile_pins && [get_property $pin direction] ne "output" && [is_tile_pin $pin]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  return $nets
+}
+
+proc repair_slow_paths {stage with_tile_pins} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set repeaters 0
+  set ::path_repeater_points [dict create]
+  dict for {net_name net} [slow_signal_nets $with_tile_pins] {
+    set db_net [sta::sta_to_db_net $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set wire [$db_net getWire]
+    if {[llength $driver] != 1 || $wire eq "NULL"} {
+      puts "route ECO: $stage, $net_name left alone: [llength $driver] drivers, wire $wire"
+      continue
+    }
+    set graph [wire_graph $wire]
+    lassign [shortest_paths $graph [nearest_node $graph {*}[pin_point $driver]]] distance previous
+    set worst ""
+    set worst_slew 0.0
+    foreach load $loads {
+      if {[pin_slew $load] > $worst_slew} {
+        set worst $load
+        set worst_slew [pin_slew $load]
+      }
+    }
+    if {$worst eq ""} {
+      puts "route ECO: $stage, $net_name left alone: no load pin with a slew"
+      continue
+    }
+    set far [nearest_node $graph {*}[pin_point $worst]]
+    set length [dict get $distance $far]
+    # a short path has no wire for a repeater to take off
+    if {$length < $::shortest_path_um * $dbu} {
+      puts [format "route ECO: %s, %s left alone: %.1f um from the driver to %s" $stage $net_name \
+        [expr {double($length) / $dbu}] [get_full_name $worst]]
+      continue
+    }
+    set count [expr {$length > $::two_repeaters_um * $dbu ? 2 : 1}]
+    set source_net $db_net
+    set source_loads $loads
+    puts [format "route ECO: %s, %s, %.1f um from the driver to %s (%.1f ps), %d repeaters" $stage \
+      $net_name [expr {double($length) / $dbu}] [get_full_name $worst] $worst_slew $count]
+    for {set k 1} {$k <= $count} {incr k} {
+      set at [point_on_path $previous $far [expr {$length * $k / ($count + 1)}] $distance]
+      if {![llength $at]} {
+        utl::error FLW 957 "route ECO: no point on the routed path of $net_name"
+      }
+      lassign $at x y beyond
+      set moving {}
+      foreach load $source_loads {
+        if {[on_path_through $previous [nearest_node $graph {*}[pin_point $load]] $beyond]} {
+          lappend moving $load
+        }
+      }
+      set name slew_fix_${stage}_$::repeater_count
+      incr ::repeater_count
+      incr repeaters
+      set repeater [odb::dbInst_create $::block $::repeater_master $name]
+      $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+      $repeater setPlacementStatus PLACED
+      dict set ::path_repeater_points $name [list $x $y]
+      set new_net [odb::dbNet_create $::block ${name}_net]
+      [$repeater findITerm A] connect $source_net
+      [$repeater findITerm Y] connect $new_net
+      foreach load $moving {
+        set iterm [sta::sta_to_db_pin $load]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      puts [format "route ECO: %s,   %s at (%.1f, %.1f) um drives %d of %d loads" $stage $name \
+        [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $moving] [llength $source_loads]]
+      set source_net $new_net
+      set source_loads $moving
+    }
+  }
+  return $repeaters
+}
+
+set two_repeaters_um 150.0
+set shortest_path_um 20.0
+record_masters
+global_route -start_incremental
+set path_repeaters [repair_slow_paths eco3 0]
+puts "route ECO: round 3, $path_repeaters repeaters on the routed paths"
+
+# clock leaves still over the clock slew limit
+# Round 1 gave them a stronger driver, and what is left is mostly wire: the leaf of
+# intake.write_address[7] stayed at 61.4 ps at TT behind a BUFx12 on top-17. The SLVT
+# cell of the same footprint drives the same wire harder, and no wire changes. Its sinks
+# then arrive a little earlier, so the swap is undone where a sink would come before the
+# top's earliest register, or a register on a port path would come more than 40 ps
+# from the mean arrival of the top's registers, against the 50 ps of the port skew limit.
+set port_registers [dict create]
+set data_inputs [get_ports -quiet -filter "direction == input" {fill_* desc_* stat_*}]
+set data_outputs [get_ports -quiet -filter "direction == output" {fill_* desc_* stat_* p_*}]
+if {![llength $data_inputs] || ![llength $data_outputs]} {
+  utl::error FLW 958 "route ECO: no fill, descriptor, P or statistics ports"
+}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+    [get_fanin -to $data_outputs -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+lassign [clock_means] top_mean tile_mean
+set earliest_top_ps inf
+foreach sink [core_clock_sinks] {
+  if {![is_tile_pin [lindex $sink 1]]} {
+    set earliest_top_ps [lindex $sink 0]
+    break
+  }
+}
+puts [format "route ECO: round 3, %d registers on port paths, mean arrival of the top's registers %.1f ps, earliest %.1f ps" \
+  [dict size $port_registers] $top_mean $earliest_top_ps]
+
+set leaves_swapped 0
+array set leaf_seen {}
+foreach sink [core_clock_sinks] {
+  set pin [lindex $sink 1]
+  set slew [pin_slew $pin]
+  if {$slew <= $clock_slew_ps} {
+    continue
+  }
+  set cell [clock_driver $pin]
+  if {$cell eq "" || [info exists leaf_seen([get_full_name $cell])]} {
+    continue
+  }
+  set leaf_seen([get_full_name $cell]) 1
+  set inst [sta::sta_to_db_inst $cell]
+  set original [$inst getMaster]
+  if {![to_slvt $cell]} {
+    puts "route ECO: round 3, clock leaf [get_full_name $cell] ([$original getName]) has no faster cell, [format %.1f $slew] ps at [get_full_name $pin]"
+    continue
+  }
+  set leaf_sinks [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+    -filter "direction == input"]
+  set keep 1
+  foreach leaf_sink $leaf_sinks {
+    set arrival [get_property $leaf_sink arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    set register [get_full_name [get_cells -of_objects $leaf_sink]]
+    if {$arrival < $earliest_top_ps
+        || ([dict exists $port_registers $register] && abs($arrival - $top_mean) > 40.0)} {
+      set keep 0
+      puts [format "route ECO: round 3, clock leaf %s kept as it was: %s would arrive at %.1f ps" \
+        [get_full_name $cell] [get_full_name $leaf_sink] $arrival]
+      break
+    }
+  }
+  if {!$keep} {
+    $inst swapMaster $original
+    continue
+  }
+  puts [format "route ECO: round 3, clock leaf %s %s to SLVT, %.1f to %.1f ps at %s" [get_full_name $cell] \
+    [$original getName] $slew [pin_slew $pin] [get_full_name $pin]]
+  incr leaves_swapped
+}
+set hold_buffers [hold_fix_pass eco3 $hold_margin]
+report_stage_slack "round 3 placed, on the extraction with estimates for changed nets"
+report_clock_spread "after round 3"
+
+# legalized by route_changed_nets; how far each repeater moved from its point
+route_changed_nets 3 "" {-congestion_iterations 10 -allow_congestion} 0
+dict for {name point} $path_repeater_points {
+  set box [[$block findInst $name] getBBox]
+  lassign $point x y
+  puts [format "route ECO: round 3, %s legalized %.1f um from its point" $name \
+    [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double([$block getDbUnitsPerMicron])}]]
+}
+puts "route ECO: round 3 added $path_repeaters repeaters on routed paths and $hold_buffers hold buffers, and made\
+  $leaves_swapped clock leaf drivers SLVT"
 
 write_db $::env(RESULTS_DIR)/$::env(ROUTE_ECO_OUTPUT)
