@@ -15,36 +15,24 @@ target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight tim
 
 ## Status
 
-Not signed off. The tile's whole sign-off run passes, as does that of its recovered copy.
-The top is routed at its 86,085 um2 outline and built by `make` on the committed flow in
-the main build. Its route ECO stage times the route's own extraction, puts the late
-clock branches and the tile branch into SLVT, repairs slew, setup and hold, and routes
-again only the nets that changed (`runs/top-15-route-eco.rst`); a second round then
-repairs the nets still over the slew limit on the extraction of the first round's route
-(`runs/top-16-make-rebuild.rst`, commit 7903818), leaving every clock net as it is.
-The whole sign-off run of that database passes 27 checks: setup (+21.5 ps) and hold
-(+4.9 ps) at every corner, the clock port skew, the routing rules, LVS, the static IR
-drop, the die-area goal and the DRC. Open on the pending list: signal slew on 18 pins at
-SS (from 71 on top-15) and the clock slew of one leaf (61.4 ps at TT on 2 pins, against
-60 ps). The run ended SIGNOFF FAIL only on a pending row for the port skew that no
-longer fails, which has been taken out. Flat across both levels, setup, hold,
-insertion (587.2 ps) and skew (87.7 ps) now pass at SS and FF in both modes. The
-leakage recovery on this database (commit b94d191) takes the top's leakage at SS from
-350.8 to 268.3 uW with setup and hold still met, and the recovered top's sign-off ends
-SIGNOFF OPEN with 28 checks passed, [frozen] among them, on the same two open items.
-The hand-off views are built from the recovered databases. Also open: the band cuts of
-the first global route (84.5%). A `make signoff` from a clean checkout of commit 0eb0514 ran in one run (5 h 24 min,
-`runs/top-17-clean-signoff.rst`): SIGNOFF PASS for `score_tile` and `score_tile_recovered`,
-SIGNOFF OPEN for `attn_engine` and `attn_engine_recovered` (28 and 29 checks passed; signal
-slew 19 pins at SS, 16 TT, 15 FF, and the same clock leaf), the views built, and every
-project script passed but one listed miss: `make flat-timing-recovered`, the flat timing
-with both recovered databases, fails setup at SS in `func` by 13.6 ps at 14 endpoints in
-`tile[3]` (cause not traced). Release 1.0 is not stated. A third route ECO round for slew,
-run as a trial on that run's route (`make top-slew-eco-trial`), placed 44 repeaters on the
-routed paths and left no slew pin and no route violation on its own extraction at SS and
-FF; it is not yet in the flow. Figures come from the commits and runs named in the last column;
-the runs are recorded in [runs/](runs/README.rst). Figures that involve the SRAMs rest
-on the kit's typical-only fakeram model and are estimates.
+Not yet released. Both levels now pass their whole sign-off runs: `score_tile` and
+`score_tile_recovered` (28 and 29 checks), and, for the first time, `attn_engine` with
+SIGNOFF PASS and 30 checks passed (`runs/top-18-third-round.rst`, commit eab9573, in the
+main build). The top's route ECO now has a third round, which places repeaters on the
+routed path of each net still over the slew limit and gives the one slow clock leaf an
+SLVT driver; it took the signal slew from 19 pins at SS to none and the clock slew from
+61.4 to 59.991 ps at TT, against 60 ps. Setup is +21.0 ps and hold +4.7 ps over every
+corner and mode. That run built every stage in this build from one commit's files but
+began as two make calls (the stages up to the route's extraction, then `make signoff`),
+so it is not yet the single run from a clean checkout that the release needs. Open: the
+flat timing with both recovered databases (setup -13.6 ps in `tile[3]` on top-17,
+cause not traced), the band cuts of the first global route (84.5%), and the recovered
+top's sign-off and the scripts of the top-18 run, which are recorded in
+`runs/top-18-third-round.rst` as they finish. The earlier clean-checkout run of commit
+0eb0514 (`runs/top-17-clean-signoff.rst`, 5 h 24 min) ended SIGNOFF OPEN at the top on
+the slew that the third round now removes. Figures come from the commits and runs named
+in the last column; the runs are recorded in [runs/](runs/README.rst). Figures that
+involve the SRAMs rest on the kit's typical-only fakeram model and are estimates.
 
 RTL freeze is declared at commit fd7e231 (at `LANES` = 32 the RTL of later commits
 elaborates to the same logic, and from commit c2d00ca it also synthesizes to the same
@@ -83,6 +71,7 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | route ECO, clock | latest top register under 585 ps, tiles' mean within 10 ps of the top's | top registers and SRAMs 497.4 to 611.6 ps before, 497.5 to 581.9 ps after (73 clock cells to SLVT, 2 repeaters and 6 leaf drivers upsized); tiles' mean 562.0 to 535.8 ps against the top's 531.4 ps | route ECO log, `runs/top-15-route-eco.rst` |
 | top back-end global route | no overflow | none after 14 congestion iterations; on its estimate after repair setup +19.6 ps (SS), hold -2.5 ps at 3 endpoints (FF) | `runs/top-14-grid-offset.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +21.0 ps, hold +4.7 ps; no signal slew pin (worst 315.7 ps at SS); clock slew 59.991 ps at TT; port skew 49.2 ps | `make signoff` in the main build, commit eab9573, `runs/top-18-third-round.rst` |
 | top sign-off, clean checkout | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed (recovered: 29); setup +21.5 ps, hold +5.0 ps; signal slew 19 pins SS, 16 TT, 15 FF; clock slew 61.4 ps at TT on 2 pins | `make signoff`, commit 0eb0514, `runs/top-17-clean-signoff.rst` |
 | flat timing, recovered tile and top | setup, hold, insertion, skew met | setup -13.6 ps at 14 endpoints (SS, func, `tile[3]`); the rest passes (listed miss) | `make flat-timing-recovered`, commit 0eb0514, `runs/top-17-clean-signoff.rst` |
 | top sign-off | SIGNOFF PASS | 27 checks passed; open on the pending list: signal slew on 18 pins at SS (12 TT, 12 FF) and clock slew 61.4 ps at TT on 2 pins (top-15: 71 slew pins, 60.8 ps); the run ended SIGNOFF FAIL on a stale pending row, since taken out | `signoff run signoff/attn_engine.toml --record`, commit 7903818, `runs/top-16-make-rebuild.rst` |
@@ -155,17 +144,8 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 
 ### Open
 
-- Signal slew on the routed top-16: 18 pins over the limit at SS (12 at TT, 12 at FF),
-  from 71 on top-15 and 181 on top-14. The worst is the input of a repeater of the
-  ECO's second round, whose net from its driver is still long. Repairing with the
-  resizer on the extraction, or with a length limit on every net, rerouted so many nets
-  across the crowded band that the router took them round it (371 misses and setup at
-  -800.6 ps with 1,655 nets, `runs/top-16-make-rebuild.rst`; 1,765 buffers at 90 um,
-  `runs/top-15-route-eco.rst`).
-- Clock slew of one leaf of the fill intake: 61.4 ps at TT on 2 pins against 60 ps
-  (60.8 ps on top-15), after the route ECO's first round took its driver from BUFx4 to
-  BUFx12. A second round that also upsized leaves and routed their nets again left one
-  at 91.96 ps and a P port register over the port skew limit (commit fdc2ca3).
+- The clock slew at TT passes by 0.009 ps (59.991 ps at `intake.write_address[7]`), a
+  margin too thin to count on in another build; that leaf's wire would have to be split.
 - Band cuts over 75% at the first global route: 19 of 694 (84.5% worst). Each RTL change
   tried so far moved the band's logic in placement and filled its cuts (110.1% and
   95.2%), so the select change for `fill_tvalid` was taken back.
