@@ -55,3 +55,62 @@ global route's repair and not on a net that the rounds changed.
 
 The pending rows for the top's signal and clock slew were taken out before this
 sign-off ran, since the third round's own figures showed none left.
+
+Recovery and the rest of the run
+--------------------------------
+
+The rest of ``make signoff`` ran on: the top's leakage recovery (5,162 cells L to R,
+131 SL to L, 442 SL to R; setup at SS 21.0 to 20.5 ps, hold at FF 1.4 to 2.2 ps on its
+own scenes), its sign-off, the views and the project's scripts::
+
+    SIGNOFF PASS score_tile: 28 passed
+    SIGNOFF PASS score_tile_recovered: 29 passed
+    SIGNOFF PASS attn_engine: 30 passed
+    SIGNOFF PASS attn_engine_recovered: 31 passed; not applicable: antenna, rebuilt, faults
+    make signoff: flat-timing-recovered failed
+
+The recovered top passes with setup +20.5 ps, hold +7.7 ps, the same clock slew
+(59.991 ps) and 223.9 mW (estimate). Every other project script passed, the flat timing
+of the base pair among them (setup +14.8 ps, hold +13.5 ps, insertion 586.8 ps and skew
+87.4 ps at SS).
+
+Flat timing of the recovered pair, traced
+-----------------------------------------
+
+``make flat-timing-recovered`` fails setup at SS in ``func`` by 12.5 ps at 15
+endpoints in ``tile[3]``; FF and ``shift`` pass. Two more runs of the flat script at
+SS, outside make, split the loss between the levels: the routed top with the recovered
+tile passes (+15.0 ps), so the miss comes with the top's recovery. The worst path runs
+from ``queries.qload_data[5]`` over the query load bus to
+``tile[3].score/row.shadow_tail[5]``:
+
+=========================================  ===========  ================
+path to tile[3] row.shadow_tail[5], SS     base pair    recovered pair
+=========================================  ===========  ================
+place7981, place7980 (top)                 BUFx3 LVT    BUFx3 RVT
+slew at the tile pin (hold8030/A)          452.6 ps     492.2 ps
+delay of the first tile buffer (hold8030)  105.1 ps     110.1 ps
+tile pin to register                       252.2 ps     292.7 ps
+arrival at the register                    1288.2 ps    1411.3 ps
+slack                                      +112.9 ps    -11.8 ps
+=========================================  ===========  ================
+
+The two top buffers took 79 ps more in RVT and the tile's input buffers 35 ps more. The
+tile's recovery timed this input against its 500 ps budget with a BUFx4 driving the
+pin, so with a sharp edge, and found 172 ps of slack after its swaps. The top's
+recovery timed it against the recovered tile's Liberty view and kept its 20 ps margin
+there, so the view gives this path at least 32 ps more slack than the tile's netlist
+does. The view has no slew limit on its input pins; the arc at an edge of 490 ps was
+not read out of the view in this session, so that the view's tables end below that edge
+is the likely reading, not a measured one. Either way the edge is the cause, and
+neither level checks it: 207 tile input pins are over 320 ps on this route, up to
+1,053 ps.
+
+The fix at the cause is to drive the tile inputs within the slew limit at the top, so
+that the views are used within their range. A trial of the third round's path
+repeaters on every net with a tile input pin over 95% of 320 ps
+(``make top-tile-pin-slew-trial``, flow/attn_engine/tile_pin_slew_trial.tcl) placed 206
+repeaters and routed 489 nets again; its first run stopped when the router reported a
+pin with no access point, because the route ECO looked the pin up without the escapes
+in its name (``east.p_tag_key_start\[14\]$_DFF_P_/SE``). The lookup now tries the
+router's name first.

@@ -569,7 +569,11 @@ proc route_changed_nets {round drc_input grt_args neighbour_clocks} {
       utl::error FLW 952 "route ECO: detailed route of round $round failed: $error"
     }
     foreach {-> pin_name} $pins {
-      set iterm [$::block findITerm [string map {"\\" ""} $pin_name]]
+      # the router prints the database's own name, escapes included
+      set iterm [$::block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        set iterm [$::block findITerm [string map {"\\" ""} $pin_name]]
+      }
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         utl::error FLW 953 "route ECO: no pin $pin_name in the database"
       }

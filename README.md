@@ -15,24 +15,25 @@ target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight tim
 
 ## Status
 
-Not yet released. Both levels now pass their whole sign-off runs: `score_tile` and
-`score_tile_recovered` (28 and 29 checks), and, for the first time, `attn_engine` with
-SIGNOFF PASS and 30 checks passed (`runs/top-18-third-round.rst`, commit eab9573, in the
-main build). The top's route ECO now has a third round, which places repeaters on the
-routed path of each net still over the slew limit and gives the one slow clock leaf an
-SLVT driver; it took the signal slew from 19 pins at SS to none and the clock slew from
-61.4 to 59.991 ps at TT, against 60 ps. Setup is +21.0 ps and hold +4.7 ps over every
-corner and mode. That run built every stage in this build from one commit's files but
-began as two make calls (the stages up to the route's extraction, then `make signoff`),
-so it is not yet the single run from a clean checkout that the release needs. Open: the
-flat timing with both recovered databases (setup -13.6 ps in `tile[3]` on top-17,
-cause not traced), the band cuts of the first global route (84.5%), and the recovered
-top's sign-off and the scripts of the top-18 run, which are recorded in
-`runs/top-18-third-round.rst` as they finish. The earlier clean-checkout run of commit
-0eb0514 (`runs/top-17-clean-signoff.rst`, 5 h 24 min) ended SIGNOFF OPEN at the top on
-the slew that the third round now removes. Figures come from the commits and runs named
-in the last column; the runs are recorded in [runs/](runs/README.rst). Figures that
-involve the SRAMs rest on the kit's typical-only fakeram model and are estimates.
+Not yet released. Every sign-off configuration now ends SIGNOFF PASS: `score_tile` (28
+checks), `score_tile_recovered` (29), and, for the first time, `attn_engine` (30) and
+`attn_engine_recovered` (31), in one `make signoff` run in the main build
+(`runs/top-18-third-round.rst`, commit eab9573). The top's route ECO now has a third
+round, which places repeaters on the routed path of each net still over the slew limit
+and gives the one slow clock leaf an SLVT driver; it took the signal slew from 19 pins
+at SS to none and the clock slew from 61.4 to 59.991 ps at TT, against 60 ps. Setup is
++21.0 ps and hold +4.7 ps over every corner and mode (recovered: +20.5 and +7.7 ps).
+That run built every stage in this build from one commit's files but began as two make
+calls (the stages up to the route's extraction, then `make signoff`), so it is not the
+single run from a clean checkout that the release needs. Every project script passed
+but one listed miss: the flat timing with both recovered databases fails setup by
+12.5 ps at 15 endpoints in `tile[3]`. Its cause is traced: the query load bus reaches
+the tile pins with edges of 450 to 500 ps, which the tiles' timing views carry no limit
+for, so the top's recovery spent slack there that the tile's netlist does not give; a
+trial buffers those nets. Also open: the band cuts of the first global route (84.5%).
+Figures come from the commits and runs named in the last column; the runs are recorded
+in [runs/](runs/README.rst). Figures that involve the SRAMs rest on the kit's
+typical-only fakeram model and are estimates.
 
 RTL freeze is declared at commit fd7e231 (at `LANES` = 32 the RTL of later commits
 elaborates to the same logic, and from commit c2d00ca it also synthesizes to the same
@@ -72,8 +73,9 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | top back-end global route | no overflow | none after 14 congestion iterations; on its estimate after repair setup +19.6 ps (SS), hold -2.5 ps at 3 endpoints (FF) | `runs/top-14-grid-offset.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +21.0 ps, hold +4.7 ps; no signal slew pin (worst 315.7 ps at SS); clock slew 59.991 ps at TT; port skew 49.2 ps | `make signoff` in the main build, commit eab9573, `runs/top-18-third-round.rst` |
+| top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF PASS, 31 checks passed, [frozen] among them; setup +20.5 ps, hold +7.7 ps; 5,162 cells L to R, 573 from SLVT | `make signoff` in the main build, commit eab9573, `runs/top-18-third-round.rst` |
 | top sign-off, clean checkout | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed (recovered: 29); setup +21.5 ps, hold +5.0 ps; signal slew 19 pins SS, 16 TT, 15 FF; clock slew 61.4 ps at TT on 2 pins | `make signoff`, commit 0eb0514, `runs/top-17-clean-signoff.rst` |
-| flat timing, recovered tile and top | setup, hold, insertion, skew met | setup -13.6 ps at 14 endpoints (SS, func, `tile[3]`); the rest passes (listed miss) | `make flat-timing-recovered`, commit 0eb0514, `runs/top-17-clean-signoff.rst` |
+| flat timing, recovered tile and top | setup, hold, insertion, skew met | setup -12.5 ps at 15 endpoints (SS, func, `tile[3]`, query load bus with 450 to 500 ps edges at the tile pins); the rest passes (listed miss) | `make flat-timing-recovered`, commit eab9573, `runs/top-18-third-round.rst` |
 | top sign-off | SIGNOFF PASS | 27 checks passed; open on the pending list: signal slew on 18 pins at SS (12 TT, 12 FF) and clock slew 61.4 ps at TT on 2 pins (top-15: 71 slew pins, 60.8 ps); the run ended SIGNOFF FAIL on a stale pending row, since taken out | `signoff run signoff/attn_engine.toml --record`, commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top setup / hold, SS and FF, extracted (sign-off) | met | setup +21.5 ps (SS), hold +4.9 ps (worst over the corners), both modes | commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top detailed route and route ECO | no violation | the detailed route left one M6 short after 64 iterations (top-14); the route ECO's first round routed 563 nets again (37 min on 12 threads), its second 267 nets (about 20 min), and neither left a violation | commit 7903818, `runs/top-16-make-rebuild.rst` |
@@ -149,15 +151,16 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 - Band cuts over 75% at the first global route: 19 of 694 (84.5% worst). Each RTL change
   tried so far moved the band's logic in placement and filled its cuts (110.1% and
   95.2%), so the select change for `fill_tvalid` was taken back.
-- `make signoff` from a clean checkout has not been run. `make top-finish` on the
-  committed flow rebuilt top-15 file for file in the main build
-  (`runs/top-16-make-rebuild.rst`).
+- One `make signoff` from a clean checkout that passes has not been run: top-17 ran
+  clean at commit 0eb0514 and ended SIGNOFF OPEN at the top, and top-18 passed in the
+  main build, started in two make calls. `--release` has not been run.
 - The tiles' input pins have no slew limit in the tiles' timing views, so neither the
-  top's repairs nor its sign-off check them: on top-15, 232 tile input pins are over
-  320 ps at SS, up to 1,039 ps on the query load bus, where the tile's own sign-off
-  drives each input from a BUFx4. A route ECO that buffered them rerouted 1,655 nets and
-  left 371 slew misses and setup at -800.6 ps, so they stay as they are
-  (`runs/top-16-make-rebuild.rst`).
+  top's repairs nor its sign-off check them: on top-18, 207 tile input pins are over
+  320 ps at SS, up to 1,053 ps on the query load bus, where the tile's own sign-off
+  drives each input from a BUFx4. This is the cause of the flat-timing miss of the
+  recovered pair. The resizer's repair of them rerouted 1,655 nets and left setup at
+  -800.6 ps (`runs/top-16-make-rebuild.rst`); the third round's path repeaters on those
+  nets are under trial (`make top-tile-pin-slew-trial`, `runs/top-18-third-round.rst`).
 - The tile's constant `out_data[63]`: taking it off the port re-placed the tile, which then
   missed setup by 44.6 ps and overflowed its global route, so the port stays
   (`runs/tile-08-sum-sign-port.rst`).
