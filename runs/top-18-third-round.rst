@@ -74,6 +74,18 @@ The recovered top passes with setup +20.5 ps, hold +7.7 ps, the same clock slew
 of the base pair among them (setup +14.8 ps, hold +13.5 ps, insertion 586.8 ps and skew
 87.4 ps at SS).
 
+``make vt-report`` for the top's own cells (the tile's report is that of tile-12
+again, 323.4 to 212.6 uW at SS)::
+
+                                             before        after       change
+    SLVT share of 27352 cells                  3.6%         1.5%
+    LVT share of 27352 cells                  41.6%        23.2%
+    RVT share of 27352 cells                  54.8%        75.3%
+    leakage SS uW                           352.489      268.085 -84.404 (-23.9%)
+    leakage TT uW                            40.691       30.102 -10.589 (-26.0%)
+    worst setup func_SS ps                     21.0         20.5
+    worst hold func_FF ps                       1.4          2.2
+
 Flat timing of the recovered pair, traced
 -----------------------------------------
 

@@ -76,15 +76,13 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF PASS, 31 checks passed, [frozen] among them; setup +20.5 ps, hold +7.7 ps; 5,162 cells L to R, 573 from SLVT | `make signoff` in the main build, commit eab9573, `runs/top-18-third-round.rst` |
 | top sign-off, clean checkout | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed (recovered: 29); setup +21.5 ps, hold +5.0 ps; signal slew 19 pins SS, 16 TT, 15 FF; clock slew 61.4 ps at TT on 2 pins | `make signoff`, commit 0eb0514, `runs/top-17-clean-signoff.rst` |
 | flat timing, recovered tile and top | setup, hold, insertion, skew met | setup -12.5 ps at 15 endpoints (SS, func, `tile[3]`, query load bus with 450 to 500 ps edges at the tile pins); the rest passes (listed miss) | `make flat-timing-recovered`, commit eab9573, `runs/top-18-third-round.rst` |
-| top sign-off | SIGNOFF PASS | 27 checks passed; open on the pending list: signal slew on 18 pins at SS (12 TT, 12 FF) and clock slew 61.4 ps at TT on 2 pins (top-15: 71 slew pins, 60.8 ps); the run ended SIGNOFF FAIL on a stale pending row, since taken out | `signoff run signoff/attn_engine.toml --record`, commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top setup / hold, SS and FF, extracted (sign-off) | met | setup +21.5 ps (SS), hold +4.9 ps (worst over the corners), both modes | commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top detailed route and route ECO | no violation | the detailed route left one M6 short after 64 iterations (top-14); the route ECO's first round routed 563 nets again (37 min on 12 threads), its second 267 nets (about 20 min), and neither left a violation | commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC has no marker in a judged rule (176 of 880 windows) | `runs/top-16-make-rebuild.rst` |
 | top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.26%, VSS 1.26% (estimate) | commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top power on the workload | none set | 225.6 mW, each tile counted with its own 17.06 mW (estimate) | commit 7903818, `runs/top-16-make-rebuild.rst` |
 | insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 587.2 ps, skew 87.7 ps; FF: 365.2 ps, 68.6 ps; both modes | `make flat-timing`, commit 7903818, `runs/top-16-make-rebuild.rst` |
-| top Vt mix before and after recovery (ECO on the unsigned top) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | before SLVT 3.6%, RVT 54.9%, leakage 350.8 uW at SS; after SLVT 1.6%, RVT 75.1%, 268.3 uW (-23.5%); setup +20.0 ps at SS, hold +2.2 ps at FF (the top's own 27,305 cells) | `make top-recover vt-report`, commit b94d191, `runs/top-16-make-rebuild.rst` |
-| top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF OPEN: 28 checks passed, [frozen] among them (logic, placement, clock tree, pins and outline kept, every layer and via unchanged); setup +20.0 ps, hold +5.0 ps, 223.9 mW; open: the base's 18 slew pins and clock leaf | `signoff run signoff/attn_engine_recovered.toml --record`, commit b94d191, `runs/top-16-make-rebuild.rst` |
+| top Vt mix before and after recovery (ECO) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | before SLVT 3.6%, RVT 54.8%, leakage 352.5 uW at SS; after SLVT 1.5%, RVT 75.3%, 268.1 uW (-23.9%); setup +20.5 ps at SS, hold +2.2 ps at FF (the top's own 27,352 cells) | `make vt-report` in `make signoff`, commit eab9573, `runs/top-18-third-round.rst` |
 | flat timing, setup and hold across both levels | met in `func` and `shift` at SS and FF | met: setup +14.8 ps and hold +13.5 ps at SS in `func`, hold +2.5 ps at FF (top-15: setup -4.2 ps at 7 endpoints from `fill_tvalid`) | `make flat-timing`, commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top utilization, routed | (52% at the start) | 54.0% by the project's measure; `make top-check-floorplan` passes | `make top-utilization`, `runs/top-15-route-eco.rst` |
 | top scan chains (16 to 23) | at most about 1,500 flops, one clock each, flushed | seven of 697 to 700 on core_clk, one of 137 on ring_clk, flushed | `make scan-flush-top`, placement of `runs/top-05-band.rst` |
