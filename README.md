@@ -100,10 +100,10 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 - Self-checking benches at both levels whose runs cover R1 to R16, with a tile workload
   run that gives the tile's power.
 - The tile from RTL to GDS with its timing views, and its whole sign-off run.
-- The top from RTL to GDS at its 86,085 um2 outline (top-15, after top-14, top-13 and
-  top-10): detailed route, a route ECO stage that repairs on the route's own extraction
-  and routes the changed nets again with no violation left, fill, the tile GDS merged,
-  LVS passing, and its whole sign-off run with every miss listed.
+- The top from RTL to GDS at its 86,085 um2 outline: detailed route, a route ECO stage
+  of three rounds that repairs on the route's own extraction and routes the changed nets
+  again with no violation left, fill, the tile GDS merged, LVS passing, and its whole
+  sign-off run ending SIGNOFF PASS, before and after the leakage recovery (top-18).
 - Setup and hold at every corner in both modes, the routing rules, the clock port
   skew, the die-area goal, the static IR drop (estimates) and the DRC, each passing in
   the top's sign-off run (`runs/top-15-route-eco.rst`).
@@ -112,9 +112,9 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
   put the late branches and the tile branch into SLVT.
 - The top's clock tree on its estimate: every sink, the tiles' registers included,
   within 504.0 to 584.2 ps, and hold met after the tree with 895 cells.
-- Hand-off views for both levels (`make views`), built from the recovered databases of
-  tile-12 and top-16, and the integration notes (`doc/integration.rst`) with top-16's
-  figures.
+- Hand-off views for both levels (`make views`), built inside `make signoff` from the
+  recovered databases of top-18, and the integration notes (`doc/integration.rst`),
+  whose figures are still top-16's.
 - The top's leakage recovery on top-16 (350.8 to 268.3 uW at SS for the top's own cells,
   SLVT 1.6%, RVT 75.1%, setup and hold still met) and its own whole sign-off run, whose
   [frozen] check proves a Vt-only change (`runs/top-16-make-rebuild.rst`). Its fan-in
