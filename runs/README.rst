@@ -43,6 +43,7 @@ top-16 clock nets kept      attn_engine 7903818    GDS (ECO) +21.5   0       +4.
 top-17-clean-signoff        attn_engine 0eb0514    GDS (ECO) +21.5   0       +5.0   0        0      clean clone, 19 slew pins SS
 top-17 slew round 3         attn_engine (trial)    ECO       +21.5   0       +5.5   0        0      44 repeaters, 0 slew (own RC)
 top-18-third-round          attn_engine eab9573    GDS (ECO) +21.0   0       +4.7   0        0      SIGNOFF PASS, 0 slew pins
+top-18 tile-pin trial       attn_engine (trial)    ECO                              (open)          206 repeaters, stopped
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile

@@ -126,3 +126,20 @@ repeaters and routed 489 nets again; its first run stopped when the router repor
 pin with no access point, because the route ECO looked the pin up without the escapes
 in its name (``east.p_tag_key_start\[14\]$_DFF_P_/SE``). The lookup now tries the
 router's name first.
+
+The second run of the trial (4 threads, on this run's ``5_2_route.odb``)::
+
+    tile pin slew trial: input: 0 slew violations, 207 tile input pins over 320 ps, worst 1053.3 ps
+    tile pin slew trial: 206 repeaters on the routed paths, 1 hold buffers
+    route ECO: round 4, 207 cells added or changed, 489 nets routed again
+    route ECO: no access point on east.p_tag_key_start\[14\]$_DFF_P_/SE, its net is routed again
+    route ECO: no access point on spine.column\[2\].pos\[3\]$_DFF_P_/SE, its net is routed again
+    [INFO DRT-0199]   Number of violations = 15896.
+
+Its third attempt at the detailed route began with 15,896 violations after the first
+iteration, against 3,225 for the third round's 116 nets, which cleared in eight
+iterations. Each iteration took over ten minutes on four threads, so the trial was
+stopped at the second iteration for the session's time, not because it diverged. It
+gave no extraction, slew or timing figures. The next step is to run these repeaters as
+part of the route ECO's third round, on the route's twelve threads, and to read the
+flat timing of the recovered pair on the result.
