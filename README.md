@@ -158,7 +158,8 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
   drives each input from a BUFx4. This is the cause of the flat-timing miss of the
   recovered pair. The resizer's repair of them rerouted 1,655 nets and left setup at
   -800.6 ps (`runs/top-16-make-rebuild.rst`); the third round's path repeaters on those
-  nets are under trial (`make top-tile-pin-slew-trial`, `runs/top-18-third-round.rst`).
+  nets are under trial (`make top-tile-pin-slew-trial`, `runs/top-18-third-round.rst`):
+  206 repeaters and 489 nets routed again, stopped for time in the detailed route.
 - The tile's constant `out_data[63]`: taking it off the port re-placed the tile, which then
   missed setup by 44.6 ps and overflowed its global route, so the port stays
   (`runs/tile-08-sum-sign-port.rst`).
