@@ -67,6 +67,10 @@ tile-recover-views: tile-recover
 	cp $(TILE_RECOVERED_VIEWS)/score_tile_typ.lib $(TILE_RECOVERED_VIEWS)/score_tile_typical.lib
 
 # swaps on the routed top, timed with the recovered tile's views
+# The tile's views hold one setup and hold figure for each input, whatever its edge,
+# so the fan-in of a tile input with an edge over the library's 320 ps limit keeps
+# its Vt (runs/top-19-tile-input-edges.rst).
+TOP_TILE_INPUT_EDGE := 320
 top-recover-swap:
 	@test -f $(TOP_RESULTS)/6_final.odb || { echo "top-recover: no routed top $(TOP_RESULTS)/6_final.odb; run make top-finish"; exit 1; }
 	@test -f $(TILE_RECOVERED_VIEWS)/score_tile_slow.lib || { echo "top-recover: no recovered tile views; run make tile-recover-views"; exit 1; }
@@ -79,6 +83,7 @@ top-recover-swap:
 	    VT_RECOVER_OUT=$(TOP_RECOVERED)/6_1_fill.odb \
 	    VT_RECOVER_REPORT=$(TOP_BUILD)/reports/recovered/vt_recover.txt \
 	    SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_MACRO_VIEWS) \
+	    VT_RECOVER_BLOCK_INPUTS=score_tile VT_RECOVER_BLOCK_INPUT_SLEW=$(TOP_TILE_INPUT_EDGE) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(RECOVER_CORES) flow/common/vt_recover.tcl
 
 # the top's final report and GDS, with the recovered tile's views and GDS

@@ -177,6 +177,35 @@ foreach inst [$block getInsts] {
   }
   dict set candidates [$inst getName] [dict create inst $inst base $base original $flavour flavour $flavour outputs $outputs]
 }
+# slow edges at tile inputs
+# A tile's view gives each input pin one setup and one hold figure, which does not
+# change with the edge at the pin, while inside the tile a slower edge delays the
+# path to the register. Where the routed top drives a tile input with an edge over
+# the slew limit, the cells in that pin's fan-in keep their Vt, so that these paths
+# stay as the flat timing of the routed pair found them.
+set kept_edge 0
+if {[info exists ::env(VT_RECOVER_BLOCK_INPUTS)] && $::env(VT_RECOVER_BLOCK_INPUTS) ne ""} {
+  set edge_limit $::env(VT_RECOVER_BLOCK_INPUT_SLEW)
+  set slow_inputs {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $::env(VT_RECOVER_BLOCK_INPUTS)" *] \
+      -filter "direction == input"] {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $edge_limit} {
+      lappend slow_inputs $pin
+    }
+  }
+  if {[llength $slow_inputs]} {
+    foreach cell [get_fanin -to $slow_inputs -only_cells -flat -trace_arcs all] {
+      set name [get_full_name $cell]
+      if {[dict exists $candidates $name]} {
+        dict unset candidates $name
+        incr kept_edge
+      }
+    }
+  }
+  say "inputs of $::env(VT_RECOVER_BLOCK_INPUTS): [llength $slow_inputs] with an edge over $edge_limit ps,\
+    $kept_edge candidates in their fan-in kept"
+}
+
 set unlike 0
 dict for {key same} $footprint_checked {
   if {!$same} {
