@@ -44,6 +44,7 @@ top-17-clean-signoff        attn_engine 0eb0514    GDS (ECO) +21.5   0       +5.
 top-17 slew round 3         attn_engine (trial)    ECO       +21.5   0       +5.5   0        0      44 repeaters, 0 slew (own RC)
 top-18-third-round          attn_engine eab9573    GDS (ECO) +21.0   0       +4.7   0        0      SIGNOFF PASS, 0 slew pins
 top-18 tile-pin trial       attn_engine (trial)    ECO                              (open)          206 repeaters, stopped
+top-19 recovery trial       attn_engine 26d28b2    recovery  +20.5   0       +2.2                   flat recovered pair +15.0 ps
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -123,3 +124,7 @@ the same flow, stopped in the back end's global route; their hold is at FF after
 clock tree's repair: the beat data select on ``fill_tready`` (commit 6a9b6aa, taken back
 in commit 3a072e2) and, on a branch that is not merged, that change with a clock gate
 for each statistics slice.
+
+The top-19 recovery trial ran the top's recovery of commit 26d28b2 on top-18's routed
+database in the main build; its WNS and hold are the recovery's own (setup at SS, hold
+at FF), and the last column is ``make flat-timing-recovered`` on its result.
