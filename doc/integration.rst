@@ -79,6 +79,16 @@ also carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on its clo
 as ``write_timing_model`` derives them. The insertion figures in section Clocks come
 from the timing runs instead.
 
+Note that the setup and hold checks on a view's input pins are single figures, which
+do not change with the edge at the pin. They hold for an edge like that of the
+constraints' ``BUFx4_ASAP7_75t_L`` driver, and a slower edge costs delay inside the
+block that the view does not show. The chip should therefore drive the engine's inputs
+with edges well inside the library's 320 ps limit. Inside the engine the top drives 207
+tile input pins with edges over 320 ps (up to 1,053 ps at SS on the query load bus),
+so those paths are judged by the flat timing of both levels, not by the tile's view,
+and the top's leakage recovery leaves their fan-in at its Vt
+(``runs/top-19-tile-input-edges.rst``).
+
 The views were built from the recovered databases of ``runs/tile-12-leakage-recovery.rst``
 and ``runs/top-16-make-rebuild.rst`` (``VIEWS_TILE_DB`` and ``VIEWS_TOP_DB`` set to each
 level's ``recovered/6_final.odb``). An earlier build from the databases of
