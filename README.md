@@ -15,25 +15,27 @@ target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight tim
 
 ## Status
 
-Not yet released. Every sign-off configuration now ends SIGNOFF PASS: `score_tile` (28
-checks), `score_tile_recovered` (29), and, for the first time, `attn_engine` (30) and
-`attn_engine_recovered` (31), in one `make signoff` run in the main build
-(`runs/top-18-third-round.rst`, commit eab9573). The top's route ECO now has a third
-round, which places repeaters on the routed path of each net still over the slew limit
-and gives the one slow clock leaf an SLVT driver; it took the signal slew from 19 pins
-at SS to none and the clock slew from 61.4 to 59.991 ps at TT, against 60 ps. Setup is
-+21.0 ps and hold +4.7 ps over every corner and mode (recovered: +20.5 and +7.7 ps).
-That run built every stage in this build from one commit's files but began as two make
-calls (the stages up to the route's extraction, then `make signoff`), so it is not the
-single run from a clean checkout that the release needs. Every project script passed
-but one listed miss: the flat timing with both recovered databases fails setup by
-12.5 ps at 15 endpoints in `tile[3]`. Its cause is traced: the query load bus reaches
-the tile pins with edges of 450 to 500 ps, which the tiles' timing views carry no limit
-for, so the top's recovery spent slack there that the tile's netlist does not give; a
-trial buffers those nets. Also open: the band cuts of the first global route (84.5%).
-Figures come from the commits and runs named in the last column; the runs are recorded
-in [runs/](runs/README.rst). Figures that involve the SRAMs rest on the kit's
-typical-only fakeram model and are estimates.
+Not yet released. Every sign-off configuration ended SIGNOFF PASS in top-18, in one
+`make signoff` run in the main build (`runs/top-18-third-round.rst`, commit eab9573):
+`score_tile` (28 checks), `score_tile_recovered` (29), `attn_engine` (30) and
+`attn_engine_recovered` (31). Its one failing project script, the flat timing of both
+recovered databases (-12.5 ps), is fixed at its cause: the tiles' views give each
+input one setup figure whatever its edge, so the top's recovery now leaves the fan-in
+of the tile inputs over 320 ps at its Vt. On top-18's routed top that recovery passes
+its sign-off again (SIGNOFF PASS, 31 checks, setup +20.5 ps, hold +7.7 ps) and the flat
+timing of the recovered pair passes in every mode and corner (setup +15.0 ps at SS),
+`runs/top-19-tile-input-edges.rst`. A `make signoff` from a clean checkout of commit
+26d28b2, which carries that change, is the release run; its tile passed (SIGNOFF PASS,
+28 and 29 checks, and `--release` on `score_tile_recovered`), and its top had reached
+the route ECO when this was written.
+
+One target stays missed and listed: the band cuts at the first global route reach
+84.5% of their tracks against 75% (six placements tried, `signoff/pending`). The clock
+slew at TT passes by 0.009 ps, and the tiles' input pins are driven with edges up to
+1,053 ps, which only the flat timing judges (section Open). Figures come from the
+commits and runs named in the last column; the runs are recorded in
+[runs/](runs/README.rst). Figures that involve the SRAMs rest on the kit's typical-only
+fakeram model and are estimates.
 
 RTL freeze is declared at commit fd7e231 (at `LANES` = 32 the RTL of later commits
 elaborates to the same logic, and from commit c2d00ca it also synthesizes to the same
@@ -73,9 +75,9 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | top back-end global route | no overflow | none after 14 congestion iterations; on its estimate after repair setup +19.6 ps (SS), hold -2.5 ps at 3 endpoints (FF) | `runs/top-14-grid-offset.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +21.0 ps, hold +4.7 ps; no signal slew pin (worst 315.7 ps at SS); clock slew 59.991 ps at TT; port skew 49.2 ps | `make signoff` in the main build, commit eab9573, `runs/top-18-third-round.rst` |
-| top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF PASS, 31 checks passed, [frozen] among them; setup +20.5 ps, hold +7.7 ps; 5,162 cells L to R, 573 from SLVT | `make signoff` in the main build, commit eab9573, `runs/top-18-third-round.rst` |
+| top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF PASS, 31 checks passed, [frozen] among them; setup +20.5 ps, hold +7.7 ps; 5,092 cells L to R, 567 from SLVT, the fan-in of 207 tile inputs kept (top-18: 5,162 L to R) | `signoff run signoff/attn_engine_recovered.toml` in the main build on top-18's routed top, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top sign-off, clean checkout | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed (recovered: 29); setup +21.5 ps, hold +5.0 ps; signal slew 19 pins SS, 16 TT, 15 FF; clock slew 61.4 ps at TT on 2 pins | `make signoff`, commit 0eb0514, `runs/top-17-clean-signoff.rst` |
-| flat timing, recovered tile and top | setup, hold, insertion, skew met | setup -12.5 ps at 15 endpoints (SS, func, `tile[3]`, query load bus with 450 to 500 ps edges at the tile pins); the rest passes (listed miss) | `make flat-timing-recovered`, commit eab9573, `runs/top-18-third-round.rst` |
+| flat timing, recovered tile and top | setup, hold, insertion, skew met | met in `func` and `shift` at SS and FF: setup +15.0 ps, hold +13.5 ps at SS, hold +2.5 ps at FF, insertion 586.8 ps, skew 87.4 ps (top-18: setup -12.5 ps at 15 endpoints in `tile[3]`, before the recovery kept the tile inputs' fan-in) | `make flat-timing-recovered` on the top-19 recovery of top-18's routed top, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top setup / hold, SS and FF, extracted (sign-off) | met | setup +21.5 ps (SS), hold +4.9 ps (worst over the corners), both modes | commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top detailed route and route ECO | no violation | the detailed route left one M6 short after 64 iterations (top-14); the route ECO's first round routed 563 nets again (37 min on 12 threads), its second 267 nets (about 20 min), and neither left a violation | commit 7903818, `runs/top-16-make-rebuild.rst` |
 | top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC has no marker in a judged rule (176 of 880 windows) | `runs/top-16-make-rebuild.rst` |
@@ -144,22 +146,23 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 
 ### Open
 
-- The clock slew at TT passes by 0.009 ps (59.991 ps at `intake.write_address[7]`), a
-  margin too thin to count on in another build; that leaf's wire would have to be split.
-- Band cuts over 75% at the first global route: 19 of 694 (84.5% worst). Each RTL change
-  tried so far moved the band's logic in placement and filled its cuts (110.1% and
-  95.2%), so the select change for `fill_tvalid` was taken back.
-- One `make signoff` from a clean checkout that passes has not been run: top-17 ran
-  clean at commit 0eb0514 and ended SIGNOFF OPEN at the top, and top-18 passed in the
-  main build, started in two make calls. `--release` has not been run.
-- The tiles' input pins have no slew limit in the tiles' timing views, so neither the
-  top's repairs nor its sign-off check them: on top-18, 207 tile input pins are over
-  320 ps at SS, up to 1,053 ps on the query load bus, where the tile's own sign-off
-  drives each input from a BUFx4. This is the cause of the flat-timing miss of the
-  recovered pair. The resizer's repair of them rerouted 1,655 nets and left setup at
-  -800.6 ps (`runs/top-16-make-rebuild.rst`); the third round's path repeaters on those
-  nets are under trial (`make top-tile-pin-slew-trial`, `runs/top-18-third-round.rst`):
-  206 repeaters and 489 nets routed again, stopped for time in the detailed route.
+- Band cuts over 75% at the first global route: 19 of 694 (84.5% worst), where the
+  tile outputs cross the band. Each RTL change tried so far moved the band's logic in
+  placement and filled its cuts (110.1% and 95.2%), so the select change for
+  `fill_tvalid` was taken back; the tiles have not been reshaped.
+- The clock slew at TT passes by 0.009 ps (59.991 ps at `intake.write_address[7]`), in
+  top-18 and again in the release run, which came out the same. The margin is too thin
+  to count on after any change upstream of the route ECO; that leaf's wire would have to
+  be split.
+- The tiles' input pins have no slew limit in the tiles' timing views, whose input
+  checks are single figures that do not change with the edge, so neither the top's
+  repairs nor its sign-off check them: 207 tile input pins are over 320 ps at SS, up to
+  1,053 ps on the query load bus, where the tile's own sign-off drives each input from a
+  BUFx4. The flat timing of both levels covers these paths and passes, and the top's
+  recovery leaves their fan-in at its Vt (`runs/top-19-tile-input-edges.rst`). Path
+  repeaters on those nets were tried (`make top-tile-pin-slew-trial`, 206 repeaters,
+  489 nets routed again) and stopped for time in the detailed route
+  (`runs/top-18-third-round.rst`).
 - The tile's constant `out_data[63]`: taking it off the port re-placed the tile, which then
   missed setup by 44.6 ps and overflowed its global route, so the port stays
   (`runs/tile-08-sum-sign-port.rst`).
