@@ -69,3 +69,38 @@ The edges themselves are unchanged: 207 tile input pins are still over 320 ps, u
 1,053 ps, and neither level checks them. The fix keeps the recovery from spending slack
 that the views cannot show; it does not make the views hold for those edges. The
 flat timing of the base pair, which passes, is the check that covers these paths.
+
+Release run: make signoff from a clean checkout (commit 26d28b2)
+----------------------------------------------------------------
+
+A fresh clone of commit 26d28b2 with no ``build/`` ran ``make signoff`` in one run on
+15 cores, started at 23:36 (UTC). The tile's flow and its sign-off chain came first
+(both sign-offs passed by 00:59), then the top: synthesis to the clock tree by 00:36,
+global route and its repair to 01:44, detailed route to 02:37 (one violation left, as
+before), the route ECO's three rounds to 05:03, then the sign-off runs, the
+recoveries, the views and the project's scripts.
+
+The detailed route gave the same wire length as top-18 (686,844 um) and the ECO's
+first round the same lines. Its second round's incremental route came out slightly
+different (18 slew pins on its own extraction against 20), so the third round placed
+44 path repeaters and one hold buffer instead of 45 and two, and routed 102 nets again
+instead of 116, with no violation left::
+
+    route ECO: round 3, 46 cells added or changed, 102 nets routed again: those of 45 placed or resized cells and of 28 cells abutting them, and 0 of the detailed route's violations
+    route ECO: round 3, detailed route left no violation
+
+    SIGNOFF PASS score_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS score_tile_recovered: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS attn_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=============================  ===================================  ===================================
+item (``attn_engine``)         top-18 (main build, commit eab9573)  release run (clean, commit 26d28b2)
+=============================  ===================================  ===================================
+verdict                        SIGNOFF PASS, 30 passed              SIGNOFF PASS, 30 passed
+setup at SS / hold at FF       +21.0 ps / +4.7 ps                   +20.9 ps / +3.8 ps
+signal slew pins SS / TT / FF  0 / 0 / 0 (worst 315.7 ps at SS)     0 / 0 / 0 (worst 305.8 ps at SS)
+clock slew at TT               59.991 ps                            59.951 ps
+port skew, core_clk, SS        49.2 ps                              49.3 ps
+static IR drop (estimate)      1.26%                                VDD 1.24%, VSS 1.26%
+wire length (sign-off)         687,611 um                           687,427 um
+=============================  ===================================  ===================================
