@@ -1,32 +1,32 @@
 name,figure,value
 attn_engine,bench_macs_per_cycle,252.73
-attn_engine,cell_area_um2,3956.79
+attn_engine,cell_area_um2,3963.28
 attn_engine,core_area_um2,84763.3
 attn_engine,die_area_um2,86085
 attn_engine,excepted_endpoints,172
 attn_engine,exceptions,9
-attn_engine,hold_slack_ns,0.004887
+attn_engine,hold_slack_ns,0.003807
 attn_engine,max_delays_ns,1
 attn_engine,period_ns,1
-attn_engine,power_mw,225.573
-attn_engine,setup_slack_ns,0.021521
+attn_engine,power_mw,225.586
+attn_engine,setup_slack_ns,0.020948
 attn_engine,synth_cells,17233
 attn_engine,timed_endpoints,29304
-attn_engine,wire_length_um,687452
+attn_engine,wire_length_um,687427
 attn_engine_recovered,bench_macs_per_cycle,252.73
-attn_engine_recovered,cell_area_um2,3956.79
+attn_engine_recovered,cell_area_um2,3963.28
 attn_engine_recovered,core_area_um2,84763.3
 attn_engine_recovered,die_area_um2,86085
 attn_engine_recovered,excepted_endpoints,172
 attn_engine_recovered,exceptions,9
-attn_engine_recovered,hold_slack_ns,0.004989
+attn_engine_recovered,hold_slack_ns,0.007655
 attn_engine_recovered,max_delays_ns,1
 attn_engine_recovered,period_ns,1
-attn_engine_recovered,power_mw,223.871
-attn_engine_recovered,setup_slack_ns,0.020049
+attn_engine_recovered,power_mw,223.882
+attn_engine_recovered,setup_slack_ns,0.0203
 attn_engine_recovered,synth_cells,17233
 attn_engine_recovered,timed_endpoints,29304
-attn_engine_recovered,wire_length_um,687452
+attn_engine_recovered,wire_length_um,687427
 score_tile,cell_area_um2,4250.41
 score_tile,core_area_um2,6514.81
 score_tile,die_area_um2,6855.69
