@@ -10,14 +10,13 @@ give what the chip team needs besides: the outline and pins, the clock insertion
 the engine adds to the shared root, the port budgets by mode, scan, resets, power, and
 the views and how they are built.
 
-The engine is not signed off yet. The tile's whole sign-off run passes, and so does
-that of its recovered copy. The top's ends with signal slew on 18 pins and the clock
-slew of one leaf open (``signoff/pending``), with setup, hold, the clock port skew, the
-routing rules, LVS, the IR drop and the DRC passing. Unless a figure says otherwise, the
-top's figures come from ``runs/top-16-make-rebuild.rst`` (RTL of commit 7aecda2, built
-by ``make`` with the route ECO of commit 7903818 and the leakage recovery of commit
-b94d191) and the tile's from
-``runs/tile-07-review-fixes.rst`` and ``runs/tile-12-leakage-recovery.rst``. Figures
+One ``make signoff`` from a clean checkout of commit 26d28b2 ended SIGNOFF PASS on
+every sign-off configuration of both levels, before and after their leakage recovery
+(``runs/top-19-tile-input-edges.rst``); its last project scripts were still running
+when these notes were written. Unless a figure says
+otherwise, the top's figures come from that run and the tile's from
+``runs/tile-07-review-fixes.rst`` and ``runs/tile-12-leakage-recovery.rst``, whose
+tile the run rebuilt with the same figures. Figures
 that involve the SRAMs rest on the kit's typical-only SRAM model and are estimates
 (section Estimates).
 
@@ -89,9 +88,9 @@ so those paths are judged by the flat timing of both levels, not by the tile's v
 and the top's leakage recovery leaves their fan-in at its Vt
 (``runs/top-19-tile-input-edges.rst``).
 
-The views were built from the recovered databases of ``runs/tile-12-leakage-recovery.rst``
-and ``runs/top-16-make-rebuild.rst`` (``VIEWS_TILE_DB`` and ``VIEWS_TOP_DB`` set to each
-level's ``recovered/6_final.odb``). An earlier build from the databases of
+The views were built inside the release run's ``make signoff`` from each level's
+recovered database (``recovered/6_final.odb``, the default of ``VIEWS_TILE_DB`` and
+``VIEWS_TOP_DB``). An earlier build from the databases of
 ``runs/tile-07-review-fixes.rst`` and ``runs/top-10-first-detailed-route.rst`` (commit
 6025d56) was compared with the flow's own files: the views' DEF, netlist and SPEF
 (apart from its date line) were the same files, the GDS had the same number of shapes
@@ -99,7 +98,7 @@ on every layer, and the tile's LEF and Liberty views were those that ``make
 tile-abstract`` writes, apart from the library names. That comparison was not repeated
 on the present build. ``make views`` took about 10 minutes on two threads, of which
 about 48 s for each of the top's Liberty views. The tiles enter those as their own
-views, so the top is timed with its own 27,305 cells and its 23 macros rather than
+views, so the top is timed with its own 27,350 cells and its 23 macros rather than
 flat.
 
 Outline and pins
@@ -135,7 +134,7 @@ the PV engine and the key fetcher, and the specification limits its insertion fr
 block pin to any register, tile registers included, to 595 ps, with 100 ps of skew
 (Specification, Clocking, Insertion delay and skew). The routed engine gives the root
 the following at SS, from the route ECO's timing of the routed tree and from ``make
-flat-timing`` (commit e5585fd), which times both levels flat with the tiles' own
+flat-timing`` in the release run, which times both levels flat with the tiles' own
 netlist and SPEF. Both take the constraints' ``BUFx4_ASAP7_75t_L`` as the clock pin's
 driver.
 
@@ -148,12 +147,12 @@ the tiles' registers, counted at their clock    mean 535.8 ps           route EC
 pin plus the tile's own mean insertion
 tile registers, from the tile's clock pin       205.3 to 244.2 ps,      ``make tile-clock-insertion``
                                                 mean 227.3 ps           (tile-07)
-every register, flat across both levels         499.5 to 587.2 ps,      ``make flat-timing``
-                                                skew 87.7 ps
+every register, flat across both levels         499.4 to 586.7 ps,      ``make flat-timing``
+                                                skew 87.3 ps
 =============================================== ======================= =================
 
-Flat across both levels the latest register is 587.2 ps at SS and 365.2 ps at FF, and
-the skew is 87.7 ps at SS and 68.6 ps at FF, within both limits in ``func`` and
+Flat across both levels the latest register is 586.7 ps at SS and 364.6 ps at FF, and
+the skew is 87.3 ps at SS and 67.7 ps at FF, within both limits in ``func`` and
 ``shift``. The port budgets below count from the mean clock arrival at the engine's
 registers, which the constraints measure on the routed tree. The chip's root should
 treat the ``core_clk`` pin as a sink whose own insertion is that mean (about 531 ps at
@@ -203,11 +202,9 @@ clocks.
 chains    clock      registers                                 flops a chain
 ========= ========== ========================================= =====================================
 0 to 15   core_clk   tile ``i`` holds chains ``2i`` and        1,620 (``make scan-flush-tile``,
-                     ``2i + 1``                                commit fd7e231)
-16 to 22  core_clk   the top's core_clk registers              699 to 702 on top-15 (``make
-                                                               top-check-floorplan``); flushed by
-                                                               ``make scan-flush-top`` on the
-                                                               placement of top-05 (697 to 700)
+                     ``2i + 1``                                release run)
+16 to 22  core_clk   the top's core_clk registers              at most 702, flushed by ``make
+                                                               scan-flush-top`` in the release run
 23        ring_clk   the ring hop and register file            137 (both)
 ========= ========== ========================================= =====================================
 
@@ -240,7 +237,7 @@ Power
 -----
 
 On the sustained workload (``test=workload``, ``func`` at 1.0 ns, TT) the sign-off's
-power check gives 225.6 mW for the whole engine, which is about 322 mA through each
+power check gives 225.6 mW for the whole engine (223.9 mW after the leakage recovery), which is about 322 mA through each
 rail at 0.70 V. It is an estimate, because the SRAMs count only the fixed power that the
 configuration gives them.
 
@@ -258,7 +255,7 @@ whole engine                                225.6 mW      sign-off ``power``
 The static IR drop limit of 3% a rail is shared between the levels, because their drops
 add: 0.75% for the tile, measured from its M6 pins, and 2.25% for the top, measured from
 the bump feed points (Specification, Power). The tile passes its share, and the top
-reads 1.26% on VDD (8.8 mV) and 1.26% on VSS (8.8 mV), so it passes its share too (an
+reads 1.24% on VDD (8.7 mV) and 1.26% on VSS (8.8 mV), so it passes its share too (an
 estimate, like the power it rests on).
 
 The top's analysis assumes the bumps of the specification's bump plan (Specification,

@@ -15,23 +15,21 @@ target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight tim
 
 ## Status
 
-Not yet released. Every sign-off configuration ended SIGNOFF PASS in top-18, in one
-`make signoff` run in the main build (`runs/top-18-third-round.rst`, commit eab9573):
+Release candidate: one `make signoff` from a clean checkout of commit 26d28b2
+(`runs/top-19-tile-input-edges.rst`) built both levels to GDS with their
+leakage-recovery ECOs and views and ended SIGNOFF PASS on all four configurations:
 `score_tile` (28 checks), `score_tile_recovered` (29), `attn_engine` (30) and
-`attn_engine_recovered` (31). Its one failing project script, the flat timing of both
-recovered databases (-12.5 ps), is fixed at its cause: the tiles' views give each
-input one setup figure whatever its edge, so the top's recovery now leaves the fan-in
-of the tile inputs over 320 ps at its Vt. On top-18's routed top that recovery passes
-its sign-off again (SIGNOFF PASS, 31 checks, setup +20.5 ps, hold +7.7 ps) and the flat
-timing of the recovered pair passes in every mode and corner (setup +15.0 ps at SS),
-`runs/top-19-tile-input-edges.rst`. A `make signoff` from a clean checkout of commit
-26d28b2, which carries that change, is the release run; its tile passed (SIGNOFF PASS,
-28 and 29 checks, and `--release` on `score_tile_recovered`), and its top had reached
-the route ECO when this was written.
+`attn_engine_recovered` (31). Its project scripts were still running when this was
+written; utilization, floorplan targets, band cuts (listed miss), scan flush, the flat
+timing of the base pair, and the recovered pair's flat timing at SS in `func` (run
+beside it, +13.6 ps) had passed, so release 1.0 is not stated yet. On the same build, `signoff run --release` passes
+on the two delivered configurations, `score_tile_recovered` and
+`attn_engine_recovered`, against the figures that `--record` runs wrote into
+`runs/signoff.csv`. Later commits change documents, records and `signoff/pending` only.
 
 One target stays missed and listed: the band cuts at the first global route reach
 84.5% of their tracks against 75% (six placements tried, `signoff/pending`). The clock
-slew at TT passes by 0.009 ps, and the tiles' input pins are driven with edges up to
+slew at TT passes by 0.049 ps, and the tiles' input pins are driven with edges up to
 1,053 ps, which only the flat timing judges (section Open). Figures come from the
 commits and runs named in the last column; the runs are recorded in
 [runs/](runs/README.rst). Figures that involve the SRAMs rest on the kit's typical-only
@@ -59,7 +57,7 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | the same at `LANES` = 16 (copy of the RTL, simulation only) | at most 22 cycles | 22, P tags 16 cycles ahead; both benches pass, 127.19 MACs a cycle | `make lanes-16`, commit c2d00ca |
 | bench, mutants, coverage | pass, coverage at least 90% | pass at both levels; lines and branches 97.2% and 97.7% (tile), 99.0% and 99.2% (top) | `signoff --only lock,design,bench,mutants,coverage`, commit fd7e231 |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make reset-sim`, commit fd7e231 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) after the tile's route and finish ran again (a route-check script they read had changed); its database, netlist and SPEF came out byte for byte as before, its GDS differs in its date alone | `signoff run signoff/score_tile.toml --record`, commit b654545, `runs/top-15-route-eco.rst` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed); setup +14.7 ps, hold +1.3 ps | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | tile setup / hold, SS and FF, extracted | met | +14.7 ps at SS / +1.3 ps (sign-off), +0.2 ps (flow) at FF | `runs/tile-07-review-fixes.rst` |
 | tile cells | 28,000 planned, 56,000 ceiling | 29,276 at synthesis, 32,761 routed | `runs/tile-07-review-fixes.rst` |
 | tile clock insertion and skew | 250 ps budget inside the tile | 205 to 244 ps (39 ps of spread), mean 227 ps at SS | `make tile-clock-insertion` |
@@ -69,25 +67,25 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | top utilization at the start | 52%, outline about 2:1 | 52.0%, die 397.55 x 216.54 um (1.84:1), channels 5.94 um, band 60.12 um | `runs/top-12-outline-86k.rst` |
 | top die area (goal) | at most 86,100 um2 | 86,085 um2, routed; the sign-off's goal passes | `runs/top-15-route-eco.rst` |
 | top setup at SS, placed and first global route, ideal clocks | WNS no worse than -50 ps | +138.7 ps placed, +64.0 ps after the first global route | `runs/top-05-band.rst` |
-| band cuts at the first global route | at most 75% of tracks | 19 of 694 cuts over: 84.5% worst; 110.1% and 95.2% on two netlists with RTL changes (open) | `runs/top-14-grid-offset.rst`, `runs/top-12-outline-86k.rst` |
+| band cuts at the first global route | at most 75% of tracks | 19 of 694 cuts over: 84.5% worst (listed miss); 110.1% and 95.2% on two netlists with RTL changes | `make band-cuts` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst`; `runs/top-14-grid-offset.rst` |
 | clock tree, every sink within (estimate before routing) | 100 ps skew, 595 ps insertion | 504.0 to 584.2 ps at SS, tiles' registers included (80 ps); 488.4 to 569.1 ps with a clock gate for each statistics slice (branch, not routed) | `runs/top-14-grid-offset.rst` |
 | route ECO, clock | latest top register under 585 ps, tiles' mean within 10 ps of the top's | top registers and SRAMs 497.4 to 611.6 ps before, 497.5 to 581.9 ps after (73 clock cells to SLVT, 2 repeaters and 6 leaf drivers upsized); tiles' mean 562.0 to 535.8 ps against the top's 531.4 ps | route ECO log, `runs/top-15-route-eco.rst` |
 | top back-end global route | no overflow | none after 14 congestion iterations; on its estimate after repair setup +19.6 ps (SS), hold -2.5 ps at 3 endpoints (FF) | `runs/top-14-grid-offset.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +21.0 ps, hold +4.7 ps; no signal slew pin (worst 315.7 ps at SS); clock slew 59.991 ps at TT; port skew 49.2 ps | `make signoff` in the main build, commit eab9573, `runs/top-18-third-round.rst` |
-| top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF PASS, 31 checks passed, [frozen] among them; setup +20.5 ps, hold +7.7 ps; 5,092 cells L to R, 567 from SLVT, the fan-in of 207 tile inputs kept (top-18: 5,162 L to R) | `signoff run signoff/attn_engine_recovered.toml` in the main build on top-18's routed top, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
-| top sign-off, clean checkout | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed (recovered: 29); setup +21.5 ps, hold +5.0 ps; signal slew 19 pins SS, 16 TT, 15 FF; clock slew 61.4 ps at TT on 2 pins | `make signoff`, commit 0eb0514, `runs/top-17-clean-signoff.rst` |
-| flat timing, recovered tile and top | setup, hold, insertion, skew met | met in `func` and `shift` at SS and FF: setup +15.0 ps, hold +13.5 ps at SS, hold +2.5 ps at FF, insertion 586.8 ps, skew 87.4 ps (top-18: setup -12.5 ps at 15 endpoints in `tile[3]`, before the recovery kept the tile inputs' fan-in) | `make flat-timing-recovered` on the top-19 recovery of top-18's routed top, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
-| top setup / hold, SS and FF, extracted (sign-off) | met | setup +21.5 ps (SS), hold +4.9 ps (worst over the corners), both modes | commit 7903818, `runs/top-16-make-rebuild.rst` |
-| top detailed route and route ECO | no violation | the detailed route left one M6 short after 64 iterations (top-14); the route ECO's first round routed 563 nets again (37 min on 12 threads), its second 267 nets (about 20 min), and neither left a violation | commit 7903818, `runs/top-16-make-rebuild.rst` |
-| top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC has no marker in a judged rule (176 of 880 windows) | `runs/top-16-make-rebuild.rst` |
-| top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.26%, VSS 1.26% (estimate) | commit 7903818, `runs/top-16-make-rebuild.rst` |
-| top power on the workload | none set | 225.6 mW, each tile counted with its own 17.06 mW (estimate) | commit 7903818, `runs/top-16-make-rebuild.rst` |
-| insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 587.2 ps, skew 87.7 ps; FF: 365.2 ps, 68.6 ps; both modes | `make flat-timing`, commit 7903818, `runs/top-16-make-rebuild.rst` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +20.9 ps at SS, hold +3.8 ps at FF; no signal slew pin (worst 305.8 ps at SS); clock slew 59.951 ps at TT; port skew 49.3 ps | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF PASS, 31 checks passed, [frozen] among them; setup +20.3 ps, hold +7.7 ps; worst signal slew 319.2 ps at SS; 5,096 cells L to R, 572 from SLVT, the fan-in of 206 tile inputs kept | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| release bars on the delivered configurations | `signoff run --release` passes | SIGNOFF PASS on `score_tile_recovered` (29 checks) and `attn_engine_recovered` (31), against the figures that `--record` wrote to `runs/signoff.csv` on the same build | `signoff run signoff/NAME.toml --release` on the build of the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| flat timing, recovered tile and top | setup, hold, insertion, skew met | met in `func` and `shift` at SS and FF: setup +13.6 ps and hold +13.5 ps at SS, hold FLATRECFF at FF (top-18: setup -12.5 ps at 15 endpoints in `tile[3]`, before the top's recovery kept the tile inputs' fan-in) | `make flat-timing-recovered` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| top setup / hold, SS and FF, extracted (sign-off) | met | setup +20.9 ps (SS), hold +3.8 ps (FF), both modes | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| top detailed route and route ECO | no violation | the detailed route left one violation (53 min on 12 threads); the route ECO's three rounds routed 563, 267 and 102 nets again and left none | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC has no marker in a judged rule | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.24%, VSS 1.26% (recovered: 1.24% and 1.25%; estimate) | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| top power on the workload | none set | 225.6 mW, recovered 223.9 mW, each tile counted with its own sign-off's power (estimate) | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 586.7 ps, skew 87.3 ps; FF: 364.6 ps, 67.7 ps; both modes | `make flat-timing` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top Vt mix before and after recovery (ECO) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | before SLVT 3.6%, RVT 54.8%, leakage 352.5 uW at SS; after SLVT 1.5%, RVT 75.3%, 268.1 uW (-23.9%); setup +20.5 ps at SS, hold +2.2 ps at FF (the top's own 27,352 cells) | `make vt-report` in `make signoff`, commit eab9573, `runs/top-18-third-round.rst` |
-| flat timing, setup and hold across both levels | met in `func` and `shift` at SS and FF | met: setup +14.8 ps and hold +13.5 ps at SS in `func`, hold +2.5 ps at FF (top-15: setup -4.2 ps at 7 endpoints from `fill_tvalid`) | `make flat-timing`, commit 7903818, `runs/top-16-make-rebuild.rst` |
-| top utilization, routed | (52% at the start) | 54.0% by the project's measure; `make top-check-floorplan` passes | `make top-utilization`, `runs/top-15-route-eco.rst` |
-| top scan chains (16 to 23) | at most about 1,500 flops, one clock each, flushed | seven of 697 to 700 on core_clk, one of 137 on ring_clk, flushed | `make scan-flush-top`, placement of `runs/top-05-band.rst` |
+| flat timing, setup and hold across both levels | met in `func` and `shift` at SS and FF | met: setup +14.8 ps and hold +13.5 ps at SS in `func`, hold +2.5 ps at FF | `make flat-timing` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| top utilization, routed | (52% at the start) | 54.1% by the project's measure; `make top-check-floorplan` passes | `make top-utilization` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| top scan chains (16 to 23) | at most about 1,500 flops, one clock each, flushed | eight chains, the longest of 702 flops, seven on core_clk and one of 137 on ring_clk, flushed | `make scan-flush-top` in the clean-checkout `make signoff`, commit 26d28b2 |
 
 ### Closed
 
@@ -114,9 +112,9 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
   put the late branches and the tile branch into SLVT.
 - The top's clock tree on its estimate: every sink, the tiles' registers included,
   within 504.0 to 584.2 ps, and hold met after the tree with 895 cells.
-- Hand-off views for both levels (`make views`), built inside `make signoff` from the
-  recovered databases of top-18, and the integration notes (`doc/integration.rst`),
-  whose figures are still top-16's.
+- Hand-off views for both levels (`make views`), built inside the release run's `make
+  signoff` from the recovered databases, and the integration notes
+  (`doc/integration.rst`).
 - The top's leakage recovery on top-16 (350.8 to 268.3 uW at SS for the top's own cells,
   SLVT 1.6%, RVT 75.1%, setup and hold still met) and its own whole sign-off run, whose
   [frozen] check proves a Vt-only change (`runs/top-16-make-rebuild.rst`). Its fan-in
@@ -150,10 +148,10 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
   tile outputs cross the band. Each RTL change tried so far moved the band's logic in
   placement and filled its cuts (110.1% and 95.2%), so the select change for
   `fill_tvalid` was taken back; the tiles have not been reshaped.
-- The clock slew at TT passes by 0.009 ps (59.991 ps at `intake.write_address[7]`), in
-  top-18 and again in the release run, which came out the same. The margin is too thin
-  to count on after any change upstream of the route ECO; that leaf's wire would have to
-  be split.
+- The clock slew at TT passes by 0.049 ps in the release run (59.951 ps at
+  `intake.write_address[7]`, 59.991 ps in top-18, whose route ECO's second round came
+  out slightly different). The margin is too thin to count on after any change
+  upstream of the route ECO; that leaf's wire would have to be split.
 - The tiles' input pins have no slew limit in the tiles' timing views, whose input
   checks are single figures that do not change with the edge, so neither the top's
   repairs nor its sign-off check them: 207 tile input pins are over 320 ps at SS, up to
