@@ -104,3 +104,32 @@ port skew, core_clk, SS        49.2 ps                              49.3 ps
 static IR drop (estimate)      1.26%                                VDD 1.24%, VSS 1.26%
 wire length (sign-off)         687,611 um                           687,427 um
 =============================  ===================================  ===================================
+
+The top's recovery on this route found 206 tile inputs over 320 ps and kept the 114
+candidates in their fan-in::
+
+    inputs of score_tile: 206 with an edge over 320 ps, 114 candidates in their fan-in kept
+    swaps: L to R 5096, SL to L 133, SL to R 439
+
+    SIGNOFF PASS attn_engine_recovered: 31 passed; not applicable: antenna, rebuilt, faults
+
+The recovered top passes with setup +20.3 ps, hold +7.7 ps, the same clock slew
+(59.951 ps), a worst signal slew of 319.2 ps at SS (at
+``east.stat_block[1].stored[176]$_DFF_P_/D``, against 320 ps) and 223.9 mW
+(estimate).
+
+Release bars
+------------
+
+On the same build, outside ``make signoff``: ``signoff run --record`` on each of the
+four configurations, each with its own ``--out``, wrote ``runs/signoff.csv`` (the
+tile's rows came out as before, the top's changed with its route), and then
+``signoff run --release`` on the two delivered configurations, which compares the
+figures with that record::
+
+    SIGNOFF PASS score_tile_recovered: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS attn_engine_recovered: 31 passed; not applicable: antenna, rebuilt, faults
+
+A first attempt gave ``--release`` and ``--record`` in one run, which the command
+refuses (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in
+a run of your own``).
