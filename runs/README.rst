@@ -45,6 +45,7 @@ top-17 slew round 3         attn_engine (trial)    ECO       +21.5   0       +5.
 top-18-third-round          attn_engine eab9573    GDS (ECO) +21.0   0       +4.7   0        0      SIGNOFF PASS, 0 slew pins
 top-18 tile-pin trial       attn_engine (trial)    ECO                              (open)          206 repeaters, stopped
 top-19 recovery trial       attn_engine 26d28b2    recovery  +20.5   0       +2.2                   flat recovered pair +15.0 ps
+top-19 release run          attn_engine 26d28b2    GDS (ECO) +20.9   0       +3.8   0        0      clean clone, SIGNOFF PASS, all
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -128,3 +129,5 @@ for each statistics slice.
 The top-19 recovery trial ran the top's recovery of commit 26d28b2 on top-18's routed
 database in the main build; its WNS and hold are the recovery's own (setup at SS, hold
 at FF), and the last column is ``make flat-timing-recovered`` on its result.
+The top-19 release run is ``make signoff`` on a clean clone; its WNS and hold are from
+the base top's sign-off (hold at FF), and all four configurations ended SIGNOFF PASS.
