@@ -10,10 +10,10 @@ give what the chip team needs besides: the outline and pins, the clock insertion
 the engine adds to the shared root, the port budgets by mode, scan, resets, power, and
 the views and how they are built.
 
-One ``make signoff`` from a clean checkout of commit 26d28b2 ended SIGNOFF PASS on
-every sign-off configuration of both levels, before and after their leakage recovery
-(``runs/top-19-tile-input-edges.rst``); its last project scripts were still running
-when these notes were written. Unless a figure says
+Release 1.0 is signed off: one ``make signoff`` from a clean checkout of commit
+26d28b2 ended SIGNOFF PASS on every sign-off configuration of both levels, before and
+after their leakage recovery, and every project script passed, with the band cuts'
+84.5% the one listed miss (``runs/top-19-tile-input-edges.rst``). Unless a figure says
 otherwise, the top's figures come from that run and the tile's from
 ``runs/tile-07-review-fixes.rst`` and ``runs/tile-12-leakage-recovery.rst``, whose
 tile the run rebuilt with the same figures. Figures

@@ -133,3 +133,28 @@ figures with that record::
 A first attempt gave ``--release`` and ``--record`` in one run, which the command
 refuses (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in
 a run of your own``).
+
+End of the run
+--------------
+
+``make signoff`` ended at 06:52 with exit 0, 7 h 16 min after it started, and printed no
+failing step. Every project script passed: utilization (0.541), the floorplan targets,
+band cuts (84.5%, the listed miss), both scan flushes (8 top chains, the longest of 702
+flops), the flat timing of both pairs and its selftest, the Vt-mix checks and
+``make vt-report``. Flat timing of the recovered pair::
+
+    flat timing: PASS func slow setup: worst slack 13.6 ps, 0 failing endpoints
+    flat timing: PASS func fast hold: worst slack 2.5 ps, 0 failing endpoints
+
+``make vt-report`` for the top's own cells::
+
+                                             before        after       change
+    SLVT share of 27350 cells                  3.6%         1.6%
+    RVT share of 27350 cells                  54.8%        75.0%
+    leakage SS uW                           352.468      268.866 -83.602 (-23.7%)
+    leakage TT uW                            40.689       30.189 -10.500 (-25.8%)
+    worst setup func_SS ps                     20.9         20.3
+    worst hold func_FF ps                       2.2          2.2
+
+This is the run that release 1.0 rests on. The layout pictures in ``runs/img`` and the
+outline tables of the integration notes were written from this build afterwards.

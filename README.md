@@ -15,14 +15,12 @@ target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight tim
 
 ## Status
 
-Release candidate: one `make signoff` from a clean checkout of commit 26d28b2
-(`runs/top-19-tile-input-edges.rst`) built both levels to GDS with their
-leakage-recovery ECOs and views and ended SIGNOFF PASS on all four configurations:
-`score_tile` (28 checks), `score_tile_recovered` (29), `attn_engine` (30) and
-`attn_engine_recovered` (31). Its project scripts were still running when this was
-written; utilization, floorplan targets, band cuts (listed miss), scan flush, the flat
-timing of the base pair, and the recovered pair's flat timing at SS in `func` (run
-beside it, +13.6 ps) had passed, so release 1.0 is not stated yet. On the same build, `signoff run --release` passes
+Release 1.0, built by one `make signoff` from a clean checkout of commit 26d28b2
+(`runs/top-19-tile-input-edges.rst`, 7 h 16 min on 15 cores, exit 0). It built both levels
+to GDS with their leakage-recovery ECOs and views and ended SIGNOFF PASS on all four
+configurations: `score_tile` (28 checks), `score_tile_recovered` (29), `attn_engine`
+(30) and `attn_engine_recovered` (31). Every project script passed, the flat timing of
+both recovered databases among them. On the same build, `signoff run --release` passes
 on the two delivered configurations, `score_tile_recovered` and
 `attn_engine_recovered`, against the figures that `--record` runs wrote into
 `runs/signoff.csv`. Later commits change documents, records and `signoff/pending` only.
@@ -75,14 +73,14 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +20.9 ps at SS, hold +3.8 ps at FF; no signal slew pin (worst 305.8 ps at SS); clock slew 59.951 ps at TT; port skew 49.3 ps | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF PASS, 31 checks passed, [frozen] among them; setup +20.3 ps, hold +7.7 ps; worst signal slew 319.2 ps at SS; 5,096 cells L to R, 572 from SLVT, the fan-in of 206 tile inputs kept | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | release bars on the delivered configurations | `signoff run --release` passes | SIGNOFF PASS on `score_tile_recovered` (29 checks) and `attn_engine_recovered` (31), against the figures that `--record` wrote to `runs/signoff.csv` on the same build | `signoff run signoff/NAME.toml --release` on the build of the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
-| flat timing, recovered tile and top | setup, hold, insertion, skew met | met in `func` and `shift` at SS and FF: setup +13.6 ps and hold +13.5 ps at SS, hold FLATRECFF at FF (top-18: setup -12.5 ps at 15 endpoints in `tile[3]`, before the top's recovery kept the tile inputs' fan-in) | `make flat-timing-recovered` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| flat timing, recovered tile and top | setup, hold, insertion, skew met | met in `func` and `shift` at SS and FF: setup +13.6 ps and hold +13.5 ps at SS, hold +2.5 ps at FF (top-18: setup -12.5 ps at 15 endpoints in `tile[3]`, before the top's recovery kept the tile inputs' fan-in) | `make flat-timing-recovered` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top setup / hold, SS and FF, extracted (sign-off) | met | setup +20.9 ps (SS), hold +3.8 ps (FF), both modes | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top detailed route and route ECO | no violation | the detailed route left one violation (53 min on 12 threads); the route ECO's three rounds routed 563, 267 and 102 nets again and left none | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC has no marker in a judged rule | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.24%, VSS 1.26% (recovered: 1.24% and 1.25%; estimate) | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top power on the workload | none set | 225.6 mW, recovered 223.9 mW, each tile counted with its own sign-off's power (estimate) | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 586.7 ps, skew 87.3 ps; FF: 364.6 ps, 67.7 ps; both modes | `make flat-timing` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
-| top Vt mix before and after recovery (ECO) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | before SLVT 3.6%, RVT 54.8%, leakage 352.5 uW at SS; after SLVT 1.5%, RVT 75.3%, 268.1 uW (-23.9%); setup +20.5 ps at SS, hold +2.2 ps at FF (the top's own 27,352 cells) | `make vt-report` in `make signoff`, commit eab9573, `runs/top-18-third-round.rst` |
+| top Vt mix before and after recovery (ECO) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | before SLVT 3.6%, RVT 54.8%, leakage 352.5 uW at SS; after SLVT 1.6%, RVT 75.0%, 268.9 uW (-23.7%); setup +20.3 ps at SS, hold +2.2 ps at FF (the top's own 27,350 cells) | `make vt-report` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | flat timing, setup and hold across both levels | met in `func` and `shift` at SS and FF | met: setup +14.8 ps and hold +13.5 ps at SS in `func`, hold +2.5 ps at FF | `make flat-timing` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top utilization, routed | (52% at the start) | 54.1% by the project's measure; `make top-check-floorplan` passes | `make top-utilization` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top scan chains (16 to 23) | at most about 1,500 flops, one clock each, flushed | eight chains, the longest of 702 flops, seven on core_clk and one of 137 on ring_clk, flushed | `make scan-flush-top` in the clean-checkout `make signoff`, commit 26d28b2 |
@@ -211,7 +209,7 @@ make tile-finish    # score_tile to GDS; make tile-views writes its LEF and a Li
 make top-place      # attn_engine through detailed placement (needs the tile's views)
 make top-finish     # attn_engine to GDS (clock tree 5 min, global route and its repair about 75 min, detailed route about 80 min and the route ECO about 45 min on TOP_ROUTE_CORES = 12 threads)
 make top-power-sources   # the top's bump feed points for its IR analysis, into signoff/attn_engine.power.toml
-make signoff        # every level from a clean checkout to GDS, the whole sign-off of each, and the project's checks (hours)
+make signoff        # every level from a clean checkout to GDS, the whole sign-off of each, and the project's checks (7 h 16 min on 15 cores)
 make flat-timing    # setup, hold, insertion and skew across both routed levels
 make latency        # key-buffer read to P in simulation, with the P tags' lead
 make lanes-16       # both benches and the latency on a copy of the RTL with LANES = 16
