@@ -23,7 +23,8 @@ configurations: `score_tile` (28 checks), `score_tile_recovered` (29), `attn_eng
 both recovered databases among them. On the same build, `signoff run --release` passes
 on the two delivered configurations, `score_tile_recovered` and
 `attn_engine_recovered`, against the figures that `--record` runs wrote into
-`runs/signoff.csv`. Later commits change documents, records and `signoff/pending` only.
+`runs/signoff.csv`. Later commits change documents, records, layout pictures, `runs/signoff.csv` and
+`signoff/pending` only.
 
 One target stays missed and listed: the band cuts at the first global route reach
 84.5% of their tracks against 75% (six placements tried, `signoff/pending`). The clock
