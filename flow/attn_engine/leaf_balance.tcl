@@ -22,6 +22,13 @@
 # or clock gates on the same net, move behind it. This repeats until no leaf is
 # early; a leaf whose latest sink would pass the ceiling is not delayed, and one
 # that passed it after its buffer loses that buffer again and is left as it was.
+#
+# A leaf whose sinks span more than CLOCK_LEAF_SPAN (40 um of half perimeter) gets one
+# buffer for each group of sinks within that span, split at the median along the
+# longer side. One buffer at the centre of a wide leaf drove up to 37 um of wire to
+# each end: clock_leaf_delay_234, five intake registers over 75 um, still had 59.95 ps
+# of clock slew at TT against the limit of 60 ps after the route ECO had made it a
+# BUFx12 in SLVT (runs/top-19-tile-input-edges.rst).
 set leaf_window [expr {[info exists ::env(CLOCK_LEAF_WINDOW)] ? $::env(CLOCK_LEAF_WINDOW) : 80.0}]
 set stream [open $::env(TILE_CLOCK_INSERTION)]
 set tile_figures [read $stream]
@@ -70,6 +77,43 @@ proc leaf_arrivals {tile_min tile_max} {
 # a leaf is delayed only while its own latest sink stays a buffer's delay
 # (CLOCK_LEAF_STEP, 30 ps) under the ceiling
 set leaf_step [expr {[info exists ::env(CLOCK_LEAF_STEP)] ? $::env(CLOCK_LEAF_STEP) : 30.0}]
+set leaf_span [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? $::env(CLOCK_LEAF_SPAN) : 40.0}]
+
+# half perimeter of the sinks' pin centres, in um
+proc sink_span {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# groups of sinks, each within the span: a wider group is cut at its median along
+# its longer side
+proc sink_groups {sinks span} {
+  if {[llength $sinks] < 2 || [sink_span $sinks] <= $span} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  set placed {}
+  foreach iterm $sinks {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    lappend placed [list $x $y $iterm]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lmap entry [lsort -real -index $axis $placed] {lindex $entry 2}]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [sink_groups [lrange $ordered 0 [expr {$half - 1}]] $span] \
+            [sink_groups [lrange $ordered $half end] $span]]
+}
 set leaf_buffers 0
 set ceiling ""
 set last_pass {}
@@ -145,36 +189,43 @@ for {set pass 0} {$pass < 10} {incr pass} {
     # only the register, SRAM and tile clock pins move behind the delay; a buffer
     # or clock gate on the same net keeps its arrival
     set sinks [dict get $::leaf_sinks $name]
-    set sx 0.0
-    set sy 0.0
-    foreach iterm $sinks {
-      lassign [pin_centre $iterm] x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-    }
     if {![llength $sinks]} {
       continue
     }
-    set sx [expr {$sx / [llength $sinks]}]
-    set sy [expr {$sy / [llength $sinks]}]
-    # a macro's pin lies on the macro: the buffer goes beside the net's driver
-    if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lassign [pin_centre $iterm] sx sy
-          set sy [expr {$sy + 0.27}]
+    set groups [sink_groups $sinks $leaf_span]
+    if {[llength $groups] > 1} {
+      puts [format "clock leaf balance: pass %d, leaf %s spans %.1f um, %d buffers for its %d sinks" \
+        $pass $name [sink_span $sinks] [llength $groups] [llength $sinks]]
+    }
+    foreach group $groups {
+      set sx 0.0
+      set sy 0.0
+      foreach iterm $group {
+        lassign [pin_centre $iterm] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set sx [expr {$sx / [llength $group]}]
+      set sy [expr {$sy / [llength $group]}]
+      # a macro's pin lies on the macro: the buffer goes beside the net's driver
+      if {[llength $group] == 1 && [[[[lindex $group 0] getInst] getMaster] isBlock]} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lassign [pin_centre $iterm] sx sy
+            set sy [expr {$sy + 0.27}]
+          }
         }
       }
+      set delayed [odb::dbNet_create $block clock_leaf_delay_${leaf_buffers}_net]
+      $delayed setSigType CLOCK
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+      add_buffer clock_leaf_delay_$leaf_buffers $delay_master $sx $sy $net $delayed
+      lappend last_pass clock_leaf_delay_${leaf_buffers}_net clock_leaf_delay_$leaf_buffers
+      incr leaf_buffers
     }
-    set delayed [odb::dbNet_create $block clock_leaf_delay_${leaf_buffers}_net]
-    $delayed setSigType CLOCK
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $delayed
-    }
-    add_buffer clock_leaf_delay_$leaf_buffers $delay_master $sx $sy $net $delayed
-    lappend last_pass clock_leaf_delay_${leaf_buffers}_net clock_leaf_delay_$leaf_buffers
-    incr leaf_buffers
   }
   global_connect
   estimate_parasitics -placement

@@ -291,12 +291,13 @@ report_stage_slack "clock ECO"
 # repeater halfway to its late loads where not. Repairing with the resizer instead, on
 # 1,655 rerouted nets, sent many of them round the band (runs/top-16-make-rebuild.rst).
 #
-# The tiles' timing views give their input pins no slew limit, so these are left alone
-# and counted: the query load bus reaches the far tiles with up to 1,039 ps.
+# The tiles' input pins count like any other: their timing views carry the kit's 320 ps
+# limit (flow/score_tile/abstract.tcl), so the design-rule repair buffers their nets
+# before the route, and what is left over here is repaired here. Without the limit the
+# query load bus reached the far tiles with up to 1,053 ps (runs/top-19-tile-input-edges.rst).
 set buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f}
 set repeater_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set repeater_count 0
-set tile_pins_left 0
 
 proc pin_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -348,10 +349,6 @@ proc repair_slow_nets {stage} {
       }
       utl::error FLW 954 "route ECO: no pin $name from the slew report"
     }
-    if {[get_property $pin direction] ne "output" && [is_tile_pin $pin]} {
-      incr ::tile_pins_left
-      continue
-    }
     set net [get_nets -of_objects $pin]
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
       incr clock_nets
@@ -388,13 +385,7 @@ proc repair_slow_nets {stage} {
             continue
           }
           $inst swapMaster $master
-          set judged $driver
-          foreach load $loads {
-            if {![is_tile_pin $load]} {
-              lappend judged $load
-            }
-          }
-          if {[worst_slew $judged] <= $target} {
+          if {[worst_slew [concat $driver $loads]] <= $target} {
             puts [format "route ECO: %s, %s %s to %s (%.1f to %.1f ps at %d loads)" $stage \
               [$inst getName] $size $candidate $before [worst_slew $loads] [llength $loads]]
             set fixed 1
@@ -439,7 +430,7 @@ proc repair_slow_nets {stage} {
   }
   set_max_transition 1000000 [current_design]
   puts "route ECO: $stage, [dict size $loads_of] nets over [format %.0f $target] ps of slew ($clock_nets clock nets left to the leaf pass,\
-    $ports ports and $::tile_pins_left tile input pins left): $upsized buffers upsized, $repeaters repeaters"
+    $ports ports left): $upsized buffers upsized, $repeaters repeaters"
   report_check_types -max_slew -violators
 }
 
@@ -836,8 +827,9 @@ proc on_path_through {previous node through} {
   }
 }
 
-# Signal nets with a pin over 95% of the slew limit. Tile input pins have no limit in the
-# tiles' views and are left out unless asked for.
+# Signal nets with a pin over 95% of the slew limit. Tile input pins are left out unless
+# asked for (the trial of flow/attn_engine/tile_pin_slew_trial.tcl asked for them alone,
+# on views without their limit).
 proc slow_signal_nets {with_tile_pins} {
   set target [expr {$::slew_limit_ps * (100.0 - $::long_net_margin) / 100.0}]
   set_max_transition $target [current_design]
@@ -947,7 +939,7 @@ set two_repeaters_um 150.0
 set shortest_path_um 20.0
 record_masters
 global_route -start_incremental
-set path_repeaters [repair_slow_paths eco3 0]
+set path_repeaters [repair_slow_paths eco3 1]
 puts "route ECO: round 3, $path_repeaters repeaters on the routed paths"
 
 # clock leaves still over the clock slew limit
