@@ -16,7 +16,7 @@
 # A leaf is a clock net that drives register, SRAM or tile clock pins; a tile pin
 # counts as the tile's registers, from the pin's arrival plus the tile's earliest
 # insertion to the pin's arrival plus its latest (TILE_CLOCK_INSERTION). The ceiling
-# is the latest such arrival before this step. Each leaf whose earliest sink comes
+# is the latest such arrival before this step, at most 585 ps. Each leaf whose earliest sink comes
 # more than CLOCK_LEAF_WINDOW (80 ps) before the ceiling gets a BUFx4 at its sinks'
 # centre (beside the driver for a single macro pin), and its sinks, not the buffers
 # or clock gates on the same net, move behind it. This repeats until no leaf is
@@ -116,12 +116,21 @@ proc sink_groups {sinks span} {
 }
 set leaf_buffers 0
 set ceiling ""
+# The ceiling is held to CLOCK_LEAF_CEILING (585 ps), 10 ps inside the insertion
+# limit. Above it the early leaves would be brought up to a late branch that the
+# route ECO makes faster anyway (its late branches in SLVT), and the tile branch and
+# the engine's mean behind them. A builder's tree with its latest sink at 605.3 ps
+# gave the engine's registers 551.0 to 627.0 ps that way (commit 287f684).
+set ceiling_limit [expr {[info exists ::env(CLOCK_LEAF_CEILING)] ? $::env(CLOCK_LEAF_CEILING) : 585.0}]
 set last_pass {}
 set held [dict create]
 for {set pass 0} {$pass < 10} {incr pass} {
   lassign [leaf_arrivals $tile_min $tile_max] leaves latest
   if {$ceiling eq ""} {
-    set ceiling $latest
+    set ceiling [expr {min($latest, $ceiling_limit)}]
+    if {$latest > $ceiling_limit} {
+      puts [format "clock leaf balance: latest sink at %.1f ps, ceiling held at %.1f ps" $latest $ceiling_limit]
+    }
   }
   set floor [expr {$ceiling - $leaf_window}]
   set early_nets {}
