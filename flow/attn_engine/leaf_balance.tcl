@@ -114,6 +114,125 @@ proc sink_groups {sinks span} {
   return [concat [sink_groups [lrange $ordered 0 [expr {$half - 1}]] $span] \
             [sink_groups [lrange $ordered $half end] $span]]
 }
+# Late branches
+# The builder's own tree can end a branch after the ceiling. On commit 5859516 its
+# delay buffers (delaybuf_*) put the key buffer's lane 3 SRAMs at 605 ps, and the
+# gated tree of spine.column[0] ended at 601 ps. Where every top sink below a clock
+# cell arrives after the ceiling's floor plus a buffer's delay, and the latest after
+# the ceiling, the nearest such delay buffer is taken out, one a branch in each pass.
+# What is still late then gets the SLVT cell of the same footprint for each such
+# cell, as the route ECO does for its late branches.
+proc late_clock_cells {} {
+  set spans [dict create]
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "score_tile"} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set chain {}
+    set input $pin
+    while {$input ne ""} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+      if {![llength $driver]} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      lappend chain $name
+      if {[dict exists $spans $name]} {
+        lassign [dict get $spans $name] low high
+        dict set spans $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+      } else {
+        dict set spans $name [list $arrival $arrival]
+      }
+      set input ""
+      foreach candidate [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[regexp {/(A|CLK)$} [get_full_name $candidate]]} {
+          set input $candidate
+        }
+      }
+    }
+    dict lappend spans "chain:[get_full_name $pin]" {*}$chain
+  }
+  return $spans
+}
+
+set ceiling_limit [expr {[info exists ::env(CLOCK_LEAF_CEILING)] ? $::env(CLOCK_LEAF_CEILING) : 585.0}]
+set late_floor [expr {$ceiling_limit - $leaf_window + $leaf_step}]
+set bypassed 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set spans [late_clock_cells]
+  set removed {}
+  dict for {key chain} $spans {
+    if {![string match chain:* $key]} {
+      continue
+    }
+    foreach name $chain {
+      lassign [dict get $spans $name] low high
+      if {$high <= $ceiling_limit || $low <= $late_floor} {
+        break
+      }
+      if {[string match delaybuf_* $name] && [lsearch -exact $removed $name] < 0} {
+        lappend removed $name
+        break
+      }
+    }
+  }
+  set removed [lsort -unique $removed]
+  foreach name $removed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+    incr bypassed
+  }
+  if {![llength $removed]} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set spans [late_clock_cells]
+set faster 0
+dict for {name span} $spans {
+  if {[string match chain:* $name]} {
+    continue
+  }
+  lassign $span low high
+  if {$high <= $ceiling_limit || $low <= $late_floor} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} name_slvt]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster $name_slvt]
+  if {$master ne "NULL"} {
+    $inst swapMaster $master
+    incr faster
+  }
+}
+if {$bypassed || $faster} {
+  estimate_parasitics -placement
+}
+puts "clock leaf balance: late branches, $bypassed of the builder's delay buffers taken out, $faster clock cells to SLVT"
+
 set leaf_buffers 0
 set ceiling ""
 # The ceiling is held to CLOCK_LEAF_CEILING (585 ps), 10 ps inside the insertion
@@ -121,7 +240,6 @@ set ceiling ""
 # route ECO makes faster anyway (its late branches in SLVT), and the tile branch and
 # the engine's mean behind them. A builder's tree with its latest sink at 605.3 ps
 # gave the engine's registers 551.0 to 627.0 ps that way (commit 287f684).
-set ceiling_limit [expr {[info exists ::env(CLOCK_LEAF_CEILING)] ? $::env(CLOCK_LEAF_CEILING) : 585.0}]
 set last_pass {}
 set held [dict create]
 for {set pass 0} {$pass < 10} {incr pass} {
