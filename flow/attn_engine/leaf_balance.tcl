@@ -121,8 +121,10 @@ proc sink_groups {sinks span} {
 # cell arrives after the ceiling's floor plus a buffer's delay, and the latest after
 # the ceiling, the nearest such delay buffer is taken out, one a branch in each pass.
 # What is still late then gets the SLVT cell of the same footprint for each such
-# cell, as the route ECO does for its late branches.
+# cell, and the clock repeaters on its long wires the strongest buffer, as the route
+# ECO does for its late branches.
 proc late_clock_cells {} {
+  array unset ::late_cells
   set spans [dict create]
   foreach pin [all_registers -clock_pins -clock core_clk] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "score_tile"} {
@@ -141,6 +143,7 @@ proc late_clock_cells {} {
       }
       set cell [get_cells -of_objects $driver]
       set name [get_full_name $cell]
+      set ::late_cells($name) [sta::sta_to_db_inst $cell]
       lappend chain $name
       if {[dict exists $spans $name]} {
         lassign [dict get $spans $name] low high
@@ -183,10 +186,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   set removed [lsort -unique $removed]
   foreach name $removed {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
+    set inst $::late_cells($name)
     set input_net [[$inst findITerm A] getNet]
     set output_net [[$inst findITerm Y] getNet]
     set loads {}
@@ -218,12 +218,16 @@ dict for {name span} $spans {
   if {$high <= $ceiling_limit || $low <= $late_floor} {
     continue
   }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} name_slvt]} {
+  set inst $::late_cells($name)
+  set master_name [[$inst getMaster] getName]
+  # the clock repeaters on long wires get the strongest buffer
+  if {[regexp {^(wire|max_length)\d+$} $name] && [regexp {^BUFx\w+_ASAP7_75t_\w+$} $master_name]} {
+    set master_name BUFx12f_ASAP7_75t_SL
+  } elseif {![regsub {_ASAP7_75t_(L|R)$} $master_name {_ASAP7_75t_SL} master_name]} {
     continue
   }
-  set master [[ord::get_db] findMaster $name_slvt]
-  if {$master ne "NULL"} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master ne "NULL" && $master_name ne [[$inst getMaster] getName]} {
     $inst swapMaster $master
     incr faster
   }
@@ -231,7 +235,7 @@ dict for {name span} $spans {
 if {$bypassed || $faster} {
   estimate_parasitics -placement
 }
-puts "clock leaf balance: late branches, $bypassed of the builder's delay buffers taken out, $faster clock cells to SLVT"
+puts "clock leaf balance: late branches, $bypassed of the builder's delay buffers taken out, $faster clock cells made faster"
 
 set leaf_buffers 0
 set ceiling ""
