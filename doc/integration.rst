@@ -70,7 +70,11 @@ openroad session, because with several corners loaded the fast view gets the slo
 clock-to-output. They are written from the functional SDC above without its
 ``set_driving_cell`` lines, since ``write_timing_model`` would count the driver into
 every arc, and with no source latency. The top's view reads the tile's view of the same
-corner. ``write_timing_model`` leaves the constraints' derates out: the SS view of
+corner. Every input pin of the tile's views carries ``max_transition`` 320 ps, the
+limit that the kit's cells give their inputs, since each tile input drives one port
+buffer beside its pin. Without it neither the top's repairs nor its sign-off saw the
+tile inputs, which the query load bus reached with edges of up to 1,053 ps at SS in the
+release build. ``write_timing_model`` leaves the constraints' derates out: the SS view of
 either level written from the same SDC without its ``set_timing_derate`` lines is the
 same file. The
 chip's own OCV derates therefore apply to the views as to any other cell. Each view

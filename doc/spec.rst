@@ -726,6 +726,21 @@ whose sinks come more than 80 ps before the latest sink, the tiles' registers co
 their pin plus the tile's own insertion, and the two sides' means are matched again.
 Each SRAM clock pin hangs on a buffer of its own beside the pin.
 
+The latest sink that the leaf balance works to is held at 585 ps, 10 ps inside the
+insertion limit, since every early leaf is brought up to within 80 ps of it. Before
+that, a branch whose sinks all come late, and whose latest is after 585 ps, loses the
+nearest of the builder's own delay buffers (``delaybuf_*``), and what is still late
+gets SLVT clock cells of the same footprint and the strongest buffer on its wire
+repeaters. On the placement of commit 287f684 the builder put the key buffer's lane 3
+SRAMs at 605 ps behind five such buffers and ended ``spine.column[0]``'s gated tree at
+601 ps. With no hold on the ceiling the early leaves were brought up to 525 ps and the
+top's registers ended at 551 to 627 ps; with both steps (commit 2db2b34) they lie within
+497 to 578 ps on the clock tree's estimate.
+A leaf whose sinks span more than 40 um gets one delay buffer for each group within
+40 um, because a single buffer at the centre of a wide leaf drives long wires with a
+slow edge (``clock_leaf_delay_234``, five intake registers over 75 um, reached 59.95 ps
+of clock slew at TT in the release build against the limit of 60 ps).
+
 On the tree's estimate of ``runs/top-12-outline-86k.rst`` every sink, the tiles'
 registers included, lies within 529.5 to 611.3 ps at SS. The latest are the statistics
 registers of ``out_collect``, which the placer spreads along the outer strips beside the
