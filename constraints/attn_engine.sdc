@@ -41,11 +41,6 @@ if {[info exists SIGNOFF_MODE]} {
     }
 }
 
-# tile outputs
-# The tile ties out_data[63] low, since it carries the sign of the running sum,
-# which is never negative. Its timing view has no arc for the pin.
-set_case_analysis 0 [get_pins {tile[*].score/out_data[63]}]
-
 proc ports_except {ports names} {
     set kept {}
     foreach port $ports {

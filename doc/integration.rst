@@ -186,8 +186,8 @@ In shift mode both clocks run at 5.0 ns and every data port keeps its functional
 budget. The scan ports get a fifth of the ``core_clk`` period in either mode. The
 reset pins are asynchronous, and only their assertion is timed (section Resets). The
 only other exceptions are the crossings between the two clocks, each bounded to one
-``core_clk`` period with no hold check, and the tiles' constant ``out_data[63]``, which
-is held at zero (``constraints/attn_engine.sdc`` gives the reason for each).
+``core_clk`` period with no hold check (``constraints/attn_engine.sdc`` gives the reason
+for each).
 
 Scan and test modes
 -------------------

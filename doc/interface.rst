@@ -314,8 +314,8 @@ port                dir   width   meaning
 ``qload_index``     in    4       word index, 0 to 8
 ``qload_data``      in    64      query word
 ``out_valid``       out   1       P beat on ``out_data[31:0]``
-``out_stat``        out   1       statistics on ``out_data[63:0]``
-``out_data``        out   64      P, rescale or statistics
+``out_stat``        out   1       statistics on ``out_data[62:0]``
+``out_data``        out   63      P, rescale or statistics
 ``scan_en``         in    1       scan shift enable
 ``scan_in``         in    2       scan chain inputs
 ``scan_out``        out   2       scan chain outputs
@@ -332,10 +332,12 @@ elements ``8w`` to ``8w+7`` of the row; word 8 holds [7:0] the scale of elements
 chunk is on the pins.
 
 A P beat has P in ``out_data[15:0]``, the rescale factor in ``out_data[31:16]`` and zero
-in ``out_data[63:32]``. Between beats ``out_data`` holds its last value, except on the edge
+in ``out_data[62:32]``. Between beats ``out_data`` holds its last value, except on the edge
 that takes a reset, where it may load a beat or statistics that the reset cancels
 (``out_valid`` and ``out_stat`` stay low).
-Statistics have ``m`` in ``out_data[31:0]`` and ``l`` in ``out_data[63:32]``. Every tile
+Statistics have ``m`` in ``out_data[31:0]`` and ``l`` in ``out_data[62:32]``, without its
+sign bit, since the sum is never negative (the top sends that bit as zero in
+``stat_data[63]``). Every tile
 fed the same key stream emits its P beats on the same cycles. The tile's latency from
 capturing chunk 0 of a key to ``out_valid`` for it is given in the Specification, section
 Latency, for both lane counts.

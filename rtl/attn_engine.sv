@@ -339,11 +339,13 @@ module attn_engine (
       .qload_data  (qload_data),
       .out_valid   (tile_valid[t]),
       .out_stat    (tile_stat[t]),
-      .out_data    (tile_data[64 * t +: 64]),
+      .out_data    (tile_data[64 * t +: 63]),
       .scan_en     (scan_en),
       .scan_in     (scan_in[2 * t +: 2]),
       .scan_out    (scan_out[2 * t +: 2])
     );
+
+    assign tile_data[64 * t + 63] = 1'b0;
   end
 
   // the top's own chains are stitched after synthesis

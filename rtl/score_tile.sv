@@ -23,7 +23,7 @@ module score_tile
   input  logic [63:0]  qload_data,
   output logic         out_valid,
   output logic         out_stat,
-  output logic [63:0]  out_data,
+  output logic [62:0]  out_data,
   input  logic         scan_en,
   input  logic [1:0]   scan_in,
   output logic [1:0]   scan_out
@@ -157,6 +157,25 @@ module score_tile
     end
   end
 
+  // chunk select
+  // The select of the chunk's row elements has a copy for each 32 of its 256 bits.
+  // One flop for all of them was the tile's worst setup path (chunk_in to
+  // dot.product_q).
+  localparam int SELECT_COPIES = 8;
+
+  logic [255:0] chunk_elements;
+
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_chunk_select
+    logic select;
+
+    (* keep *)
+    always_ff @(posedge input_clk) begin
+      select <= key_chunk;
+    end
+
+    assign chunk_elements[32*copy +: 32] = select ? row_elements[256 + 32*copy +: 32] : row_elements[32*copy +: 32];
+  end
+
   // chunk dot product and chunk score
   logic [41:0] total;
   logic [40:0] total_minus_one;
@@ -168,7 +187,7 @@ module score_tile
     .scan_en         (scan_en),
     .lane_load       (valid_in),
     .tree_load       (chunk_valid[0]),
-    .row_elements    (chunk_in ? row_elements[511:256] : row_elements[255:0]),
+    .row_elements    (chunk_elements),
     .key_elements    (data_in),
     .total           (total),
     .total_minus_one (total_minus_one),
@@ -331,6 +350,8 @@ module score_tile
   );
 
   // output register: P beats, then statistics a cycle after a block's last key
+  // Bit 63 of both words is zero, since P beats leave it clear and the running sum is
+  // never negative, so the tile leaves it off its port and the top adds it.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -345,9 +366,9 @@ module score_tile
 
   always_ff @(posedge core_clk) begin
     if (stat_pending) begin
-      out_data <= nan_step[2] ? {FP32_NAN, FP32_NAN} : {next_sum, max_step[2]};
+      out_data <= nan_step[2] ? {FP32_NAN[30:0], FP32_NAN} : {next_sum[30:0], max_step[2]};
     end else if (key_valid_pipe[8]) begin
-      out_data <= {32'd0, rescale, p_value};
+      out_data <= {31'd0, rescale, p_value};
     end
   end
 

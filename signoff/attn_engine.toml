@@ -90,6 +90,11 @@ names = ["fill_req_index[13]", "fill_req_index[14]", "fill_req_index[15]"]
 reason = "the largest record index is a query block, at most 8,191 (65,536 tokens in blocks of 8), so index bits 15:13 stay zero; the port keeps the interface's 16 bits"
 
 [[allow]]
+what = "constant_output"
+names = ["stat_data[63]"]
+reason = "the sign of the running sum l, which is never negative, and a NaN row sends 0x7FC00000 (Interface, Row statistics)"
+
+[[allow]]
 what = "unread_input"
 names = ["fill_tlast", "fill_tuser[51]", "fill_tuser[52]", "fill_tuser[53]", "fill_tuser[54]", "fill_tuser[55]",
          "fill_tuser[56]", "fill_tuser[57]", "fill_tuser[58]", "fill_tuser[59]", "fill_tuser[60]", "fill_tuser[61]"]

@@ -14,13 +14,6 @@ sdc = ["constraints/score_tile.sdc"]
 name = "shift"
 sdc = ["constraints/score_tile.sdc"]
 
-# out_data[63] is zero in every P beat and carries the sign of the running sum in
-# statistics, which is never negative (a NaN row sends 0x7FC00000), so synthesis ties it
-[[allow]]
-what = "constant_output"
-names = ["out_data[63]"]
-reason = "out_data[63] is zero in P beats and the sign of the never-negative running sum in statistics"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -52,11 +52,14 @@ module score_tile_tb;
     .qload_data  (qload_data),
     .out_valid   (out_valid),
     .out_stat    (out_stat),
-    .out_data    (out_data),
+    .out_data    (out_data[62:0]),
     .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
+
+  // The tile's port stops at bit 62; bit 63 of both words is zero (Interface, Score tile ports).
+  assign out_data[63] = 1'b0;
 
   // case data: header, then one input line a cycle, the bounds of each key and the statistics
   logic [511:0] case_words [MEMORY_WORDS];
