@@ -26,7 +26,10 @@ TILE_CTS_SETTINGS := \
   HOLD_SLACK_MARGIN=8
 
 # routing and finish
+# The global route's repair keeps 10% of the slew limit in hand: with none, two pins
+# of one net came out at 169 ps after the detailed route against the tile's 160 ps.
 TILE_ROUTE_SETTINGS := \
+  SLEW_MARGIN=10 \
   POST_GLOBAL_ROUTE_TCL=$(TILE_HOOKS)/groute.tcl \
   POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/route_check.tcl \
   POST_FINAL_REPORT_TCL=$(CURDIR)/flow/common/final_report.tcl
