@@ -46,6 +46,9 @@ top-18-third-round          attn_engine eab9573    GDS (ECO) +21.0   0       +4.
 top-18 tile-pin trial       attn_engine (trial)    ECO                              (open)          206 repeaters, stopped
 top-19 recovery trial       attn_engine 26d28b2    recovery  +20.5   0       +2.2                   flat recovered pair +15.0 ps
 top-19 release run          attn_engine 26d28b2    GDS (ECO) +20.9   0       +3.8   0        0      clean clone, SIGNOFF PASS, all
+tile-13-constant-port-out   score_tile  85dbdca    GDS       +21.0   0       +3.4   0        0      29,051 cells at synthesis, SIGNOFF PASS
+top-20 first clock tree     attn_engine 287f684    cts       +12.6   0       +5.3                   registers to 634.5 ps, stopped
+top-20-tile-input-limit     attn_engine 2db2b34    route ECO +17.7   0       +12.0  0        1      round 1 left 1 violation, stopped
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -131,3 +134,11 @@ database in the main build; its WNS and hold are the recovery's own (setup at SS
 at FF), and the last column is ``make flat-timing-recovered`` on its result.
 The top-19 release run is ``make signoff`` on a clean clone; its WNS and hold are from
 the base top's sign-off (hold at FF), and all four configurations ended SIGNOFF PASS.
+
+tile-13 is the tile without its constant ``out_data[63]`` and with eight copies of the
+chunk select, built from synthesis on the branch that commit c85ddf8 merges; WNS and hold
+are from its whole sign-off run. The two top-20 rows are the top on the tile views with
+the input limit, in the main build: the first stopped after its clock tree (WNS and
+hold after the tree's repair), the second after the route ECO's first round, whose
+detailed route left one pin-access violation; its WNS and hold are the global route's
+estimate after repair (SS setup, FF hold).
