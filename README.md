@@ -23,13 +23,28 @@ configurations: `score_tile` (28 checks), `score_tile_recovered` (29), `attn_eng
 both recovered databases among them. On the same build, `signoff run --release` passes
 on the two delivered configurations, `score_tile_recovered` and
 `attn_engine_recovered`, against the figures that `--record` runs wrote into
-`runs/signoff.csv`. Later commits change documents, records, layout pictures, `runs/signoff.csv` and
-`signoff/pending` only.
+`runs/signoff.csv`. Up to commit 5862119 later commits changed documents, records,
+layout pictures, `runs/signoff.csv` and `signoff/pending` only.
 
-One target stays missed and listed: the band cuts at the first global route reach
-84.5% of their tracks against 75% (six placements tried, `signoff/pending`). The clock
-slew at TT passes by 0.049 ps, and the tiles' input pins are driven with edges up to
-1,053 ps, which only the flat timing judges (section Open). Figures come from the
+Commits after the release change the design, and their top is not signed off yet. The
+tile's timing views now carry the kit's 320 ps slew limit on every input pin, so the
+top's repairs and sign-off see the tile inputs (read with them, the release build's top
+fails its slew check on 207 tile pins). The clock leaf balance holds its ceiling at
+585 ps, takes the builder's delay buffers out of late branches and gives wide leaves a
+buffer per 40 um, which put every top sink within 496.7 to 578.2 ps on the clock tree's
+estimate of a new placement (`runs/top-20-tile-input-limit.rst`). The tile no longer
+has the constant `out_data[63]`, and with its chunk select in eight copies it passes its
+whole sign-off at setup +21.0 ps (`runs/tile-13-constant-port-out.rst`). A top built
+on these has not yet come through its route ECO: the main build stopped in the first
+round on one pin-access violation, and a build on the new tile was in the second round
+at this landing (`signoff/pending`, row `top_rebuild`).
+
+In the release build one target stays missed and listed: the band cuts at the first
+global route reach 84.5% of their tracks against 75% (six placements tried,
+`signoff/pending`). The clock slew at TT passes by 0.049 ps, and the tiles' input pins
+are driven with edges up to 1,053 ps, which only the flat timing judges (section Open).
+The table's figures describe the release build unless a row names a later commit.
+Figures come from the
 commits and runs named in the last column; the runs are recorded in
 [runs/](runs/README.rst). Figures that involve the SRAMs rest on the kit's typical-only
 fakeram model and are estimates.
@@ -57,6 +72,7 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
 | bench, mutants, coverage | pass, coverage at least 90% | pass at both levels; lines and branches 97.2% and 97.7% (tile), 99.0% and 99.2% (top) | `signoff --only lock,design,bench,mutants,coverage`, commit fd7e231 |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make reset-sim`, commit fd7e231 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed); setup +14.7 ps, hold +1.3 ps | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| tile sign-off without `out_data[63]`, chunk select in eight copies | SIGNOFF PASS | SIGNOFF PASS (28 checks passed); setup +21.0 ps, hold +3.4 ps; no top signed off on it yet | `signoff run signoff/score_tile.toml` on the branch build of commit 85dbdca (merged in c85ddf8), `runs/tile-13-constant-port-out.rst` |
 | tile setup / hold, SS and FF, extracted | met | +14.7 ps at SS / +1.3 ps (sign-off), +0.2 ps (flow) at FF | `runs/tile-07-review-fixes.rst` |
 | tile cells | 28,000 planned, 56,000 ceiling | 29,276 at synthesis, 32,761 routed | `runs/tile-07-review-fixes.rst` |
 | tile clock insertion and skew | 250 ps budget inside the tile | 205 to 244 ps (39 ps of spread), mean 227 ps at SS | `make tile-clock-insertion` |
@@ -148,21 +164,21 @@ commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.
   placement and filled its cuts (110.1% and 95.2%), so the select change for
   `fill_tvalid` was taken back; the tiles have not been reshaped.
 - The clock slew at TT passes by 0.049 ps in the release run (59.951 ps at
-  `intake.write_address[7]`, 59.991 ps in top-18, whose route ECO's second round came
-  out slightly different). The margin is too thin to count on after any change
-  upstream of the route ECO; that leaf's wire would have to be split.
-- The tiles' input pins have no slew limit in the tiles' timing views, whose input
-  checks are single figures that do not change with the edge, so neither the top's
-  repairs nor its sign-off check them: 207 tile input pins are over 320 ps at SS, up to
-  1,053 ps on the query load bus, where the tile's own sign-off drives each input from a
-  BUFx4. The flat timing of both levels covers these paths and passes, and the top's
-  recovery leaves their fan-in at its Vt (`runs/top-19-tile-input-edges.rst`). Path
-  repeaters on those nets were tried (`make top-tile-pin-slew-trial`, 206 repeaters,
-  489 nets routed again) and stopped for time in the detailed route
-  (`runs/top-18-third-round.rst`).
-- The tile's constant `out_data[63]`: taking it off the port re-placed the tile, which then
-  missed setup by 44.6 ps and overflowed its global route, so the port stays
-  (`runs/tile-08-sum-sign-port.rst`).
+  `intake.write_address[7]`), behind one delay buffer at the centre of five registers
+  75 um apart. The leaf balance now splits such leaves (commit 287f684); no routed top
+  has shown the effect yet.
+- In the release build the tiles' input pins had no slew limit in the tiles' timing
+  views, so 207 of them were driven with edges over 320 ps, up to 1,053 ps, and only
+  the flat timing judged those paths. The views now carry the limit, and the top's
+  repairs handle those nets from placement on (140 slew pins on the first detailed
+  route's extraction, the tile inputs among them, against 185 without them on the
+  release build), but the route ECO has not finished on such a top
+  (`runs/top-20-tile-input-limit.rst`).
+- The top's route ECO stopped in its first round on the main build with one violation,
+  a pin without access point (`spine.column[1].data[141]$_DFF_P_/SE`), after 444 nets
+  were routed again; what the router met there has not been read.
+- The tile's constant `out_data[63]` is gone from the tile (commit c85ddf8), which
+  passes its sign-off, but no top has been signed off on that tile.
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
