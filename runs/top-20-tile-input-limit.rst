@@ -83,6 +83,7 @@ the session's time ran out, so it stays open.
 The same flow on the tile of ``runs/tile-13-constant-port-out.rst`` (branch build,
 ``make signoff`` from commit 020b60c) passed the first round with no violation. Its
 sinks came at 485.1 to 579.6 ps after the late-branch pass and at 489.6 to 587.8 ps on
-the first round's extraction, with 109 slew pins left there; its second round was
-running when this record was written. Neither build has reached the sign-off of a new
-routed top.
+the first round's extraction, with 109 slew pins left there. Its second round
+then also left no violation, with setup +8.0 ps (SS), hold +4.2 ps (FF) and 24 slew pins
+on its own extraction, and its third round was running at the last landing. Neither
+build has reached the sign-off of a new routed top.
