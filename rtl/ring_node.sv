@@ -5,7 +5,7 @@
 // acknowledges, and only then applies the status to its registers. The core takes the
 // image once it sees the acknowledge, and neither side changes its data until the
 // handshake ends. While the ring side is in reset the core answers a snapshot request
-// itself, keeping the scale it holds, and drops its status updates.
+// itself, keeping the scale it holds, and keeps its status for the first handshake after.
 module ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -53,7 +53,7 @@ module ring_node (
   logic        status_apply;
   logic        held_busy;
   logic        held_error;
-  logic        held_done;
+  logic [15:0] held_done;
   logic [31:0] image;
   logic        image_settings;
   logic        image_clk;
@@ -75,10 +75,10 @@ module ring_node (
   logic        snapshot_carried;
   logic        status_dirty;
   logic        error_pending;
-  logic        done_pending;
+  logic [15:0] done_pending;
   logic        sent_busy;
   logic        sent_error;
-  logic        sent_done;
+  logic [15:0] sent_done;
   logic        handshake_start;
   logic        answered;
   logic        aborted;
@@ -288,30 +288,28 @@ module ring_node (
 
   // Status goes out with each handshake. Events of the start cycle travel in this
   // handshake, except a new descriptor, which needs a handshake that begins after it.
-  // Status that falls due while the ring side is in reset is dropped.
+  // The core sees the end of a ring reset a ring cycle and a synchronizer late, and
+  // the ring side already runs by then, so status is kept while ring_down is high and
+  // goes out with the first handshake after it. Descriptor ends are counted, since
+  // several can end during one ring reset.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       snapshot_wanted <= 1'b0;
       snapshot_carried <= 1'b0;
       status_dirty <= 1'b0;
       error_pending <= 1'b0;
-      done_pending <= 1'b0;
+      done_pending <= '0;
     end else if (handshake_start) begin
       snapshot_wanted <= snapshot_request;
       snapshot_carried <= snapshot_wanted;
       status_dirty <= snapshot_request || desc_done;
       error_pending <= 1'b0;
-      done_pending <= 1'b0;
-    end else if (ring_down) begin
-      snapshot_wanted <= snapshot_request || (snapshot_wanted && !skipped);
-      status_dirty <= 1'b0;
-      error_pending <= 1'b0;
-      done_pending <= 1'b0;
+      done_pending <= '0;
     end else begin
-      snapshot_wanted <= snapshot_wanted || snapshot_request;
+      snapshot_wanted <= snapshot_request || (snapshot_wanted && !skipped);
       status_dirty <= status_dirty || snapshot_request || desc_done;
       error_pending <= error_pending || index_error;
-      done_pending <= done_pending || desc_done;
+      done_pending <= done_pending + 16'(desc_done);
     end
   end
 
@@ -319,7 +317,7 @@ module ring_node (
     if (handshake_start) begin
       sent_busy <= desc_active;
       sent_error <= error_pending || index_error;
-      sent_done <= done_pending || desc_done;
+      sent_done <= done_pending + 16'(desc_done);
     end
   end
 

@@ -14,7 +14,7 @@ module ring_registers (
   input  logic        status_update,
   input  logic        status_busy,
   input  logic        status_error,
-  input  logic        status_done,
+  input  logic [15:0] status_done,
 
   output logic [31:0] score_scale,
   output logic        settings_valid
@@ -63,7 +63,7 @@ module ring_registers (
       end
       if (status_update) begin
         busy <= status_busy;
-        completed <= completed + 16'(status_done);
+        completed <= completed + status_done;
       end
       if (status_update && status_error) begin
         index_error <= 1'b1;
