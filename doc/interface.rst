@@ -63,7 +63,8 @@ Descriptor
 
 A descriptor starts work on a range of query blocks of one packed sequence. It is taken
 when ``desc_valid`` and ``desc_ready`` are both high. ``desc_ready`` is high when no
-descriptor is in progress, or when the one in progress has issued its last key.
+descriptor is in progress, or when the one in progress has issued its last key. It
+rises 21 cycles before the P beat of that key (23 at 16 lanes).
 
 ========= ================= =====================================================
 bits      field             meaning
@@ -80,7 +81,9 @@ A descriptor with ``load_table`` set starts a new sequence: the table is request
 written, the slot tags are cleared, and no key block held from before is reused.
 A descriptor without it continues the sequence of the table already held, and key
 blocks held in the slots may be reused. The first descriptor after a core reset must
-set ``load_table``; the engine's behaviour is otherwise undefined.
+set ``load_table``; the engine's behaviour is otherwise undefined. A descriptor whose
+blocks are all skipped (section Score order and the P port) ends once its table, if it
+loads one, is written, and counts as completed.
 
 Cumulative-length table
 -----------------------
@@ -147,7 +150,9 @@ table       ``cu[16i+m]`` at   [15:0] index echo, [17:16] kind echo, [61:18] zer
 Elements are E4M3 and scales E8M0. The engine uses the key position and valid flag as
 given. Every beat echoes the sequence number, kind and index of the request that it
 answers. A beat whose sequence, kind or index echo differs from that request is still
-written, and sets the sticky ``index_error`` bit of the status register.
+written, and sets the sticky ``index_error`` bit of the status register. The bit is set
+with the end handshake of that beat's descriptor, and a core reset before that end drops
+the error.
 
 Score order and the P port
 --------------------------
@@ -259,13 +264,17 @@ ring write that lands during the handshake goes to the register and is taken at 
 descriptor, so writes are never lost or torn. If the snapshot differs from the setting in
 use, the first key of the new descriptor waits until the last key of the old one has left
 the tiles. Status crosses back by the same handshake, at each descriptor start and at
-each descriptor end, so the ``busy`` bit and the descriptor count are those of the last
-handshake.
+each descriptor end, so the ``busy`` bit, ``index_error`` and the descriptor count are
+those of the last handshake. The handshake at a descriptor's end carries status only and
+leaves the core's scale as it is.
 
 A ring reset never blocks a descriptor. If the ring side is in reset when a descriptor
 starts, or enters reset while the core waits for the acknowledge, the descriptor starts
-at once with the scale that the core holds. Status updates that fall due while the ring
-side is in reset are dropped, and the status register holds its reset value then anyway.
+at once with the scale that the core holds. Status that falls due while the ring side is
+in reset goes to the ring side with the first handshake after the reset ends: ``busy`` as
+it is then, ``index_error`` if an error fell due, and one count for every descriptor that
+ended. For example, a descriptor taken just after the ring reset ends reads busy while it
+streams, and one that ends while ``ring_rst_n`` is low counts 1 once the reset ends.
 
 Resets
 ------

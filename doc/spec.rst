@@ -143,8 +143,8 @@ port 16 cycles before that key's P beat (section Latency).
 Query rows
 ~~~~~~~~~~
 
-Query rows come in records of one query block (eight rows), requested in block order
-while the query buffer has room for another. The query buffer holds 15 blocks. Each
+Query rows come in records of one query block (eight rows), requested in block order,
+at most four at a time, while the query buffer has room for another. The query buffer holds 15 blocks. Each
 address of it is 256 bits across its four macros, a row takes two addresses and the
 15 blocks take addresses 0 to 239. The scales (16 bits a row) go into addresses 240 to
 247, where a record's 128 bits of scales fill exactly two of the four macros at one
@@ -226,7 +226,9 @@ pauses resumes on an even cycle.
 
 Reads follow the fill. A stream may read key ``i`` of a slot as soon as both its chunks
 have been written, so a block starts streaming when its first key arrives rather than
-when the whole record is in. Where the fill falls behind, the stream waits and the P
+when the whole record is in. A stream that has caught up with the fill reads a key six
+or seven cycles after its beat is taken, since the read waits for an even cycle, so the
+key's P beat comes 26 or 27 cycles after the beat (28 or 29 at 16 lanes). Where the fill falls behind, the stream waits and the P
 port shows a gap of one or more beats.
 
 A slot is refilled only when every pair still queued that needs the block it holds has
@@ -235,8 +237,9 @@ stream. A stream that has started never stalls, and records arrive in order at o
 every two cycles, the rate at which the stream reads, so the fill trails the last read
 and never overtakes it. ``fill_tready`` therefore never waits for space. The refill
 runs while the other slot streams, and a full key block streams for 256 cycles, so a fetch latency of up to about 250 cycles is hidden. For a single long
-document at a fetch latency of 100 cycles, the stream waits for keys only before its
-first key block.
+document at a fetch latency of 100 cycles, the stream waits for keys only in the first
+query block after a table load, before its first key block and wherever query records
+are fetched ahead of one of its key blocks.
 
 Statistics credits
 ------------------
@@ -279,9 +282,11 @@ cleared only by a ring reset, and send it with the image. The core takes the ima
 scale only when the bit is set, and otherwise keeps its own. The core also watches the
 ring side's reset through a ``sync_bit``. When the ring side is in reset at a descriptor
 start, or goes into reset while the core waits for the acknowledge, the core answers the
-snapshot itself with the scale it holds, so the descriptor starts at once. Status that
-falls due meanwhile is dropped, since the ring's status register is at its reset value
-then anyway.
+snapshot itself with the scale it holds, so the descriptor starts at once. The core
+sees the reset end a ring cycle and two or three core cycles after the ring side runs
+again, so it keeps any status that falls due while it sees the reset and sends it with
+the first handshake after. Descriptor ends therefore cross as a 16-bit count rather than
+a flag, because several descriptors can end during one ring reset.
 
 Each reset is synchronized in its own domain, and every register other than those of
 ``reset_sync`` takes a synchronous reset, because no ASAP7 scan flop has an asynchronous
@@ -836,8 +841,8 @@ from the ring side, each through ``sync_bit``. The data is written at least one 
 its own clock before the request or acknowledge that announces it changes, and is held
 until the handshake completes. Each side first copies the other side's data into
 registers of its own clock, enabled by the synchronized request or acknowledge, and only
-then uses it. The ring side applies the status to its registers, the incrementing
-descriptor count among them, one ring cycle after copying it, and the core takes the
+then uses it. The ring side applies the status to its registers, adding the count of
+descriptor ends to the descriptor count, one ring cycle after copying it, and the core takes the
 scale and ``settings_valid`` of the image in one copy. The ring side's held copies take no reset,
 so that a ring reset never changes the image while the core may be sampling it.
 
