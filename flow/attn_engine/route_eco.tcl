@@ -547,18 +547,34 @@ proc route_changed_nets {round drc_input grt_args neighbour_clocks} {
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   # Should the router still find a pin without an access point, that pin's net is routed
-  # again as well, and the route starts over (at most three times).
+  # again as well, and the route starts over. Should the route end with violations left,
+  # the nets that they name are taken up and routed again in the same way. At most three
+  # attempts either way.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args -verbose 1} error]
     set route_log [utl::teeStringEnd]
+    set markers 0
+    set drc_text ""
     if {!$failed} {
-      break
+      set report [open $drc_output]
+      set drc_text [read $report]
+      close $report
+      set markers [regexp -all -line {^\s*violation type:} $drc_text]
+      if {!$markers} {
+        break
+      }
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins] || $attempt >= 3} {
+    if {$failed && (![llength $pins] || $attempt >= 3)} {
       utl::error FLW 952 "route ECO: detailed route of round $round failed: $error"
     }
+    if {$markers && ($attempt >= 3 || ![regexp {net:\S+} $drc_text])} {
+      write_db $::env(RESULTS_DIR)/5_2_route_eco_violations.odb
+      utl::error FLW 951 "route ECO: the detailed route of round $round left $markers violations ([file tail $drc_output]);\
+        the database is kept as 5_2_route_eco_violations.odb"
+    }
+    set retry_nets {}
     foreach {-> pin_name} $pins {
       # the router prints the database's own name, escapes included
       set iterm [$::block findITerm $pin_name]
@@ -568,23 +584,26 @@ proc route_changed_nets {round drc_input grt_args neighbour_clocks} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         utl::error FLW 953 "route ECO: no pin $pin_name in the database"
       }
-      set wire [[$iterm getNet] getWire]
+      lappend retry_nets [$iterm getNet]
+      puts "route ECO: no access point on $pin_name, its net is routed again"
+    }
+    if {$markers} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $drc_text] {
+        set net [$::block findNet [string map {"\\" ""} $name]]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend retry_nets $net
+        }
+      }
+      puts "route ECO: round $round, attempt $attempt left $markers violations, their nets routed again"
+    }
+    foreach net [lsort -unique $retry_nets] {
+      set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      puts "route ECO: no access point on $pin_name, its net is routed again"
     }
   }
 
-  # no violation may be left
-  set report [open $drc_output]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  if {$markers} {
-    write_db $::env(RESULTS_DIR)/5_2_route_eco_violations.odb
-    utl::error FLW 951 "route ECO: the detailed route of round $round left $markers violations ([file tail $drc_output]);\
-      the database is kept as 5_2_route_eco_violations.odb"
-  }
   puts "route ECO: round $round, detailed route left no violation"
 }
 
