@@ -37,6 +37,11 @@ module attn_engine_tb;
   localparam int OP_EXPECT_OVERLAP = 13;
   localparam int OP_WAIT_MARKED = 14;
   localparam int OP_SNAPSHOT_RACE = 15;
+  localparam int OP_RESET_BOTH = 16;
+  localparam int OP_RING_RESET_DESC = 17;
+  localparam int OP_KEY_HOLD = 18;
+  localparam int OP_KEY_DELAY = 19;
+  localparam int OP_LAST_KEY = 20;
   localparam logic [31:0] RESET_NOW = 32'hFFFF_FFFF;
 
   // interface constants
@@ -77,6 +82,7 @@ module attn_engine_tb;
 
   localparam int STALL_LIMIT = 20000;
   localparam real RING_PERIOD = 4.012;
+  localparam real RING_START = 1.37;
 
   // clocks and resets
   real core_period = 1.0;
@@ -258,7 +264,7 @@ module attn_engine_tb;
   end
 
   initial begin
-    #1.37;
+    #RING_START;
     forever begin
       ring_clk = ~ring_clk;
       #(RING_PERIOD / 2.0);
@@ -362,6 +368,15 @@ module attn_engine_tb;
   int trigger_kind;
   int trigger_beat;
 
+  // one key beat held back to place a descriptor's last key
+  bit hold_armed = 1'b0;
+  int hold_beat = 0;
+  longint hold_release = -1;
+  longint hold_reached = -1;
+  longint hold_taken = -1;
+  longint key_delay = -1;
+  longint issue_reference = 0;
+
   // statistics port
   int stat_mode = 1;
   int stat_percent = 100;
@@ -395,6 +410,9 @@ module attn_engine_tb;
   int word_id = 0;
   int ring_release = 0;
   bit ring_checks = 1'b0;
+  longint ring_edges = 0;
+  int ring_ends = 0;
+  longint ring_end_cycle = -1;
   bit forward_expected = 1'b0;
   logic [31:0] forward_data;
   logic [31:0] forward_mask;
@@ -535,6 +553,11 @@ module attn_engine_tb;
     after_table = 1'b0;
     tready_busy = 0;
     beats_owed = 0;
+    hold_armed = 1'b0;
+    hold_release = -1;
+    hold_reached = -1;
+    hold_taken = -1;
+    key_delay = -1;
   endtask
 
   function automatic int busy_cycles(input int kind, input int beat);
@@ -582,8 +605,13 @@ module attn_engine_tb;
   task automatic drive_fetcher();
     logic [575:0] word;
     logic [63:0] user;
+    bit held;
 
     if (serving && fill_tvalid && fill_tready) begin
+      if (hold_armed && serve_kind == KIND_KEY && serve_beat == hold_beat) begin
+        hold_armed = 1'b0;
+        hold_taken = core_cycle;
+      end
       serve_beat++;
       if (trigger_armed && serve_kind == trigger_kind && serve_beat == trigger_beat) begin
         trigger_armed = 1'b0;
@@ -607,9 +635,15 @@ module attn_engine_tb;
       serving = 1'b1;
     end
 
+    held = serving && hold_armed && serve_kind == KIND_KEY && serve_beat == hold_beat &&
+           (hold_release < 0 || core_cycle < hold_release);
+    if (held && hold_reached < 0) begin
+      hold_reached = core_cycle;
+    end
+
     if (fill_tvalid && !fill_tready) begin
       // the beat is held until it is taken
-    end else if (serving && (next_random(fetch_random) % 100) >= fetch_gap_percent) begin
+    end else if (serving && !held && (next_random(fetch_random) % 100) >= fetch_gap_percent) begin
       word = case_words[serve_base + serve_beat];
       user = word[575:512];
       serve_marked = user[63] || user[62];
@@ -1041,8 +1075,15 @@ module attn_engine_tb;
   always @(posedge ring_clk) begin
     bit in_reset;
 
+    ring_edges++;
     in_reset = !ring_rst_n || ring_release < 2;
     ring_release = !ring_rst_n ? 0 : ((ring_release < 3) ? ring_release + 1 : ring_release);
+
+    // the ring side leaves reset on the second ring edge after the pin rises
+    if (in_reset && ring_release == 2) begin
+      ring_end_cycle = core_cycle;
+      ring_ends++;
+    end
 
     if (!ring_checks) begin
       forward_expected = 1'b0;
@@ -1082,6 +1123,11 @@ module attn_engine_tb;
         forward_id = word_id;
       end
     end
+  end
+
+  // A short pulse on ring_rst_n may fit between two ring edges.
+  always @(negedge ring_rst_n) begin
+    ring_release = 0;
   end
 
   // ring sequencer: drives words at the falling edge of ring_clk
@@ -1216,6 +1262,14 @@ module attn_engine_tb;
           end
           RING_RELEASE: begin
             @(negedge ring_clk);
+
+            // a planned release ends the ring side's reset on ring edge op.cycles
+            if (op.cycles > 0 && ring_edges > longint'(op.cycles) - 2) begin
+              fail($sformatf("ring release planned for ring edge %0d, already at edge %0d", op.cycles, ring_edges));
+            end
+            while (op.cycles > 0 && ring_edges < longint'(op.cycles) - 2) begin
+              @(negedge ring_clk);
+            end
             ring_held = 1'b0;
             ring_reset_end(op);
             ring_idle();
@@ -1297,14 +1351,17 @@ module attn_engine_tb;
     desc_data = {next_random(script_random), next_random(script_random)};
   endtask
 
-  task automatic wait_done(input int settle);
+  // A descriptor without a valid block has no beat to wait for, so `ended` also waits for
+  // desc_ready after the last descriptor taken.
+  task automatic wait_done(input int settle, input bit ended);
     int stall;
     int beats_seen;
     int stats_seen;
     stall = 0;
     beats_seen = beat_next;
     stats_seen = stat_next;
-    while (beat_next != beat_end || stat_next != stat_end) begin
+    while (beat_next != beat_end || stat_next != stat_end ||
+           (ended && ready_watch >= 0 && ready_cycle[ready_watch] < 0)) begin
       @(negedge core_clk);
       if (beat_next != beats_seen || stat_next != stats_seen) begin
         stall = 0;
@@ -1395,6 +1452,178 @@ module attn_engine_tb;
     wait_ring(id);
   endtask
 
+  // descriptor taken on core edge `cycle`
+  task automatic offer_at(input int index, input longint cycle);
+    if (core_cycle >= cycle) begin
+      fail($sformatf("descriptor %0d planned for core edge %0d, already at edge %0d", index, cycle, core_cycle));
+    end
+    while (core_cycle < cycle - 1) begin
+      @(negedge core_clk);
+    end
+    offered_desc = index;
+    desc_data = descriptor(index)[63:0];
+    desc_valid = 1'b1;
+    while (offered_desc >= 0) begin
+      @(negedge core_clk);
+    end
+    desc_valid = 1'b0;
+    desc_data = {next_random(script_random), next_random(script_random)};
+    if (accept_cycle != cycle) begin
+      fail($sformatf("descriptor %0d taken on core edge %0d, planned for %0d", index, accept_cycle, cycle));
+    end
+  endtask
+
+  // Both reset pins low together, the ring pin released `lead` core cycles before the core
+  // pin, and a descriptor taken two core cycles after both sides have left reset.
+  task automatic reset_both(input int lead, input int index);
+    int ends;
+    longint core_end;
+    longint both_end;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scale_shadow = SCALE_RESET;
+    fill_tvalid = 1'b0;
+    fill_tlast = 1'b0;
+    fill_req_ready = 1'b0;
+    repeat (12) begin
+      @(negedge core_clk);
+    end
+
+    ends = ring_ends;
+    ring_rst_n = 1'b1;
+    repeat (lead) begin
+      @(negedge core_clk);
+    end
+    core_rst_n = 1'b1;
+
+    // the core leaves reset on the second core edge after its pin
+    core_end = core_cycle + 2;
+    while (ring_ends == ends) begin
+      @(negedge core_clk);
+    end
+    both_end = (ring_end_cycle > core_end) ? ring_end_cycle : core_end;
+    offer_at(index, both_end + 2);
+  endtask
+
+  // ring_rst_n low for `pulse_ps` with the ring idle, and a descriptor taken `place` core
+  // cycles after the ring side has left reset
+  task automatic ring_reset_desc(input int pulse_ps, input int index, input int place);
+    int ends;
+    @(negedge core_clk);
+    ends = ring_ends;
+    ring_rst_n = 1'b0;
+    scale_shadow = SCALE_RESET;
+    #(real'(pulse_ps) / 1000.0);
+    ring_rst_n = 1'b1;
+    while (ring_ends == ends) begin
+      @(negedge core_clk);
+    end
+    offer_at(index, ring_end_cycle + place);
+  endtask
+
+  // Core edges up to ring edge `number`, from the timing of the two clock generators, or -1
+  // where the two clocks' edges meet. Verilator gives $realtime in whole nanoseconds here,
+  // which is too coarse for this.
+  function automatic longint cycle_at_ring_edge(input longint number);
+    longint half_ps;
+    longint edge_ps;
+    half_ps = longint'(core_period * 500.0);
+    edge_ps = longint'(RING_START * 1000.0) + (number - 1) * longint'(RING_PERIOD * 1000.0);
+    if ((edge_ps - half_ps) % (2 * half_ps) == 0) begin
+      return -1;
+    end
+    return (edge_ps + half_ps) / (2 * half_ps);
+  endfunction
+
+  // The fetcher stops at the held key beat, and the stream catches up with it: the P beats
+  // of every key before it are out. The descriptor's keys start at the record's first beat.
+  task automatic wait_key_held();
+    int stall;
+    stall = 0;
+    while (hold_reached < 0 || ready_watch < 0 || beat_next < desc_beat_base(ready_watch) + hold_beat) begin
+      @(negedge core_clk);
+      stall++;
+      if (stall > STALL_LIMIT) begin
+        fail($sformatf("the fetcher never reached key beat %0d", hold_beat));
+      end
+    end
+  endtask
+
+  task automatic wait_last_issue(output longint issue);
+    int stall;
+    if (ready_watch < 0) begin
+      fail("no descriptor taken since the core reset");
+    end
+    stall = 0;
+    while (ready_cycle[ready_watch] < 0) begin
+      @(negedge core_clk);
+      stall++;
+      if (stall > STALL_LIMIT) begin
+        fail($sformatf("descriptor %0d never issued its last key", ready_watch));
+      end
+    end
+
+    // desc_ready rises in the cycle after the last key issues
+    issue = ready_cycle[ready_watch] - 1;
+  endtask
+
+  // Hand over the held beat and measure the cycles from it to the descriptor's last key.
+  // Issue only comes on every other cycle, so the delay holds for a beat taken on a cycle
+  // of the same parity relative to issue_reference.
+  task automatic measure_key_delay();
+    longint issue;
+    wait_key_held();
+    hold_release = core_cycle + 1;
+    wait_last_issue(issue);
+    key_delay = issue - hold_taken;
+    issue_reference = issue;
+  endtask
+
+  // With the ring side held in reset, end its reset on a ring edge chosen so that the
+  // descriptor's last key issues `place` core cycles after that edge, and hand over the held
+  // beat to match.
+  task automatic place_last_key(input int place);
+    longint release_edge;
+    longint expected_end;
+    longint target;
+    longint issue;
+    int id;
+    wait_key_held();
+    if (key_delay < 0) begin
+      fail("no key delay measured since the core reset");
+    end
+    if (!ring_held) begin
+      fail("last key placed with the ring side out of reset");
+    end
+
+    // the phase of the two clocks drifts by a core cycle in about 83 ring cycles
+    release_edge = ring_edges + 6;
+    forever begin
+      expected_end = cycle_at_ring_edge(release_edge);
+      target = expected_end + place;
+      if (expected_end >= 0 && (target - issue_reference) % 2 == 0 && target - key_delay > core_cycle + 2) begin
+        break;
+      end
+      release_edge++;
+      if (release_edge > ring_edges + 400) begin
+        fail($sformatf("no ring edge found to place the last key %0d core cycles after it", place));
+        return;
+      end
+    end
+    hold_release = target - key_delay - 1;
+    push_ring(RING_RELEASE, 1'b0, 0, 8'h00, '0, ENGINE_ID, 32'hFFFF_FFFF, int'(release_edge), id);
+    wait_last_issue(issue);
+    wait_ring(id);
+    if (ring_end_cycle != expected_end) begin
+      fail($sformatf("ring side left reset after core edge %0d, expected %0d", ring_end_cycle, expected_end));
+    end
+    if (issue - ring_end_cycle != place) begin
+      fail($sformatf("last key issued %0d core cycles after the ring side left reset, planned %0d",
+                     issue - ring_end_cycle, place));
+    end
+  endtask
+
   task automatic run_script();
     logic [575:0] word;
     int address;
@@ -1404,7 +1633,7 @@ module attn_engine_tb;
       case (int'(word[7:0]))
         OP_END: return;
         OP_DESC: offer_descriptor(int'(word[39:8]));
-        OP_WAIT_DONE: wait_done(int'(word[39:8]));
+        OP_WAIT_DONE: wait_done(int'(word[39:8]), word[40]);
         OP_WAIT: begin
           repeat (int'(word[39:8])) begin
             @(negedge core_clk);
@@ -1442,6 +1671,16 @@ module attn_engine_tb;
           fetch_ready_percent = int'(word[103:72]);
         end
         OP_RING_TRAFFIC: ring_traffic = word[8];
+        OP_RESET_BOTH: reset_both(int'(word[39:8]), int'(word[71:40]));
+        OP_RING_RESET_DESC: ring_reset_desc(int'(word[39:8]), int'(word[71:40]), int'(word[103:72]));
+        OP_KEY_HOLD: begin
+          hold_beat = int'(word[39:8]);
+          hold_release = -1;
+          hold_reached = -1;
+          hold_armed = 1'b1;
+        end
+        OP_KEY_DELAY: measure_key_delay();
+        OP_LAST_KEY: place_last_key(int'(word[39:8]));
         default: fail($sformatf("case file: unknown script operation %0d", word[7:0]));
       endcase
       address++;

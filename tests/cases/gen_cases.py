@@ -55,6 +55,11 @@ OP_RING_RELEASE = 12
 OP_EXPECT_OVERLAP = 13
 OP_WAIT_MARKED = 14
 OP_SNAPSHOT_RACE = 15
+OP_RESET_BOTH = 16
+OP_RING_RESET_DESC = 17
+OP_KEY_HOLD = 18
+OP_KEY_DELAY = 19
+OP_LAST_KEY = 20
 
 RESET_NOW = 0xFFFFFFFF
 CORRUPT_ECHO = 1 << 63
@@ -323,8 +328,8 @@ class TopCase:
         self.op(OP_DESC, index)
         return index
 
-    def wait_done(self, settle=40):
-        self.op(OP_WAIT_DONE, settle)
+    def wait_done(self, settle=40, ended=False):
+        self.op(OP_WAIT_DONE, settle, int(ended))
 
     def wait(self, cycles):
         self.wait_cycles += cycles
@@ -494,6 +499,45 @@ def ring_hold(case):
 def ring_release(case, addr=REG_STATUS, expect=0, mask=0xFFFFFFFF):
     """End the held ring reset, with a transaction in the first ring cycle after it."""
     case.op(OP_RING_RELEASE, 0, addr, expect, mask)
+
+
+def reset_both(case, lead, first):
+    """Both reset pins low together, the ring pin released `lead` core cycles before the core
+    pin, and descriptor `first` taken two core cycles after both sides have left reset."""
+    case.scale = DEFAULT_SCALE
+    case.settings_valid = False
+    case.loaded = None
+    case.last_scale = None
+    case.core_scale = DEFAULT_SCALE
+    index = case.desc(*first)
+    case.script.pop()
+    case.op(OP_RESET_BOTH, lead, index)
+
+
+def ring_reset_desc(case, pulse_ps, place, desc):
+    """ring_rst_n low for pulse_ps, and descriptor `desc` taken `place` core cycles after the
+    ring side has left reset."""
+    case.scale = DEFAULT_SCALE
+    case.settings_valid = False
+    index = case.desc(*desc)
+    case.script.pop()
+    case.op(OP_RING_RESET_DESC, pulse_ps, index, place)
+
+
+def key_hold(case, beat):
+    """The fetcher holds back this beat of the next key record until the script hands it over."""
+    case.op(OP_KEY_HOLD, beat)
+
+
+def measure_key_delay(case):
+    """Hand over the held beat and measure the cycles from it to the descriptor's last key."""
+    case.op(OP_KEY_DELAY)
+
+
+def last_key(case, place):
+    """With the ring side held in reset, end the reset so that the descriptor's last key issues
+    `place` core cycles after the ring side has left reset."""
+    case.op(OP_LAST_KEY, place)
 
 
 def expect_overlap(case, requests):
@@ -793,7 +837,65 @@ def case_ring_reset():
     ring_reset_held(case, sequence)
     case.ring_traffic(False)
     case.ring_read(REG_STATUS, 0, STATUS_BUSY)
+    status_after_ring_reset(case)
     return case
+
+
+def status_after_ring_reset(case):
+    """The core sees a ring reset end a ring cycle and a synchronizer after the ring side runs
+    again. Status that falls due in that window goes out with the first handshake after it."""
+    sequence = case.add(Sequence("ring-status", 600, [0, 600]))
+    case.fetch(5)
+
+    # power-up, and a descriptor just after it
+    for lead in range(4):
+        reset_both(case, lead, (sequence, 60, 61, True))
+        case.wait(300)
+        case.ring_read(REG_STATUS, STATUS_BUSY)
+        case.wait_done()
+
+    # a short ring reset, and a descriptor just after it
+    for place in (2, 3, 4):
+        ring_reset_desc(case, 3000, place, (sequence, 62, 63))
+        case.wait(300)
+        case.ring_read(REG_STATUS, STATUS_BUSY)
+        case.wait_done()
+
+    # A descriptor that ends just after a ring reset. Each table load clears the slot tags,
+    # so the descriptor fetches its key block, and the fetcher holds back the last key.
+    short = case.add(Sequence("ring-status-short", 64, [0, 64]))
+    case.desc(short, 8, 8, load_table=True)
+    case.wait_done(ended=True)
+    key_hold(case, 63)
+    case.desc(short, 7, 7)
+    measure_key_delay(case)
+    case.wait_done()
+
+    # The core still sees the ring side in reset for 6 or 7 core cycles after it has left,
+    # so the last placement lies on the edge of that window.
+    for place in range(2, 8):
+        case.desc(short, 8, 8, load_table=True)
+        case.wait_done(ended=True)
+        case.wait(100)
+        ring_hold(case)
+        case.wait(20)
+        key_hold(case, 63)
+        case.desc(short, 7, 7)
+        last_key(case, place)
+        case.wait_done()
+        case.wait(100)
+        case.ring_read(REG_STATUS, 1 << 16)
+
+    # two descriptors that end during one ring reset
+    case.wait(100)
+    ring_hold(case)
+    case.wait(20)
+    case.desc(short, 8, 8, load_table=True)
+    case.desc(short, 7, 7)
+    case.wait_done()
+    ring_release(case, REG_ID, ENGINE_ID)
+    case.wait(100)
+    case.ring_read(REG_STATUS, 2 << 16)
 
 
 def ring_reset_held(case, sequence):
