@@ -273,7 +273,7 @@ starts, or enters reset while the core waits for the acknowledge, the descriptor
 at once with the scale that the core holds. Status that falls due while the ring side is
 in reset goes to the ring side with the first handshake after the reset ends: ``busy`` as
 it is then, ``index_error`` if an error fell due, and one count for every descriptor that
-ended. For example, a descriptor taken just after the ring reset ends reads busy while it
+ended. Status whose handshake the reset cuts is sent again then too. For example, a descriptor taken just after the ring reset ends reads busy while it
 streams, and one that ends while ``ring_rst_n`` is low counts 1 once the reset ends.
 
 Resets
