@@ -290,9 +290,10 @@ module ring_node (
   // handshake, except a new descriptor, which needs a handshake that begins after it.
   // The core sees the end of a ring reset a ring cycle and a synchronizer late, and
   // the ring side already runs by then, so status is kept while ring_down is high and
-  // goes out with the first handshake after it. A handshake that the ring reset cuts
-  // takes its status back, to send it again. Descriptor ends are counted, since
-  // several can end during one ring reset.
+  // goes out with the first handshake after it. That handshake also comes when nothing
+  // fell due, so that busy is right again after every ring reset. A handshake that the
+  // ring reset cuts takes its status back, to send it again. Descriptor ends are
+  // counted, since several can end during one ring reset.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       snapshot_wanted <= 1'b0;
@@ -308,7 +309,7 @@ module ring_node (
       done_pending <= '0;
     end else begin
       snapshot_wanted <= snapshot_request || (snapshot_wanted && !skipped);
-      status_dirty <= status_dirty || snapshot_request || desc_done || aborted;
+      status_dirty <= status_dirty || snapshot_request || desc_done || ring_down;
       error_pending <= error_pending || index_error || (aborted && sent_error);
       done_pending <= done_pending + 16'(desc_done) + (aborted ? sent_done : 16'd0);
     end
