@@ -42,6 +42,8 @@ module attn_engine_tb;
   localparam int OP_KEY_HOLD = 18;
   localparam int OP_KEY_DELAY = 19;
   localparam int OP_LAST_KEY = 20;
+  localparam int OP_RING_FALL_DESC = 21;
+  localparam int OP_RING_FALL_END = 22;
   localparam logic [31:0] RESET_NOW = 32'hFFFF_FFFF;
 
   // interface constants
@@ -83,6 +85,14 @@ module attn_engine_tb;
   localparam int STALL_LIMIT = 20000;
   localparam real RING_PERIOD = 4.012;
   localparam real RING_START = 1.37;
+
+  // where ring_rst_n falls against a descriptor's last key
+  localparam int FALL_AFTER_KEY = 0;
+  localparam int FALL_BEFORE_APPLY = 1;
+  localparam int FALL_BEFORE_KEY = 2;
+
+  // core cycles that ring_rst_n stays low after a planned fall
+  localparam int FALL_HOLD = 16;
 
   // clocks and resets
   real core_period = 1.0;
@@ -413,6 +423,9 @@ module attn_engine_tb;
   longint ring_edges = 0;
   int ring_ends = 0;
   longint ring_end_cycle = -1;
+  bit fall_pending = 1'b0;
+  longint fall_edge = -1;
+  longint fall_edge_cycle = -1;
   bit forward_expected = 1'b0;
   logic [31:0] forward_data;
   logic [31:0] forward_mask;
@@ -1085,6 +1098,13 @@ module attn_engine_tb;
       ring_ends++;
     end
 
+    // the ring side's reset flag rises on the first ring edge after the pin falls
+    if (fall_pending) begin
+      fall_pending = 1'b0;
+      fall_edge = ring_edges;
+      fall_edge_cycle = core_cycle;
+    end
+
     if (!ring_checks) begin
       forward_expected = 1'b0;
     end else if (in_reset) begin
@@ -1128,6 +1148,7 @@ module attn_engine_tb;
   // A short pulse on ring_rst_n may fit between two ring edges.
   always @(negedge ring_rst_n) begin
     ring_release = 0;
+    fall_pending = 1'b1;
   end
 
   // ring sequencer: drives words at the falling edge of ring_clk
@@ -1522,6 +1543,10 @@ module attn_engine_tb;
     offer_at(index, ring_end_cycle + place);
   endtask
 
+  function automatic longint ring_edge_ps(input longint number);
+    return longint'(RING_START * 1000.0) + (number - 1) * longint'(RING_PERIOD * 1000.0);
+  endfunction
+
   // Core edges up to ring edge `number`, from the timing of the two clock generators, or -1
   // where the two clocks' edges meet. Verilator gives $realtime in whole nanoseconds here,
   // which is too coarse for this.
@@ -1529,7 +1554,7 @@ module attn_engine_tb;
     longint half_ps;
     longint edge_ps;
     half_ps = longint'(core_period * 500.0);
-    edge_ps = longint'(RING_START * 1000.0) + (number - 1) * longint'(RING_PERIOD * 1000.0);
+    edge_ps = ring_edge_ps(number);
     if ((edge_ps - half_ps) % (2 * half_ps) == 0) begin
       return -1;
     end
@@ -1624,6 +1649,176 @@ module attn_engine_tb;
     end
   endtask
 
+  // times of core edges, in ps
+  function automatic longint core_edge_ps(input longint cycle);
+    return (2 * cycle - 1) * longint'(core_period * 500.0);
+  endfunction
+
+  function automatic longint core_fall_ps(input longint cycle);
+    return 2 * cycle * longint'(core_period * 500.0);
+  endfunction
+
+  // number of the first ring edge after time `ps`
+  function automatic longint ring_edge_after(input longint ps);
+    longint start;
+    longint period;
+    start = longint'(RING_START * 1000.0);
+    period = longint'(RING_PERIOD * 1000.0);
+    if (ps < start) begin
+      return 1;
+    end
+    return (ps - start) / period + 2;
+  endfunction
+
+  // Core edge on which the core first sees a ring reset whose pin falls on the falling core
+  // edge after core edge `cycle`, or -1 where edges meet. The ring side's reset flag rises on
+  // the first ring edge after the fall and crosses through two synchronizer stages.
+  function automatic longint reset_seen_cycle(input longint cycle);
+    longint flag_edge;
+    longint flag_cycle;
+    flag_edge = ring_edge_after(core_fall_ps(cycle));
+    if (ring_edge_ps(flag_edge - 1) == core_fall_ps(cycle)) begin
+      return -1;
+    end
+    flag_cycle = cycle_at_ring_edge(flag_edge);
+    return (flag_cycle < 0) ? -1 : flag_cycle + 3;
+  endfunction
+
+  // ring_rst_n falls on a falling core edge, and descriptor `index` is taken `place` cycles
+  // after the first core edge after the fall. Its snapshot handshake starts on the next core
+  // edge, and the fall is placed against the ring edges so that the core sees the reset
+  // `margin` + 1 cycles after that. With margin 0 the handshake starts on the last core edge
+  // before the core sees the reset.
+  task automatic ring_fall_desc(input int index, input int place, input int margin);
+    longint fall;
+    longint seen;
+    int ends;
+    fall = core_cycle + 4;
+    forever begin
+      seen = reset_seen_cycle(fall);
+      if (seen >= 0 && seen == fall + place + 3 + margin) begin
+        break;
+      end
+      fall++;
+      if (fall > core_cycle + 2000) begin
+        fail($sformatf("no core edge found to take descriptor %0d %0d cycles after ring_rst_n falls, %0d before the core sees it",
+                       index, place, margin));
+        return;
+      end
+    end
+
+    while (core_cycle < fall) begin
+      @(negedge core_clk);
+    end
+    ends = ring_ends;
+    ring_rst_n = 1'b0;
+    scale_shadow = SCALE_RESET;
+    offer_at(index, fall + 1 + place);
+    while (fall_pending) begin
+      @(negedge core_clk);
+    end
+    if (fall_edge_cycle + 3 != seen) begin
+      fail($sformatf("ring side's reset flag rose after core edge %0d, planned after %0d", fall_edge_cycle, seen - 3));
+    end
+
+    while (core_cycle < fall + FALL_HOLD) begin
+      @(negedge core_clk);
+    end
+    ring_rst_n = 1'b1;
+    while (ring_ends == ends) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // With the fetcher holding the descriptor's last key beat, hand it over so that the last
+  // key issues on a chosen core edge, and drop ring_rst_n against that edge. The end handshake
+  // starts on the next core edge and raises its request on the one after. The request takes
+  // two ring edges to cross, the ring side copies the status on the third and applies it on
+  // the fourth, so a fall before that edge cuts the handshake. The pin falls
+  //   FALL_AFTER_KEY: on the falling core edge `place` cycles after the last key
+  //   FALL_BEFORE_APPLY: on the last falling core edge before the ring side would apply
+  //   FALL_BEFORE_KEY: two cycles before the last key, timed so that the core sees the reset
+  //   on the edge after the handshake has started
+  task automatic ring_fall_end(input int mode, input int place);
+    longint target;
+    longint fall;
+    longint apply_edge;
+    longint fall_edges;
+    longint issue;
+    bit found;
+    int ends;
+    wait_key_held();
+    if (key_delay < 0) begin
+      fail("no key delay measured since the core reset");
+    end
+    if (!ring_rst_n || ring_release < 3) begin
+      fail("ring side in reset before the planned fall");
+    end
+    if (mode == FALL_AFTER_KEY && place < 1) begin
+      fail($sformatf("case file: ring_rst_n planned %0d cycles after the last key", place));
+    end
+
+    target = core_cycle + key_delay + 4;
+    forever begin
+      apply_edge = ring_edge_after(core_edge_ps(target + 2)) + 3;
+      case (mode)
+        FALL_AFTER_KEY: fall = target + place;
+        FALL_BEFORE_APPLY: fall = (ring_edge_ps(apply_edge) - 1) / core_fall_ps(1);
+        default: fall = target - 2;
+      endcase
+      found = (target - issue_reference) % 2 == 0 && cycle_at_ring_edge(apply_edge - 3) >= 0 &&
+              core_fall_ps(fall) < ring_edge_ps(apply_edge);
+      if (mode == FALL_BEFORE_APPLY) begin
+        found = found && core_fall_ps(fall) > ring_edge_ps(apply_edge - 1);
+      end
+      if (mode == FALL_BEFORE_KEY) begin
+        found = found && reset_seen_cycle(fall) == target + 2;
+      end
+      if (found) begin
+        break;
+      end
+      target++;
+      if (target > core_cycle + key_delay + 2000) begin
+        fail($sformatf("no core edge found to place the last key against ring_rst_n (mode %0d)", mode));
+        return;
+      end
+    end
+    hold_release = target - key_delay - 1;
+
+    while (core_cycle < fall) begin
+      @(negedge core_clk);
+    end
+    ends = ring_ends;
+    fall_edges = ring_edges;
+    ring_rst_n = 1'b0;
+    scale_shadow = SCALE_RESET;
+    wait_last_issue(issue);
+    if (issue != target) begin
+      fail($sformatf("last key issued on core edge %0d, planned %0d", issue, target));
+    end
+    if (fall_edges >= apply_edge) begin
+      fail($sformatf("ring_rst_n fell after ring edge %0d, on which the ring side applies the end status",
+                     apply_edge));
+    end
+    if (mode == FALL_BEFORE_APPLY && fall_edges != apply_edge - 1) begin
+      fail($sformatf("ring_rst_n fell after ring edge %0d, planned after %0d", fall_edges, apply_edge - 1));
+    end
+    while (fall_pending) begin
+      @(negedge core_clk);
+    end
+    if (mode == FALL_BEFORE_KEY && fall_edge_cycle + 3 != target + 2) begin
+      fail($sformatf("core sees the ring reset on core edge %0d, planned %0d", fall_edge_cycle + 3, target + 2));
+    end
+
+    while (core_cycle < fall + FALL_HOLD) begin
+      @(negedge core_clk);
+    end
+    ring_rst_n = 1'b1;
+    while (ring_ends == ends) begin
+      @(negedge core_clk);
+    end
+  endtask
+
   task automatic run_script();
     logic [575:0] word;
     int address;
@@ -1681,6 +1876,8 @@ module attn_engine_tb;
         end
         OP_KEY_DELAY: measure_key_delay();
         OP_LAST_KEY: place_last_key(int'(word[39:8]));
+        OP_RING_FALL_DESC: ring_fall_desc(int'(word[39:8]), int'(word[71:40]), int'(word[103:72]));
+        OP_RING_FALL_END: ring_fall_end(int'(word[39:8]), int'(word[71:40]));
         default: fail($sformatf("case file: unknown script operation %0d", word[7:0]));
       endcase
       address++;

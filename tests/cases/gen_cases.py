@@ -60,6 +60,13 @@ OP_RING_RESET_DESC = 17
 OP_KEY_HOLD = 18
 OP_KEY_DELAY = 19
 OP_LAST_KEY = 20
+OP_RING_FALL_DESC = 21
+OP_RING_FALL_END = 22
+
+# where ring_rst_n falls against a descriptor's last key
+FALL_AFTER_KEY = 0
+FALL_BEFORE_APPLY = 1
+FALL_BEFORE_KEY = 2
 
 RESET_NOW = 0xFFFFFFFF
 CORRUPT_ECHO = 1 << 63
@@ -540,6 +547,25 @@ def last_key(case, place):
     case.op(OP_LAST_KEY, place)
 
 
+def ring_fall_desc(case, place, margin, desc):
+    """ring_rst_n falls, descriptor `desc` is taken `place` core cycles after the first core edge
+    after the fall, and its snapshot handshake starts `margin` + 1 cycles before the core sees
+    the reset. The reset is released 16 core cycles after the fall."""
+    case.scale = DEFAULT_SCALE
+    case.settings_valid = False
+    index = case.desc(*desc)
+    case.script.pop()
+    case.op(OP_RING_FALL_DESC, index, place, margin)
+
+
+def ring_fall_end(case, mode, place=0):
+    """With the last key beat held, the last key issues against a fall of ring_rst_n that cuts
+    the end handshake. The reset is released 16 core cycles after the fall."""
+    case.scale = DEFAULT_SCALE
+    case.settings_valid = False
+    case.op(OP_RING_FALL_END, mode, place)
+
+
 def expect_overlap(case, requests):
     """At least this many requests so far went out for a new sequence while the fetcher still
     owed records of the one before."""
@@ -838,6 +864,7 @@ def case_ring_reset():
     case.ring_traffic(False)
     case.ring_read(REG_STATUS, 0, STATUS_BUSY)
     status_after_ring_reset(case)
+    status_of_cut_handshakes(case)
     return case
 
 
@@ -896,6 +923,58 @@ def status_after_ring_reset(case):
     ring_release(case, REG_ID, ENGINE_ID)
     case.wait(100)
     case.ring_read(REG_STATUS, 2 << 16)
+
+
+def status_of_cut_handshakes(case):
+    """A handshake that a ring reset cuts gives its status back, and the first handshake after
+    the reset sends it."""
+    sequence = case.add(Sequence("ring-cut", 600, [0, 600]))
+    short = case.add(Sequence("ring-cut-short", 64, [0, 64]))
+    wrong = case.add(Sequence("ring-cut-error", 64, [0, 64]))
+
+    # key 40 comes long after the start handshake, so only the end handshake carries the error
+    case.corrupt.add((case.sequences.index(wrong), 0, 40))
+
+    # A descriptor taken after ring_rst_n has fallen but before the core sees the reset starts
+    # a snapshot handshake that the reset cuts. The core sees the reset on the third core edge
+    # after the first ring edge after the fall, so by the phase of the clocks a descriptor on
+    # one of the first one to five core edges after the fall still starts one. Margin 0 starts
+    # the handshake on the last core edge before the core sees the reset, and the larger margin
+    # is the widest that the phase allows.
+    for place in range(4):
+        for margin in (0, 4 - place):
+            ring_fall_desc(case, place, margin, (sequence, 62, 63, True))
+            case.wait(300)
+            case.ring_read(REG_STATUS, STATUS_BUSY)
+            case.wait_done()
+
+    # a descriptor end whose handshake the reset cuts
+    placements = [(FALL_BEFORE_KEY, 0), (FALL_AFTER_KEY, 1), (FALL_AFTER_KEY, 2), (FALL_AFTER_KEY, 3),
+                  (FALL_BEFORE_APPLY, 0)]
+    for mode, place in placements:
+        case.desc(short, 8, 8, load_table=True)
+        case.wait_done(ended=True)
+        case.wait(100)
+        key_hold(case, 63)
+        case.desc(short, 7, 7)
+        ring_fall_end(case, mode, place)
+        case.wait_done()
+        case.wait(100)
+        case.ring_read(REG_STATUS, 1 << 16)
+
+    # the same with an index error in the descriptor, which the end handshake carries
+    for mode, place in ((FALL_BEFORE_KEY, 0), (FALL_AFTER_KEY, 1), (FALL_BEFORE_APPLY, 0)):
+        case.desc(wrong, 8, 8, load_table=True)
+        case.wait_done(ended=True)
+        case.wait(100)
+        key_hold(case, 63)
+        case.desc(wrong, 7, 7)
+        ring_fall_end(case, mode, place)
+        case.wait_done()
+        case.wait(100)
+        case.ring_read(REG_STATUS, STATUS_INDEX_ERROR | 1 << 16)
+        case.ring_write(REG_STATUS, STATUS_INDEX_ERROR)
+        case.ring_read(REG_STATUS, 1 << 16)
 
 
 def ring_reset_held(case, sequence):
