@@ -270,11 +270,13 @@ leaves the core's scale as it is.
 
 A ring reset never blocks a descriptor. If the ring side is in reset when a descriptor
 starts, or enters reset while the core waits for the acknowledge, the descriptor starts
-at once with the scale that the core holds. Status that falls due while the ring side is
-in reset goes to the ring side with the first handshake after the reset ends: ``busy`` as
-it is then, ``index_error`` if an error fell due, and one count for every descriptor that
-ended. Status whose handshake the reset cuts is sent again then too. For example, a descriptor taken just after the ring reset ends reads busy while it
-streams, and one that ends while ``ring_rst_n`` is low counts 1 once the reset ends.
+at once with the scale that the core holds. A ring reset clears the status register, and
+a handshake follows the end of every ring reset with ``busy`` as it is then. Status that
+falls due while the ring side is in reset goes with that handshake: ``index_error`` if an
+error fell due, and one count for every descriptor that ended. Status whose handshake the
+reset cuts is sent again then too. For example, a descriptor taken just after the ring
+reset ends reads busy while it streams, and one that ends while ``ring_rst_n`` is low
+counts 1 once the reset ends.
 
 Resets
 ------

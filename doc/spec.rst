@@ -285,8 +285,10 @@ start, or goes into reset while the core waits for the acknowledge, the core ans
 snapshot itself with the scale it holds, so the descriptor starts at once. The core
 sees the reset end a ring cycle and two or three core cycles after the ring side runs
 again, so it keeps any status that falls due while it sees the reset and sends it with
-the first handshake after. A handshake that the reset cuts gives its status back to be
-sent again, which covers a descriptor taken in the cycles before the core sees the reset. Descriptor ends therefore cross as a 16-bit count rather than
+the first handshake after. That handshake comes after every ring reset, so that ``busy``
+is right again even for a descriptor that started well before the reset. A handshake
+that the reset cuts gives its status back to be sent again, which covers a descriptor
+taken in the cycles before the core sees the reset. Descriptor ends therefore cross as a 16-bit count rather than
 a flag, because several descriptors can end during one ring reset.
 
 Each reset is synchronized in its own domain, and every register other than those of

@@ -56,13 +56,20 @@ the review fixes R11 to R16 and the single fill write bus, with the tile routed 
 and passing its whole sign-off run (`runs/tile-07-review-fixes.rst`) and the top placed
 with setup met after its first global route (`runs/top-05-band.rst`). After freeze an
 RTL change needs a reason from a report, a review or a failing test, named in its
-commit. Two have been made since: the fill intake's beat and data clock gates open on
+commit. Two were made before release 1.0: the fill intake's beat and data clock gates open on
 `fill_tready` (commit d513862, for the sign-off's setup miss at
 `intake.data_gate.icg/ENA` from `fill_tvalid`), and the key spine's four columns keep
 their own control registers, which synthesis had merged into one flop for all eight
 tiles (commit 7aecda2, for the flat timing's worst setup path). A third, the beat data select on
 `fill_tready` (commit 6a9b6aa, for the setup misses at `fill_tvalid`), was taken back in
 commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.rst`).
+Two more came after the release. The tile lost its constant `out_data[63]` and got its chunk select in
+eight copies (commit c85ddf8, for the tile's worst path group and the constant port), and
+the ring node keeps status that falls due while the core sees the ring side in reset,
+sends again the status of a handshake that a ring reset cuts, and sends its status after
+every ring reset (commits 8bcb8f1, 018bce5 and 2c86c41, for the failing sections of the top bench's `ring_reset` run: busy read 0 for a
+descriptor taken just after power-up or a ring reset, and a descriptor end just after a
+ring reset went uncounted).
 
 | target | limit | measured | source |
 |---|---|---|---|
