@@ -75,6 +75,7 @@ module ring_node (
   logic        snapshot_carried;
   logic        status_dirty;
   logic        error_pending;
+  logic        done_event;
   logic [15:0] done_pending;
   logic        sent_busy;
   logic        sent_error;
@@ -287,13 +288,23 @@ module ring_node (
   assign snapshot_take = snapshot_accepted && snapshot_settings;
 
   // Status goes out with each handshake. Events of the start cycle travel in this
-  // handshake, except a new descriptor, which needs a handshake that begins after it.
+  // handshake, except a new descriptor, which needs a handshake that begins after it,
+  // and a descriptor end, which the count takes a cycle late.
   // The core sees the end of a ring reset a ring cycle and a synchronizer late, and
   // the ring side already runs by then, so status is kept while ring_down is high and
   // goes out with the first handshake after it. That handshake also comes when nothing
   // fell due, so that busy is right again after every ring reset. A handshake that the
   // ring reset cuts takes its status back, to send it again. Descriptor ends are
-  // counted, since several can end during one ring reset.
+  // counted, since several can end during one ring reset. desc_done comes late in the
+  // cycle, so the count takes it from done_event, a cycle later.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      done_event <= 1'b0;
+    end else begin
+      done_event <= desc_done;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       snapshot_wanted <= 1'b0;
@@ -311,7 +322,7 @@ module ring_node (
       snapshot_wanted <= snapshot_request || (snapshot_wanted && !skipped);
       status_dirty <= status_dirty || snapshot_request || desc_done || ring_down;
       error_pending <= error_pending || index_error || (aborted && sent_error);
-      done_pending <= done_pending + 16'(desc_done) + (aborted ? sent_done : 16'd0);
+      done_pending <= done_pending + 16'(done_event) + (aborted ? sent_done : 16'd0);
     end
   end
 
@@ -319,7 +330,7 @@ module ring_node (
     if (handshake_start) begin
       sent_busy <= desc_active;
       sent_error <= error_pending || index_error;
-      sent_done <= done_pending + 16'(desc_done);
+      sent_done <= done_pending + 16'(done_event);
     end
   end
 
