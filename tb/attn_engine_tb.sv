@@ -44,6 +44,8 @@ module attn_engine_tb;
   localparam int OP_LAST_KEY = 20;
   localparam int OP_RING_FALL_DESC = 21;
   localparam int OP_RING_FALL_END = 22;
+  localparam int OP_RING_FALL_STREAM = 23;
+  localparam int OP_EXPECT_STREAMING = 24;
   localparam logic [31:0] RESET_NOW = 32'hFFFF_FFFF;
 
   // interface constants
@@ -90,6 +92,10 @@ module attn_engine_tb;
   localparam int FALL_AFTER_KEY = 0;
   localparam int FALL_BEFORE_APPLY = 1;
   localparam int FALL_BEFORE_KEY = 2;
+
+  // where ring_rst_n falls against a descriptor's start handshake
+  localparam int FALL_AFTER_APPLY = 0;
+  localparam int FALL_AFTER_CLOSE = 1;
 
   // core cycles that ring_rst_n stays low after a planned fall
   localparam int FALL_HOLD = 16;
@@ -1819,6 +1825,82 @@ module attn_engine_tb;
     end
   endtask
 
+  // Descriptor `index` is taken, and ring_rst_n falls on the falling core edge `delay` cycles
+  // later, with the start status already in the ring side's registers. The start handshake
+  // raises its request on the second core edge after the descriptor is taken, and the ring
+  // side applies the status and acknowledges on the fourth ring edge after that. The core
+  // drops the request on the third core edge after that ring edge, the acknowledge falls on
+  // the third ring edge after the request does, and the core closes the handshake on the third
+  // core edge after that. The pin falls
+  //   FALL_AFTER_APPLY: after the ring edge that applies the status, before the core closes
+  //   FALL_AFTER_CLOSE: after the core has closed the handshake
+  // It stays low for FALL_HOLD core cycles, or for `pulse_ps` where that is given, and the
+  // descriptor must still be streaming once the ring side has left reset.
+  task automatic ring_fall_stream(input int index, input int delay, input int phase, input int pulse_ps);
+    longint taken;
+    longint fall;
+    longint apply_edge;
+    longint answer;
+    longint acknowledge_fall;
+    longint closed;
+    longint fall_edges;
+    int ends;
+    taken = core_cycle + 2;
+    offer_at(index, taken);
+    fall = taken + delay;
+    apply_edge = ring_edge_after(core_edge_ps(taken + 2)) + 3;
+    answer = cycle_at_ring_edge(apply_edge) + 3;
+    acknowledge_fall = ring_edge_after(core_edge_ps(answer)) + 2;
+    closed = cycle_at_ring_edge(acknowledge_fall) + 3;
+    if (cycle_at_ring_edge(apply_edge) < 0 || cycle_at_ring_edge(acknowledge_fall) < 0) begin
+      fail($sformatf("descriptor %0d: a ring edge of its start handshake meets a core edge", index));
+    end
+
+    while (core_cycle < fall) begin
+      @(negedge core_clk);
+    end
+    ends = ring_ends;
+    fall_edges = ring_edges;
+    ring_rst_n = 1'b0;
+    scale_shadow = SCALE_RESET;
+    if (fall_edges < apply_edge) begin
+      fail($sformatf("ring_rst_n fell after ring edge %0d, before edge %0d that applies the start status",
+                     fall_edges, apply_edge));
+    end
+    if (phase == FALL_AFTER_APPLY && fall >= closed) begin
+      fail($sformatf("ring_rst_n fell after core edge %0d, once the start handshake closed on edge %0d", fall,
+                     closed));
+    end
+    if (phase == FALL_AFTER_CLOSE && fall < closed) begin
+      fail($sformatf("ring_rst_n fell after core edge %0d, before the start handshake closes on edge %0d", fall,
+                     closed));
+    end
+
+    if (pulse_ps > 0) begin
+      #(real'(pulse_ps) / 1000.0);
+    end else begin
+      while (core_cycle < fall + FALL_HOLD) begin
+        @(negedge core_clk);
+      end
+    end
+    ring_rst_n = 1'b1;
+    while (ring_ends == ends) begin
+      @(negedge core_clk);
+    end
+    expect_streaming();
+  endtask
+
+  // the last descriptor taken has not issued its last key yet
+  task automatic expect_streaming();
+    if (ready_watch < 0) begin
+      fail("no descriptor taken since the core reset");
+    end
+    if (ready_cycle[ready_watch] >= 0) begin
+      fail($sformatf("descriptor %0d issued its last key on core edge %0d, while the case still needs it streaming",
+                     ready_watch, ready_cycle[ready_watch] - 1));
+    end
+  endtask
+
   task automatic run_script();
     logic [575:0] word;
     int address;
@@ -1878,6 +1960,9 @@ module attn_engine_tb;
         OP_LAST_KEY: place_last_key(int'(word[39:8]));
         OP_RING_FALL_DESC: ring_fall_desc(int'(word[39:8]), int'(word[71:40]), int'(word[103:72]));
         OP_RING_FALL_END: ring_fall_end(int'(word[39:8]), int'(word[71:40]));
+        OP_RING_FALL_STREAM: ring_fall_stream(int'(word[39:8]), int'(word[71:40]), int'(word[103:72]),
+                                              int'(word[135:104]));
+        OP_EXPECT_STREAMING: expect_streaming();
         default: fail($sformatf("case file: unknown script operation %0d", word[7:0]));
       endcase
       address++;

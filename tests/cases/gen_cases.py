@@ -62,11 +62,17 @@ OP_KEY_DELAY = 19
 OP_LAST_KEY = 20
 OP_RING_FALL_DESC = 21
 OP_RING_FALL_END = 22
+OP_RING_FALL_STREAM = 23
+OP_EXPECT_STREAMING = 24
 
 # where ring_rst_n falls against a descriptor's last key
 FALL_AFTER_KEY = 0
 FALL_BEFORE_APPLY = 1
 FALL_BEFORE_KEY = 2
+
+# where ring_rst_n falls against a descriptor's start handshake
+FALL_AFTER_APPLY = 0
+FALL_AFTER_CLOSE = 1
 
 RESET_NOW = 0xFFFFFFFF
 CORRUPT_ECHO = 1 << 63
@@ -566,6 +572,21 @@ def ring_fall_end(case, mode, place=0):
     case.op(OP_RING_FALL_END, mode, place)
 
 
+def ring_fall_stream(case, delay, phase, desc, pulse_ps=0):
+    """Descriptor `desc` is taken, and ring_rst_n falls `delay` core cycles later, after the ring
+    side has applied its start status. The pin stays low 16 core cycles, or `pulse_ps`."""
+    case.scale = DEFAULT_SCALE
+    case.settings_valid = False
+    index = case.desc(*desc)
+    case.script.pop()
+    case.op(OP_RING_FALL_STREAM, index, delay, phase, pulse_ps)
+
+
+def expect_streaming(case):
+    """The last descriptor taken has not issued its last key yet."""
+    case.op(OP_EXPECT_STREAMING)
+
+
 def expect_overlap(case, requests):
     """At least this many requests so far went out for a new sequence while the fetcher still
     owed records of the one before."""
@@ -864,7 +885,8 @@ def case_ring_reset():
     case.ring_traffic(False)
     case.ring_read(REG_STATUS, 0, STATUS_BUSY)
     status_after_ring_reset(case)
-    status_of_cut_handshakes(case)
+    cut = status_of_cut_handshakes(case)
+    status_after_reset_in_stream(case, cut)
     return case
 
 
@@ -975,6 +997,33 @@ def status_of_cut_handshakes(case):
         case.ring_read(REG_STATUS, STATUS_INDEX_ERROR | 1 << 16)
         case.ring_write(REG_STATUS, STATUS_INDEX_ERROR)
         case.ring_read(REG_STATUS, 1 << 16)
+    return sequence
+
+
+def status_after_reset_in_stream(case, sequence):
+    """A ring reset clears the status register, and the handshake that follows it sends busy
+    again, also for a descriptor whose start status reached the register well before the
+    reset. After a ring reset with the engine idle that handshake leaves the reset value."""
+
+    # The start handshake closes 28 to 36 cycles after the descriptor is taken, by the phase
+    # of the clocks, so the fall at 20 cycles comes after the ring side has applied busy and
+    # before the core has closed the handshake.
+    placements = [(20, FALL_AFTER_APPLY, 0), (40, FALL_AFTER_CLOSE, 0), (200, FALL_AFTER_CLOSE, 0),
+                  (40, FALL_AFTER_CLOSE, 3000)]
+    for delay, phase, pulse_ps in placements:
+        ring_fall_stream(case, delay, phase, (sequence, 62, 63, True), pulse_ps)
+        case.wait(100)
+        case.ring_read(REG_STATUS, STATUS_BUSY)
+        expect_streaming(case)
+        case.wait_done()
+        case.wait(100)
+        case.ring_read(REG_STATUS, 1 << 16)
+
+    # idle after work, with a count of 1 in the register before the reset
+    case.wait(100)
+    case.ring_reset(4, REG_STATUS, 0)
+    case.wait(100)
+    case.ring_read(REG_STATUS, 0)
 
 
 def ring_reset_held(case, sequence):
