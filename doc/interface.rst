@@ -274,9 +274,11 @@ at once with the scale that the core holds. A ring reset clears the status regis
 a handshake follows the end of every ring reset with ``busy`` as it is then. Status that
 falls due while the ring side is in reset goes with that handshake: ``index_error`` if an
 error fell due, and one count for every descriptor that ended. Status whose handshake the
-reset cuts is sent again then too. For example, a descriptor taken just after the ring
-reset ends reads busy while it streams, and one that ends while ``ring_rst_n`` is low
-counts 1 once the reset ends.
+reset cuts is sent again then too, while status that reached the register before the
+reset is cleared with it. For example, a descriptor taken just after the ring reset ends
+reads busy while it streams, and one that ends while ``ring_rst_n`` is low counts 1 once
+the reset ends. Until the handshake after the reset reaches the register, about six ring
+cycles after the reset ends, ``status`` reads its reset value.
 
 Resets
 ------
@@ -291,7 +293,10 @@ low during a ring reset.
 A core reset alone ends all traffic. Records and requests in progress are dropped, and
 the fetcher and the PV engine are reset with the engine (they share ``core_rst_n``).
 The slot tags, the statistics FIFO and the credits are cleared. Ring registers keep their
-values, and the first descriptor after the reset takes the current ring settings.
+values, and the first descriptor after the reset takes the current ring settings. Status
+that the core has not yet sent is dropped, so a descriptor end or an index error not yet
+in the register is lost, and ``busy`` keeps the value of the last handshake (1 if a
+descriptor was in progress) until the next descriptor's handshake.
 A ring reset alone sets the ring registers to their reset values, which clears
 ``settings_valid``, and leaves the core running with the configuration that it holds.
 Descriptors keep that configuration until ``score_scale`` is written again (Register
