@@ -31,13 +31,22 @@ tile's timing views now carry the kit's 320 ps slew limit on every input pin, so
 top's repairs and sign-off see the tile inputs (read with them, the release build's top
 fails its slew check on 207 tile pins). The clock leaf balance holds its ceiling at
 585 ps, takes the builder's delay buffers out of late branches and gives wide leaves a
-buffer per 40 um, which put every top sink within 496.7 to 578.2 ps on the clock tree's
-estimate of a new placement (`runs/top-20-tile-input-limit.rst`). The tile no longer
-has the constant `out_data[63]`, and with its chunk select in eight copies it passes its
-whole sign-off at setup +21.0 ps (`runs/tile-13-constant-port-out.rst`). A top built
-on these has not yet come through its route ECO: the main build stopped in the first
-round on one pin-access violation, and a build on the new tile was in the second round
-at this landing (`signoff/pending`, row `top_rebuild`).
+buffer per 40 um (`runs/top-20-tile-input-limit.rst`). The tile no longer has the
+constant `out_data[63]`, and with its chunk select in eight copies it passes its whole
+sign-off at setup +21.0 ps (`runs/tile-13-constant-port-out.rst`; built again on this
+machine with the same figures). The ring node now carries status that falls due around
+a ring reset to the `status` register (Interface, Register ring), which the top bench's
+`ring_reset` run checks at exact edges. The route ECO takes up and routes again the
+nets of violations that a detailed route leaves, and the top's scan chains are
+regrouped by clock branch after placement.
+
+No top has been routed on these commits. Four builds of the top from synthesis were
+stopped at the clock tree or the global route as the ring node changed under them, and
+the last of them, on commit 05e58be, put 2,633 hold buffers in after its clock tree and
+could not clear about 100 overflowing gcells in its global route. The scan regroup of
+commit 351edf2 is the fix for that (2,135 hops between clock nets in the chains fell to
+877); a `make signoff` of it was running in the build cache at this landing
+(`runs/top-21-ring-status.rst`, `signoff/pending` row `top_rebuild`).
 
 In the release build one target stays missed and listed: the band cuts at the first
 global route reach 84.5% of their tracks against 75% (six placements tried,
@@ -181,11 +190,23 @@ ring reset went uncounted).
   route's extraction, the tile inputs among them, against 185 without them on the
   release build), but the route ECO has not finished on such a top
   (`runs/top-20-tile-input-limit.rst`).
-- The top's route ECO stopped in its first round on the main build with one violation,
-  a pin without access point (`spine.column[1].data[141]$_DFF_P_/SE`), after 444 nets
-  were routed again; what the router met there has not been read.
+- The top's route ECO stopped in its first round on an earlier build with one
+  violation left after a pin without access point (`spine.column[1].data[141]$_DFF_P_/SE`).
+  The ECO now takes up the nets of such violations and routes them again, up to three
+  attempts (commit fe01ba6); no route has exercised that path yet, and what the router
+  met at that pin was not read (the database was lost with the machine).
 - The tile's constant `out_data[63]` is gone from the tile (commit c85ddf8), which
   passes its sign-off, but no top has been signed off on that tile.
+- The ring node's status fix (Interface, Register ring) is in the RTL and checked by the
+  top bench, but not yet in a routed top. Stated in the Interface document and not
+  changed: after a core reset in mid-descriptor `status` reads busy until the next
+  descriptor's handshake, a core reset drops status not yet sent, and after a ring reset
+  the register reads its reset value for about six ring cycles, until the handshake
+  after the reset reaches it.
+- The hold buffers after the top's clock tree vary from 929 to 2,633 between builds
+  whose netlists differ only in the ring node (`runs/top-21-ring-status.rst`); the scan
+  regroup is meant to take most of the shift-mode share out, and has not yet been seen
+  on a clock tree.
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
