@@ -1,7 +1,4 @@
-# Engine after detailed placement: scan chains regrouped by clock branch, a driver beside
-# every tile output, then the common checks
-
-source [file join [file dirname [info script]] scan_regroup.tcl]
+# Engine after detailed placement: a driver beside every tile output, then the common checks
 
 # The tile outputs run up to 300 um along the outer strips and down a channel to the
 # east port registers. From the tile pin alone such a net is driven by the tile
