@@ -49,6 +49,11 @@ top-19 release run          attn_engine 26d28b2    GDS (ECO) +20.9   0       +3.
 tile-13-constant-port-out   score_tile  85dbdca    GDS       +21.0   0       +3.4   0        0      29,051 cells at synthesis, SIGNOFF PASS
 top-20 first clock tree     attn_engine 287f684    cts       +12.6   0       +5.3                   registers to 634.5 ps, stopped
 top-20-tile-input-limit     attn_engine 2db2b34    route ECO +17.7   0       +12.0  0        1      round 1 left 1 violation, stopped
+top-21 ring status 1        attn_engine 8bcb8f1    groute    -5.7    -5.7    -6.2   0               1,673 hold buffers, stopped
+top-21 ring status 2        attn_engine 018bce5    cts       +0.4    0       -7.1                   929 hold buffers, stopped
+top-21 ring status 3        attn_engine 2c86c41    cts       -50.2   -533.2  -8.7                   setup at ring.done_pending, stopped
+top-21 ring status 4        attn_engine 05e58be    groute    +15.5   0       +4.2   (open)          2,633 hold buffers, stopped
+top-21-ring-status          attn_engine 351edf2    groute    +30.1   0       +4.1   (open)          scan regroup, taken back
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -142,3 +147,12 @@ the input limit, in the main build: the first stopped after its clock tree (WNS 
 hold after the tree's repair), the second after the route ECO's first round, whose
 detailed route left one pin-access violation; its WNS and hold are the global route's
 estimate after repair (SS setup, FF hold).
+
+The top-21 rows are builds of the top from synthesis by ``make signoff`` on a new
+machine, each on the ring node of the commit named. WNS, TNS and hold are after the
+clock tree's repair (setup at SS, hold at FF); the overflow column is that of the first
+global route where one ran. The first three were stopped when the RTL changed, the
+fourth when its global route kept about 100 overflowing gcells after two rounds of
+congestion iterations, and the fifth, with the scan chains regrouped by clock branch,
+when its global route did worse (273 after 25 iterations); the regroup was taken back
+(``runs/top-21-ring-status.rst``).

@@ -37,16 +37,15 @@ sign-off at setup +21.0 ps (`runs/tile-13-constant-port-out.rst`; built again on
 machine with the same figures). The ring node now carries status that falls due around
 a ring reset to the `status` register (Interface, Register ring), which the top bench's
 `ring_reset` run checks at exact edges. The route ECO takes up and routes again the
-nets of violations that a detailed route leaves, and the top's scan chains are
-regrouped by clock branch after placement.
+nets of violations that a detailed route leaves.
 
-No top has been routed on these commits. Four builds of the top from synthesis were
-stopped at the clock tree or the global route as the ring node changed under them, and
-the last of them, on commit 05e58be, put 2,633 hold buffers in after its clock tree and
-could not clear about 100 overflowing gcells in its global route. The scan regroup of
-commit 351edf2 is the fix for that (2,135 hops between clock nets in the chains fell to
-877); a `make signoff` of it was running in the build cache at this landing
-(`runs/top-21-ring-status.rst`, `signoff/pending` row `top_rebuild`).
+No top has been routed on these commits. Three builds of the top from synthesis were
+stopped as the ring node changed under them. The build on the final RTL (commit
+05e58be) could not clear about 100 overflowing gcells in its global route, over the
+SRAM field where the tile outputs cross to the east side. A scan regroup by clock branch
+cut the clock tree's hold buffers from 2,633 to 1,458 but lengthened the wiring and left
+273 overflowing gcells, so it was taken back (`runs/top-21-ring-status.rst`,
+`signoff/pending` row `top_rebuild`).
 
 In the release build one target stays missed and listed: the band cuts at the first
 global route reach 84.5% of their tracks against 75% (six placements tried,
@@ -203,10 +202,13 @@ ring reset went uncounted).
   descriptor's handshake, a core reset drops status not yet sent, and after a ring reset
   the register reads its reset value for about six ring cycles, until the handshake
   after the reset reaches it.
-- The hold buffers after the top's clock tree vary from 929 to 2,633 between builds
-  whose netlists differ only in the ring node (`runs/top-21-ring-status.rst`); the scan
-  regroup is meant to take most of the shift-mode share out, and has not yet been seen
-  on a clock tree.
+- The top's global route on the final RTL does not end without overflow (about 100
+  gcells over by one track after 30 congestion iterations), where the tile outputs
+  cross the SRAM field to the east port registers: of the buffer nets in the
+  overflowing gcells, most are the placement repair's, 190 of them on tile outputs.
+  Builds whose netlists differ only in the ring node ended with no overflow after 23
+  iterations or kept overflowing, and their clock trees took 929 to 2,633 hold
+  buffers (`runs/top-21-ring-status.rst`). This blocks the top's rebuild.
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
