@@ -127,6 +127,14 @@ the tile outputs crossing the SRAM field to the east side, the same traffic as t
 band-cut miss (``signoff/pending``, row ``band_cuts``), and the hold buffers were not its
 cause. The regroup was taken back (commit 711fbfe).
 
+The placement repair's buffers on tile outputs sit in the outer strips (100 at y = 0 to
+6 um, 149 at y = 204 to 216 um) and in the band's strips (135 at y = 78 to 90 um, 147
+at y = 126 to 138 um), and only one in the SRAM field (y = 90 to 126 um). So the
+overflowing wires over the field are not drawn there by buffers. They run east over
+the SRAMs on M6, the only horizontal layer that crosses the macros, from the channel
+between tile columns 1 and 2 (x = 195 to 200 um), where the Specification (Floorplan)
+has the outer strips carry the tile outputs east to column 3 first.
+
 What is open
 ------------
 
