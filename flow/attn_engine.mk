@@ -34,7 +34,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_STAMPS)/outline.stamp $(TOP_SETTINGS) $(TOP_TILE_V
   flow/attn_engine/macro_place.tcl flow/attn_engine/pdn.tcl \
   flow/common/scan_swap.tcl flow/common/post_floorplan.tcl flow/common/post_pdn.tcl
 TOP_PLACE_INPUTS := $(TOP_STAMPS)/floorplan.stamp $(TOP_SETTINGS) flow/attn_engine/pins.tcl \
-  flow/common/scan_stitch.tcl flow/common/post_detail_place.tcl flow/attn_engine/post_detail_place.tcl
+  flow/common/scan_stitch.tcl flow/attn_engine/pre_resize.tcl flow/common/post_detail_place.tcl flow/attn_engine/post_detail_place.tcl
 TOP_GROUTE_INPUTS := $(TOP_STAMPS)/place.stamp $(TOP_SETTINGS) flow/attn_engine/groute.tcl
 TOP_CUTS_INPUTS := $(TOP_STAMPS)/groute.stamp scripts/band_cuts.tcl
 

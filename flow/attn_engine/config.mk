@@ -86,4 +86,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 128
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+# out_collect's region from macro_place.tcl guides global placement only
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_detail_place.tcl

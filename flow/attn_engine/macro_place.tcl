@@ -267,3 +267,60 @@ foreach inst [$block getInsts] {
 
 puts [format "macro placement: tile channels %.2f um, band %.2f um, SRAM channels %.2f um, fill intake %.2f um" \
     $channel [expr {$band_uy - $band_ly}] $pair_channel [expr {$x - $core_lx}]]
+
+# east port
+# out_collect is held to the band's east end, level with the SRAM row and clear of the
+# band's strips, beside the P and statistics pins. Left free, its 1,024 statistics
+# flops settled in the band's strips over the key buffer, so that the tile outputs
+# crossed the band's busiest cuts; a region over the whole band height drew every
+# wire of the east end through the strips beside the last SRAM instead. The region
+# guides global placement only (pre_resize.tcl releases it).
+set sram_east 0
+foreach name [concat $query_srams $table_srams $key_data $key_side] {
+    set sram_east [expr {max($sram_east, [[[$block findInst $name] getBBox] xMax])}]
+}
+set east_lx [expr {$sram_east + round(2.16 * $dbu)}]
+set east_ly [expr {round($sram_y * $dbu)}]
+set east_uy [expr {round(($sram_y + 42.0) * $dbu)}]
+set east_region [odb::dbRegion_create $block east_port]
+odb::dbBox_create $east_region $east_lx $east_ly [$core xMax] $east_uy
+set east_group [odb::dbGroup_create $east_region east_port]
+
+# Scan swap leaves an inverter behind each flop's QN with a name of its own, so a
+# cell that connects only to the group joins it too.
+proc only_east_neighbours {inst} {
+    set found 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst} {
+                continue
+            }
+            if {[$neighbour getGroup] eq "NULL"} {
+                return 0
+            }
+            set found 1
+        }
+    }
+    return $found
+}
+
+set east_count 0
+foreach inst [$block getInsts] {
+    if {[string match "east.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        $east_group addInst $inst
+        incr east_count
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [only_east_neighbours $inst]} {
+        $east_group addInst $inst
+        incr east_count
+    }
+}
+puts [format "macro placement: east port region x %.2f-%.2f um, y %.2f-%.2f um, %d cells" \
+    [um $east_lx] $core_ux [um $east_ly] [um $east_uy] $east_count]
