@@ -590,6 +590,18 @@ on a wire through a channel can still be legalized in it. ``ring_node`` sits in 
 north strip under its pins. Each column register sits beside its column's pin group in
 the band.
 
+``out_collect`` is held to the band's east end by a placement region east of the last
+SRAM and level with the SRAM row (x from 294 um to the core's edge, y 87 to 129 um on
+the current outline). The cells that connect only to ``out_collect``, which are the
+inverters that scan swap puts behind each flop's QN, belong to the region as well. The
+region guides global placement only. It is released before the placement repair, so
+that repair buffers and neighbouring logic can still be legalized in it. Without it the
+statistics FIFO's 1,024 flops settle in the band's strips over the key buffer, and every
+tile output crosses the band's busiest cuts to reach them. A region over the whole band
+height draws the east end's wiring through the strips beside the last SRAM instead,
+while level with the SRAM row the wires arrive over the SRAMs on M6 and drop straight
+into it.
+
 Every tile output drives a BUFx4f placed beside its pin, so that the long wire to
 ``out_collect`` hangs on a cell that the repair can size and repeat.
 
