@@ -54,6 +54,8 @@ top-21 ring status 2        attn_engine 018bce5    cts       +0.4    0       -7.
 top-21 ring status 3        attn_engine 2c86c41    cts       -50.2   -533.2  -8.7                   setup at ring.done_pending, stopped
 top-21 ring status 4        attn_engine 05e58be    groute    +15.5   0       +4.2   (open)          2,633 hold buffers, stopped
 top-21-ring-status          attn_engine 351edf2    groute    +30.1   0       +4.1   (open)          scan regroup, taken back
+top-22-east-port-region     attn_engine ea36290    groute    +22.6   0       -14.7  28,519          band 79.7%, 5 cuts over
+top-22 first build          attn_engine ea36290    route ECO -156.6  -7,927  -0.2   0        1,471  round 1 route left 1,471, stopped
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -156,3 +158,11 @@ fourth when its global route kept about 100 overflowing gcells after two rounds 
 congestion iterations, and the fifth, with the scan chains regrouped by clock branch,
 when its global route did worse (273 after 25 iterations); the regroup was taken back
 (``runs/top-21-ring-status.rst``).
+
+The top-22 rows are the top with ``out_collect``'s placement region. The first is the
+placement that was taken, on the RTL of 05e58be, with its one-round global route
+(``make band-cuts``); WNS and hold are that route's estimate, and the overflow is the
+sum of that round. The second is ``make signoff`` on commit ea36290 in the main build:
+its WNS, TNS and hold (FF) are from the detailed route's extraction before the route ECO,
+and the DRC count is what the route ECO's first round left after its second attempt,
+when it was stopped (``runs/top-22-east-port-region.rst``).

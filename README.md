@@ -39,12 +39,21 @@ a ring reset to the `status` register (Interface, Register ring), which the top 
 `ring_reset` run checks at exact edges. The route ECO takes up and routes again the
 nets of violations that a detailed route leaves.
 
-No top has been routed on these commits. Three builds of the top from synthesis were
-stopped as the ring node changed under them. The build on the final RTL (commit
-05e58be) could not clear about 100 overflowing gcells in its global route, over the
-SRAM field where the tile outputs cross to the east side. A scan regroup by clock branch
-cut the clock tree's hold buffers from 2,633 to 1,458 but lengthened the wiring and left
-273 overflowing gcells, so it was taken back (`runs/top-21-ring-status.rst`,
+No top has been routed and signed off on these commits yet. The build on the final RTL
+(commit 05e58be) could not clear about 100 overflowing gcells in its global route, over
+the SRAM field where the tile outputs cross to the east side
+(`runs/top-21-ring-status.rst`). The cause was where `out_collect` sat: its statistics
+flops settled in the band's strips over the key buffer. A placement region now holds
+`out_collect` to the band's east end, level with the SRAM row, during global placement
+(commit ea36290). On the same RTL the band's worst cut went from 111.9% to 79.7% (5 of
+691 cuts over 75%, against 153), and the back end's global route ended without overflow
+after 7 congestion iterations. That build then routed with no violation, but the route
+ECO's first round could not route again: the global route's hold pass had put its
+buffers on the intake's beat registers, whose D pins also take `fill_tvalid`'s select,
+setup on the route's extraction was -156.6 ps, and the ECO's setup repair in the dense
+fill intake left 1,471 routing violations. The hold pass now puts each chain on the
+first pin back along the hold path that has setup room for it (commit b036d22), and
+the top is being built again on that commit (`runs/top-22-east-port-region.rst`,
 `signoff/pending` row `top_rebuild`).
 
 In the release build one target stays missed and listed: the band cuts at the first
@@ -97,10 +106,10 @@ ring reset went uncounted).
 | top utilization at the start | 52%, outline about 2:1 | 52.0%, die 397.55 x 216.54 um (1.84:1), channels 5.94 um, band 60.12 um | `runs/top-12-outline-86k.rst` |
 | top die area (goal) | at most 86,100 um2 | 86,085 um2, routed; the sign-off's goal passes | `runs/top-15-route-eco.rst` |
 | top setup at SS, placed and first global route, ideal clocks | WNS no worse than -50 ps | +138.7 ps placed, +64.0 ps after the first global route | `runs/top-05-band.rst` |
-| band cuts at the first global route | at most 75% of tracks | 19 of 694 cuts over: 84.5% worst (listed miss); 110.1% and 95.2% on two netlists with RTL changes | `make band-cuts` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst`; `runs/top-14-grid-offset.rst` |
+| band cuts at the first global route | at most 75% of tracks | 5 of 691 cuts over: 79.7% worst (listed miss), with `out_collect`'s region (111.9%, 153 over, without it on the same RTL); release build 84.5%, 19 of 694 over | `make band-cuts`, commit ea36290, `runs/top-22-east-port-region.rst`; clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | clock tree, every sink within (estimate before routing) | 100 ps skew, 595 ps insertion | 504.0 to 584.2 ps at SS, tiles' registers included (80 ps); 488.4 to 569.1 ps with a clock gate for each statistics slice (branch, not routed) | `runs/top-14-grid-offset.rst` |
 | route ECO, clock | latest top register under 585 ps, tiles' mean within 10 ps of the top's | top registers and SRAMs 497.4 to 611.6 ps before, 497.5 to 581.9 ps after (73 clock cells to SLVT, 2 repeaters and 6 leaf drivers upsized); tiles' mean 562.0 to 535.8 ps against the top's 531.4 ps | route ECO log, `runs/top-15-route-eco.rst` |
-| top back-end global route | no overflow | none after 14 congestion iterations; on its estimate after repair setup +19.6 ps (SS), hold -2.5 ps at 3 endpoints (FF) | `runs/top-14-grid-offset.rst` |
+| top back-end global route | no overflow | none after 7 congestion iterations on the final RTL (commit ea36290; none reached after 30 on 05e58be without the region); release build: none after 14, setup +19.6 ps (SS) and hold -2.5 ps at 3 endpoints (FF) on its estimate after repair | `runs/top-22-east-port-region.rst`, `runs/top-14-grid-offset.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +20.9 ps at SS, hold +3.8 ps at FF; no signal slew pin (worst 305.8 ps at SS); clock slew 59.951 ps at TT; port skew 49.3 ps | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF PASS, 31 checks passed, [frozen] among them; setup +20.3 ps, hold +7.7 ps; worst signal slew 319.2 ps at SS; 5,096 cells L to R, 572 from SLVT, the fan-in of 206 tile inputs kept | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
@@ -174,10 +183,9 @@ ring reset went uncounted).
 
 ### Open
 
-- Band cuts over 75% at the first global route: 19 of 694 (84.5% worst), where the
-  tile outputs cross the band. Each RTL change tried so far moved the band's logic in
-  placement and filled its cuts (110.1% and 95.2%), so the select change for
-  `fill_tvalid` was taken back; the tiles have not been reshaped.
+- Band cuts over 75% at the first global route: 5 of 691 (79.7% worst) with
+  `out_collect`'s region (commit ea36290), 19 of 694 (84.5%) on the release build. The
+  tiles have not been reshaped.
 - The clock slew at TT passes by 0.049 ps in the release run (59.951 ps at
   `intake.write_address[7]`), behind one delay buffer at the centre of five registers
   75 um apart. The leaf balance now splits such leaves (commit 287f684); no routed top
@@ -189,26 +197,23 @@ ring reset went uncounted).
   route's extraction, the tile inputs among them, against 185 without them on the
   release build), but the route ECO has not finished on such a top
   (`runs/top-20-tile-input-limit.rst`).
-- The top's route ECO stopped in its first round on an earlier build with one
-  violation left after a pin without access point (`spine.column[1].data[141]$_DFF_P_/SE`).
-  The ECO now takes up the nets of such violations and routes them again, up to three
-  attempts (commit fe01ba6); no route has exercised that path yet, and what the router
-  met at that pin was not read (the database was lost with the machine).
+- The route ECO's retry of a pin without an access point (commit fe01ba6) ran once, on
+  the build of commit ea36290: it took up the pin's net and started the route again in
+  the same session, and that route did not clear (1,471 violations, most of them in the
+  fill intake where the ECO's setup repair had worked). Whether a route started again
+  in the same session after `DRT-1231` is sound was not settled
+  (`runs/top-22-east-port-region.rst`).
 - The tile's constant `out_data[63]` is gone from the tile (commit c85ddf8), which
   passes its sign-off, but no top has been signed off on that tile.
 - The ring node's status fix (Interface, Register ring) is in the RTL and checked by the
-  top bench, but not yet in a routed top. Stated in the Interface document and not
+  top bench, but not yet in a signed-off top. Stated in the Interface document and not
   changed: after a core reset in mid-descriptor `status` reads busy until the next
   descriptor's handshake, a core reset drops status not yet sent, and after a ring reset
   the register reads its reset value for about six ring cycles, until the handshake
   after the reset reaches it.
-- The top's global route on the final RTL does not end without overflow (about 100
-  gcells over by one track after 30 congestion iterations), where the tile outputs
-  cross the SRAM field to the east port registers: of the buffer nets in the
-  overflowing gcells, most are the placement repair's, 190 of them on tile outputs.
-  Builds whose netlists differ only in the ring node ended with no overflow after 23
-  iterations or kept overflowing, and their clock trees took 929 to 2,633 hold
-  buffers (`runs/top-21-ring-status.rst`). This blocks the top's rebuild.
+- The top on the final RTL is not signed off. With `out_collect`'s region its global
+  route ends without overflow (commit ea36290); the build on the hold pass of commit
+  b036d22 had not reached its route ECO at this writing.
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
