@@ -150,3 +150,25 @@ the flow's own report, and the probe's estimate differs from it, so this shows t
 the new placement keeps setup where it was, not what the next global route will give.
 A second ``make signoff`` on b036d22 was started in the same build; it reruns the top
 from its global route (the clock tree is kept).
+
+Second build
+------------
+
+``make signoff`` on commit b036d22, in the same build. The tile's stages and the top's
+stages up to the clock tree were kept, and the global route came out as in the first
+build (no overflow after 7 congestion iterations). Its hold pass, against the first
+build's, on the global route's estimate:
+
+================================= ==================================== ====================================
+global route, hold pass           first build (ea36290)                second build (b036d22)
+================================= ==================================== ====================================
+pass 0                            765 endpoints, 1,121 buffers, 17     765 endpoints, 1,324 buffers, 182
+                                  left for want of setup room          chains ahead of the endpoint, none
+                                                                       left
+after three passes, SS setup      -99.2 ps, -3,559.7 ps over 221       -88.3 ps, -432.8 ps over 13
+                                  endpoints                            endpoints
+after three passes, FF hold       -14.6 ps at 12 endpoints             +12.0 ps
+================================= ==================================== ====================================
+
+The 13 endpoints still short of setup were not identified: a separate session that reads the same database, its guides and the constraints finds no failing path, with clock latencies 120 ps below the flow's, so the flow's estimate was not reproduced there. The detailed route
+and the route ECO of this build had not ended when this record was written.
