@@ -170,5 +170,5 @@ after three passes, SS setup      -99.2 ps, -3,559.7 ps over 221       -88.3 ps,
 after three passes, FF hold       -14.6 ps at 12 endpoints             +12.0 ps
 ================================= ==================================== ====================================
 
-The 13 endpoints still short of setup were not identified: a separate session that reads the same database, its guides and the constraints finds no failing path, with clock latencies 120 ps below the flow's, so the flow's estimate was not reproduced there. The detailed route
+The 13 endpoints still short of setup were not identified: a separate session that reads the same database, its guides and the constraints finds no failing path, with a clock latency of 395.5 ps behind the inputs' budgets (517.1 ps on the first build's route extraction), so the flow's estimate was not reproduced there and its failing paths are not known. The detailed route
 and the route ECO of this build had not ended when this record was written.
