@@ -170,5 +170,42 @@ after three passes, SS setup      -99.2 ps, -3,559.7 ps over 221       -88.3 ps,
 after three passes, FF hold       -14.6 ps at 12 endpoints             +12.0 ps
 ================================= ==================================== ====================================
 
-The 13 endpoints still short of setup were not identified: a separate session that reads the same database, its guides and the constraints finds no failing path, with a clock latency of 395.5 ps behind the inputs' budgets (517.1 ps on the first build's route extraction), so the flow's estimate was not reproduced there and its failing paths are not known. The detailed route
-and the route ECO of this build had not ended when this record was written.
+The 13 endpoints still short of setup were not identified: a separate session that reads the same database, its guides and the constraints finds no failing path, with a clock latency of 395.5 ps behind the inputs' budgets (517.1 ps on the first build's route extraction), so the flow's estimate was not reproduced there and its failing paths are not known. The detailed route left no violation (32 min). The route ECO's first round routed its
+367 nets with no violation and no pin short of an access point, so the access-point
+retry did not run. Setup, however, is not closed:
+
+=================================== ============================================
+step (SS setup, FF hold)            result
+=================================== ============================================
+detailed route's extraction         setup -163.1 ps, -4,581.7 ps over 164
+                                    endpoints; hold +6.9 ps
+round 1, repaired (estimate for the setup +14.2 ps; hold +4.2 ps
+changed nets)
+round 1, routed and extracted       setup -137.7 ps, -2,402.7 ps over 41
+                                    endpoints; hold +6.8 ps
+round 2, repaired (estimate)        setup +10.4 ps; hold +6.8 ps
+=================================== ============================================
+
+Every one of the 39 endpoints that a separate session reads as failing on round 1's
+extraction is an ``intake.beat_data`` flop, from -134.6 ps down to -3.2 ps. The worst
+still carries a hold-pass buffer on its D pin (63 ps), since on the global route's
+estimate that pin had the room, but without it the path would still miss by about 71 ps. The
+rest is the select's fanout: from ``fill_tvalid`` (375 ps of input budget) through the
+NAND2 and four levels of buffers to the beat registers, the last of them a BUFx16f that the
+ECO put in for 74 loads, whose wire to the farthest mux input takes 111 ps with a 335 ps
+edge::
+
+    fill_tvalid (in)                                   892.1
+    place9181/Y (BUFx10_ASAP7_75t_SL)        30        1257.2
+    load_slew16352/Y (BUFx16f_ASAP7_75t_SL)  74        1298.9
+    _19333_/B (NAND2x1_ASAP7_75t_R)                    1409.9
+    hold_fix_0_1296/Y (BUFx2_ASAP7_75t_R)              1565.1
+    intake.beat_data[390]$_DFF_P_/D                    1569.7   required 1435.1   slack -134.6
+
+The repair on the estimate for changed nets closes these paths each round, and the
+route that follows opens them again, because the rerouted select nets in the crowded
+fill intake come out longer than estimated. On the release build the same paths met
+setup (+20.9 ps worst). The region moves the whole placement; how the intake's
+placement differs from the release build's was not compared. The fix lies in the intake's
+placement or in the select's structure, not in another repair round. This build was
+still in its route ECO at this writing.

@@ -52,9 +52,14 @@ ECO's first round could not route again: the global route's hold pass had put it
 buffers on the intake's beat registers, whose D pins also take `fill_tvalid`'s select,
 setup on the route's extraction was -156.6 ps, and the ECO's setup repair in the dense
 fill intake left 1,471 routing violations. The hold pass now puts each chain on the
-first pin back along the hold path that has setup room for it (commit b036d22), and
-the top is being built again on that commit (`runs/top-22-east-port-region.rst`,
-`signoff/pending` row `top_rebuild`).
+first pin back along the hold path that has setup room for it (commit b036d22). The
+build on that commit routed with no violation and its route ECO's first round routed
+clean too, but setup stays open at the same registers: on the first round's extraction
+-137.7 ps at 41 endpoints, all `intake.beat_data` flops behind `fill_tvalid`'s select
+fanout, which each repair round closes on its estimate and the route after it opens
+again (`runs/top-22-east-port-region.rst`, `signoff/pending` row `top_rebuild`). The
+release build met these paths; the next step is the intake's placement or the select's
+structure.
 
 In the release build one target stays missed and listed: the band cuts at the first
 global route reach 84.5% of their tracks against 75% (six placements tried,
@@ -200,7 +205,8 @@ ring reset went uncounted).
 - The route ECO's retry of a pin without an access point (commit fe01ba6) ran once, on
   the build of commit ea36290: it took up the pin's net and started the route again in
   the same session, and that route did not clear (1,471 violations, most of them in the
-  fill intake where the ECO's setup repair had worked). Whether a route started again
+  fill intake where the ECO's setup repair had worked; the first attempt already had
+  them before the pin's error). Whether a route started again
   in the same session after `DRT-1231` is sound was not settled
   (`runs/top-22-east-port-region.rst`).
 - The tile's constant `out_data[63]` is gone from the tile (commit c85ddf8), which
@@ -212,8 +218,10 @@ ring reset went uncounted).
   the register reads its reset value for about six ring cycles, until the handshake
   after the reset reaches it.
 - The top on the final RTL is not signed off. With `out_collect`'s region its global
-  route ends without overflow (commit ea36290); the build on the hold pass of commit
-  b036d22 had not reached its route ECO at this writing.
+  route ends without overflow and its detailed route leaves no violation (commits
+  ea36290, b036d22), but setup misses at the intake's beat registers, from `fill_tvalid`
+  (375 ps of input budget) through the select's fanout: -137.7 ps after the route ECO's
+  first round on b036d22, with the build still in its route ECO at this writing.
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
