@@ -56,6 +56,7 @@ top-21 ring status 4        attn_engine 05e58be    groute    +15.5   0       +4.
 top-21-ring-status          attn_engine 351edf2    groute    +30.1   0       +4.1   (open)          scan regroup, taken back
 top-22-east-port-region     attn_engine ea36290    groute    +22.6   0       -14.7  28,519          band 79.7%, 5 cuts over
 top-22 first build          attn_engine ea36290    route ECO -156.6  -7,927  -0.2   0        1,471  round 1 route left 1,471, stopped
+top-22 second build         attn_engine b036d22    route ECO -137.7  -2,403  +6.8   0        0      round 1 clean, beat regs fail
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -165,4 +166,6 @@ placement that was taken, on the RTL of 05e58be, with its one-round global route
 sum of that round. The second is ``make signoff`` on commit ea36290 in the main build:
 its WNS, TNS and hold (FF) are from the detailed route's extraction before the route ECO,
 and the DRC count is what the route ECO's first round left after its second attempt,
-when it was stopped (``runs/top-22-east-port-region.rst``).
+when it was stopped. The third is ``make signoff`` on commit b036d22 in the same build: its
+WNS, TNS and hold (FF) are from the extraction of the route ECO's first round, which
+routed with no violation (``runs/top-22-east-port-region.rst``).
