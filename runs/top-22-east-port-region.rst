@@ -206,6 +206,17 @@ The repair on the estimate for changed nets closes these paths each round, and t
 route that follows opens them again, because the rerouted select nets in the crowded
 fill intake come out longer than estimated. On the release build the same paths met
 setup (+20.9 ps worst). The region moves the whole placement; how the intake's
-placement differs from the release build's was not compared. The fix lies in the intake's
+placement differs from the release build's was not compared, since that database is
+gone. In this one the select's root sits far from both its ends. Read on round 1's
+database::
+
+    fill_tvalid pin                       x =  0.0 um, y = 102.2 um
+    _19200_ (NAND2, the select's root)    x = 81.2 um, y = 131.5 um
+    place9181 (BUFx10)                    x = 20.5 um, y = 136.1 um
+    intake.beat_data, 512 flops           x = 1.6 to 76.8 um, y = 98.8 to 136.9 um
+    intake.beat_data[390] and its mux     x = 3.4 and 5.3 um, y = 131 to 132 um
+
+So the worst path runs 81 um east to the NAND2 and back west to a register beside the
+pin. The fix lies in the intake's
 placement or in the select's structure, not in another repair round. This build was
 still in its route ECO at this writing.
