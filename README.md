@@ -58,8 +58,9 @@ clean too, but setup stays open at the same registers: on the first round's extr
 -137.7 ps at 41 endpoints, all `intake.beat_data` flops behind `fill_tvalid`'s select
 fanout, which each repair round closes on its estimate and the route after it opens
 again (`runs/top-22-east-port-region.rst`, `signoff/pending` row `top_rebuild`). The
-release build met these paths; the next step is the intake's placement or the select's
-structure.
+release build met these paths. In this placement the select's root NAND2 sits 81 um
+east of both the `fill_tvalid` pin and the registers it feeds, so the next step is the
+intake's placement (or the select's structure).
 
 In the release build one target stays missed and listed: the band cuts at the first
 global route reach 84.5% of their tracks against 75% (six placements tried,
