@@ -217,6 +217,9 @@ database::
     intake.beat_data[390] and its mux     x = 3.4 and 5.3 um, y = 131 to 132 um
 
 So the worst path runs 81 um east to the NAND2 and back west to a register beside the
-pin. The fix lies in the intake's
+pin. The NAND2's other input is the ready side of the handshake (the net that also
+leaves on ``fill_tready``), driven from x = 114 um beside the beat clock gate at
+x = 126 um, and its output also feeds an OR2 at x = 101 um: the placer put the
+handshake gate between the intake's control, east, and its data registers, west. The fix lies in the intake's
 placement or in the select's structure, not in another repair round. This build was
 still in its route ECO at this writing.
