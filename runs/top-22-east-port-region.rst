@@ -184,6 +184,8 @@ changed nets)
 round 1, routed and extracted       setup -137.7 ps, -2,402.7 ps over 41
                                     endpoints; hold +6.8 ps
 round 2, repaired (estimate)        setup +10.4 ps; hold +6.8 ps
+round 2, routed and extracted       setup -75.8 ps, -740.3 ps over 27 endpoints;
+                                    hold +6.7 ps; no slew or capacitance pin
 =================================== ============================================
 
 Every one of the 39 endpoints that a separate session reads as failing on round 1's
@@ -221,5 +223,6 @@ pin. The NAND2's other input is the ready side of the handshake (the net that al
 leaves on ``fill_tready``), driven from x = 114 um beside the beat clock gate at
 x = 126 um, and its output also feeds an OR2 at x = 101 um: the placer put the
 handshake gate between the intake's control, east, and its data registers, west. The fix lies in the intake's
-placement or in the select's structure, not in another repair round. This build was
-still in its route ECO at this writing.
+placement or in the select's structure, not in another repair round. Round 3 repairs slew and
+not setup (its estimate after placing also reads -75.8 ps); it was in round 3's route
+at this writing.

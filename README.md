@@ -57,7 +57,7 @@ build on that commit routed with no violation and its route ECO's first round ro
 clean too, but setup stays open at the same registers: on the first round's extraction
 -137.7 ps at 41 endpoints, all `intake.beat_data` flops behind `fill_tvalid`'s select
 fanout, which each repair round closes on its estimate and the route after it opens
-again (`runs/top-22-east-port-region.rst`, `signoff/pending` row `top_rebuild`). The
+again (-75.8 ps at 27 endpoints after the second round) (`runs/top-22-east-port-region.rst`, `signoff/pending` row `top_rebuild`). The
 release build met these paths. In this placement the select's root NAND2 sits 81 um
 east of both the `fill_tvalid` pin and the registers it feeds, so the next step is the
 intake's placement (or the select's structure).
@@ -222,7 +222,7 @@ ring reset went uncounted).
   route ends without overflow and its detailed route leaves no violation (commits
   ea36290, b036d22), but setup misses at the intake's beat registers, from `fill_tvalid`
   (375 ps of input budget) through the select's fanout: -137.7 ps after the route ECO's
-  first round on b036d22, with the build still in its route ECO at this writing.
+  first round on b036d22 and -75.8 ps after its second, with the build still in its route ECO at this writing.
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
