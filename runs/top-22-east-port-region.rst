@@ -224,5 +224,18 @@ leaves on ``fill_tready``), driven from x = 114 um beside the beat clock gate at
 x = 126 um, and its output also feeds an OR2 at x = 101 um: the placer put the
 handshake gate between the intake's control, east, and its data registers, west. The fix lies in the intake's
 placement or in the select's structure, not in another repair round. Round 3 repairs slew and
-not setup (its estimate after placing also reads -75.8 ps); it was in round 3's route
-at this writing.
+not setup (its estimate after placing also reads -75.8 ps). It added 11 repeaters, the
+build went on to GDS, and the top's whole sign-off run followed::
+
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.07224 ns (at least 0), fill_tvalid to intake.beat_data[390]$_DFF_P_/D; 25 of 14283 endpoints miss, by 0.6553 ns in all
+    FAIL  record       12 of 16 items passed
+    SIGNOFF FAIL attn_engine (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed: electrical with no slew or capacitance pin, the tile inputs
+included, clocks and port skew, routing, LVS, DRC, IR (estimate), the bench and the
+goals; hold +6.2 ps. The record check compares the figures with those that
+``runs/signoff.csv`` holds from release 1.0: setup -72.2 against +20.9 ps, wire length
+610 against 687 mm, 8 timing exceptions against 9 and 232 excepted endpoints against
+172. Why the exception counts moved was not traced.
+The tile's sign-off passed again in the same run (28 checks, recovered 29).
