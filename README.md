@@ -59,7 +59,7 @@ clean too, but setup stays open at the same registers: on the first round's extr
 fanout, which each repair round closes on its estimate and the route after it opens
 again (-75.8 ps at 27 endpoints after the second round). Its whole sign-off run ended
 SIGNOFF FAIL with 28 checks passed, failing only slack (setup -72.2 ps at 25 of 14,283
-endpoints, all of them these paths) and record (its figures against release 1.0's);
+endpoints, the worst from `fill_tvalid` to `intake.beat_data[390]`) and record (its figures against release 1.0's);
 electrical, clocks, LVS, DRC and IR passed, hold +6.2 ps (`runs/top-22-east-port-region.rst`, `signoff/pending` row `top_rebuild`). The
 release build met these paths. In this placement the select's root NAND2 sits 81 um
 east of both the `fill_tvalid` pin and the registers it feeds, so the next step is the
