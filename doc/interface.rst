@@ -151,8 +151,8 @@ Elements are E4M3 and scales E8M0. The engine uses the key position and valid fl
 given. Every beat echoes the sequence number, kind and index of the request that it
 answers. A beat whose sequence, kind or index echo differs from that request is still
 written, and sets the sticky ``index_error`` bit of the status register. The bit is set
-with the end handshake of that beat's descriptor, and a core reset before that end drops
-the error.
+by the next status handshake, a few ring cycles after the beat, and a core reset before
+then drops the error.
 
 Score order and the P port
 --------------------------
@@ -263,10 +263,11 @@ keeps the scale that it holds, which after a core reset is the reset value 0x3E3
 ring write that lands during the handshake goes to the register and is taken at the next
 descriptor, so writes are never lost or torn. If the snapshot differs from the setting in
 use, the first key of the new descriptor waits until the last key of the old one has left
-the tiles. Status crosses back by the same handshake, at each descriptor start and at
-each descriptor end, so the ``busy`` bit, ``index_error`` and the descriptor count are
-those of the last handshake. The handshake at a descriptor's end carries status only and
-leaves the core's scale as it is.
+the tiles. Status crosses back by the same handshake, at each descriptor start, at each
+descriptor end and after each beat with a wrong echo, so the ``busy`` bit,
+``index_error`` and the descriptor count are those of the last handshake. The handshakes
+at a descriptor's end and after a wrong echo carry status only and leave the core's
+scale as it is.
 
 A ring reset never blocks a descriptor. If the ring side is in reset when a descriptor
 starts, or enters reset while the core waits for the acknowledge, the descriptor starts

@@ -206,7 +206,9 @@ the same key block. The scheduler counts the table loads in two bits, from 0 for
 first one after a core reset. A descriptor is taken only after the previous one
 has issued its last key, and by then it has made all its requests, so one count numbers
 every request correctly. The intake keeps the number with each outstanding request, and
-a beat whose sequence, kind or index echo differs sets ``index_error``.
+a beat whose sequence, kind or index echo differs sets ``index_error``. Such a beat starts
+a status handshake of its own in the ring node, since the rest of a descriptor's last key
+record arrives after the descriptor's end handshake.
 
 Key buffer
 ----------

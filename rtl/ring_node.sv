@@ -289,7 +289,9 @@ module ring_node (
 
   // Status goes out with each handshake. Events of the start cycle travel in this
   // handshake, except a new descriptor, which needs a handshake that begins after it,
-  // and a descriptor end, which the count takes a cycle late.
+  // and a descriptor end, which the count takes a cycle late. A wrong echo starts a
+  // handshake of its own, so that it reaches index_error whether or not a descriptor
+  // starts or ends after its beat.
   // The core sees the end of a ring reset a ring cycle and a synchronizer late, and
   // the ring side already runs by then, so status is kept while ring_down is high and
   // goes out with the first handshake after it. That handshake also comes when nothing
@@ -320,7 +322,7 @@ module ring_node (
       done_pending <= '0;
     end else begin
       snapshot_wanted <= snapshot_request || (snapshot_wanted && !skipped);
-      status_dirty <= status_dirty || snapshot_request || desc_done || ring_down;
+      status_dirty <= status_dirty || snapshot_request || desc_done || ring_down || index_error;
       error_pending <= error_pending || index_error || (aborted && sent_error);
       done_pending <= done_pending + 16'(done_event) + (aborted ? sent_done : 16'd0);
     end
