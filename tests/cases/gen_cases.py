@@ -755,7 +755,28 @@ def case_core_reset():
     case.core_reset(2, then_desc=(other, 34, 37, True))
     case.wait_done()
     case.ring_read(REG_STATUS, 0, STATUS_BUSY | STATUS_INDEX_ERROR)
+
+    # the last two descriptors above are the only ones that ran to their end
+    error_after_end(case, 2)
     return case
+
+
+def error_after_end(case, ended):
+    """A wrong echo on a key beat that arrives after the descriptor's end handshake sets
+    index_error by a handshake of its own, while the engine stays idle. The ring side's
+    count of ended descriptors stands at `ended` before it."""
+    late = case.add(Sequence("reset-late", 64, [0, 64]))
+    case.corrupt.add((case.sequences.index(late), 0, 120))
+
+    # The last key issues when about 100 beats of the key record are taken at 32 lanes and
+    # about 80 at 16, so beat 120 comes after the end handshake has started at both.
+    case.core_reset(4)
+    case.fetch(3)
+    case.desc(late, 7, 7, load_table=True)
+    case.wait_done(400)
+    case.ring_read(REG_STATUS, STATUS_INDEX_ERROR | (ended + 1) << 16)
+    case.ring_write(REG_STATUS, STATUS_INDEX_ERROR)
+    case.ring_read(REG_STATUS, (ended + 1) << 16)
 
 
 def case_stat_backpressure():
@@ -954,8 +975,9 @@ def status_of_cut_handshakes(case):
     short = case.add(Sequence("ring-cut-short", 64, [0, 64]))
     wrong = case.add(Sequence("ring-cut-error", 64, [0, 64]))
 
-    # key 40 comes long after the start handshake, so only the end handshake carries the error
-    case.corrupt.add((case.sequences.index(wrong), 0, 40))
+    # Beat 64 is the first beat after the held last key, so its error falls due after the
+    # end handshake has started and reaches the register only after the ring reset.
+    case.corrupt.add((case.sequences.index(wrong), 0, 64))
 
     # A descriptor taken after ring_rst_n has fallen but before the core sees the reset starts
     # a snapshot handshake that the reset cuts. The core sees the reset on the third core edge
@@ -984,7 +1006,7 @@ def status_of_cut_handshakes(case):
         case.wait(100)
         case.ring_read(REG_STATUS, 1 << 16)
 
-    # the same with an index error in the descriptor, which the end handshake carries
+    # the same with an index error in the descriptor, which the handshake after the reset carries
     for mode, place in ((FALL_BEFORE_KEY, 0), (FALL_AFTER_KEY, 1), (FALL_BEFORE_APPLY, 0)):
         case.desc(wrong, 8, 8, load_table=True)
         case.wait_done(ended=True)
@@ -1284,11 +1306,11 @@ def case_special_values():
 
 
 def status_between_handshakes(case):
-    """Status crosses only with the handshakes at a descriptor's start and end, so a read
-    after a wrong echo in mid-descriptor still shows the descriptor busy and no error."""
+    """A wrong echo starts a status handshake of its own, so a read after it in
+    mid-descriptor shows the descriptor busy and the error."""
     case.op(OP_WAIT_MARKED, 1)
     case.wait(200)
-    case.ring_read(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_INDEX_ERROR)
+    case.ring_read(REG_STATUS, STATUS_BUSY | STATUS_INDEX_ERROR, STATUS_BUSY | STATUS_INDEX_ERROR)
 
 
 def unit_cancel_codes(rng):
