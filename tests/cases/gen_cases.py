@@ -749,6 +749,11 @@ def case_core_reset():
     case.core_reset(3, then_desc=(sequence, 50, 52, True), kind=0, beat=60)
     case.core_reset(4, kind=1, beat=3)
 
+    # Busy stays as the cut descriptor's start handshake sent it until the next descriptor
+    # starts. The wait leaves time for any handshake after the reset to reach the register.
+    case.wait(200)
+    case.ring_read(REG_STATUS, STATUS_BUSY)
+
     # a full descriptor after the resets
     case.desc(sequence, 40, 48, load_table=True)
     case.wait_done()
