@@ -604,6 +604,15 @@ height draws the east end's wiring through the strips beside the last SRAM inste
 while level with the SRAM row the wires arrive over the SRAMs on M6 and drop straight
 into it.
 
+The fill intake's 512 beat registers take ``fill_tvalid`` through one select gate that
+joins it with the intake's ready, and that gate's fanout tree is built by timing-driven
+global placement from wherever the gate sits. Its ready input can pull it east to the
+intake's handshake control, far from both the pin and the registers, and the path then
+runs there and back. Before the placement repair the tree is therefore centred again,
+each buffer at the centre of its loads, deepest first, and the gate at the centre of its
+buffers, and this is kept only where the worst slack from ``fill_tvalid`` on the
+placement's estimate gains.
+
 Every tile output drives a BUFx4f placed beside its pin, so that the long wire to
 ``out_collect`` hangs on a cell that the repair can size and repeat.
 

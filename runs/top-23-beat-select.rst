@@ -1,0 +1,112 @@
+attn_engine: index_error by a handshake of its own, and the beat select's fanout tree
+=====================================================================================
+
+Two changes go into the same top build: an RTL change in the ring node (commit e8037af)
+and a placement step for the fill intake's beat select (commit 0c79222).
+
+Ring node: a wrong echo starts a status handshake
+-------------------------------------------------
+
+A beat whose sequence, kind or index echo differs from its request set only
+``error_pending`` in the ring node; no status handshake was started for it. The end
+handshake of a descriptor starts when its last key issues, and the rest of that key
+record arrives after it, so a wrong echo on those beats reached ``index_error`` only
+with the next descriptor's start handshake, and a core reset before then dropped it.
+With the engine idle after the descriptor the error was never reported. The fix sets
+``status_dirty`` on ``index_error`` as well, so the error goes out with the next status
+handshake, a few ring cycles after the beat. The Interface document (Fill request and
+fill stream, Register ring) and the Specification (fill intake) state that rule.
+
+Top bench (commits b92b553 and the commit that follows it on main), sections in existing
+runs, since the design check allows 12 bench runs and the list has 12:
+
+- ``core_reset``, last section: after a core reset, one 64-token document as a
+  table-loading descriptor on query block 7, fetch latency 3, beat 120 of key block 0
+  with a wrong index echo. The last key issues after about 102 beats of that record are
+  taken at 32 lanes (83 at 16 lanes), so beat 120 comes after the end handshake has
+  started at both lane counts. With the engine idle, a read of ``status`` 400 cycles
+  after the last P beat must give 0x00030002 (count 3: two earlier descriptors of the
+  run ended), and a write of 1 clears the bit. On the RTL before e8037af, at both lane
+  counts::
+
+      BENCH FAIL: ring word out 00030000, expected 00030002 under mask ffffffff (core cycle 9401, 9401000)
+
+- ``special_values``: the read 200 cycles after a wrong echo in mid-descriptor expected
+  busy without ``index_error`` (the old rule) and now expects both; it fails on the RTL
+  before e8037af (00000001, expected 00000003).
+- ``ring_reset``: the descriptors whose end handshake a ring reset cuts carried their
+  wrong echo on key 40, which now reaches the register by its own handshake before the
+  reset clears it. The echo moved to beat 64, the first beat after the held last key, so
+  the section still checks that an error pending when the reset cuts the handshake is
+  sent after it.
+- ``core_reset``, after the core reset in mid-record: a read 200 cycles after the reset
+  must give busy (Interface, Resets: after a core reset alone ``busy`` keeps the value of
+  the last handshake until the next descriptor's handshake). It was added because the
+  top's mutant draw on the fixed RTL left mutant 96 (``ring.status_dirty`` read
+  inverted) alive: with the fix, the earlier read in ``special_values`` no longer tells
+  back-to-back handshakes apart. With the mutant, handshakes start as soon as the
+  settle time after the core reset ends and send busy 0; on a copy of the RTL with both
+  reads of ``status_dirty`` inverted by hand::
+
+      BENCH FAIL: ring word out 00000000, expected 00000001 under mask ffffffff (core cycle 1197, 1197000)
+
+Results on the RTL with the fix (work tree of the bench commits, same RTL and cases):
+``make bench-top`` design 14 of 14, bench 16 of 16, 252.73 MACs a cycle; ``make
+lanes-16`` all 5 tile and 12 top runs and the latency (22 cycles) pass; ``make
+function-top`` design, bench, coverage (3 of 3) and mutants (2 of 2) pass, mutant 96
+caught by ``core_reset``, survivors 15 and 90 as before.
+
+The beat select's fanout tree
+-----------------------------
+
+On the second build of b036d22 (``runs/top-22-east-port-region.rst``) setup missed at
+the intake's beat registers, from ``fill_tvalid`` (375 ps of input budget) through the
+beat select's fanout, by -72.2 ps at sign-off. The select's root, the gate that joins
+``fill_tvalid`` with the intake's ready, sat at x = 81 um, where its ready input pulls it,
+beside the intake's handshake control; timing-driven global placement had already built
+the select's buffer tree from there, so the worst path ran from the pin 81 um east and
+back west to registers beside the pin.
+
+Three ways of moving the root were tried, each judged on the global placement and the
+placement repair after it (placement parasitics, ideal clocks, worst slack from
+``fill_tvalid`` to the beat registers):
+
+============================================================ ==================== =========
+step                                                         database             slack ps
+============================================================ ==================== =========
+none, b036d22's flow                                         b036d22's placement  +80.9
+placement region with the root and the pin's buffer          this RTL             (GPL-0304)
+the tree's 19 buffers removed, the root at the registers'    b036d22's placement  -97.3
+centre, the repair buffering its 901 loads
+the tree centred again: each buffer to the centre of its     b036d22's placement  +113.8
+loads, deepest first, the root to the centre of its buffers
+none                                                         this RTL's placement +177.9
+the tree centred again                                       this RTL's placement +146.3
+============================================================ ==================== =========
+
+The region made global placement diverge at its first iteration (``GPL-0304``: a
+region of two cells). Removing the buffers left the repair to buffer 901 loads from one
+driver, and it made a chain of ten BUFx16f. Centring the tree gains where the root sits
+far off and loses where it does not: on this RTL's synthesis the root came to x = 49 um
+and its tree as placed was better. ``flow/attn_engine/pre_resize.tcl`` therefore
+centres the tree and keeps that only if the worst slack from ``fill_tvalid`` gains; in
+this build it was taken back::
+
+    pre-resize: beat select root _19065_ (NAND2x2_ASAP7_75t_R, 902 loads behind 22 buffers in 3 levels),
+      centred from x 49.1, y 129.6 to x 25.1, y 130.0 um: worst slack from fill_tvalid 177.9 ps before,
+      146.3 ps after, taken back
+
+The build (commit 0c79222)
+--------------------------
+
+``make signoff`` in the main build, started on commit 0c79222 (the tile's stages kept
+from their stamps). Placement, the detailed placement's database with placement
+parasitics and ideal clocks, against the same reading of b036d22's::
+
+    worst fill_tvalid to beat data   +175.1 ps   (b036d22: +78.0 ps)
+    worst setup                      +149.4 ps   (b036d22: +77.6 ps)
+    select root _19065_              x = 48.3 um, y = 129.9 um; its first buffers at x = 45 to 47 um
+
+Clock tree: setup +22.8 ps at SS and hold +10.7 ps (SS) and +7.7 ps (FF) after repair;
+engine registers 502.0 to 584.4 ps, SRAM clock pins 507.0 to 547.3 ps, tile clock pins
+287.0 to 314.1 ps.

@@ -61,9 +61,18 @@ again (-75.8 ps at 27 endpoints after the second round). Its whole sign-off run 
 SIGNOFF FAIL with 28 checks passed, failing only slack (setup -72.2 ps at 25 of 14,283
 endpoints, the worst from `fill_tvalid` to `intake.beat_data[390]`) and record (its figures against release 1.0's);
 electrical, clocks, LVS, DRC and IR passed, hold +6.2 ps (`runs/top-22-east-port-region.rst`, `signoff/pending` row `top_rebuild`). The
-release build met these paths. In this placement the select's root NAND2 sits 81 um
-east of both the `fill_tvalid` pin and the registers it feeds, so the next step is the
-intake's placement (or the select's structure).
+release build met these paths. In that placement the select's root sat 81 um east of
+both the `fill_tvalid` pin and the registers it feeds, and the select's buffer tree was
+built from there. Before the placement repair the flow now centres that tree again
+(each buffer at the centre of its loads, the root at the centre of its buffers) and
+keeps it only where the worst slack from `fill_tvalid` gains (commit 0c79222,
+`runs/top-23-beat-select.rst`). The ring node also starts a status handshake for each
+beat with a wrong echo, so `index_error` is set a few ring cycles after the beat and not
+only with a later descriptor's handshake (commit e8037af; Interface, Fill request and
+fill stream). A build of the top on these commits started from synthesis; on its
+detailed placement the worst slack from `fill_tvalid` to the beat registers is
++175.1 ps (ideal clocks, placement parasitics), against +78.0 ps on b036d22's. It has
+not reached its route and sign-off at this writing.
 
 In the release build one target stays missed and listed: the band cuts at the first
 global route reach 84.5% of their tracks against 75% (six placements tried,
@@ -95,7 +104,10 @@ the ring node keeps status that falls due while the core sees the ring side in r
 sends again the status of a handshake that a ring reset cuts, and sends its status after
 every ring reset (commits 8bcb8f1, 018bce5 and 2c86c41, for the failing sections of the top bench's `ring_reset` run: busy read 0 for a
 descriptor taken just after power-up or a ring reset, and a descriptor end just after a
-ring reset went uncounted).
+ring reset went uncounted). The ring node also starts a status handshake for a beat
+with a wrong echo (commit e8037af, for the failing section of the top bench's
+`core_reset` run: a wrong echo on a beat after the descriptor's end handshake was not
+reported while the engine stayed idle).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -188,7 +200,12 @@ ring reset went uncounted).
   `rtl/score_tile.sv` line 192 the held chunk score is also loaded on chunk 1, which only
   a chunk 1 without its chunk 0 just before it could show, and the interface does not
   allow that stream (Interface, Score tile ports). The mutant draws of both levels on
-  commit de0b742 are unchanged: survivor 92 in the tile's, 15 and 90 in the top's.
+  commit de0b742 are unchanged: survivor 92 in the tile's, 15 and 90 in the top's. With
+  the ring node's handshake for a wrong echo (commit e8037af) the top's draw also left
+  mutant 96 (`ring.status_dirty` read inverted, so that status handshakes run back to
+  back) alive; a read of busy after a core reset in the top bench's `core_reset` run
+  now catches it (Interface, Resets), and 15 and 90 are again the top's only survivors
+  (`runs/top-23-beat-select.rst`).
 
 ### Open
 
@@ -215,8 +232,9 @@ ring reset went uncounted).
   (`runs/top-22-east-port-region.rst`).
 - The tile's constant `out_data[63]` is gone from the tile (commit c85ddf8), which
   passes its sign-off, but no top has been signed off on that tile.
-- The ring node's status fix (Interface, Register ring) is in the RTL and checked by the
-  top bench, but not yet in a signed-off top. Stated in the Interface document and not
+- The ring node's status fixes (Interface, Register ring; Interface, Fill request and
+  fill stream) are in the RTL and checked by the top bench, but not yet in a signed-off
+  top. Stated in the Interface document and not
   changed: after a core reset in mid-descriptor `status` reads busy until the next
   descriptor's handshake, a core reset drops status not yet sent, and after a ring reset
   the register reads its reset value for about six ring cycles, until the handshake
@@ -225,7 +243,10 @@ ring reset went uncounted).
   route ends without overflow and its detailed route leaves no violation (commits
   ea36290, b036d22), but setup misses at the intake's beat registers, from `fill_tvalid`
   (375 ps of input budget) through the select's fanout: -137.7 ps after the route ECO's
-  first round on b036d22 and -75.8 ps after its second, with the build still in its route ECO at this writing.
+  first round on b036d22, -75.8 ps after its second and -72.2 ps in its sign-off run.
+  The build on commit 0c79222, with the select's tree placed again where that gains and
+  the ring node's handshake for a wrong echo, had not reached its route at this writing
+  (`runs/top-23-beat-select.rst`).
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
