@@ -110,3 +110,11 @@ parasitics and ideal clocks, against the same reading of b036d22's::
 Clock tree: setup +22.8 ps at SS and hold +10.7 ps (SS) and +7.7 ps (FF) after repair;
 engine registers 502.0 to 584.4 ps, SRAM clock pins 507.0 to 547.3 ps, tile clock pins
 287.0 to 314.1 ps.
+
+Global route (back end), on the route's estimate: the congestion iterations ended
+without overflow after 8 extra iterations. Before repair setup -4.9 ps at 6 endpoints
+(SS) and hold -7.4 ps at 4 endpoints (FF); after the repair and the hold pass (three
+passes, the last placing one buffer) setup +28.7 ps with no failing endpoint and hold
++14.4 ps (SS) and +12.0 ps (FF). The same stage on b036d22 ended at setup -88.3 ps at 13
+endpoints, all behind ``fill_tvalid``. The detailed route started at 15:45; its figures,
+the route ECO's and the sign-off run's are not in this record yet.

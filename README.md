@@ -71,8 +71,10 @@ beat with a wrong echo, so `index_error` is set a few ring cycles after the beat
 only with a later descriptor's handshake (commit e8037af; Interface, Fill request and
 fill stream). A build of the top on these commits started from synthesis; on its
 detailed placement the worst slack from `fill_tvalid` to the beat registers is
-+175.1 ps (ideal clocks, placement parasitics), against +78.0 ps on b036d22's. It has
-not reached its route and sign-off at this writing.
++175.1 ps (ideal clocks, placement parasitics), against +78.0 ps on b036d22's, and
+its global route ended without overflow with setup +28.7 ps and hold +12.0 ps (FF) on
+the route's estimate after repair (b036d22: -88.3 ps at 13 endpoints). Its detailed
+route, route ECO and sign-off had not run at this writing.
 
 In the release build one target stays missed and listed: the band cuts at the first
 global route reach 84.5% of their tracks against 75% (six placements tried,
@@ -245,8 +247,9 @@ reported while the engine stayed idle).
   (375 ps of input budget) through the select's fanout: -137.7 ps after the route ECO's
   first round on b036d22, -75.8 ps after its second and -72.2 ps in its sign-off run.
   The build on commit 0c79222, with the select's tree placed again where that gains and
-  the ring node's handshake for a wrong echo, had not reached its route at this writing
-  (`runs/top-23-beat-select.rst`).
+  the ring node's handshake for a wrong echo, met setup (+28.7 ps) and hold on its
+  global route's estimate; its detailed route, route ECO and sign-off had not run at
+  this writing (`runs/top-23-beat-select.rst`).
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
