@@ -57,7 +57,7 @@ top-21-ring-status          attn_engine 351edf2    groute    +30.1   0       +4.
 top-22-east-port-region     attn_engine ea36290    groute    +22.6   0       -14.7  28,519          band 79.7%, 5 cuts over
 top-22 first build          attn_engine ea36290    route ECO -156.6  -7,927  -0.2   0        1,471  round 1 route left 1,471, stopped
 top-22 second build         attn_engine b036d22    route ECO -137.7  -2,403  +6.8   0        0      round 1 clean, beat regs fail
-top-23-beat-select          attn_engine 0c79222    groute    +28.7   0       +12.0  0               fill_tvalid +175.1 placed
+top-23-beat-select          attn_engine 0c79222    route     -15.9   -158.8  -7.9   0        0      before the route ECO
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -173,7 +173,6 @@ routed with no violation (``runs/top-22-east-port-region.rst``).
 
 The top-23 row is ``make signoff`` on commit 0c79222 in the main build, with the ring
 node's status handshake for a wrong echo and the beat select's tree centred where that
-gains (taken back in this build). Its WNS, TNS and hold (FF) are the back end's global
-route estimate after repair and the hold pass; the note is the worst slack from
-``fill_tvalid`` to the beat registers on its detailed placement with ideal clocks
+gains (taken back in this build). Its WNS, TNS and hold (FF) are from the detailed
+route's extraction before the route ECO, which had started at this writing
 (``runs/top-23-beat-select.rst``).

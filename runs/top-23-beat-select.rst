@@ -116,5 +116,10 @@ without overflow after 8 extra iterations. Before repair setup -4.9 ps at 6 endp
 (SS) and hold -7.4 ps at 4 endpoints (FF); after the repair and the hold pass (three
 passes, the last placing one buffer) setup +28.7 ps with no failing endpoint and hold
 +14.4 ps (SS) and +12.0 ps (FF). The same stage on b036d22 ended at setup -88.3 ps at 13
-endpoints, all behind ``fill_tvalid``. The detailed route started at 15:45; its figures,
-the route ECO's and the sign-off run's are not in this record yet.
+endpoints, all behind ``fill_tvalid``.
+
+Detailed route: 33 min 47 s on 12 threads, no violation left after its eighth
+iteration. On its extraction, before the route ECO: setup -15.9 ps at 12 endpoints
+(total -158.8 ps) at SS, hold -2.6 ps at one endpoint (SS) and -7.9 ps at 26 (FF); the
+same reading on b036d22 was setup -163.1 ps at 164 endpoints. The route ECO had started
+at this writing; its rounds, the finish and the sign-off run are not in this record yet.

@@ -74,7 +74,9 @@ detailed placement the worst slack from `fill_tvalid` to the beat registers is
 +175.1 ps (ideal clocks, placement parasitics), against +78.0 ps on b036d22's, and
 its global route ended without overflow with setup +28.7 ps and hold +12.0 ps (FF) on
 the route's estimate after repair (b036d22: -88.3 ps at 13 endpoints). Its detailed
-route, route ECO and sign-off had not run at this writing.
+route left no violation, and on its extraction setup is -15.9 ps at 12 endpoints and
+hold -7.9 ps at 26 (FF) before the route ECO (b036d22: -163.1 ps at 164 endpoints). The
+route ECO, the finish and the sign-off had not run at this writing.
 
 In the release build one target stays missed and listed: the band cuts at the first
 global route reach 84.5% of their tracks against 75% (six placements tried,
@@ -248,8 +250,9 @@ reported while the engine stayed idle).
   first round on b036d22, -75.8 ps after its second and -72.2 ps in its sign-off run.
   The build on commit 0c79222, with the select's tree placed again where that gains and
   the ring node's handshake for a wrong echo, met setup (+28.7 ps) and hold on its
-  global route's estimate; its detailed route, route ECO and sign-off had not run at
-  this writing (`runs/top-23-beat-select.rst`).
+  global route's estimate and routed with no violation (setup -15.9 ps at 12 endpoints
+  on the route's extraction before the route ECO); its route ECO, finish and sign-off
+  had not run at this writing (`runs/top-23-beat-select.rst`).
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
