@@ -61,6 +61,7 @@ TOP_ROUTE_INPUTS := $(TOP_STAMPS)/grt.stamp $(TOP_BACKEND_SETTINGS) flow/common/
 TOP_ROUTE_EXTRACT_INPUTS := $(TOP_STAMPS)/route.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/route_extract.tcl \
   flow/attn_engine/via_rc.tcl
 TOP_ROUTE_ECO_INPUTS := $(TOP_STAMPS)/route_extract.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/route_eco.tcl \
+  flow/attn_engine/route_eco_restart.sh \
   flow/attn_engine/hold_fix.tcl flow/attn_engine/groute_layers.tcl constraints/attn_engine.sdc $(TILE_CLOCK_INSERTION)
 TOP_ECO_INPUTS := $(TOP_STAMPS)/route_eco.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/eco.tcl
 TOP_FINISH_INPUTS := $(TOP_STAMPS)/eco.stamp $(TOP_BACKEND_SETTINGS) flow/attn_engine/final_report.tcl \
@@ -97,6 +98,7 @@ top-route-extract: top-route
 
 top-route-eco: top-route-extract
 	$(TOP_STAGE) $(TOP_STAMPS)/route_eco.stamp $(TOP_RESULTS)/5_2_route.odb $(TOP_ROUTE_ECO_INPUTS) -- \
+	  flow/attn_engine/route_eco_restart.sh $(TOP_RESULTS) $(TOP_BUILD)/logs/asap7/attn_engine/base/5_2_route_eco.log \
 	  $(TOP_BACKEND_ORFS) $(TOP_ROUTE_ECO_SETTINGS) NUM_CORES=$(TOP_ROUTE_CORES) \
 	  run RUN_SCRIPT=$(TOP_HOOKS)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 

@@ -512,6 +512,31 @@ proc route_changed_nets {round drc_input grt_args neighbour_clocks} {
       }
     }
   }
+  # pins without an access point in an earlier start of this stage
+  set access_nets 0
+  if {[info exists ::access_pins($round)]} {
+    foreach pin_name $::access_pins($round) {
+      set iterm [$::block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        set iterm [$::block findITerm [string map {"\\" ""} $pin_name]]
+      }
+      if {$iterm eq "NULL"} {
+        utl::error FLW 953 "route ECO: no pin $pin_name in the database"
+      }
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      foreach cell $row_cells([$box yMin]) {
+        lassign $cell x_min x_max neighbour
+        if {$x_max >= [$box xMin] && $x_min <= [$box xMax]} {
+          foreach net [signal_nets $neighbour 0] {
+            lappend nets $net
+            incr access_nets
+          }
+        }
+      }
+    }
+  }
+
   set violation_nets 0
   if {$drc_input ne ""} {
     set drc_report [open $drc_input]
@@ -533,7 +558,8 @@ proc route_changed_nets {round drc_input grt_args neighbour_clocks} {
   }
   global_route -end_incremental {*}$grt_args -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco$round.rpt
   puts "route ECO: round $round, [llength $changed_insts] cells added or changed, [llength $nets] nets routed again:\
-    those of $moved placed or resized cells and of $neighbours cells abutting them, and $violation_nets of the detailed route's violations"
+    those of $moved placed or resized cells and of $neighbours cells abutting them, $access_nets at pins without an access point\
+    before, and $violation_nets of the detailed route's violations"
 
   # the flow's own detailed-route arguments
   set drc_output $::env(REPORTS_DIR)/5_route_eco${round}_drc.rpt
@@ -546,56 +572,54 @@ proc route_changed_nets {round drc_input grt_args neighbour_clocks} {
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  # Should the router still find a pin without an access point, that pin's net is routed
-  # again as well, and the route starts over. Should the route end with violations left,
-  # the nets that they name are taken up and routed again in the same way. At most three
-  # attempts either way.
+  # A route that stops on a pin without an access point is not started again in this
+  # session: twice the second route began from the first one's state and ended with
+  # violations that it could not clear (1,471 on the build of ea36290). The pin is
+  # written to the list and the stage starts over, in a new session, where this round
+  # also routes again the nets of the pin's cell and of the cells abutting it
+  # (route_eco_restart.sh). Should the route end with violations left, the nets that
+  # they name are taken up and routed again in this session, at most three attempts.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args -verbose 1} error]
     set route_log [utl::teeStringEnd]
-    set markers 0
-    set drc_text ""
-    if {!$failed} {
-      set report [open $drc_output]
-      set drc_text [read $report]
-      close $report
-      set markers [regexp -all -line {^\s*violation type:} $drc_text]
-      if {!$markers} {
-        break
+    if {$failed} {
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+      if {![llength $pins]} {
+        utl::error FLW 952 "route ECO: detailed route of round $round failed: $error"
       }
+      set stream [open $::access_pins_file a]
+      foreach {-> pin_name} $pins {
+        if {[info exists ::access_pins($round)] && $pin_name in $::access_pins($round)} {
+          utl::error FLW 952 "route ECO: detailed route of round $round found no access point on $pin_name again"
+        }
+        puts $stream "$round $pin_name"
+      }
+      close $stream
+      utl::error FLW 959 "route ECO: round $round, no access point on [join [lmap {-> pin_name} $pins {set pin_name}] {, }];\
+        the stage starts again with its nets and those of its neighbours routed again"
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$failed && (![llength $pins] || $attempt >= 3)} {
-      utl::error FLW 952 "route ECO: detailed route of round $round failed: $error"
+
+    set report [open $drc_output]
+    set drc_text [read $report]
+    close $report
+    set markers [regexp -all -line {^\s*violation type:} $drc_text]
+    if {!$markers} {
+      break
     }
-    if {$markers && ($attempt >= 3 || ![regexp {net:\S+} $drc_text])} {
+    if {$attempt >= 3 || ![regexp {net:\S+} $drc_text]} {
       write_db $::env(RESULTS_DIR)/5_2_route_eco_violations.odb
       utl::error FLW 951 "route ECO: the detailed route of round $round left $markers violations ([file tail $drc_output]);\
         the database is kept as 5_2_route_eco_violations.odb"
     }
     set retry_nets {}
-    foreach {-> pin_name} $pins {
-      # the router prints the database's own name, escapes included
-      set iterm [$::block findITerm $pin_name]
-      if {$iterm eq "NULL"} {
-        set iterm [$::block findITerm [string map {"\\" ""} $pin_name]]
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $drc_text] {
+      set net [$::block findNet [string map {"\\" ""} $name]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend retry_nets $net
       }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 953 "route ECO: no pin $pin_name in the database"
-      }
-      lappend retry_nets [$iterm getNet]
-      puts "route ECO: no access point on $pin_name, its net is routed again"
     }
-    if {$markers} {
-      foreach {-> name} [regexp -all -inline {net:(\S+)} $drc_text] {
-        set net [$::block findNet [string map {"\\" ""} $name]]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend retry_nets $net
-        }
-      }
-      puts "route ECO: round $round, attempt $attempt left $markers violations, their nets routed again"
-    }
+    puts "route ECO: round $round, attempt $attempt left $markers violations, their nets routed again"
     foreach net [lsort -unique $retry_nets] {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -605,6 +629,21 @@ proc route_changed_nets {round drc_input grt_args neighbour_clocks} {
   }
 
   puts "route ECO: round $round, detailed route left no violation"
+}
+
+# pins without an access point in an earlier start of this stage, by round
+set access_pins_file $::env(RESULTS_DIR)/5_2_route_eco_pins.txt
+array set access_pins {}
+if {[file exists $access_pins_file]} {
+  set stream [open $access_pins_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\d+) (\S+)$} $line -> listed_round listed_pin]} {
+      lappend access_pins($listed_round) $listed_pin
+    } elseif {$line ne ""} {
+      utl::error FLW 960 "route ECO: [file tail $access_pins_file] has a line that does not read as a round and a pin: $line"
+    }
+  }
+  close $stream
 }
 
 route_changed_nets 1 $::env(ROUTE_ECO_DRC_INPUT) {} 1
