@@ -123,3 +123,33 @@ iteration. On its extraction, before the route ECO: setup -15.9 ps at 12 endpoin
 (total -158.8 ps) at SS, hold -2.6 ps at one endpoint (SS) and -7.9 ps at 26 (FF); the
 same reading on b036d22 was setup -163.1 ps at 164 endpoints. The route ECO had started
 at this writing; its rounds, the finish and the sign-off run are not in this record yet.
+
+Route ECO, first attempt: a pin without an access point
+-------------------------------------------------------
+
+The route ECO's first round (clock ECO, design-rule repair, setup repair and the hold
+pass) took setup on the extraction with estimates for changed nets to +12.6 ps and routed
+641 nets again. Its detailed route went from 6,711 violations after the first iteration
+to 650 after the second, and stopped in the third::
+
+    slack: ECO placed, on the extraction with estimates for changed nets, slow: setup worst 12.6 ps, total 0.0 ps over 0 endpoints
+    route ECO: round 1, 219 cells added or changed, 641 nets routed again: those of 183 placed or resized cells and of 187 cells abutting them, and 0 of the detailed route's violations
+    [ERROR DRT-1231] Pin control.doc_search.current\[7\]$_SDFFE_PN0P_/SI does not have access point
+
+The retry of commit fe01ba6 routed the pin's net again in the same session. That route
+began from the stopped route's state, with 602 violations, rose to 7,332 after its
+first iteration and 1,246 after its second, and stopped on another pin
+(``intake.beat_data[279]$_DFF_P_/D``). The third attempt stood at 1,846 after its
+second iteration when the run was stopped. On the build of ea36290 the same retry
+ended at 1,471 violations that 60 iterations did not move. Both builds show that a
+route started again in the session of a stopped one does not recover.
+
+The route ECO now writes the pin to ``5_2_route_eco_pins.txt`` and ends with
+``FLW-0959``, and ``flow/attn_engine/route_eco_restart.sh`` starts the stage again in a
+new session, up to four starts. The round that stopped then also routes again the
+signal nets of the pin's cell and of the cells that abut it in its row. Violations that
+a finished route leaves are still routed again in the same session, as before.
+
+The new stage script changed the back end's makefile, which every back-end stage reads,
+so the clock tree and the global route ran again. Their slack lines came out the same
+as in the first run, line for line, and the detailed route followed.
