@@ -227,13 +227,12 @@ reported while the engine stayed idle).
   route's extraction, the tile inputs among them, against 185 without them on the
   release build), but the route ECO has not finished on such a top
   (`runs/top-20-tile-input-limit.rst`).
-- The route ECO's retry of a pin without an access point (commit fe01ba6) ran once, on
-  the build of commit ea36290: it took up the pin's net and started the route again in
-  the same session, and that route did not clear (1,471 violations, most of them in the
-  fill intake where the ECO's setup repair had worked; the first attempt already had
-  them before the pin's error). Whether a route started again
-  in the same session after `DRT-1231` is sound was not settled
-  (`runs/top-22-east-port-region.rst`).
+- A route ECO round whose detailed route stops on a pin without an access point
+  (`DRT-1231`) can't be routed again in the same session: on the builds of ea36290 and
+  0c79222 the second route began from the stopped one's state and ended at 1,471
+  violations, or stopped again. The stage now starts over in a new session with the
+  pin's nets routed again (commit 096b7a3); whether that clears the pin is known only
+  from the build that runs it (`runs/top-23-beat-select.rst`).
 - The tile's constant `out_data[63]` is gone from the tile (commit c85ddf8), which
   passes its sign-off, but no top has been signed off on that tile.
 - The ring node's status fixes (Interface, Register ring; Interface, Fill request and
