@@ -58,6 +58,7 @@ top-22-east-port-region     attn_engine ea36290    groute    +22.6   0       -14
 top-22 first build          attn_engine ea36290    route ECO -156.6  -7,927  -0.2   0        1,471  round 1 route left 1,471, stopped
 top-22 second build         attn_engine b036d22    route ECO -137.7  -2,403  +6.8   0        0      round 1 clean, beat regs fail
 top-23-beat-select          attn_engine 0c79222    route     -15.9   -158.8  -7.9   0        0      before the route ECO
+top-23 route ECO restarts   attn_engine 096b7a3    GDS       +15.8   0       +5.0   0        0      die 85,734 um2, sign-off
 =========================== =========== ========== ========= ======= ======= ====== ======== ====== =================================
 
 ``c12bd99-`` marks an RTL between commits ed2d527 and c12bd99. The flow of every tile
@@ -174,5 +175,7 @@ routed with no violation (``runs/top-22-east-port-region.rst``).
 The top-23 row is ``make signoff`` on commit 0c79222 in the main build, with the ring
 node's status handshake for a wrong echo and the beat select's tree centred where that
 gains (taken back in this build). Its WNS, TNS and hold (FF) are from the detailed
-route's extraction before the route ECO, which had started at this writing
-(``runs/top-23-beat-select.rst``).
+route's extraction before the route ECO. The next row is the same build carried on
+with the route ECO of commit 096b7a3, which starts again in a new session after a pin
+without an access point (four starts), with the figures of its sign-off run, which
+failed only ``record`` (``runs/top-23-beat-select.rst``).

@@ -153,3 +153,76 @@ a finished route leaves are still routed again in the same session, as before.
 The new stage script changed the back end's makefile, which every back-end stage reads,
 so the clock tree and the global route ran again. Their slack lines came out the same
 as in the first run, line for line, and the detailed route followed.
+
+Route ECO with starts in new sessions (commit 096b7a3)
+------------------------------------------------------
+
+The detailed route and its extraction came out as before (setup -15.9 ps at 12
+endpoints), and so did the route ECO up to round 1's route. Each start stopped on a
+different pin in the third iteration of round 1's route, after the second had left
+about 650 violations:
+
+===== =============================================== ================================
+start pin without an access point                      round 1's nets routed again
+===== =============================================== ================================
+1     ``control.doc_search.current[7]$_SDFFE_PN0P_/SI`` 641
+2     ``intake.beat_data[279]$_DFF_P_/D``               646 (6 at the pin's cells)
+3     ``east.tag_stage[1].held[20]$_DFF_P_/SE``         649 (10)
+4     none: 6,865, 650, 569, 18, 8 violations ...       653 (14)
+===== =============================================== ================================
+
+The second pin is the one on which the second attempt in the same session had stopped.
+Each start took about 20 minutes up to that point.
+
+The fourth start went on through rounds 2 and 3, each of which routed clean at its first
+attempt::
+
+    route ECO: round 1, 219 cells added or changed, 653 nets routed again: those of 183 placed or resized cells and of 187 cells abutting them, 14 at pins without an access point before, and 0 of the detailed route's violations
+    route ECO: round 1, detailed route left no violation
+    slack: round 1 routed, extracted, slow: setup worst 15.8 ps, total 0.0 ps over 0 endpoints; hold worst 13.5 ps, total 0.0 ps over 0 endpoints
+    slack: round 1 routed, extracted, fast: setup worst 221.8 ps, total 0.0 ps over 0 endpoints; hold worst 4.8 ps, total 0.0 ps over 0 endpoints
+    route ECO: round 2, 21 cells added or changed, 52 nets routed again: ...
+    route ECO: round 2, detailed route left no violation
+    route ECO: round 3, 10 cells added or changed, 15 nets routed again: ...
+    route ECO: round 3, detailed route left no violation
+
+Why the router lost those three pins' access points was not found. All three are flop
+pins (SI, D, SE) that the round had not changed, and none of them stopped a second
+start once its cell's nets and its neighbours' were routed again. With four starts
+allowed, a build whose route stops on more pins than that still fails.
+
+Sign-off of the build
+---------------------
+
+``make signoff``'s sign-off of ``attn_engine`` on this build::
+
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  record       13 of 16 items passed, 0 s
+            fail excepted_endpoints: 232, recorded as 172 (within 0.02)
+            fail exceptions: 8, recorded as 9 (within 0.02)
+            fail wire_length_um: 5.9779e+05, recorded as 6.8743e+05 (within 1.37e+04)
+    SIGNOFF FAIL attn_engine (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check but ``record`` passed. ``record`` compares with release 1.0's figures, and
+this build differs from it by design (the tile's constant output and the ring
+node's exceptions went, the wire length fell). The same run's tile sign-offs passed
+(``score_tile`` 28 checks, ``score_tile_recovered`` 29).
+
+=============================  ===================================  ===================================
+item (``attn_engine``)         release 1.0 (commit 26d28b2)         this build (commit 096b7a3)
+=============================  ===================================  ===================================
+setup at SS / hold at FF       +20.9 ps / +3.8 ps                   +15.8 ps / +5.0 ps
+signal slew pins, worst at SS  0, 305.8 ps                          0, 303.7 ps
+clock slew at TT               59.951 ps                            38.739 ps
+port skew, core_clk, SS        49.3 ps                              39.7 ps
+static IR drop (estimate)      VDD 1.24%, VSS 1.26%                 VDD 1.25%, VSS 1.16%
+power (estimate)               225.6 mW                             224.4 mW
+wire length (sign-off)         687,427 um                           597,790 um
+die area                       86,085 um2                           85,734 um2
+=============================  ===================================  ===================================
+
+The worst setup path at SS runs from ``control.seq_len[0]`` to ``control.desc_active``;
+the beat registers behind ``fill_tvalid`` are no longer the worst.
