@@ -1,18 +1,18 @@
 name,figure,value
 attn_engine,bench_macs_per_cycle,252.73
-attn_engine,cell_area_um2,3963.28
-attn_engine,core_area_um2,84763.3
-attn_engine,die_area_um2,86085
-attn_engine,excepted_endpoints,172
-attn_engine,exceptions,9
-attn_engine,hold_slack_ns,0.003807
+attn_engine,cell_area_um2,3954.4
+attn_engine,core_area_um2,84416
+attn_engine,die_area_um2,85734.2
+attn_engine,excepted_endpoints,232
+attn_engine,exceptions,8
+attn_engine,hold_slack_ns,0.005032
 attn_engine,max_delays_ns,1
 attn_engine,period_ns,1
-attn_engine,power_mw,225.586
-attn_engine,setup_slack_ns,0.020948
-attn_engine,synth_cells,17233
-attn_engine,timed_endpoints,29304
-attn_engine,wire_length_um,687427
+attn_engine,power_mw,224.412
+attn_engine,setup_slack_ns,0.015826
+attn_engine,synth_cells,17382
+attn_engine,timed_endpoints,29450
+attn_engine,wire_length_um,597792
 attn_engine_recovered,bench_macs_per_cycle,252.73
 attn_engine_recovered,cell_area_um2,3963.28
 attn_engine_recovered,core_area_um2,84763.3

@@ -226,3 +226,8 @@ die area                       86,085 um2                           85,734 um2
 
 The worst setup path at SS runs from ``control.seq_len[0]`` to ``control.desc_active``;
 the beat registers behind ``fill_tvalid`` are no longer the worst.
+
+``signoff run signoff/attn_engine.toml --record`` on the same build, with its own
+``--out``, wrote the new figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS attn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

@@ -15,78 +15,37 @@ target is ASAP7 at 1.0 GHz, with `score_tile` hardened once and placed eight tim
 
 ## Status
 
-Release 1.0, built by one `make signoff` from a clean checkout of commit 26d28b2
-(`runs/top-19-tile-input-edges.rst`, 7 h 16 min on 15 cores, exit 0). It built both levels
-to GDS with their leakage-recovery ECOs and views and ended SIGNOFF PASS on all four
-configurations: `score_tile` (28 checks), `score_tile_recovered` (29), `attn_engine`
-(30) and `attn_engine_recovered` (31). Every project script passed, the flat timing of
-both recovered databases among them. On the same build, `signoff run --release` passes
-on the two delivered configurations, `score_tile_recovered` and
-`attn_engine_recovered`, against the figures that `--record` runs wrote into
-`runs/signoff.csv`. Up to commit 5862119 later commits changed documents, records,
-layout pictures, `runs/signoff.csv` and `signoff/pending` only.
+The top on the final RTL is signed off in its base configuration. One `make signoff`
+in the build cache, whose stages all match the files of commit 096b7a3 (stages whose
+inputs had not changed were kept from their content stamps, the top's clock tree and
+everything after it ran in this run), ended `SIGNOFF PASS` on `score_tile` (28 checks)
+and `score_tile_recovered` (29). Its run of `attn_engine` passed 29 checks and failed only
+`record`, since the figures moved from release 1.0's (wire length 597,790 um against
+687,427 um, 8 timing exceptions against 9). `signoff run --record` on the same build
+ended `SIGNOFF PASS` (29 checks; `record` does not judge the run that writes it) and
+wrote the new figures to `runs/signoff.csv` (`runs/top-23-beat-select.rst`). The top
+meets setup at +15.8 ps (SS) and hold at +5.0 ps (FF) in both modes, with no slew,
+capacitance or routing violation, LVS and DRC passing and a static IR drop of 1.25%
+(estimate). The top's leakage recovery and its sign-off, the views and the project's
+scripts (flat timing among them) of this build had not ended at this writing, and the
+release bars (`--release`) were not run on it.
 
-Commits after the release change the design, and their top is not signed off yet. The
-tile's timing views now carry the kit's 320 ps slew limit on every input pin, so the
-top's repairs and sign-off see the tile inputs (read with them, the release build's top
-fails its slew check on 207 tile pins). The clock leaf balance holds its ceiling at
-585 ps, takes the builder's delay buffers out of late branches and gives wide leaves a
-buffer per 40 um (`runs/top-20-tile-input-limit.rst`). The tile no longer has the
-constant `out_data[63]`, and with its chunk select in eight copies it passes its whole
-sign-off at setup +21.0 ps (`runs/tile-13-constant-port-out.rst`; built again on this
-machine with the same figures). The ring node now carries status that falls due around
-a ring reset to the `status` register (Interface, Register ring), which the top bench's
-`ring_reset` run checks at exact edges. The route ECO takes up and routes again the
-nets of violations that a detailed route leaves.
+This build carries every change made after release 1.0: the tile without the constant
+`out_data[63]` and with its chunk select in eight copies, the tile views' 320 ps input
+slew limit, the ring node's status fixes (Interface, Register ring; Interface, Fill
+request and fill stream), the placement region of `out_collect` at the band's east end,
+the hold pass that places each chain where setup has room, the beat select's tree
+centred where that gains (taken back on this placement), and the route ECO that starts
+again in a new session when a pin has no access point. Its route ECO started four
+times: each of the first three stopped on a different flop pin without an access point
+in round 1's route, and the fourth routed all three rounds with no violation left.
 
-No top has been routed and signed off on these commits yet. The build on the final RTL
-(commit 05e58be) could not clear about 100 overflowing gcells in its global route, over
-the SRAM field where the tile outputs cross to the east side
-(`runs/top-21-ring-status.rst`). The cause was where `out_collect` sat: its statistics
-flops settled in the band's strips over the key buffer. A placement region now holds
-`out_collect` to the band's east end, level with the SRAM row, during global placement
-(commit ea36290). On the same RTL the band's worst cut went from 111.9% to 79.7% (5 of
-691 cuts over 75%, against 153), and the back end's global route ended without overflow
-after 7 congestion iterations. That build then routed with no violation, but the route
-ECO's first round could not route again: the global route's hold pass had put its
-buffers on the intake's beat registers, whose D pins also take `fill_tvalid`'s select,
-setup on the route's extraction was -156.6 ps, and the ECO's setup repair in the dense
-fill intake left 1,471 routing violations. The hold pass now puts each chain on the
-first pin back along the hold path that has setup room for it (commit b036d22). The
-build on that commit routed with no violation and its route ECO's first round routed
-clean too, but setup stays open at the same registers: on the first round's extraction
--137.7 ps at 41 endpoints, all `intake.beat_data` flops behind `fill_tvalid`'s select
-fanout, which each repair round closes on its estimate and the route after it opens
-again (-75.8 ps at 27 endpoints after the second round). Its whole sign-off run ended
-SIGNOFF FAIL with 28 checks passed, failing only slack (setup -72.2 ps at 25 of 14,283
-endpoints, the worst from `fill_tvalid` to `intake.beat_data[390]`) and record (its figures against release 1.0's);
-electrical, clocks, LVS, DRC and IR passed, hold +6.2 ps (`runs/top-22-east-port-region.rst`, `signoff/pending` row `top_rebuild`). The
-release build met these paths. In that placement the select's root sat 81 um east of
-both the `fill_tvalid` pin and the registers it feeds, and the select's buffer tree was
-built from there. Before the placement repair the flow now centres that tree again
-(each buffer at the centre of its loads, the root at the centre of its buffers) and
-keeps it only where the worst slack from `fill_tvalid` gains (commit 0c79222,
-`runs/top-23-beat-select.rst`). The ring node also starts a status handshake for each
-beat with a wrong echo, so `index_error` is set a few ring cycles after the beat and not
-only with a later descriptor's handshake (commit e8037af; Interface, Fill request and
-fill stream). A build of the top on these commits started from synthesis; on its
-detailed placement the worst slack from `fill_tvalid` to the beat registers is
-+175.1 ps (ideal clocks, placement parasitics), against +78.0 ps on b036d22's, and
-its global route ended without overflow with setup +28.7 ps and hold +12.0 ps (FF) on
-the route's estimate after repair (b036d22: -88.3 ps at 13 endpoints). Its detailed
-route left no violation, and on its extraction setup is -15.9 ps at 12 endpoints and
-hold -7.9 ps at 26 (FF) before the route ECO (b036d22: -163.1 ps at 164 endpoints). The
-route ECO, the finish and the sign-off had not run at this writing.
-
-In the release build one target stays missed and listed: the band cuts at the first
-global route reach 84.5% of their tracks against 75% (six placements tried,
-`signoff/pending`). The clock slew at TT passes by 0.049 ps, and the tiles' input pins
-are driven with edges up to 1,053 ps, which only the flat timing judges (section Open).
-The table's figures describe the release build unless a row names a later commit.
-Figures come from the
-commits and runs named in the last column; the runs are recorded in
-[runs/](runs/README.rst). Figures that involve the SRAMs rest on the kit's typical-only
-fakeram model and are estimates.
+Release 1.0 stays on commit 26d28b2, built by one `make signoff` from a clean checkout
+(`runs/top-19-tile-input-edges.rst`), with `SIGNOFF PASS` on all four configurations
+and the release bars passed on the two delivered ones. The table gives this build's
+figures where a row names commit 096b7a3 and release 1.0's elsewhere. Figures that
+involve the SRAMs rest on the kit's typical-only fakeram model and are estimates; the
+runs are recorded in [runs/](runs/README.rst).
 
 RTL freeze is declared at commit fd7e231 (at `LANES` = 32 the RTL of later commits
 elaborates to the same logic, and from commit c2d00ca it also synthesizes to the same
@@ -102,16 +61,13 @@ their own control registers, which synthesis had merged into one flop for all ei
 tiles (commit 7aecda2, for the flat timing's worst setup path). A third, the beat data select on
 `fill_tready` (commit 6a9b6aa, for the setup misses at `fill_tvalid`), was taken back in
 commit 3a072e2, because its placement filled the band (`runs/top-14-grid-offset.rst`).
-Two more came after the release. The tile lost its constant `out_data[63]` and got its chunk select in
-eight copies (commit c85ddf8, for the tile's worst path group and the constant port), and
-the ring node keeps status that falls due while the core sees the ring side in reset,
+Three more came after the release. The tile lost its constant `out_data[63]` and got its chunk select in
+eight copies (commit c85ddf8, for the tile's worst path group and the constant port).
+The ring node keeps status that falls due while the core sees the ring side in reset,
 sends again the status of a handshake that a ring reset cuts, and sends its status after
-every ring reset (commits 8bcb8f1, 018bce5 and 2c86c41, for the failing sections of the top bench's `ring_reset` run: busy read 0 for a
-descriptor taken just after power-up or a ring reset, and a descriptor end just after a
-ring reset went uncounted). The ring node also starts a status handshake for a beat
-with a wrong echo (commit e8037af, for the failing section of the top bench's
-`core_reset` run: a wrong echo on a beat after the descriptor's end handshake was not
-reported while the engine stayed idle).
+every ring reset (commits 8bcb8f1, 018bce5 and 2c86c41, for the failing sections of the
+top bench's `ring_reset` run). It also starts a status handshake for a beat with a wrong
+echo (commit e8037af, for the failing section of the top bench's `core_reset` run).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -121,7 +77,7 @@ reported while the engine stayed idle).
 | bench, mutants, coverage | pass, coverage at least 90% | pass at both levels; lines and branches 97.2% and 97.7% (tile), 99.0% and 99.2% (top) | `signoff --only lock,design,bench,mutants,coverage`, commit fd7e231 |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make reset-sim`, commit fd7e231 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed); setup +14.7 ps, hold +1.3 ps | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
-| tile sign-off without `out_data[63]`, chunk select in eight copies | SIGNOFF PASS | SIGNOFF PASS (28 checks passed); setup +21.0 ps, hold +3.4 ps; no top signed off on it yet | `signoff run signoff/score_tile.toml` on the branch build of commit 85dbdca (merged in c85ddf8), `runs/tile-13-constant-port-out.rst` |
+| tile sign-off without `out_data[63]`, chunk select in eight copies | SIGNOFF PASS | SIGNOFF PASS (28 checks), recovered 29 | `make signoff` in the build cache on commit 096b7a3, `runs/top-23-beat-select.rst`; first on the branch build of commit 85dbdca, `runs/tile-13-constant-port-out.rst` |
 | tile setup / hold, SS and FF, extracted | met | +14.7 ps at SS / +1.3 ps (sign-off), +0.2 ps (flow) at FF | `runs/tile-07-review-fixes.rst` |
 | tile cells | 28,000 planned, 56,000 ceiling | 29,276 at synthesis, 32,761 routed | `runs/tile-07-review-fixes.rst` |
 | tile clock insertion and skew | 250 ps budget inside the tile | 205 to 244 ps (39 ps of spread), mean 227 ps at SS | `make tile-clock-insertion` |
@@ -129,22 +85,22 @@ reported while the engine stayed idle).
 | tile Vt mix, before recovery | SLVT at most 28%, RVT at least 30% | SLVT 9.1%, RVT 71.5%, leakage 323 uW at SS | `make tile-vt-mix` |
 | tile after leakage recovery (ECO) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | SLVT 3.4%, RVT 82.3%; leakage at SS 323.4 to 212.6 uW (-34.3%), at TT 43.0 to 25.0 uW; setup +14.9 ps, hold +2.1 ps | `signoff run signoff/score_tile_recovered.toml`: SIGNOFF PASS (29 checks), commit 38f8aa5; `runs/tile-12-leakage-recovery.rst` |
 | top utilization at the start | 52%, outline about 2:1 | 52.0%, die 397.55 x 216.54 um (1.84:1), channels 5.94 um, band 60.12 um | `runs/top-12-outline-86k.rst` |
-| top die area (goal) | at most 86,100 um2 | 86,085 um2, routed; the sign-off's goal passes | `runs/top-15-route-eco.rst` |
+| top die area (goal) | at most 86,100 um2 | 85,734 um2, routed; the sign-off's goal passes (release 1.0: 86,085 um2) | `make signoff` in the build cache on commit 096b7a3, `runs/top-23-beat-select.rst` |
 | top setup at SS, placed and first global route, ideal clocks | WNS no worse than -50 ps | +138.7 ps placed, +64.0 ps after the first global route | `runs/top-05-band.rst` |
 | band cuts at the first global route | at most 75% of tracks | 5 of 691 cuts over: 79.7% worst (listed miss), with `out_collect`'s region (111.9%, 153 over, without it on the same RTL); release build 84.5%, 19 of 694 over | `make band-cuts`, commit ea36290, `runs/top-22-east-port-region.rst`; clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | clock tree, every sink within (estimate before routing) | 100 ps skew, 595 ps insertion | 504.0 to 584.2 ps at SS, tiles' registers included (80 ps); 488.4 to 569.1 ps with a clock gate for each statistics slice (branch, not routed) | `runs/top-14-grid-offset.rst` |
 | route ECO, clock | latest top register under 585 ps, tiles' mean within 10 ps of the top's | top registers and SRAMs 497.4 to 611.6 ps before, 497.5 to 581.9 ps after (73 clock cells to SLVT, 2 repeaters and 6 leaf drivers upsized); tiles' mean 562.0 to 535.8 ps against the top's 531.4 ps | route ECO log, `runs/top-15-route-eco.rst` |
 | top back-end global route | no overflow | none after 7 congestion iterations on the final RTL (commit ea36290; none reached after 30 on 05e58be without the region); release build: none after 14, setup +19.6 ps (SS) and hold -2.5 ps at 3 endpoints (FF) on its estimate after repair | `runs/top-22-east-port-region.rst`, `runs/top-14-grid-offset.rst` |
 | tile scan chains (0, 1 in each tile) | two, flushed | two of 1,620 flops, flushed | `make scan-flush-tile`, commit fd7e231 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +20.9 ps at SS, hold +3.8 ps at FF; no signal slew pin (worst 305.8 ps at SS); clock slew 59.951 ps at TT; port skew 49.3 ps | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks); in the make run `record` failed (figures moved from release 1.0's) and every other check passed (29); setup +15.8 ps at SS, hold +5.0 ps at FF; no signal slew pin (worst 303.7 ps at SS); clock slew 38.7 ps at TT; port skew 39.7 ps. Release 1.0: SIGNOFF PASS, 30 checks, setup +20.9 ps, hold +3.8 ps | `make signoff` in the build cache on commit 096b7a3, `runs/top-23-beat-select.rst`; release 1.0: clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top sign-off after recovery (ECO) | SIGNOFF PASS, [frozen] Vt-only change | SIGNOFF PASS, 31 checks passed, [frozen] among them; setup +20.3 ps, hold +7.7 ps; worst signal slew 319.2 ps at SS; 5,096 cells L to R, 572 from SLVT, the fan-in of 206 tile inputs kept | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | release bars on the delivered configurations | `signoff run --release` passes | SIGNOFF PASS on `score_tile_recovered` (29 checks) and `attn_engine_recovered` (31), against the figures that `--record` wrote to `runs/signoff.csv` on the same build | `signoff run signoff/NAME.toml --release` on the build of the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | flat timing, recovered tile and top | setup, hold, insertion, skew met | met in `func` and `shift` at SS and FF: setup +13.6 ps and hold +13.5 ps at SS, hold +2.5 ps at FF (top-18: setup -12.5 ps at 15 endpoints in `tile[3]`, before the top's recovery kept the tile inputs' fan-in) | `make flat-timing-recovered` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
-| top setup / hold, SS and FF, extracted (sign-off) | met | setup +20.9 ps (SS), hold +3.8 ps (FF), both modes | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
-| top detailed route and route ECO | no violation | the detailed route left one violation (53 min on 12 threads); the route ECO's three rounds routed 563, 267 and 102 nets again and left none | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
-| top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC has no marker in a judged rule | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
-| top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.24%, VSS 1.26% (recovered: 1.24% and 1.25%; estimate) | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
-| top power on the workload | none set | 225.6 mW, recovered 223.9 mW, each tile counted with its own sign-off's power (estimate) | clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
+| top setup / hold, SS and FF, extracted (sign-off) | met | setup +15.8 ps (SS), hold +5.0 ps (FF), both modes | `make signoff` in the build cache on commit 096b7a3, `runs/top-23-beat-select.rst` |
+| top detailed route and route ECO | no violation | the detailed route left none (setup -15.9 ps at 12 endpoints on its extraction); the route ECO started four times (three stops on a pin without an access point in round 1's route), and its last start routed 653, 52 and 15 nets again in three rounds and left none | `make signoff` in the build cache on commit 096b7a3, `runs/top-23-beat-select.rst` |
+| top DRC and LVS (sign-off) | pass | LVS passes (metal and vias traced to the cells' and blocks' pins, the kit has no LVS deck); DRC has no marker in a judged rule | `make signoff` in the build cache on commit 096b7a3, `runs/top-23-beat-select.rst` |
+| top static IR drop, from bump feed points | 2.25% of the supply | VDD 1.25%, VSS 1.16% (estimate) | `make signoff` in the build cache on commit 096b7a3, `runs/top-23-beat-select.rst` |
+| top power on the workload | none set | 224.4 mW, each tile counted with its own sign-off's power (estimate); release 1.0: 225.6 mW, recovered 223.9 mW | `make signoff` in the build cache on commit 096b7a3, `runs/top-23-beat-select.rst` |
 | insertion and skew, flat across both levels | at most 595 ps, at most 100 ps | SS: latest 586.7 ps, skew 87.3 ps; FF: 364.6 ps, 67.7 ps; both modes | `make flat-timing` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | top Vt mix before and after recovery (ECO) | SLVT at most 28%, RVT at least 30%, setup and hold met at SS and FF | before SLVT 3.6%, RVT 54.8%, leakage 352.5 uW at SS; after SLVT 1.6%, RVT 75.0%, 268.9 uW (-23.7%); setup +20.3 ps at SS, hold +2.2 ps at FF (the top's own 27,350 cells) | `make vt-report` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
 | flat timing, setup and hold across both levels | met in `func` and `shift` at SS and FF | met: setup +14.8 ps and hold +13.5 ps at SS in `func`, hold +2.5 ps at FF | `make flat-timing` in the clean-checkout `make signoff`, commit 26d28b2, `runs/top-19-tile-input-edges.rst` |
@@ -213,45 +169,25 @@ reported while the engine stayed idle).
 
 ### Open
 
+- The top's leakage recovery, its sign-off, the hand-off views and the project's
+  scripts (flat timing, Vt mix, scan flush, utilization) on the build of commit
+  096b7a3 had not ended at this writing, and `--record` for `attn_engine_recovered`
+  and the release bars were not run on it. Until they pass, the delivered
+  configurations are those of release 1.0.
 - Band cuts over 75% at the first global route: 5 of 691 (79.7% worst) with
   `out_collect`'s region (commit ea36290), 19 of 694 (84.5%) on the release build. The
   tiles have not been reshaped.
-- The clock slew at TT passes by 0.049 ps in the release run (59.951 ps at
-  `intake.write_address[7]`), behind one delay buffer at the centre of five registers
-  75 um apart. The leaf balance now splits such leaves (commit 287f684); no routed top
-  has shown the effect yet.
-- In the release build the tiles' input pins had no slew limit in the tiles' timing
-  views, so 207 of them were driven with edges over 320 ps, up to 1,053 ps, and only
-  the flat timing judged those paths. The views now carry the limit, and the top's
-  repairs handle those nets from placement on (140 slew pins on the first detailed
-  route's extraction, the tile inputs among them, against 185 without them on the
-  release build), but the route ECO has not finished on such a top
-  (`runs/top-20-tile-input-limit.rst`).
 - A route ECO round whose detailed route stops on a pin without an access point
-  (`DRT-1231`) can't be routed again in the same session: on the builds of ea36290 and
-  0c79222 the second route began from the stopped one's state and ended at 1,471
-  violations, or stopped again. The stage now starts over in a new session with the
-  pin's nets routed again (commit 096b7a3); whether that clears the pin is known only
-  from the build that runs it (`runs/top-23-beat-select.rst`).
-- The tile's constant `out_data[63]` is gone from the tile (commit c85ddf8), which
-  passes its sign-off, but no top has been signed off on that tile.
-- The ring node's status fixes (Interface, Register ring; Interface, Fill request and
-  fill stream) are in the RTL and checked by the top bench, but not yet in a signed-off
-  top. Stated in the Interface document and not
-  changed: after a core reset in mid-descriptor `status` reads busy until the next
-  descriptor's handshake, a core reset drops status not yet sent, and after a ring reset
-  the register reads its reset value for about six ring cycles, until the handshake
-  after the reset reaches it.
-- The top on the final RTL is not signed off. With `out_collect`'s region its global
-  route ends without overflow and its detailed route leaves no violation (commits
-  ea36290, b036d22), but setup misses at the intake's beat registers, from `fill_tvalid`
-  (375 ps of input budget) through the select's fanout: -137.7 ps after the route ECO's
-  first round on b036d22, -75.8 ps after its second and -72.2 ps in its sign-off run.
-  The build on commit 0c79222, with the select's tree placed again where that gains and
-  the ring node's handshake for a wrong echo, met setup (+28.7 ps) and hold on its
-  global route's estimate and routed with no violation (setup -15.9 ps at 12 endpoints
-  on the route's extraction before the route ECO); its route ECO, finish and sign-off
-  had not run at this writing (`runs/top-23-beat-select.rst`).
+  (`DRT-1231`) can't be routed again in the same session (builds of ea36290 and
+  0c79222). The stage now starts over in a new session with the pin's nets routed
+  again (commit 096b7a3). On the build of 096b7a3 each of the first three starts
+  stopped on a different flop pin in round 1's route and the fourth, the last allowed,
+  routed clean, so the cause of the stops is not known and a build can still run out
+  of starts (`runs/top-23-beat-select.rst`).
+- Stated in the Interface document and not changed: after a core reset in
+  mid-descriptor `status` reads busy until the next descriptor's handshake, a core reset
+  drops status not yet sent, and after a ring reset the register reads its reset value
+  for about six ring cycles, until the handshake after the reset reaches it.
 - Only `LANES` = 32 is built. The 16-lane configuration is run in simulation only
   (`make lanes-16`); it has not been synthesized, so its timing is unknown.
 
