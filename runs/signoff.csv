@@ -14,19 +14,19 @@ attn_engine,synth_cells,17382
 attn_engine,timed_endpoints,29450
 attn_engine,wire_length_um,597792
 attn_engine_recovered,bench_macs_per_cycle,252.73
-attn_engine_recovered,cell_area_um2,3963.28
-attn_engine_recovered,core_area_um2,84763.3
-attn_engine_recovered,die_area_um2,86085
-attn_engine_recovered,excepted_endpoints,172
-attn_engine_recovered,exceptions,9
-attn_engine_recovered,hold_slack_ns,0.007655
+attn_engine_recovered,cell_area_um2,3954.4
+attn_engine_recovered,core_area_um2,84416
+attn_engine_recovered,die_area_um2,85734.2
+attn_engine_recovered,excepted_endpoints,232
+attn_engine_recovered,exceptions,8
+attn_engine_recovered,hold_slack_ns,0.005028
 attn_engine_recovered,max_delays_ns,1
 attn_engine_recovered,period_ns,1
-attn_engine_recovered,power_mw,223.882
-attn_engine_recovered,setup_slack_ns,0.0203
-attn_engine_recovered,synth_cells,17233
-attn_engine_recovered,timed_endpoints,29304
-attn_engine_recovered,wire_length_um,687427
+attn_engine_recovered,power_mw,222.763
+attn_engine_recovered,setup_slack_ns,0.016298
+attn_engine_recovered,synth_cells,17382
+attn_engine_recovered,timed_endpoints,29450
+attn_engine_recovered,wire_length_um,597792
 score_tile,cell_area_um2,4250.41
 score_tile,core_area_um2,6514.81
 score_tile,die_area_um2,6855.69

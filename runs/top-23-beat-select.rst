@@ -231,3 +231,13 @@ the beat registers behind ``fill_tvalid`` are no longer the worst.
 ``--out``, wrote the new figures to ``runs/signoff.csv``::
 
     SIGNOFF PASS attn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's leakage recovery on this build (``vt_recover``: 5,888 cells L to R, 88 SLVT
+to LVT, 481 SLVT to RVT; setup at SS 15.8 to 16.3 ps) then ran its sign-off in
+``make signoff``, which again failed only ``record``, and a ``--record`` run of
+``signoff/attn_engine_recovered.toml`` on the same build, with its own ``--out``::
+
+    SIGNOFF PASS attn_engine_recovered: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +16.3 ps, hold +5.0 ps and 222.8 mW (estimate). The views, the project's
+scripts and the release bars of this build had not run to an end at this writing.

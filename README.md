@@ -26,9 +26,11 @@ ended `SIGNOFF PASS` (29 checks; `record` does not judge the run that writes it)
 wrote the new figures to `runs/signoff.csv` (`runs/top-23-beat-select.rst`). The top
 meets setup at +15.8 ps (SS) and hold at +5.0 ps (FF) in both modes, with no slew,
 capacitance or routing violation, LVS and DRC passing and a static IR drop of 1.25%
-(estimate). The top's leakage recovery and its sign-off, the views and the project's
-scripts (flat timing among them) of this build had not ended at this writing, and the
-release bars (`--release`) were not run on it.
+(estimate). The top's leakage recovery on the same build (5,888 cells L to R, 569 from SLVT)
+ended its make run failing only `record` too, and its `--record` run ended `SIGNOFF
+PASS` (30 checks, [frozen] among them) with setup +16.3 ps, hold +5.0 ps and 222.8 mW
+(estimate). The views and the project's scripts (flat timing among them) of this build
+had not ended at this writing, and the release bars (`--release`) were not run on it.
 
 This build carries every change made after release 1.0: the tile without the constant
 `out_data[63]` and with its chunk select in eight copies, the tile views' 320 ps input
@@ -169,10 +171,9 @@ echo (commit e8037af, for the failing section of the top bench's `core_reset` ru
 
 ### Open
 
-- The top's leakage recovery, its sign-off, the hand-off views and the project's
-  scripts (flat timing, Vt mix, scan flush, utilization) on the build of commit
-  096b7a3 had not ended at this writing, and `--record` for `attn_engine_recovered`
-  and the release bars were not run on it. Until they pass, the delivered
+- The hand-off views and the project's scripts (flat timing, Vt mix, scan flush,
+  utilization) on the build of commit 096b7a3 had not ended at this writing, and the
+  release bars (`--release`) were not run on it. Until they pass, the delivered
   configurations are those of release 1.0.
 - Band cuts over 75% at the first global route: 5 of 691 (79.7% worst) with
   `out_collect`'s region (commit ea36290), 19 of 694 (84.5%) on the release build. The
